@@ -1,0 +1,206 @@
+.. ==========================================================================
+.. specification.rst   Catboat-PMI algorithm and fixed-point formats
+.. ==========================================================================
+
+=============================
+Catboat-PMI Specification
+=============================
+
+1. Design
+=========
+
+Catboat-PMI selects the multi-TRP Type II joint codebook of an NR handset
+modem. It takes channel estimates for up to four transmission points of 16
+ports in two polarizations, 16 subbands and four receive antennas, picks each
+point's beams and the frequency-domain (FD) bases common to all points by
+greedy residual-energy pursuit, quantizes the coefficients and sends the
+report to the UCI encoder. The ports, packet formats and report format are in
+the interface document (Catboat-PMI Interface).
+
+A report is computed in phases on one shared array of ``LANES`` complex
+multiply-accumulate (MAC) lanes:
+
+1. rotation search, which picks each point's beam group;
+2. projection onto the group's 8 beams;
+3. subband DFT to 8 delay taps;
+4. candidate energies;
+5. pursuit, 1 to 8 selections;
+6. receive combining;
+7. FD basis choice, quantization and packing.
+
+2. Notation and Arithmetic
+==========================
+
+All arithmetic is on two's complement integers. A complex value has 16-bit
+real and imaginary parts unless a width is given.
+
+==========================  ================================================
+Name                        Definition
+==========================  ================================================
+``rnd(x, s)``               ``floor((x + 2^(s-1)) / 2^s)`` for ``s > 0``
+``sat16(x)``                ``x`` clamped to [-32768, 32767], each part
+``cmul(a, b)``              ``(a.re*b.re - a.im*b.im, a.re*b.im + a.im*b.re)``
+``conj(a)``                 ``(a.re, -a.im)``
+``pow(a)``                  ``a.re^2 + a.im^2``, exact
+``bitlen(x)``               bits of the unsigned ``x`` without leading zeros
+                            (``bitlen(0) = 0``)
+``W[k]``                    ``e^(-j 2 pi k / 16)`` as 16-bit numbers with
+                            1.0 = 16384, ``k`` mod 16
+==========================  ================================================
+
+The twiddle table is given in the following table; the other entries follow
+from ``W[k+4] = -j W[k]``.
+
+===  =======  ========
+k    re       im
+===  =======  ========
+0    16384    0
+1    15137    -6270
+2    11585    -11585
+3    6270     -15137
+===  =======  ========
+
+A sum of products is formed exactly (the lane accumulators are 40 bits and
+saturate, which no input reaches) and is then rounded and saturated once.
+
+3. Algorithm
+============
+
+``h[p][q][sb][a][n]`` is the estimate of point ``p``, polarization ``q``,
+subband ``sb``, receive antenna ``a`` and port ``n = 4 n2 + n1``. Only
+configured points are processed. ``L[p]`` and ``M`` come from the report's
+configuration set.
+
+3.1 Rotation search
+-------------------
+
+The beams are the 128 oversampled DFT beams ``(l, m)``, ``l`` 0 to 15 and
+``m`` 0 to 7. For each configured point, each polarization, each antenna and
+the decimated subbands 0 and 8, the beam outputs are computed separably:
+
+- ``t[l][n2] = sat16(rnd(sum over n1 of cmul(h[4 n2 + n1], W[n1 l]), 16))``
+- ``y[l][m] = sat16(rnd(cmul(t[l][0], W[0]) + cmul(t[l][1], W[2m]), 15))``
+
+Each output adds ``(pow(y[l][m]) + 8) div 16`` to the beam's energy, which is
+a 32-bit unsigned word that saturates at ``2^32 - 1``. The energy of a beam
+therefore sums 16 rounded terms (2 polarizations, 4 antennas, 2 subbands).
+
+Beam ``(l, m)`` belongs to group ``g = 4 (m mod 4) + (l mod 4)`` as beam
+``b = 4 (m div 4) + (l div 4)``. The score of a group is the sum of its
+``L[p]`` largest beam energies. The point's group is the one with the
+largest score, ties going to the lowest ``g``.
+
+3.2 Projection
+--------------
+
+For the chosen group ``g = 4 q2 + q1`` and beam ``b = 4 k + i``, the beam is
+``l = 4 i + q1``, ``m = 4 k + q2``, and
+
+``y[p][q][b][a][sb] = sat16(rnd(sum over n of cmul(h[..][n], W[n1 l + 2 n2 m]), 17))``
+
+for all 16 subbands and 4 antennas.
+
+3.3 Subband DFT
+---------------
+
+``x[p][q][b][a][tau] = sat16(rnd(sum over sb of cmul(y[..][sb], W[sb tau]), 16))``
+for taps ``tau`` 0 to 7.
+
+3.4 Candidates and energies
+---------------------------
+
+Candidate ``c = 8 (2p + q) + b`` (0 to 63) is the vector
+``x_c[k]``, ``k = 8 a + tau`` (32 values). Its energy is
+``E_c = sum over k of pow(x_c[k])``, exact (37 bits).
+
+3.5 Pursuit
+-----------
+
+The number of selections is ``S = min(8, sum of L[p] over configured
+points)``. Each selection ``j`` from 0 to ``S - 1``:
+
+1. A candidate is eligible while its point is configured, it is not chosen,
+   and its point has fewer than ``L[p]`` selections.
+2. ``s`` is the eligible candidate with the largest ``E_c``, compared with a
+   strict greater-than, so ties go to the lowest index.
+3. ``s`` and its other polarization ``s xor 8`` are marked chosen, and the
+   point's count rises by one. Selection ``j`` records ``(p, b, q)`` of ``s``.
+4. If ``E_s = 0`` the selection ends here. Otherwise, with
+   ``n = bitlen(E_s)`` and ``r = floor(2^(n+15) / E_s)`` (17 bits), every
+   candidate ``c`` of a configured point that is not chosen is updated:
+
+   - ``rho = sum over k of cmul(conj(x_s[k]), x_c[k])``, exact;
+   - ``rho' = rho div 2^(n-17)`` (floor) for ``n >= 17``, else
+     ``rho * 2^(17-n)``, each part clamped to 20 bits
+     [-524288, 524287];
+   - ``g = sat16(rnd(rho' * r, 18))``, each part;
+   - ``d = floor((g.re rho.re + g.im rho.im) / 2^14)``, and
+     ``E_c = max(E_c - max(d, 0), 0)``;
+   - ``x_c[k] = sat16(x_c[k] - sat16(rnd(cmul(g, x_s[k]), 14)))`` for every
+     ``k``, with ``x_s`` as it was before the selection.
+
+The updated residuals ``x_c`` serve only the following selections. The
+coefficients reported are those of section 3.3.
+
+3.6 Receive combining
+---------------------
+
+The reported candidates are, in order, for each selection ``j`` its
+candidates of polarization 0 and 1 (``2 S`` vectors ``v_r``, ``r`` 0 to
+``2 S - 1``), taken from section 3.3.
+
+1. ``R[a][a'] = sum over r and tau of cmul(v_r[8a + tau], conj(v_r[8a' + tau]))``,
+   exact, for ``a <= a'``; ``R[a'][a] = conj(R[a][a'])``.
+2. With ``mx`` the largest absolute value of any part of any entry and
+   ``sh = max(0, bitlen(mx) - 15)``, every part becomes ``floor(part / 2^sh)``.
+3. Starting from ``u_a = (16384, 0)`` for every antenna, four times:
+   ``w_a = sum over a' of cmul(R[a][a'], u_a')``, exact; ``mu`` is the
+   largest absolute value of any part of ``w``. If ``mu = 0``, ``u`` is
+   unchanged. Otherwise every part becomes ``floor(part / 2^(bitlen(mu)-15))``
+   when ``bitlen(mu) > 15``, and ``part * 2^(15 - bitlen(mu))`` otherwise.
+4. ``z_r[tau] = sat16(rnd(sum over a of cmul(conj(u_a), v_r[8a + tau]), 17))``.
+
+3.7 FD bases
+------------
+
+``T[tau] = sum over r of pow(z_r[tau])``, exact. The ``M`` taps with the
+largest ``T`` are the FD bases, ties going to the lower tap, and form
+``fd_mask``.
+
+3.8 Quantization
+----------------
+
+The coefficients of a point are its fields in report order (interface
+document, section 3.2), with ``P = pow(z_r[tau])``. ``Pmax`` is the largest
+``P`` of the point, and the reference is the first coefficient that has it.
+
+- Amplitude: with ``k`` the smallest of 0 to 6 for which
+  ``P * 2^k >= Pmax``, the code is ``7 - k``; with no such ``k``, or with
+  ``Pmax = 0``, the code is 0.
+- Phase index ``phi(z)`` of ``(x, y) = (z.re, z.im)``: with
+  ``ax = |x|``, ``ay = |y|``, ``j`` is the number of true conditions among
+  ``1024 ay > 204 ax``, ``1024 ay > 684 ax``, ``1024 ax < 684 ay`` and
+  ``1024 ax < 204 ay``. Then ``phi = j`` for ``x >= 0, y >= 0``;
+  ``8 - j`` for ``x < 0, y >= 0``; ``8 + j`` for ``x < 0, y < 0``;
+  ``(16 - j) mod 16`` for ``x >= 0, y < 0``.
+- The phase field is ``(phi(z) - phi(z_ref)) mod 16``, and 0 when the code
+  is 0.
+- The point's strongest coefficient indicator is the reference's index.
+
+4. Work per Report
+==================
+
+The MACs of a full report (4 points, each ``L = 2``, so ``S = 8``) are
+counted by the reference model and given in the following table.
+
+==================  =============================================  =========
+Phase               Work                                           MACs
+==================  =============================================  =========
+Rotation search     64 vectors x (128 + 256)                       24,576
+Projection          4 x 2 x 8 x 4 x 16 outputs x 8                 32,768
+Subband DFT         4 x 2 x 8 x 4 x 8 outputs x 16                 32,768
+Energies            64 candidates x 32                             2,048
+Pursuit             8 selections x 63 candidates x 64              32,256
+Receive combining   10 x 128 + 4 x 16 + 16 x 8 x 4                 1,856
+Total                                                              126,272
+==================  =============================================  =========

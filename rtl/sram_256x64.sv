@@ -1,0 +1,29 @@
+// ============================================================================
+// sram_256x64.sv   Wrapper of one 256x64 single-port macro
+// ============================================================================
+
+module sram_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  // Held idle in shift so that scan data never writes the array
+  logic ce;
+
+  assign ce = enable & ~scan_en;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
