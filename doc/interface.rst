@@ -115,7 +115,8 @@ Beat                                   Outcome
 configuration, collection idle         collection starts with this set
 configuration, collection active       the active report is abandoned
                                        (error) and a new collection starts
-configuration with point_mask 0        dropped (error)
+configuration with point_mask 0        dropped (error); an active
+                                       collection goes on
 estimate, collection active            written; after the last beat the
                                        report is complete and queued
 estimate, collection idle              dropped (error), which covers
@@ -141,7 +142,7 @@ stream does not depend on it.
 ---------
 
 A report has ``3 + ceil(2 * S * M / 8)`` beats of 64 bits, where ``S`` is the
-number of selections (section 3.3 of the specification). ``rpt_first`` is high
+number of selections (Catboat-PMI Specification, section 3.5). ``rpt_first`` is high
 on the first beat and ``rpt_last`` on the last. Beats 0 to 2 are given in the
 following tables. Bits not listed are 0.
 

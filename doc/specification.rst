@@ -84,11 +84,20 @@ the decimated subbands 0 and 8, the beam outputs are computed separably:
 Each output adds ``(pow(y[l][m]) + 8) div 16`` to the beam's energy, which is
 a 32-bit unsigned word that saturates at ``2^32 - 1``. The energy of a beam
 therefore sums 16 rounded terms (2 polarizations, 4 antennas, 2 subbands).
+A term is at most ``2^27``, so a beam energy never exceeds ``2^31`` and the
+saturation is never reached.
 
 Beam ``(l, m)`` belongs to group ``g = 4 (m mod 4) + (l mod 4)`` as beam
-``b = 4 (m div 4) + (l div 4)``. The score of a group is the sum of its
-``L[p]`` largest beam energies. The point's group is the one with the
-largest score, ties going to the lowest ``g``.
+``b = 4 (m div 4) + (l div 4)``. The score of a group is its largest beam
+energy. The point's group is the one with the largest score, ties going to
+the lowest ``g``.
+
+A sum over the ``L[p]`` largest beam energies is not used as the score. The
+two beams of a group that share ``l`` (``m`` and ``m + 4``) are orthogonal
+over the two rows and together hold all the energy of that column. For a
+single path such sums are therefore equal for the four values of
+``m mod 4`` once ``L[p]`` is 2 or more, and the choice would fall to
+rounding.
 
 3.2 Projection
 --------------
@@ -122,7 +131,9 @@ points)``. Each selection ``j`` from 0 to ``S - 1``:
 1. A candidate is eligible while its point is configured, it is not chosen,
    and its point has fewer than ``L[p]`` selections.
 2. ``s`` is the eligible candidate with the largest ``E_c``, compared with a
-   strict greater-than, so ties go to the lowest index.
+   strict greater-than, so ties go to the lowest index. The comparison
+   starts from the first eligible candidate, so a candidate is selected
+   even when every eligible energy is 0.
 3. ``s`` and its other polarization ``s xor 8`` are marked chosen, and the
    point's count rises by one. Selection ``j`` records ``(p, b, q)`` of ``s``.
 4. If ``E_s = 0`` the selection ends here. Otherwise, with
@@ -139,8 +150,12 @@ points)``. Each selection ``j`` from 0 to ``S - 1``:
    - ``x_c[k] = sat16(x_c[k] - sat16(rnd(cmul(g, x_s[k]), 14)))`` for every
      ``k``, with ``x_s`` as it was before the selection.
 
-The updated residuals ``x_c`` serve only the following selections. The
-coefficients reported are those of section 3.3.
+``E_s`` and ``x_s`` are the energy and residual of ``s`` as they stand at
+the start of the selection. The update also covers the candidates of a
+point that already has its ``L[p]`` selections. The updated residuals
+``x_c`` serve only the following selections, so neither those updates nor
+the updates of the last selection change the report. The coefficients
+reported are those of section 3.3.
 
 3.6 Receive combining
 ---------------------
@@ -153,12 +168,21 @@ candidates of polarization 0 and 1 (``2 S`` vectors ``v_r``, ``r`` 0 to
    exact, for ``a <= a'``; ``R[a'][a] = conj(R[a][a'])``.
 2. With ``mx`` the largest absolute value of any part of any entry and
    ``sh = max(0, bitlen(mx) - 15)``, every part becomes ``floor(part / 2^sh)``.
-3. Starting from ``u_a = (16384, 0)`` for every antenna, four times:
+   The entries below the diagonal are shifted after the conjugate is taken,
+   so such an imaginary part is ``floor(-im / 2^sh)`` of the exact upper
+   entry's ``im``.
+3. The start vector is ``u_a = (16384, 0)`` for the antenna ``a0`` with the
+   largest real part of the shifted ``R[a][a]``, ties going to the lowest
+   ``a``, and ``(0, 0)`` for the other antennas. Starting from it, four times:
    ``w_a = sum over a' of cmul(R[a][a'], u_a')``, exact; ``mu`` is the
    largest absolute value of any part of ``w``. If ``mu = 0``, ``u`` is
    unchanged. Otherwise every part becomes ``floor(part / 2^(bitlen(mu)-15))``
    when ``bitlen(mu) > 15``, and ``part * 2^(15 - bitlen(mu))`` otherwise.
 4. ``z_r[tau] = sat16(rnd(sum over a of cmul(conj(u_a), v_r[8a + tau]), 17))``.
+
+The start vector is a single antenna because an equal start on every
+antenna is orthogonal to a path whose antenna vector is
+``[1, j, -1, -j]``, and the iteration would then follow rounding residue.
 
 3.7 FD bases
 ------------
@@ -190,8 +214,11 @@ document, section 3.2), with ``P = pow(z_r[tau])``. ``Pmax`` is the largest
 4. Work per Report
 ==================
 
-The MACs of a full report (4 points, each ``L = 2``, so ``S = 8``) are
-counted by the reference model and given in the following table.
+A MAC is one complex product of a sum in section 3, the products by
+``W[0]`` and the squares of section 3.4 included. The beam energies of
+section 3.1, ``T`` and the quantization are not counted. The MACs of a full
+report (4 points, each ``L = 2``, so ``S = 8``) are counted by the reference
+model and given in the following table.
 
 ==================  =============================================  =========
 Phase               Work                                           MACs
@@ -200,7 +227,12 @@ Rotation search     64 vectors x (128 + 256)                       24,576
 Projection          4 x 2 x 8 x 4 x 16 outputs x 8                 32,768
 Subband DFT         4 x 2 x 8 x 4 x 8 outputs x 16                 32,768
 Energies            64 candidates x 32                             2,048
-Pursuit             8 selections x 63 candidates x 64              32,256
+Pursuit             440 candidate updates x 64                     28,160
 Receive combining   10 x 128 + 4 x 16 + 16 x 8 x 4                 1,856
-Total                                                              126,272
+Total                                                              122,176
 ==================  =============================================  =========
+
+Selection ``j`` updates the ``62 - 2j`` candidates that are not chosen, 32
+MACs for ``rho`` and 32 for the residual each, which gives the 440 updates.
+A selection with ``E_s = 0`` makes none. The 48 updates of the last
+selection (3,072 MACs) do not change the report (section 3.5).

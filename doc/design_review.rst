@@ -1,0 +1,173 @@
+.. ==========================================================================
+.. design_review.rst   Findings against the plan and their cover
+.. ==========================================================================
+
+=======================
+Catboat-PMI Plan Review
+=======================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements before design work, by
+reading and arithmetic alone. A second reading of the plan later added the
+cases C1 to C4. Each finding is listed in the following table with the
+failing case, its severity, the fix or the reason for none, and the bench run
+or flow run that covers it. Bench runs are named by their plusargs
+(Catboat-PMI Verification, section 2). The status of each run is in the
+README.
+
+2. Findings
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The group was chosen by the sum of all 8 beam energies, which is the
+       same for every group (the 8 beams of a group span all ports), so a
+       plane wave on beam (5, 2) gave 16 equal scores.
+     - high
+     - The plan's fix, the sum of the point's L strongest beams, still ties
+       for L of 2 or more, because the two beams of a group that share a
+       column span both rows (groups 1, 5, 9 and 13 scored alike on the same
+       plane wave). The score is the group's largest beam energy
+       (Catboat-PMI Specification, section 3.1).
+     - ``test=directed``, case plane_wave_beam: group 9 is chosen.
+   * - R2
+     - Without an eligibility rule the chosen candidate wins again, stale
+       entries of unconfigured points win, and a strong point takes all 8
+       selections.
+     - high
+     - Eligibility mask (configured point, not chosen, point below its L),
+       strict greater-than, ties to the lowest index (section 3.5).
+     - ``test=strong_weak`` (strong_weak, four_then_one) and
+       ``test=directed`` (all_zero).
+   * - R3
+     - The in-place rank-one update zeroes a phase-rotated copy of the
+       chosen candidate, so its bitmap bit and co-phase were lost.
+     - high
+     - Residuals are updated in the lower half of each coefficient bank and
+       the reported values are read from the copy in the upper half.
+     - ``test=directed``, case pol_copy.
+   * - R4
+     - Two points sharing an energy macro needed two read-modify-writes a
+       cycle in the rotation search, which stretched the report.
+     - medium
+     - Points 0 and 2 run together, then 1 and 3, one access a cycle per
+       macro.
+     - ``test=workload``: FIGURE report_cycles against 38,000.
+   * - R5
+     - The four receive-antenna values of a coefficient were never combined,
+       so a plane wave across the antennas gave a phase that depended on the
+       antenna taken.
+     - medium
+     - Receive combining by power iteration on the 4 x 4 covariance of the
+       reported candidates (section 3.6). The iteration starts on the
+       strongest antenna alone, because an equal start on every antenna is
+       orthogonal to this very case.
+     - ``test=directed``, case antenna_wave.
+   * - R6
+     - The next report's configuration beat overwrote the registers of the
+       report in progress.
+     - high
+     - Two configuration sets; each report keeps its own up to the packer.
+     - ``test=workload`` with alternating configurations.
+   * - R7
+     - With ``rst_n`` alone, the forced divide enable clocked the report
+       outputs at the core rate while the encoder ran.
+     - medium
+     - The report domain is reset on a ``rpt_clk`` edge before the enable
+       is forced, and every report output is reset and held.
+     - ``test=reset_core``: ``rst_n`` at each phase of a report beat, report
+       outputs checked on every ``clk`` edge.
+   * - R8
+     - In shift every clock gate is open, so ``rpt_clk`` is ``clk``; edges
+       1, 2 and 5 in shift would time 20 ns against 10 ns.
+     - medium
+     - Report gate SE from ``scan_en``; in shift ``rpt_clk`` is created with
+       edges 1, 2 and 3.
+     - Shift simulation through every chain; sign-off in mode shift.
+   * - R9
+     - A beam energy of 16 squared magnitudes overflowed a 32-bit word near
+       full scale.
+     - medium
+     - Each term is rounded to a multiple of 16 and added with saturation
+       at 32 bits (see C4). With the specification's scaling a term is at
+       most 2^27, so a beam energy stays within 2^31.
+     - ``test=saturation``: full-scale inputs reach 2^31 and every
+       16-bit saturation of the datapath.
+   * - R10
+     - 900 ps of logic a stage did not fit after clock-to-output, setup,
+       uncertainty and derate.
+     - high
+     - At most 780 ps of logic and wire a stage at SS.
+     - Placed timing at SS (runs/).
+   * - R11
+     - The report ports carried neither the report clock nor its phase.
+     - high
+     - Output ``rpt_phase`` (clk domain, 400 ps budget); the integration
+       notes state its use.
+     - Every bench run checks ``rpt_phase``; port budget in sign-off.
+   * - R12
+     - The limits' cell count of 100,000 lets the size check pass at
+       150,000 cells, and the limits hold no skew or insertion goal.
+     - medium
+     - Not adopted. The size is held by the lane count and the outline.
+       Skew and insertion are measured by the project's own script.
+     - Cell count at synthesis; skew and insertion script.
+   * - R13
+     - The sign-off adds the macro estimates to their own clock energy, so
+       IR is judged at about 84 mW of macros.
+     - medium
+     - Kept as the stricter reading; the feed model has two rows of sites.
+     - Static IR in sign-off.
+   * - R14
+     - No phase produced the residual energies that each running maximum
+       needs; recomputing them would break the cycle budget.
+     - medium
+     - Closed-form update ``E - |rho|^2 / Es`` with one reciprocal a
+       selection (section 3.5).
+     - Every bench run compares selections; ``test=workload`` cycles.
+   * - R15
+     - Clock gates and coarse balancing use most of the 80 ps skew budget.
+     - medium
+     - Ungated taps, SRAM pins included, get a delay matching the gates'.
+     - Skew and insertion script at every corner.
+   * - C1
+     - With L = 2, a strong beam's second polarization (0.9 times the
+       first) is zeroed by the first selection, so the point reports its
+       first polarization and a weak beam, losing the co-phasing.
+     - high
+     - A selection takes its beam in both polarizations: both candidates
+       become ineligible, one beam counts towards L, and both are reported
+       from the upper halves (section 3.5).
+     - ``test=directed``, case pol_copy.
+   * - C2
+     - While ``rst_n`` forces the divide enable, ``rpt_phase`` stays high
+       and an encoder that gates its clock with it gets core-rate edges.
+     - medium
+     - ``rpt_phase`` is held low while the enable is forced and restarts
+       with the first normal-rate edge (Catboat-PMI Interface, section 4).
+     - ``test=reset_core`` and ``test=reset_both``.
+   * - C3
+     - After a reset in mid-report the encoder, which was not reset, joins
+       the unfinished report to the next one.
+     - medium
+     - New output ``rpt_first`` on the first beat of each report; the
+       encoder discards an unfinished report when it sees it.
+     - ``test=reset_report`` and ``test=reset_core``.
+   * - C4
+     - Beam energies that are accumulated in the 32-bit memory word by
+       read-modify-write lose their low bits at every write, not once, so a
+       beam of many small terms lost to a beam of one large term.
+     - medium
+     - One rule for the model and the RTL: each term is rounded to a
+       multiple of 16 before it is added with saturation (section 3.1).
+     - Every bench run compares groups; ``test=saturation``.
