@@ -203,33 +203,85 @@ nonzero         [7]         bitmap bit, 1 when amplitude is not 0
 ----------------
 
 ``rpt_clk`` is ``clk`` through a clock gate whose enable toggles every cycle,
-so its rising edges fall on every second rising edge of ``clk``. While
-``rst_n`` is low, and for the cycles of the reset pipeline after it, the
-enable is held at 1 and ``rpt_clk`` runs at the ``clk`` rate. ``rpt_phase``
-is held low during that time. After release the divide restarts, and
-``rpt_phase`` is high again in each ``clk`` cycle ending on a rising edge
-of ``rpt_clk``.
+so its rising edges fall on every second rising edge of ``clk``.
+``rpt_phase`` is high in each ``clk`` cycle that ends on a rising edge of
+``rpt_clk``. An encoder that samples the report ports only on the ``clk``
+edges that end such a cycle never sees an edge closer than two ``clk``
+cycles to the one before, in operation or in reset.
+
+While the block is in reset the enable is held at 1, so ``rpt_clk`` runs at
+the ``clk`` rate and clocks the report domain into its reset state. The
+divide restarts after release, and ``rpt_phase`` is low while the enable is
+held.
 
 4.2 Resets
 ----------
 
-Both resets are synchronous and active low. Their effects are given in the
-following table.
+Both resets are synchronous and active low. ``rst_n`` is sampled on ``clk``
+and ``rpt_rst_n`` on ``rpt_clk``. Their effects are given in the following
+table.
 
-===============  ==============================  ===========================
-Reset            Clears                          Minimum length
-===============  ==============================  ===========================
-``rst_n``        the whole block, both domains,  8 ``clk`` cycles
-                 error count and both
-                 configuration sets
-``rpt_rst_n``    the report interface            2 ``rpt_clk`` cycles
-                 (``rpt_clk`` domain); the
-                 packer drops the rest of the
-                 report in flight
-===============  ==============================  ===========================
+=============  ====================================  =====================
+Reset          Clears                                Minimum length
+=============  ====================================  =====================
+``rst_n``      the whole block, both domains, the    5 ``clk`` cycles
+               error count and both configuration
+               sets
+``rpt_rst_n``  the report domain and the report in   1 ``rpt_clk`` cycle
+               flight
+=============  ====================================  =====================
 
-Every report output (``rpt_valid``, ``rpt_first``, ``rpt_last``,
-``rpt_data``) is reset to 0 on a ``rpt_clk`` edge before ``rpt_clk`` is
-sped up, and stays constant until release. After ``rpt_rst_n`` alone, the
-next report sent is whole and starts with ``rpt_first``; an encoder that
-sees ``rpt_first`` discards any report that it had not finished.
+A reset is held for its minimum length when it is low at that many
+consecutive rising edges of its clock. Every output resets to 0.
+
+4.3 Block reset
+---------------
+
+The sequence of the block reset is given in the following table, in which
+E0 is the first rising edge of ``clk`` that samples ``rst_n`` low and R the
+first that samples it high again.
+
+========  ================================================================
+Edge      Event
+========  ================================================================
+E2        ``est_ready`` is cleared
+E3        the control registers of the ``clk`` domain are cleared,
+          ``rpt_phase`` is low and the divide enable is held at 1
+E3 or E4  the report domain is cleared on the first ``rpt_clk`` edge after
+          E2, which is a divided edge
+E4        ``rpt_clk`` rises on every ``clk`` edge from here to R+3
+R+3       last ``rpt_clk`` edge at the ``clk`` rate, ``est_ready`` may rise
+          after it
+R+4       the ``clk`` domain leaves reset
+R+5       first divided ``rpt_clk`` edge, the report domain leaves reset,
+          ``rpt_phase`` is high in the cycle that ends here
+========  ================================================================
+
+The reset reaches the divide enable through four registers, so E4 is the
+first ``rpt_clk`` edge at the ``clk`` rate. A reset held for the five edges
+E0 to E4 clears the report domain on that edge even at power-up, when the
+divide is unknown, and every output has its reset value from E4 on.
+
+The report outputs change only on the edge that clears them, and they hold
+0 until the report domain leaves reset. A beat may still be taken on that
+edge. Everything the block holds is lost, including estimate beats taken up
+to E2.
+
+4.4 Report reset
+----------------
+
+The report reset passes through one ``rpt_clk`` register and one ``clk``
+register. F0 is the first rising edge of ``rpt_clk`` that samples
+``rpt_rst_n`` low and G the first that samples it high again. The report
+domain is cleared on the next ``rpt_clk`` edge, F1, and leaves reset on
+G+1, the ``rpt_clk`` edge after G. ``est_ready`` is low over the same span.
+The ``clk`` domain goes on working, and ``rpt_clk`` keeps its phase.
+
+The report path holds one report at a time, since the first beat of a
+report enters it only after the encoder has taken the last beat of the one
+before. A report is cut when its first beat has entered the path before G+1
+and its last beat has not been taken by F1. Its beats that were not taken by
+F1 are discarded, up to and including its last beat, even where the block
+produces that beat after G+1. The next report is sent whole and starts with
+``rpt_first``. An encoder that sees ``rpt_first`` discards any report that
+it had not finished.

@@ -236,3 +236,113 @@ Selection ``j`` updates the ``62 - 2j`` candidates that are not chosen, 32
 MACs for ``rho`` and 32 for the residual each, which gives the 440 updates.
 A selection with ``E_s = 0`` makes none. The 48 updates of the last
 selection (3,072 MACs) do not change the report (section 3.5).
+
+5. Units and Memories
+=====================
+
+Every unit is one module. The units and their place along the strip are
+given in the following table, from west to east.
+
+==================  ========================================================  ==================
+Module              Function                                                  Place
+==================  ========================================================  ==================
+``ingest``          stream parser, two configuration sets, error count        west end
+``estimate_buffer`` EB0 to EB7 and their read pipeline                        over the EB pairs
+``sequencer``       phase control and addresses of rotation, projection,      beside the array
+                    DFT and copy
+``twiddle_rom``     the 16 twiddles ``W[k]``                                  beside the array
+``mac_array``       ``LANES`` complex MAC lanes (``mac_lane``)                over the CB pairs
+``coef_bank``       one CB macro with its channel registers, eight copies     in each CB channel
+``rotation_search`` beam energy terms, ES read-modify-writes, group choice    east of the array
+``energy_buffer``   ES0 and ES1                                               east end
+``pursuit``         candidate energies, running maximum, reciprocal,          east of the array
+                    residual update, selections
+``combiner``        covariance, power iteration, combined coefficients,       east of the array
+                    FD bases
+``quantizer``       amplitude, phase and strongest coefficient                east end
+``packer``          report beats in the ``clk`` domain                        east end
+``report_if``       output stage in the ``rpt_clk`` domain                    east edge
+``report_clock``    divide-by-two enable, report clock gate, ``rpt_phase``    east end
+``reset_pipe``      reset sampling and distribution                           along the strip
+==================  ========================================================  ==================
+
+The 18 macros are the kit's single-port ``fakeram_256x64`` (16.72 x 42.0
+um) and ``fakeram7_256x32`` (8.36 x 42.0 um), each behind a wrapper that
+holds it idle while ``scan_en`` is high. Their contents are given in the
+following table.
+
+=========  ================  ===================================================
+Macros     Kind              Contents
+=========  ================  ===================================================
+EB0-EB7    fakeram_256x64    estimates of point p, polarization q in EB(2p+q),
+                             address ``16 sb + 4 a + port_pair``
+CB0-CB7    fakeram_256x64    projected coefficients, then the DFT taps of
+                             point p, polarization q in CB(2p+q): residuals in
+                             the lower half at ``16 b + 4 a + tau div 2``, the
+                             unchanged copy in the upper half
+ES0, ES1   fakeram7_256x32   beam energies of points 0 and 1 (ES0) and 2 and 3
+                             (ES1) at ``{p mod 2, g, b}``; after the pursuit,
+                             ES0 holds ``z_r[tau]`` at ``8 r + tau``
+=========  ================  ===================================================
+
+Each macro makes at most one access a cycle. Its read data appears 218 ps
+after the clock in the kit's typical-only Liberty, and it needs 50 ps of
+setup and hold on every input. Every macro input is driven by a register in
+the macro's pin channel, and read data is captured by a register in the same
+channel before any logic. Figures that rest on these views are estimates.
+
+6. Clocks, Resets and Modes
+===========================
+
+``clk`` (1,017.25 ps) enters at the middle of the north edge. ``rpt_clk``
+(2,034.5 ps) is ``clk`` through one kit clock gate whose enable toggles
+every cycle, so both clocks share the tree's root and their rising edges
+coincide. Every path between the two domains is an ordinary single-cycle
+``clk`` path, and the design has no asynchronous input and no exception
+between the clocks. The resets and ``rpt_phase`` are given in the interface
+document (Catboat-PMI Interface, section 4).
+
+Clock gates are instantiated through ``clock_gate``, one for each MAC lane
+and one each for the rotation search, the pursuit table, the quantizer, the
+packer and the ingest data registers, besides the report clock gate. Their
+test enable is ``scan_en``. The modes are given in the following table.
+
+=======  ==========  ===================  ======================================
+Mode     ``scan_en``  Clocks               Notes
+=======  ==========  ===================  ======================================
+func     0           clk 1,017.25 ps,     ``rpt_clk`` from edges 1, 2 and 5 of
+                     rpt_clk 2,034.5 ps   ``clk``
+shift    1           every clock 10 ns    every gate open, so ``rpt_clk`` is
+                                          ``clk`` (edges 1, 2 and 3)
+=======  ==========  ===================  ======================================
+
+The flow replaces every flip-flop by the scan flip-flop ``SDFHx1``, whose
+only output is QN, so the chains invert. It stitches 16 chains by location
+along the strip, and no chain mixes ``clk`` and ``rpt_clk`` flip-flops.
+
+7. Timing Budget
+================
+
+Setup is signed off at the SS corner (0.63 V, 100 C) with 5% OCV and 30 ps
+of setup uncertainty, and hold at SS and FF with 8 ps. A register-to-register
+stage has the budget given in the following table.
+
+=====================================  ==========
+Item                                   ps
+=====================================  ==========
+Period                                 1,017
+Setup uncertainty                      -30
+Clock to QN of SDFHx1, derated         -89
+Setup of SDFHx1                        -30
+Clock OCV on unshared branches         -10
+Logic and wire, derated                858
+Logic and wire at SS, 858 / 1.05       817
+Design limit (5% kept for placement)   780
+=====================================  ==========
+
+The RTL therefore holds every stage to at most 780 ps of logic and wire at
+SS. A 16 x 16 multiplier takes two stages, SRAM inputs come straight from
+registers and read data is registered before any logic, and a bus between
+the far ends of the strip gets a register every 150 um at most. The
+coefficient update loop has a fixed latency of 8 cycles from read address to
+write, and the running maximum compares and selects in one cycle.
