@@ -483,8 +483,8 @@ module combiner
       end
     end
 
-    // Lanes 0 and 1 in the power iteration: row 2 cycle / 4 of lane 0,
-    // row 2 (cycle - 2) / 4 + 1 of lane 1
+    // Lanes 0 and 1 in the power iteration, rows 0 and 2 on lane 0 and rows
+    // 1 and 3 on lane 1
     if (iterating) begin
       if (iterate_cycle < 5'd8) begin
         op_0.valid = 1'b1;
@@ -799,7 +799,7 @@ module combiner
     end
   end
 
-  // bitlen(mu) from the lengths of the parts of w; zero when w is all zero
+  // Bit length of mu
   always_ff @(posedge clk) begin
     length_re <= magnitude_length(value_re);
     length_im <= magnitude_length(value_im);

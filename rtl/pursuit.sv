@@ -31,11 +31,11 @@ module pursuit
   // --------------------------------------------------------------------------
   // Job schedule
   // --------------------------------------------------------------------------
-  // A job is issued at a frame boundary and every later step sits at a fixed
-  // age, in cycles from the start of that frame. Read and write commands are
-  // formed at the ages below and reach the bank two cycles later; read data
-  // is back in the stream registers six cycles after the command is formed.
-  // Lane operations are formed one cycle before the lane takes them.
+  // A job is issued at a frame boundary, and every later step of it sits at
+  // a fixed age, counted in cycles from the start of that frame. Commands are
+  // formed at the ages below and reach the bank two cycles later. Read data
+  // is in the stream registers six cycles after its command is formed, and
+  // a lane takes an operation one cycle after it is formed.
   localparam int FRAME   = 16;
   localparam int HISTORY = 5;
 
@@ -51,10 +51,11 @@ module pursuit
   localparam age_t OPERATE_A   = 7'd6;
   localparam age_t RESULT      = 7'd29;
 
-  // Gain and energy drop of an update job: four multiplier steps for g,
-  // eight for g.re rho.re + g.im rho.im. rho is read up to age 43, as the
-  // next job's rho arrives at age 44. The sum of a step is complete three
-  // cycles after the step, and is resolved in two or three more.
+  // Gain and energy drop of an update job, with four multiplier steps for g
+  // and eight for g.re rho.re + g.im rho.im. rho is read up to age 43 and is
+  // replaced by the next job's at the end of age 45. The sum of a step is
+  // complete three cycles after the step and is resolved in two or three
+  // more.
   localparam age_t GAIN_STEPS  = 7'd30;
   localparam age_t GAIN_RE     = 7'd35;
   localparam age_t DOT_STEPS   = 7'd36;
@@ -562,7 +563,7 @@ module pursuit
   // tail as their slot leaves the head, so an energy pass, a scan and an update
   // pass each take the table once round. Each stage holds the complement of
   // the stage behind it, which suits the kit's QN-only flip-flop and leaves
-  // the shift path without inverters; the head holds the true value.
+  // the shift path without inverters. The head holds the true value.
   logic        table_clk;
   logic [36:0] energy_table [CANDIDATES];
   logic [36:0] insert_value;
@@ -1038,11 +1039,11 @@ module pursuit
   // Gain and energy drop
   // ==========================================================================
   // One 20 x 10 multiplier takes each product in two steps, the lower and
-  // upper half of the narrow factor. Step 0 to 3 form g.re and g.im from rho'
-  // and r; step 8 to 15 form g.re rho.re + g.im rho.im with rho split at bit
-  // 19 and g at bit 9, the lower halves unsigned. Products and their sum stay
-  // in carry-save form, so no stage holds a long carry chain, and the sum is
-  // resolved in pieces of 19 bits.
+  // upper half of the narrow factor. Steps 0 to 3 form g.re and g.im from
+  // rho' and r. Steps 8 to 15 form g.re rho.re + g.im rho.im, with rho split
+  // at bit 19 and g at bit 9 and the lower halves unsigned. Products and
+  // their sum stay in carry-save form, so that no stage holds a long carry
+  // chain, and the sum is resolved in pieces of 19 bits.
   typedef struct packed {
     logic       valid;
     logic [3:0] step;
@@ -1327,8 +1328,9 @@ module pursuit
   // ==========================================================================
   // Residual update
   // ==========================================================================
-  // Read data and product meet here four cycles after the read; three
-  // holding stages keep the read-to-write latency at the fixed eight cycles
+  // Read data and product meet here four cycles after the read reaches the
+  // bank. Three holding stages keep the read-to-write latency at the fixed
+  // eight cycles.
   logic [63:0] residual_new;
   logic [63:0] residual_hold [3];
 

@@ -75,9 +75,7 @@ module rotation_search
   endfunction
 
   function automatic logic [PW-1:0] prefix_add(input logic [PW-1:0] x, input logic [PW-1:0] y, input logic carry_in);
-    logic [PW-1:0] carries;
-    carries = prefix_carries(x, y, carry_in);
-    return x ^ y ^ {carries[PW-2:0], carry_in};
+    return x ^ y ^ PW'({prefix_carries(x, y, carry_in), carry_in});
   endfunction
 
   // x > y for unsigned words, from the borrow of y - x
@@ -289,15 +287,19 @@ module rotation_search
   end
 
   logic [29:0] earlier_terms;
+  logic [29:0] first_term;
+  logic [29:0] second_term;
   logic [29:0] terms_sum;
-  logic [29:0] terms_carry;
+  logic [28:0] terms_majority;
 
-  assign earlier_terms = second_c ? terms_d : 30'd0;
-  assign terms_sum     = 30'(term_c[0]) ^ 30'(term_c[1]) ^ earlier_terms;
-  assign terms_carry   = {(30'(term_c[0]) & 30'(term_c[1])) | (30'(term_c[0]) & earlier_terms) | (30'(term_c[1]) & earlier_terms), 1'b0};
+  assign earlier_terms  = second_c ? terms_d : 30'd0;
+  assign first_term     = 30'(term_c[0]);
+  assign second_term    = 30'(term_c[1]);
+  assign terms_sum      = first_term ^ second_term ^ earlier_terms;
+  assign terms_majority = (first_term[28:0] & second_term[28:0]) | (first_term[28:0] & earlier_terms[28:0]) | (second_term[28:0] & earlier_terms[28:0]);
 
   always_ff @(posedge gated_clk) begin
-    terms_d  <= 30'(prefix_add(PW'(terms_sum), PW'(terms_carry), 1'b0));
+    terms_d  <= 30'(prefix_add(PW'(terms_sum), PW'({terms_majority, 1'b0}), 1'b0));
     second_d <= second_c;
     tag_d    <= tag_c;
   end
