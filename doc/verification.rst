@@ -1,0 +1,199 @@
+.. ==========================================================================
+.. verification.rst   Top-level testbench, runs and results
+.. ==========================================================================
+
+==========================
+Catboat-PMI Verification
+==========================
+
+1. Testbench
+============
+
+The top-level testbench ``catboat_pmi_tb`` drives the ports of
+``catboat_pmi`` and compares every report beat with the vectors of the
+reference model (Catboat-PMI Test Vectors). It is written from the interface
+document (Catboat-PMI Interface) and does not look inside the block.
+
+The bench drives its inputs a tenth of a ``clk`` period after each rising
+edge and samples every port half a period after it. A beat is transferred on
+an edge when valid and ready were both high in the cycle before it. The bench
+stands for the UCI encoder. It takes report beats only on the ``clk`` edges
+that end a cycle with ``rpt_phase`` high, and it changes ``rpt_ready`` and
+``rpt_rst_n`` only in the cycle after such an edge, which keeps them within
+their 1,000 ps budget. The scan inputs are held at 0.
+
+The estimate stream is sent with random gaps and each beat is held until it
+is taken. While ``est_valid`` is low, ``est_type`` and ``est_data`` carry
+random values. Every case starts after a block reset of 16 cycles, except in
+the chained runs, which join the clean one-point cases (smallest,
+plane_wave_beam, pol_copy and antenna_wave) without a reset between them. A
+case is clean when it ends idle with no error counted, which the bench checks
+from its vectors before it joins it.
+
+After a block reset in mid-traffic the stream restarts at the configuration
+beat of the report in flight (``marks.hex``), or at the start of its case
+when that report carries an error count. The stimulus comes from a fixed
+xorshift generator, so every simulator sees the same stream (``+seed=N``
+gives another). A watchdog ends a run with BENCH FAIL when no beat moves on
+either stream for ``200,000 / LANES + 20,000`` cycles.
+
+The bench is built and run from the project root as follows. The sign-off
+adds ``+period_ns=1.01725`` to every run and supplies its own macro and
+clock-gate models.
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -Irtl --top-module catboat_pmi_tb \
+       rtl/catboat_pmi_pkg.sv rtl/*.sv tb/models/fakeram_256x64.sv \
+       tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+       tb/catboat_pmi_tb.sv -Mdir BUILD_FOLDER
+   BUILD_FOLDER/Vcatboat_pmi_tb +test=workload +period_ns=1.01725
+
+2. Runs
+=======
+
+The runs are given in the following table. Each is named by its plusargs.
+
+=======================  ======================================  ================================
+Run                      Cases and stimulus                      Covers
+=======================  ======================================  ================================
+``test=workload``        workload, both streams ready 90% of     sustained throughput, and two
+                         the cycles, reports back to back        configuration sets in flight
+                                                                 (specification, section 4)
+``test=sizes``           smallest and largest, 95% on both       S of 1 and of 8, report length
+                         streams                                 (interface, section 3.1)
+``test=malformed``       malformed, then a chain of 3 reports    collection rules and error count
+                         with 300 and 200 dropped beats of the   (interface, section 2.4), its
+                         four kinds ahead of the first and       saturation at 255 and clearing
+                         third, 95% on both streams
+``test=saturation``      saturation, 95% on both streams         every 16-bit saturation and the
+                                                                 32-bit beam energy
+``test=directed``        plane_wave_beam, pol_copy,              group choice, polarization copy,
+                         antenna_wave and all_zero, 95% on       receive combining, zero channel
+                         both streams
+``test=strong_weak``     strong_weak and four_then_one, 95%      eligibility and per-point limits
+                         on both streams                         of the pursuit
+``test=backpressure``    chain of 4 reports, est_valid low for   no beat lost or repeated, beats
+                         3,000 and 2,000 cycles, a beat held     held while not ready
+                         for 3,000 and 2,000 cycles,
+                         ``rpt_ready`` toggling and high in one
+                         ``rpt_clk`` cycle of 16
+``test=reset_core``      chain of 8 reports, ``rst_n`` for 5     block reset sequence and report
+                         cycles with E0 from 5 edges before to   outputs on every edge
+                         1 edge after a beat transfer, an        (interface, section 4.3)
+                         estimate beat in the first cycle
+                         after release
+``test=reset_report``    chain of 16 reports, ``rpt_rst_n`` for  report reset (interface,
+                         1 ``rpt_clk`` cycle (once for 3) with   section 4.4)
+                         F0 from 2 cycles before to 1 after a
+                         middle beat transfer, on a first and a
+                         last beat, and between reports
+``test=reset_both``      chain of 12 reports, each reset alone   resets at their minimum lengths
+                         and both together at random cycles of   from a random state
+                         random traffic, an estimate beat in
+                         the first cycle after each release
+=======================  ======================================  ================================
+
+The reset offsets are counted in ``clk`` edges from the edge T on which the
+beat is taken. With E0 from T - 5 to T + 1, the report domain is cleared on
+T - 2, T, T + 2 or T + 4, so both a beat taken on the clearing edge and a
+beat cleared while held are seen. With F0 from T - 4 to T + 2, F1 falls
+before, on and after T.
+
+3. Checks
+=========
+
+The checks in the following table are made in every run, in every cycle in
+which the interface defines the value. E, R, F and G are the edges of the
+interface document, section 4.
+
+======================  ====================================================
+Check                   Rule
+======================  ====================================================
+Report beats            Every beat taken equals the next line of ``out.hex``
+                        in ``rpt_first``, ``rpt_last`` and ``rpt_data``. A
+                        beat beyond the vectors fails, and a run passes only
+                        when every input beat and report beat has moved.
+Report hold             ``rpt_valid``, ``rpt_first``, ``rpt_last`` and
+                        ``rpt_data`` hold across an ``rpt_clk`` edge on which
+                        ``rpt_valid`` is high and ``rpt_ready`` low.
+Report edges            The report outputs change only on the ``clk`` edges
+                        that end a cycle with ``rpt_phase`` high. In the
+                        block reset they change only on the divided edges up
+                        to the one that clears them.
+``rpt_phase``           High in every second cycle in operation. After E0 it
+                        keeps its phase until E3 and is low from E3. It is
+                        low after R until the cycle that ends on R + 5, in
+                        which it is high.
+Block reset             ``est_ready`` is low from E2 up to R + 3. The report
+                        outputs are 0 from the first divided edge after E2
+                        (E4 at power-up) until R + 5.
+Report reset            The report outputs are 0 from F1 until G + 1, and
+                        ``est_ready`` is low in every cycle that begins on an
+                        ``rpt_clk`` edge from F1 to G. Beats taken up to F1
+                        are checked as usual.
+Report after a reset    The first beat after F1 has ``rpt_first`` set. When
+                        beats of the report in flight were taken, the next
+                        report follows whole. When none were, either that
+                        report or the next one follows whole.
+Stable outputs          No output changes between ``clk`` edges, and
+                        ``est_ready`` does not follow the estimate inputs
+                        within a cycle.
+Idle                    ``est_ready`` is high 200 cycles after every report
+                        of a case has been sent.
+======================  ====================================================
+
+4. Figures
+==========
+
+The workload run prints the figures given in the following table.
+
+=================  =========================================================
+Figure             Meaning
+=================  =========================================================
+``report_cycles``  mean number of ``clk`` cycles between the ``rpt_first``
+                   transfers of reports 1 and 3 of the workload, which
+                   covers one report of each configuration set in sustained
+                   operation
+``lanes``          ``LANES`` of the package
+=================  =========================================================
+
+5. Results
+==========
+
+The results on the RTL of this checkout are given in the following table.
+The times are Verilator's own on one core.
+
+======================  =========  =======  ======
+Run                     Cycles     Seconds  Result
+======================  =========  =======  ======
+``test=workload``       126,808    3.9      pass
+``test=sizes``          40,810     1.0      pass
+``test=malformed``      16,090     0.3      pass
+``test=saturation``     32,756     0.7      pass
+``test=directed``       37,246     1.2      pass
+``test=strong_weak``    73,124     1.4      pass
+``test=backpressure``   34,956     0.7      pass
+``test=reset_core``     108,838    2.7      pass
+``test=reset_report``   114,316    3.0      pass
+``test=reset_both``     99,963     2.8      pass
+Total                   684,899    17.8
+======================  =========  =======  ======
+
+The workload gives ``report_cycles`` 31,335 at 4 lanes.
+
+6. Limits
+=========
+
+The following are not checked, each for the reason given.
+
+- ``scan_out`` is not checked, because its value with ``scan_en`` low is not
+  defined and the netlist connects it to the chains.
+- ``est_ready`` may be high in the cycles after E0 and E1. The interface
+  clears it on E2 and lets the beats taken up to E2 be lost.
+- ``est_ready`` is not checked between F0 and F1 nor in the cycle that ends
+  on G + 1, since the interface gives the span of the report reset in
+  ``rpt_clk`` edges only.
+- The transfer of a report from ``clk`` to ``rpt_clk`` inside the block is
+  not visible at the ports, so the report reset is placed on the ``rpt_clk``
+  edges around a beat transfer instead of on each cycle of that transfer.

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh   Landing checks: vectors, sign-off front, flow to placement
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "==== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "ci: $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Vectors current
+vectors_current() {
+  python3 tests/gen_cases.py >/dev/null && git diff --exit-code --stat -- tests/cases
+}
+
+# Sign-off front groups
+signoff_front() {
+  signoff run signoff/catboat_pmi.toml --only "${SIGNOFF_FRONT:-lock,design,bench,mutants}"
+}
+
+step vectors        vectors_current
+step signoff_front  signoff_front
+step flow           make ci-flow
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
