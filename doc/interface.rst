@@ -129,7 +129,7 @@ When a report is complete, the error count is copied into its configuration
 set and cleared. The report header returns the copy, so a drop is reported
 with the first report completed after it.
 
-``est_ready`` is low while either reset is active. It is also low while the
+``est_ready`` is low while either reset is active, from the cycles given in section 4. It is also low while the
 estimate buffers still hold the previous complete report (until that
 report's projection ends) or no configuration set is free. The number of
 cycles that ``est_ready`` stays low is not specified, and the outcome of a

@@ -80,9 +80,11 @@ Run                      Cases and stimulus                      Covers
                          ``rpt_clk`` cycle of 16
 ``test=reset_core``      chain of 8 reports, ``rst_n`` for 5     block reset sequence and report
                          cycles with E0 from 5 edges before to   outputs on every edge
-                         1 edge after a beat transfer, an        (interface, section 4.3)
-                         estimate beat in the first cycle
-                         after release
+                         1 edge after a beat transfer, an        (interface, section 4.3), and
+                         estimate beat in the first cycle        the error count and collection
+                         after release, then malformed reset     state cleared by the reset
+                         twice with errors counted and a
+                         collection open
 ``test=reset_report``    chain of 16 reports, ``rpt_rst_n`` for  report reset (interface,
                          1 ``rpt_clk`` cycle (once for 3) with   section 4.4)
                          F0 from 2 cycles before to 1 after a
@@ -162,22 +164,22 @@ Figure             Meaning
 ==========
 
 The results on the RTL of this checkout are given in the following table.
-The times are Verilator's own on one core.
+The times are Verilator's own, with four runs side by side.
 
 ======================  =========  =======  ======
 Run                     Cycles     Seconds  Result
 ======================  =========  =======  ======
-``test=workload``       126,808    3.9      pass
-``test=sizes``          40,810     1.0      pass
-``test=malformed``      16,090     0.3      pass
-``test=saturation``     32,756     0.7      pass
-``test=directed``       37,246     1.2      pass
-``test=strong_weak``    73,124     1.4      pass
-``test=backpressure``   34,956     0.7      pass
-``test=reset_core``     108,838    2.7      pass
-``test=reset_report``   114,316    3.0      pass
-``test=reset_both``     99,963     2.8      pass
-Total                   684,899    17.8
+``test=workload``       126,808    4.1      pass
+``test=sizes``          40,810     1.2      pass
+``test=malformed``      38,002     1.1      pass
+``test=saturation``     32,756     1.2      pass
+``test=directed``       37,246     1.3      pass
+``test=strong_weak``    73,124     2.5      pass
+``test=backpressure``   34,956     0.8      pass
+``test=reset_core``     129,187    3.6      pass
+``test=reset_report``   114,316    3.8      pass
+``test=reset_both``     99,963     3.3      pass
+Total                   727,168    23.0
 ======================  =========  =======  ======
 
 The workload gives ``report_cycles`` 31,335 at 4 lanes.

@@ -1,0 +1,87 @@
+# ============================================================================
+# synth.tcl   Synthesis to the kit's LVT and RVT cells
+# ============================================================================
+
+yosys -import
+source flow/libraries.tcl
+
+set top      catboat_pmi
+set netlist  $::env(SYNTH_NETLIST)
+set reports  $::env(REPORT_DIR)
+set period   $::env(CLOCK_PERIOD_PS)
+
+# Delay target of the stage budget (780 ps), less a margin for wire
+set abc_delay 700
+
+# ----------------------------------------------------------------------------
+# Cells and RTL
+# ----------------------------------------------------------------------------
+# Kit cells and macros are black boxes, so the RTL's clock gates and SRAM
+# macros stay as instantiated.
+read_liberty -overwrite -setattr liberty_cell -lib {*}$slow_libs {*}$macro_libs
+
+read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# ----------------------------------------------------------------------------
+# Generic synthesis
+# ----------------------------------------------------------------------------
+# Adders stay off the kit's full-adder cells and are built as Kogge-Stone
+# prefix trees. The generic map gives ripple chains that ABC does not
+# restructure, and a 32-bit add then took about 1,050 ps at SS.
+synth -flatten -top $top -run :fine
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+synth -flatten -top $top -noabc -run fine:
+chformal -remove
+
+# Register names survive into the netlist for the equivalence proof.
+splitnets
+yosys rename -wire t:*DFF*
+opt -purge
+
+# ----------------------------------------------------------------------------
+# Flip-flops
+# ----------------------------------------------------------------------------
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+
+dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
+opt
+
+# ----------------------------------------------------------------------------
+# Logic mapping for delay
+# ----------------------------------------------------------------------------
+setundef -zero
+
+set constraints $reports/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $handle "set_load 3.9"
+close $handle
+
+set liberty_args {}
+foreach lib $slow_libs {
+  lappend liberty_args -liberty $lib
+}
+
+set macro_args {}
+foreach lib $macro_libs {
+  lappend macro_args -liberty $lib
+}
+
+abc -D $abc_delay {*}$liberty_args {*}$dont_use_args -constr $constraints
+
+# ----------------------------------------------------------------------------
+# Clean-up and netlist
+# ----------------------------------------------------------------------------
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+tee -o $reports/synth_check.txt check -mapped -assert
+tee -o $reports/synth_stat.txt stat {*}$liberty_args {*}$macro_args
+
+write_verilog -noexpr -noattr -nohex -nodec $netlist
