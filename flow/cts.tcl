@@ -1,0 +1,590 @@
+# ============================================================================
+# cts.tcl   Clock trunk, leaf clusters, SRAM taps and timing repair
+# ============================================================================
+
+source flow/libraries.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+# ----------------------------------------------------------------------------
+# Corners, database and constraints
+# ----------------------------------------------------------------------------
+# SLVT joins here, for timing repair only.
+set repair_libs [concat $slow_libs [string map {_LVT_ _SLVT_} [lsearch -all -inline $slow_libs *_LVT_*]]]
+set corner_libs [dict create \
+  slow [concat $repair_libs $macro_libs] \
+  fast [concat [string map {_SS_ _FF_} $repair_libs] $macro_libs]]
+
+define_corners {*}[dict keys $corner_libs]
+dict for {corner libs} $corner_libs {
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $::env(PLACED_DB)
+if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
+  read_lef [string map {_L_ _SL_} [lindex $cell_lefs 0]]
+}
+
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+
+set dont_use {}
+foreach pattern $dont_use_cells {
+  lappend dont_use {*}[get_lib_cells -quiet */$pattern]
+}
+set_dont_use $dont_use
+
+set block   [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Clock wires, buffers and measures
+# ----------------------------------------------------------------------------
+# The platform's clock wire is 51 ohm/um; the tree is routed on M5 at 19.
+set_wire_rc -clock -layer M5
+
+set tree_buffer BUFx12_ASAP7_75t_L
+set gate_cell   ICGx4_ASAP7_75t_L
+
+# A new clock buffer on a legal row, its output on a net of its own name
+proc clock_buffer {name x y input {master BUFx12_ASAP7_75t_L}} {
+  set block [ord::get_db_block]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set site  [ord::microns_to_dbu 0.054]
+  set xdbu  [ord::microns_to_dbu $x]
+  set ydbu  [ord::microns_to_dbu $y]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$ydbu >= [$box yMin] && $ydbu < [$box yMax]} {
+      set xdbu [expr {[$box xMin] + (($xdbu - [$box xMin]) / $site) * $site}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $xdbu [$box yMin]
+      break
+    }
+  }
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  [$inst findITerm A] connect $input
+  return $inst
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [pin_point $iterm]
+    }
+  }
+}
+
+proc pin_x {iterm} {
+  return [lindex [pin_point $iterm] 0]
+}
+
+# Register clock pins below a net, through the tree's buffers and clock
+# gates. A buffer without an output net is skipped.
+proc tree_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output ""
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+    }
+    if {$output eq ""} {
+      lappend leaves $iterm
+    } elseif {$output ne "NULL"} {
+      lappend leaves {*}[tree_leaves $output]
+    }
+  }
+  return $leaves
+}
+
+# Mean, least and greatest late arrival of a set of clock pins, in ps
+proc arrivals {iterms} {
+  set times {}
+  foreach iterm $iterms {
+    lappend times [get_property [get_pins [$iterm getName]] arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# ----------------------------------------------------------------------------
+# Sinks of the core clock
+# ----------------------------------------------------------------------------
+set clock_port [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]
+set clock_net  [[$block findBTerm $clock_port] getNet]
+
+set sram_pins {}
+set gate_pins {}
+set free_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    lappend sram_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gate_pins $iterm
+  } else {
+    lappend free_pins $iterm
+  }
+}
+puts [format "Sinks of %s: %d registers, %d clock gates, %d SRAMs" \
+  $clock_port [llength $free_pins] [llength $gate_pins] [llength $sram_pins]]
+
+# The SRAMs are hung on the register tree once it is built. Left on the net,
+# they would be balanced as ordinary sinks, which puts them behind their
+# channel registers and costs hold buffers on every SRAM input.
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Trunk along the logic band
+# ----------------------------------------------------------------------------
+# The root sits under the clock pin and drives four taps on one wire along
+# the strip, at an eighth, three eighths, five eighths and seven eighths of
+# its length. A binary trunk would cost a second stage on the longest wire.
+# The two inner taps come early by the wire to the outer ones and are padded
+# below.
+set core       [$block getCoreArea]
+set core_west  [ord::dbu_to_microns [$core xMin]]
+set core_width [ord::dbu_to_microns [$core dx]]
+set macro_top  0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+  }
+}
+set macro_top [ord::dbu_to_microns $macro_top]
+set trunk_y   [expr {($macro_top + [ord::dbu_to_microns [$core yMax]]) / 2}]
+
+set tap_count    4
+set trunk_buffer BUFx24_ASAP7_75t_L
+
+set root [clock_buffer clk_trunk_root [expr {$core_west + $core_width / 2}] $trunk_y $clock_net $trunk_buffer]
+set taps {}
+for {set i 0} {$i < $tap_count} {incr i} {
+  set x [expr {$core_west + ($i + 0.5) * $core_width / $tap_count}]
+  lappend taps [clock_buffer clk_trunk_tap_$i $x $trunk_y [output_net $root] $trunk_buffer]
+}
+
+# The trunk's wires are twice as wide and twice as far apart, which halves
+# their resistance once routed; the estimate here does not see it.
+create_ndr -name clock_trunk -width {M1:M9 *2} -spacing {M1:M9 *2}
+foreach buffer [concat [list $root] $taps] {
+  assign_ndr -ndr clock_trunk -net [[output_net $buffer] getName]
+}
+
+# The tap that serves a point of the strip
+proc tap_at {x} {
+  set count [llength $::taps]
+  set index [expr {int(($x - $::core_west) / ($::core_width / $count))}]
+  return [lindex $::taps [expr {max(0, min($count - 1, $index))}]]
+}
+
+# ----------------------------------------------------------------------------
+# Leaf clusters
+# ----------------------------------------------------------------------------
+# Registers are split in halves across their longer side until a cluster
+# holds at most leaf_size clock pins within leaf_span um of half perimeter.
+# An ungated cluster gets a buffer at its centre. A gated cluster gets its
+# own copy of its clock gate there instead, with the gate's enable and scan
+# enable, so that every register sees the same stages and the gate's delay
+# stands in the place of a buffer's. A gate drives fewer registers than a
+# buffer, since its slew degrades faster with load.
+set leaf_size      36
+set gate_leaf_size 24
+set leaf_span      30.0
+set leaf_count     0
+
+proc split_points {points limit span} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $limit && ($dx + $dy <= $span || [llength $points] == 1)} {
+    return [list $points]
+  }
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $points]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_points [lrange $sorted 0 $half-1] $limit $span] \
+                 [split_points [lrange $sorted $half end] $limit $span]]
+}
+
+proc centre {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+               [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc clusters {sinks size} {
+  set points [lmap iterm $sinks {concat [pin_point $iterm] [list $iterm]}]
+  return [split_points $points $size $::leaf_span]
+}
+
+# Leaf drivers by tap: {x y input_pin}
+set leaf_inputs [dict create]
+
+foreach cluster [clusters $free_pins $leaf_size] {
+  lassign [centre $cluster] x y
+  set leaf [clock_buffer clk_leaf_[incr leaf_count] $x $y [output_net [tap_at $x]]]
+  foreach point $cluster {
+    move_pin [lindex $point 2] [output_net $leaf]
+  }
+  dict lappend leaf_inputs [[tap_at $x] getName] [list $x $y [$leaf findITerm A]]
+}
+
+# A gate whose output carries a clock of the constraints (the report clock)
+# stays whole: it hangs on its tap and drives its registers itself, through
+# leaf buffers only where they are too many for it.
+set source_gates {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set iterm [sta::sta_to_db_pin $source]
+    if {$iterm ne "NULL"} {
+      lappend source_gates [$iterm getInst]
+    }
+  }
+}
+
+set gate_master [[ord::get_db] findMaster $gate_cell]
+set whole_gates {}
+set gate_copies 0
+foreach gate_pin $gate_pins {
+  set gate  [$gate_pin getInst]
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [lsearch -all -inline -not -exact [$gated getITerms] [$gate findITerm GCLK]]
+  foreach sink $sinks {
+    if {![[[$sink getInst] getMaster] isSequential]} {
+      error "[[$sink getInst] getName] behind clock gate [$gate getName] is no register"
+    }
+  }
+  $gate swapMaster $gate_master
+
+  if {[lsearch -exact $source_gates $gate] >= 0} {
+    set x [pin_x $gate_pin]
+    move_pin $gate_pin [output_net [tap_at $x]]
+    if {[llength $sinks] > 3 * $gate_leaf_size} {
+      foreach cluster [clusters $sinks $leaf_size] {
+        set leaf [clock_buffer clk_leaf_[incr leaf_count] {*}[centre $cluster] $gated]
+        foreach point $cluster {
+          move_pin [lindex $point 2] [output_net $leaf]
+        }
+      }
+    }
+    lappend whole_gates $gate
+    continue
+  }
+
+  set enable   [[$gate findITerm ENA] getNet]
+  set test     [[$gate findITerm SE] getNet]
+  set original 1
+  foreach cluster [clusters $sinks $gate_leaf_size] {
+    lassign [centre $cluster] x y
+    if {$original} {
+      set copy $gate
+      set net  $gated
+      set original 0
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy_[incr gate_copies]"]
+      set net  [odb::dbNet_create $block "[$gated getName]_copy_$gate_copies"]
+      $net setSigType CLOCK
+      [$copy findITerm ENA]  connect $enable
+      [$copy findITerm SE]   connect $test
+      [$copy findITerm GCLK] connect $net
+    }
+    $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $copy setPlacementStatus PLACED
+    foreach point $cluster {
+      move_pin [lindex $point 2] $net
+    }
+    set input [$copy findITerm CLK]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [output_net [tap_at $x]]
+    dict lappend leaf_inputs [[tap_at $x] getName] [list $x $y $input]
+  }
+}
+puts "Leaf buffers $leaf_count, clock gate copies $gate_copies"
+
+# ----------------------------------------------------------------------------
+# Mid buffers
+# ----------------------------------------------------------------------------
+# Each tap drives mid buffers, each of which drives at most mid_fanout leaf
+# drivers within mid_span um.
+set mid_fanout 10
+set mid_span   50.0
+set mid_count  0
+set mids       {}
+dict for {tap inputs} $leaf_inputs {
+  foreach group [split_points $inputs $mid_fanout $mid_span] {
+    set feed [output_net [$block findInst $tap]]
+    set mid  [clock_buffer clk_mid_[incr mid_count] {*}[centre $group] $feed]
+    foreach point $group {
+      move_pin [lindex $point 2] [output_net $mid]
+    }
+    lappend mids $mid
+  }
+}
+puts "Mid buffers $mid_count"
+
+# ----------------------------------------------------------------------------
+# SRAM taps down the pin channels
+# ----------------------------------------------------------------------------
+# The two SRAMs of a pair face one channel. Each channel gets a buffer chain
+# from its trunk tap, long enough to clock the pair a little
+# ahead of the channel registers, so that hold on the SRAM inputs needs
+# fewer buffers. The first buffer of each chain goes in before the balance,
+# which then sees the trunk's final load; the chains grow after it.
+set sram_lead 20.0
+
+set channels {}
+foreach iterm [lsort -command {apply {{a b} {expr {[pin_x $a] < [pin_x $b] ? -1 : 1}}}} $sram_pins] {
+  if {[llength $channels] && [pin_x $iterm] - [pin_x [lindex $channels end end]] < 20.0} {
+    lset channels end [concat [lindex $channels end] [list $iterm]]
+  } else {
+    lappend channels [list $iterm]
+  }
+}
+
+# Registers on the SRAMs' pins, directly or through a short buffer chain
+proc channel_registers {sram_pins} {
+  set registers {}
+  set seen      {}
+  set nets      {}
+  foreach pin $sram_pins {
+    foreach iterm [[$pin getInst] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        lappend nets $net
+      }
+    }
+  }
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach other [$net getITerms] {
+        set inst   [$other getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [lsearch -exact $seen $inst] >= 0} {
+          continue
+        }
+        lappend seen $inst
+        if {[$master isSequential]} {
+          lappend registers [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          foreach pin [$inst getITerms] {
+            set far [$pin getNet]
+            if {$far ne "NULL" && $far ne $net && [$far getSigType] ni {POWER GROUND} \
+                && [llength [$far getITerms]] <= 3} {
+              lappend next $far
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $registers
+}
+
+set chains [dict create]
+foreach channel $channels {
+  set x         [expr {([pin_x [lindex $channel 0]] + [pin_x [lindex $channel end]]) / 2}]
+  set registers [channel_registers $channel]
+  if {![llength $registers]} {
+    error [format "SRAM channel at x %.1f um has no channel registers" $x]
+  }
+  set index [dict size $chains]
+  set feed  [tap_at $x]
+  set first [clock_buffer clk_sram_${index}_0 {*}[driver_point [output_net $feed]] [output_net $feed]]
+  foreach iterm $channel {
+    $iterm connect [output_net $first]
+  }
+  dict set chains $index [list $first $channel $registers $x]
+}
+
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# Early branches get buffers in front of their root, up to the latest
+# branch as first measured. A buffer goes in only where it does not overshoot
+# by more than half its delay. The taps are evened out first, then the mid
+# buffers, whose registers set the target. A whole gate clocks a domain of
+# its own: it is padded up to the target but does not set it.
+proc branch_means {branches} {
+  set means [dict create]
+  dict for {name branch} $branches {
+    if {[llength [lindex $branch 1]]} {
+      dict set means $name [lindex [arrivals [lindex $branch 1]] 0]
+    }
+  }
+  return $means
+}
+
+set pad_delay 24.0
+set padded    0
+proc balance {branches target} {
+  set means [branch_means $branches]
+  for {set round 0} {$round < 10} {incr round} {
+    set early 0
+    dict for {name mean} $means {
+      if {$target - $mean < $::pad_delay / 2} {
+        continue
+      }
+      set branch_root [lindex [dict get $branches $name] 0]
+      set feed        [$branch_root getNet]
+      set pad [clock_buffer clk_pad_[incr ::padded] {*}[driver_point $feed] $feed]
+      move_pin $branch_root [output_net $pad]
+      incr early
+    }
+    puts [format "Balance round %d: target %.1f ps, earliest %.1f ps, latest %.1f ps, %d padded" \
+      $round $target [tcl::mathfunc::min {*}[dict values $means]] \
+      [tcl::mathfunc::max {*}[dict values $means]] $early]
+    if {$early == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set means [branch_means $branches]
+  }
+}
+
+set tap_branches [dict create]
+foreach tap $taps {
+  dict set tap_branches [$tap getName] [list [$tap findITerm A] [list [$tap findITerm Y]]]
+}
+balance $tap_branches [tcl::mathfunc::max {*}[dict values [branch_means $tap_branches]]]
+
+set branches [dict create]
+foreach mid $mids {
+  dict set branches [$mid getName] [list [$mid findITerm A] [tree_leaves [output_net $mid]]]
+}
+set means [branch_means $branches]
+dict for {name mean} $means {
+  puts [format "  branch %-36s %7.1f ps" $name $mean]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+foreach gate $whole_gates {
+  dict set branches [$gate getName] [list [$gate findITerm CLK] [tree_leaves [[$gate findITerm GCLK] getNet]]]
+}
+balance $branches $target
+
+# ----------------------------------------------------------------------------
+# SRAM chains
+# ----------------------------------------------------------------------------
+for {set stage 1} {$stage < 12} {incr stage} {
+  set short 0
+  dict for {index chain} $chains {
+    lassign $chain last channel registers x
+    set target [expr {[lindex [arrivals $registers] 0] - $sram_lead}]
+    if {$target - [lindex [arrivals $channel] 0] < $pad_delay / 2} {
+      continue
+    }
+    set next [clock_buffer clk_sram_${index}_$stage $x $macro_top [output_net $last]]
+    foreach iterm $channel {
+      move_pin $iterm [output_net $next]
+    }
+    dict set chains $index [list $next $channel $registers $x]
+    incr short
+  }
+  if {$short == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tree report
+# ----------------------------------------------------------------------------
+set handle [open $reports/cts_branches.txt w]
+puts $handle [format "%-36s %6s %8s %8s %8s" branch sinks mean_ps min_ps max_ps]
+dict for {name branch} $branches {
+  if {[llength [lindex $branch 1]]} {
+    lassign [arrivals [lindex $branch 1]] mean least most
+    puts $handle [format "%-36s %6d %8.1f %8.1f %8.1f" $name [llength [lindex $branch 1]] $mean $least $most]
+  }
+}
+dict for {index chain} $chains {
+  lassign $chain last channel registers x
+  lassign [arrivals $channel] mean least most
+  puts $handle [format "%-36s %6d %8.1f %8.1f %8.1f   registers %.1f" \
+    [format "SRAM channel at %.1f um" $x] [llength $channel] $mean $least $most \
+    [lindex [arrivals $registers] 0]]
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------------
+# Port budgets follow the built tree, so the constraints are read again. A
+# second set_load on a supply port crashes the timer, and the constraints
+# load every port, so supply ports are passed over.
+rename ::sta::set_port_ext_pin_cap ::sta::set_signal_port_pin_cap
+proc ::sta::set_port_ext_pin_cap {port args} {
+  if {[sta::port_direction $port] ni {power ground}} {
+    ::sta::set_signal_port_pin_cap $port {*}$args
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1     > $reports/cts_slack_before.txt
+report_worst_slack -min -digits 1    >> $reports/cts_slack_before.txt
+report_tns -digits 1                 >> $reports/cts_slack_before.txt
+
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 50
+
+# The HB delay cells serve hold repair only.
+set hold_cells [get_lib_cells */HB*xp67*]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set_dont_use $hold_cells
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1     > $reports/cts_slack.txt
+report_worst_slack -min -digits 1    >> $reports/cts_slack.txt
+report_tns -digits 1                 >> $reports/cts_slack.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/cts_hold.txt
+
+write_db $::env(CTS_DB)

@@ -1,0 +1,135 @@
+# ============================================================================
+# eco.tcl   Timing ECO on the routed database
+# ============================================================================
+
+source flow/libraries.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+# ----------------------------------------------------------------------------
+# Corners and routed database
+# ----------------------------------------------------------------------------
+set repair_libs [concat $slow_libs [string map {_LVT_ _SLVT_} [lsearch -all -inline $slow_libs *_LVT_*]]]
+set corner_libs [dict create \
+  slow [concat $repair_libs $macro_libs] \
+  fast [concat [string map {_SS_ _FF_} $repair_libs] $macro_libs]]
+
+define_corners {*}[dict keys $corner_libs]
+dict for {corner libs} $corner_libs {
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $::env(ROUTE_DB)
+source $platform_dir/setRC.tcl
+
+set block   [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+
+set dont_use {}
+foreach pattern $dont_use_cells {
+  lappend dont_use {*}[get_lib_cells -quiet */$pattern]
+}
+set_dont_use $dont_use
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+# The extraction rules hold no via resistance, so the cuts take the
+# platform's figures (ohms). The kit has one set of rules for every corner.
+set cut_resistance {
+  V1 17.2
+  V2 17.2
+  V3 17.2
+  V4 11.8
+  V5 11.8
+  V6 8.2
+  V7 8.2
+  V8 6.3
+}
+foreach {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+set spef $reports/eco_before.spef
+define_process_corner -ext_model_index 0 routed
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+foreach corner [dict keys $corner_libs] {
+  read_spef -corner $corner $spef
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+report_worst_slack -max -digits 1     > $reports/eco_slack_before.txt
+report_worst_slack -min -digits 1    >> $reports/eco_slack_before.txt
+report_tns -digits 1                 >> $reports/eco_slack_before.txt
+
+# ----------------------------------------------------------------------------
+# Repair with every existing cell held in place
+# ----------------------------------------------------------------------------
+# Existing cells are locked around the legaliser, so only new and resized
+# cells move.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+set hold_cells [get_lib_cells */HB*xp67*]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 0 -max_buffer_percent 2
+set_dont_use $hold_cells
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+# The detailed router keeps every wire that it finds, so the nets on new,
+# resized or moved cells lose theirs.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq \
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+detailed_route \
+  -output_drc            $reports/eco_drc.rpt \
+  -bottom_routing_layer  $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer     $::env(MAX_ROUTING_LAYER) \
+  -verbose               1
+
+global_connect
+write_db $::env(ECO_DB)

@@ -1,0 +1,101 @@
+# ============================================================================
+# picture.py   Placement picture with cells coloured by unit
+# ============================================================================
+
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+def_file, picture = sys.argv[1], sys.argv[2]
+
+kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+lefs = [os.path.join(kit, "lef", name) for name in (
+    "asap7_tech_1x_201209.lef",
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
+    "fakeram_256x64.lef",
+    "fakeram7_256x32.lef",
+)]
+
+technology = db.Technology.create_technology("asap7_picture")
+technology.load(os.path.join(kit, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = lefs
+config.read_lef_with_def = False
+config.dbu = 0.001
+config.macro_resolution_mode = 1
+options.lefdef_config = config
+
+placed = db.Layout()
+placed.read(def_file, options)
+top = placed.top_cell()
+
+# ----------------------------------------------------------------------------
+# Cells by unit
+# ----------------------------------------------------------------------------
+# A unit is the first level of the hierarchy named u_*; the top's own cells
+# and the buffers of the flow go with "top".
+COLOURS = [0x4e79a7, 0xf28e2b, 0xe15759, 0x76b7b2, 0x59a14f, 0xedc948, 0xb07aa1,
+           0xff9da7, 0x9c755f, 0x86bcb6, 0xd37295, 0x8cd17d, 0xb6992d, 0x499894]
+
+picture_layout = db.Layout()
+picture_layout.dbu = placed.dbu
+canvas = picture_layout.create_cell("picture")
+layers = {}
+
+
+def layer_for(name):
+    if name not in layers:
+        layers[name] = picture_layout.layer(len(layers) + 1, 0)
+    return layers[name]
+
+
+die = top.bbox()
+canvas.shapes(layer_for("outline")).insert(db.Box(die))
+for inst in top.each_inst():
+    name = str(inst.property(1) or "")
+    master = inst.cell.name
+    if master.startswith("fakeram"):
+        unit = "SRAM"
+    elif master.startswith("TAPCELL") or "_ASAP7_75t_" not in master:
+        continue
+    else:
+        unit = next((level for level in name.replace("\\", "").split(".")[:-1] if level.startswith("u_")), "top")
+    canvas.shapes(layer_for(unit)).insert(inst.bbox())
+
+# ----------------------------------------------------------------------------
+# Rendering
+# ----------------------------------------------------------------------------
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.show_layout(picture_layout, False)
+view.clear_layers()
+for index, (name, layer) in enumerate(layers.items()):
+    node = lay.LayerPropertiesNode()
+    node.source = f"{index + 1}/0@1"
+    node.name = name
+    if name == "outline":
+        node.frame_color = 0x000000
+        node.fill_color = 0xffffff
+        node.dither_pattern = 1
+    elif name == "SRAM":
+        node.frame_color = 0x404040
+        node.fill_color = 0xa0a0a0
+        node.dither_pattern = 0
+    else:
+        colour = COLOURS[(index - 2) % len(COLOURS)]
+        node.frame_color = colour
+        node.fill_color = colour
+        node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+view.max_hier()
+view.zoom_fit()
+
+width = 1100
+view.save_image(picture, width, round(width * die.height() / die.width()) + 10)
+for name in layers:
+    print(name)

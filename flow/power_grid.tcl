@@ -1,0 +1,66 @@
+# ============================================================================
+# power_grid.tcl   Rails, straps, SRAM grids and the M8/M9 mesh
+# ============================================================================
+
+source flow/libraries.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+read_db $::env(PINS_DB)
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid
+# ----------------------------------------------------------------------------
+# The M9 straps are the block's supply pins. M7 carries only the landings of
+# the M5 to M8 via stacks and stays free for signals.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------------------
+# The macros' supplies are horizontal M4 stripes across their whole width.
+# Close M5 straps over each macro take them up to the mesh.
+define_pdn_grid -name sram -macro -cells $macro_names -voltage_domains CORE -grid_over_pg_pins \
+  -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
+
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Top metal resistance
+# ----------------------------------------------------------------------------
+# The kit gives M8 and M9 no resistance, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $::env(GRID_DB)
