@@ -29,7 +29,7 @@ vectors_current() {
 
 # Sign-off front groups
 signoff_front() {
-  signoff run signoff/catboat_pmi.toml --only "${SIGNOFF_FRONT:-lock,design,bench,mutants}"
+  signoff run signoff/catboat_pmi.toml --only "${SIGNOFF_FRONT:-lock,design,bench,coverage,mutants}"
 }
 
 step vectors        vectors_current
