@@ -69,8 +69,8 @@ Run                      Cases and stimulus                      Covers
 ``test=saturation``      saturation, 95% on both streams         every 16-bit saturation and the
                                                                  32-bit beam energy
 ``test=directed``        plane_wave_beam, pol_copy,              group choice, polarization copy,
-                         antenna_wave and all_zero, 95% on       receive combining, zero channel
-                         both streams
+                         antenna_wave, all_zero and              receive combining, zero channel,
+                         carry_edges, 95% on both streams        carries of the prefix adders
 ``test=strong_weak``     strong_weak and four_then_one, 95%      eligibility and per-point limits
                          on both streams                         of the pursuit
 ``test=backpressure``    chain of 4 reports, est_valid low for   no beat lost or repeated, beats
@@ -95,6 +95,16 @@ Run                      Cases and stimulus                      Covers
                          random traffic, an estimate beat in
                          the first cycle after each release
 =======================  ======================================  ================================
+
+The case carry_edges holds values at the carry boundaries of the prefix
+adders, which random channels almost never reach. Its first report has a
+beam output of (-8192, 200) on every term of the winning beam, so the
+magnitude of its real part needs the carry through the 13 low bits. In the
+same report groups 0 to 3 and 8 to 11 of another point tie exactly, with the
+real and imaginary parts of their beam outputs swapped, so a wrong bit of
+one magnitude moves the choice. Its second report turns polarization 1 of a
+point by j, which gives nearly equal coefficient powers, and one update of
+the quantizer's peak is decided in bits 11 and 10 above equal bits 9 and 8.
 
 The reset offsets are counted in ``clk`` edges from the edge T on which the
 beat is taken. With E0 from T - 5 to T + 1, the report domain is cleared on
@@ -169,22 +179,59 @@ The times are Verilator's own, with four runs side by side.
 ======================  =========  =======  ======
 Run                     Cycles     Seconds  Result
 ======================  =========  =======  ======
-``test=workload``       126,808    4.1      pass
-``test=sizes``          40,810     1.2      pass
-``test=malformed``      38,002     1.1      pass
-``test=saturation``     32,756     1.2      pass
-``test=directed``       37,246     1.3      pass
-``test=strong_weak``    73,124     2.5      pass
-``test=backpressure``   34,956     0.8      pass
-``test=reset_core``     129,187    3.6      pass
-``test=reset_report``   114,316    3.8      pass
-``test=reset_both``     99,963     3.3      pass
-Total                   727,168    23.0
+``test=workload``       126,808    1.1      pass
+``test=sizes``          40,810     0.3      pass
+``test=malformed``      38,002     0.3      pass
+``test=saturation``     32,756     0.3      pass
+``test=directed``       60,138     0.5      pass
+``test=strong_weak``    73,140     0.6      pass
+``test=backpressure``   34,972     0.4      pass
+``test=reset_core``     129,191    1.1      pass
+``test=reset_report``   114,316    0.6      pass
+``test=reset_both``     94,925     0.5      pass
+Total                   745,058    5.7
 ======================  =========  =======  ======
 
 The workload gives ``report_cycles`` 31,335 at 4 lanes.
 
-6. Limits
+6. Surviving Mutants
+====================
+
+The mutants of the sign-off that no run catches are given in the following
+table, each with the reason. They are named by their place, since their
+numbers change with the draw.
+
+============================  ================================================
+Mutant                        Reason
+============================  ================================================
+``ingest``, free-set flag     It only delays ``est_ready``, and the workload
+with the set 0 term stuck     gives ``report_cycles`` 31,903 instead of
+at 0                          31,335. The interface leaves the time that
+                              ``est_ready`` is low open, and the only stated
+                              bound on the report interval is the goal of
+                              38,000 cycles, so no run can fail on it.
+Clock gate of a MAC lane      The lane is clocked in every cycle. Each lane
+with SE stuck at 1            register is either qualified by a valid bit or
+                              read only when its valid bit is set, so the
+                              outputs do not change and only the power does.
+``combiner``, condition       ``shift`` is then also loaded outside the
+``state == DIAGONAL`` of      diagonal phase, but always from ``largest``,
+``shift`` stuck at 1          which changes only in that phase and has
+                              already given ``shift`` its value on the last
+                              diagonal entry.
+``rotation_search``,          The term keeps the clock gate open while an
+``access`` with the ES0       ES0 command is set. The sequencer keeps
+term stuck at 0               ``rs_active`` high until ``rs_pending`` falls,
+                              so the gate is open anyway on the edge that
+                              clears the last command.
+============================  ================================================
+
+The port outputs of all ten runs were compared in every cycle with and
+without each of the last three mutants and were the same. The sign-off's
+proof does not finish within its time for any of them, so they stay
+survivors.
+
+7. Limits
 =========
 
 The following are not checked, each for the reason given.

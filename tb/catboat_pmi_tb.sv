@@ -1103,6 +1103,7 @@ module catboat_pmi_tb;
         run_case("pol_copy");
         run_case("antenna_wave");
         run_case("all_zero");
+        run_case("carry_edges");
       end
       "strong_weak": begin
         run_case("strong_weak");

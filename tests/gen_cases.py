@@ -387,6 +387,91 @@ def case_antenna_wave():
            " ".join("(%d, %d)" % v for v in u)))
 
 
+def uniform_point(ports):
+    point = model.empty_point()
+    for q in range(model.POLS):
+        for sb in range(model.SUBBANDS):
+            for a in range(model.ANTENNAS):
+                point[q][sb][a] = list(ports)
+    return point
+
+
+def beam_output(ports, l, m):
+    counters = model.Counters()
+    t = []
+    for n2 in range(2):
+        pairs = [(ports[4 * n2 + n1], model.W[(n1 * l) % 16]) for n1 in range(4)]
+        t.append(model.sat16(model.rnd_complex(model.dot(pairs), 16), counters, "rotation t sat16"))
+    total = model.cadd(model.cmul(t[0], model.W[0]), model.cmul(t[1], model.W[(2 * m) % 16]))
+    return model.sat16(model.rnd_complex(total, 15), counters, "rotation y sat16")
+
+
+# Peak updates decided in bits 11 and 10 over equal bits 9 and 8, with a
+# carry out of bits 7 to 0 of peak - power
+def borrow_updates(trace, point):
+    updates = []
+    peak = 0
+    for item in trace["coefficients"]:
+        if item["point"] != point or item["P"] <= peak:
+            continue
+        power = item["P"]
+        if (power >> 12 == peak >> 12 and (power >> 10) & 3 > (peak >> 10) & 3
+                and (power >> 8) & 3 == (peak >> 8) & 3 and power & 0xFF <= peak & 0xFF):
+            updates.append((peak, power))
+        peak = power
+    return updates
+
+
+def case_carry_edges():
+    rotation = [None] * model.POINTS
+
+    # Point 0 is a plane wave on beam (0, 0) whose beam output has the real
+    # part -8192, so its magnitude needs the carry through the 13 low bits.
+    plane = [(-8192, 200)] * model.PORTS
+    rotation[0] = uniform_point(plane)
+
+    # Point 1 has port 4 alone. Beams (l, 0) and (l, 2) then carry the same
+    # output for every l, turned by -j, so groups 0 to 3 and 8 to 11 tie
+    # exactly with the real and imaginary parts swapped between the halves.
+    single = [(0, 0)] * model.PORTS
+    single[4] = (2400, 8768)
+    rotation[1] = uniform_point(single)
+
+    # Point 2 has polarization 1 equal to polarization 0 turned by j, so the
+    # coefficient powers of the two come in nearly equal pairs.
+    generator = random.Random(1664)
+    turned = random_point(generator)
+    for sb in range(model.SUBBANDS):
+        for a in range(model.ANTENNAS):
+            turned[1][sb][a] = [(-im, re) for re, im in turned[0][sb][a]]
+    quantizer = [None, None, turned, None]
+
+    beats = report_beats(0x3, [1, 1, 1, 1], 8, 80, rotation)
+    beats += report_beats(0x4, [1, 1, 4, 1], 8, 81, quantizer)
+    results, inputs, outputs = write_case("carry_edges", beats)
+
+    first = results[0]["trace"]
+    second = results[1]["trace"]
+    scores = first["group scores"]
+    updates = borrow_updates(second, 2)
+    check(len(results) == 2, "carry_edges", "two reports")
+    check(beam_output(plane, 0, 0) == (-8192, 200), "carry_edges", "beam (0, 0) output of point 0")
+    check(first["groups"][0] == 0 and scores[0][0] > max(scores[0][1:]), "carry_edges",
+          "point 0 takes group 0 by its beam (0, 0)")
+    tied = [scores[1][g] for g in (0, 1, 2, 3, 8, 9, 10, 11)]
+    check(tied == [scores[1][0]] * 8 and first["groups"][1] == 0, "carry_edges",
+          "groups 0 to 3 and 8 to 11 of point 1 tie, group 0 chosen")
+    check(beam_output(single, 0, 0) == (300, 1096) and beam_output(single, 0, 2) == (1096, -300),
+          "carry_edges", "tied beams of point 1 swap their parts")
+    check(len(updates) > 0, "carry_edges", "a peak update of point 2 decided in bits 11 and 10")
+    check(point_counts(second["selections"]) == [0, 0, 4, 0], "carry_edges", "four beams of point 2")
+    first_update = updates[0] if updates else (0, 0)
+    return results, inputs, outputs, (
+        "beam output (-8192, 200) wins point 0, groups 0 to 3 and 8 to 11 of point 1 tie with "
+        "parts swapped, then point 2 with polarization 1 turned by j and a peak update from %d "
+        "to %d" % first_update)
+
+
 CASES = (
     ("workload",        case_workload),
     ("smallest",        case_smallest),
@@ -399,6 +484,7 @@ CASES = (
     ("all_zero",        case_all_zero),
     ("pol_copy",        case_pol_copy),
     ("antenna_wave",    case_antenna_wave),
+    ("carry_edges",     case_carry_edges),
 )
 
 

@@ -21,7 +21,7 @@ placement. Figures below come from commit 2badcb0 unless a row names another.
 | Report interval at 4 lanes | at most 38,000 cycles | 31,335 cycles | bench `test=workload` |
 | Bench against the model | every beat | 10 of 10 runs pass | `signoff --only bench` |
 | Coverage | 90% lines and branches | passed | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | passed, 7 survivors | `signoff --only mutants` |
+| Mutants | 26 of 30, 14 of 20 | passed, 29 of 30 and 18 of 20, 3 survivors listed | `signoff --only mutants` |
 | Setup, SS, 5% OCV, `clk` | WNS >= 0 | -133 ps placed, ideal clock | place2 |
 | Setup, `rpt_clk` | WNS >= 0 | +251 ps placed, ideal clock | place2 |
 | Hold at SS and FF | >= 0 | not measured yet | |
@@ -42,8 +42,7 @@ and placement.
 Open: setup closure at placement (-133 ps), the clock trees, routing, GDS,
 hand-off views, the whole sign-off run in both modes, and the project's own
 scripts that need a routed database (skew and insertion, hold buffers, SLVT
-share, scan shift). Each open item is listed in `signoff/pending` or
-`tb/pending` with its figure.
+share, scan shift). Each open item is listed in `signoff/pending` with its figure.
 
 ## Building
 
