@@ -36,10 +36,12 @@ top = placed.top_cell()
 # ----------------------------------------------------------------------------
 # Cells by unit
 # ----------------------------------------------------------------------------
-# A unit is the first level of the hierarchy named u_*; the top's own cells
-# and the buffers of the flow go with "top".
+# Only flip-flops keep their hierarchical names through flat synthesis, so
+# they are coloured by unit (the first level named u_*) and the rest of the
+# logic is drawn light grey.
 COLOURS = [0x4e79a7, 0xf28e2b, 0xe15759, 0x76b7b2, 0x59a14f, 0xedc948, 0xb07aa1,
-           0xff9da7, 0x9c755f, 0x86bcb6, 0xd37295, 0x8cd17d, 0xb6992d, 0x499894]
+           0xff9da7, 0x9c755f, 0x86bcb6, 0xd37295, 0x8cd17d, 0xb6992d, 0x499894,
+           0x1f3a93, 0xbcbd22]
 
 picture_layout = db.Layout()
 picture_layout.dbu = placed.dbu
@@ -62,13 +64,16 @@ for inst in top.each_inst():
         unit = "SRAM"
     elif master.startswith("TAPCELL") or "_ASAP7_75t_" not in master:
         continue
-    else:
+    elif master.startswith("SDFH"):
         unit = next((level for level in name.replace("\\", "").split(".")[:-1] if level.startswith("u_")), "top")
+    else:
+        unit = "logic"
     canvas.shapes(layer_for(unit)).insert(inst.bbox())
 
 # ----------------------------------------------------------------------------
 # Rendering
 # ----------------------------------------------------------------------------
+units = sorted(name for name in layers if name not in ("outline", "SRAM", "logic"))
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -82,12 +87,16 @@ for index, (name, layer) in enumerate(layers.items()):
         node.frame_color = 0x000000
         node.fill_color = 0xffffff
         node.dither_pattern = 1
+    elif name == "logic":
+        node.frame_color = 0xd0d0d0
+        node.fill_color = 0xd0d0d0
+        node.dither_pattern = 0
     elif name == "SRAM":
         node.frame_color = 0x404040
         node.fill_color = 0xa0a0a0
         node.dither_pattern = 0
     else:
-        colour = COLOURS[(index - 2) % len(COLOURS)]
+        colour = COLOURS[units.index(name) % len(COLOURS)]
         node.frame_color = colour
         node.fill_color = colour
         node.dither_pattern = 0
@@ -97,5 +106,5 @@ view.zoom_fit()
 
 width = 1100
 view.save_image(picture, width, round(width * die.height() / die.width()) + 10)
-for name in layers:
-    print(name)
+for name in units:
+    print(f"{name:<20} #{COLOURS[units.index(name) % len(COLOURS)]:06x}")
