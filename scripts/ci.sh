@@ -34,7 +34,7 @@ signoff_front() {
 
 step vectors        vectors_current
 step signoff_front  signoff_front
-step flow           make ci-flow
+step flow           make ci-flow THREADS=8
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
