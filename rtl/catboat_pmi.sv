@@ -38,13 +38,29 @@ module catboat_pmi
   // --------------------------------------------------------------------------
   // Clocks and resets
   // --------------------------------------------------------------------------
-  logic rpt_clk;
-  logic rst_core_n;
-  logic rst_rpt_n;
-  logic rst_port_n;
-  logic rpt_hold;
+  // One core reset copy a unit
+  localparam int RESET_INGEST   = 0;
+  localparam int RESET_ESTIMATE = 1;
+  localparam int RESET_SEQUENCE = 2;
+  localparam int RESET_ARRAY    = 3;
+  localparam int RESET_BANK     = 4;
+  localparam int RESET_ROTATION = RESET_BANK + CB_COUNT;
+  localparam int RESET_ENERGY   = RESET_ROTATION + 1;
+  localparam int RESET_PURSUIT  = RESET_ROTATION + 2;
+  localparam int RESET_COMBINER = RESET_ROTATION + 3;
+  localparam int RESET_QUANTIZE = RESET_ROTATION + 4;
+  localparam int RESET_PACKER   = RESET_ROTATION + 5;
+  localparam int RESET_COPIES   = RESET_ROTATION + 6;
 
-  reset_pipe u_reset_pipe (
+  logic                    rpt_clk;
+  logic [RESET_COPIES-1:0] rst_core_n;
+  logic                    rst_rpt_n;
+  logic                    rst_port_n;
+  logic                    rpt_hold;
+
+  reset_pipe #(
+    .CORE_COPIES (RESET_COPIES)
+  ) u_reset_pipe (
     .clk        (clk),
     .rpt_clk    (rpt_clk),
     .rst_n      (rst_n),
@@ -79,7 +95,7 @@ module catboat_pmi
 
   ingest u_ingest (
     .clk         (clk),
-    .rst_core_n  (rst_core_n),
+    .rst_core_n  (rst_core_n[RESET_INGEST]),
     .rst_port_n  (rst_port_n),
     .scan_en     (scan_en),
     .est_valid   (est_valid),
@@ -106,7 +122,7 @@ module catboat_pmi
 
   estimate_buffer u_estimate_buffer (
     .clk         (clk),
-    .rst_core_n  (rst_core_n),
+    .rst_core_n  (rst_core_n[RESET_ESTIMATE]),
     .scan_en     (scan_en),
     .eb_wr_en    (eb_wr_en),
     .eb_wr_point (eb_wr_point),
@@ -144,7 +160,7 @@ module catboat_pmi
 
   sequencer u_sequencer (
     .clk           (clk),
-    .rst_core_n    (rst_core_n),
+    .rst_core_n    (rst_core_n[RESET_SEQUENCE]),
     .rep_valid     (rep_valid),
     .rep_set       (rep_set),
     .rep_take      (rep_take),
@@ -174,7 +190,7 @@ module catboat_pmi
 
   mac_array u_mac_array (
     .clk         (clk),
-    .rst_core_n  (rst_core_n),
+    .rst_core_n  (rst_core_n[RESET_ARRAY]),
     .scan_en     (scan_en),
     .seq_op      (seq_op),
     .pursuit_op  (pursuit_op),
@@ -188,7 +204,7 @@ module catboat_pmi
   for (genvar bank = 0; bank < CB_COUNT; bank++) begin : g_coef_bank
     coef_bank u_coef_bank (
       .clk          (clk),
-      .rst_core_n   (rst_core_n),
+      .rst_core_n   (rst_core_n[RESET_BANK + bank]),
       .scan_en      (scan_en),
       .seq_cmd      (seq_cmd[bank]),
       .pursuit_cmd  (pursuit_cmd[bank]),
@@ -207,7 +223,7 @@ module catboat_pmi
 
   rotation_search u_rotation_search (
     .clk        (clk),
-    .rst_core_n (rst_core_n),
+    .rst_core_n (rst_core_n[RESET_ROTATION]),
     .scan_en    (scan_en),
     .rs_start   (rs_start),
     .rs_active  (rs_active),
@@ -220,7 +236,7 @@ module catboat_pmi
 
   energy_buffer u_energy_buffer (
     .clk        (clk),
-    .rst_core_n (rst_core_n),
+    .rst_core_n (rst_core_n[RESET_ENERGY]),
     .scan_en    (scan_en),
     .rs_cmd     (rs_cmd),
     .cm_cmd     (cm_cmd),
@@ -237,7 +253,7 @@ module catboat_pmi
 
   pursuit u_pursuit (
     .clk           (clk),
-    .rst_core_n    (rst_core_n),
+    .rst_core_n    (rst_core_n[RESET_PURSUIT]),
     .scan_en       (scan_en),
     .pursuit_start (pursuit_start),
     .pursuit_done  (pursuit_done),
@@ -253,7 +269,7 @@ module catboat_pmi
 
   combiner u_combiner (
     .clk           (clk),
-    .rst_core_n    (rst_core_n),
+    .rst_core_n    (rst_core_n[RESET_COMBINER]),
     .combine_start (combine_start),
     .combine_done  (combine_done),
     .cfg           (cfg),
@@ -285,7 +301,7 @@ module catboat_pmi
 
   quantizer u_quantizer (
     .clk         (clk),
-    .rst_core_n  (rst_core_n),
+    .rst_core_n  (rst_core_n[RESET_QUANTIZE]),
     .scan_en     (scan_en),
     .quant_start (quant_start),
     .quant_done  (quant_done),
@@ -308,7 +324,7 @@ module catboat_pmi
 
   packer u_packer (
     .clk           (clk),
-    .rst_core_n    (rst_core_n),
+    .rst_core_n    (rst_core_n[RESET_PACKER]),
     .rst_rpt_n     (rst_rpt_n),
     .scan_en       (scan_en),
     .item_valid    (item_valid),

@@ -38,7 +38,7 @@ package catboat_pmi_pkg;
   parameter int ACC_W = 40;
   parameter int TAG_W = 16;
 
-  // One operation for a MAC lane
+  // One operation for a MAC lane, with shift 0, 14, 15, 16 or 17
   typedef struct packed {
     logic             valid;
     logic             first;

@@ -905,10 +905,32 @@ module combiner
   logic        best_valid;
   logic        better;
   logic [35:0] t_read;
+  logic [35:0] t_next;
+  logic        above_best;
+  logic        above_word;
+  logic        took;
+
+  // Each value is compared a cycle ahead, as it enters word, with both values
+  // that best can hold when it arrives: best as it is, or the value now in
+  // word when that one is taken. T is read from CB0 only.
+  assign t_next = cb_rdata[0][35:0];
+
+  always_ff @(posedge clk) begin
+    above_best <= (t_next > best);
+    above_word <= (t_next > word[35:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      took <= 1'b0;
+    end else begin
+      took <= (state == SELECT) & arrived.valid & better;
+    end
+  end
 
   assign t_read = word[35:0];
   assign better = ~fd_mask[arrived.tap]
-                & (arrived.first | ~best_valid | (t_read > best));
+                & (arrived.first | ~best_valid | (took ? above_word : above_best));
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin

@@ -100,16 +100,21 @@ module ingest
   logic       point_end;
   logic       complete;
   logic       error;
+  logic       last_beat;
+  logic       last_point;
 
   assign is_estimate      = beat_valid & (beat_type == TYPE_ESTIMATE);
   assign is_configuration = beat_valid & (beat_type == TYPE_CONFIGURATION);
   assign is_reserved      = beat_valid & beat_type[1];
   assign config_mask      = beat_data[3:0];
 
+  assign last_beat  = (beat_index == 8'd255);
+  assign last_point = (points_left == 4'd0);
+
   assign start     = is_configuration & (config_mask != 4'd0);
   assign write     = is_estimate & collecting;
-  assign point_end = write & (beat_index == 8'd255);
-  assign complete  = point_end & (points_left == 4'd0);
+  assign point_end = write & last_beat;
+  assign complete  = point_end & last_point;
 
   assign error = (is_configuration & (config_mask == 4'd0))
                | (start & collecting)
@@ -140,34 +145,48 @@ module ingest
   end
 
   // --------------------------------------------------------------------------
-  // Configuration sets
+  // Handshakes from the strip
   // --------------------------------------------------------------------------
-  set_state_t set_state [2];
-  set_state_t set_state_next [2];
-  cfg_t       set_cfg [2];
-  cfg_t       beat_cfg;
-  cfg_t       counted_cfg;
-  logic       start_set;
-  logic       set_done;
-  logic       taken_set;
-  logic       done_set;
+  // eb_release and rep_take come from the centre of the strip and quant_done
+  // from the east end, so each lands in a register before it is used
+  logic release_seen;
+  logic take_seen;
+  logic set_done;
+  logic taken_set;
+  logic done_set;
 
-  // quant_done comes from the east end of the strip, so it lands in a
-  // register first, together with the set that it frees. The next report may
-  // be taken in the meantime.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      set_done  <= 1'b0;
-      taken_set <= 1'b0;
-      done_set  <= 1'b0;
+      release_seen <= 1'b0;
+      take_seen    <= 1'b0;
+      set_done     <= 1'b0;
+      taken_set    <= 1'b0;
+      done_set     <= 1'b0;
     end else begin
-      set_done <= quant_done;
-      done_set <= taken_set;
-      if (rep_take) begin
+      release_seen <= eb_release;
+      take_seen    <= rep_take;
+      set_done     <= quant_done;
+      done_set     <= taken_set;
+      if (take_seen) begin
         taken_set <= rep_set;
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Set events
+  // --------------------------------------------------------------------------
+  // The sets feed units along the whole strip and are placed away from the
+  // port. A start or a completion therefore reaches them from registers, one
+  // cycle after its beat is decoded.
+  set_state_t set_state [2];
+  cfg_t       set_cfg [2];
+  cfg_t       beat_cfg;
+  cfg_t       event_cfg;
+  logic       start_set;
+  logic       set_start;
+  logic       set_complete;
+  logic       event_set;
 
   // A collection in progress keeps its set when it is abandoned
   assign start_set = collecting ? collect_set : (set_state[0] != SET_FREE);
@@ -178,17 +197,39 @@ module ingest
     beat_cfg.m_code      = beat_data[14:12];
     beat_cfg.l_code      = beat_data[11:4];
     beat_cfg.point_mask  = config_mask;
-
-    counted_cfg             = set_cfg[collect_set];
-    counted_cfg.error_count = error_count;
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      set_start    <= 1'b0;
+      set_complete <= 1'b0;
+    end else begin
+      set_start    <= start;
+      set_complete <= complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      event_set <= start_set;
+      event_cfg <= beat_cfg;
+    end else if (complete) begin
+      event_set             <= collect_set;
+      event_cfg.error_count <= error_count;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Configuration sets
+  // --------------------------------------------------------------------------
+  set_state_t set_state_next [2];
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       set_state_next[s] = set_state[s];
     end
 
-    if (rep_take && set_state[rep_set] == SET_QUEUED) begin
+    if (take_seen && set_state[rep_set] == SET_QUEUED) begin
       set_state_next[rep_set] = SET_BUSY;
     end
 
@@ -196,12 +237,12 @@ module ingest
       set_state_next[done_set] = SET_FREE;
     end
 
-    if (start) begin
-      set_state_next[start_set] = SET_COLLECT;
+    if (set_start) begin
+      set_state_next[event_set] = SET_COLLECT;
     end
 
-    if (complete) begin
-      set_state_next[collect_set] = SET_QUEUED;
+    if (set_complete) begin
+      set_state_next[event_set] = SET_QUEUED;
     end
   end
 
@@ -217,10 +258,10 @@ module ingest
       end
 
       for (int s = 0; s < 2; s++) begin
-        if (start && start_set == 1'(s)) begin
-          set_cfg[s] <= beat_cfg;
-        end else if (complete && collect_set == 1'(s)) begin
-          set_cfg[s] <= counted_cfg;
+        if (set_start && event_set == 1'(s)) begin
+          set_cfg[s] <= event_cfg;
+        end else if (set_complete && event_set == 1'(s)) begin
+          set_cfg[s].error_count <= event_cfg.error_count;
         end
       end
     end
@@ -289,35 +330,46 @@ module ingest
   // Estimate buffers
   // --------------------------------------------------------------------------
   logic eb_busy;
-  logic eb_busy_next;
-
-  assign eb_busy_next = complete | (eb_busy & ~eb_release);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       eb_busy <= 1'b0;
     end else begin
-      eb_busy <= eb_busy_next;
+      eb_busy <= complete | (eb_busy & ~release_seen);
     end
   end
 
   // --------------------------------------------------------------------------
   // Ready
   // --------------------------------------------------------------------------
-  // The beat accepted at this edge is decoded one cycle later, against the
-  // state that the beat now in decode leaves. When that state has one estimate
-  // beat left and a beat is accepted now, it may complete the report, so the
-  // next beat is held off until the outcome is known. The port reset is low
-  // through the block reset and the report reset.
-  logic set_free_next;
-  logic final_next;
+  // Ready is formed from registers next to the port only, so the set state
+  // reaches it through a register. A set is taken only by a start, which the
+  // collection flag covers at once, so the late copy only delays a rise.
+  logic set_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      set_free <= 1'b1;
+    end else begin
+      set_free <= (set_state[0] == SET_FREE) | (set_state[1] == SET_FREE);
+    end
+  end
+
+  // The beat in decode and the beat accepted now are both judged against the
+  // state before them. When either may be the last beat of the report, the
+  // next beat is held off until the report is complete and the estimate
+  // buffers show busy. The port reset is low through the block reset and the
+  // report reset.
+  logic final_one;
+  logic final_two;
+  logic closing;
   logic ready_next;
 
-  assign set_free_next = (set_state_next[0] == SET_FREE) | (set_state_next[1] == SET_FREE);
-  assign final_next    = (beat_index_next == 8'd255) & (points_left_next == 4'd0);
+  assign final_one = last_point & last_beat;
+  assign final_two = last_point & (beat_index == 8'd254);
+  assign closing   = (final_one & (beat_valid | accept)) | (final_two & beat_valid & accept);
 
-  assign ready_next = collecting_next ? ~(final_next & accept)
-                                      : (set_free_next & ~eb_busy_next);
+  assign ready_next = collecting ? ~closing : (set_free & ~eb_busy);
 
   always_ff @(posedge clk) begin
     if (!rst_port_n) begin

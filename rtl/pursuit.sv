@@ -105,6 +105,17 @@ module pursuit
     logic [7:0] addr;
   } access_t;
 
+  typedef struct packed {
+    logic       capture_energy;
+    logic       capture_update;
+    logic       capture_update_next;
+    logic       multiply;
+    logic [3:0] multiply_step;
+    logic       gain_re_write;
+    logic       gain_write;
+    logic       pending_write;
+  } late_t;
+
   function automatic age_t age_of(input int k, input logic [3:0] cycle);
     return age_t'(FRAME * k) + age_t'(cycle);
   endfunction
@@ -119,6 +130,11 @@ module pursuit
 
   function automatic cplx_t swap(input cplx_t value);
     return {value.re, value.im};
+  endfunction
+
+  // a + b + 1, as one adder with the carry entered below the lowest bit
+  function automatic logic [19:0] add_carry_in(input logic [18:0] a, input logic [18:0] b);
+    return 20'(({1'b0, a, 1'b1} + {1'b0, b, 1'b1}) >> 1);
   endfunction
 
   function automatic logic signed [15:0] subtract_saturate(
@@ -147,9 +163,14 @@ module pursuit
   logic [3:0] start_mask;
   logic [7:0] start_code;
 
-  assign start_cfg  = act_set ? cfg[1] : cfg[0];
-  assign start_mask = start_cfg.point_mask;
-  assign start_code = start_cfg.l_code;
+  // act_set comes from the sequencer and settles, with the set that it picks,
+  // long before pursuit_start, so the fields are taken through a register
+  assign start_cfg = act_set ? cfg[1] : cfg[0];
+
+  always_ff @(posedge clk) begin
+    start_mask <= start_cfg.point_mask;
+    start_code <= start_cfg.l_code;
+  end
 
   always_comb begin
     beam_total = '0;
@@ -321,14 +342,6 @@ module pursuit
   logic       operate_energy;
   logic       operate_update;
   logic       operate_update_parity;
-  logic       capture_energy;
-  logic       capture_update;
-  logic       capture_update_next;
-  logic       multiply;
-  logic [3:0] multiply_step;
-  logic       gain_re_write;
-  logic       gain_write;
-  logic       pending_write;
 
   always_comb begin
     read_a                = 1'b0;
@@ -348,14 +361,6 @@ module pursuit
     operate_energy        = 1'b0;
     operate_update        = 1'b0;
     operate_update_parity = 1'b0;
-    capture_energy        = 1'b0;
-    capture_update        = 1'b0;
-    capture_update_next   = 1'b0;
-    multiply              = 1'b0;
-    multiply_step         = '0;
-    gain_re_write         = 1'b0;
-    gain_write            = 1'b0;
-    pending_write         = 1'b0;
 
     for (int k = 0; k < HISTORY; k++) begin
       age_t       age;
@@ -392,14 +397,6 @@ module pursuit
           end
         end
 
-        if (age == RESULT) begin
-          capture_energy = (kind == JOB_ENERGY);
-          capture_update = (kind == JOB_UPDATE);
-        end
-        if (age == RESULT - 7'd1) begin
-          capture_update_next = (kind == JOB_UPDATE);
-        end
-
         if (kind == JOB_UPDATE) begin
 
           // Residual reads on stream B
@@ -431,23 +428,82 @@ module pursuit
             operate_update        = 1'b1;
             operate_update_parity = frame_parity ^ 1'(k);
           end
-
-          // Multiplier steps, gain and energy drop
-          if (in_window(age, GAIN_STEPS, 7'd4)) begin
-            multiply      = 1'b1;
-            multiply_step = {2'b00, 2'(offset(age, GAIN_STEPS))};
-          end
-          if (in_window(age, DOT_STEPS, BLOCK)) begin
-            multiply      = 1'b1;
-            multiply_step = {1'b1, 3'(offset(age, DOT_STEPS))};
-          end
-          gain_re_write = gain_re_write | (age == GAIN_RE);
-          gain_write    = gain_write | (age == GAIN_WRITE);
-          pending_write = pending_write | (age == PENDING);
         end
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Late job events
+  // --------------------------------------------------------------------------
+  // The events from the lane results on are decoded a cycle ahead, from the
+  // age that each job has in the next cycle, and come from registers. All of
+  // them lie between ages 28 and 48, so a job issued in this cycle has none
+  // yet and a job that leaves the history has none left.
+  late_t late_next;
+  late_t late;
+
+  always_comb begin
+    late_next = '0;
+
+    for (int k = 0; k < HISTORY; k++) begin
+      age_t       age;
+      logic [1:0] kind;
+      age  = age_of(k, frame_cycle) + 7'd1;
+      kind = history_kind[k];
+
+      if (history_valid[k]) begin
+        if (age == RESULT) begin
+          late_next.capture_energy = (kind == JOB_ENERGY);
+          late_next.capture_update = (kind == JOB_UPDATE);
+        end
+        if (age == RESULT - 7'd1) begin
+          late_next.capture_update_next = (kind == JOB_UPDATE);
+        end
+
+        // Multiplier steps, gain and energy drop
+        if (kind == JOB_UPDATE) begin
+          if (in_window(age, GAIN_STEPS, 7'd4)) begin
+            late_next.multiply      = 1'b1;
+            late_next.multiply_step = {2'b00, 2'(offset(age, GAIN_STEPS))};
+          end
+          if (in_window(age, DOT_STEPS, BLOCK)) begin
+            late_next.multiply      = 1'b1;
+            late_next.multiply_step = {1'b1, 3'(offset(age, DOT_STEPS))};
+          end
+          late_next.gain_re_write = late_next.gain_re_write | (age == GAIN_RE);
+          late_next.gain_write    = late_next.gain_write | (age == GAIN_WRITE);
+          late_next.pending_write = late_next.pending_write | (age == PENDING);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      late <= '0;
+    end else begin
+      late <= late_next;
+    end
+  end
+
+  logic       capture_energy;
+  logic       capture_update;
+  logic       capture_update_next;
+  logic       multiply;
+  logic [3:0] multiply_step;
+  logic       gain_re_write;
+  logic       gain_write;
+  logic       pending_write;
+
+  assign capture_energy      = late.capture_energy;
+  assign capture_update      = late.capture_update;
+  assign capture_update_next = late.capture_update_next;
+  assign multiply            = late.multiply;
+  assign multiply_step       = late.multiply_step;
+  assign gain_re_write       = late.gain_re_write;
+  assign gain_write          = late.gain_write;
+  assign pending_write       = late.pending_write;
 
   // --------------------------------------------------------------------------
   // Pointer and table head
@@ -1009,29 +1065,48 @@ module pursuit
   end
 
   // rho.re and rho.im, or the energies of the two polarizations, added in
-  // a lower half of 19 bits and then an upper half with its carry
+  // a lower half of 19 bits and an upper half that is formed both without
+  // and with the lower carry, which then selects one
   logic signed [36:0] addend_im [2];
   logic        [19:0] lower_re;
   logic        [19:0] lower_im;
-  logic signed [17:0] upper_re [2];
-  logic signed [17:0] upper_im [2];
+  logic        [18:0] upper_re [2];
+  logic        [18:0] upper_im [2];
+  logic signed [18:0] upper_re_part [2];
+  logic signed [18:0] upper_im_part [2];
+  logic signed [37:0] sum_re;
+  logic signed [37:0] sum_im;
+  logic               overflow_re;
+  logic               overflow_im;
 
   assign addend_im[0] = capture_update_next ? result_re[0] : 37'({1'b0, result_energy[0]});
   assign addend_im[1] = capture_update_next ? result_re[1] : 37'({1'b0, result_energy[1]});
 
-  always_ff @(posedge clk) begin
-    lower_re    <= 20'(result_im[0][18:0]) + 20'(result_im[1][18:0]);
-    lower_im    <= 20'(addend_im[0][18:0]) + 20'(addend_im[1][18:0]);
-    upper_re[0] <= result_im[0][36:19];
-    upper_re[1] <= result_im[1][36:19];
-    upper_im[0] <= addend_im[0][36:19];
-    upper_im[1] <= addend_im[1][36:19];
+  for (genvar half = 0; half < 2; half++) begin : g_upper
+    assign upper_re_part[half] = 19'($signed(result_im[half][36:19]));
+    assign upper_im_part[half] = 19'($signed(addend_im[half][36:19]));
   end
 
   always_ff @(posedge clk) begin
+    lower_re    <= 20'(result_im[0][18:0]) + 20'(result_im[1][18:0]);
+    lower_im    <= 20'(addend_im[0][18:0]) + 20'(addend_im[1][18:0]);
+    upper_re[0] <= upper_re_part[0] + upper_re_part[1];
+    upper_re[1] <= 19'(add_carry_in(upper_re_part[0], upper_re_part[1]));
+    upper_im[0] <= upper_im_part[0] + upper_im_part[1];
+    upper_im[1] <= 19'(add_carry_in(upper_im_part[0], upper_im_part[1]));
+  end
+
+  assign sum_re = {upper_re[lower_re[19]], lower_re[18:0]};
+  assign sum_im = {upper_im[lower_im[19]], lower_im[18:0]};
+
+  // The clamp of rho' is judged here, as rho is stored, for the gain steps
+  // that follow. clamp_mask is set in MARK, before the update pass.
+  always_ff @(posedge clk) begin
     if (capture_energy || capture_update) begin
-      accumulated_re <= {19'(upper_re[0]) + 19'(upper_re[1]) + 19'(lower_re[19]), lower_re[18:0]};
-      accumulated_im <= {19'(upper_im[0]) + 19'(upper_im[1]) + 19'(lower_im[19]), lower_im[18:0]};
+      accumulated_re <= sum_re;
+      accumulated_im <= sum_im;
+      overflow_re    <= |((sum_re[36:0] ^ {37{sum_re[37]}}) & clamp_mask);
+      overflow_im    <= |((sum_im[36:0] ^ {37{sum_im[37]}}) & clamp_mask);
     end
   end
 
@@ -1096,7 +1171,7 @@ module pursuit
   // rho' = (rho 2^16) >> (n - 1), clamped to 20 bits
   assign scale_in       = multiply_step[1] ? accumulated_im : accumulated_re;
   assign scaled         = 20'($signed({scale_in, 16'b0}) >>> shift_amount);
-  assign scale_overflow = |((scale_in[36:0] ^ {37{scale_in[37]}}) & clamp_mask);
+  assign scale_overflow = multiply_step[1] ? overflow_im : overflow_re;
   assign rho_scaled     = scale_overflow ? {scale_in[37], {19{~scale_in[37]}}} : scaled;
 
   // Factors of a step
@@ -1230,40 +1305,45 @@ module pursuit
     total_carry <= ((second_sum & second_carry) | (second_sum & step_offset) | (second_carry & step_offset)) << 1;
   end
 
-  // Resolution in three pieces: bits 18 to 0, 37 to 19, 54 to 38
+  // Resolution in three pieces: bits 18 to 0, 37 to 19, 54 to 38. The middle
+  // and top pieces are each formed without and with the carry from below,
+  // beside the piece below them, so that the gain and the energy drop find
+  // them after a select.
   logic [19:0] low_piece;
   logic [18:0] low_q;
   logic        low_carry;
-  logic [35:0] high_sum_q;
-  logic [35:0] high_carry_q;
+  logic [19:0] middle_choice [2];
+  logic [16:0] high_sum_q;
+  logic [16:0] high_carry_q;
   logic [19:0] middle_piece;
   logic [4:0]  low_qq;
   logic [18:0] middle_q;
   logic        middle_carry;
-  logic [16:0] top_sum_q;
-  logic [16:0] top_carry_q;
+  logic [16:0] top_choice [2];
   logic [16:0] top_piece;
 
   assign low_piece = 20'(total_sum[18:0]) + 20'(total_carry[18:0]);
 
   always_ff @(posedge clk) begin
-    low_q        <= low_piece[18:0];
-    low_carry    <= low_piece[19];
-    high_sum_q   <= total_sum[54:19];
-    high_carry_q <= total_carry[54:19];
+    low_q            <= low_piece[18:0];
+    low_carry        <= low_piece[19];
+    middle_choice[0] <= 20'(total_sum[37:19]) + 20'(total_carry[37:19]);
+    middle_choice[1] <= add_carry_in(total_sum[37:19], total_carry[37:19]);
+    high_sum_q       <= total_sum[54:38];
+    high_carry_q     <= total_carry[54:38];
   end
 
-  assign middle_piece = 20'(high_sum_q[18:0]) + 20'(high_carry_q[18:0]) + 20'(low_carry);
+  assign middle_piece = middle_choice[low_carry];
 
   always_ff @(posedge clk) begin
-    low_qq       <= low_q[18:14];
-    middle_q     <= middle_piece[18:0];
-    middle_carry <= middle_piece[19];
-    top_sum_q    <= high_sum_q[35:19];
-    top_carry_q  <= high_carry_q[35:19];
+    low_qq        <= low_q[18:14];
+    middle_q      <= middle_piece[18:0];
+    middle_carry  <= middle_piece[19];
+    top_choice[0] <= high_sum_q + high_carry_q;
+    top_choice[1] <= 17'(add_carry_in(19'(high_sum_q), 19'(high_carry_q)));
   end
 
-  assign top_piece = top_sum_q + top_carry_q + 17'(middle_carry);
+  assign top_piece = top_choice[middle_carry];
 
   // g = sat16(rnd(rho' r, 18)), from bits 37 to 18 of the rounded product
   always_comb begin

@@ -2,15 +2,17 @@
 // reset_pipe.sv   Reset sampling and distribution
 // ============================================================================
 
-module reset_pipe (
-  input  logic clk,
-  input  logic rpt_clk,
-  input  logic rst_n,
-  input  logic rpt_rst_n,
-  output logic rst_core_n,
-  output logic rst_rpt_n,
-  output logic rst_port_n,
-  output logic rpt_hold
+module reset_pipe #(
+  parameter int CORE_COPIES = 1
+) (
+  input  logic                   clk,
+  input  logic                   rpt_clk,
+  input  logic                   rst_n,
+  input  logic                   rpt_rst_n,
+  output logic [CORE_COPIES-1:0] rst_core_n,
+  output logic                   rst_rpt_n,
+  output logic                   rst_port_n,
+  output logic                   rpt_hold
 );
 
   // --------------------------------------------------------------------------
@@ -46,10 +48,18 @@ module reset_pipe (
   // core-rate edge still finds the report domain in reset. The estimate port
   // closes one cycle ahead of the core and also for the report reset.
   always_ff @(posedge clk) begin
-    rst_core_n <= rst_done_n;
     rst_rpt_n  <= rst_done_n & rpt_sample_n;
     rst_port_n <= rst_stage_n & rst_sample_n & rpt_sample_n;
     rpt_hold   <= ~rst_stage_n;
+  end
+
+  // Each unit takes its own copy of the last core stage, so that no reset net
+  // spans the strip. The copies are kept, since synthesis would merge them.
+  for (genvar copy = 0; copy < CORE_COPIES; copy++) begin : g_core
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_core_n[copy] <= rst_done_n;
+    end
   end
 
 endmodule

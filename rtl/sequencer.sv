@@ -63,7 +63,9 @@ module sequencer
   // A walker steps through the rounds of a phase. The front walker issues
   // the buffer reads and runs ahead of the back walker, which forms the lane
   // ops, by the read latency. Both end with a tail round that issues no new
-  // work and lets the last results be written.
+  // work and lets the last results be written. The decode walker runs one
+  // cycle ahead of the back walker, which copies it, so that the lane ops
+  // are decoded a cycle early and registered.
   //
   // Rotation:   count {antenna, l},                 24 steps a round
   // Projection: count {antenna, subband pair, beam}, 8 steps a pass
@@ -76,8 +78,9 @@ module sequencer
     logic [4:0] step;
   } walk_t;
 
-  // Lead of the front walker: estimate reads take 5 cycles to the operand,
-  // bank reads 3, and one more cycle fills the op register
+  // Lead of the front walker over the back walker: estimate reads take 5
+  // cycles to the operand, bank reads 3, and one more cycle fills the op
+  // register
   localparam logic [2:0] EB_LEAD = 3'd6;
   localparam logic [2:0] CB_LEAD = 3'd4;
 
@@ -86,6 +89,7 @@ module sequencer
 
   state_t     state;
   walk_t      front;
+  walk_t      decode;
   walk_t      back;
   logic [2:0] back_delay;
   logic [3:0] drain;
@@ -147,12 +151,12 @@ module sequencer
   endfunction
 
   walk_t front_next;
-  walk_t back_next;
+  walk_t decode_next;
   logic  back_finish;
 
   assign front_next  = walk_next(front, state, point_mask);
-  assign back_next   = walk_next(back, state, point_mask);
-  assign back_finish = back.run & ~back_next.run;
+  assign decode_next = walk_next(decode, state, point_mask);
+  assign back_finish = back.run & ~decode.run;
 
   // --------------------------------------------------------------------------
   // Phase control
@@ -251,23 +255,32 @@ module sequencer
                       | (state == PROJECTION && back_finish);
   assign walk_lead_eb = (state != PROJECTION);
 
+  // An idle front walker holds its start fields, so that a walk start only
+  // sets its run bit. The decode walker is idle when a walk begins.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       front.run  <= 1'b0;
+      decode.run <= 1'b0;
       back.run   <= 1'b0;
       back_delay <= 3'd0;
-    end else if (walk_begin) begin
-      front      <= walk_start(state == IDLE ? cfg[rep_set].point_mask : point_mask);
-      back.run   <= 1'b0;
-      back_delay <= walk_lead_eb ? EB_LEAD : CB_LEAD;
     end else begin
-      front <= front_next;
-      if (back_delay == 3'd1) begin
-        back <= walk_start(point_mask);
+      if (front.run) begin
+        front <= front_next;
       end else begin
-        back <= back_next;
+        front     <= walk_start(state == IDLE ? cfg[rep_set].point_mask : point_mask);
+        front.run <= walk_begin;
       end
-      if (back_delay != 3'd0) begin
+
+      if (back_delay == 3'd2) begin
+        decode <= walk_start(point_mask);
+      end else begin
+        decode <= decode_next;
+      end
+      back <= decode;
+
+      if (walk_begin) begin
+        back_delay <= walk_lead_eb ? EB_LEAD : CB_LEAD;
+      end else if (back_delay != 3'd0) begin
         back_delay <= back_delay - 3'd1;
       end
     end
@@ -279,46 +292,48 @@ module sequencer
   logic       in_rotation;
   logic       in_projection;
   logic       in_dft;
+  logic       array_phase;
   logic       back_work;
+  logic       decode_work;
   logic       front_work;
   logic [4:0] step;
-  logic [3:0] beam_l;
-  logic [2:0] beam;
-  logic       pol;
-  logic       pass;
-  logic [3:0] chosen;
 
   assign in_rotation   = (state == ROTATION);
   assign in_projection = (state == PROJECTION);
   assign in_dft        = (state == DFT);
+  assign array_phase   = in_rotation | in_projection | in_dft;
   assign back_work     = back.run & ~back.tail;
+  assign decode_work   = decode.run & ~decode.tail;
   assign front_work    = front.run & ~front.tail;
+  assign step          = back.step;
 
-  assign step    = back.step;
-  assign beam_l  = back.count[3:0];
-  assign beam    = back.count[2:0];
-  assign pol     = back.count[6];
-  assign pass    = back.count[0];
-  assign chosen  = group[back.point];
-
-  // Fields of the round or pass before, whose results are written now
+  // Fields of the round or pass before, whose results are written now, and
+  // their values in the next cycle for the op decode. The decode walker is
+  // idle when a walk begins, so the decode can ignore that clear.
+  logic       previous_update;
   logic       previous_valid;
   logic [1:0] previous_point;
   logic [7:0] previous_count;
+  logic       previous_ready;
+  logic [1:0] previous_point_next;
+  logic [7:0] previous_count_next;
+
+  assign previous_update     = back.run & (decode.step == 5'd0);
+  assign previous_ready      = previous_update ? ~back.tail : previous_valid;
+  assign previous_point_next = previous_update ? back.point : previous_point;
+  assign previous_count_next = previous_update ? back.count : previous_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_core_n || walk_begin) begin
+    if (!rst_core_n) begin
       previous_valid <= 1'b0;
-    end else if (back.run && back_next.step == 5'd0) begin
-      previous_valid <= ~back.tail;
+    end else begin
+      previous_valid <= previous_ready & ~walk_begin;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (back.run && back_next.step == 5'd0) begin
-      previous_point <= back.point;
-      previous_count <= back.count;
-    end
+    previous_point <= previous_point_next;
+    previous_count <= previous_count_next;
   end
 
   // --------------------------------------------------------------------------
@@ -351,9 +366,40 @@ module sequencer
   // --------------------------------------------------------------------------
   // Lane control
   // --------------------------------------------------------------------------
+  // The op of the back walker is decoded from the decode walker one cycle
+  // early and registered, twiddle indices and operand selects included.
   // Lanes 0 and 2 take the op of this step. In the rotation search and the
   // projection lanes 1 and 3 repeat it one cycle later on the other subband
   // of the pair; in the DFT all lanes run together on their own taps.
+  logic [3:0]       beam_l;
+  logic [2:0]       beam;
+  logic             pass;
+  logic [3:0]       chosen;
+  logic [3:0]       y_index;
+  logic [2:0]       beam_m;
+  logic             second_product;
+  logic [3:0]       beam_l_previous;
+  logic [1:0]       antenna_previous;
+  logic [3:0]       projection_l;
+  logic [2:0]       projection_m;
+  logic [3:0]       dft_subband;
+
+  assign beam_l           = decode.count[3:0];
+  assign beam             = decode.count[2:0];
+  assign pass             = decode.count[0];
+  assign chosen           = group[decode.point];
+  assign y_index          = decode.step[3:0] - 4'd8;
+  assign beam_m           = y_index[3:1];
+  assign second_product   = y_index[0];
+  assign beam_l_previous  = previous_count_next[3:0];
+  assign antenna_previous = previous_count_next[5:4];
+  assign projection_l     = {beam[1:0], chosen[1:0]};
+  assign projection_m     = {beam[2], chosen[3:2]};
+
+  // In the DFT lane i computes tap 4 pass + i, and the subband of step s is
+  // {s[1], s[3:2], s[0]} in the read order of the bank words
+  assign dft_subband = {decode.step[1], decode.step[3:2], decode.step[0]};
+
   logic             op_valid;
   logic             op_first;
   logic             op_last;
@@ -361,21 +407,7 @@ module sequencer
   logic [TAG_W-1:0] op_tag;
   logic [3:0]       op_index;
   logic             from_scratch;
-  logic             second_product;
-  logic [3:0]       y_index;
-  logic [2:0]       beam_m;
-  logic [3:0]       beam_l_previous;
-  logic [1:0]       antenna_previous;
-  logic [3:0]       projection_l;
-  logic [2:0]       projection_m;
-
-  assign y_index          = step[3:0] - 4'd8;
-  assign beam_m           = y_index[3:1];
-  assign second_product   = y_index[0];
-  assign beam_l_previous  = previous_count[3:0];
-  assign antenna_previous = previous_count[5:4];
-  assign projection_l     = {beam[1:0], chosen[1:0]};
-  assign projection_m     = {beam[2], chosen[3:2]};
+  logic [3:0]       dft_index [LANES];
 
   always_comb begin
     op_valid     = 1'b0;
@@ -387,17 +419,17 @@ module sequencer
     from_scratch = 1'b0;
 
     if (in_rotation) begin
-      if (step < 5'd8) begin
+      if (decode.step < 5'd8) begin
         // Horizontal beams t[l][n2] from the estimates
-        op_valid = back_work;
-        op_first = (step[1:0] == 2'd0);
-        op_last  = (step[1:0] == 2'd3);
+        op_valid = decode_work;
+        op_first = (decode.step[1:0] == 2'd0);
+        op_last  = (decode.step[1:0] == 2'd3);
         op_shift = 5'd16;
-        op_index = 4'(step[1:0]) * beam_l;
+        op_index = 4'(decode.step[1:0]) * beam_l;
       end else begin
         // Vertical beams y[l][m] of the round before from t[l][0], t[l][1],
         // tagged with clear, final, point, group and beam in the group
-        op_valid     = back.run & previous_valid;
+        op_valid     = decode.run & previous_ready;
         op_first     = ~second_product;
         op_last      = second_product;
         op_shift     = 5'd15;
@@ -407,37 +439,73 @@ module sequencer
                         antenna_previous == 2'd0,
                         antenna_previous == 2'd3,
                         4'd0,
-                        previous_point,
+                        previous_point_next,
                         beam_m[1:0], beam_l_previous[1:0],
                         beam_m[2], beam_l_previous[3:2]};
       end
     end else if (in_projection) begin
-      op_valid = back_work;
-      op_first = (step[2:0] == 3'd0);
-      op_last  = (step[2:0] == 3'd7);
+      op_valid = decode_work;
+      op_first = (decode.step[2:0] == 3'd0);
+      op_last  = (decode.step[2:0] == 3'd7);
       op_shift = 5'd17;
-      op_index = 4'(step[1:0]) * projection_l + (step[2] ? {projection_m, 1'b0} : 4'd0);
+      op_index = 4'(decode.step[1:0]) * projection_l + (decode.step[2] ? {projection_m, 1'b0} : 4'd0);
     end else if (in_dft) begin
-      op_valid = back_work;
-      op_first = (step[3:0] == 4'd0);
-      op_last  = (step[3:0] == 4'd15);
+      op_valid = decode_work;
+      op_first = (decode.step[3:0] == 4'd0);
+      op_last  = (decode.step[3:0] == 4'd15);
       op_shift = 5'd16;
     end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_index
+    assign dft_index[lane] = dft_subband * {1'b0, pass, 2'(lane)};
+  end
+
+  logic                issue_valid;
+  logic                issue_first;
+  logic                issue_last;
+  logic [4:0]          issue_shift;
+  logic [TAG_W-1:0]    issue_tag;
+  logic [3:0]          issue_op_index;
+  logic [3:0]          issue_dft_index [LANES];
+  logic                issue_scratch;
+  logic                issue_second;
+  logic [CB_COUNT-1:0] issue_dft_bank;
+  logic                issue_dft_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= op_valid;
+    end
+  end
+
+  // The DFT operand comes from bank {point, pol} of the back walker
+  always_ff @(posedge clk) begin
+    issue_first     <= op_first;
+    issue_last      <= op_last;
+    issue_shift     <= op_shift;
+    issue_tag       <= op_tag;
+    issue_op_index  <= op_index;
+    issue_dft_index <= dft_index;
+    issue_scratch   <= from_scratch;
+    issue_second    <= second_product;
+    issue_dft_bank  <= CB_COUNT'(1) << {decode.point, decode.count[6]};
+    issue_dft_high  <= decode.step[0];
   end
 
   // --------------------------------------------------------------------------
   // Twiddles
   // --------------------------------------------------------------------------
-  // In the DFT lane i computes tap 4 pass + i, and the subband of step s is
-  // {s[1], s[3:2], s[0]} in the read order of the bank words
-  logic [3:0] dft_subband;
+  // The index is a choice of two registers, not a register, so that
+  // synthesis does not fold the index register into a synchronous table and
+  // move the table lookup back behind the index arithmetic.
   logic [3:0] lane_index [LANES];
   cplx_t      lane_twiddle [LANES];
 
-  assign dft_subband = {step[1], step[3:2], step[0]};
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_twiddle
-    assign lane_index[lane] = in_dft ? dft_subband * {1'b0, pass, 2'(lane)} : op_index;
+    assign lane_index[lane] = in_dft ? issue_dft_index[lane] : issue_op_index;
 
     twiddle_rom u_twiddle_rom (
       .index   (lane_index[lane]),
@@ -453,16 +521,20 @@ module sequencer
   logic        scratch_late;
   logic        second_late;
   logic [63:0] dft_word;
-  logic [2:0]  dft_bank;
   cplx_t       dft_operand;
 
-  assign dft_bank    = {back.point, pol};
-  assign dft_word    = cb_rdata[dft_bank];
-  assign dft_operand = step[0] ? dft_word[63:32] : dft_word[31:0];
+  always_comb begin
+    dft_word = '0;
+    for (int bank = 0; bank < CB_COUNT; bank++) begin
+      dft_word = dft_word | (issue_dft_bank[bank] ? cb_rdata[bank] : 64'd0);
+    end
+  end
+
+  assign dft_operand = issue_dft_high ? dft_word[63:32] : dft_word[31:0];
 
   always_ff @(posedge clk) begin
-    scratch_late <= from_scratch;
-    second_late  <= second_product;
+    scratch_late <= issue_scratch;
+    second_late  <= issue_second;
   end
 
   function automatic cplx_t scratch_operand(input logic [63:0] first_word, input logic [63:0] second_word,
@@ -480,8 +552,8 @@ module sequencer
     logic  lane_scratch;
     logic  lane_second;
 
-    assign lane_scratch = LATE ? scratch_late : from_scratch;
-    assign lane_second  = LATE ? second_late : second_product;
+    assign lane_scratch = LATE ? scratch_late : issue_scratch;
+    assign lane_second  = LATE ? second_late : issue_second;
 
     always_comb begin
       if (in_dft) begin
@@ -499,11 +571,11 @@ module sequencer
 
       always_comb begin
         if (in_dft) begin
-          late_op.valid = op_valid;
-          late_op.first = op_first;
-          late_op.last  = op_last;
-          late_op.shift = op_shift;
-          late_op.tag   = op_tag;
+          late_op.valid = issue_valid;
+          late_op.first = issue_first;
+          late_op.last  = issue_last;
+          late_op.shift = issue_shift;
+          late_op.tag   = issue_tag;
           late_op.b     = lane_twiddle[lane];
         end else begin
           late_op.valid = seq_op[0].valid;
@@ -527,12 +599,12 @@ module sequencer
       always_ff @(posedge clk) begin
         if (!rst_core_n) begin
           seq_op[lane] <= '0;
-        end else if (op_valid) begin
+        end else if (issue_valid) begin
           seq_op[lane].valid <= 1'b1;
-          seq_op[lane].first <= op_first;
-          seq_op[lane].last  <= op_last;
-          seq_op[lane].shift <= op_shift;
-          seq_op[lane].tag   <= op_tag;
+          seq_op[lane].first <= issue_first;
+          seq_op[lane].last  <= issue_last;
+          seq_op[lane].shift <= issue_shift;
+          seq_op[lane].tag   <= issue_tag;
           seq_op[lane].a     <= operand;
           seq_op[lane].b     <= lane_twiddle[lane];
         end else begin
@@ -557,9 +629,6 @@ module sequencer
   logic [CB_COUNT-1:0] next_read;
   logic [CB_COUNT-1:0] next_write;
   logic [7:0]          next_addr;
-  logic                take_low;
-  logic                take_high;
-  logic                dft_high;
   logic [63:0]         low_pair;
   logic [63:0]         high_pair;
   logic [2:0]          front_bank;
@@ -580,9 +649,6 @@ module sequencer
     next_read  = '0;
     next_write = '0;
     next_addr  = 8'd0;
-    take_low   = 1'b0;
-    take_high  = 1'b0;
-    dft_high   = 1'b0;
 
     if (in_rotation) begin
       // Scratch of t: read for the vertical beams, write the new values
@@ -591,13 +657,9 @@ module sequencer
       end
       if (back_work && step == 5'd10) begin
         next_write = 8'b0000_0011;
-        take_low   = 1'b1;
-        take_high  = 1'b1;
       end
       if (back_work && step == 5'd14) begin
         next_write = 8'b0000_1100;
-        take_low   = 1'b1;
-        take_high  = 1'b1;
       end
     end else if (in_projection) begin
       // Outputs of the pass before, pol 0 from lanes 0 and 1, pol 1 from 2 and 3
@@ -605,8 +667,6 @@ module sequencer
         next_write[2*previous_point]   = 1'b1;
         next_write[2*previous_point+1] = 1'b1;
         next_addr                      = {previous_pair[2], previous_count[2:0], previous_count[7:6], previous_pair[1:0]};
-        take_low                       = 1'b1;
-        take_high                      = 1'b1;
       end
     end else if (in_dft) begin
       // Reads on even steps of the front walker, writes on odd steps of the
@@ -619,9 +679,6 @@ module sequencer
       if (back.run && previous_valid && step[0] && step >= 5'd5 && step <= 5'd11) begin
         next_write[write_bank] = 1'b1;
         next_addr              = {step[1], previous_block, previous_pass, step[3]};
-        dft_high               = step[3];
-        take_low               = 1'b1;
-        take_high              = 1'b1;
       end
     end
   end
@@ -636,6 +693,47 @@ module sequencer
     end
   end
 
+  // Result pairs for the write data registers, decoded from the decode
+  // walker one cycle early. The even register takes the low pair and the
+  // odd one the high pair, except in the DFT, where both take the low pair
+  // on steps 5 and 7 and the high pair on steps 9 and 11.
+  logic take;
+  logic take_dft_high;
+  logic even_from_low;
+  logic even_from_high;
+  logic odd_from_low;
+  logic odd_from_high;
+  logic write_hold;
+
+  always_comb begin
+    take          = 1'b0;
+    take_dft_high = 1'b0;
+    if (in_rotation) begin
+      take = decode_work & ((decode.step == 5'd10) | (decode.step == 5'd14));
+    end else if (in_projection) begin
+      take = decode.run & previous_ready & (decode.step == 5'd6);
+    end else if (in_dft) begin
+      take          = decode.run & previous_ready & decode.step[0] & (decode.step >= 5'd5) & (decode.step <= 5'd11);
+      take_dft_high = decode.step[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      even_from_low  <= 1'b0;
+      even_from_high <= 1'b0;
+      odd_from_low   <= 1'b0;
+      odd_from_high  <= 1'b0;
+    end else begin
+      even_from_low  <= take & ~take_dft_high;
+      even_from_high <= take & take_dft_high;
+      odd_from_low   <= take & in_dft & ~take_dft_high;
+      odd_from_high  <= take & ~(in_dft & ~take_dft_high);
+    end
+  end
+
+  assign write_hold = array_phase & ~(even_from_low | even_from_high);
+
   // Address and data are zero outside the array phases, because the banks
   // OR the commands of their owners
   always_ff @(posedge clk) begin
@@ -644,18 +742,9 @@ module sequencer
       write_even <= 64'd0;
       write_odd  <= 64'd0;
     end else begin
-      cmd_addr <= next_addr;
-      if (!(in_rotation || in_projection || in_dft)) begin
-        write_even <= 64'd0;
-        write_odd  <= 64'd0;
-      end else begin
-        if (take_low) begin
-          write_even <= dft_high ? high_pair : low_pair;
-        end
-        if (take_high) begin
-          write_odd <= (in_dft && !dft_high) ? low_pair : high_pair;
-        end
-      end
+      cmd_addr   <= next_addr;
+      write_even <= ({64{even_from_low}} & low_pair) | ({64{even_from_high}} & high_pair) | ({64{write_hold}} & write_even);
+      write_odd  <= ({64{odd_from_low}} & low_pair) | ({64{odd_from_high}} & high_pair) | ({64{write_hold}} & write_odd);
     end
   end
 
