@@ -42,11 +42,11 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 # Clock wires, buffers and measures
 # ----------------------------------------------------------------------------
-# The platform's clock wire is 51 ohm/um; the tree is routed on M5 at 19.
+# The platform's clock wire is 51 ohm/um; the tree is routed on M5 to M7,
+# at 19 ohm/um and less.
 set_wire_rc -clock -layer M5
 
-set tree_buffer BUFx12_ASAP7_75t_L
-set gate_cell   ICGx4_ASAP7_75t_L
+set gate_cell ICGx4_ASAP7_75t_L
 
 # A new clock buffer on a legal row, its output on a net of its own name
 proc clock_buffer {name x y input {master BUFx12_ASAP7_75t_L}} {
@@ -193,9 +193,10 @@ for {set i 0} {$i < $tap_count} {incr i} {
   lappend taps [clock_buffer clk_trunk_tap_$i $x $trunk_y [output_net $root] $trunk_buffer]
 }
 
-# The trunk's wires are twice as wide and twice as far apart, which halves
-# their resistance once routed; the estimate here does not see it.
-create_ndr -name clock_trunk -width {M1:M9 *2} -spacing {M1:M9 *2}
+# The trunk's wires on M6 and M7 are twice as wide and twice as far apart,
+# which halves their resistance. Below M6 the rule would break the kit's
+# rectangles-only rule at every via and bend.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach buffer [concat [list $root] $taps] {
   assign_ndr -ndr clock_trunk -net [[output_net $buffer] getName]
 }
@@ -359,10 +360,12 @@ puts "Mid buffers $mid_count"
 # SRAM taps down the pin channels
 # ----------------------------------------------------------------------------
 # The two SRAMs of a pair face one channel. Each channel gets a buffer chain
-# from its trunk tap, long enough to clock the pair a little
-# ahead of the channel registers, so that hold on the SRAM inputs needs
-# fewer buffers. The first buffer of each chain goes in before the balance,
-# which then sees the trunk's final load; the chains grow after it.
+# from its trunk tap, long enough to clock the pair a little ahead of the
+# channel registers, so that hold on the SRAM inputs needs fewer buffers.
+# The chain starts at the tap and ends at the channel's mouth, beside the
+# clock pins, since each pin is 25 fF and would slow a long wire badly. Its
+# two ends go in before the balance, which then sees the trunk's final load;
+# the chains grow after it, at the mouth.
 set sram_lead 20.0
 
 set channels {}
@@ -424,11 +427,13 @@ foreach channel $channels {
   }
   set index [dict size $chains]
   set feed  [tap_at $x]
-  set first [clock_buffer clk_sram_${index}_0 {*}[driver_point [output_net $feed]] [output_net $feed]]
+  set head  [clock_buffer clk_sram_${index}_head {*}[driver_point [output_net $feed]] [output_net $feed]]
+  set mouth [clock_buffer clk_sram_${index}_mouth $x [lindex [pin_point [lindex $channel 0]] 1] \
+    [output_net $head]]
   foreach iterm $channel {
-    $iterm connect [output_net $first]
+    $iterm connect [output_net $mouth]
   }
-  dict set chains $index [list $first $channel $registers $x]
+  dict set chains $index [list $mouth $channel $registers $x]
 }
 
 detailed_placement
@@ -506,16 +511,14 @@ balance $branches $target
 for {set stage 1} {$stage < 12} {incr stage} {
   set short 0
   dict for {index chain} $chains {
-    lassign $chain last channel registers x
+    lassign $chain mouth channel registers x
     set target [expr {[lindex [arrivals $registers] 0] - $sram_lead}]
     if {$target - [lindex [arrivals $channel] 0] < $pad_delay / 2} {
       continue
     }
-    set next [clock_buffer clk_sram_${index}_$stage $x $macro_top [output_net $last]]
-    foreach iterm $channel {
-      move_pin $iterm [output_net $next]
-    }
-    dict set chains $index [list $next $channel $registers $x]
+    set input [$mouth findITerm A]
+    set delay [clock_buffer clk_sram_${index}_$stage {*}[pin_point $input] [$input getNet]]
+    move_pin $input [output_net $delay]
     incr short
   }
   if {$short == 0} {
@@ -539,7 +542,7 @@ dict for {name branch} $branches {
   }
 }
 dict for {index chain} $chains {
-  lassign $chain last channel registers x
+  lassign $chain mouth channel registers x
   lassign [arrivals $channel] mean least most
   puts $handle [format "%-36s %6d %8.1f %8.1f %8.1f   registers %.1f" \
     [format "SRAM channel at %.1f um" $x] [llength $channel] $mean $least $most \

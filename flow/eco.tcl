@@ -22,6 +22,8 @@ dict for {corner libs} $corner_libs {
 
 read_db $::env(ROUTE_DB)
 source $platform_dir/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_ROUTING_LAYERS)
 
 set block   [ord::get_db_block]
 set reports $::env(REPORT_DIR)
@@ -127,8 +129,6 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 
 detailed_route \
   -output_drc            $reports/eco_drc.rpt \
-  -bottom_routing_layer  $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer     $::env(MAX_ROUTING_LAYER) \
   -verbose               1
 
 global_connect

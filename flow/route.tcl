@@ -116,8 +116,7 @@ check_antennas -report_file $reports/antenna_global.txt
 # ----------------------------------------------------------------------------
 detailed_route \
   -output_drc            $reports/route_drc.rpt \
-  -bottom_routing_layer  $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer     $::env(MAX_ROUTING_LAYER) \
+  -drc_report_iter_step  5 \
   -droute_end_iter       64 \
   -verbose               1
 
