@@ -346,3 +346,39 @@ registers and read data is registered before any logic, and a bus between
 the far ends of the strip gets a register every 150 um at most. The
 coefficient update loop has a fixed latency of 8 cycles from read address to
 write, and the running maximum compares and selects in one cycle.
+
+8. Floorplan
+============
+
+The block is a 5:1 strip between the demodulator (north) and the LDPC
+decoder (south). The core is sized for 53% utilization counting the macros,
+as derived in the following table from the first synthesis.
+
+=========================================  ===========
+Item                                       um2
+=========================================  ===========
+Standard cells at synthesis                9,794
+Scan flip-flops, 13,286 x 0.0729           969
+Tree and repair, 15%                       1,614
+Taps                                       160
+Macros (LEF outlines)                      11,938
+Sum                                        24,475
+Core at 53% (480.5 x 96.1 um at 5:1)       46,180
+=========================================  ===========
+
+Snapped to rows and sites, the core is 480.49 x 95.85 um and the die
+482.65 x 98.01 um. The macros stand in one row against the south edge in nine
+face-to-face pairs, each pair's pins facing its shared channel: mirrored (MY)
+on the west of the channel and unmirrored (R0) on the east. From west to east
+the pairs are EB0/EB1 to EB6/EB7, CB0/CB1 to CB6/CB7 and ES0/ES1, with 14 um
+channels. The 70 um east of the macro row and the band above it, from
+y = 44.18 um, hold the logic. The estimate ports are on the west edge and
+the report ports on the east edge within the logic band, on M4 and M6.
+``clk`` is at the middle of the north edge with the resets beside it, and the
+scan ports are on the north edge over their chains.
+
+The power grid has M1 and M2 rails, M5 and M6 straps (M5 over each macro to
+its M4 supply pins), via landings on M7 and a main mesh on M8 and M9. The M9
+straps are the supply pins. For static drop the block is fed at a VDD and a
+VSS site every 50 um in two rows, at a quarter and three quarters of the
+height, each site being the points where the M9 straps cross a 16 um pad.

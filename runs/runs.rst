@@ -16,6 +16,7 @@ Run        Commit    Stage       WNS (ps)   TNS (ps)    Hold   Overflow  DRC    
 =========  ========  ==========  =========  ==========  =====  ========  =====  ==========
 place1     f577366+  placement   -436       -294,618    .      .         .      69,268 cells, 9,798
 place2     2badcb0   placement   -133       -10,347     .      .         .      71,604 cells, 9,835
+place4     c89ff9d   placement   -70        -2,768      .      .         .      74,320 cells, 10,530
 =========  ========  ==========  =========  ==========  =====  ========  =====  ==========
 
 A dot marks a figure that the stage does not give yet. Run place1 was
