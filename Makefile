@@ -123,3 +123,8 @@ $(BUILD_DIR)/placed.png: flow/picture.py $(PLACED_DB)
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing, finishing and views
+# ----------------------------------------------------------------------------
+include flow/backend.mk
