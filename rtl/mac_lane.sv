@@ -269,28 +269,8 @@ module mac_lane
     assign compressed[part][1] = g_level[LEVELS-1].stage_out[1];
   end
 
-  // The low byte of the final add is done here, and stage 2 adds the rest
-  // with its carry
-  typedef struct packed {
-    logic [PW-9:0] sum_high;
-    logic [PW-9:0] carry_high;
-    logic          carry;
-    logic [7:0]    low;
-  } split_t;
-
-  function automatic split_t split_add(input row_t sum_row, input row_t carry_row);
-    logic [8:0] low;
-    split_t     split;
-    low              = {1'b0, sum_row[7:0]} + {1'b0, carry_row[7:0]};
-    split.sum_high   = sum_row[PW-1:8];
-    split.carry_high = carry_row[PW-1:8];
-    split.carry      = low[8];
-    split.low        = low[7:0];
-    return split;
-  endfunction
-
-  split_t           re_split_1;
-  split_t           im_split_1;
+  row_t             re_rows_1 [2];
+  row_t             im_rows_1 [2];
   logic             first_1;
   logic             last_1;
   round_t           round_1;
@@ -305,23 +285,17 @@ module mac_lane
   end
 
   always_ff @(posedge gated_clk) begin
-    re_split_1 <= split_add(compressed[0][0], compressed[0][1]);
-    im_split_1 <= split_add(compressed[1][0], compressed[1][1]);
-    first_1    <= first_0;
-    last_1     <= last_0;
-    round_1    <= round_0;
-    tag_1      <= tag_0;
+    re_rows_1 <= compressed[0];
+    im_rows_1 <= compressed[1];
+    first_1   <= first_0;
+    last_1    <= last_0;
+    round_1   <= round_0;
+    tag_1     <= tag_0;
   end
 
   // --------------------------------------------------------------------------
   // Stage 2: final add
   // --------------------------------------------------------------------------
-  function automatic logic signed [PW-1:0] join_add(input split_t split);
-    logic [PW-9:0] high;
-    high = (PW-8)'(prefix_add(ACC_W'(split.sum_high), ACC_W'(split.carry_high), split.carry));
-    return {high, split.low};
-  endfunction
-
   logic signed [PW-1:0] product_re_2;
   logic signed [PW-1:0] product_im_2;
   logic                 first_2;
@@ -338,8 +312,8 @@ module mac_lane
   end
 
   always_ff @(posedge gated_clk) begin
-    product_re_2 <= join_add(re_split_1);
-    product_im_2 <= join_add(im_split_1);
+    product_re_2 <= PW'(prefix_add(ACC_W'(re_rows_1[0]), ACC_W'(re_rows_1[1]), 1'b0));
+    product_im_2 <= PW'(prefix_add(ACC_W'(im_rows_1[0]), ACC_W'(im_rows_1[1]), 1'b0));
     first_2      <= first_1;
     last_2       <= last_1;
     round_2      <= round_1;
@@ -354,11 +328,6 @@ module mac_lane
   // with at_min and sum otherwise. A saturated accumulator takes the product
   // through a second adder, where ACC_MIN + x is x with bit 39 inverted and
   // ACC_MAX + x is x - 1 with bit 39 inverted.
-  //
-  // The product is sign-extended from bit 32, so only the low 32 bits take a
-  // carry chain. The top byte of the sum is the accumulator's, one up or one
-  // down, chosen by the product sign and the carry out of bit 31, and the
-  // sum can only leave the range in those two cases.
   typedef struct packed {
     logic                    at_max;
     logic                    at_min;
@@ -384,24 +353,14 @@ module mac_lane
     input logic signed [PW-1:0] product
   );
     logic signed [ACC_W-1:0] addend;
-    logic [32:0]             low;
-    logic [7:0]              high;
-    logic                    up;
-    logic                    down;
+    logic signed [ACC_W-1:0] total;
     logic signed [ACC_W-1:0] below_max;
+    logic                    overflow;
     acc_t                    next;
     addend    = ACC_W'(product);
-    low       = 33'(prefix_add({8'd0, acc.sum[31:0]}, {8'd0, product[31:0]}, 1'b0));
-    up        = ~product[PW-1] & low[32];
-    down      = product[PW-1] & ~low[32];
-    high      = acc.sum[ACC_W-1:32];
-    if (up) begin
-      high = acc.sum[ACC_W-1:32] + 8'd1;
-    end
-    if (down) begin
-      high = acc.sum[ACC_W-1:32] - 8'd1;
-    end
+    total     = prefix_add(acc.sum, addend, 1'b0);
     below_max = prefix_add(addend, {ACC_W{1'b1}}, 1'b0) ^ ACC_MIN;
+    overflow  = (acc.sum[ACC_W-1] == addend[ACC_W-1]) && (total[ACC_W-1] != acc.sum[ACC_W-1]);
     if (start) begin
       next.at_max = 1'b0;
       next.at_min = 1'b0;
@@ -415,9 +374,9 @@ module mac_lane
       next.at_min = addend[ACC_W-1];
       next.sum    = addend ^ ACC_MIN;
     end else begin
-      next.at_max = up & (acc.sum[ACC_W-1:32] == 8'h7f);
-      next.at_min = down & (acc.sum[ACC_W-1:32] == 8'h80);
-      next.sum    = {high, low[31:0]};
+      next.at_max = overflow & ~acc.sum[ACC_W-1];
+      next.at_min = overflow & acc.sum[ACC_W-1];
+      next.sum    = total;
     end
     return next;
   endfunction

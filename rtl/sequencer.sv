@@ -371,6 +371,7 @@ module sequencer
   // Lanes 0 and 2 take the op of this step. In the rotation search and the
   // projection lanes 1 and 3 repeat it one cycle later on the other subband
   // of the pair; in the DFT all lanes run together on their own taps.
+  logic [3:0]       group_copy [POINTS];
   logic [3:0]       beam_l;
   logic [2:0]       beam;
   logic             pass;
@@ -387,7 +388,7 @@ module sequencer
   assign beam_l           = decode.count[3:0];
   assign beam             = decode.count[2:0];
   assign pass             = decode.count[0];
-  assign chosen           = group[decode.point];
+  assign chosen           = group_copy[decode.point];
   assign y_index          = decode.step[3:0] - 4'd8;
   assign beam_m           = y_index[3:1];
   assign second_product   = y_index[0];
@@ -395,6 +396,12 @@ module sequencer
   assign antenna_previous = previous_count_next[5:4];
   assign projection_l     = {beam[1:0], chosen[1:0]};
   assign projection_m     = {beam[2], chosen[3:2]};
+
+  // The groups are stable from the end of the rotation search, so a copy
+  // registered here keeps the wire from the rotation search out of the decode
+  always_ff @(posedge clk) begin
+    group_copy <= group;
+  end
 
   // In the DFT lane i computes tap 4 pass + i, and the subband of step s is
   // {s[1], s[3:2], s[0]} in the read order of the bank words
