@@ -21,8 +21,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# scan_en is left free here, unlike in the functional sign-off mode, so that
-# the shift paths through the scan muxes get hold repair in the flow.
+# scan_en is left free here, unlike in the sign-off modes, so that the shift
+# paths through the scan muxes get hold repair in the flow.
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -83,11 +83,13 @@ set_input_delay  {*}$clk_outside -min 0   $scan_inputs
 set_output_delay {*}$clk_outside -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$clk_outside -min 0   [get_ports scan_out[*]]
 
-# scan_en reaches every scan flip-flop and only changes around the 100 MHz
-# shift, so its paths get ten core cycles here (five report cycles), as in
-# the shift mode. The hold checks stay on the launching edge.
+# scan_en reaches every scan flip-flop and clock gate. It is tied low in
+# functional operation and changes only in test, where every clock runs at
+# the 10 ns of the shift mode, so a change has 10 ns to arrive. Nine core
+# cycles (9.16 ns) and four report cycles (8.14 ns) lie within that, and the
+# hold checks stay on the launching edge.
 set scan_enable [get_ports scan_en]
-set_multicycle_path -setup 10     -from $scan_enable -to [get_clocks clk]
-set_multicycle_path -hold  9 -end -from $scan_enable -to [get_clocks clk]
-set_multicycle_path -setup 5      -from $scan_enable -to [get_clocks rpt_clk]
-set_multicycle_path -hold  4 -end -from $scan_enable -to [get_clocks rpt_clk]
+set_multicycle_path -setup 9     -from $scan_enable -to [get_clocks clk]
+set_multicycle_path -hold  8 -end -from $scan_enable -to [get_clocks clk]
+set_multicycle_path -setup 4     -from $scan_enable -to [get_clocks rpt_clk]
+set_multicycle_path -hold  3 -end -from $scan_enable -to [get_clocks rpt_clk]

@@ -145,6 +145,7 @@ close $order
 # The old scan_out nets lost their ports: strip the ties and buffers that
 # drove nothing else.
 set pending [lsort -unique $released]
+set released_count 0
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -161,6 +162,11 @@ while {[llength $pending]} {
     }
   }
   if {$loads} {
+    # A net that still has loads (a shared tie) keeps its cells but not the
+    # port's name, which the netlist would read as a second driver of the port.
+    if {[string match scan_out* [$net getName]]} {
+      $net rename "scan_released_[incr released_count]"
+    }
     continue
   }
   if {$driver ne ""} {
