@@ -48,7 +48,9 @@ set_wire_rc -clock -layer M5
 
 set gate_cell ICGx4_ASAP7_75t_L
 
-# A new clock buffer on a legal row, its output on a net of its own name
+# A new clock buffer on a legal row. Its output net is named after it but
+# not the same: in SPEF a node of a net that shares an instance's name reads
+# as a pin of that instance, and its parasitics are lost.
 proc clock_buffer {name x y input {master BUFx12_ASAP7_75t_L}} {
   set block [ord::get_db_block]
   set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -65,7 +67,7 @@ proc clock_buffer {name x y input {master BUFx12_ASAP7_75t_L}} {
     }
   }
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   [$inst findITerm A] connect $input
@@ -193,13 +195,10 @@ for {set i 0} {$i < $tap_count} {incr i} {
   lappend taps [clock_buffer clk_trunk_tap_$i $x $trunk_y [output_net $root] $trunk_buffer]
 }
 
-# The trunk's wires on M6 and M7 are twice as wide and twice as far apart,
-# which halves their resistance. Below M6 the rule would break the kit's
-# rectangles-only rule at every via and bend.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-foreach buffer [concat [list $root] $taps] {
-  assign_ndr -ndr clock_trunk -net [[output_net $buffer] getName]
-}
+# The trunk's nets take the default rule. A rule of double width on M6 and
+# M7 left every last violation of the detailed router on the trunk (Rect
+# Only on M2, M4 and M5 where its wide vias met single-width wire, about 30
+# after 40 iterations), and it had nothing else to fix.
 
 # The tap that serves a point of the strip
 proc tap_at {x} {
@@ -218,9 +217,9 @@ proc tap_at {x} {
 # enable, so that every register sees the same stages and the gate's delay
 # stands in the place of a buffer's. A gate drives fewer registers than a
 # buffer, since its slew degrades faster with load.
-set leaf_size      36
-set gate_leaf_size 24
-set leaf_span      30.0
+set leaf_size      44
+set gate_leaf_size 30
+set leaf_span      36.0
 set leaf_count     0
 
 proc split_points {points limit span} {
@@ -262,8 +261,8 @@ foreach cluster [clusters $free_pins $leaf_size] {
 }
 
 # A gate whose output carries a clock of the constraints (the report clock)
-# stays whole: it hangs on its tap and drives its registers itself, through
-# leaf buffers only where they are too many for it.
+# stays whole: it hangs on its tap in the place of a mid buffer and drives
+# leaf buffers, unless its registers are few enough for it alone.
 set source_gates {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -291,7 +290,7 @@ foreach gate_pin $gate_pins {
   if {[lsearch -exact $source_gates $gate] >= 0} {
     set x [pin_x $gate_pin]
     move_pin $gate_pin [output_net [tap_at $x]]
-    if {[llength $sinks] > 3 * $gate_leaf_size} {
+    if {[llength $sinks] > $gate_leaf_size} {
       foreach cluster [clusters $sinks $leaf_size] {
         set leaf [clock_buffer clk_leaf_[incr leaf_count] {*}[centre $cluster] $gated]
         foreach point $cluster {
@@ -365,8 +364,9 @@ puts "Mid buffers $mid_count"
 # The chain starts at the tap and ends at the channel's mouth, beside the
 # clock pins, since each pin is 25 fF and would slow a long wire badly. Its
 # two ends go in before the balance, which then sees the trunk's final load;
-# the chains grow after it, at the mouth.
-set sram_lead 20.0
+# the chains grow after it, at the mouth. A chain stops within half a buffer
+# of its target, so a target 10 ps ahead leaves the pair 10 to 22 ps ahead.
+set sram_lead 10.0
 
 set channels {}
 foreach iterm [lsort -command {apply {{a b} {expr {[pin_x $a] < [pin_x $b] ? -1 : 1}}}} $sram_pins] {
@@ -499,6 +499,7 @@ set means [branch_means $branches]
 dict for {name mean} $means {
   puts [format "  branch %-36s %7.1f ps" $name $mean]
 }
+
 set target [tcl::mathfunc::max {*}[dict values $means]]
 foreach gate $whole_gates {
   dict set branches [$gate getName] [list [$gate findITerm CLK] [tree_leaves [[$gate findITerm GCLK] getNet]]]

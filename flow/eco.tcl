@@ -37,28 +37,9 @@ set_dont_use $dont_use
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-# The extraction rules hold no via resistance, so the cuts take the
-# platform's figures (ohms). The kit has one set of rules for every corner.
-set cut_resistance {
-  V1 17.2
-  V2 17.2
-  V3 17.2
-  V4 11.8
-  V5 11.8
-  V6 8.2
-  V7 8.2
-  V8 6.3
-}
-foreach {layer ohms} $cut_resistance {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-
-set spef $reports/eco_before.spef
-define_process_corner -ext_model_index 0 routed
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
+# The kit has one set of extraction rules for every corner.
 foreach corner [dict keys $corner_libs] {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ROUTE_SPEF)
 }
 
 set ::clock_tree_built 1

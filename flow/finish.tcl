@@ -14,9 +14,14 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires above them. Every row is filled, as the kit's rules need.
+# Each threshold flavour in use needs its own fillers beside it.
 set fillers {}
-foreach flavor {L R} {
-  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+foreach flavor {L R SL} {
+  foreach filler [list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor] {
+    if {[[ord::get_db] findMaster $filler] ne "NULL"} {
+      lappend fillers $filler
+    }
+  }
 }
 filler_placement $fillers
 check_placement
@@ -29,7 +34,7 @@ write_db  $::env(FINAL_DB)
 write_def $::env(FINAL_DEF)
 
 set physical {}
-foreach master [list TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R {*}$fillers] {
+foreach master [list TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL {*}$fillers] {
   if {[[ord::get_db] findMaster $master] ne "NULL"} {
     lappend physical $master
   }

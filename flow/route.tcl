@@ -123,3 +123,27 @@ detailed_route \
 check_antennas -report_file $reports/antenna.txt
 
 write_db $::env(ROUTE_DB)
+
+# ----------------------------------------------------------------------------
+# Parasitics for the ECO
+# ----------------------------------------------------------------------------
+# Extraction drops the router's patches from the database, so it comes after
+# the database is written, and the ECO reads its result from a file. The
+# rules hold no via resistance, so the cuts take the platform's figures
+# (ohms).
+set cut_resistance {
+  V1 17.2
+  V2 17.2
+  V3 17.2
+  V4 11.8
+  V5 11.8
+  V6 8.2
+  V7 8.2
+  V8 6.3
+}
+foreach {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 routed
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(ROUTE_SPEF)

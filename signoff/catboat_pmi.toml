@@ -5,10 +5,14 @@
 include = "signoff/catboat_pmi.limits.toml"
 design  = "design.json"
 
+# The build folder is the Makefile's BUILD_DIR (-D build=DIR for another run)
+[vars]
+build = "build/catboat_pmi"
+
 [files]
-synth = "build/catboat_pmi/synth.v"
-odb   = "build/catboat_pmi/final.odb"
-gds   = "build/catboat_pmi/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
