@@ -201,37 +201,94 @@ The mutants of the sign-off that no run catches are given in the following
 table, each with the reason. They are named by their place, since their
 numbers change with the draw.
 
-============================  ================================================
-Mutant                        Reason
-============================  ================================================
-``ingest``, free-set flag     It only delays ``est_ready``, and the workload
-with the set 0 term stuck     gives ``report_cycles`` 31,903 instead of
-at 0                          31,335. The interface leaves the time that
-                              ``est_ready`` is low open, and the only stated
-                              bound on the report interval is the goal of
-                              38,000 cycles, so no run can fail on it.
-Clock gate of a MAC lane      The lane is clocked in every cycle. Each lane
-with SE stuck at 1            register is either qualified by a valid bit or
-                              read only when its valid bit is set, so the
-                              outputs do not change and only the power does.
-``combiner``, condition       ``shift`` is then also loaded outside the
-``state == DIAGONAL`` of      diagonal phase, but always from ``largest``,
-``shift`` stuck at 1          which changes only in that phase and has
-                              already given ``shift`` its value on the last
-                              diagonal entry.
-``rotation_search``,          The term keeps the clock gate open while an
-``access`` with the ES0       ES0 command is set. The sequencer keeps
-term stuck at 0               ``rs_active`` high until ``rs_pending`` falls,
-                              so the gate is open anyway on the edge that
-                              clears the last command.
-============================  ================================================
+=================================  ===========================================
+Mutant                             Reason
+=================================  ===========================================
+``ingest`` free-set flag           With the set 0 term stuck at 0, it only
+                                   delays ``est_ready``, and the workload
+                                   gives ``report_cycles`` 31,903 instead of
+                                   31,335. The interface leaves the time that
+                                   ``est_ready`` is low open, and the only
+                                   stated bound on the report interval is the
+                                   goal of 38,000 cycles, so no run can fail
+                                   on it.
+MAC lane clock gate, SE at 1       The lane is clocked in every cycle. Each
+                                   lane register is either qualified by a
+                                   valid bit or read only when its valid bit
+                                   is set, so the outputs do not change and
+                                   only the power does.
+``combiner`` ``shift`` load        With the condition ``state == DIAGONAL``
+                                   stuck at 1, ``shift`` is also loaded
+                                   outside the diagonal phase, but always
+                                   from ``largest``, which changes only in
+                                   that phase and has already given
+                                   ``shift`` its value on the last diagonal
+                                   entry.
+``rotation_search`` ``access``     With the ES0 term stuck at 0, the clock
+                                   gate is no longer held open while an ES0
+                                   command is set. The sequencer keeps
+                                   ``rs_active`` high until ``rs_pending``
+                                   falls, so the gate is open anyway on the
+                                   edge that clears the last command.
+=================================  ===========================================
 
 The port outputs of all ten runs were compared in every cycle with and
 without each of the last three mutants and were the same. The sign-off's
 proof does not finish within its time for any of them, so they stay
 survivors.
 
-7. Limits
+7. Own Checks on the Layout
+===========================
+
+Three scripts of the project check the layout. ``scan_shift_sim.py`` shifts
+random bits at 100 MHz through every scan chain of the netlist, in the order
+of the chain file. It compares ``scan_out`` with the bits shifted in and
+reads every flip-flop on the last 8 edges, and it names each chain with an
+error. ``slvt_share.py`` counts the standard cells by threshold flavour
+without fill, decap and taps, and passes when at most 25% of them are SLVT.
+``hold_buffers.py`` passes when the cells named ``hold<N>`` by hold repair
+take under 10% of the standard cell area.
+
+Each script was run once on a good input and once on each of its bad copies,
+with the results given in the following table. The scan simulation takes
+about 3 minutes and 20 seconds.
+
+======================  ==============================  ====================================
+Script                  Good input and result           Bad input and result
+======================  ==============================  ====================================
+``scan_shift_sim.py``   Netlist of the placed database  SI of position 501 of chain 7
+                        of run place4 with its chain    connected to the QN of position 499.
+                        file. All 16 chains are clean,  Chain 7 has 25 ``scan_out`` errors
+                        SCAN SHIFT PASS, exit 0.        and 2,137 wrong flip-flop reads,
+                                                        SCAN SHIFT FAIL, exit 1.
+
+                                                        Positions 600 and 601 of chain 12
+                                                        swapped in the netlist. Chain 12
+                                                        has 4 wrong flip-flop reads and no
+                                                        ``scan_out`` error, SCAN SHIFT
+                                                        FAIL, exit 1.
+
+                                                        Chain file without position 400 of
+                                                        chain 3. The script stops before
+                                                        the simulation because chain 3 has
+                                                        a gap, exit 1.
+``slvt_share.py``       Global-route database of an     The same database with 22,000 RVT
+                        earlier trial. 591 SLVT cells   cells swapped to SLVT. 22,591 of
+                        of 78,800 (0.75%), PASS,        78,800 cells (28.67%), FAIL,
+                        exit 0.                         exit 1.
+``hold_buffers.py``     Global-route database of an     The same database with its 7,641
+                        earlier trial. 3,715 hold       other buffers renamed ``hold<N>``
+                        buffers with 379.1 um2 of       and 1,500 unconnected HB4xp67 cells
+                        12,113.5 um2 (3.13%), PASS,     added as ``hold<N>``. 12,856 hold
+                        exit 0.                         buffers with 1,369.0 um2 of
+                                                        12,266.6 um2 (11.16%), FAIL, exit 1.
+======================  ==============================  ====================================
+
+The swapped neighbours leave ``scan_out`` unchanged, because every stage
+inverts and the chain keeps its length, so only the flip-flop reads find
+them.
+
+8. Limits
 =========
 
 The following are not checked, each for the reason given.
