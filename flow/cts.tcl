@@ -168,11 +168,12 @@ foreach iterm $sram_pins {
 # ----------------------------------------------------------------------------
 # Trunk along the logic band
 # ----------------------------------------------------------------------------
-# The root sits under the clock pin and drives four taps on one wire along
-# the strip, at an eighth, three eighths, five eighths and seven eighths of
-# its length. A binary trunk would cost a second stage on the longest wire.
-# The two inner taps come early by the wire to the outer ones and are padded
-# below.
+# The root sits under the clock pin and drives eight taps on one wire along
+# the strip, at the middle of each eighth of its length. A binary trunk would
+# cost a second stage on the longest wire. The inner taps come early by the
+# wire to the outer ones and are padded below. With four taps each one drove
+# about 37 mid buffers over 120 um, and the mid buffers at the far ends of
+# its net came 40 to 70 ps after the nearest, which set the balance target.
 set core       [$block getCoreArea]
 set core_west  [ord::dbu_to_microns [$core xMin]]
 set core_width [ord::dbu_to_microns [$core dx]]
@@ -185,7 +186,7 @@ foreach inst [$block getInsts] {
 set macro_top [ord::dbu_to_microns $macro_top]
 set trunk_y   [expr {($macro_top + [ord::dbu_to_microns [$core yMax]]) / 2}]
 
-set tap_count    4
+set tap_count    8
 set trunk_buffer BUFx24_ASAP7_75t_L
 
 set root [clock_buffer clk_trunk_root [expr {$core_west + $core_width / 2}] $trunk_y $clock_net $trunk_buffer]

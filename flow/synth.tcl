@@ -20,8 +20,17 @@ set abc_delay 700
 # macros stay as instantiated.
 read_liberty -overwrite -setattr liberty_cell -lib {*}$slow_libs {*}$macro_libs
 
-read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
+read_slang --top $top --single-unit --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
+
+# Arrays become registers before any optimisation, so that every register
+# keeps the name that it has in the RTL
+yosys proc
+setattr -mod -unset keep_hierarchy
+flatten -noscopeinfo
+memory_collect
+memory_map
+opt_clean
 
 # ----------------------------------------------------------------------------
 # Generic synthesis
