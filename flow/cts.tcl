@@ -46,12 +46,14 @@ file mkdir $reports
 # at 19 ohm/um and less.
 set_wire_rc -clock -layer M5
 
-set gate_cell ICGx4_ASAP7_75t_L
+# Every cell of the tree is SLVT. In LVT the routed tree of run route5 had
+# 404 ps of insertion, and its buffers and gates are about 1% of the cells.
+set gate_cell ICGx4_ASAP7_75t_SL
 
 # A new clock buffer on a legal row. Its output net is named after it but
 # not the same: in SPEF a node of a net that shares an instance's name reads
 # as a pin of that instance, and its parasitics are lost.
-proc clock_buffer {name x y input {master BUFx12_ASAP7_75t_L}} {
+proc clock_buffer {name x y input {master BUFx12_ASAP7_75t_SL}} {
   set block [ord::get_db_block]
   set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set site  [ord::microns_to_dbu 0.054]
@@ -168,12 +170,11 @@ foreach iterm $sram_pins {
 # ----------------------------------------------------------------------------
 # Trunk along the logic band
 # ----------------------------------------------------------------------------
-# The root sits under the clock pin and drives eight taps on one wire along
-# the strip, at the middle of each eighth of its length. A binary trunk would
-# cost a second stage on the longest wire. The inner taps come early by the
-# wire to the outer ones and are padded below. With four taps each one drove
-# about 37 mid buffers over 120 um, and the mid buffers at the far ends of
-# its net came 40 to 70 ps after the nearest, which set the balance target.
+# The root sits under the clock pin and drives one buffer at the middle of
+# each half of the strip, and each of those drives four taps at the middles
+# of its eighths. In run route5 a single trunk wire from the root to four
+# taps made the outer taps 85 ps later than the inner ones, and the inner
+# ones were padded to match.
 set core       [$block getCoreArea]
 set core_west  [ord::dbu_to_microns [$core xMin]]
 set core_width [ord::dbu_to_microns [$core dx]]
@@ -187,13 +188,19 @@ set macro_top [ord::dbu_to_microns $macro_top]
 set trunk_y   [expr {($macro_top + [ord::dbu_to_microns [$core yMax]]) / 2}]
 
 set tap_count    8
-set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_buffer BUFx24_ASAP7_75t_SL
 
 set root [clock_buffer clk_trunk_root [expr {$core_west + $core_width / 2}] $trunk_y $clock_net $trunk_buffer]
+set halves {}
+for {set i 0} {$i < 2} {incr i} {
+  set x [expr {$core_west + ($i + 0.5) * $core_width / 2}]
+  lappend halves [clock_buffer clk_trunk_half_$i $x $trunk_y [output_net $root] $trunk_buffer]
+}
 set taps {}
 for {set i 0} {$i < $tap_count} {incr i} {
-  set x [expr {$core_west + ($i + 0.5) * $core_width / $tap_count}]
-  lappend taps [clock_buffer clk_trunk_tap_$i $x $trunk_y [output_net $root] $trunk_buffer]
+  set x    [expr {$core_west + ($i + 0.5) * $core_width / $tap_count}]
+  set feed [lindex $halves [expr {2 * $i / $tap_count}]]
+  lappend taps [clock_buffer clk_trunk_tap_$i $x $trunk_y [output_net $feed] $trunk_buffer]
 }
 
 # The trunk's nets take the default rule. A rule of double width on M6 and
