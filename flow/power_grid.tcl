@@ -19,30 +19,36 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Standard cell grid
 # ----------------------------------------------------------------------------
-# The M9 straps are the block's supply pins. M7 carries only the landings of
-# the M5 to M8 via stacks and stays free for signals. Most of the drop lies
-# between the mesh and the rails, so the M5 straps are as close as over the
-# SRAMs (2.16 um), which took a rough static drop from 3.9% to 3.0%.
+# The M9 straps are the block's supply pins. Most of the drop lies between
+# the mesh and the rails, so the M5 straps are as close as over the SRAMs
+# (2.16 um), which took a rough static drop from 3.9% to 3.0%.
+#
+# Every connection joins neighbouring layers. A via stack from M5 straight to
+# M8 left landings of M8's width on M6, and the deck allows M6 no shape over
+# 640 nm tall (M6.W.2); its M7 landings broke V7.M7.EN.1. M7 straps carry
+# the stack instead.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset 1.4
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
 # SRAM grid
 # ----------------------------------------------------------------------------
 # The macros' supplies are horizontal M4 stripes across their whole width.
-# Close M5 straps over each macro take them up to the mesh.
+# Close M5 straps over each macro take them up to the core grid's M6.
 define_pdn_grid -name sram -macro -cells $macro_names -voltage_domains CORE -grid_over_pg_pins \
   -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
 
@@ -50,7 +56,6 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
 
