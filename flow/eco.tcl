@@ -53,7 +53,7 @@ report_tns -digits 1                 >> $reports/eco_slack_before.txt
 # ----------------------------------------------------------------------------
 # Repair with every existing cell held in place
 # ----------------------------------------------------------------------------
-# Existing cells are locked around the legaliser, so only new and resized
+# Unchanged cells are locked around the legaliser, so only new and resized
 # cells move.
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -62,15 +62,21 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Extracted wires are slower than the estimates that the earlier stages
+# repaired against, and run route5 had 169 pins over the Liberty slew limit.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
 set hold_cells [get_lib_cells */HB*xp67*]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0 -max_buffer_percent 2
 set_dont_use $hold_cells
 
+# A resized cell is wider, so it stays free to move off its neighbours.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" && \
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

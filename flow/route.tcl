@@ -78,7 +78,7 @@ if {$step eq "global"} {
 
   # Repair against routed wires. Every change is routed again incrementally.
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 30
   set hold_cells [get_lib_cells */HB*xp67*]
   unset_dont_use $hold_cells
