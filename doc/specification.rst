@@ -320,6 +320,18 @@ The flow replaces every flip-flop by the scan flip-flop ``SDFHx1``, whose
 only output is QN, so the chains invert. It stitches 16 chains by location
 along the strip, and no chain mixes ``clk`` and ``rpt_clk`` flip-flops.
 
+The clock tree is built by the flow's own script, of SLVT cells. A root
+buffer below the ``clk`` pin drives one buffer at the middle of each half of
+the strip, and each of those drives four taps at the middles of its eighths.
+Each tap drives mid buffers, and each mid buffer drives leaf buffers or
+copies of a clock gate, each at the centre of at most 44 registers (30 behind
+a gate). Early branches are padded with buffers up to the latest. The two
+SRAMs of a channel hang on a buffer chain from their tap that clocks them
+about 10 ps ahead of the channel's registers, so that their inputs need
+fewer hold buffers. The targets are a skew of at most 80 ps in each domain
+with the SRAM clock pins included, and an insertion of at most 350 ps on
+``clk`` and 420 ps on ``rpt_clk``, at every corner.
+
 7. Timing Budget
 ================
 
@@ -378,7 +390,10 @@ the report ports on the east edge within the logic band, on M4 and M6.
 scan ports are on the north edge over their chains.
 
 The power grid has M1 and M2 rails, M5 and M6 straps (M5 over each macro to
-its M4 supply pins), via landings on M7 and a main mesh on M8 and M9. The M9
-straps are the supply pins. For static drop the block is fed at a VDD and a
+its M4 supply pins), M7 straps and a main mesh on M8 and M9. The M9 straps
+are the supply pins. The plan left M7 to via landings, but a stack from M5
+to M8 leaves landings of the M8 strap's width on M6 and M7, which the kit's
+rules forbid (M6.W.2, V7.M7.EN.1). Every via therefore joins neighbouring
+layers, and M7 carries 0.544 um straps every 10.8 um. For static drop the block is fed at a VDD and a
 VSS site every 50 um in two rows, at a quarter and three quarters of the
 height, each site being the points where the M9 straps cross a 16 um pad.
