@@ -58,3 +58,6 @@ The block has 16 scan chains with ports ``scan_in[15:0]`` and
 ``scan_out[15:0]``. The flip-flops are ``SDFHx1``, whose only output is QN,
 so each chain inverts at every stage. ``scan_en`` high selects shift, opens
 every clock gate and holds every SRAM idle. Shift runs at 100 MHz.
+``scan_en`` must be tied low in functional operation and may change only
+while the clock runs at the shift rate, so that a change has 10 ns to reach
+every flip-flop. The flow times its paths in nine core cycles (9.16 ns).

@@ -87,32 +87,29 @@ foreach inst $locked {
 }
 
 # ----------------------------------------------------------------------------
-# Nets to route again
+# Detailed route again
 # ----------------------------------------------------------------------------
-# The detailed router keeps every wire that it finds, so the nets on new,
-# resized or moved cells lose theirs.
-set touched [dict create]
+# Every signal net is routed again along its guides. In run pass7 an
+# incremental route of the changed nets, and of every net within 5 um of a
+# changed cell, stopped twice at a scan enable pin without an access point
+# (DRT-1231).
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq \
+  if {![dict exists $before $name] || [dict get $before $name] ne \
       [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+    incr changed
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+puts "ECO: $changed cells new, resized or moved"
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [dict size $touched] nets to route again"
-
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 detailed_route \
   -output_drc            $reports/eco_drc.rpt \
