@@ -93,7 +93,8 @@ README.
      - medium
      - Report gate SE from ``scan_en``; in shift ``rpt_clk`` is created with
        edges 1, 2 and 3.
-     - Shift simulation through every chain; sign-off in mode shift.
+     - Shift simulation through every chain of the final netlist and
+       sign-off in mode ``shift`` (run pass8).
    * - R9
      - A beam energy of 16 squared magnitudes overflowed a 32-bit word near
        full scale.
@@ -108,26 +109,30 @@ README.
        uncertainty and derate.
      - high
      - At most 780 ps of logic and wire a stage at SS.
-     - Placed timing at SS (runs/).
+     - Placed timing at SS (runs place4 and pass8) and sign-off timing in
+       both modes at every corner (run pass8).
    * - R11
      - The report ports carried neither the report clock nor its phase.
      - high
      - Output ``rpt_phase`` (clk domain, 400 ps budget); the integration
        notes state its use.
-     - Every bench run checks ``rpt_phase``; port budget in sign-off.
+     - Every bench run checks ``rpt_phase``; its port budget is timed in
+       sign-off (run pass8).
    * - R12
      - The limits' cell count of 100,000 lets the size check pass at
        150,000 cells, and the limits hold no skew or insertion goal.
      - medium
      - Not adopted. The size is held by the lane count and the outline.
        Skew and insertion are measured by the project's own script.
-     - Cell count at synthesis; skew and insertion script.
+     - Cell count at synthesis; skew and insertion script in ``make
+       signoff`` (run pass8).
    * - R13
      - The sign-off adds the macro estimates to their own clock energy, so
        IR is judged at about 84 mW of macros.
      - medium
      - Kept as the stricter reading; the feed model has two rows of sites.
-     - Static IR in sign-off.
+     - Static IR in sign-off, drop per rail in the run's record (run
+       pass8).
    * - R14
      - No phase produced the residual energies that each running maximum
        needs; recomputing them would break the cycle budget.
@@ -139,7 +144,8 @@ README.
      - Clock gates and coarse balancing use most of the 80 ps skew budget.
      - medium
      - Ungated taps, SRAM pins included, get a delay matching the gates'.
-     - Skew and insertion script at every corner.
+     - Skew and insertion script at every corner and in both modes, with
+       the SRAM clock pins and the gates' branches (run pass8).
    * - C1
      - With L = 2, a strong beam's second polarization (0.9 times the
        first) is zeroed by the first selection, so the point reports its

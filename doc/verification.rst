@@ -288,6 +288,14 @@ The swapped neighbours leave ``scan_out`` unchanged, because every stage
 inverts and the chain keeps its length, so only the flip-flop reads find
 them.
 
+``clock_report.py`` measures skew and insertion for each clock in both modes
+at SS, TT and FF, on the routed database with each corner's extracted
+parasitics and with the SRAM clock pins among the sinks. It fails over 80 ps
+of skew, over 350 ps of insertion on ``clk`` or 420 ps on ``rpt_clk``, and
+over 60 ps of clock pin slew at TT. It failed on the routed database of run
+route5 (404.1 ps of insertion and 80.7 ps of skew on ``clk`` at SS). On run
+pass8 every script of this section passes (Run pass8, section 5).
+
 8. Limits
 =========
 

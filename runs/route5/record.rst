@@ -78,3 +78,32 @@ removed. The remaining hold figure is a single endpoint, the first flip-flop
 of the report clock's scan chain, and belongs to the flow's two-corner
 session. There the report clock takes the slow corner's latency up to its
 gate at the fast corner too. It is not a sign-off figure.
+
+5. Sign-off
+===========
+
+The ECO left one resized cell overlapping a locked neighbour, which stopped
+the finish stage (DPL-0033). For a first sign-off run the ECO's database was
+legalized by hand with ``detailed_placement`` and finished without routing
+the three nets of that cell again, and the whole sign-off ran on the result
+(``signoff run ... -D build=DIR``, 35 minutes). The ECO script now leaves
+resized cells free to move. The checks that failed on their own figures are
+given in the following table. Lock, design, bench, coverage, mutants, size,
+structure, crossings, equivalence, gate simulation, placement, macros, grid,
+antenna, power, IR, corners, clocks, constraints, exceptions and goals
+passed, apart from the rows that the pending list still held for them.
+
+============  =================================================================
+Check         Figure and cause
+============  =================================================================
+routing, lvs  3 nets open and 1 short at the hand-legalized cell
+parasitics    the same 3 nets without parasitics
+slack         setup -13.5 ps in func at SS, 3 endpoints near that cell
+electrical    169 pins over the 320 ps slew limit at SS (ECO without repair)
+drc           886 M6.W.2 and 189 V7.M7.EN.1 markers from the M5 to M8 stacks
+rtl           3,439 registers unmatched or differing (names, see section 2)
+record        no ``runs/signoff.csv`` yet
+============  =================================================================
+
+Figures of that run: power 122.07 mW, die 47,305 um2, cell area 13,015 um2,
+wire 755,970 um, hold slack +0.25 ps, ``report_cycles`` 31,335.
