@@ -7,7 +7,11 @@ package catboat_pmi_pkg;
   // ------------------------------------------------------------------------
   // Array size
   // ------------------------------------------------------------------------
-  parameter int LANES = 4;
+  // CATBOAT_PMI_LANES selects 3, 4 or 5 lanes for the sizing builds
+`ifndef CATBOAT_PMI_LANES
+`define CATBOAT_PMI_LANES 4
+`endif
+  parameter int LANES = `CATBOAT_PMI_LANES;
 
   // ------------------------------------------------------------------------
   // Problem size

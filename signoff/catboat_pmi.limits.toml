@@ -109,3 +109,9 @@ load_ff = 10.0
 figure = "report_cycles_over_budget"
 value  = "bench_report_cycles - max(38000, 152000 / bench_lanes)"
 max    = 0
+
+# Outline frozen at RTL freeze: 53% utilization with the macros, 5:1
+# (die 482.65 x 98.01 um, four lanes)
+[[goal]]
+figure = "die_area_um2"
+max    = 47305
