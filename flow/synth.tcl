@@ -20,14 +20,24 @@ set abc_delay 700
 # macros stay as instantiated.
 read_liberty -overwrite -setattr liberty_cell -lib {*}$slow_libs {*}$macro_libs
 
-read_slang --top $top --single-unit --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
+# SYNTH_LANES sets the lane count of a sizing build. SYNTH_UNITS keeps the
+# units apart, so that the cell count of each can be read.
+set defines {}
+if {[info exists ::env(SYNTH_LANES)] && $::env(SYNTH_LANES) ne ""} {
+  lappend defines -D CATBOAT_PMI_LANES=$::env(SYNTH_LANES)
+}
+set by_unit [expr {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) eq "1"}]
+
+read_slang --top $top --single-unit --keep-hierarchy --ignore-assertions {*}$defines {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # Arrays become registers before any optimisation, so that every register
 # keeps the name that it has in the RTL
 yosys proc
-setattr -mod -unset keep_hierarchy
-flatten -noscopeinfo
+if {!$by_unit} {
+  setattr -mod -unset keep_hierarchy
+  flatten -noscopeinfo
+}
 memory_collect
 memory_map
 opt_clean
@@ -38,9 +48,10 @@ opt_clean
 # Adders stay off the kit's full-adder cells and are built as Kogge-Stone
 # prefix trees. The generic map gives ripple chains that ABC does not
 # restructure, and a 32-bit add then took about 1,050 ps at SS.
-synth -flatten -top $top -run :fine
+set flatten_arg [expr {$by_unit ? "" : "-flatten"}]
+synth {*}$flatten_arg -top $top -run :fine
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
-synth -flatten -top $top -noabc -run fine:
+synth {*}$flatten_arg -top $top -noabc -run fine:
 chformal -remove
 
 # Register names survive into the netlist for the equivalence proof.
