@@ -10,10 +10,9 @@ create_clock -name clk -period 1017.25 [get_ports clk]
 # ----------------------------------------------------------------------------
 # Report clock
 # ----------------------------------------------------------------------------
-# The report clock gate's enable toggles every core cycle, so its output rises
-# on every second rising edge of clk and is created there as clk divided by two.
-create_generated_clock -name rpt_clk -source [get_ports clk] -edges {1 2 5} \
-  [get_pins u_report_clock.u_gate.u_icg/GCLK]
+# rpt_clk is not created here. A timing model has arcs only against its clock
+# ports, so the report flip-flops are timed from clk through the report clock
+# gate, which gives the report ports arcs against clk.
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -55,7 +54,6 @@ set_load 20 [get_ports rpt_*]
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
-set rpt_outside [at_mean_arrival rpt_clk]
 
 # Estimate stream, west edge
 set estimate_inputs [get_ports {est_valid est_type[*] est_data[*]}]
@@ -64,20 +62,28 @@ set_input_delay  {*}$clk_outside -min 0   $estimate_inputs
 set_output_delay {*}$clk_outside -max 400 [get_ports est_ready]
 set_output_delay {*}$clk_outside -min 0   [get_ports est_ready]
 
-# Report stream, east edge
+# Report stream, east edge. The encoder samples it on every second edge of
+# clk, as rpt_phase marks them, so its paths get two cycles.
 set report_outputs [get_ports {rpt_valid rpt_first rpt_last rpt_data[*]}]
-set_output_delay {*}$rpt_outside -max 1000 $report_outputs
-set_output_delay {*}$rpt_outside -min 0    $report_outputs
-set_input_delay  {*}$rpt_outside -max 1000 [get_ports rpt_ready]
-set_input_delay  {*}$rpt_outside -min 0    [get_ports rpt_ready]
+set_output_delay {*}$clk_outside -max 1000 $report_outputs
+set_output_delay {*}$clk_outside -min 0    $report_outputs
+set_input_delay  {*}$clk_outside -max 1000 [get_ports rpt_ready]
+set_input_delay  {*}$clk_outside -min 0    [get_ports rpt_ready]
 set_output_delay {*}$clk_outside -max 400  [get_ports rpt_phase]
 set_output_delay {*}$clk_outside -min 0    [get_ports rpt_phase]
 
 # Resets, north edge
 set_input_delay {*}$clk_outside -max 500  [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0    [get_ports rst_n]
-set_input_delay {*}$rpt_outside -max 1000 [get_ports rpt_rst_n]
-set_input_delay {*}$rpt_outside -min 0    [get_ports rpt_rst_n]
+set_input_delay {*}$clk_outside -max 1000 [get_ports rpt_rst_n]
+set_input_delay {*}$clk_outside -min 0    [get_ports rpt_rst_n]
+
+# Report clock ports, two cycles
+set report_inputs [get_ports {rpt_ready rpt_rst_n}]
+set_multicycle_path -setup 2 -to   $report_outputs
+set_multicycle_path -hold  1 -to   $report_outputs
+set_multicycle_path -setup 2 -from $report_inputs
+set_multicycle_path -hold  1 -from $report_inputs
 
 # Scan, north edge
 set scan_inputs [get_ports {scan_en scan_in[*]}]

@@ -1,63 +1,233 @@
 .. ==========================================================================
-.. integration.rst   Notes for the modem top
+.. integration.rst   Hand-off views and notes for the modem top
 .. ==========================================================================
 
 ================================
 Catboat-PMI Integration Notes
 ================================
 
-1. Placement
-============
+1. Design
+=========
 
 Catboat-PMI is a 5:1 strip placed between the demodulator (north) and the
 LDPC decoder (south). The estimate ports are on the west edge, for an
 estimator that abuts the block, and the report ports on the east edge, for a
 UCI encoder one block away. The north edge carries ``clk`` at its middle, the
-two resets beside it and the scan ports. The south edge carries no pin. The
-outline is frozen at RTL freeze, and the abstract (LEF) and timing models
-(Liberty at each corner) are built by ``make views``.
+two resets beside it and the scan ports over their chains. The south edge
+carries no pin.
 
-Signals use M1 to M7 inside the block. M8 and M9 carry the block's supply
-mesh, and the M9 straps are its supply pins. The modem's grid is expected to
-feed them at a VDD and a VSS site every 50 um in two rows, at a quarter and
-three quarters of the strip's height. The block's static drop is judged at
-those sites against 3% per rail, so the modem's own drop must be budgeted on
-top of it.
+The block is handed over as GDS, a LEF abstract, Liberty timing models at
+SS, TT and FF, the netlist with its scan chains, SPEF and the constraints of
+each mode (section 8). Every view is written by ``make views`` from the
+signed-off database, and every figure of this document that depends on the
+layout comes from a table generated from the same run. The tables name the
+run and commit that they describe.
 
-2. Clocks
+2. Abstract
+===========
+
+2.1 Outline and pins
+--------------------
+
+.. include:: generated/outline.rst
+
+The signal pins lie on the block's edges, each on a single shape that
+reaches the outline.
+
+.. include:: generated/pins.rst
+
+2.2 Keep-outs and routing over the block
+----------------------------------------
+
+Signals inside the block use M1 to M7, and its supply mesh uses M8 and M9.
+The abstract therefore blocks M1 to M8 over the whole outline and blocks M9
+everywhere except on the supply straps, which are the supply pins. The modem
+top must place no cell inside the outline and route no wire over it on M1 to
+M9. Its only connections over the block are the vias onto the M9 supply
+straps at the feed sites of section 3. The signal pins are reached from
+outside the outline on their own layers.
+
+3. Supply
 =========
 
-``clk`` is the only clock input. ``rpt_clk`` is made inside the block from
-``clk`` by a clock gate that passes every second edge, so both clocks share
-the root at the north pin and no path between them needs an exception. The
-report ports are timed on ``rpt_clk``, which the modem does not see
+The block has one supply net (``VDD``) and one ground (``VSS``), and the M9
+straps are their only pins. The static drop was judged with the modem's grid
+modelled as ideal supplies at two rows of sites, at a quarter and at three
+quarters of the block's height. Each row has a ``VDD`` and a ``VSS`` site
+every 50 um, and each site is a 16 um pad whose feed points are the places
+where it crosses the straps of its net. The modem's grid must feed the
+straps at those sites or more densely.
+
+The drop in the following table is the block's own, from the feed sites to
+the cells. The modem's drop up to the sites adds to it, so the sum is what
+the block's cells see, and only the remainder of the limit is left to the
+modem's grid.
+
+.. include:: generated/drop.rst
+
+The drop rests on estimates. The SRAM macros have only the kit's typical
+views, and their power is the specification's figure of 2.0 mW for each
+``fakeram_256x64`` and 1.0 mW for each ``fakeram7_256x32``, added to the
+switching power of the workload simulation.
+
+4. Clocks
+=========
+
+4.1 Clock entry and tree
+------------------------
+
+``clk`` is the only clock input. Inside the block a root buffer below the
+pin drives a tree of SLVT buffers and clock gates, and ``rpt_clk`` is made
+from ``clk`` by a clock gate that passes every second edge. Both clocks
+share the root at the pin, so no path between them needs an exception. The
+insertion and skew of the signed-off tree are given in the following table,
+the SRAM clock pins included.
+
+.. include:: generated/clock.rst
+
+The port budgets of the interface (Catboat-PMI Interface, section 1) count
+from the mean arrival of ``clk`` at the block's registers. The modem's tree
+must therefore deliver ``clk`` to the block's pin earlier than to the
+neighbouring registers by the mean insertion of ``clk`` in the table above,
+at each corner. The timing models carry a span of insertion of their own
+(section 5), which the port table uses.
+
+Hold was repaired inside the block at every corner with the buffers given
+in the following table.
+
+.. include:: generated/hold_buffers.rst
+
+4.2 Report clock and phase
+--------------------------
+
+The report ports are timed on ``rpt_clk``, which the modem does not see
 directly. ``rpt_phase`` is high in every ``clk`` cycle that ends on a rising
-edge of ``rpt_clk``. The encoder must therefore run on ``clk`` and take the
-report ports on the edges at which ``rpt_phase`` was high, for example by
-using ``rpt_phase`` as the enable of its own clock gate.
+edge of ``rpt_clk``. The encoder must run on ``clk`` and take the report
+ports on the edges at which ``rpt_phase`` was high, for example with
+``rpt_phase`` as the enable of its own clock gate. It must also change
+``rpt_ready`` and ``rpt_rst_n`` only in the cycle after such an edge.
 
 The phase of ``rpt_clk`` is set again at every release of ``rst_n``.
 ``rpt_phase`` is held low while ``rst_n`` forces the divider, so a clock
 gate enabled by it never passes core-rate edges to the encoder. The exact
-cycles are in Catboat-PMI Interface, section 4.
+cycles are in Catboat-PMI Interface, section 4.1.
 
-3. Resets and Report Framing
+5. Port Timing
+==============
+
+The timing models have their arcs against ``clk`` only, because a model can
+refer only to its own clock pins. The report ports (``rpt_valid``,
+``rpt_first``, ``rpt_last``, ``rpt_data``, ``rpt_ready`` and ``rpt_rst_n``)
+therefore appear as ``clk`` ports, and the modem's constraints must give
+every path through them two ``clk`` cycles for setup and keep hold on the
+launching edge (``set_multicycle_path -setup 2`` and ``-hold 1``). This
+holds only when the encoder uses ``rpt_phase`` as section 4.2 requires.
+``scan_en`` has no arc, since the functional models hold it low (section 7).
+
+The port table below is generated from the three models and the port
+budgets of the specification. For each port it takes the setup and hold of
+an input, or the clock-to-output delay of an output at the budget's load,
+and computes the time left to the neighbour after the setup uncertainty.
+For an input this is the time from the neighbour's clock edge to the pin,
+for an output the time from the pin to the neighbour's next capturing edge,
+over two ``clk`` cycles for the report ports. The neighbour's clock edge is
+taken at whichever end of the model's insertion is worse for the check. A
+port misses when it leaves less than its budget, or when its hold margin
+after the hold uncertainty is negative. Each row gives the worst port of its
+group.
+
+.. include:: generated/port_table.rst
+
+6. Resets and Report Framing
 ============================
 
-Both resets are synchronous and active low. ``rst_n`` clears the whole
-block and ``rpt_rst_n`` only the report interface. Neither port accepts a
-transfer while the logic behind it is in reset. After either reset the next
-report sent is whole and starts with ``rpt_first``, and an encoder that sees
-``rpt_first`` must discard any report it had not finished. The minimum
-lengths are in Catboat-PMI Interface, section 4.
+Both resets are synchronous and active low. ``rst_n`` is sampled on ``clk``
+and clears the whole block, both clock domains, the error count and both
+configuration sets. ``rpt_rst_n`` is sampled on ``rpt_clk`` and clears only
+the report domain and the report in flight, while the ``clk`` domain goes
+on working and ``rpt_clk`` keeps its phase. The minimum length of each reset
+is given in the following table.
 
-4. Scan
+=============  ==========================================================
+Reset          Minimum length
+=============  ==========================================================
+``rst_n``      low at 5 consecutive rising edges of ``clk``
+``rpt_rst_n``  low at 1 rising edge of ``rpt_clk``, that is at a ``clk``
+               edge that ends a cycle with ``rpt_phase`` high
+=============  ==========================================================
+
+Neither stream accepts a transfer while the logic behind it is in reset, and
+every output resets to 0. After either reset the next report sent is whole
+and starts with ``rpt_first``. The encoder must discard any report that it
+had not finished when it sees ``rpt_first``, since a reset in mid-report
+cuts that report. The cycle-by-cycle sequences are in Catboat-PMI Interface,
+sections 4.3 and 4.4.
+
+7. Scan
 =======
 
-The block has 16 scan chains with ports ``scan_in[15:0]`` and
+The block has 16 scan chains between ``scan_in[15:0]`` and
 ``scan_out[15:0]``. The flip-flops are ``SDFHx1``, whose only output is QN,
-so each chain inverts at every stage. ``scan_en`` high selects shift, opens
-every clock gate and holds every SRAM idle. Shift runs at 100 MHz.
+so each chain inverts at every stage. No chain mixes the two clocks, so one
+chain holds the ``rpt_clk`` flip-flops alone and is the shortest. The chains
+are given in the following table.
+
+.. include:: generated/scan.rst
+
+The order of the flip-flops along each chain is in the chain file of the
+hand-off (section 8). ``scan_en`` high selects shift, opens every clock gate
+and holds every SRAM idle, so in shift ``rpt_clk`` follows every edge of
+``clk``. Shift runs with ``clk`` at 100 MHz.
+
 ``scan_en`` must be tied low in functional operation and may change only
-while the clock runs at the shift rate, so that a change has 10 ns to reach
-every flip-flop. The flow times its paths in nine core cycles (9.16 ns).
+while ``clk`` runs at the shift rate. It must reach the pin within its
+functional budget after a ``clk`` edge (Catboat-PMI Interface, section 1).
+Inside the block a change then settles at every
+flip-flop and clock gate within nine core cycles (9.16 ns) on the ``clk``
+flip-flops and four report cycles (8.14 ns) on the ``rpt_clk`` ones, which
+is before the next shift edge. That settling time is a multicycle path of
+the flow's constraints. The sign-off modes hold ``scan_en`` constant and do
+not time its change.
+
+8. Hand-off Views
+=================
+
+``make views`` writes every view into the build folder's ``views`` folder,
+and ``make refresh-views`` copies the LEF and the three Liberty models into
+the repository's ``views`` folder, where sign-off compares them with the
+views just built. ``make port-table`` and ``make handoff-tables`` regenerate
+the tables of this document from the same build and the sign-off report. The
+views are given in the following table.
+
+===========================  ===========  ==========================================
+File                         Committed    Content
+===========================  ===========  ==========================================
+``catboat_pmi.gds``          no           layout, SRAM cells empty
+``catboat_pmi.lef``          yes          abstract: outline, pins, obstructions
+``catboat_pmi_SS.lib``       yes          timing model, SS corner
+``catboat_pmi_TT.lib``       yes          timing model, TT corner
+``catboat_pmi_FF.lib``       yes          timing model, FF corner
+``catboat_pmi.v``            no           netlist, without fill and taps
+``catboat_pmi_scan_chains``  no           chain, position, instance and clock of
+                                          every scan flip-flop (text)
+``catboat_pmi_SS.spef``      no           parasitics, with a copy for TT and FF
+``catboat_pmi_func.sdc``     no           functional mode constraints
+``catboat_pmi_shift.sdc``    no           scan shift constraints
+===========================  ===========  ==========================================
+
+The following points apply to the views.
+
+- Each timing model is written in an OpenROAD session of its own corner,
+  from constraints that leave ``clk`` without a driving cell, so that no
+  arc counts a driver that the modem's tree replaces. They are written with
+  the sign-off derates of 5% on cells and wires and 10% on the SRAMs.
+- The SRAMs have only the kit's typical views at every corner, so their
+  delays and checks in the SS and FF models are estimates.
+- The kit has one set of RC rules, so the SPEF is the same at every corner.
+- The constraints of each mode are written with the port budgets resolved
+  to a reference register near the mean clock arrival, so they need no
+  project script to be read.
+- The Liberty models list ``VDD`` and ``VSS`` as inputs without arcs. They
+  must be connected as the supply pins of the abstract.
+- The SRAM cells in the GDS are empty, since the kit has no layout for
+  them. The modem's GDS must supply them.

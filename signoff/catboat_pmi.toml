@@ -132,3 +132,16 @@ sources.VSS = [
   ["M9", 435.080, 73.508],
   ["M9", 443.080, 73.508],
 ]
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+# The abstract and the timing models under views/ are copies of what make
+# views writes from the final database (make refresh-views).
+[[rebuilt]]
+committed = "views/catboat_pmi.lef"
+built     = "$build/views/catboat_pmi.lef"
+
+[[rebuilt]]
+committed = "views/catboat_pmi_*.lib"
+built     = "$build/views/catboat_pmi_*.lib"
