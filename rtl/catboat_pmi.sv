@@ -116,9 +116,10 @@ module catboat_pmi
 
   logic       eb_rd_en;
   logic [1:0] eb_rd_point;
+  logic       eb_rd_pol;
   logic [7:0] eb_rd_addr;
   logic       eb_rd_odd;
-  cplx_t      eb_operand [LANES];
+  cplx_t      eb_operand;
 
   estimate_buffer u_estimate_buffer (
     .clk         (clk),
@@ -130,6 +131,7 @@ module catboat_pmi
     .eb_wr_data  (eb_wr_data),
     .rd_en       (eb_rd_en),
     .rd_point    (eb_rd_point),
+    .rd_pol      (eb_rd_pol),
     .rd_addr     (eb_rd_addr),
     .rd_odd      (eb_rd_odd),
     .operand     (eb_operand)
@@ -169,6 +171,7 @@ module catboat_pmi
     .act_set       (act_set),
     .eb_rd_en      (eb_rd_en),
     .eb_rd_point   (eb_rd_point),
+    .eb_rd_pol     (eb_rd_pol),
     .eb_rd_addr    (eb_rd_addr),
     .eb_rd_odd     (eb_rd_odd),
     .eb_operand    (eb_operand),

@@ -9,7 +9,7 @@ package catboat_pmi_pkg;
   // ------------------------------------------------------------------------
   // CATBOAT_PMI_LANES selects 3, 4 or 5 lanes for the sizing builds
 `ifndef CATBOAT_PMI_LANES
-`define CATBOAT_PMI_LANES 4
+`define CATBOAT_PMI_LANES 3
 `endif
   parameter int LANES = `CATBOAT_PMI_LANES;
 

@@ -38,39 +38,88 @@ module combiner
   // --------------------------------------------------------------------------
   typedef enum logic [2:0] {
     IDLE,
-    DIAGONAL,
+    COVARIANCE,
     FIXUP,
-    OFF_DIAGONAL,
     ITERATE,
     COMBINE,
     SELECT,
     DONE
   } state_t;
 
-  // A read and what its data is for, delayed to the data
+  // Tap pair of both vectors of a selection, as read from its two banks
   typedef struct packed {
     logic       valid;
-    logic       operate;
-    logic       pair;
+    logic       first;
+    logic       last;
+    logic [1:0] pass;
+    logic [2:0] selection;
+    logic [1:0] tap;
+  } block_t;
+
+  // One read of a block, and at the covariance issue the products it serves
+  typedef struct packed {
+    logic       valid;
+    logic       first;
+    logic       last;
+    logic [1:0] pass;
+    logic [1:0] antenna;
+    logic [2:0] selection;
+    logic [1:0] tap;
+  } read_t;
+
+  // Read data on its way from a bank to its slot
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] point;
+    logic [1:0] antenna;
+  } landing_t;
+
+  // One combined coefficient z_r[tau], r = 2 selection + polarization and
+  // tau = 2 tap + half
+  typedef struct packed {
+    logic       valid;
+    logic       last;
+    logic [2:0] lane;
+    logic [2:0] selection;
+    logic [1:0] tap;
+    logic       polarization;
+    logic       half;
+  } item_t;
+
+  // A square on its way to T
+  typedef struct packed {
+    logic        valid;
+    logic        last;
+    logic [2:0]  tap;
+    logic [35:0] power;
+  } power_t;
+
+  // Scan of T for the FD bases
+  typedef struct packed {
+    logic       valid;
     logic       first;
     logic       last;
     logic       closing;
-    logic [1:0] antenna;
-    logic [3:0] vector;
     logic [2:0] tap;
-    logic [2:0] bank;
-  } read_t;
+  } scan_t;
 
-  // Tag of a combining operation, returned with its result
-  typedef struct packed {
-    logic       first_vector;
-    logic       last_vector;
-    logic [3:0] vector;
-    logic [1:0] pair;
-  } z_tag_t;
+  // --------------------------------------------------------------------------
+  // Sizes of the lane schedule
+  // --------------------------------------------------------------------------
+  localparam int ENTRIES       = 10;
+  localparam int COV_PASSES    = (ENTRIES + LANES - 1) / LANES;
+  localparam int ROW_GROUPS    = (ANTENNAS + LANES - 1) / LANES;
+  localparam int PASS_CYCLES   = 4 * ROW_GROUPS + 18;
+  localparam int GATHER_GROUPS = (LANES + 2) / 3;
+  localparam int READ_DELAY    = 4;
+  localparam int ODD_DELAY     = 2;
+  localparam int ISSUE_DELAY   = 8;
+  localparam int ITEM_DELAY    = 5;
+  localparam int Z_SHIFT       = 17;
 
-  localparam int READ_DELAY = 4;
-  localparam int Z_SHIFT    = 17;
+  // Tag of a combining operation: [8] z, [7] last item, [6:3] vector, [2:0] tap
+  localparam int TAG_Z    = 8;
+  localparam int TAG_LAST = 7;
 
   function automatic cplx_t swap(input cplx_t value);
     return {value.re, value.im};
@@ -87,20 +136,22 @@ module combiner
     return length;
   endfunction
 
-  // Antennas of off-diagonal entry e: (0,1) (0,2) (0,3) (1,2) (1,3) (2,3)
-  function automatic logic [1:0] row_of(input logic [2:0] entry);
+  // Antennas of entry e: diagonal 0 to 3, then (0,1) (0,2) (0,3) (1,2) (1,3) (2,3)
+  function automatic logic [1:0] row_of(input logic [3:0] entry);
     case (entry)
-      3'd0, 3'd1, 3'd2: return 2'd0;
-      3'd3, 3'd4:       return 2'd1;
-      default:          return 2'd2;
+      4'd0, 4'd4, 4'd5, 4'd6: return 2'd0;
+      4'd1, 4'd7, 4'd8:       return 2'd1;
+      4'd2, 4'd9:             return 2'd2;
+      default:                return 2'd3;
     endcase
   endfunction
 
-  function automatic logic [1:0] column_of(input logic [2:0] entry);
+  function automatic logic [1:0] column_of(input logic [3:0] entry);
     case (entry)
-      3'd0:       return 2'd1;
-      3'd1, 3'd3: return 2'd2;
-      default:    return 2'd3;
+      4'd0:             return 2'd0;
+      4'd1, 4'd4:       return 2'd1;
+      4'd2, 4'd5, 4'd7: return 2'd2;
+      default:          return 2'd3;
     endcase
   endfunction
 
@@ -119,14 +170,14 @@ module combiner
   // State
   // --------------------------------------------------------------------------
   state_t     state;
-  logic [3:0] last_vector;
+  logic [2:0] last_selection;
   logic [2:0] last_round;
   logic       phase_end;
 
   cfg_t       start_cfg;
 
-  assign last_vector = 4'({sel_count, 1'b0} - 5'd1);
-  assign start_cfg   = act_set ? cfg[1] : cfg[0];
+  assign last_selection = 3'(sel_count - 4'd1);
+  assign start_cfg      = act_set ? cfg[1] : cfg[0];
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -141,14 +192,13 @@ module combiner
       state <= IDLE;
     end else begin
       case (state)
-        IDLE:         if (combine_start) state <= DIAGONAL;
-        DIAGONAL:     if (phase_end) state <= FIXUP;
-        FIXUP:        if (phase_end) state <= OFF_DIAGONAL;
-        OFF_DIAGONAL: if (phase_end) state <= ITERATE;
-        ITERATE:      if (phase_end) state <= COMBINE;
-        COMBINE:      if (phase_end) state <= SELECT;
-        SELECT:       if (phase_end) state <= DONE;
-        default:      state <= IDLE;
+        IDLE:       if (combine_start) state <= COVARIANCE;
+        COVARIANCE: if (phase_end) state <= FIXUP;
+        FIXUP:      if (phase_end) state <= ITERATE;
+        ITERATE:    if (phase_end) state <= COMBINE;
+        COMBINE:    if (phase_end) state <= SELECT;
+        SELECT:     if (phase_end) state <= DONE;
+        default:    state <= IDLE;
       endcase
     end
   end
@@ -162,228 +212,298 @@ module combiner
   end
 
   // ==========================================================================
-  // Read stream
+  // Block stream of the covariance
   // ==========================================================================
-  // One read a cycle from the upper halves: a diagonal entry reads each word
-  // once, an off-diagonal entry reads the word of its row and then that of
-  // its column, and combining reads the four antennas of a tap pair in turn.
-  // The selection of the FD bases reads T back from CB0.
-  logic       streaming;
-  logic       stream_end;
-  logic       block_wait;
-  logic [2:0] entry;
-  logic [3:0] vector;
-  logic [1:0] inner;
-  logic       second;
-  read_t      request;
+  // One block every four cycles, all blocks of the selections in each pass
+  logic       cov_run;
+  logic [1:0] cov_cycle;
+  logic [1:0] cov_pass;
+  logic [2:0] cov_selection;
+  logic [1:0] cov_tap;
+  logic       cov_block_last;
+  block_t     cov_block;
+  block_t     cov_block_delay [ODD_DELAY];
 
-  sel_t request_sel;
-
-  assign request_sel = sel[vector[3:1]];
+  assign cov_block_last = (cov_selection == last_selection) && (cov_tap == 2'd3);
 
   always_comb begin
-    logic [1:0] antenna;
-
-    request    = '0;
-    stream_end = 1'b0;
-
-    case (state)
-      OFF_DIAGONAL: antenna = second ? column_of(entry) : row_of(entry);
-      COMBINE:      antenna = inner;
-      default:      antenna = entry[1:0];
-    endcase
-
-    if (streaming) begin
-      request.valid   = 1'b1;
-      request.antenna = antenna;
-      request.vector  = vector;
-      request.bank    = {request_sel.point, vector[0]};
-      case (state)
-        DIAGONAL: begin
-          request.operate = 1'b1;
-          request.tap     = {1'b0, inner};
-          request.first   = (vector == '0) && (inner == '0);
-          request.last    = (vector == last_vector) && (inner == 2'd3);
-          stream_end      = request.last && (entry == 3'd3);
-          request.closing = stream_end;
-        end
-        OFF_DIAGONAL: begin
-          request.operate = second;
-          request.pair    = 1'b1;
-          request.tap     = {1'b0, inner};
-          request.first   = (vector == '0) && (inner == '0);
-          request.last    = (vector == last_vector) && (inner == 2'd3);
-          stream_end      = request.last && second && (entry == 3'd5);
-          request.closing = stream_end;
-        end
-        COMBINE: begin
-          request.operate = 1'b1;
-          request.tap     = {1'b0, entry[1:0]};
-          request.first   = (inner == '0);
-          request.last    = (inner == 2'd3);
-          stream_end      = request.last && (vector == last_vector);
-          request.closing = stream_end;
-        end
-        SELECT: begin
-          request.operate = 1'b1;
-          request.bank    = '0;
-          request.tap     = vector[2:0];
-          request.first   = (vector[2:0] == '0);
-          request.last    = (vector[2:0] == 3'd7);
-          stream_end      = request.last && (entry == last_round);
-          request.closing = stream_end;
-        end
-        default: begin
-          request = '0;
-        end
-      endcase
-    end
+    cov_block.valid     = cov_run && (cov_cycle == '0);
+    cov_block.first     = (cov_selection == '0) && (cov_tap == '0);
+    cov_block.last      = cov_block_last;
+    cov_block.pass      = cov_pass;
+    cov_block.selection = cov_selection;
+    cov_block.tap       = cov_tap;
   end
-
-  // Stream counters, innermost first
-  logic stream_start;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      streaming <= 1'b0;
-      entry     <= '0;
-      vector    <= '0;
-      inner     <= '0;
-      second    <= 1'b0;
-    end else if (stream_start) begin
-      streaming <= 1'b1;
-      entry     <= '0;
-      vector    <= '0;
-      inner     <= '0;
-      second    <= 1'b0;
-    end else if (streaming) begin
-      case (state)
-        SELECT: begin
-          vector <= {1'b0, vector[2:0] + 3'd1};
-          if (request.last) begin
-            entry <= entry + 3'd1;
+      cov_run       <= 1'b0;
+      cov_cycle     <= '0;
+      cov_pass      <= '0;
+      cov_selection <= '0;
+      cov_tap       <= '0;
+    end else if (state == IDLE && combine_start) begin
+      cov_run       <= 1'b1;
+      cov_cycle     <= '0;
+      cov_pass      <= '0;
+      cov_selection <= '0;
+      cov_tap       <= '0;
+    end else if (cov_run) begin
+      cov_cycle <= cov_cycle + 2'd1;
+      if (cov_cycle == 2'd3) begin
+        cov_tap <= cov_tap + 2'd1;
+        if (cov_tap == 2'd3) begin
+          cov_selection <= cov_block_last ? '0 : cov_selection + 3'd1;
+        end
+        if (cov_block_last) begin
+          cov_pass <= cov_pass + 2'd1;
+          if (cov_pass == 2'(COV_PASSES - 1)) begin
+            cov_run <= 1'b0;
           end
         end
-        COMBINE: begin
-          inner <= inner + 2'd1;
-          if (request.last) begin
-            vector <= (vector == last_vector) ? '0 : vector + 4'd1;
-          end
-          if (stream_end) begin
-            entry     <= entry + 3'd1;
-            streaming <= 1'b0;
-          end
-        end
-        default: begin
-          second <= ~second & (state == OFF_DIAGONAL);
-          if (second || state != OFF_DIAGONAL) begin
-            inner <= inner + 2'd1;
-            if (inner == 2'd3) begin
-              vector <= (vector == last_vector) ? '0 : vector + 4'd1;
-              if (vector == last_vector) begin
-                entry <= entry + 3'd1;
-              end
-            end
-          end
-        end
-      endcase
-      if (stream_end) begin
-        streaming <= 1'b0;
       end
-    end else if (state == COMBINE && !block_wait && entry != '0 && entry != 3'd4) begin
-      streaming <= 1'b1;
+    end
+  end
+
+  // The odd bank of a block is read two cycles after the even one
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      for (int d = 0; d < ODD_DELAY; d++) begin
+        cov_block_delay[d] <= '0;
+      end
+    end else begin
+      cov_block_delay[0] <= cov_block;
+      for (int d = 1; d < ODD_DELAY; d++) begin
+        cov_block_delay[d] <= cov_block_delay[d-1];
+      end
     end
   end
 
   // ==========================================================================
-  // Bank commands
+  // Item stream of the combined coefficients
   // ==========================================================================
-  read_t       read_delay [READ_DELAY];
-  logic [7:0]  pick;
-  logic        bank_read  [CB_COUNT];
-  logic [7:0]  bank_addr  [CB_COUNT];
-  logic        t_write;
-  logic [2:0]  t_tap;
-  logic [35:0] t_value;
-  logic        bank_write;
-  logic [63:0] write_data;
-  logic [7:0]  request_addr;
-  read_t       read_oldest;
+  // Groups of five cycles, item n starting on lane n mod LANES in cycle
+  // 5 g + lane. Counting the fields in the order selection, tap, polarization,
+  // half counts n itself.
+  logic       item_run;
+  logic [2:0] item_slot;
+  logic [2:0] item_selection;
+  logic [1:0] item_tap;
+  logic       item_polarization;
+  logic       item_half;
+  item_t      item;
+  item_t      item_delay [ITEM_DELAY];
+  item_t      item_issue;
 
-  assign request_addr = (state == SELECT)
-                      ? {5'b0, request.tap}
-                      : {1'b1, request_sel.beam, request.antenna, request.tap[1:0]};
-  assign read_oldest  = read_delay[READ_DELAY-2];
+  always_comb begin
+    item.valid        = item_run && (item_slot < 3'(LANES));
+    item.last         = (item_selection == last_selection) && (item_tap == 2'd3)
+                      && item_polarization && item_half;
+    item.lane         = item_slot;
+    item.selection    = item_selection;
+    item.tap          = item_tap;
+    item.polarization = item_polarization;
+    item.half         = item_half;
+  end
 
-  // Transport to the banks. Reads reach the bank one cycle after they are
-  // formed, so their data is selected three cycles later.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      for (int d = 0; d < READ_DELAY; d++) begin
-        read_delay[d] <= '0;
+      item_run <= 1'b0;
+      item_slot <= '0;
+      {item_selection, item_tap, item_polarization, item_half} <= '0;
+    end else if (state == ITERATE && phase_end) begin
+      item_run <= 1'b1;
+      item_slot <= '0;
+      {item_selection, item_tap, item_polarization, item_half} <= '0;
+    end else if (item_run) begin
+      item_slot <= (item_slot == 3'd4) ? 3'd0 : item_slot + 3'd1;
+      if (item.valid) begin
+        {item_selection, item_tap, item_polarization, item_half} <=
+          {item_selection, item_tap, item_polarization, item_half} + 7'd1;
+        if (item.last) begin
+          item_run <= 1'b0;
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      for (int d = 0; d < ITEM_DELAY; d++) begin
+        item_delay[d] <= '0;
+      end
+    end else begin
+      item_delay[0] <= item;
+      for (int d = 1; d < ITEM_DELAY; d++) begin
+        item_delay[d] <= item_delay[d-1];
+      end
+    end
+  end
+
+  assign item_issue = item_delay[ITEM_DELAY-1];
+
+  // ==========================================================================
+  // Bursts
+  // ==========================================================================
+  // Each parity reads the four antennas of a block in consecutive cycles,
+  // index 0 for the even banks and 1 for the odd banks. A combining burst
+  // starts with the first item of its block and parity.
+  block_t burst_start [2];
+  block_t burst_block [2];
+  logic [1:0] burst_antenna [2];
+  read_t  request [2];
+  sel_t   request_sel [2];
+
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      burst_start[parity] = (parity == 0) ? cov_block : cov_block_delay[ODD_DELAY-1];
+      if (item.valid && !item.half && item.polarization == 1'(parity)) begin
+        burst_start[parity]           = '0;
+        burst_start[parity].valid     = 1'b1;
+        burst_start[parity].selection = item.selection;
+        burst_start[parity].tap       = item.tap;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        burst_block[parity]   <= '0;
+        burst_antenna[parity] <= '0;
+      end
+    end else begin
+      for (int parity = 0; parity < 2; parity++) begin
+        if (burst_start[parity].valid) begin
+          burst_block[parity]   <= burst_start[parity];
+          burst_antenna[parity] <= '0;
+        end else begin
+          burst_antenna[parity] <= burst_antenna[parity] + 2'd1;
+          if (burst_antenna[parity] == 2'd3) begin
+            burst_block[parity].valid <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      request[parity].valid     = burst_block[parity].valid;
+      request[parity].first     = burst_block[parity].first && (burst_antenna[parity] == 2'd0);
+      request[parity].last      = burst_block[parity].last && (burst_antenna[parity] == 2'd3);
+      request[parity].pass      = burst_block[parity].pass;
+      request[parity].antenna   = burst_antenna[parity];
+      request[parity].selection = burst_block[parity].selection;
+      request[parity].tap       = burst_block[parity].tap;
+      request_sel[parity]       = sel[burst_block[parity].selection];
+    end
+  end
+
+  // ==========================================================================
+  // Bank commands and slots
+  // ==========================================================================
+  // Word of antenna a, tap pair t of beam b at 128 + 16 b + 4 a + t, in
+  // CB(2 p) for polarization 0 and CB(2 p + 1) for polarization 1
+  logic        bank_read [CB_COUNT];
+  logic [7:0]  bank_addr [CB_COUNT];
+  landing_t    landing   [2][READ_DELAY];
+  logic [3:0]  pick      [2];
+  logic [63:0] slot      [2][ANTENNAS];
+  logic [31:0] slot_copy [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
       for (int i = 0; i < CB_COUNT; i++) begin
         bank_read[i] <= 1'b0;
         bank_addr[i] <= '0;
       end
-      pick       <= '0;
-      bank_write <= 1'b0;
     end else begin
-      read_delay[0] <= request;
-      for (int d = 1; d < READ_DELAY; d++) begin
-        read_delay[d] <= read_delay[d-1];
-      end
       for (int i = 0; i < CB_COUNT; i++) begin
-        pick[i] <= read_oldest.valid && read_oldest.bank == 3'(i);
+        bank_read[i] <= request[i % 2].valid && request_sel[i % 2].point == 2'(i / 2);
+        bank_addr[i] <= (request[i % 2].valid && request_sel[i % 2].point == 2'(i / 2))
+                      ? {1'b1, request_sel[i % 2].beam, request[i % 2].antenna, request[i % 2].tap}
+                      : '0;
       end
-      for (int i = 0; i < CB_COUNT; i++) begin
-        bank_read[i] <= request.valid && request.bank == 3'(i);
-        bank_addr[i] <= (request.valid && request.bank == 3'(i)) ? request_addr : '0;
-      end
-      if (t_write) begin
-        bank_addr[0] <= {5'b0, t_tap};
-      end
-      bank_write <= t_write;
     end
-  end
-
-  // T values are written to CB0 addresses 0 to 7, a lower half that the
-  // pursuit no longer needs, and read back for the selection
-  always_ff @(posedge clk) begin
-    write_data <= t_write ? {28'b0, t_value} : '0;
   end
 
   for (genvar i = 0; i < CB_COUNT; i++) begin : g_bank
-    if (i == 0) begin : g_scratch
-      assign combiner_cmd[i] = {bank_read[i], bank_write, bank_addr[i], write_data};
-    end else begin : g_read
-      assign combiner_cmd[i] = {bank_read[i], 1'b0, bank_addr[i], 64'b0};
-    end
+    assign combiner_cmd[i] = {bank_read[i], 1'b0, bank_addr[i], 64'b0};
   end
 
-  // Read data
-  logic [63:0] selected_data;
-  logic [63:0] word;
-  logic [63:0] anchor;
-  read_t       arrived;
-
-  always_comb begin
-    selected_data = '0;
-    for (int i = 0; i < CB_COUNT; i++) begin
-      selected_data = selected_data | (cb_rdata[i] & {64{pick[i]}});
-    end
-  end
-
+  // Reads reach the bank one cycle after they are formed, so their data is
+  // selected three cycles later
   always_ff @(posedge clk) begin
-    word   <= selected_data;
-    anchor <= word;
+    if (!rst_core_n) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int d = 0; d < READ_DELAY; d++) begin
+          landing[parity][d] <= '0;
+        end
+        pick[parity] <= '0;
+      end
+    end else begin
+      for (int parity = 0; parity < 2; parity++) begin
+        landing[parity][0] <= {request[parity].valid, request_sel[parity].point, request[parity].antenna};
+        for (int d = 1; d < READ_DELAY; d++) begin
+          landing[parity][d] <= landing[parity][d-1];
+        end
+        for (int point = 0; point < POINTS; point++) begin
+          pick[parity][point] <= landing[parity][READ_DELAY-2].valid
+                               && landing[parity][READ_DELAY-2].point == 2'(point);
+        end
+      end
+    end
   end
+
+  // Slots, and the upper half of antenna 0 one cycle late for the second
+  // product of a covariance block, when its slot already holds the next block
+  always_ff @(posedge clk) begin
+    for (int parity = 0; parity < 2; parity++) begin
+      logic [63:0] data;
+      data = '0;
+      for (int point = 0; point < POINTS; point++) begin
+        data = data | (cb_rdata[2 * point + parity] & {64{pick[parity][point]}});
+      end
+      if (landing[parity][READ_DELAY-1].valid) begin
+        slot[parity][landing[parity][READ_DELAY-1].antenna] <= data;
+      end
+      slot_copy[parity] <= slot[parity][0][63:32];
+    end
+  end
+
+  // ==========================================================================
+  // Covariance issue
+  // ==========================================================================
+  // The even read of antenna k is issued eight cycles later as product k of
+  // the block: even taps low and high, then odd taps low and high
+  read_t       issue_delay [ISSUE_DELAY];
+  read_t       issue;
+  logic [31:0] view [ANTENNAS];
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      arrived <= '0;
+      for (int d = 0; d < ISSUE_DELAY; d++) begin
+        issue_delay[d] <= '0;
+      end
     end else begin
-      arrived <= read_delay[READ_DELAY-1];
+      issue_delay[0] <= (state == COVARIANCE) ? request[0] : '0;
+      for (int d = 1; d < ISSUE_DELAY; d++) begin
+        issue_delay[d] <= issue_delay[d-1];
+      end
+    end
+  end
+
+  assign issue = issue_delay[ISSUE_DELAY-1];
+
+  always_comb begin
+    for (int a = 0; a < ANTENNAS; a++) begin
+      case (issue.antenna)
+        2'd0:    view[a] = slot[0][a][31:0];
+        2'd1:    view[a] = (a == 0) ? slot_copy[0] : slot[0][a][63:32];
+        2'd2:    view[a] = slot[1][a][31:0];
+        default: view[a] = (a == 0) ? slot_copy[1] : slot[1][a][63:32];
+      endcase
     end
   end
 
@@ -420,11 +540,8 @@ module combiner
   // Power iteration schedule
   // ==========================================================================
   // Each iteration is a pass that finds mu and a pass that scales w into u,
-  // with the same products. Lane 0 forms w_0 and then w_2, lane 1 two cycles
-  // later w_1 and w_3, so their results come two cycles apart and every
-  // product is issued before the first result may overwrite u.
-  localparam int PASS_CYCLES = 22;
-
+  // with the same products. Row g LANES + lane is formed on the lane in
+  // cycles 4 g to 4 g + 3 of the pass.
   logic       iterating;
   logic [4:0] iterate_cycle;
   logic [2:0] pass;
@@ -432,206 +549,203 @@ module combiner
   logic       pass_skip;
 
   assign pass_measure = ~pass[0];
-  assign iterating    = (state == ITERATE) && (iterate_cycle < 5'd10) && (pass_measure || !pass_skip);
+  assign iterating    = (state == ITERATE) && (iterate_cycle < 5'(4 * ROW_GROUPS))
+                      && (pass_measure || !pass_skip);
 
   // ==========================================================================
   // Lane operations
   // ==========================================================================
-  lane_op_t operation [4];
-  logic     z_arrived;
-  z_tag_t   z_tag;
-  cplx_t    z_low;
-  cplx_t    z_high;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic       z_busy;
+    logic [1:0] z_antenna;
+    item_t      z_item;
+    logic       square;
+    logic [3:0] entry;
+    logic [3:0] row;
+    lane_op_t   operation;
 
-  always_comb begin
-    logic [2:0] late;
-    lane_op_t   op_0;
-    lane_op_t   op_1;
-    lane_op_t   op_2;
-    lane_op_t   op_3;
-    z_tag_t     tag;
-
-    late = 3'(iterate_cycle - 5'd2);
-    op_0 = '0;
-    op_1 = '0;
-    op_2 = '0;
-    op_3 = '0;
-    tag  = {(arrived.vector == '0), (arrived.vector == last_vector), arrived.vector, arrived.tap[1:0]};
-
-    // Lanes 0 and 1: the taps of a word, for R as (R.im, R.re), or for z as
-    // swapped z with a rounding shift
-    if (arrived.valid && arrived.operate && state != SELECT) begin
-      op_0.valid = 1'b1;
-      op_0.first = arrived.first;
-      op_0.last  = arrived.last;
-      op_1.valid = 1'b1;
-      op_1.first = arrived.first;
-      op_1.last  = arrived.last;
-      if (state == COMBINE) begin
-        op_0.shift = 5'(Z_SHIFT);
-        op_0.a     = direction_of(arrived.antenna);
-        op_0.b     = swap(word[31:0]);
-        op_0.tag   = TAG_W'(tag);
-        op_1.shift = 5'(Z_SHIFT);
-        op_1.a     = direction_of(arrived.antenna);
-        op_1.b     = swap(word[63:32]);
+    always_ff @(posedge clk) begin
+      if (!rst_core_n) begin
+        z_busy    <= 1'b0;
+        z_antenna <= '0;
+      end else if (item_issue.valid && item_issue.lane == 3'(lane)) begin
+        z_busy    <= 1'b1;
+        z_antenna <= '0;
       end else begin
-        op_0.a = word[31:0];
-        op_0.b = swap(arrived.pair ? anchor[31:0] : word[31:0]);
-        op_1.a = word[63:32];
-        op_1.b = swap(arrived.pair ? anchor[63:32] : word[63:32]);
+        z_antenna <= z_antenna + 2'd1;
+        if (z_antenna == 2'd3) begin
+          z_busy <= 1'b0;
+        end
       end
     end
 
-    // Lanes 0 and 1 in the power iteration, rows 0 and 2 on lane 0 and rows
-    // 1 and 3 on lane 1
-    if (iterating) begin
-      if (iterate_cycle < 5'd8) begin
-        op_0.valid = 1'b1;
-        op_0.first = (iterate_cycle[1:0] == 2'd0);
-        op_0.last  = (iterate_cycle[1:0] == 2'd3);
-        op_0.a     = covariance({iterate_cycle[2], 1'b0}, iterate_cycle[1:0]);
-        op_0.b     = direction_of(iterate_cycle[1:0]);
-        op_0.tag   = TAG_W'({iterate_cycle[2], 1'b0});
-      end
-      if (iterate_cycle >= 5'd2) begin
-        op_1.valid = 1'b1;
-        op_1.first = (late[1:0] == 2'd0);
-        op_1.last  = (late[1:0] == 2'd3);
-        op_1.a     = covariance({late[2], 1'b1}, late[1:0]);
-        op_1.b     = direction_of(late[1:0]);
-        op_1.tag   = TAG_W'({late[2], 1'b1});
+    always_ff @(posedge clk) begin
+      if (item_issue.valid && item_issue.lane == 3'(lane)) begin
+        z_item <= item_issue;
       end
     end
 
-    // Lanes 2 and 3: T[tau] = sum over r of pow(z_r[tau])
-    if (z_arrived) begin
-      op_2.valid = 1'b1;
-      op_2.first = z_tag.first_vector;
-      op_2.last  = z_tag.last_vector;
-      op_2.a     = z_low;
-      op_2.b     = swap(z_low);
-      op_2.tag   = TAG_W'(z_tag.pair);
-      op_3.valid = 1'b1;
-      op_3.first = z_tag.first_vector;
-      op_3.last  = z_tag.last_vector;
-      op_3.a     = z_high;
-      op_3.b     = swap(z_high);
+    // A z of the lane is squared in the cycle it appears, which is always
+    // the free fifth cycle of the lane's group
+    assign square = (state == COMBINE) && lane_res[lane].valid && lane_res[lane].tag[TAG_Z];
+    assign entry  = 4'(32'(issue.pass) * LANES + lane);
+    assign row    = 4'(32'(iterate_cycle[3:2]) * LANES + lane);
+
+    always_comb begin
+      operation = '0;
+
+      // Covariance entry, a = v[column] and b = swap(v[row]) give (R.im, R.re)
+      if (state == COVARIANCE && issue.valid && entry < 4'(ENTRIES)) begin
+        operation.valid = 1'b1;
+        operation.first = issue.first;
+        operation.last  = issue.last;
+        operation.a     = view[column_of(entry)];
+        operation.b     = swap(view[row_of(entry)]);
+        operation.tag   = TAG_W'(entry);
+      end
+
+      // Row of w
+      if (iterating && row < 4'(ANTENNAS)) begin
+        operation.valid = 1'b1;
+        operation.first = (iterate_cycle[1:0] == 2'd0);
+        operation.last  = (iterate_cycle[1:0] == 2'd3);
+        operation.a     = covariance(row[1:0], iterate_cycle[1:0]);
+        operation.b     = direction_of(iterate_cycle[1:0]);
+        operation.tag   = TAG_W'(row);
+      end
+
+      // z as swapped z with a rounding shift, or the square of the last z
+      if (z_busy) begin
+        operation.valid = 1'b1;
+        operation.first = (z_antenna == 2'd0);
+        operation.last  = (z_antenna == 2'd3);
+        operation.shift = 5'(Z_SHIFT);
+        operation.a     = direction_of(z_antenna);
+        operation.b     = swap(z_item.half ? slot[z_item.polarization][z_antenna][63:32]
+                                           : slot[z_item.polarization][z_antenna][31:0]);
+        operation.tag   = TAG_W'({1'b1, z_item.last, z_item.selection, z_item.polarization,
+                                  z_item.tap, z_item.half});
+      end else if (square) begin
+        operation.valid = 1'b1;
+        operation.first = 1'b1;
+        operation.last  = 1'b1;
+        operation.a     = swap(lane_res[lane].sum);
+        operation.b     = lane_res[lane].sum;
+        operation.tag   = TAG_W'(lane_res[lane].tag[TAG_LAST:0]);
+      end
     end
 
-    operation[0] = op_0;
-    operation[1] = op_1;
-    operation[2] = op_2;
-    operation[3] = op_3;
-  end
-
-  // Transport to the array
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      combiner_op[lane] <= operation[lane];
+    // Transport to the array
+    always_ff @(posedge clk) begin
+      combiner_op[lane] <= operation;
     end
-  end
-
-  for (genvar lane = 4; lane < LANES; lane++) begin : g_idle_lane
-    assign combiner_op[lane] = '0;
   end
 
   // ==========================================================================
   // Lane results
   // ==========================================================================
-  logic               result_valid [4];
-  logic signed [39:0] result_real [2];
-  logic signed [39:0] result_imag [2];
-  cplx_t              result_sum [2];
-  logic [TAG_W-1:0]   result_tag [3];
-  logic [35:0]        result_power [2];
+  // Covariance entries and rows of w appear on the lanes of a pass or group
+  // together and are taken in lane order, one every two cycles. A sweep that
+  // is due while one is running follows it.
+  logic                   gathering;
+  logic [LANES-1:0]       fresh;
+  logic [2*LANES-1:0]     take;
+  logic                   sweep_pending;
+  logic                   sweep_busy;
+  logic                   sweep_request;
+  logic [LANES-1:0]       select_result;
+  logic [LANES-1:0]       select_power;
 
-  // Transport from the array
-  lane_res_t result_0;
-  lane_res_t result_1;
-  lane_res_t result_2;
-  lane_res_t result_3;
-
-  assign result_0 = lane_res[0];
-  assign result_1 = lane_res[1];
-  assign result_2 = lane_res[2];
-  assign result_3 = lane_res[3];
+  assign gathering     = (state == COVARIANCE) || (state == ITERATE);
+  assign sweep_busy    = |take[2*LANES-2:0];
+  assign sweep_request = (gathering && lane_res[0].valid) || sweep_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        result_valid[lane] <= 1'b0;
+      take          <= '0;
+      sweep_pending <= 1'b0;
+      fresh         <= '0;
+    end else begin
+      take          <= {take[2*LANES-2:0], sweep_request && !sweep_busy};
+      sweep_pending <= sweep_request && sweep_busy;
+      for (int lane = 0; lane < LANES; lane++) begin
+        fresh[lane] <= gathering && (lane_res[lane].valid || (fresh[lane] && !take[2 * lane]));
       end
-    end else begin
-      result_valid[0] <= result_0.valid;
-      result_valid[1] <= result_1.valid;
-      result_valid[2] <= result_2.valid;
-      result_valid[3] <= result_3.valid;
     end
   end
 
-  // R comes as (R.im, R.re) and w as (w.re, w.im). A lane without a result
-  // gives zero, so that the sum of the two lanes is the one w.
-  always_ff @(posedge clk) begin
-    if (state == ITERATE) begin
-      result_real[0] <= result_0.valid ? result_0.wide_re : '0;
-      result_real[1] <= result_1.valid ? result_1.wide_re : '0;
-      result_imag[0] <= result_0.valid ? result_0.wide_im : '0;
-      result_imag[1] <= result_1.valid ? result_1.wide_im : '0;
-    end else begin
-      result_real[0] <= result_0.wide_im;
-      result_real[1] <= result_1.wide_im;
-      result_imag[0] <= result_0.wide_re;
-      result_imag[1] <= result_1.wide_re;
+  // In combining a z goes to ES0 and a square to T, at most one of each a
+  // cycle
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      select_result[lane] = (fresh[lane] && take[2 * lane])
+                          || ((state == COMBINE) && lane_res[lane].valid && lane_res[lane].tag[TAG_Z]);
+      select_power[lane]  = (state == COMBINE) && lane_res[lane].valid && !lane_res[lane].tag[TAG_Z];
     end
-    result_sum[0]   <= result_0.sum;
-    result_sum[1]   <= result_1.sum;
-    result_power[0] <= result_2.wide_im[35:0];
-    result_power[1] <= result_3.wide_im[35:0];
-    result_tag[0]   <= result_0.tag;
-    result_tag[1]   <= result_1.tag;
-    result_tag[2]   <= result_2.tag;
   end
 
-  assign z_arrived = (state == COMBINE) & result_valid[0];
-  assign z_tag     = z_tag_t'(result_tag[0][$bits(z_tag_t)-1:0]);
-  assign z_low     = swap(result_sum[0]);
-  assign z_high    = swap(result_sum[1]);
+  // Two-level OR tree, three lanes a group
+  lane_res_t gathered       [GATHER_GROUPS];
+  power_t    gathered_power [GATHER_GROUPS];
+  lane_res_t result;
+  power_t    result_power;
+
+  for (genvar group = 0; group < GATHER_GROUPS; group++) begin : g_gather
+    always_ff @(posedge clk) begin
+      lane_res_t collected;
+      power_t    squared;
+      collected = '0;
+      squared   = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane / 3 == group) begin
+          if (select_result[lane]) begin
+            collected = collected | lane_res[lane];
+          end
+          if (select_power[lane]) begin
+            squared = squared | {1'b1, lane_res[lane].tag[TAG_LAST], lane_res[lane].tag[2:0],
+                                 lane_res[lane].wide_im[35:0]};
+          end
+        end
+      end
+      collected.valid = |(select_result & LANES'(7 << (3 * group)));
+      gathered[group]       <= collected;
+      gathered_power[group] <= squared;
+    end
+  end
+
+  always_comb begin
+    result       = '0;
+    result_power = '0;
+    for (int group = 0; group < GATHER_GROUPS; group++) begin
+      result       = result | gathered[group];
+      result_power = result_power | gathered_power[group];
+    end
+  end
 
   // ==========================================================================
   // Result scaling
   // ==========================================================================
-  // A result is summed in two cycles, lower half first. Each part is then
-  // scaled in a step of its own and stored in the next, where
-  // ((value 2^15) >> amount)[15:0] serves the covariance shift (amount
-  // sh + 15), the later shift of an early diagonal entry and the scaling of
-  // w (amount bitlen(mu)).
-  logic               arrival;
-  logic               sum_valid;
-  logic [1:0]         sum_row;
-  logic [20:0]        lower_re;
-  logic [20:0]        lower_im;
-  logic [19:0]        upper_re_a;
-  logic [19:0]        upper_re_b;
-  logic [19:0]        upper_im_a;
-  logic [19:0]        upper_im_b;
+  // Each part of an entry or row is scaled in a step of its own and stored
+  // in the next, where ((value 2^15) >> amount)[15:0] serves the covariance
+  // shift (amount sh + 15), the later shift of an early diagonal entry and
+  // the scaling of w (amount bitlen(mu)).
   logic signed [39:0] value_re;
   logic signed [39:0] value_im;
-  logic [1:0]         value_row;
-  logic [1:0]         store_row;
-  logic [4:1]         step;
+  logic [3:0]         value_tag;
+  logic [3:0]         store_tag;
+  logic [3:1]         step;
   logic signed [39:0] scale_in;
   logic [5:0]         scale_amount;
   logic signed [15:0] scaled;
   logic signed [15:0] scaled_q;
   logic               exact_q;
-  logic [38:0]        largest;
+  logic [5:0]         value_length;
+  logic [5:0]         diagonal_amount;
   logic [4:0]         shift;
   logic [24:0]        shift_mask;
   logic [5:0]         length_re;
   logic [5:0]         length_im;
   logic [5:0]         mu_length;
-  logic [2:0]         processed;
   logic [2:0]         fix_index;
   logic [1:0]         strongest;
   logic [15:0]        strongest_value;
@@ -656,52 +770,41 @@ module combiner
     end
   end
 
-  always_comb begin
-    arrival = 1'b0;
-    case (state)
-      DIAGONAL, OFF_DIAGONAL: arrival = result_valid[0];
-      ITERATE:                arrival = result_valid[0] | result_valid[1];
-      default:                arrival = 1'b0;
-    endcase
-  end
-
-  // Sum of the two lanes
+  // R comes as (R.im, R.re) and w as (w.re, w.im)
   always_ff @(posedge clk) begin
-    lower_re   <= 21'(result_real[0][19:0]) + 21'(result_real[1][19:0]);
-    lower_im   <= 21'(result_imag[0][19:0]) + 21'(result_imag[1][19:0]);
-    upper_re_a <= result_real[0][39:20];
-    upper_re_b <= result_real[1][39:20];
-    upper_im_a <= result_imag[0][39:20];
-    upper_im_b <= result_imag[1][39:20];
-    sum_row    <= result_valid[0] ? result_tag[0][1:0] : result_tag[1][1:0];
+    if (result.valid) begin
+      value_re     <= (state == ITERATE) ? result.wide_re : result.wide_im;
+      value_im     <= (state == ITERATE) ? result.wide_im : result.wide_re;
+      value_tag    <= result.tag[3:0];
+      value_length <= bit_length(result.wide_im[38:0]);
+    end
+    if (step[1]) begin
+      store_tag <= value_tag;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      sum_valid <= 1'b0;
-      step      <= '0;
+      step <= '0;
     end else begin
-      sum_valid <= arrival;
-      step      <= {step[3:1], sum_valid};
+      step <= {step[2:1], result.valid && gathering};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      value_re  <= {upper_re_a + upper_re_b + 20'(lower_re[20]), lower_re[19:0]};
-      value_im  <= {upper_im_a + upper_im_b + 20'(lower_im[20]), lower_im[19:0]};
-      value_row <= sum_row;
-    end
-    if (step[1]) begin
-      store_row <= value_row;
-    end
-  end
+  // Scaling, one part a cycle. A diagonal entry takes its own length into
+  // the shift in the cycle it is scaled, because bitlen of the largest
+  // entry is the largest bitlen.
+  assign diagonal_amount = ({1'b0, shift} + 6'd15 > value_length) ? {1'b0, shift} + 6'd15 : value_length;
 
-  // Scaling, one part a cycle
   always_comb begin
     scale_in     = step[2] ? value_im : value_re;
     scale_amount = {1'b0, shift} + 6'd15;
     case (state)
+      COVARIANCE: begin
+        if (step[1] && value_tag < 4'd4) begin
+          scale_amount = diagonal_amount;
+        end
+      end
       FIXUP: begin
         scale_in     = 40'(diagonal[fix_index[1:0]]);
         scale_amount = {1'b0, shift - diagonal_shift[fix_index[1:0]]} + 6'd15;
@@ -719,35 +822,35 @@ module combiner
     exact_q  <= ~|(value_im[24:0] & shift_mask);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      processed <= '0;
-    end else if (stream_start) begin
-      processed <= '0;
-    end else if ((state == DIAGONAL && step[4]) || (state == OFF_DIAGONAL && step[3])) begin
-      processed <= processed + 3'd1;
-    end
-  end
-
   // Diagonal entries, each shifted by the shift known at its arrival and
-  // shifted again by the final one in the fix-up
+  // shifted again by the final one in the fix-up. The four diagonal entries
+  // arrive first, so the shift is final for every off-diagonal entry.
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      largest <= '0;
-      shift   <= '0;
-    end else if (state == DIAGONAL) begin
-      if (step[1] && value_re[38:0] > largest) begin
-        largest <= value_re[38:0];
+      shift <= '0;
+    end else if (state == COVARIANCE) begin
+      if (step[1] && value_tag < 4'd4) begin
+        shift <= 5'(diagonal_amount - 6'd15);
       end
-      if (step[2]) begin
-        shift <= (bit_length(largest) > 6'd15) ? 5'(bit_length(largest) - 6'd15) : 5'd0;
-      end
-      if (step[4]) begin
-        diagonal[processed[1:0]]       <= scaled_q;
-        diagonal_shift[processed[1:0]] <= shift;
+      if (step[2] && store_tag < 4'd4) begin
+        diagonal[store_tag[1:0]]       <= scaled_q;
+        diagonal_shift[store_tag[1:0]] <= shift;
       end
     end else if (state == FIXUP && fix_index != '0) begin
       diagonal[2'(fix_index - 3'd1)] <= scaled_q;
+    end
+  end
+
+  // Off-diagonal entries
+  always_ff @(posedge clk) begin
+    if (state == COVARIANCE && store_tag >= 4'd4) begin
+      if (step[2]) begin
+        upper_re[3'(store_tag - 4'd4)] <= scaled_q;
+      end
+      if (step[3]) begin
+        upper_im[3'(store_tag - 4'd4)] <= scaled_q;
+        exact[3'(store_tag - 4'd4)]    <= exact_q;
+      end
     end
   end
 
@@ -764,19 +867,6 @@ module combiner
       if (fix_index != '0 && stronger) begin
         strongest       <= 2'(fix_index - 3'd1);
         strongest_value <= scaled_q;
-      end
-    end
-  end
-
-  // Off-diagonal entries
-  always_ff @(posedge clk) begin
-    if (state == OFF_DIAGONAL) begin
-      if (step[2]) begin
-        upper_re[processed] <= scaled_q;
-      end
-      if (step[3]) begin
-        upper_im[processed] <= scaled_q;
-        exact[processed]    <= exact_q;
       end
     end
   end
@@ -826,10 +916,10 @@ module combiner
       end
     end else if (state == ITERATE && !pass_measure) begin
       if (step[2]) begin
-        direction_re[store_row] <= scaled_q;
+        direction_re[store_tag[1:0]] <= scaled_q;
       end
       if (step[3]) begin
-        direction_im[store_row] <= scaled_q;
+        direction_im[store_tag[1:0]] <= scaled_q;
       end
     end
   end
@@ -837,69 +927,69 @@ module combiner
   // ==========================================================================
   // Combined coefficients and tap powers
   // ==========================================================================
-  // z_r[2t] and z_r[2t+1] arrive together and go to ES0 in two cycles. T
-  // arrives in pairs at the end of each tap pair and goes to CB0 in two
-  // cycles, while the read stream waits, so that no read meets the writes.
-  logic        z_second;
-  logic [7:0]  z_second_addr;
-  cplx_t       z_second_value;
-  logic        t_second;
-  logic [2:0]  t_second_tap;
-  logic [35:0] t_second_value;
+  // Each z goes to ES0 at 8 r + tau. T is kept as a lower part of 24 bits
+  // and an upper part that takes the carry one cycle later, so that no add
+  // is wider than 24 bits.
+  logic [23:0] tap_low  [TAPS];
+  logic [11:0] tap_high [TAPS];
+  logic [24:0] low_sum;
+  logic        high_valid;
+  logic        high_last;
+  logic [2:0]  high_tap;
+  logic [11:0] high_part;
+  logic        high_carry;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      cm_cmd   <= '0;
-      z_second <= 1'b0;
-      t_second <= 1'b0;
+      cm_cmd <= '0;
+    end else if (state == COMBINE && result.valid) begin
+      cm_cmd <= {1'b0, 1'b1, 1'b0, result.tag[6:0], 32'b0, swap(result.sum)};
     end else begin
-      z_second <= z_arrived;
-      if (z_arrived) begin
-        cm_cmd <= {1'b0, 1'b1, 1'b0, z_tag.vector, z_tag.pair, 1'b0, 32'b0, z_low};
-      end else if (z_second) begin
-        cm_cmd <= {1'b0, 1'b1, z_second_addr, 32'b0, z_second_value};
-      end else begin
-        cm_cmd <= '0;
-      end
-      t_second <= (state == COMBINE) & result_valid[2];
+      cm_cmd <= '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    z_second_addr  <= {1'b0, z_tag.vector, z_tag.pair, 1'b1};
-    z_second_value <= z_high;
-    t_second_tap   <= {result_tag[2][1:0], 1'b1};
-    t_second_value <= result_power[1];
-  end
-
-  always_comb begin
-    t_write = 1'b0;
-    t_tap   = {result_tag[2][1:0], 1'b0};
-    t_value = result_power[0];
-    if (state == COMBINE && result_valid[2]) begin
-      t_write = 1'b1;
-    end else if (t_second) begin
-      t_write = 1'b1;
-      t_tap   = t_second_tap;
-      t_value = t_second_value;
-    end
-  end
+  assign low_sum = {1'b0, tap_low[result_power.tap]} + {1'b0, result_power.power[23:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      block_wait <= 1'b0;
-    end else if (state == COMBINE && stream_end) begin
-      block_wait <= 1'b1;
-    end else if (t_second) begin
-      block_wait <= 1'b0;
+      high_valid <= 1'b0;
+      high_last  <= 1'b0;
+    end else begin
+      high_valid <= result_power.valid;
+      high_last  <= result_power.valid && result_power.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    high_tap   <= result_power.tap;
+    high_part  <= result_power.power[35:24];
+    high_carry <= low_sum[24];
+    if (state == IDLE) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        tap_low[tap]  <= '0;
+        tap_high[tap] <= '0;
+      end
+    end else begin
+      if (result_power.valid) begin
+        tap_low[result_power.tap] <= low_sum[23:0];
+      end
+      if (high_valid) begin
+        tap_high[high_tap] <= tap_high[high_tap] + high_part + 12'(high_carry);
+      end
     end
   end
 
   // ==========================================================================
   // FD bases
   // ==========================================================================
-  // Each round reads T back in tap order and marks the largest tap not yet
+  // Each round scans T in tap order and marks the largest tap not yet
   // chosen, ties to the lower tap
+  logic        scanning;
+  logic [2:0]  scan_tap;
+  logic [2:0]  scan_round;
+  scan_t       scan;
+  scan_t       arrived;
   logic [35:0] best;
   logic [2:0]  best_tap;
   logic        best_valid;
@@ -910,14 +1000,51 @@ module combiner
   logic        above_word;
   logic        took;
 
-  // Each value is compared a cycle ahead, as it enters word, with both values
-  // that best can hold when it arrives: best as it is, or the value now in
-  // word when that one is taken. T is read from CB0 only.
-  assign t_next = cb_rdata[0][35:0];
+  always_comb begin
+    scan.valid   = scanning;
+    scan.first   = (scan_tap == 3'd0);
+    scan.last    = (scan_tap == 3'd7);
+    scan.closing = scan.last && (scan_round == last_round);
+    scan.tap     = scan_tap;
+  end
 
   always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      scanning   <= 1'b0;
+      scan_tap   <= '0;
+      scan_round <= '0;
+    end else if (state == COMBINE && phase_end) begin
+      scanning   <= 1'b1;
+      scan_tap   <= '0;
+      scan_round <= '0;
+    end else if (scanning) begin
+      scan_tap <= scan_tap + 3'd1;
+      if (scan.last) begin
+        scan_round <= scan_round + 3'd1;
+      end
+      if (scan.closing) begin
+        scanning <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      arrived <= '0;
+    end else begin
+      arrived <= scan;
+    end
+  end
+
+  // Each value is compared a cycle ahead, as it enters t_read, with both
+  // values that best can hold when it arrives: best as it is, or the value
+  // now in t_read when that one is taken
+  assign t_next = {tap_high[scan_tap], tap_low[scan_tap]};
+
+  always_ff @(posedge clk) begin
+    t_read     <= t_next;
     above_best <= (t_next > best);
-    above_word <= (t_next > word[35:0]);
+    above_word <= (t_next > t_read);
   end
 
   always_ff @(posedge clk) begin
@@ -928,7 +1055,6 @@ module combiner
     end
   end
 
-  assign t_read = word[35:0];
   assign better = ~fd_mask[arrived.tap]
                 & (arrived.first | ~best_valid | (took ? above_word : above_best));
 
@@ -958,21 +1084,14 @@ module combiner
   // Phase ends
   // ==========================================================================
   always_comb begin
-    stream_start = 1'b0;
-    phase_end    = 1'b0;
     case (state)
-      IDLE:         stream_start = combine_start;
-      DIAGONAL:     phase_end    = (processed == 3'd4);
-      FIXUP:        phase_end    = (fix_index == 3'd4);
-      OFF_DIAGONAL: phase_end    = (processed == 3'd6);
-      ITERATE:      phase_end    = (pass == 3'd7) && (iterate_cycle == 5'(PASS_CYCLES - 1));
-      COMBINE:      phase_end    = (entry == 3'd4) && !block_wait;
-      SELECT:       phase_end    = arrived.valid && arrived.closing;
-      default:      phase_end    = 1'b0;
+      COVARIANCE: phase_end = step[3] && (store_tag == 4'(ENTRIES - 1));
+      FIXUP:      phase_end = (fix_index == 3'd4);
+      ITERATE:    phase_end = (pass == 3'd7) && (iterate_cycle == 5'(PASS_CYCLES - 1));
+      COMBINE:    phase_end = high_valid && high_last;
+      SELECT:     phase_end = arrived.valid && arrived.closing;
+      default:    phase_end = 1'b0;
     endcase
-    if (phase_end && (state == FIXUP || state == ITERATE || state == COMBINE)) begin
-      stream_start = 1'b1;
-    end
   end
 
 endmodule

@@ -18,10 +18,11 @@ module estimate_buffer
   // Reads from the sequencer
   input  logic         rd_en,
   input  logic [1:0]   rd_point,
+  input  logic         rd_pol,
   input  logic [7:0]   rd_addr,
   input  logic         rd_odd,
 
-  output cplx_t        operand [LANES]
+  output cplx_t        operand
 );
 
   // --------------------------------------------------------------------------
@@ -30,6 +31,7 @@ module estimate_buffer
   // The sequencer sits beside the array, more than 150 um from EB0
   logic       cmd_en;
   logic [1:0] cmd_point;
+  logic       cmd_pol;
   logic [7:0] cmd_addr;
   logic       cmd_odd;
 
@@ -43,6 +45,7 @@ module estimate_buffer
 
   always_ff @(posedge clk) begin
     cmd_point <= rd_point;
+    cmd_pol   <= rd_pol;
     cmd_addr  <= rd_addr;
     cmd_odd   <= rd_odd;
   end
@@ -108,33 +111,25 @@ module estimate_buffer
   // --------------------------------------------------------------------------
   // Word and port selection
   // --------------------------------------------------------------------------
-  // Words alternate between the two subbands of a pair. The lane of the
-  // current word takes its low port and the other lane the high port of the
-  // word before.
+  // Every lane takes the same port, the low one of the word on even steps
   logic [1:0]  point_delay [3];
+  logic [2:0]  pol_delay;
   logic [2:0]  odd_delay;
-  logic [63:0] word [2];
-  logic [31:0] previous_high [2];
+  logic [63:0] word;
 
   always_ff @(posedge clk) begin
     point_delay[0] <= cmd_point;
     point_delay[1] <= point_delay[0];
     point_delay[2] <= point_delay[1];
+    pol_delay      <= {pol_delay[1:0], cmd_pol};
     odd_delay      <= {odd_delay[1:0], cmd_odd};
   end
 
-  for (genvar pol = 0; pol < 2; pol++) begin : g_select
-    assign word[pol] = captured[pol][point_delay[2]];
+  assign word = captured[pol_delay[2]][point_delay[2]];
 
-    always_ff @(posedge clk) begin
-      previous_high[pol] <= word[pol][63:32];
-    end
-
-    // Operand transport towards the array
-    always_ff @(posedge clk) begin
-      operand[2*pol]   <= odd_delay[2] ? previous_high[pol] : word[pol][31:0];
-      operand[2*pol+1] <= odd_delay[2] ? word[pol][31:0] : previous_high[pol];
-    end
+  // Operand transport towards the array
+  always_ff @(posedge clk) begin
+    operand <= odd_delay[2] ? word[63:32] : word[31:0];
   end
 
 endmodule

@@ -29,46 +29,48 @@ module pursuit
 );
 
   // --------------------------------------------------------------------------
-  // Job schedule
+  // Group schedule
   // --------------------------------------------------------------------------
-  // A job is issued at a frame boundary, and every later step of it sits at
-  // a fixed age, counted in cycles from the start of that frame. Commands are
+  // A group is up to LANES candidates in distinct banks, issued at a frame
+  // start, and member m of a group runs on lane m. Every later step of a
+  // group sits at a fixed age, counted in cycles from its issue. Commands are
   // formed at the ages below and reach the bank two cycles later. Read data
-  // is in the stream registers six cycles after its command is formed, and
-  // a lane takes an operation one cycle after it is formed.
-  localparam int FRAME   = 16;
-  localparam int HISTORY = 5;
+  // is in the stream registers six cycles after its command is formed, and a
+  // lane takes an operation one cycle after it is formed.
+  localparam int HISTORY = 3;
+  localparam int QUEUE   = 2 * LANES;
 
-  typedef logic [6:0] age_t;
+  typedef logic [7:0] age_t;
 
-  localparam age_t FRAME_AGE = 7'd16;
-  localparam age_t BLOCK     = 7'd8;
+  localparam logic [6:0] SHORT_FRAME_END = 7'd31;
+  localparam logic [6:0] LONG_FRAME_END  = 7'd71;
 
-  // Candidate read and lanes 0 and 1. The lane results are in the
-  // transport registers at age 28 and are summed in two halves, so the
-  // sums are complete at age 30.
-  localparam age_t READ_A      = 7'd0;
-  localparam age_t OPERATE_A   = 7'd6;
-  localparam age_t RESULT      = 7'd29;
+  // Candidate words on even ages, one value a cycle on every lane
+  localparam age_t VALUES    = 8'd32;
+  localparam age_t OPERATE_A = 8'd6;
 
-  // Gain and energy drop of an update job, with four multiplier steps for g
-  // and eight for g.re rho.re + g.im rho.im. rho is read up to age 43 and is
-  // replaced by the next job's at the end of age 45. The sum of a step is
-  // complete three cycles after the step and is resolved in two or three
-  // more.
-  localparam age_t GAIN_STEPS  = 7'd30;
-  localparam age_t GAIN_RE     = 7'd35;
-  localparam age_t DOT_STEPS   = 7'd36;
-  localparam age_t GAIN_WRITE  = 7'd37;
-  localparam age_t PENDING     = 7'd48;
+  // The lane sums are held from age 44, where the energies enter the insert
+  // queue one a cycle and rho is judged for the clamp. The gain sequence
+  // runs one cycle ahead of the multiplier, whose first step is at age 45.
+  localparam age_t CAPTURE     = 8'd43;
+  localparam age_t ENERGY_PUSH = 8'd44;
+  localparam age_t GAIN_START  = 8'd43;
 
-  // Rank-one update of an update job, two blocks of eight words
-  localparam age_t OPERATE_B1  = 7'd38;
-  localparam age_t READ_B1     = 7'd39;
-  localparam age_t WRITE_B1    = 7'd47;
-  localparam age_t OPERATE_B2  = 7'd62;
-  localparam age_t READ_B2     = 7'd63;
-  localparam age_t WRITE_B2    = 7'd71;
+  // Rank-one update. Word w is read at READ_B + 2 w, one cycle later for
+  // words 4 to 7 and 12 to 15, and written eight cycles after its read.
+  localparam age_t OPERATE_B  = 8'd110;
+  localparam age_t READ_B     = 8'd112;
+  localparam age_t WRITE_B    = 8'd120;
+  localparam age_t UPDATE_END = 8'd152;
+
+  // Gain sequence of one member: multiplier steps 0 to 3 from cycle 0, g.re
+  // at 5, steps 8 to 15 from 6, g at 7, the energy drop at 18 and its push
+  // into the insert queue at 19
+  localparam logic [3:0] MEMBER_LAST   = 4'd13;
+  localparam logic [3:0] GAIN_RE_CYCLE = 4'd5;
+  localparam logic [3:0] DOT_CYCLE     = 4'd6;
+  localparam logic [3:0] GAIN_CYCLE    = 4'd7;
+  localparam int         DROP_DELAY    = 6;
 
   localparam int PRODUCT_SHIFT = 14;
 
@@ -80,52 +82,76 @@ module pursuit
     ENERGY,
     SCAN,
     MARK,
-    LOAD_WAIT,
+    LOAD,
     UPDATE,
     DONE
   } state_t;
 
-  typedef enum logic [1:0] {
-    JOB_ENERGY,
-    JOB_LOAD,
-    JOB_UPDATE
-  } kind_t;
+  typedef logic [CB_COUNT-1:0][2:0] bank_beam_t;
+  typedef logic [LANES-1:0][2:0]    lane_bank_t;
 
   // A table slot is {beam, bank}, so candidate c = 8 bank + beam sits in
   // slot 8 beam + bank and neighbouring slots are in different banks
   typedef struct packed {
-    logic       valid;
-    kind_t      kind;
-    logic [5:0] slot;
-  } job_t;
+    logic                valid;
+    logic                update;
+    logic                parity;
+    age_t                age;
+    logic [2:0]          size;
+    logic [LANES-1:0]    member;
+    logic [CB_COUNT-1:0] used;
+    bank_beam_t          beam;
+    lane_bank_t          bank;
+  } group_t;
 
   typedef struct packed {
-    logic       valid;
-    logic [2:0] bank;
-    logic [7:0] addr;
-  } access_t;
+    logic                valid;
+    logic                write;
+    logic [3:0]          word;
+    logic [CB_COUNT-1:0] used;
+    bank_beam_t          beam;
+    logic [LANES-1:0]    member;
+    lane_bank_t          bank;
+  } command_t;
 
   typedef struct packed {
-    logic       capture_energy;
-    logic       capture_update;
-    logic       capture_update_next;
-    logic       multiply;
-    logic [3:0] multiply_step;
-    logic       gain_re_write;
-    logic       gain_write;
-    logic       pending_write;
+    logic             valid;
+    logic             late;
+    logic [LANES-1:0] member;
+    lane_bank_t       bank;
+  } read_t;
+
+  typedef struct packed {
+    logic             energy;
+    logic             correlate;
+    logic             product;
+    logic             first;
+    logic             last;
+    logic             odd;
+    logic             parity;
+    logic [LANES-1:0] member;
+  } lane_control_t;
+
+  typedef struct packed {
+    logic             multiply;
+    logic [3:0]       multiply_step;
+    logic             gain_re_write;
+    logic             gain_write;
+    logic             advance;
+    logic             set;
+    logic [LANES-1:0] member;
   } late_t;
-
-  function automatic age_t age_of(input int k, input logic [3:0] cycle);
-    return age_t'(FRAME * k) + age_t'(cycle);
-  endfunction
 
   function automatic logic in_window(input age_t age, input age_t start, input age_t length);
     return (age - start) < length;
   endfunction
 
-  function automatic logic [3:0] offset(input age_t age, input age_t start);
-    return 4'(age - start);
+  // Word of a rank-one read or write, valid in bit 4, for an access stream
+  // that starts at age start
+  function automatic logic [4:0] update_access(input age_t age, input age_t start);
+    age_t offset;
+    offset = age - start;
+    return {(offset < VALUES) && (offset[0] == offset[3]), offset[4:1]};
   endfunction
 
   function automatic cplx_t swap(input cplx_t value);
@@ -200,21 +226,28 @@ module pursuit
   // --------------------------------------------------------------------------
   // Frames
   // --------------------------------------------------------------------------
-  logic [3:0] frame_cycle;
+  // Energy and load frames are 32 cycles and update frames 72. The energy
+  // pass and the load frame restart the frames and the pointer, so that the
+  // load frame starts right after the mark.
+  logic [6:0] frame_cycle;
   logic       frame_parity;
   logic       frame_end;
+  logic       frame_restart;
 
-  assign frame_end = (frame_cycle == 4'(FRAME - 1));
+  assign frame_end     = (frame_cycle == ((state == UPDATE) ? LONG_FRAME_END : SHORT_FRAME_END));
+  assign frame_restart = (state == IDLE && pursuit_start) || (state == MARK);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       frame_cycle  <= '0;
       frame_parity <= 1'b0;
+    end else if (frame_restart) begin
+      frame_cycle <= '0;
+    end else if (frame_end) begin
+      frame_cycle  <= '0;
+      frame_parity <= ~frame_parity;
     end else begin
-      frame_cycle <= frame_cycle + 4'd1;
-      if (frame_end) begin
-        frame_parity <= ~frame_parity;
-      end
+      frame_cycle <= frame_cycle + 7'd1;
     end
   end
 
@@ -238,272 +271,219 @@ module pursuit
   assign head_eligible      = head_configured & ~chosen[head[5:1]]
                             & (count[head[2:1]] != beams[head[2:1]]);
 
+
   // --------------------------------------------------------------------------
-  // Job issue
+  // Group formation
   // --------------------------------------------------------------------------
-  job_t                    issue;
-  logic [HISTORY-1:0]      history_valid;
-  logic [HISTORY-1:0][1:0] history_kind;
-  logic [HISTORY-1:0][5:0] history_slot;
+  // The pointer walks the slots one a cycle and collects the slots that take
+  // part. A group closes at LANES members, at a slot in a bank that it
+  // already holds, which then starts the next group, or at the last slot.
+  // It is issued at the next frame start while the insert queue has room
+  // for its values.
+  group_t     gather;
+  group_t     issued;
+  logic       gather_stop;
+  logic       gathering;
+  logic       taking;
+  logic       complete;
+  logic       issue;
   logic       step;
-  logic       bank_free;
-  logic [5:0] selected_slot;
+  logic [3:0] queued;
+  logic       scan_start;
 
-  always_comb begin
-    bank_free = 1'b1;
-    for (int k = 0; k < HISTORY - 1; k++) begin
-      logic [5:0] slot;
-      slot = history_slot[k];
-      if (history_valid[k] && history_kind[k] == JOB_UPDATE && slot[2:0] == pointer[2:0]) begin
-        bank_free = 1'b0;
+  assign gathering = (state == ENERGY) || (state == LOAD) || (state == UPDATE);
+  assign taking    = (state == ENERGY) ? pointer_configured : pointer_eligible;
+  assign complete  = gather_stop || (pointer[6] && gather.size != '0);
+  assign issue     = gathering && frame_end && complete
+                   && ({1'b0, queued} + 5'(gather.size) <= 5'(QUEUE));
+  assign step      = gathering && !pointer[6] && !gather_stop
+                   && !(taking && gather.used[pointer[2:0]]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n || frame_restart || issue) begin
+      gather      <= '0;
+      gather_stop <= 1'b0;
+    end else if (gathering && !pointer[6] && !gather_stop && taking) begin
+      if (gather.used[pointer[2:0]]) begin
+        gather_stop <= 1'b1;
+      end else begin
+        gather.used[pointer[2:0]] <= 1'b1;
+        gather.beam[pointer[2:0]] <= pointer[5:3];
+        for (int m = 0; m < LANES; m++) begin
+          if (gather.size == 3'(m)) begin
+            gather.member[m] <= 1'b1;
+            gather.bank[m]   <= pointer[2:0];
+          end
+        end
+        gather.size <= gather.size + 3'd1;
+        gather_stop <= (gather.size == 3'(LANES - 1));
       end
     end
   end
 
-  // Unconfigured pairs are skipped on odd cycles only, so that the pointer
-  // never runs ahead of the table by more than the table can rotate
   always_comb begin
-    issue = '0;
-    step  = 1'b0;
-    case (state)
-      ENERGY: begin
-        if (!pointer[6]) begin
-          if (frame_end) begin
-            step = 1'b1;
-            if (pointer_configured) begin
-              issue = {1'b1, JOB_ENERGY, pointer[5:0]};
-            end
-          end else if (frame_cycle[0] && !pointer_configured) begin
-            step = 1'b1;
-          end
-        end
-      end
-      LOAD_WAIT: begin
-        if (frame_end) begin
-          issue = {1'b1, JOB_LOAD, selected_slot};
-        end
-      end
-      UPDATE: begin
-        if (!pointer[6]) begin
-          if (!pointer_eligible) begin
-            step = 1'b1;
-          end else if (frame_end && bank_free) begin
-            step  = 1'b1;
-            issue = {1'b1, JOB_UPDATE, pointer[5:0]};
-          end
-        end
-      end
-      default: begin
-      end
-    endcase
+    issued        = gather;
+    issued.valid  = issue;
+    issued.update = (state != ENERGY);
+    issued.parity = ~frame_parity;
+    issued.age    = '0;
   end
+
+  // --------------------------------------------------------------------------
+  // Group history
+  // --------------------------------------------------------------------------
+  // A group leaves the history three frames after its issue, after its last
+  // event. The history is cleared as a scan starts, before the frames change
+  // length.
+  group_t history [HISTORY];
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      history_valid <= '0;
-      history_kind  <= '0;
-      history_slot  <= '0;
-    end else if (frame_end) begin
-      history_valid <= {history_valid[HISTORY-2:0], issue.valid};
-      history_kind  <= {history_kind[HISTORY-2:0], issue.kind};
-      history_slot  <= {history_slot[HISTORY-2:0], issue.slot};
-    end
-  end
-
-  logic update_busy;
-
-  always_comb begin
-    update_busy = 1'b0;
-    for (int k = 0; k < HISTORY; k++) begin
-      if (history_valid[k] && history_kind[k] == JOB_UPDATE) begin
-        update_busy = 1'b1;
+      for (int k = 0; k < HISTORY; k++) begin
+        history[k] <= '0;
       end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Job events
-  // --------------------------------------------------------------------------
-  // At most one history entry is inside a given window in any cycle
-  logic       read_a;
-  logic [5:0] read_a_slot;
-  logic [3:0] read_a_word;
-  logic       read_b;
-  logic [2:0] read_b_bank;
-  logic [7:0] read_b_addr;
-  logic       write;
-  logic [2:0] write_bank;
-  logic [7:0] write_addr;
-  logic       load_ring;
-  logic       operate_a;
-  logic       operate_a_update;
-  logic       operate_a_first;
-  logic       operate_a_last;
-  logic       operate_energy;
-  logic       operate_update;
-  logic       operate_update_parity;
-
-  always_comb begin
-    read_a                = 1'b0;
-    read_a_slot           = '0;
-    read_a_word           = '0;
-    read_b                = 1'b0;
-    read_b_bank           = '0;
-    read_b_addr           = '0;
-    write                 = 1'b0;
-    write_bank            = '0;
-    write_addr            = '0;
-    load_ring             = 1'b0;
-    operate_a             = 1'b0;
-    operate_a_update      = 1'b0;
-    operate_a_first       = 1'b0;
-    operate_a_last        = 1'b0;
-    operate_energy        = 1'b0;
-    operate_update        = 1'b0;
-    operate_update_parity = 1'b0;
-
-    for (int k = 0; k < HISTORY; k++) begin
-      age_t       age;
-      logic [1:0] kind;
-      logic [5:0] slot;
-      age  = age_of(k, frame_cycle);
-      kind = history_kind[k];
-      slot = history_slot[k];
-
-      if (history_valid[k]) begin
-
-        // Candidate words on stream A, and stream B for energies
-        if (in_window(age, READ_A, FRAME_AGE)) begin
-          read_a      = 1'b1;
-          read_a_slot = slot;
-          read_a_word = offset(age, READ_A);
-          if (kind == JOB_ENERGY) begin
-            read_b      = 1'b1;
-            read_b_bank = slot[2:0] | 3'd1;
-            read_b_addr = {1'b0, slot[5:3], offset(age, READ_A)};
-          end
-        end
-
-        // Lanes 0 and 1, and lanes 2 and 3 for energies
-        if (in_window(age, OPERATE_A, FRAME_AGE)) begin
-          if (kind == JOB_LOAD) begin
-            load_ring = 1'b1;
-          end else begin
-            operate_a        = 1'b1;
-            operate_a_update = (kind == JOB_UPDATE);
-            operate_energy   = (kind == JOB_ENERGY);
-            operate_a_first  = (age == OPERATE_A);
-            operate_a_last   = (age == OPERATE_A + FRAME_AGE - 7'd1);
-          end
-        end
-
-        if (kind == JOB_UPDATE) begin
-
-          // Residual reads on stream B
-          if (in_window(age, READ_B1, BLOCK)) begin
-            read_b      = 1'b1;
-            read_b_bank = slot[2:0];
-            read_b_addr = {1'b0, slot[5:3], offset(age, READ_B1)};
-          end
-          if (in_window(age, READ_B2, BLOCK)) begin
-            read_b      = 1'b1;
-            read_b_bank = slot[2:0];
-            read_b_addr = {1'b0, slot[5:3], offset(age, READ_B2 - BLOCK)};
-          end
-
-          // Residual writes, eight cycles after their reads
-          if (in_window(age, WRITE_B1, BLOCK)) begin
-            write      = 1'b1;
-            write_bank = slot[2:0];
-            write_addr = {1'b0, slot[5:3], offset(age, WRITE_B1)};
-          end
-          if (in_window(age, WRITE_B2, BLOCK)) begin
-            write      = 1'b1;
-            write_bank = slot[2:0];
-            write_addr = {1'b0, slot[5:3], offset(age, WRITE_B2 - BLOCK)};
-          end
-
-          // Products of the gain and the selected residual on lanes 2 and 3
-          if (in_window(age, OPERATE_B1, BLOCK) || in_window(age, OPERATE_B2, BLOCK)) begin
-            operate_update        = 1'b1;
-            operate_update_parity = frame_parity ^ 1'(k);
-          end
-        end
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Late job events
-  // --------------------------------------------------------------------------
-  // The events from the lane results on are decoded a cycle ahead, from the
-  // age that each job has in the next cycle, and come from registers. All of
-  // them lie between ages 28 and 48, so a job issued in this cycle has none
-  // yet and a job that leaves the history has none left.
-  late_t late_next;
-  late_t late;
-
-  always_comb begin
-    late_next = '0;
-
-    for (int k = 0; k < HISTORY; k++) begin
-      age_t       age;
-      logic [1:0] kind;
-      age  = age_of(k, frame_cycle) + 7'd1;
-      kind = history_kind[k];
-
-      if (history_valid[k]) begin
-        if (age == RESULT) begin
-          late_next.capture_energy = (kind == JOB_ENERGY);
-          late_next.capture_update = (kind == JOB_UPDATE);
-        end
-        if (age == RESULT - 7'd1) begin
-          late_next.capture_update_next = (kind == JOB_UPDATE);
-        end
-
-        // Multiplier steps, gain and energy drop
-        if (kind == JOB_UPDATE) begin
-          if (in_window(age, GAIN_STEPS, 7'd4)) begin
-            late_next.multiply      = 1'b1;
-            late_next.multiply_step = {2'b00, 2'(offset(age, GAIN_STEPS))};
-          end
-          if (in_window(age, DOT_STEPS, BLOCK)) begin
-            late_next.multiply      = 1'b1;
-            late_next.multiply_step = {1'b1, 3'(offset(age, DOT_STEPS))};
-          end
-          late_next.gain_re_write = late_next.gain_re_write | (age == GAIN_RE);
-          late_next.gain_write    = late_next.gain_write | (age == GAIN_WRITE);
-          late_next.pending_write = late_next.pending_write | (age == PENDING);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      late <= '0;
     end else begin
-      late <= late_next;
+      for (int k = 0; k < HISTORY; k++) begin
+        history[k].age <= history[k].age + 8'd1;
+      end
+      if (frame_end) begin
+        history[0] <= issued;
+        for (int k = 1; k < HISTORY; k++) begin
+          history[k]     <= history[k-1];
+          history[k].age <= history[k-1].age + 8'd1;
+        end
+      end
+      if (scan_start) begin
+        for (int k = 0; k < HISTORY; k++) begin
+          history[k].valid <= 1'b0;
+        end
+      end
     end
   end
 
-  logic       capture_energy;
-  logic       capture_update;
-  logic       capture_update_next;
-  logic       multiply;
-  logic [3:0] multiply_step;
-  logic       gain_re_write;
-  logic       gain_write;
-  logic       pending_write;
+  // --------------------------------------------------------------------------
+  // Group events
+  // --------------------------------------------------------------------------
+  // In every cycle at most one group makes bank accesses, and every member
+  // of that group makes the same access to its own bank
+  command_t         command;
+  logic [1:0]       accesses;
+  logic             capture;
+  logic             energy_push;
+  logic             gain_start;
+  logic [LANES-1:0] gain_group;
+  logic             gain_group_parity;
+  logic             update_busy;
+  logic [5:0]       selected_slot;
 
-  assign capture_energy      = late.capture_energy;
-  assign capture_update      = late.capture_update;
-  assign capture_update_next = late.capture_update_next;
-  assign multiply            = late.multiply;
-  assign multiply_step       = late.multiply_step;
-  assign gain_re_write       = late.gain_re_write;
-  assign gain_write          = late.gain_write;
-  assign pending_write       = late.pending_write;
+  always_comb begin
+    command           = '0;
+    accesses          = '0;
+    capture           = 1'b0;
+    energy_push       = 1'b0;
+    gain_start        = 1'b0;
+    gain_group        = '0;
+    gain_group_parity = 1'b0;
+    update_busy       = 1'b0;
+
+    for (int k = 0; k < HISTORY; k++) begin
+      group_t     group;
+      logic [4:0] update_read;
+      logic [4:0] update_write;
+      group        = history[k];
+      update_read  = update_access(group.age, READ_B);
+      update_write = update_access(group.age, WRITE_B);
+
+      if (group.valid) begin
+
+        // Candidate words for the energy or rho
+        if (group.age < VALUES && !group.age[0]) begin
+          command  = {1'b1, 1'b0, group.age[4:1], group.used, group.beam, group.member, group.bank};
+          accesses = accesses + 2'd1;
+        end
+
+        // Residual reads and writes of the rank-one update
+        if (group.update && update_read[4]) begin
+          command  = {1'b1, 1'b0, update_read[3:0], group.used, group.beam, group.member, group.bank};
+          accesses = accesses + 2'd1;
+        end
+        if (group.update && update_write[4]) begin
+          command  = {1'b1, 1'b1, update_write[3:0], group.used, group.beam, group.member, group.bank};
+          accesses = accesses + 2'd1;
+        end
+
+        capture     = capture | (group.age == CAPTURE);
+        energy_push = energy_push | (!group.update && in_window(group.age, ENERGY_PUSH, 8'(group.size)));
+        update_busy = update_busy | (group.update && group.age < UPDATE_END);
+
+        if (group.update && group.age == GAIN_START) begin
+          gain_start        = 1'b1;
+          gain_group        = group.member;
+          gain_group_parity = group.parity;
+        end
+      end
+    end
+
+    // Selected residual, words 0 to 15 in the first half of the load frame
+    if (state == LOAD && frame_cycle < 7'd16) begin
+      command.valid = 1'b1;
+      command.word  = frame_cycle[3:0];
+      command.used  = CB_COUNT'(1) << selected_slot[2:0];
+      for (int i = 0; i < CB_COUNT; i++) begin
+        command.beam[i] = selected_slot[5:3];
+      end
+      command.member[0] = 1'b1;
+      command.bank[0]   = selected_slot[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_core_n) begin
+      assert (accesses <= 2'd1);
+    end
+  end
+
+  // Lane controls, decoded a cycle ahead from the age that each group has
+  // in the next cycle. The first lane operation of a group is at age 6, so a
+  // group issued in this cycle has none yet.
+  lane_control_t control_next;
+  lane_control_t control;
+
+  always_comb begin
+    control_next = '0;
+
+    for (int k = 0; k < HISTORY; k++) begin
+      group_t group;
+      age_t   age;
+      group = history[k];
+      age   = history[k].age + 8'd1;
+
+      if (group.valid) begin
+        if (in_window(age, OPERATE_A, VALUES)) begin
+          control_next.energy    = !group.update;
+          control_next.correlate = group.update;
+          control_next.first     = (age == OPERATE_A);
+          control_next.last      = (age == OPERATE_A + VALUES - 8'd1);
+          control_next.odd       = age[0];
+          control_next.member    = group.member;
+        end
+        if (group.update && in_window(age, OPERATE_B, VALUES)) begin
+          control_next.product = 1'b1;
+          control_next.odd     = age[0];
+          control_next.parity  = group.parity;
+          control_next.member  = group.member;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      control <= '0;
+    end else begin
+      control <= control_next;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Pointer and table head
@@ -511,17 +491,16 @@ module pursuit
   logic table_rotate;
   logic table_insert;
   logic pass_start;
-  logic scan_start;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       pointer <= '0;
       head    <= '0;
     end else begin
-      if (pass_start) begin
+      if (frame_restart) begin
         pointer <= '0;
       end else if (step) begin
-        pointer <= pointer + ((state == ENERGY) ? 7'd2 : 7'd1);
+        pointer <= pointer + 7'd1;
       end
 
       if (pass_start) begin
@@ -545,18 +524,18 @@ module pursuit
   always_comb begin
     pass_start = 1'b0;
     case (state)
-      IDLE:      pass_start = pursuit_start;
-      ENERGY:    pass_start = pointer[6] & head[6];
-      MARK:      pass_start = ~last_selection & (max_energy == '0);
-      LOAD_WAIT: pass_start = frame_end;
-      UPDATE:    pass_start = pointer[6] & head[6] & ~update_busy;
-      default:   pass_start = 1'b0;
+      IDLE:    pass_start = pursuit_start;
+      ENERGY:  pass_start = pointer[6] & head[6];
+      MARK:    pass_start = ~last_selection & (max_energy == '0);
+      LOAD:    pass_start = frame_end;
+      UPDATE:  pass_start = pointer[6] & head[6] & ~update_busy;
+      default: pass_start = 1'b0;
     endcase
   end
 
-  // The running maximum is kept through the load wait, where the division
+  // The running maximum is kept through the load frame, where the division
   // still reads it
-  assign scan_start = pass_start & (state != IDLE) & (state != LOAD_WAIT);
+  assign scan_start = pass_start & (state != IDLE) & (state != LOAD);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -584,10 +563,10 @@ module pursuit
           end else if (max_energy == '0) begin
             state <= SCAN;
           end else begin
-            state <= LOAD_WAIT;
+            state <= LOAD;
           end
         end
-        LOAD_WAIT: begin
+        LOAD: begin
           if (frame_end) begin
             state <= UPDATE;
           end
@@ -612,6 +591,60 @@ module pursuit
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Insert queue
+  // --------------------------------------------------------------------------
+  // Energies and energy drops wait here in slot order for the table head. A
+  // count of the values issued and not yet inserted keeps the queue from
+  // overflowing. The pop comes late from the head, so every entry and count
+  // is formed both with and without it.
+  logic        queue_push;
+  logic        queue_pop;
+  logic [37:0] queue_data;
+  logic [37:0] queue_head;
+  logic [3:0]  queue_fill;
+  logic [3:0]  queue_filled;
+  logic [3:0]  queue_added;
+  logic        queue_ready;
+
+  assign queue_filled = queue_fill + 4'(queue_push);
+  assign queue_added  = queued + (issue ? 4'(gather.size) : 4'd0);
+
+  assign queue_pop   = table_insert;
+  assign queue_ready = (queue_fill != '0);
+
+  for (genvar i = 0; i < QUEUE; i++) begin : g_queue
+    logic [37:0] entry;
+    logic [37:0] behind;
+    logic [37:0] kept;
+    logic [37:0] moved;
+
+    if (i < QUEUE - 1) begin : g_inner
+      assign behind = g_queue[i+1].entry;
+    end else begin : g_last
+      assign behind = entry;
+    end
+
+    assign kept  = (queue_push && queue_fill == 4'(i)) ? queue_data : entry;
+    assign moved = (queue_push && queue_fill == 4'(i + 1)) ? queue_data : behind;
+
+    always_ff @(posedge clk) begin
+      entry <= queue_pop ? moved : kept;
+    end
+  end
+
+  assign queue_head = g_queue[0].entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      queue_fill <= '0;
+      queued     <= '0;
+    end else begin
+      queue_fill <= queue_pop ? queue_filled - 4'd1 : queue_filled;
+      queued     <= queue_pop ? queue_added - 4'd1 : queue_added;
+    end
+  end
+
   // ==========================================================================
   // Candidate energy table
   // ==========================================================================
@@ -623,10 +656,6 @@ module pursuit
   logic        table_clk;
   logic [36:0] energy_table [CANDIDATES];
   logic [36:0] insert_value;
-  logic        pending_x;
-  logic        pending_y;
-  logic        pending_gain;
-  logic [37:0] pending_drop;
 
   clock_gate u_table_gate (
     .clk       (clk),
@@ -654,7 +683,7 @@ module pursuit
         ENERGY: begin
           if (!head_configured) begin
             table_rotate = 1'b1;
-          end else if (head[0] ? pending_y : pending_x) begin
+          end else if (queue_ready) begin
             table_rotate = 1'b1;
             table_insert = 1'b1;
           end
@@ -665,7 +694,7 @@ module pursuit
         UPDATE: begin
           if (!head_eligible) begin
             table_rotate = 1'b1;
-          end else if (pending_gain && insert_armed) begin
+          end else if (queue_ready && insert_armed) begin
             table_rotate = 1'b1;
             table_insert = 1'b1;
           end
@@ -677,15 +706,13 @@ module pursuit
   end
 
   // Closed-form energy update at the head
-  logic signed [37:0] accumulated_re;
-  logic signed [37:0] accumulated_im;
-  logic        [19:0] reduced_lower;
-  logic        [18:0] reduced_lower_q;
-  logic               reduced_borrow_q;
-  logic        [19:0] reduced_upper;
+  logic [19:0] reduced_lower;
+  logic [18:0] reduced_lower_q;
+  logic        reduced_borrow_q;
+  logic [19:0] reduced_upper;
 
-  assign reduced_lower = {1'b0, energy_table[0][18:0]} - {1'b0, pending_drop[18:0]};
-  assign reduced_upper = {2'b0, energy_table[0][36:19]} - {1'b0, pending_drop[37:19]} - 20'(reduced_borrow_q);
+  assign reduced_lower = {1'b0, energy_table[0][18:0]} - {1'b0, queue_head[18:0]};
+  assign reduced_upper = {2'b0, energy_table[0][36:19]} - {1'b0, queue_head[37:19]} - 20'(reduced_borrow_q);
 
   always_ff @(posedge clk) begin
     reduced_lower_q  <= reduced_lower[18:0];
@@ -696,13 +723,13 @@ module pursuit
     if (!rst_core_n) begin
       insert_armed <= 1'b0;
     end else begin
-      insert_armed <= (state == UPDATE) & ~head[6] & head_eligible & pending_gain & ~insert_armed;
+      insert_armed <= (state == UPDATE) & ~head[6] & head_eligible & queue_ready & ~insert_armed;
     end
   end
 
   always_comb begin
     if (state == ENERGY) begin
-      insert_value = head[0] ? accumulated_im[36:0] : accumulated_re[36:0];
+      insert_value = queue_head[36:0];
     end else if (reduced_upper[19]) begin
       insert_value = '0;
     end else begin
@@ -731,6 +758,7 @@ module pursuit
       max_candidate <= {1'b0, head_candidate};
     end
   end
+
 
   // ==========================================================================
   // Selection
@@ -845,88 +873,84 @@ module pursuit
     end
   end
 
+
   // ==========================================================================
   // Bank commands
   // ==========================================================================
-  access_t     stage_a;
-  access_t     stage_b;
-  access_t     stage_w;
-  access_t     delay_a [3];
-  access_t     delay_b [3];
-  access_t     oldest_a;
-  access_t     oldest_b;
-  logic [7:0]  pick_a;
-  logic [7:0]  pick_b;
-  logic [63:0] write_data;
+  command_t    stage;
+  read_t       delay [3];
+  read_t       oldest;
   logic        bank_read  [CB_COUNT];
   logic        bank_write [CB_COUNT];
   logic [7:0]  bank_addr  [CB_COUNT];
+  logic [63:0] write_data [CB_COUNT];
+  logic [63:0] residual_hold [LANES][3];
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      stage_a <= '0;
-      stage_b <= '0;
-      stage_w <= '0;
+      stage <= '0;
     end else begin
-      stage_a <= {read_a, read_a_slot[2:0], 1'b0, read_a_slot[5:3], read_a_word};
-      stage_b <= {read_b, read_b_bank, read_b_addr};
-      stage_w <= {write, write_bank, write_addr};
+      stage <= command;
     end
   end
 
-  // Transport to the banks
+  // Transport to the banks. Each bank takes the residual of the member that
+  // lives in it.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       for (int i = 0; i < CB_COUNT; i++) begin
         bank_read[i]  <= 1'b0;
         bank_write[i] <= 1'b0;
         bank_addr[i]  <= '0;
+        write_data[i] <= '0;
       end
     end else begin
       for (int i = 0; i < CB_COUNT; i++) begin
-        bank_read[i]  <= (stage_a.valid && stage_a.bank == 3'(i)) || (stage_b.valid && stage_b.bank == 3'(i));
-        bank_write[i] <= stage_w.valid && stage_w.bank == 3'(i);
-        if (stage_a.valid && stage_a.bank == 3'(i)) begin
-          bank_addr[i] <= stage_a.addr;
-        end else if (stage_b.valid && stage_b.bank == 3'(i)) begin
-          bank_addr[i] <= stage_b.addr;
-        end else if (stage_w.valid && stage_w.bank == 3'(i)) begin
-          bank_addr[i] <= stage_w.addr;
-        end else begin
-          bank_addr[i] <= '0;
+        logic [63:0] residual;
+        residual = '0;
+        for (int m = 0; m < LANES; m++) begin
+          residual = residual | (residual_hold[m][2] & {64{stage.member[m] && stage.bank[m] == 3'(i)}});
         end
+        bank_read[i]  <= stage.valid && !stage.write && stage.used[i];
+        bank_write[i] <= stage.valid && stage.write && stage.used[i];
+        bank_addr[i]  <= (stage.valid && stage.used[i]) ? {1'b0, stage.beam[i], stage.word} : '0;
+        write_data[i] <= (stage.valid && stage.write) ? residual : '0;
       end
     end
   end
 
-  // The write data goes to every bank. It is zero unless the pursuit writes,
-  // and the pursuit owns all banks while it does.
   for (genvar i = 0; i < CB_COUNT; i++) begin : g_bank
-    assign pursuit_cmd[i] = {bank_read[i], bank_write[i], bank_addr[i], write_data};
+    assign pursuit_cmd[i] = {bank_read[i], bank_write[i], bank_addr[i], write_data[i]};
   end
 
-  // Read data select, timed to the bank latency
-  assign oldest_a = delay_a[2];
-  assign oldest_b = delay_b[2];
+  // Read data select, timed to the bank latency. A lane keeps its select
+  // until its next read, because the banks hold their read data.
+  logic [CB_COUNT-1:0] pick [LANES];
+  logic                pick_late;
+
+  assign oldest = delay[2];
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       for (int d = 0; d < 3; d++) begin
-        delay_a[d] <= '0;
-        delay_b[d] <= '0;
+        delay[d] <= '0;
       end
-      pick_a <= '0;
-      pick_b <= '0;
+      for (int m = 0; m < LANES; m++) begin
+        pick[m] <= '0;
+      end
+      pick_late <= 1'b0;
     end else begin
-      delay_a[0] <= stage_a;
-      delay_b[0] <= stage_b;
+      delay[0] <= {stage.valid && !stage.write, stage.word[2], stage.member, stage.bank};
       for (int d = 1; d < 3; d++) begin
-        delay_a[d] <= delay_a[d-1];
-        delay_b[d] <= delay_b[d-1];
+        delay[d] <= delay[d-1];
       end
-      for (int i = 0; i < CB_COUNT; i++) begin
-        pick_a[i] <= oldest_a.valid && oldest_a.bank == 3'(i);
-        pick_b[i] <= oldest_b.valid && oldest_b.bank == 3'(i);
+      for (int m = 0; m < LANES; m++) begin
+        if (oldest.valid && oldest.member[m]) begin
+          pick[m] <= CB_COUNT'(1) << oldest.bank[m];
+        end
+      end
+      if (oldest.valid) begin
+        pick_late <= oldest.late;
       end
     end
   end
@@ -934,36 +958,37 @@ module pursuit
   // ==========================================================================
   // Read streams
   // ==========================================================================
-  logic [63:0] stream_a;
-  logic [63:0] stream_b;
-  logic [63:0] select_a;
-  logic [63:0] select_b;
-
-  always_comb begin
-    select_a = '0;
-    select_b = '0;
-    for (int i = 0; i < CB_COUNT; i++) begin
-      select_a = select_a | (cb_rdata[i] & {64{pick_a[i]}});
-      select_b = select_b | (cb_rdata[i] & {64{pick_b[i]}});
-    end
-  end
+  logic [63:0] stream [LANES];
 
   always_ff @(posedge clk) begin
-    stream_a <= select_a;
-    stream_b <= select_b;
+    for (int m = 0; m < LANES; m++) begin
+      logic [63:0] selected_data;
+      selected_data = '0;
+      for (int i = 0; i < CB_COUNT; i++) begin
+        selected_data = selected_data | (cb_rdata[i] & {64{pick[m][i]}});
+      end
+      stream[m] <= selected_data;
+    end
   end
 
   // ==========================================================================
   // Selected residual
   // ==========================================================================
-  // The ring turns every cycle of an update pass. It is loaded one frame
-  // before the first job, so that word (cycle - 6) mod 16 is at its head.
-  // Its stages alternate in polarity like those of the energy table.
+  // The ring is loaded in the load frame through lane 0's stream. In an
+  // update frame it turns one word every two cycles from age 6 to 69, so
+  // that x_s[k] is at its head at ages 6 + k and 38 + k and the ring is back
+  // at word 0 at every frame start. Its stages alternate in polarity like
+  // those of the energy table.
   logic        ring_clk;
+  logic        ring_load;
+  logic        ring_turn;
   logic        ring_enable;
   logic [63:0] ring [16];
+  cplx_t       ring_value;
 
-  assign ring_enable = (state == UPDATE);
+  assign ring_load   = (state == LOAD) && (7'(frame_cycle - 7'd6) < 7'd16);
+  assign ring_turn   = (state == UPDATE) && (7'(frame_cycle - 7'd6) < 7'd64) && frame_cycle[0];
+  assign ring_enable = ring_load | ring_turn;
 
   clock_gate u_ring_gate (
     .clk       (clk),
@@ -976,137 +1001,121 @@ module pursuit
     for (int i = 0; i < 15; i++) begin
       ring[i] <= ~ring[i+1];
     end
-    ring[15] <= load_ring ? ~stream_a : ~ring[0];
+    ring[15] <= ring_load ? ~stream[0] : ~ring[0];
   end
+
+  assign ring_value = control.odd ? ring[0][63:32] : ring[0][31:0];
 
   // ==========================================================================
   // Lane operations
   // ==========================================================================
-  cplx_t    gain [2];
-  lane_op_t operation [4];
+  // Lane m takes the energy x conj(x) or the correlation conj(x_s) x_c, as
+  // (rho.im, rho.re), of member m with the candidate swapped in operand b,
+  // or the product g x_s[k] of member m of the group before
+  cplx_t    gain [2][LANES];
+  lane_op_t operation [LANES];
 
   always_comb begin
-    // Lanes 0 and 1: energy x conj(x), or correlation conj(x_s) x_c as
-    // (rho.im, rho.re), both with the candidate swapped in operand b
-    for (int half = 0; half < 2; half++) begin
+    for (int m = 0; m < LANES; m++) begin
       lane_op_t op;
-      op = '0;
-      if (operate_a) begin
-        op.valid = 1'b1;
-        op.first = operate_a_first;
-        op.last  = operate_a_last;
-        op.a     = operate_a_update ? ring[0][32*half +: 32] : stream_a[32*half +: 32];
-        op.b     = swap(stream_a[32*half +: 32]);
+      cplx_t    candidate;
+      candidate = control.odd ? stream[m][63:32] : stream[m][31:0];
+      op        = '0;
+      if (control.member[m]) begin
+        if (control.energy || control.correlate) begin
+          op.valid = 1'b1;
+          op.first = control.first;
+          op.last  = control.last;
+          op.a     = control.correlate ? ring_value : candidate;
+          op.b     = swap(candidate);
+        end else if (control.product) begin
+          op.valid = 1'b1;
+          op.first = 1'b1;
+          op.last  = 1'b1;
+          op.shift = 5'(PRODUCT_SHIFT);
+          op.a     = control.parity ? gain[1][m] : gain[0][m];
+          op.b     = ring_value;
+        end
       end
-      operation[half] = op;
-    end
-
-    // Lanes 2 and 3: energy of the second polarization, or g x_s[k]
-    for (int half = 0; half < 2; half++) begin
-      lane_op_t op;
-      op = '0;
-      if (operate_energy) begin
-        op.valid = 1'b1;
-        op.first = operate_a_first;
-        op.last  = operate_a_last;
-        op.a     = stream_b[32*half +: 32];
-        op.b     = swap(stream_b[32*half +: 32]);
-      end else if (operate_update) begin
-        op.valid = 1'b1;
-        op.first = 1'b1;
-        op.last  = 1'b1;
-        op.shift = 5'(PRODUCT_SHIFT);
-        op.a     = operate_update_parity ? gain[1] : gain[0];
-        op.b     = ring[0][32*half +: 32];
-      end
-      operation[half+2] = op;
+      operation[m] = op;
     end
   end
 
   // Transport to the array
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      pursuit_op[lane] <= operation[lane];
+    for (int m = 0; m < LANES; m++) begin
+      pursuit_op[m] <= operation[m];
     end
-  end
-
-  for (genvar lane = 4; lane < LANES; lane++) begin : g_idle_lane
-    assign pursuit_op[lane] = '0;
   end
 
   // ==========================================================================
   // Lane results
   // ==========================================================================
-  logic signed [36:0] result_re [2];
-  logic signed [36:0] result_im [2];
-  logic        [35:0] result_energy [2];
-  cplx_t              result_product [2];
+  // The sums of a group are held in member order and move down one place
+  // each time member 0 is done with them. rho.re comes from the imaginary
+  // part of a lane, rho.im from its real part, and an energy takes the place
+  // of rho.re. The clamp of rho' is judged for every member a cycle after the
+  // capture, in time for the gain steps. clamp_mask is set in MARK, before
+  // the update pass.
+  logic signed [37:0] held_re [LANES];
+  logic signed [37:0] held_im [LANES];
+  logic               clamp_re [LANES];
+  logic               clamp_im [LANES];
+  logic               judge;
+  logic               advance;
+  late_t              late;
+  cplx_t              product [LANES][2];
 
-  // Transport from the array
-  lane_res_t result_0;
-  lane_res_t result_1;
-  lane_res_t result_2;
-  lane_res_t result_3;
-
-  assign result_0 = lane_res[0];
-  assign result_1 = lane_res[1];
-  assign result_2 = lane_res[2];
-  assign result_3 = lane_res[3];
-
-  always_ff @(posedge clk) begin
-    result_re[0]      <= result_0.wide_re[36:0];
-    result_re[1]      <= result_1.wide_re[36:0];
-    result_im[0]      <= result_0.wide_im[36:0];
-    result_im[1]      <= result_1.wide_im[36:0];
-    result_energy[0]  <= result_2.wide_im[35:0];
-    result_energy[1]  <= result_3.wide_im[35:0];
-    result_product[0] <= result_2.sum;
-    result_product[1] <= result_3.sum;
-  end
-
-  // rho.re and rho.im, or the energies of the two polarizations, added in
-  // a lower half of 19 bits and an upper half that is formed both without
-  // and with the lower carry, which then selects one
-  logic signed [36:0] addend_im [2];
-  logic        [19:0] lower_re;
-  logic        [19:0] lower_im;
-  logic        [18:0] upper_re [2];
-  logic        [18:0] upper_im [2];
-  logic signed [18:0] upper_re_part [2];
-  logic signed [18:0] upper_im_part [2];
-  logic signed [37:0] sum_re;
-  logic signed [37:0] sum_im;
-  logic               overflow_re;
-  logic               overflow_im;
-
-  assign addend_im[0] = capture_update_next ? result_re[0] : 37'({1'b0, result_energy[0]});
-  assign addend_im[1] = capture_update_next ? result_re[1] : 37'({1'b0, result_energy[1]});
-
-  for (genvar half = 0; half < 2; half++) begin : g_upper
-    assign upper_re_part[half] = 19'($signed(result_im[half][36:19]));
-    assign upper_im_part[half] = 19'($signed(addend_im[half][36:19]));
-  end
+  assign advance = late.advance | energy_push;
 
   always_ff @(posedge clk) begin
-    lower_re    <= 20'(result_im[0][18:0]) + 20'(result_im[1][18:0]);
-    lower_im    <= 20'(addend_im[0][18:0]) + 20'(addend_im[1][18:0]);
-    upper_re[0] <= upper_re_part[0] + upper_re_part[1];
-    upper_re[1] <= 19'(add_carry_in(upper_re_part[0], upper_re_part[1]));
-    upper_im[0] <= upper_im_part[0] + upper_im_part[1];
-    upper_im[1] <= 19'(add_carry_in(upper_im_part[0], upper_im_part[1]));
+    if (!rst_core_n) begin
+      judge <= 1'b0;
+    end else begin
+      judge <= capture;
+    end
   end
 
-  assign sum_re = {upper_re[lower_re[19]], lower_re[18:0]};
-  assign sum_im = {upper_im[lower_im[19]], lower_im[18:0]};
+  for (genvar m = 0; m < LANES; m++) begin : g_held
+    logic signed [37:0] next_re;
+    logic signed [37:0] next_im;
+    logic               next_clamp_re;
+    logic               next_clamp_im;
 
-  // The clamp of rho' is judged here, as rho is stored, for the gain steps
-  // that follow. clamp_mask is set in MARK, before the update pass.
-  always_ff @(posedge clk) begin
-    if (capture_energy || capture_update) begin
-      accumulated_re <= sum_re;
-      accumulated_im <= sum_im;
-      overflow_re    <= |((sum_re[36:0] ^ {37{sum_re[37]}}) & clamp_mask);
-      overflow_im    <= |((sum_im[36:0] ^ {37{sum_im[37]}}) & clamp_mask);
+    if (m < LANES - 1) begin : g_inner
+      assign next_re       = held_re[m+1];
+      assign next_im       = held_im[m+1];
+      assign next_clamp_re = clamp_re[m+1];
+      assign next_clamp_im = clamp_im[m+1];
+    end else begin : g_last
+      assign next_re       = held_re[m];
+      assign next_im       = held_im[m];
+      assign next_clamp_re = clamp_re[m];
+      assign next_clamp_im = clamp_im[m];
+    end
+
+    always_ff @(posedge clk) begin
+      if (capture) begin
+        held_re[m] <= lane_res[m].wide_im[37:0];
+        held_im[m] <= lane_res[m].wide_re[37:0];
+      end else if (advance) begin
+        held_re[m] <= next_re;
+        held_im[m] <= next_im;
+      end
+
+      if (judge) begin
+        clamp_re[m] <= |((held_re[m][36:0] ^ {37{held_re[m][37]}}) & clamp_mask);
+        clamp_im[m] <= |((held_im[m][36:0] ^ {37{held_im[m][37]}}) & clamp_mask);
+      end else if (advance) begin
+        clamp_re[m] <= next_clamp_re;
+        clamp_im[m] <= next_clamp_im;
+      end
+    end
+
+    // Products of the update, from the array and one cycle older
+    always_ff @(posedge clk) begin
+      product[m][0] <= lane_res[m].sum;
+      product[m][1] <= product[m][0];
     end
   end
 
@@ -1146,6 +1155,89 @@ module pursuit
     return rows;
   endfunction
 
+  // The gain sequence takes the members of a group in turn, 14 cycles
+  // each. Its events are registered, one cycle after the count.
+  logic             gain_active;
+  logic [3:0]       gain_cycle;
+  logic [LANES-1:0] gain_member;
+  logic [LANES-1:0] gain_members;
+  logic             gain_set;
+  logic [LANES-1:0] gain_next;
+  late_t            late_next;
+
+  assign gain_next = gain_member << 1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      gain_active  <= 1'b0;
+      gain_cycle   <= '0;
+      gain_member  <= '0;
+      gain_members <= '0;
+      gain_set     <= 1'b0;
+    end else if (gain_start) begin
+      gain_active  <= 1'b1;
+      gain_cycle   <= '0;
+      gain_member  <= LANES'(1);
+      gain_members <= gain_group;
+      gain_set     <= gain_group_parity;
+    end else if (gain_active) begin
+      if (gain_cycle == MEMBER_LAST) begin
+        gain_cycle  <= '0;
+        gain_member <= gain_next;
+        gain_active <= |(gain_next & gain_members);
+      end else begin
+        gain_cycle <= gain_cycle + 4'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    late_next        = '0;
+    late_next.set    = gain_set;
+    late_next.member = gain_member;
+    if (gain_active) begin
+      if (gain_cycle < 4'd4) begin
+        late_next.multiply      = 1'b1;
+        late_next.multiply_step = {2'b00, gain_cycle[1:0]};
+      end
+      if (gain_cycle >= DOT_CYCLE) begin
+        late_next.multiply      = 1'b1;
+        late_next.multiply_step = {1'b1, 3'(gain_cycle - DOT_CYCLE)};
+      end
+      late_next.gain_re_write = (gain_cycle == GAIN_RE_CYCLE);
+      late_next.gain_write    = (gain_cycle == GAIN_CYCLE);
+      late_next.advance       = (gain_cycle == MEMBER_LAST);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      late <= '0;
+    end else begin
+      late <= late_next;
+    end
+  end
+
+  logic                  multiply;
+  logic [3:0]            multiply_step;
+  logic [DROP_DELAY-1:0] drop_delay;
+  logic                  drop_write;
+  logic                  drop_push;
+  logic [37:0]           drop;
+
+  assign multiply      = late.multiply;
+  assign multiply_step = late.multiply_step;
+  assign drop_write    = drop_delay[DROP_DELAY-2];
+  assign drop_push     = drop_delay[DROP_DELAY-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      drop_delay <= '0;
+    end else begin
+      drop_delay <= {drop_delay[DROP_DELAY-2:0], late.advance};
+    end
+  end
+
   logic signed [37:0] scale_in;
   logic signed [19:0] scaled;
   logic               scale_overflow;
@@ -1162,21 +1254,19 @@ module pursuit
   sum_row_t           total_carry;
   step_t              step_operand;
   step_t              step_partial;
-  cplx_t              job_gain;
   logic signed [15:0] gain_rounded;
   logic signed [15:0] gain_re_hold;
-
-  assign job_gain = frame_parity ? gain[1] : gain[0];
+  logic signed [15:0] gain_im_hold;
 
   // rho' = (rho 2^16) >> (n - 1), clamped to 20 bits
-  assign scale_in       = multiply_step[1] ? accumulated_im : accumulated_re;
+  assign scale_in       = multiply_step[1] ? held_im[0] : held_re[0];
   assign scaled         = 20'($signed({scale_in, 16'b0}) >>> shift_amount);
-  assign scale_overflow = multiply_step[1] ? overflow_im : overflow_re;
+  assign scale_overflow = multiply_step[1] ? clamp_im[0] : clamp_re[0];
   assign rho_scaled     = scale_overflow ? {scale_in[37], {19{~scale_in[37]}}} : scaled;
 
   // Factors of a step
-  assign rho_part  = multiply_step[2] ? accumulated_im : accumulated_re;
-  assign gain_part = multiply_step[2] ? job_gain.im : gain_re_hold;
+  assign rho_part  = multiply_step[2] ? held_im[0] : held_re[0];
+  assign gain_part = multiply_step[2] ? gain_im_hold : gain_re_hold;
 
   always_comb begin
     if (!multiply_step[3]) begin
@@ -1359,75 +1449,64 @@ module pursuit
   end
 
   always_ff @(posedge clk) begin
-    if (gain_re_write) begin
+    if (late.gain_re_write) begin
       gain_re_hold <= gain_rounded;
     end
-    if (gain_write) begin
-      gain[frame_parity] <= {gain_rounded, gain_re_hold};
+    if (late.gain_write) begin
+      gain_im_hold <= gain_rounded;
+      for (int m = 0; m < LANES; m++) begin
+        if (late.member[m]) begin
+          gain[late.set][m] <= {gain_rounded, gain_re_hold};
+        end
+      end
     end
   end
 
   // Energy drop max(d, 0) with d = floor(sum / 2^14), held at 2^37
   always_ff @(posedge clk) begin
-    if (pending_write) begin
+    if (drop_write) begin
       if (top_piece[16]) begin
-        pending_drop <= '0;
+        drop <= '0;
       end else if (|top_piece[15:13]) begin
-        pending_drop <= {1'b1, 37'b0};
+        drop <= {1'b1, 37'b0};
       end else begin
-        pending_drop <= {1'b0, top_piece[12:0], middle_q, low_qq};
+        drop <= {1'b0, top_piece[12:0], middle_q, low_qq};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      pending_x    <= 1'b0;
-      pending_y    <= 1'b0;
-      pending_gain <= 1'b0;
-    end else begin
-      if (capture_energy) begin
-        pending_x <= 1'b1;
-        pending_y <= 1'b1;
-      end else if (table_insert && state == ENERGY) begin
-        if (head[0]) begin
-          pending_y <= 1'b0;
-        end else begin
-          pending_x <= 1'b0;
-        end
-      end
-
-      if (pending_write) begin
-        pending_gain <= 1'b1;
-      end else if (table_insert && state == UPDATE) begin
-        pending_gain <= 1'b0;
-      end
-    end
-  end
+  // Energy drops, or the energies of an energy group, into the insert queue
+  assign queue_push = drop_push | energy_push;
+  assign queue_data = drop_push ? drop : {1'b0, held_re[0][36:0]};
 
   // ==========================================================================
   // Residual update
   // ==========================================================================
-  // Read data and product meet here four cycles after the read reaches the
-  // bank. Three holding stages keep the read-to-write latency at the fixed
-  // eight cycles.
-  logic [63:0] residual_new;
-  logic [63:0] residual_hold [3];
+  // Read data and products meet here four cycles after the read reaches the
+  // bank. A word read one cycle late takes its products one cycle older, and
+  // the products are picked a cycle ahead to keep the select out of the
+  // subtraction. Three holding stages keep the read-to-write latency at the
+  // fixed eight cycles.
+  for (genvar m = 0; m < LANES; m++) begin : g_residual
+    cplx_t       low_product;
+    cplx_t       high_product;
+    logic [63:0] residual_new;
 
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      cplx_t product;
-      product = result_product[half];
-      residual_new[32*half +: 16]      = subtract_saturate(stream_b[32*half +: 16], product.re);
-      residual_new[32*half + 16 +: 16] = subtract_saturate(stream_b[32*half + 16 +: 16], product.im);
+    always_ff @(posedge clk) begin
+      low_product  <= pick_late ? product[m][1] : product[m][0];
+      high_product <= pick_late ? product[m][0] : lane_res[m].sum;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    residual_hold[0] <= residual_new;
-    residual_hold[1] <= residual_hold[0];
-    residual_hold[2] <= residual_hold[1];
-    write_data       <= stage_w.valid ? residual_hold[2] : '0;
+    assign residual_new[15:0]  = subtract_saturate(stream[m][15:0], low_product.re);
+    assign residual_new[31:16] = subtract_saturate(stream[m][31:16], low_product.im);
+    assign residual_new[47:32] = subtract_saturate(stream[m][47:32], high_product.re);
+    assign residual_new[63:48] = subtract_saturate(stream[m][63:48], high_product.im);
+
+    always_ff @(posedge clk) begin
+      residual_hold[m][0] <= residual_new;
+      residual_hold[m][1] <= residual_hold[m][0];
+      residual_hold[m][2] <= residual_hold[m][1];
+    end
   end
 
 endmodule

@@ -44,13 +44,31 @@ module rotation_search
 
   typedef logic [PW-1:0] row_t;
 
-  function automatic int rows_at(input int level);
+  function automatic int rows_at(input int inputs, input int level);
     int count;
-    count = ROWS;
+    count = inputs;
     for (int step = 0; step < level; step++) begin
       count = 2 * (count / 3) + count % 3;
     end
     return count;
+  endfunction
+
+  // Carry-save levels that leave two rows
+  function automatic int term_levels(input int inputs);
+    int level;
+    level = 0;
+    while (rows_at(inputs, level) > 2) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  function automatic row_t sum_row(input row_t x, input row_t y, input row_t z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic row_t carry_row(input row_t x, input row_t y, input row_t z);
+    return {(x[PW-2:0] & y[PW-2:0]) | (x[PW-2:0] & z[PW-2:0]) | (y[PW-2:0] & z[PW-2:0]), 1'b0};
   endfunction
 
   // Kogge-Stone carries. The adders are written out because the flow maps a
@@ -94,10 +112,11 @@ module rotation_search
   logic valid_b;
   logic valid_c;
   logic valid_d;
+  logic valid_e;
   logic final_write;
   logic access;
 
-  assign rs_pending = valid_a | valid_b | valid_c | valid_d | final_write;
+  assign rs_pending = valid_a | valid_b | valid_c | valid_d | valid_e | final_write;
   assign busy       = rs_start | rs_active | rs_pending | access | ~rst_core_n;
 
   clock_gate u_clock_gate (
@@ -110,20 +129,15 @@ module rotation_search
   // --------------------------------------------------------------------------
   // Stage A: transport and magnitudes
   // --------------------------------------------------------------------------
-  // Lanes 1 and 3 run one cycle behind lanes 0 and 2 on the same beam, so
-  // the pair (0, 2) is taken first and the pair (1, 3) in the next cycle
-  logic             take_first;
-  logic             take_second;
-  cplx_t            value [2];
-  logic [15:0]      magnitude_re [2];
-  logic [15:0]      magnitude_im [2];
-  logic             second_a;
+  // Every lane delivers its output of the beam in the same cycle. Lanes past
+  // the last vector of a partial group are idle and their terms are zero.
+  logic             take;
+  logic [15:0]      magnitude_re [LANES];
+  logic [15:0]      magnitude_im [LANES];
+  logic [LANES-1:0] present_a;
   logic [TAG_W-1:0] tag_a;
 
-  assign take_first  = rs_active & lane_res[0].valid & lane_res[0].tag[TAG_BEAM];
-  assign take_second = rs_active & lane_res[1].valid & lane_res[1].tag[TAG_BEAM];
-  assign value[0]    = take_second ? lane_res[1].sum : lane_res[0].sum;
-  assign value[1]    = take_second ? lane_res[3].sum : lane_res[2].sum;
+  assign take = rs_active & lane_res[0].valid & lane_res[0].tag[TAG_BEAM];
 
   function automatic logic [15:0] magnitude(input logic signed [15:0] part);
     return part[15] ? 16'(prefix_add(PW'(~part), '0, 1'b1)) : part;
@@ -133,17 +147,17 @@ module rotation_search
     if (!rst_core_n) begin
       valid_a <= 1'b0;
     end else begin
-      valid_a <= take_first | take_second;
+      valid_a <= take;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int pair = 0; pair < 2; pair++) begin
-      magnitude_re[pair] <= magnitude(value[pair].re);
-      magnitude_im[pair] <= magnitude(value[pair].im);
+    for (int lane = 0; lane < LANES; lane++) begin
+      magnitude_re[lane] <= magnitude(lane_res[lane].sum.re);
+      magnitude_im[lane] <= magnitude(lane_res[lane].sum.im);
+      present_a[lane]    <= lane_res[lane].valid;
     end
-    second_a <= take_second;
-    tag_a    <= take_second ? lane_res[1].tag : lane_res[0].tag;
+    tag_a <= lane_res[0].tag;
   end
 
   // --------------------------------------------------------------------------
@@ -159,55 +173,45 @@ module rotation_search
     return row;
   endfunction
 
-  row_t rows [2][ROWS];
+  row_t rows [LANES][ROWS];
 
   always_comb begin
-    for (int pair = 0; pair < 2; pair++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int i = 0; i < 9; i++) begin
-        rows[pair][i]     = square_row(magnitude_re[pair], i);
-        rows[pair][9 + i] = square_row(magnitude_im[pair], i);
+        rows[lane][i]     = square_row(magnitude_re[lane], i);
+        rows[lane][9 + i] = square_row(magnitude_im[lane], i);
         if (i < 7) begin
-          rows[pair][i]     = rows[pair][i] | square_row(magnitude_re[pair], i + 9);
-          rows[pair][9 + i] = rows[pair][9 + i] | square_row(magnitude_im[pair], i + 9);
+          rows[lane][i]     = rows[lane][i] | square_row(magnitude_re[lane], i + 9);
+          rows[lane][9 + i] = rows[lane][9 + i] | square_row(magnitude_im[lane], i + 9);
         end
       end
 
       // Rounding constant of (pow + 8) div 16, in a free bit of row 7
-      rows[pair][7][3] = 1'b1;
+      rows[lane][7][3] = 1'b1;
     end
   end
 
-  row_t compressed [2][2];
+  row_t compressed [LANES][2];
 
-  for (genvar pair = 0; pair < 2; pair++) begin : g_tree
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_tree
     for (genvar level = 0; level < LEVELS; level++) begin : g_level
-      localparam int INPUTS  = rows_at(level);
-      localparam int OUTPUTS = rows_at(level + 1);
+      localparam int INPUTS  = rows_at(ROWS, level);
+      localparam int OUTPUTS = rows_at(ROWS, level + 1);
 
       row_t stage_in  [INPUTS];
       row_t stage_out [OUTPUTS];
 
       for (genvar slot = 0; slot < INPUTS; slot++) begin : g_input
         if (level == 0) begin : g_first
-          assign stage_in[slot] = rows[pair][slot];
+          assign stage_in[slot] = rows[lane][slot];
         end else begin : g_next
           assign stage_in[slot] = g_level[level-1].stage_out[slot];
         end
       end
 
       for (genvar triple = 0; triple < INPUTS / 3; triple++) begin : g_adder
-        row_t          x;
-        row_t          y;
-        row_t          z;
-        logic [PW-2:0] majority;
-
-        assign x        = stage_in[3*triple];
-        assign y        = stage_in[3*triple+1];
-        assign z        = stage_in[3*triple+2];
-        assign majority = (x[PW-2:0] & y[PW-2:0]) | (x[PW-2:0] & z[PW-2:0]) | (y[PW-2:0] & z[PW-2:0]);
-
-        assign stage_out[2*triple]   = x ^ y ^ z;
-        assign stage_out[2*triple+1] = {majority, 1'b0};
+        assign stage_out[2*triple]   = sum_row(stage_in[3*triple], stage_in[3*triple+1], stage_in[3*triple+2]);
+        assign stage_out[2*triple+1] = carry_row(stage_in[3*triple], stage_in[3*triple+1], stage_in[3*triple+2]);
       end
 
       for (genvar rest = 0; rest < INPUTS % 3; rest++) begin : g_pass
@@ -215,13 +219,13 @@ module rotation_search
       end
     end
 
-    assign compressed[pair][0] = g_level[LEVELS-1].stage_out[0];
-    assign compressed[pair][1] = g_level[LEVELS-1].stage_out[1];
+    assign compressed[lane][0] = g_level[LEVELS-1].stage_out[0];
+    assign compressed[lane][1] = g_level[LEVELS-1].stage_out[1];
   end
 
-  row_t             sum_b   [2];
-  row_t             carry_b [2];
-  logic             second_b;
+  row_t             sum_b     [LANES];
+  row_t             carry_b   [LANES];
+  logic [LANES-1:0] present_b;
   logic [TAG_W-1:0] tag_b;
 
   always_ff @(posedge gated_clk) begin
@@ -233,20 +237,19 @@ module rotation_search
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int pair = 0; pair < 2; pair++) begin
-      sum_b[pair]   <= compressed[pair][0];
-      carry_b[pair] <= compressed[pair][1];
+    for (int lane = 0; lane < LANES; lane++) begin
+      sum_b[lane]   <= compressed[lane][0];
+      carry_b[lane] <= compressed[lane][1];
     end
-    second_b <= second_a;
-    tag_b    <= tag_a;
+    present_b <= present_a;
+    tag_b     <= tag_a;
   end
 
   // --------------------------------------------------------------------------
   // Stage C: rounded terms
   // --------------------------------------------------------------------------
-  row_t             power_sum [2];
-  logic [27:0]      term_c    [2];
-  logic             second_c;
+  row_t             power_sum [LANES];
+  row_t             term_c    [LANES];
   logic [TAG_W-1:0] tag_c;
 
   always_ff @(posedge gated_clk) begin
@@ -257,25 +260,26 @@ module rotation_search
     end
   end
 
-  for (genvar pair = 0; pair < 2; pair++) begin : g_term
-    assign power_sum[pair] = prefix_add(sum_b[pair], carry_b[pair], 1'b0);
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_term
+    assign power_sum[lane] = prefix_add(sum_b[lane], carry_b[lane], 1'b0);
 
     always_ff @(posedge gated_clk) begin
-      term_c[pair] <= power_sum[pair][31:4];
+      term_c[lane] <= present_b[lane] ? PW'(power_sum[lane][31:4]) : '0;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    second_c <= second_b;
-    tag_c    <= tag_b;
+    tag_c <= tag_b;
   end
 
   // --------------------------------------------------------------------------
-  // Stage D: sum of the four lanes
+  // Stage D: carry-save sum of the lanes
   // --------------------------------------------------------------------------
-  // The second pair adds the sum of the first, which is still in the register
-  logic [29:0]      terms_d;
-  logic             second_d;
+  // LANES terms of at most 2^27 fit 30 bits
+  localparam int TERM_LEVELS = term_levels(LANES);
+
+  row_t             sum_d;
+  row_t             carry_d;
   logic [TAG_W-1:0] tag_d;
 
   always_ff @(posedge gated_clk) begin
@@ -286,31 +290,63 @@ module rotation_search
     end
   end
 
-  logic [29:0] earlier_terms;
-  logic [29:0] first_term;
-  logic [29:0] second_term;
-  logic [29:0] terms_sum;
-  logic [28:0] terms_majority;
+  for (genvar level = 0; level < TERM_LEVELS; level++) begin : g_terms
+    localparam int INPUTS  = rows_at(LANES, level);
+    localparam int OUTPUTS = rows_at(LANES, level + 1);
 
-  assign earlier_terms  = second_c ? terms_d : 30'd0;
-  assign first_term     = 30'(term_c[0]);
-  assign second_term    = 30'(term_c[1]);
-  assign terms_sum      = first_term ^ second_term ^ earlier_terms;
-  assign terms_majority = (first_term[28:0] & second_term[28:0]) | (first_term[28:0] & earlier_terms[28:0]) | (second_term[28:0] & earlier_terms[28:0]);
+    row_t stage_in  [INPUTS];
+    row_t stage_out [OUTPUTS];
+
+    for (genvar slot = 0; slot < INPUTS; slot++) begin : g_input
+      if (level == 0) begin : g_first
+        assign stage_in[slot] = term_c[slot];
+      end else begin : g_next
+        assign stage_in[slot] = g_terms[level-1].stage_out[slot];
+      end
+    end
+
+    for (genvar triple = 0; triple < INPUTS / 3; triple++) begin : g_adder
+      assign stage_out[2*triple]   = sum_row(stage_in[3*triple], stage_in[3*triple+1], stage_in[3*triple+2]);
+      assign stage_out[2*triple+1] = carry_row(stage_in[3*triple], stage_in[3*triple+1], stage_in[3*triple+2]);
+    end
+
+    for (genvar rest = 0; rest < INPUTS % 3; rest++) begin : g_pass
+      assign stage_out[2*(INPUTS/3)+rest] = stage_in[3*(INPUTS/3)+rest];
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
-    terms_d  <= 30'(prefix_add(PW'(terms_sum), PW'({terms_majority, 1'b0}), 1'b0));
-    second_d <= second_c;
-    tag_d    <= tag_c;
+    sum_d   <= g_terms[TERM_LEVELS-1].stage_out[0];
+    carry_d <= g_terms[TERM_LEVELS-1].stage_out[1];
+    tag_d   <= tag_c;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage E: sum of the lanes
+  // --------------------------------------------------------------------------
+  logic [31:0]      terms_e;
+  logic [TAG_W-1:0] tag_e;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_core_n) begin
+      valid_e <= 1'b0;
+    end else begin
+      valid_e <= valid_d;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    terms_e <= prefix_add(sum_d, carry_d, 1'b0);
+    tag_e   <= tag_d;
   end
 
   // --------------------------------------------------------------------------
   // Read-modify-write of the energy
   // --------------------------------------------------------------------------
-  // The read goes out with the first pair. Its data meets the sum of all
-  // four lanes in time for a write five cycles after the read, which falls
-  // between two reads. The
-  // first antenna writes the new sum without a read, which clears the energy.
+  // The read goes out with the lane outputs and its data meets the sum of
+  // the lanes in stage E, for a write five cycles after the read. Beams come
+  // every other cycle, so the write falls between two reads. The first
+  // group writes the new sum without a read, which clears the energy.
   // Sixteen terms of at most 2^27 stay below 2^32, so the add never
   // saturates.
   logic        read_issue;
@@ -318,16 +354,23 @@ module rotation_search
   logic [31:0] energy_read;
   logic [31:0] energy_new;
 
-  assign read_issue  = take_first & ~lane_res[0].tag[TAG_CLEAR];
-  assign write_issue = valid_d & second_d;
+  assign read_issue  = take & ~lane_res[0].tag[TAG_CLEAR];
+  assign write_issue = valid_e;
   assign access      = rs_cmd[0].read | rs_cmd[0].write | rs_cmd[1].read | rs_cmd[1].write;
 
-  // Read data arrives with the second pair at stage C
+  // Read data arrives with the beam at stage D
   always_ff @(posedge gated_clk) begin
-    energy_read <= tag_c[TAG_CLEAR] ? 32'd0 : es_rdata[tag_c[8]];
+    energy_read <= tag_d[TAG_CLEAR] ? 32'd0 : es_rdata[tag_d[8]];
   end
 
-  assign energy_new = prefix_add(energy_read, PW'(terms_d), 1'b0);
+  assign energy_new = prefix_add(energy_read, terms_e, 1'b0);
+
+  // One access a buffer a cycle
+  always_ff @(posedge gated_clk) begin
+    if (rst_core_n) begin
+      assert (!(read_issue && write_issue));
+    end
+  end
 
   for (genvar bank = 0; bank < ES_COUNT; bank++) begin : g_command
     always_ff @(posedge gated_clk) begin
@@ -336,7 +379,7 @@ module rotation_search
         rs_cmd[bank].write <= 1'b0;
       end else begin
         rs_cmd[bank].read  <= read_issue & (lane_res[0].tag[8] == 1'(bank));
-        rs_cmd[bank].write <= write_issue & (tag_d[8] == 1'(bank));
+        rs_cmd[bank].write <= write_issue & (tag_e[8] == 1'(bank));
       end
     end
 
@@ -345,7 +388,7 @@ module rotation_search
       if (read_issue) begin
         rs_cmd[bank].addr <= lane_res[0].tag[7:0];
       end else if (write_issue) begin
-        rs_cmd[bank].addr <= tag_d[7:0];
+        rs_cmd[bank].addr <= tag_e[7:0];
       end else begin
         rs_cmd[bank].addr <= 8'd0;
       end
@@ -371,13 +414,13 @@ module rotation_search
     if (!rst_core_n) begin
       final_write <= 1'b0;
     end else begin
-      final_write <= write_issue & tag_d[TAG_FINAL];
+      final_write <= write_issue & tag_e[TAG_FINAL];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    final_point  <= tag_d[8:7];
-    final_group  <= tag_d[6:3];
+    final_point  <= tag_e[8:7];
+    final_group  <= tag_e[6:3];
     final_energy <= energy_new;
   end
 

@@ -19,9 +19,10 @@ module sequencer
   // Estimate buffer reads
   output logic        eb_rd_en,
   output logic [1:0]  eb_rd_point,
+  output logic        eb_rd_pol,
   output logic [7:0]  eb_rd_addr,
   output logic        eb_rd_odd,
-  input  cplx_t       eb_operand [LANES],
+  input  cplx_t       eb_operand,
 
   // Lanes
   output lane_op_t    seq_op     [LANES],
@@ -47,53 +48,42 @@ module sequencer
 );
 
   // --------------------------------------------------------------------------
-  // Phases and walkers
+  // Group counts
   // --------------------------------------------------------------------------
-  typedef enum logic [2:0] {
-    IDLE,
-    ROTATION,
-    ROTATION_DRAIN,
-    PROJECTION,
-    DFT,
-    PURSUIT,
-    COMBINE,
-    QUANTIZE
-  } state_t;
+  // Lane i of a group takes item base + i, base being k LANES
+  localparam int GROUPS_8  = (8 + LANES - 1) / LANES;
+  localparam int GROUPS_16 = (16 + LANES - 1) / LANES;
 
-  // A walker steps through the rounds of a phase. The front walker issues
-  // the buffer reads and runs ahead of the back walker, which forms the lane
-  // ops, by the read latency. Both end with a tail round that issues no new
-  // work and lets the last results be written. The decode walker runs one
-  // cycle ahead of the back walker, which copies it, so that the lane ops
-  // are decoded a cycle early and registered.
-  //
-  // Rotation:   count {antenna, l},                 24 steps a round
-  // Projection: count {antenna, subband pair, beam}, 8 steps a pass
-  // DFT:        count {polarization, block, pass},   16 steps a pass
+  // --------------------------------------------------------------------------
+  // Walkers
+  // --------------------------------------------------------------------------
+  // Horizontal: outer vector v = {a, s8, q}, inner group k,       8 steps
+  // Vertical:   outer group g, inner l,                          16 steps
+  // Projection: outer {q, a, sp}, inner {beam group, odd},       8 steps
+  // DFT:        outer {q, b, a}, inner group k,                  16 steps
+  typedef enum logic [1:0] {
+    HORIZONTAL,
+    VERTICAL,
+    PROJECTION_WALK,
+    DFT_WALK
+  } mode_t;
+
   typedef struct packed {
     logic       run;
-    logic       tail;
+    mode_t      mode;
     logic [1:0] point;
-    logic [7:0] count;
-    logic [4:0] step;
+    logic [5:0] outer;
+    logic [3:0] inner;
+    logic [3:0] step;
+    logic [4:0] base;
+    logic [2:0] wrap;
+    logic [2:0] row;
   } walk_t;
 
-  // Lead of the front walker over the back walker: estimate reads take 5
-  // cycles to the operand, bank reads 3, and one more cycle fills the op
-  // register
-  localparam logic [2:0] EB_LEAD = 3'd6;
-  localparam logic [2:0] CB_LEAD = 3'd4;
-
-  // Cycles from the last rotation op to its result at the rotation search
-  localparam logic [3:0] MAC_DRAIN = 4'(MAC_LATENCY + 3);
-
-  state_t     state;
-  walk_t      front;
-  walk_t      decode;
-  walk_t      back;
-  logic [2:0] back_delay;
-  logic [3:0] drain;
-  logic [3:0] point_mask;
+  // The front walker issues the buffer reads and leads the op walker by the
+  // read latency. The op walker forms the ops, which reach the lanes two
+  // cycles later.
+  localparam int LEAD = 5;
 
   function automatic logic [1:0] lowest_point(input logic [3:0] mask);
     for (int point = 0; point < POINTS; point++) begin
@@ -108,68 +98,118 @@ module sequencer
     return mask & ~((4'd2 << point) - 4'd1);
   endfunction
 
-  function automatic walk_t walk_start(input logic [3:0] mask);
+  function automatic walk_t walk_start(input mode_t mode, input logic [3:0] mask);
     walk_t walk;
+    walk       = '0;
     walk.run   = 1'b1;
-    walk.tail  = 1'b0;
+    walk.mode  = mode;
     walk.point = lowest_point(mask);
-    walk.count = '0;
-    walk.step  = '0;
     return walk;
   endfunction
 
-  function automatic walk_t walk_next(input walk_t walk, input state_t phase, input logic [3:0] mask);
+  function automatic walk_t walk_next(input walk_t walk, input logic [3:0] mask);
     walk_t      next;
-    logic [4:0] last_step;
-    logic [7:0] last_count;
+    logic [3:0] last_step;
+    logic [3:0] last_inner;
+    logic [5:0] last_outer;
     logic [3:0] above;
-    case (phase)
-      ROTATION:   begin last_step = 5'd23; last_count = 8'd63;  end
-      PROJECTION: begin last_step = 5'd7;  last_count = 8'd255; end
-      default:    begin last_step = 5'd15; last_count = 8'd127; end
+    case (walk.mode)
+      HORIZONTAL:      begin last_step = 4'd7;  last_inner = 4'(GROUPS_16 - 1);     last_outer = 6'd15;                 end
+      VERTICAL:        begin last_step = 4'd15; last_inner = 4'd15;                 last_outer = 6'(GROUPS_16 - 1);     end
+      PROJECTION_WALK: begin last_step = 4'd7;  last_inner = 4'(2 * GROUPS_8 - 1);  last_outer = 6'd63;                 end
+      default:         begin last_step = 4'd15; last_inner = 4'(GROUPS_8 - 1);      last_outer = 6'd63;                 end
     endcase
     above = points_above(walk.point, mask);
     next  = walk;
+
     if (walk.run) begin
       if (walk.step != last_step) begin
-        next.step = walk.step + 5'd1;
-      end else begin
-        next.step = '0;
-        if (walk.tail) begin
-          next.run = 1'b0;
-        end else if (walk.count != last_count) begin
-          next.count = walk.count + 8'd1;
-        end else if (above != 4'd0) begin
-          next.count = '0;
-          next.point = lowest_point(above);
-        end else begin
-          next.tail = 1'b1;
+        next.step = walk.step + 4'd1;
+      end else if (walk.inner != last_inner) begin
+        // Inner step, which splits over the lanes except in the vertical beams
+        next.step  = '0;
+        next.inner = walk.inner + 4'd1;
+        if (walk.mode == HORIZONTAL || walk.mode == DFT_WALK || (walk.mode == PROJECTION_WALK && walk.inner[0])) begin
+          next.base = walk.base + 5'(LANES);
         end
+      end else if (walk.outer != last_outer) begin
+        // Outer step, which splits over the lanes in the vertical beams
+        next.step  = '0;
+        next.inner = '0;
+        next.outer = walk.outer + 6'd1;
+        next.base  = (walk.mode == VERTICAL) ? walk.base + 5'(LANES) : 5'd0;
+        if (walk.wrap == 3'(LANES - 1)) begin
+          next.wrap = '0;
+          next.row  = walk.row + 3'd1;
+        end else begin
+          next.wrap = walk.wrap + 3'd1;
+        end
+      end else begin
+        // End of a list: the next mode or point, or the end of the walk
+        next       = '0;
+        next.run   = 1'b1;
+        next.mode  = walk.mode;
+        next.point = walk.point;
+        case (walk.mode)
+          HORIZONTAL: begin
+            next.mode = VERTICAL;
+          end
+          VERTICAL: begin
+            next.mode  = HORIZONTAL;
+            next.point = lowest_point(above);
+            next.run   = (above != 4'd0);
+          end
+          default: begin
+            next.point = lowest_point(above);
+            next.run   = (above != 4'd0);
+          end
+        endcase
       end
     end
     return next;
   endfunction
 
-  walk_t front_next;
-  walk_t decode_next;
-  logic  back_finish;
-
-  assign front_next  = walk_next(front, state, point_mask);
-  assign decode_next = walk_next(decode, state, point_mask);
-  assign back_finish = back.run & ~decode.run;
-
   // --------------------------------------------------------------------------
   // Phase control
   // --------------------------------------------------------------------------
-  logic walk_begin;
-  logic walk_lead_eb;
+  typedef enum logic [2:0] {
+    IDLE,
+    ROTATION,
+    PROJECTION,
+    DFT,
+    PURSUIT,
+    COMBINE,
+    QUANTIZE
+  } state_t;
+
+  // Cycles from the last op of a phase until its last bank write is out
+  localparam logic [4:0] DRAIN = 5'd26;
+
+  state_t          state;
+  logic [3:0]      point_mask;
+  walk_t           front;
+  walk_t           op;
+  walk_t           front_next;
+  walk_t           op_next;
+  mode_t           begin_mode;
+  mode_t           walk_mode;
+  logic            walk_begin;
+  logic [LEAD-1:0] launch;
+  logic            draining;
+  logic [4:0]      drain;
+  logic            drained;
+  logic            phase_end;
+
+  assign front_next = walk_next(front, point_mask);
+  assign op_next    = walk_next(op, point_mask);
+  assign drained    = draining & (drain == 5'd0);
+  assign phase_end  = drained & ((state != ROTATION) | ~rs_pending);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       state         <= IDLE;
       act_set       <= 1'b0;
       point_mask    <= 4'd0;
-      drain         <= 4'd0;
       rep_take      <= 1'b0;
       eb_release    <= 1'b0;
       rs_start      <= 1'b0;
@@ -196,29 +236,20 @@ module sequencer
         end
 
         ROTATION: begin
-          if (back_finish) begin
-            state <= ROTATION_DRAIN;
-            drain <= MAC_DRAIN;
-          end
-        end
-
-        ROTATION_DRAIN: begin
-          if (drain != 4'd0) begin
-            drain <= drain - 4'd1;
-          end else if (!rs_pending) begin
+          if (phase_end) begin
             state <= PROJECTION;
           end
         end
 
         PROJECTION: begin
-          if (back_finish) begin
+          if (phase_end) begin
             state      <= DFT;
             eb_release <= 1'b1;
           end
         end
 
         DFT: begin
-          if (back_finish) begin
+          if (phase_end) begin
             state         <= PURSUIT;
             pursuit_start <= 1'b1;
           end
@@ -247,155 +278,171 @@ module sequencer
     end
   end
 
-  assign rs_active = (state == ROTATION) | (state == ROTATION_DRAIN);
+  assign rs_active = (state == ROTATION);
 
-  // Walkers start in the first cycle of each array phase
-  assign walk_begin   = (state == IDLE && rep_valid)
-                      | (state == ROTATION_DRAIN && drain == 4'd0 && !rs_pending)
-                      | (state == PROJECTION && back_finish);
-  assign walk_lead_eb = (state != PROJECTION);
+  // Walks start in the first cycle of each array phase
+  always_comb begin
+    walk_begin = 1'b0;
+    begin_mode = HORIZONTAL;
+    if (state == IDLE && rep_valid) begin
+      walk_begin = 1'b1;
+    end else if (state == ROTATION && phase_end) begin
+      walk_begin = 1'b1;
+      begin_mode = PROJECTION_WALK;
+    end else if (state == PROJECTION && phase_end) begin
+      walk_begin = 1'b1;
+      begin_mode = DFT_WALK;
+    end
+  end
 
-  // An idle front walker holds its start fields, so that a walk start only
-  // sets its run bit. The decode walker is idle when a walk begins.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      front.run  <= 1'b0;
-      decode.run <= 1'b0;
-      back.run   <= 1'b0;
-      back_delay <= 3'd0;
+      front.run <= 1'b0;
+      op.run    <= 1'b0;
+      launch    <= '0;
+      draining  <= 1'b0;
+      drain     <= 5'd0;
     end else begin
-      if (front.run) begin
-        front <= front_next;
-      end else begin
-        front     <= walk_start(state == IDLE ? cfg[rep_set].point_mask : point_mask);
-        front.run <= walk_begin;
-      end
-
-      if (back_delay == 3'd2) begin
-        decode <= walk_start(point_mask);
-      end else begin
-        decode <= decode_next;
-      end
-      back <= decode;
-
       if (walk_begin) begin
-        back_delay <= walk_lead_eb ? EB_LEAD : CB_LEAD;
-      end else if (back_delay != 3'd0) begin
-        back_delay <= back_delay - 3'd1;
+        front <= walk_start(begin_mode, state == IDLE ? cfg[rep_set].point_mask : point_mask);
+      end else begin
+        front <= front_next;
+      end
+
+      launch <= {launch[LEAD-2:0], walk_begin};
+      if (launch[LEAD-1]) begin
+        op <= walk_start(walk_mode, point_mask);
+      end else begin
+        op <= op_next;
+      end
+
+      if (op.run && !op_next.run) begin
+        draining <= 1'b1;
+        drain    <= DRAIN;
+      end else if (phase_end) begin
+        draining <= 1'b0;
+      end else if (drain != 5'd0) begin
+        drain <= drain - 5'd1;
       end
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Fields of the walkers
-  // --------------------------------------------------------------------------
-  logic       in_rotation;
-  logic       in_projection;
-  logic       in_dft;
-  logic       array_phase;
-  logic       back_work;
-  logic       decode_work;
-  logic       front_work;
-  logic [4:0] step;
-
-  assign in_rotation   = (state == ROTATION);
-  assign in_projection = (state == PROJECTION);
-  assign in_dft        = (state == DFT);
-  assign array_phase   = in_rotation | in_projection | in_dft;
-  assign back_work     = back.run & ~back.tail;
-  assign decode_work   = decode.run & ~decode.tail;
-  assign front_work    = front.run & ~front.tail;
-  assign step          = back.step;
-
-  // Fields of the round or pass before, whose results are written now, and
-  // their values in the next cycle for the op decode. The decode walker is
-  // idle when a walk begins, so the decode can ignore that clear.
-  logic       previous_update;
-  logic       previous_valid;
-  logic [1:0] previous_point;
-  logic [7:0] previous_count;
-  logic       previous_ready;
-  logic [1:0] previous_point_next;
-  logic [7:0] previous_count_next;
-
-  assign previous_update     = back.run & (decode.step == 5'd0);
-  assign previous_ready      = previous_update ? ~back.tail : previous_valid;
-  assign previous_point_next = previous_update ? back.point : previous_point;
-  assign previous_count_next = previous_update ? back.count : previous_count;
-
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      previous_valid <= 1'b0;
-    end else begin
-      previous_valid <= previous_ready & ~walk_begin;
+    if (walk_begin) begin
+      walk_mode <= begin_mode;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    previous_point <= previous_point_next;
-    previous_count <= previous_count_next;
   end
 
   // --------------------------------------------------------------------------
   // Estimate reads
   // --------------------------------------------------------------------------
-  // Words alternate between subbands 0 and 8 in the rotation search and
-  // between the two subbands of a pair in the projection
-  logic       eb_read;
+  // The word of step s is read in steps s and s + 1, the port by parity
+  logic       front_horizontal;
+  logic       front_projection;
   logic [3:0] read_subband;
   logic [1:0] read_antenna;
+  logic       read_pol;
 
-  assign eb_read      = front_work & ((in_rotation & front.step < 5'd8) | in_projection);
-  assign read_subband = in_rotation ? {front.step[0], 3'b000} : {front.count[5:3], front.step[0]};
-  assign read_antenna = in_rotation ? front.count[5:4] : front.count[7:6];
+  assign front_horizontal = front.run & (front.mode == HORIZONTAL);
+  assign front_projection = front.run & (front.mode == PROJECTION_WALK);
+  assign read_subband     = front_horizontal ? {front.outer[1], 3'b000} : {front.outer[2:0], front.inner[0]};
+  assign read_antenna     = front_horizontal ? front.outer[3:2] : front.outer[4:3];
+  assign read_pol         = front_horizontal ? front.outer[0] : front.outer[5];
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       eb_rd_en <= 1'b0;
     end else begin
-      eb_rd_en <= eb_read;
+      eb_rd_en <= front_horizontal | front_projection;
     end
   end
 
   always_ff @(posedge clk) begin
     eb_rd_point <= front.point;
+    eb_rd_pol   <= read_pol;
     eb_rd_addr  <= {read_subband, read_antenna, front.step[2:1]};
     eb_rd_odd   <= front.step[0];
   end
 
   // --------------------------------------------------------------------------
-  // Lane control
+  // Bank reads
   // --------------------------------------------------------------------------
-  // The op of the back walker is decoded from the decode walker one cycle
-  // early and registered, twiddle indices and operand selects included.
-  // Lanes 0 and 2 take the op of this step. In the rotation search and the
-  // projection lanes 1 and 3 repeat it one cycle later on the other subband
-  // of the pair; in the DFT all lanes run together on their own taps.
-  logic [3:0]       group_copy [POINTS];
-  logic [3:0]       beam_l;
-  logic [2:0]       beam;
-  logic             pass;
-  logic [3:0]       chosen;
-  logic [3:0]       y_index;
-  logic [2:0]       beam_m;
-  logic             second_product;
-  logic [3:0]       beam_l_previous;
-  logic [1:0]       antenna_previous;
-  logic [3:0]       projection_l;
-  logic [2:0]       projection_m;
-  logic [3:0]       dft_subband;
+  // Bank data takes two cycles less than estimates, so the bank reads of the
+  // front walker wait two cycles before they go out
+  logic [CB_COUNT-1:0] read_bank [2];
+  logic [7:0]          read_addr [2];
+  logic [CB_COUNT-1:0] front_read_bank;
+  logic [7:0]          front_read_addr;
 
-  assign beam_l           = decode.count[3:0];
-  assign beam             = decode.count[2:0];
-  assign pass             = decode.count[0];
-  assign chosen           = group_copy[decode.point];
-  assign y_index          = decode.step[3:0] - 4'd8;
-  assign beam_m           = y_index[3:1];
-  assign second_product   = y_index[0];
-  assign beam_l_previous  = previous_count_next[3:0];
-  assign antenna_previous = previous_count_next[5:4];
-  assign projection_l     = {beam[1:0], chosen[1:0]};
-  assign projection_m     = {beam[2], chosen[3:2]};
+  always_comb begin
+    front_read_bank = '0;
+    front_read_addr = 8'd0;
+    if (front.run && front.mode == VERTICAL && front.step == 4'd0) begin
+      // Scratch word {t[l][1], t[l][0]} of every lane's vector
+      front_read_bank = CB_COUNT'((1 << LANES) - 1);
+      front_read_addr = {1'b0, front.outer[2:0], front.inner};
+    end else if (front.run && front.mode == DFT_WALK && !front.step[0]) begin
+      // Projected word of subbands s and s + 1
+      front_read_bank = CB_COUNT'(1) << {front.point, front.outer[5]};
+      front_read_addr = {front.step[3], front.outer[4:0], front.step[2:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      read_bank[0] <= '0;
+      read_bank[1] <= '0;
+    end else begin
+      read_bank[0] <= front_read_bank;
+      read_bank[1] <= read_bank[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_addr[0] <= front_read_addr;
+    read_addr[1] <= read_addr[0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Result tags
+  // --------------------------------------------------------------------------
+  // Beam outputs carry the rotation search tag, with the beam bit set.
+  // Results for the banks carry a kind, the bank and the word of lane 0:
+  // {0, v div LANES, l} (T1), {sp div 4, b, a, sp mod 4} (odd) or
+  // {tap base, b, a} (tap).
+  localparam logic [2:0] KIND_T0   = 3'd1;
+  localparam logic [2:0] KIND_T1   = 3'd2;
+  localparam logic [2:0] KIND_EVEN = 3'd3;
+  localparam logic [2:0] KIND_ODD  = 3'd4;
+  localparam logic [2:0] KIND_TAP  = 3'd5;
+
+  typedef struct packed {
+    logic       beam;
+    logic [2:0] kind;
+    logic [2:0] bank;
+    logic       last;
+    logic [7:0] word;
+  } result_tag_t;
+
+  // --------------------------------------------------------------------------
+  // Op decode
+  // --------------------------------------------------------------------------
+  // The op of the op walker is decoded and registered, twiddle indices
+  // included, and the op register takes the operand a cycle later
+  logic [3:0]       group_copy [POINTS];
+  logic [3:0]       chosen;
+  logic             op_horizontal;
+  logic             op_vertical;
+  logic             op_projection;
+  logic             op_dft;
+  logic [LANES-1:0] op_valid;
+  logic             op_first;
+  logic             op_last;
+  logic [4:0]       op_shift;
+  logic [TAG_W-1:0] op_tag;
+  logic [3:0]       op_index [LANES];
+  logic [3:0]       op_shared_index;
+  result_tag_t      result_tag;
 
   // The groups are stable from the end of the rotation search, so a copy
   // registered here keeps the wire from the rotation search out of the decode
@@ -403,130 +450,129 @@ module sequencer
     group_copy <= group;
   end
 
-  // In the DFT lane i computes tap 4 pass + i, and the subband of step s is
-  // {s[1], s[3:2], s[0]} in the read order of the bank words
-  assign dft_subband = {decode.step[1], decode.step[3:2], decode.step[0]};
+  assign chosen        = group_copy[op.point];
+  assign op_horizontal = op.run & (op.mode == HORIZONTAL);
+  assign op_vertical   = op.run & (op.mode == VERTICAL);
+  assign op_projection = op.run & (op.mode == PROJECTION_WALK);
+  assign op_dft        = op.run & (op.mode == DFT_WALK);
 
-  logic             op_valid;
-  logic             op_first;
-  logic             op_last;
-  logic [4:0]       op_shift;
-  logic [TAG_W-1:0] op_tag;
-  logic [3:0]       op_index;
-  logic             from_scratch;
-  logic [3:0]       dft_index [LANES];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_decode
+    logic [4:0] item;
+    logic [3:0] beam_l;
+    logic [2:0] beam_m;
 
-  always_comb begin
-    op_valid     = 1'b0;
-    op_first     = 1'b0;
-    op_last      = 1'b0;
-    op_shift     = 5'd0;
-    op_tag       = '0;
-    op_index     = 4'd0;
-    from_scratch = 1'b0;
+    assign item   = op.base + 5'(lane);
+    assign beam_l = {item[1:0], chosen[1:0]};
+    assign beam_m = {item[2], chosen[3:2]};
 
-    if (in_rotation) begin
-      if (decode.step < 5'd8) begin
-        // Horizontal beams t[l][n2] from the estimates
-        op_valid = decode_work;
-        op_first = (decode.step[1:0] == 2'd0);
-        op_last  = (decode.step[1:0] == 2'd3);
-        op_shift = 5'd16;
-        op_index = 4'(decode.step[1:0]) * beam_l;
-      end else begin
-        // Vertical beams y[l][m] of the round before from t[l][0], t[l][1],
-        // tagged with clear, final, point, group and beam in the group
-        op_valid     = decode.run & previous_ready;
-        op_first     = ~second_product;
-        op_last      = second_product;
-        op_shift     = 5'd15;
-        op_index     = second_product ? {beam_m, 1'b0} : 4'd0;
-        from_scratch = 1'b1;
-        op_tag       = {1'b1,
-                        antenna_previous == 2'd0,
-                        antenna_previous == 2'd3,
-                        4'd0,
-                        previous_point_next,
-                        beam_m[1:0], beam_l_previous[1:0],
-                        beam_m[2], beam_l_previous[3:2]};
+    always_comb begin
+      op_valid[lane] = 1'b0;
+      op_index[lane] = 4'd0;
+      if (op_horizontal) begin
+        op_valid[lane] = (item < 5'd16);
+        op_index[lane] = 4'(op.step[1:0]) * item[3:0];
+      end else if (op_vertical) begin
+        op_valid[lane] = (item < 5'd16);
+      end else if (op_projection) begin
+        op_valid[lane] = (item < 5'd8);
+        op_index[lane] = 4'(op.step[1:0]) * beam_l + (op.step[2] ? {beam_m, 1'b0} : 4'd0);
+      end else if (op_dft) begin
+        op_valid[lane] = (item < 5'd8);
+        op_index[lane] = op.step * {1'b0, item[2:0]};
       end
-    end else if (in_projection) begin
-      op_valid = decode_work;
-      op_first = (decode.step[2:0] == 3'd0);
-      op_last  = (decode.step[2:0] == 3'd7);
-      op_shift = 5'd17;
-      op_index = 4'(decode.step[1:0]) * projection_l + (decode.step[2] ? {projection_m, 1'b0} : 4'd0);
-    end else if (in_dft) begin
-      op_valid = decode_work;
-      op_first = (decode.step[3:0] == 4'd0);
-      op_last  = (decode.step[3:0] == 4'd15);
-      op_shift = 5'd16;
     end
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_index
-    assign dft_index[lane] = dft_subband * {1'b0, pass, 2'(lane)};
+  always_comb begin
+    op_first        = 1'b0;
+    op_last         = 1'b0;
+    op_shift        = 5'd0;
+    op_shared_index = 4'd0;
+    op_tag          = '0;
+    result_tag      = '0;
+
+    if (op_horizontal) begin
+      // t[l][0] in steps 0 to 3, t[l][1] in steps 4 to 7
+      op_first              = (op.step[1:0] == 2'd0);
+      op_last               = (op.step[1:0] == 2'd3);
+      op_shift              = 5'd16;
+      result_tag.kind       = op.step[2] ? KIND_T1 : KIND_T0;
+      result_tag.bank       = op.wrap;
+      result_tag.word       = {1'b0, op.row, op.base[3:0]};
+      op_tag                = result_tag;
+    end else if (op_vertical) begin
+      // y[l][m] from t[l][0] in even steps and t[l][1] in odd steps, tagged
+      // with clear, final, point, group and beam in the group
+      op_first        = ~op.step[0];
+      op_last         = op.step[0];
+      op_shift        = 5'd15;
+      op_shared_index = op.step[0] ? {op.step[3:1], 1'b0} : 4'd0;
+      op_tag          = {1'b1,
+                         op.outer == 6'd0,
+                         op.outer == 6'(GROUPS_16 - 1),
+                         4'd0,
+                         op.point,
+                         op.step[2:1], op.inner[1:0],
+                         op.step[3], op.inner[3:2]};
+    end else if (op_projection) begin
+      op_first           = (op.step[2:0] == 3'd0);
+      op_last            = (op.step[2:0] == 3'd7);
+      op_shift           = 5'd17;
+      result_tag.kind    = op.inner[0] ? KIND_ODD : KIND_EVEN;
+      result_tag.bank    = {op.point, op.outer[5]};
+      result_tag.word    = {op.outer[2], op.base[2:0], op.outer[4:3], op.outer[1:0]};
+      op_tag             = result_tag;
+    end else if (op_dft) begin
+      op_first           = (op.step == 4'd0);
+      op_last            = (op.step == 4'd15);
+      op_shift           = 5'd16;
+      result_tag.kind    = KIND_TAP;
+      result_tag.bank    = {op.point, op.outer[5]};
+      result_tag.last    = (op.inner == 4'(GROUPS_8 - 1));
+      result_tag.word    = {op.base[2:0], op.outer[4:0]};
+      op_tag             = result_tag;
+    end
   end
 
-  logic                issue_valid;
+  logic [LANES-1:0]    issue_valid;
   logic                issue_first;
   logic                issue_last;
   logic [4:0]          issue_shift;
   logic [TAG_W-1:0]    issue_tag;
-  logic [3:0]          issue_op_index;
-  logic [3:0]          issue_dft_index [LANES];
-  logic                issue_scratch;
-  logic                issue_second;
+  logic [3:0]          issue_index [LANES];
+  logic [3:0]          issue_shared_index;
+  logic                issue_vertical;
+  logic                issue_dft;
+  logic                issue_high;
   logic [CB_COUNT-1:0] issue_dft_bank;
-  logic                issue_dft_high;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      issue_valid <= 1'b0;
+      issue_valid <= '0;
     end else begin
       issue_valid <= op_valid;
     end
   end
 
-  // The DFT operand comes from bank {point, pol} of the back walker
   always_ff @(posedge clk) begin
-    issue_first     <= op_first;
-    issue_last      <= op_last;
-    issue_shift     <= op_shift;
-    issue_tag       <= op_tag;
-    issue_op_index  <= op_index;
-    issue_dft_index <= dft_index;
-    issue_scratch   <= from_scratch;
-    issue_second    <= second_product;
-    issue_dft_bank  <= CB_COUNT'(1) << {decode.point, decode.count[6]};
-    issue_dft_high  <= decode.step[0];
+    issue_first        <= op_first;
+    issue_last         <= op_last;
+    issue_shift        <= op_shift;
+    issue_tag          <= op_tag;
+    issue_index        <= op_index;
+    issue_shared_index <= op_shared_index;
+    issue_vertical     <= op_vertical;
+    issue_dft          <= op_dft;
+    issue_high         <= op.step[0];
+    issue_dft_bank     <= CB_COUNT'(1) << {op.point, op.outer[5]};
   end
 
   // --------------------------------------------------------------------------
-  // Twiddles
+  // Twiddles and operands
   // --------------------------------------------------------------------------
   // The index is a choice of two registers, not a register, so that
   // synthesis does not fold the index register into a synchronous table and
   // move the table lookup back behind the index arithmetic.
-  logic [3:0] lane_index [LANES];
-  cplx_t      lane_twiddle [LANES];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_twiddle
-    assign lane_index[lane] = in_dft ? issue_dft_index[lane] : issue_op_index;
-
-    twiddle_rom u_twiddle_rom (
-      .index   (lane_index[lane]),
-      .twiddle (lane_twiddle[lane])
-    );
-  end
-
-  // --------------------------------------------------------------------------
-  // Operands
-  // --------------------------------------------------------------------------
-  // Scratch words of the rotation search: t[l][0] of lanes 0 to 3 in banks
-  // 0 and 1, t[l][1] in banks 2 and 3, lanes 1 and 3 in the high halves
-  logic        scratch_late;
-  logic        second_late;
   logic [63:0] dft_word;
   cplx_t       dft_operand;
 
@@ -537,156 +583,213 @@ module sequencer
     end
   end
 
-  assign dft_operand = issue_dft_high ? dft_word[63:32] : dft_word[31:0];
-
-  always_ff @(posedge clk) begin
-    scratch_late <= issue_scratch;
-    second_late  <= issue_second;
-  end
-
-  function automatic cplx_t scratch_operand(input logic [63:0] first_word, input logic [63:0] second_word,
-                                            input logic second, input logic high);
-    logic [63:0] chosen_word;
-    chosen_word = second ? second_word : first_word;
-    return high ? chosen_word[63:32] : chosen_word[31:0];
-  endfunction
+  assign dft_operand = issue_high ? dft_word[63:32] : dft_word[31:0];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_op
-    localparam logic LATE = (lane % 2) == 1;
-    localparam int   BANK = lane / 2;
+    logic [3:0] lane_index;
+    cplx_t      lane_twiddle;
+    cplx_t      operand;
 
-    cplx_t operand;
-    logic  lane_scratch;
-    logic  lane_second;
+    assign lane_index = issue_vertical ? issue_shared_index : issue_index[lane];
 
-    assign lane_scratch = LATE ? scratch_late : issue_scratch;
-    assign lane_second  = LATE ? second_late : issue_second;
+    twiddle_rom u_twiddle_rom (
+      .index   (lane_index),
+      .twiddle (lane_twiddle)
+    );
 
+    // Vertical beams take the scratch word of the lane's own bank
     always_comb begin
-      if (in_dft) begin
+      if (issue_vertical) begin
+        operand = issue_high ? cb_rdata[lane][63:32] : cb_rdata[lane][31:0];
+      end else if (issue_dft) begin
         operand = dft_operand;
-      end else if (lane_scratch) begin
-        operand = scratch_operand(cb_rdata[BANK], cb_rdata[BANK+2], lane_second, LATE);
       end else begin
-        operand = eb_operand[lane];
+        operand = eb_operand;
       end
     end
 
-    if (LATE) begin : g_late
-      // Lanes 1 and 3 repeat the control of lane 0 one cycle later
-      lane_op_t late_op;
+    always_ff @(posedge clk) begin
+      if (!rst_core_n) begin
+        seq_op[lane] <= '0;
+      end else if (issue_valid[lane]) begin
+        seq_op[lane].valid <= 1'b1;
+        seq_op[lane].first <= issue_first;
+        seq_op[lane].last  <= issue_last;
+        seq_op[lane].shift <= issue_shift;
+        seq_op[lane].tag   <= issue_tag;
+        seq_op[lane].a     <= operand;
+        seq_op[lane].b     <= lane_twiddle;
+      end else begin
+        seq_op[lane] <= '0;
+      end
+    end
+  end
 
-      always_comb begin
-        if (in_dft) begin
-          late_op.valid = issue_valid;
-          late_op.first = issue_first;
-          late_op.last  = issue_last;
-          late_op.shift = issue_shift;
-          late_op.tag   = issue_tag;
-          late_op.b     = lane_twiddle[lane];
+  // --------------------------------------------------------------------------
+  // Results
+  // --------------------------------------------------------------------------
+  // Lane 0 takes part in every group, so its tag stands for the group
+  result_tag_t result;
+  logic        result_event;
+
+  assign result       = lane_res[0].tag;
+  assign result_event = lane_res[0].valid & ~result.beam
+                      & ((state == ROTATION) | (state == PROJECTION) | (state == DFT));
+
+  // Write chain of the horizontal beams and the projection. A lane's first
+  // result is held until its second, and both enter the chain, which
+  // writes one word a cycle from its head.
+  logic [31:0]         hold [LANES];
+  logic [63:0]         chain [LANES];
+  logic [LANES-1:0]    chain_valid;
+  logic [CB_COUNT-1:0] chain_bank;
+  logic [7:0]          chain_addr;
+  logic [7:0]          chain_stride;
+  logic                chain_load;
+  logic                hold_load;
+
+  assign hold_load  = result_event & ((result.kind == KIND_T0) | (result.kind == KIND_EVEN));
+  assign chain_load = result_event & ((result.kind == KIND_T1) | (result.kind == KIND_ODD));
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_chain
+    always_ff @(posedge clk) begin
+      if (hold_load) begin
+        hold[lane] <= lane_res[lane].sum;
+      end
+    end
+
+    if (lane == LANES - 1) begin : g_tail
+      always_ff @(posedge clk) begin
+        if (!rst_core_n) begin
+          chain_valid[lane] <= 1'b0;
+        end else if (chain_load) begin
+          chain_valid[lane] <= lane_res[lane].valid;
         end else begin
-          late_op.valid = seq_op[0].valid;
-          late_op.first = seq_op[0].first;
-          late_op.last  = seq_op[0].last;
-          late_op.shift = seq_op[0].shift;
-          late_op.tag   = seq_op[0].tag;
-          late_op.b     = seq_op[0].b;
+          chain_valid[lane] <= 1'b0;
         end
-        late_op.a = operand;
       end
 
       always_ff @(posedge clk) begin
-        if (!rst_core_n) begin
-          seq_op[lane] <= '0;
-        end else begin
-          seq_op[lane] <= late_op.valid ? late_op : '0;
+        if (chain_load) begin
+          chain[lane] <= {lane_res[lane].sum, hold[lane]};
         end
       end
-    end else begin : g_early
+    end else begin : g_link
       always_ff @(posedge clk) begin
         if (!rst_core_n) begin
-          seq_op[lane] <= '0;
-        end else if (issue_valid) begin
-          seq_op[lane].valid <= 1'b1;
-          seq_op[lane].first <= issue_first;
-          seq_op[lane].last  <= issue_last;
-          seq_op[lane].shift <= issue_shift;
-          seq_op[lane].tag   <= issue_tag;
-          seq_op[lane].a     <= operand;
-          seq_op[lane].b     <= lane_twiddle[lane];
+          chain_valid[lane] <= 1'b0;
+        end else if (chain_load) begin
+          chain_valid[lane] <= lane_res[lane].valid;
         end else begin
-          seq_op[lane] <= '0;
+          chain_valid[lane] <= chain_valid[lane+1];
         end
       end
+
+      always_ff @(posedge clk) begin
+        if (chain_load) begin
+          chain[lane] <= {lane_res[lane].sum, hold[lane]};
+        end else begin
+          chain[lane] <= chain[lane+1];
+        end
+      end
+    end
+  end
+
+  // Horizontal words go to 16 (v div LANES) + l, projected words to
+  // 128 (sp div 4) + 16 b + 4 a + sp mod 4
+  always_ff @(posedge clk) begin
+    if (chain_load) begin
+      chain_bank   <= CB_COUNT'(1) << result.bank;
+      chain_addr   <= result.word;
+      chain_stride <= (result.kind == KIND_T1) ? 8'd1 : 8'd16;
+    end else begin
+      chain_addr <= chain_addr + chain_stride;
+    end
+  end
+
+  // Tap buffer of the DFT. Tap t comes from lane t mod LANES at the end of
+  // group t div LANES.
+  logic [31:0]         taps [8];
+  logic                tap_load;
+  logic                tap_run;
+  logic [3:0]          tap_count;
+  logic [CB_COUNT-1:0] tap_bank;
+  logic [4:0]          tap_vector;
+
+  assign tap_load = result_event & (result.kind == KIND_TAP);
+
+  for (genvar tap = 0; tap < 8; tap++) begin : g_tap
+    localparam logic [2:0] TAP_BASE = 3'((tap / LANES) * LANES);
+
+    always_ff @(posedge clk) begin
+      if (tap_load && result.word[7:5] == TAP_BASE) begin
+        taps[tap] <= lane_res[tap % LANES].sum;
+      end
+    end
+  end
+
+  // Eight writes on every other cycle from the second cycle after the last
+  // group's taps, words 0 to 3 each to the lower and then the upper half
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      tap_run <= 1'b0;
+    end else if (tap_load && result.last) begin
+      tap_run <= 1'b1;
+    end else if (tap_count == 4'd15) begin
+      tap_run <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tap_load && result.last) begin
+      tap_count  <= 4'd0;
+      tap_bank   <= CB_COUNT'(1) << result.bank;
+      tap_vector <= result.word[4:0];
+    end else begin
+      tap_count <= tap_count + 4'd1;
     end
   end
 
   // --------------------------------------------------------------------------
   // Bank commands
   // --------------------------------------------------------------------------
-  // All banks share one address and two write data registers, one for the
-  // even and one for the odd banks. Results are taken from the lane outputs,
-  // which hold until the next result.
+  // All banks share one address and one write data register. Reads, chain
+  // writes and tap writes never fall in one cycle. Address and data are zero
+  // outside the array phases, because the banks OR the commands of their
+  // owners.
   logic [CB_COUNT-1:0] cmd_read;
   logic [CB_COUNT-1:0] cmd_write;
   logic [7:0]          cmd_addr;
-  logic [63:0]         write_even;
-  logic [63:0]         write_odd;
-
-  logic [CB_COUNT-1:0] next_read;
+  logic [63:0]         cmd_wdata;
   logic [CB_COUNT-1:0] next_write;
   logic [7:0]          next_addr;
-  logic [63:0]         low_pair;
-  logic [63:0]         high_pair;
-  logic [2:0]          front_bank;
-  logic [2:0]          write_bank;
-  logic [2:0]          previous_pair;
-  logic [4:0]          previous_block;
-  logic                previous_pass;
+  logic [63:0]         next_wdata;
+  logic                tap_write;
+  logic [1:0]          tap_word;
 
-  assign low_pair       = {lane_res[1].sum, lane_res[0].sum};
-  assign high_pair      = {lane_res[3].sum, lane_res[2].sum};
-  assign front_bank     = {front.point, front.count[6]};
-  assign write_bank     = {previous_point, previous_count[6]};
-  assign previous_pair  = previous_count[5:3];
-  assign previous_block = previous_count[5:1];
-  assign previous_pass  = previous_count[0];
+  assign tap_write = tap_run & tap_count[0];
+  assign tap_word  = tap_count[3:2];
 
   always_comb begin
-    next_read  = '0;
     next_write = '0;
-    next_addr  = 8'd0;
+    next_addr  = read_addr[1];
+    next_wdata = 64'd0;
+    if (chain_valid[0]) begin
+      next_write = chain_bank;
+      next_addr  = chain_addr;
+      next_wdata = chain[0];
+    end else if (tap_write) begin
+      next_write = tap_bank;
+      next_addr  = {tap_count[1], tap_vector, tap_word};
+      next_wdata = {taps[2*tap_word+1], taps[2*tap_word]};
+    end
+  end
 
-    if (in_rotation) begin
-      // Scratch of t: read for the vertical beams, write the new values
-      if (back.run && previous_valid && step == 5'd4) begin
-        next_read = 8'b0000_1111;
-      end
-      if (back_work && step == 5'd10) begin
-        next_write = 8'b0000_0011;
-      end
-      if (back_work && step == 5'd14) begin
-        next_write = 8'b0000_1100;
-      end
-    end else if (in_projection) begin
-      // Outputs of the pass before, pol 0 from lanes 0 and 1, pol 1 from 2 and 3
-      if (back.run && previous_valid && step == 5'd6) begin
-        next_write[2*previous_point]   = 1'b1;
-        next_write[2*previous_point+1] = 1'b1;
-        next_addr                      = {previous_pair[2], previous_count[2:0], previous_count[7:6], previous_pair[1:0]};
-      end
-    end else if (in_dft) begin
-      // Reads on even steps of the front walker, writes on odd steps of the
-      // back walker. A pass writes its four taps into both halves only after
-      // the next pass has read the words that they replace.
-      if (front_work && !front.step[0]) begin
-        next_read[front_bank] = 1'b1;
-        next_addr             = {front.step[1], front.count[5:1], front.step[3:2]};
-      end
-      if (back.run && previous_valid && step[0] && step >= 5'd5 && step <= 5'd11) begin
-        next_write[write_bank] = 1'b1;
-        next_addr              = {step[1], previous_block, previous_pass, step[3]};
-      end
+  // One access a bank a cycle
+  always_ff @(posedge clk) begin
+    if (rst_core_n) begin
+      assert (!((|read_bank[1]) && (|next_write)));
+      assert (!(chain_valid[0] && tap_write));
     end
   end
 
@@ -694,64 +797,13 @@ module sequencer
     if (!rst_core_n) begin
       cmd_read  <= '0;
       cmd_write <= '0;
+      cmd_addr  <= 8'd0;
+      cmd_wdata <= 64'd0;
     end else begin
-      cmd_read  <= next_read;
+      cmd_read  <= read_bank[1];
       cmd_write <= next_write;
-    end
-  end
-
-  // Result pairs for the write data registers, decoded from the decode
-  // walker one cycle early. The even register takes the low pair and the
-  // odd one the high pair, except in the DFT, where both take the low pair
-  // on steps 5 and 7 and the high pair on steps 9 and 11.
-  logic take;
-  logic take_dft_high;
-  logic even_from_low;
-  logic even_from_high;
-  logic odd_from_low;
-  logic odd_from_high;
-  logic write_hold;
-
-  always_comb begin
-    take          = 1'b0;
-    take_dft_high = 1'b0;
-    if (in_rotation) begin
-      take = decode_work & ((decode.step == 5'd10) | (decode.step == 5'd14));
-    end else if (in_projection) begin
-      take = decode.run & previous_ready & (decode.step == 5'd6);
-    end else if (in_dft) begin
-      take          = decode.run & previous_ready & decode.step[0] & (decode.step >= 5'd5) & (decode.step <= 5'd11);
-      take_dft_high = decode.step[3];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      even_from_low  <= 1'b0;
-      even_from_high <= 1'b0;
-      odd_from_low   <= 1'b0;
-      odd_from_high  <= 1'b0;
-    end else begin
-      even_from_low  <= take & ~take_dft_high;
-      even_from_high <= take & take_dft_high;
-      odd_from_low   <= take & in_dft & ~take_dft_high;
-      odd_from_high  <= take & ~(in_dft & ~take_dft_high);
-    end
-  end
-
-  assign write_hold = array_phase & ~(even_from_low | even_from_high);
-
-  // Address and data are zero outside the array phases, because the banks
-  // OR the commands of their owners
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      cmd_addr   <= 8'd0;
-      write_even <= 64'd0;
-      write_odd  <= 64'd0;
-    end else begin
-      cmd_addr   <= next_addr;
-      write_even <= ({64{even_from_low}} & low_pair) | ({64{even_from_high}} & high_pair) | ({64{write_hold}} & write_even);
-      write_odd  <= ({64{odd_from_low}} & low_pair) | ({64{odd_from_high}} & high_pair) | ({64{write_hold}} & write_odd);
+      cmd_addr  <= next_addr;
+      cmd_wdata <= next_wdata;
     end
   end
 
@@ -759,7 +811,7 @@ module sequencer
     assign seq_cmd[bank].read  = cmd_read[bank];
     assign seq_cmd[bank].write = cmd_write[bank];
     assign seq_cmd[bank].addr  = cmd_addr;
-    assign seq_cmd[bank].wdata = (bank % 2 == 0) ? write_even : write_odd;
+    assign seq_cmd[bank].wdata = cmd_wdata;
   end
 
 endmodule

@@ -24,7 +24,7 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -DCATBOAT_PMI_LANES="$lanes" --Mdir "$out/obj" --cc --main --exe \
   --prefix Vbench --top-module catboat_pmi_tb -o bench \
-  --x-initial unique --x-assign unique -Itb -Irtl \
+  --assert --x-initial unique --x-assign unique -Itb -Irtl \
   tb/models/*.sv "${rtl_files[@]}" "${bench_files[@]}" > "$out/build.log" 2>&1
 make -s -C "$out/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$out/build.log" 2>&1
 
