@@ -8,8 +8,10 @@
 BACKEND_THREADS ?= 8
 BACKEND_ROAD     = openroad -no_init -exit -threads $(BACKEND_THREADS)
 
-# Clock nets route on M5 to M7: their long horizontal runs then take M6,
-# which has 40% less resistance than M4.
+# The clock tree above its leaf nets routes on M5 to M7, so that its long
+# horizontal runs take M6, which has 35% less resistance than M4. The global
+# route stage fails where more than 5% of the tree's run lies elsewhere.
+# Leaf nets route as signals.
 export CLOCK_ROUTING_LAYERS = M5-M7
 
 export CTS_DB        = $(BUILD_DIR)/cts.odb

@@ -6,19 +6,14 @@ source flow/libraries.tcl
 source $platform_dir/liberty_suppressions.tcl
 
 # ----------------------------------------------------------------------------
-# Corners, database and constraints
+# Slow corner, database and constraints
 # ----------------------------------------------------------------------------
-# SLVT joins here, for timing repair only.
+# SLVT joins here, for timing repair only. The fast corner is judged in a
+# session of its own, since with both corners loaded the report clock takes
+# the slow corner's latency up to its gate at the fast corner too.
 set repair_libs [concat $slow_libs [string map {_LVT_ _SLVT_} [lsearch -all -inline $slow_libs *_LVT_*]]]
-set corner_libs [dict create \
-  slow [concat $repair_libs $macro_libs] \
-  fast [concat [string map {_SS_ _FF_} $repair_libs] $macro_libs]]
-
-define_corners {*}[dict keys $corner_libs]
-dict for {corner libs} $corner_libs {
-  foreach lib $libs {
-    read_liberty -corner $corner $lib
-  }
+foreach lib [concat $repair_libs $macro_libs] {
+  read_liberty $lib
 }
 
 read_db $::env(PLACED_DB)
@@ -42,8 +37,9 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 # Clock wires, buffers and measures
 # ----------------------------------------------------------------------------
-# The platform's clock wire is 51 ohm/um; the tree is routed on M5 to M7,
-# at 19 ohm/um and less.
+# The platform's clock wire is 51 ohm/um. The tree above the leaf buffers
+# and gates is routed on M5 to M7, at 19 ohm/um and less. The leaf nets
+# take M2 and M3 like signals, but are short.
 set_wire_rc -clock -layer M5
 
 # Every cell of the tree is SLVT. In LVT the routed tree of run route5 had
@@ -600,3 +596,12 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/cts_hold.txt
 
 write_db $::env(CTS_DB)
+
+# ----------------------------------------------------------------------------
+# Hold at the fast corner
+# ----------------------------------------------------------------------------
+set ::env(HOLD_STAGE)  cts
+set ::env(HOLD_INPUT)  $::env(CTS_DB)
+set ::env(HOLD_OUTPUT) $::env(CTS_DB)
+exec openroad -no_init -exit -threads [ord::thread_count] \
+  -log $::env(BUILD_DIR)/logs/cts_hold.log flow/hold.tcl >@ stdout 2>@ stderr

@@ -5,28 +5,36 @@
 source flow/libraries.tcl
 source $platform_dir/liberty_suppressions.tcl
 
+set reports $::env(REPORT_DIR)
+set logs    $::env(BUILD_DIR)/logs
+
 # ----------------------------------------------------------------------------
-# Corners and routed database
+# Hold at the fast corner
+# ----------------------------------------------------------------------------
+# Hold buffers go in first, in a session of the fast corner alone (see
+# cts.tcl), so that the setup repair below judges the database that will be
+# routed. No design is loaded here until that session has ended.
+set hold_db $::env(BUILD_DIR)/eco_hold.odb
+set ::env(HOLD_STAGE)  eco
+set ::env(HOLD_INPUT)  $::env(ROUTE_DB)
+set ::env(HOLD_OUTPUT) $hold_db
+exec openroad -no_init -exit -threads [ord::thread_count] \
+  -log $logs/eco_hold.log flow/hold.tcl >@ stdout 2>@ stderr
+
+# ----------------------------------------------------------------------------
+# Slow corner and database
 # ----------------------------------------------------------------------------
 set repair_libs [concat $slow_libs [string map {_LVT_ _SLVT_} [lsearch -all -inline $slow_libs *_LVT_*]]]
-set corner_libs [dict create \
-  slow [concat $repair_libs $macro_libs] \
-  fast [concat [string map {_SS_ _FF_} $repair_libs] $macro_libs]]
-
-define_corners {*}[dict keys $corner_libs]
-dict for {corner libs} $corner_libs {
-  foreach lib $libs {
-    read_liberty -corner $corner $lib
-  }
+foreach lib [concat $repair_libs $macro_libs] {
+  read_liberty $lib
 }
 
-read_db $::env(ROUTE_DB)
+read_db $hold_db
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYERS)
 
-set block   [ord::get_db_block]
-set reports $::env(REPORT_DIR)
+set block [ord::get_db_block]
 
 set dont_use {}
 foreach pattern $dont_use_cells {
@@ -34,13 +42,8 @@ foreach pattern $dont_use_cells {
 }
 set_dont_use $dont_use
 
-# ----------------------------------------------------------------------------
-# Extracted parasitics
-# ----------------------------------------------------------------------------
 # The kit has one set of extraction rules for every corner.
-foreach corner [dict keys $corner_libs] {
-  read_spef -corner $corner $::env(ROUTE_SPEF)
-}
+read_spef $::env(ROUTE_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -49,6 +52,20 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1     > $reports/eco_slack_before.txt
 report_worst_slack -min -digits 1    >> $reports/eco_slack_before.txt
 report_tns -digits 1                 >> $reports/eco_slack_before.txt
+
+# Slack of the routed database, which the ECO must keep
+proc report_figure {file kind} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp "worst slack $kind (\[-0-9.\]+)" $text -> value]} {
+    error "$file gives no worst slack $kind"
+  }
+  return $value
+}
+set routed_setup     [report_figure $reports/route_slack.txt max]
+set routed_hold      [report_figure $reports/route_slack.txt min]
+set routed_fast_hold [report_figure $reports/eco_hold_fast_before.txt min]
 
 # ----------------------------------------------------------------------------
 # Repair with every existing cell held in place
@@ -64,11 +81,13 @@ global_route -start_incremental
 
 # Extracted wires are slower than the estimates that the earlier stages
 # repaired against, and run route5 had 169 pins over the Liberty slew limit.
+# The margins are those of global route, so that the ECO ends with the
+# margin that the earlier stages aimed at.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 set hold_cells [get_lib_cells */HB*xp67*]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 0 -max_buffer_percent 2
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 set_dont_use $hold_cells
 
 # A resized cell is wider, so it stays free to move off its neighbours.
@@ -86,13 +105,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# ----------------------------------------------------------------------------
-# Detailed route again
-# ----------------------------------------------------------------------------
-# Every signal net is routed again along its guides. In run pass7 an
-# incremental route of the changed nets, and of every net within 5 um of a
-# changed cell, stopped twice at a scan enable pin without an access point
-# (DRT-1231).
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -105,6 +117,52 @@ puts "ECO: $changed cells new, resized or moved"
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+# ----------------------------------------------------------------------------
+# Margin kept
+# ----------------------------------------------------------------------------
+# The slow corner is judged here and the fast corner's hold in a session of
+# its own on the repaired database. Either fails the ECO, before its long
+# route, where the worst slack ends below the routed database's.
+report_worst_slack -max -digits 1     > $reports/eco_slack.txt
+report_worst_slack -min -digits 1    >> $reports/eco_slack.txt
+report_tns -digits 1                 >> $reports/eco_slack.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/eco_setup.txt
+
+set failures {}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup < $routed_setup} {
+  lappend failures [format "setup slack %.1f ps, routed %.1f ps" $setup $routed_setup]
+}
+if {$hold < $routed_hold} {
+  lappend failures [format "slow hold slack %.1f ps, routed %.1f ps" $hold $routed_hold]
+}
+
+set repaired_db $::env(BUILD_DIR)/eco_repaired.odb
+write_db $repaired_db
+set ::env(HOLD_STAGE)  eco_check
+set ::env(HOLD_INPUT)  $repaired_db
+set ::env(HOLD_LIMIT)  $routed_fast_hold
+if {[catch {exec openroad -no_init -exit -threads [ord::thread_count] \
+    -log $logs/eco_check.log flow/hold.tcl >@ stdout 2>@ stderr}]} {
+  lappend failures "fast hold slack below the routed database's (eco_check.log)"
+}
+
+foreach failure $failures {
+  puts "ECO FAILED: $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route again
+# ----------------------------------------------------------------------------
+# Every signal net is routed again along its guides. In run pass7 an
+# incremental route of the changed nets, and of every net within 5 um of a
+# changed cell, stopped twice at a scan enable pin without an access point
+# (DRT-1231).
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

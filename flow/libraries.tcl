@@ -60,3 +60,54 @@ set dont_use_cells {
   DLL*
   DFFASR*
 }
+
+# ----------------------------------------------------------------------------
+# Global route capacity
+# ----------------------------------------------------------------------------
+# M2 and M3 carry the cells' pin access, so they are reserved most.
+set layer_adjustments {
+  M2 0.50
+  M3 0.35
+  M4 0.20
+  M5 0.20
+  M6 0.15
+  M7 0.15
+}
+
+# ----------------------------------------------------------------------------
+# Parasitic estimate at global route
+# ----------------------------------------------------------------------------
+# The platform's layer values are a correlation to other designs. These are
+# fitted to this block's extracted nets, which read M2 and M3 a third and a
+# tenth less resistive, and M5 to M7 8 to 31% more capacitive. Units are
+# kohm and fF per um.
+set estimate_layer_rc {
+  M2  3.07e-02  1.54e-01
+  M3  3.20e-02  1.45e-01
+  M4  1.82e-02  1.94e-01
+  M5  1.91e-02  1.92e-01
+  M6  1.19e-02  1.90e-01
+  M7  1.27e-02  1.93e-01
+}
+
+# A routed net has about 1.9 times the V1 to V3 cuts and 1.4 times the upper
+# cuts of its global route, from pin access and layer changes. The estimate
+# counts only the global route's cuts, so each carries the resistance of that
+# many (the kit's 17.2, 11.8 and 8.2 ohm a cut).
+set estimate_via_resistance {
+  V1  3.27e-02
+  V2  3.27e-02
+  V3  3.27e-02
+  V4  1.65e-02
+  V5  1.65e-02
+  V6  1.11e-02
+}
+
+proc set_estimate_rc {} {
+  foreach {layer resistance capacitance} $::estimate_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  foreach {cut resistance} $::estimate_via_resistance {
+    set_layer_rc -via $cut -resistance $resistance
+  }
+}

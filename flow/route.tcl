@@ -6,18 +6,12 @@ source flow/libraries.tcl
 source $platform_dir/liberty_suppressions.tcl
 
 # ----------------------------------------------------------------------------
-# Corners, database and constraints
+# Slow corner, database and constraints
 # ----------------------------------------------------------------------------
+# The fast corner has a session of its own (see cts.tcl).
 set repair_libs [concat $slow_libs [string map {_LVT_ _SLVT_} [lsearch -all -inline $slow_libs *_LVT_*]]]
-set corner_libs [dict create \
-  slow [concat $repair_libs $macro_libs] \
-  fast [concat [string map {_SS_ _FF_} $repair_libs] $macro_libs]]
-
-define_corners {*}[dict keys $corner_libs]
-dict for {corner libs} $corner_libs {
-  foreach lib $libs {
-    read_liberty -corner $corner $lib
-  }
+foreach lib [concat $repair_libs $macro_libs] {
+  read_liberty $lib
 }
 
 set step $::env(ROUTE_STEP)
@@ -31,6 +25,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+set_estimate_rc
 
 set dont_use {}
 foreach pattern $dont_use_cells {
@@ -49,15 +44,6 @@ set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set clock_layers  $::env(CLOCK_ROUTING_LAYERS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# M2 and M3 carry the cells' pin access, so they are reserved most.
-set layer_adjustments {
-  M2 0.50
-  M3 0.35
-  M4 0.20
-  M5 0.20
-  M6 0.15
-  M7 0.15
-}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -87,6 +73,65 @@ if {$step eq "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
 
+  # --------------------------------------------------------------------------
+  # Clock tree layers
+  # --------------------------------------------------------------------------
+  # The router keeps the tree's nets on the clock layers only while those
+  # have room. In run pass7 the grid's via landings crowded M6, and 0.9 mm of
+  # the tree's 9.5 mm went to M4 instead, which made its insertion 30 ps
+  # longer than in pass8. The tree is every clock net that drives no register
+  # or SRAM. Leaf nets take the signal layers, as the router treats them as
+  # signals. A guide's run is its length past one gcell, so pin stacks count
+  # nothing.
+  set clock_spill_limit 5.0
+  set tech [ord::get_db_tech]
+  lassign [split $clock_layers -] clock_bottom clock_top
+  set lowest  [[$tech findLayer $clock_bottom] getRoutingLevel]
+  set highest [[$tech findLayer $clock_top] getRoutingLevel]
+  set runs [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm getIoType] eq "INPUT" && ([$master isBlock] || \
+          ([$master isSequential] && ![string match ICG* [$master getName]]))} {
+        set leaf 1
+      }
+    }
+    set kind [expr {$leaf ? "leaf" : "tree"}]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set run [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+      dict incr runs [list $kind [[$guide getLayer] getName]] $run
+    }
+  }
+  set handle [open $reports/groute_clock_layers.txt w]
+  puts $handle [format "%-5s %-5s %10s" nets layer "run um"]
+  set inside  0
+  set outside 0
+  foreach key [lsort [dict keys $runs]] {
+    lassign $key kind layer
+    set run [dict get $runs $key]
+    puts $handle [format "%-5s %-5s %10.1f" $kind $layer [ord::dbu_to_microns $run]]
+    if {$kind eq "tree"} {
+      set level [[$tech findLayer $layer] getRoutingLevel]
+      if {$level >= $lowest && $level <= $highest} {
+        incr inside $run
+      } else {
+        incr outside $run
+      }
+    }
+  }
+  set spill [expr {100.0 * $outside / max(1, $inside + $outside)}]
+  puts $handle [format "tree outside %s: %.1f%% of its run, limit %.1f%%" $clock_layers $spill $clock_spill_limit]
+  close $handle
+  if {$spill > $clock_spill_limit} {
+    error [format "clock tree: %.1f%% of its run lies outside %s" $spill $clock_layers]
+  }
+
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1     > $reports/groute_slack.txt
   report_worst_slack -min -digits 1    >> $reports/groute_slack.txt
@@ -97,6 +142,14 @@ if {$step eq "global"} {
     -digits 1 > $reports/groute_hold.txt
 
   write_db $::env(GROUTE_DB)
+  set ::env(GROUTE_SEGMENTS) $::env(BUILD_DIR)/groute_segments.txt
+  write_global_route_segments $::env(GROUTE_SEGMENTS)
+
+  set ::env(HOLD_STAGE)  groute
+  set ::env(HOLD_INPUT)  $::env(GROUTE_DB)
+  set ::env(HOLD_OUTPUT) $::env(GROUTE_DB)
+  exec openroad -no_init -exit -threads [ord::thread_count] \
+    -log $::env(BUILD_DIR)/logs/groute_hold.log flow/hold.tcl >@ stdout 2>@ stderr
   exit
 }
 
@@ -147,3 +200,13 @@ foreach {layer ohms} $cut_resistance {
 define_process_corner -ext_model_index 0 routed
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(ROUTE_SPEF)
+
+# ----------------------------------------------------------------------------
+# Routed timing at the slow corner
+# ----------------------------------------------------------------------------
+read_spef $::env(ROUTE_SPEF)
+report_worst_slack -max -digits 1     > $reports/route_slack.txt
+report_worst_slack -min -digits 1    >> $reports/route_slack.txt
+report_tns -digits 1                 >> $reports/route_slack.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/route_setup.txt
