@@ -362,32 +362,91 @@ write, and the running maximum compares and selects in one cycle.
 8. Floorplan
 ============
 
+8.1 Size
+--------
+
+Lane count moves size most, so the design was synthesized at three, four and
+five lanes with the same script (run syn-lanes, ``make synth SYNTH_LANES=N``).
+The results are given in the following table. Areas are those of the standard
+cells, without the macros.
+
+=====  ==========  ==========  ===========  ======================
+Lanes  Cells       Area um2    Flip-flops   Workload cycles
+=====  ==========  ==========  ===========  ======================
+3      83,235      11,995      17,658       44,315 (limit 50,666)
+4      97,448      13,976      19,937       31,067 (limit 38,000)
+5      112,322     16,002      22,055       30,063 (limit 38,000)
+=====  ==========  ==========  ===========  ======================
+
+Three lanes is the count nearest the planned size of about 50,000 cells, and
+``LANES`` is set to 3. The measured size at three lanes is 83,235 cells, not
+50,000. The schedule that spreads every phase over any lane count costs
+registers of its own, so the design at four lanes is 22,500 cells larger than
+the earlier four-lane design, whose schedule was written for four lanes only
+(74,904 cells and 10,817 um2 in the same count).
+
+The units at three lanes are given in the following table, from a synthesis
+that keeps them apart (``SYNTH_UNITS=1``, counted by ``unit_cells.py``).
+Optimization across units is lost there, so its sum is 7% above the flat
+count.
+
+==================  ==========  ==========
+Unit                Cells       Area um2
+==================  ==========  ==========
+``pursuit``         23,386      3,651
+``mac_lane`` x 3    22,416      3,074
+``combiner``        14,354      1,884
+``rotation_search`` 6,673       835
+``sequencer``       5,792       741
+``quantizer``       5,731       750
+``coef_bank`` x 8   4,720       624
+``estimate_buffer`` 1,901       313
+``packer``          1,326       165
+``ingest``          977         132
+``report_if``       616         71
+``energy_buffer``   608         80
+other               339         34
+Sum                 88,839      12,355
+==================  ==========  ==========
+
+8.2 Outline
+-----------
+
 The block is a 5:1 strip between the demodulator (north) and the LDPC
-decoder (south). The core is sized for 53% utilization counting the macros,
-as derived in the following table from the first synthesis.
+decoder (south). The core is sized at RTL freeze for 53% utilization
+counting the macros, as derived in the following table.
 
 =========================================  ===========
 Item                                       um2
 =========================================  ===========
-Standard cells at synthesis                9,794
-Scan flip-flops, 13,286 x 0.0729           969
-Tree and repair, 15%                       1,614
-Taps                                       160
+Standard cells at synthesis, three lanes   11,995
 Macros (LEF outlines)                      11,938
-Sum                                        24,475
-Core at 53% (480.5 x 96.1 um at 5:1)       46,180
+Sum                                        23,933
+Core at 53% (475.2 x 95.0 um at 5:1)       45,156
 =========================================  ===========
 
-Snapped to rows and sites, the core is 480.49 x 95.85 um and the die
-482.65 x 98.01 um. The macros stand in one row against the south edge in nine
-face-to-face pairs, each pair's pins facing its shared channel: mirrored (MY)
-on the west of the channel and unmirrored (R0) on the east. From west to east
-the pairs are EB0/EB1 to EB6/EB7, CB0/CB1 to CB6/CB7 and ES0/ES1, with 14 um
-channels. The 70 um east of the macro row and the band above it, from
-y = 44.18 um, hold the logic. The estimate ports are on the west edge and
-the report ports on the east edge within the logic band, on M4 and M6.
-``clk`` is at the middle of the north edge with the resets beside it, and the
-scan ports are on the north edge over their chains.
+The first outline, at four lanes, also counted scan flip-flops and 15% for
+the tree and repair before taking 53%. The same count at three lanes gives a
+core of 51,600 um2, larger than the four-lane outline, so the utilization is
+now taken as the flow takes it, from the synthesized cells and the macros.
+Scan, the tree, repair and taps add about 3,500 um2 after synthesis, which
+brings the placed core to about 61%, and about half of the core outside the
+macros and their halos.
+
+Snapped to rows and sites, the core is 475.15 x 94.77 um and the die
+477.31 x 96.93 um (46,265 um2). The macros stand in one row against the
+south edge in nine face-to-face pairs, each pair's pins facing its shared
+channel: mirrored (MY) on the west of the channel and unmirrored (R0) on the
+east. From west to east the pairs are EB0/EB1 to EB6/EB7, CB0/CB1 to
+CB6/CB7 and ES0/ES1, with 14 um channels. The 65 um east of the macro row
+and the band above it, from y = 44.18 um, hold the logic. The estimate ports
+are on the west edge and the report ports on the east edge within the logic
+band, on M4 and M6. ``clk`` is at the middle of the north edge with the
+resets beside it, and the scan ports are on the north edge over their
+chains.
+
+8.3 Power Grid
+--------------
 
 The power grid has M1 and M2 rails, M5 and M6 straps (M5 over each macro to
 its M4 supply pins), M7 straps and a main mesh on M8 and M9. The M9 straps

@@ -121,8 +121,10 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # Margin kept
 # ----------------------------------------------------------------------------
 # The slow corner is judged here and the fast corner's hold in a session of
-# its own on the repaired database. Either fails the ECO, before its long
-# route, where the worst slack ends below the routed database's.
+# its own on the repaired database. A worst slack below the routed
+# database's is written to eco_margin.txt as a failure, which the stage
+# table and make signoff report. The route goes on, so that the rest of the
+# sign-off still runs on the database.
 report_worst_slack -max -digits 1     > $reports/eco_slack.txt
 report_worst_slack -min -digits 1    >> $reports/eco_slack.txt
 report_tns -digits 1                 >> $reports/eco_slack.txt
@@ -149,12 +151,15 @@ if {[catch {exec openroad -no_init -exit -threads [ord::thread_count] \
   lappend failures "fast hold slack below the routed database's (eco_check.log)"
 }
 
+set handle [open $reports/eco_margin.txt w]
 foreach failure $failures {
-  puts "ECO FAILED: $failure"
+  puts "ECO margin FAILED: $failure"
+  puts $handle "FAIL $failure"
 }
-if {[llength $failures]} {
-  exit 1
+if {![llength $failures]} {
+  puts $handle "PASS worst slacks kept"
 }
+close $handle
 
 # ----------------------------------------------------------------------------
 # Detailed route again

@@ -127,10 +127,15 @@ if {$step eq "global"} {
   }
   set spill [expr {100.0 * $outside / max(1, $inside + $outside)}]
   puts $handle [format "tree outside %s: %.1f%% of its run, limit %.1f%%" $clock_layers $spill $clock_spill_limit]
-  close $handle
+  # A spill is recorded, not fatal, so that the run goes on to sign-off;
+  # make signoff fails on the FAIL line.
   if {$spill > $clock_spill_limit} {
-    error [format "clock tree: %.1f%% of its run lies outside %s" $spill $clock_layers]
+    puts $handle "FAIL clock tree run outside its layers"
+    puts [format "clock tree: %.1f%% of its run lies outside %s" $spill $clock_layers]
+  } else {
+    puts $handle "PASS clock tree run within its layers"
   }
+  close $handle
 
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1     > $reports/groute_slack.txt
