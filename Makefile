@@ -4,7 +4,7 @@
 
 DESIGN    = catboat_pmi
 BUILD_DIR ?= build/$(DESIGN)
-THREADS   ?= 4
+THREADS   ?= 8
 PYTHON    ?= python3
 OPENROAD  = openroad -no_init -exit -threads $(THREADS)
 
@@ -54,7 +54,7 @@ export PLACED_DEF    = $(BUILD_DIR)/placed.def
 
 KIT_SCRIPTS = flow/libraries.tcl
 
-.PHONY: synth floorplan scan global place ci ci-flow checks picture clean
+.PHONY: synth floorplan scan global place ci ci-flow checks feed-points picture clean FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(GRID_DB)
@@ -63,32 +63,79 @@ global:    $(GLOBAL_DB)
 place:     $(PLACED_DB)
 
 # ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stage's stamp holds the hashes of its scripts and files, the values of
+# the environment variables that those scripts read, the thread count, the
+# tool versions and the previous stage's stamp. The stamp is rewritten only
+# where that content changed, and the stage's outputs depend on the stamp
+# alone. Earlier outputs are order-only prerequisites.
+STAMP_DIR = $(BUILD_DIR)/stamps
+STAMP     = $(PYTHON) scripts/stamp.py --build $(BUILD_DIR)
+STAGE     = $(STAMP) run
+
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+YOSYS_VERSION    := $(shell yosys -V 2>/dev/null)
+KLAYOUT_VERSION  := $(shell klayout -v 2>/dev/null)
+
+# $(call stamp,STAGE,PREVIOUS,INPUTS,SETTINGS,OUTPUTS)
+define stamp
+$(STAMP_DIR)/$(1): $(if $(2),$(STAMP_DIR)/$(2)) FORCE
+	@$$(STAMP) update $(1) $(if $(2),--after $(2)) $(foreach file,$(3),--input $(file)) \
+	  $(foreach name,$(4),--setting '$(name)=$$($(name))') $(foreach file,$(5),--output $(file))
+endef
+
+FRONT_TOOLS = OPENROAD_VERSION THREADS
+
+$(eval $(call stamp,synth,,flow/synth.tcl $(KIT_SCRIPTS) $(RTL_FILES),YOSYS_VERSION,$(SYNTH_NETLIST)))
+$(eval $(call stamp,floorplan,synth,flow/floorplan.tcl $(KIT_SCRIPTS),$(FRONT_TOOLS),$(FLOORPLAN_DB)))
+$(eval $(call stamp,pins,floorplan,flow/pins.tcl $(KIT_SCRIPTS),$(FRONT_TOOLS),$(PINS_DB)))
+$(eval $(call stamp,grid,pins,flow/power_grid.tcl $(KIT_SCRIPTS),$(FRONT_TOOLS),$(GRID_DB)))
+$(eval $(call stamp,scan,grid,flow/scan_replace.tcl,$(FRONT_TOOLS),$(SCAN_DB)))
+$(eval $(call stamp,global,scan,flow/global_place.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(FRONT_TOOLS),$(GLOBAL_DB) $(SCAN_CHAINS)))
+$(eval $(call stamp,place,global,flow/detail_place.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(FRONT_TOOLS),$(PLACED_DB) $(PLACED_DEF)))
+
+FORCE:
+
+# ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+# Every stage adds its time to $(LOG_DIR)/stage_times.log.
 $(LOG_DIR):
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
 
-$(SYNTH_NETLIST): flow/synth.tcl $(KIT_SCRIPTS) design.json $(RTL_FILES) | $(LOG_DIR)
-	yosys -q -l $(LOG_DIR)/synth.log -c flow/synth.tcl
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth | $(LOG_DIR)
+	$(STAGE) synth yosys -q -l $(LOG_DIR)/synth.log -c flow/synth.tcl
 	@grep -E "[0-9] cells$$|Chip area" $(REPORT_DIR)/synth_stat.txt
 
-$(FLOORPLAN_DB): flow/floorplan.tcl $(KIT_SCRIPTS) $(SYNTH_NETLIST) | $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/floorplan.log flow/floorplan.tcl
+$(FLOORPLAN_DB): $(STAMP_DIR)/floorplan | $(SYNTH_NETLIST) $(LOG_DIR)
+	$(STAGE) floorplan $(OPENROAD) -log $(LOG_DIR)/floorplan.log flow/floorplan.tcl
 
-$(PINS_DB): flow/pins.tcl $(FLOORPLAN_DB) | $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/pins.log flow/pins.tcl
+$(PINS_DB): $(STAMP_DIR)/pins | $(FLOORPLAN_DB) $(LOG_DIR)
+	$(STAGE) pins $(OPENROAD) -log $(LOG_DIR)/pins.log flow/pins.tcl
 
-$(GRID_DB): flow/power_grid.tcl $(PINS_DB) | $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/power_grid.log flow/power_grid.tcl
+$(GRID_DB): $(STAMP_DIR)/grid | $(PINS_DB) $(LOG_DIR)
+	$(STAGE) grid $(OPENROAD) -log $(LOG_DIR)/power_grid.log flow/power_grid.tcl
 
-$(SCAN_DB): flow/scan_replace.tcl $(GRID_DB) | $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/scan_replace.log flow/scan_replace.tcl
+$(SCAN_DB): $(STAMP_DIR)/scan | $(GRID_DB) $(LOG_DIR)
+	$(STAGE) scan $(OPENROAD) -log $(LOG_DIR)/scan_replace.log flow/scan_replace.tcl
 
-$(GLOBAL_DB) $(SCAN_CHAINS) &: flow/global_place.tcl $(FLOW_SDC) $(SCAN_DB) | $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/global_place.log flow/global_place.tcl
+$(GLOBAL_DB) $(SCAN_CHAINS) &: $(STAMP_DIR)/global | $(SCAN_DB) $(LOG_DIR)
+	$(STAGE) global $(OPENROAD) -log $(LOG_DIR)/global_place.log flow/global_place.tcl
 
-$(PLACED_DB): flow/detail_place.tcl $(FLOW_SDC) $(GLOBAL_DB) | $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/detail_place.log flow/detail_place.tcl
+$(PLACED_DB) $(PLACED_DEF) &: $(STAMP_DIR)/place | $(GLOBAL_DB) $(LOG_DIR)
+	$(STAGE) place $(OPENROAD) -log $(LOG_DIR)/detail_place.log flow/detail_place.tcl
+
+# ----------------------------------------------------------------------------
+# Feed points
+# ----------------------------------------------------------------------------
+# Rewrites the [power] sources of the sign-off configuration from the power
+# grid. make signoff checks them against the final layout.
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+feed-points: $(GRID_DB)
+	openroad -python -exit scripts/feed_points.py --write $(GRID_DB) $(SIGNOFF_CONFIG)
 
 # ----------------------------------------------------------------------------
 # Checks through global placement
@@ -110,7 +157,7 @@ checks:
 	  CHECK_DB=$(CHECK_DB) CHECK_SDC=$$sdc $(OPENROAD) -log $(LOG_DIR)/checks_$$(basename $$sdc .sdc).log \
 	    flow/checks.tcl || exit 1; \
 	done
-	signoff run signoff/$(DESIGN).toml --early $(CHECK_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DB) -j $(THREADS) --out $(BUILD_DIR)/signoff_early
 	openroad -python -exit scripts/check_floorplan.py $(CHECK_DB) $(SCAN_CHAINS)
 
 # ----------------------------------------------------------------------------
@@ -118,7 +165,7 @@ checks:
 # ----------------------------------------------------------------------------
 picture: $(BUILD_DIR)/placed.png
 
-$(BUILD_DIR)/placed.png: flow/picture.py $(PLACED_DB)
+$(BUILD_DIR)/placed.png: flow/picture.py $(STAMP_DIR)/place | $(PLACED_DB)
 	$(PYTHON_EXE) flow/picture.py $(PLACED_DEF) $@
 
 clean:
@@ -128,3 +175,12 @@ clean:
 # Clock tree, routing, finishing and views
 # ----------------------------------------------------------------------------
 include flow/backend.mk
+
+# ----------------------------------------------------------------------------
+# Hand-off views and equivalence proofs
+# ----------------------------------------------------------------------------
+# views.mk lists its outputs in VIEW_FILES or adds them to views itself.
+-include flow/views.mk
+-include tests/proofs/proofs.mk
+
+views: $(VIEW_FILES)

@@ -38,51 +38,76 @@ finish: $(FINAL_GDS)
 views:  $(VIEW_LIBS)
 
 # ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+BACK_TOOLS = OPENROAD_VERSION BACKEND_THREADS
+
+$(eval $(call stamp,cts,place,flow/cts.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(CTS_DB)))
+$(eval $(call stamp,groute,cts,flow/route.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(GROUTE_DB)))
+$(eval $(call stamp,route,groute,flow/route.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ROUTE_DB) $(ROUTE_SPEF)))
+$(eval $(call stamp,eco,route,flow/eco.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ECO_DB)))
+$(eval $(call stamp,finish,eco,flow/finish.tcl $(KIT_SCRIPTS),$(BACK_TOOLS) KLAYOUT_VERSION,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,views_$(corner),finish,flow/views.tcl $(KIT_SCRIPTS) $(VIEWS_SDC),$(BACK_TOOLS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef)))
+
+# ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-$(CTS_DB): flow/cts.tcl $(KIT_SCRIPTS) $(FLOW_SDC) $(PLACED_DB)
-	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
-	$(BACKEND_ROAD) -log $(LOG_DIR)/cts.log flow/cts.tcl
+$(CTS_DB): $(STAMP_DIR)/cts | $(PLACED_DB) $(LOG_DIR)
+	$(STAGE) cts $(BACKEND_ROAD) -log $(LOG_DIR)/cts.log flow/cts.tcl
 
-$(GROUTE_DB): flow/route.tcl $(FLOW_SDC) $(CTS_DB)
-	ROUTE_STEP=global $(BACKEND_ROAD) -log $(LOG_DIR)/groute.log flow/route.tcl
+$(GROUTE_DB): $(STAMP_DIR)/groute | $(CTS_DB)
+	$(STAGE) groute env ROUTE_STEP=global $(BACKEND_ROAD) -log $(LOG_DIR)/groute.log flow/route.tcl
 
-$(ROUTE_DB) $(ROUTE_SPEF) &: flow/route.tcl $(GROUTE_DB)
-	ROUTE_STEP=detail $(BACKEND_ROAD) -log $(LOG_DIR)/route.log flow/route.tcl
+$(ROUTE_DB) $(ROUTE_SPEF) &: $(STAMP_DIR)/route | $(GROUTE_DB)
+	$(STAGE) route env ROUTE_STEP=detail $(BACKEND_ROAD) -log $(LOG_DIR)/route.log flow/route.tcl
 
-$(ECO_DB): flow/eco.tcl $(FLOW_SDC) $(ROUTE_DB) $(ROUTE_SPEF)
-	$(BACKEND_ROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
+$(ECO_DB): $(STAMP_DIR)/eco | $(ROUTE_DB) $(ROUTE_SPEF)
+	$(STAGE) eco $(BACKEND_ROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
 
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) &: flow/finish.tcl $(ECO_DB)
-	$(BACKEND_ROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) &: $(STAMP_DIR)/finish | $(ECO_DB)
+	$(STAGE) finish $(BACKEND_ROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: flow/views.tcl $(VIEWS_SDC) $(FINAL_DB)
-	VIEW_CORNER=$* $(BACKEND_ROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
+$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(STAMP_DIR)/views_% | $(FINAL_DB)
+	$(STAGE) views_$* env VIEW_CORNER=$* $(BACKEND_ROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
 
 # ----------------------------------------------------------------------------
 # Own checks on the final layout
 # ----------------------------------------------------------------------------
-# Each fails (exit 1) where its target is missed. All of them run, and the
-# target fails if any did.
+# Each fails (exit 1) where its target is missed.
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --odb $(FINAL_DB) --spef-dir $(VIEW_DIR) \
+  --design $(DESIGN) --corners $(VIEW_CORNERS) --modes $(MODE_SDCS) \
+  --report $(REPORT_DIR)/clock_report.txt
+SLVT_SHARE   = openroad -python -exit scripts/slvt_share.py $(FINAL_DB) $(REPORT_DIR)/slvt_share.txt
+HOLD_BUFFERS = openroad -python -exit scripts/hold_buffers.py $(FINAL_DB) $(REPORT_DIR)/hold_buffers.txt
+SCAN_SHIFT   = $(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+  --work $(BUILD_DIR)/scan_sim --report $(REPORT_DIR)/scan_shift.txt
+RESET_SIM    = $(PYTHON) scripts/reset_sim.py --build $(BUILD_DIR)/reset_sim
+FEED_POINTS  = openroad -python -exit scripts/feed_points.py $(FINAL_DB) $(SIGNOFF_CONFIG)
+
+# All of them run, and the target fails if any did.
 backend-checks: $(FINAL_DB) $(FINAL_NETLIST) $(VIEW_LIBS)
 	status=0; \
-	$(PYTHON) scripts/clock_report.py --odb $(FINAL_DB) --spef-dir $(VIEW_DIR) \
-	  --design $(DESIGN) --corners $(VIEW_CORNERS) --modes $(MODE_SDCS) \
-	  --report $(REPORT_DIR)/clock_report.txt || status=1; \
-	openroad -python -exit scripts/slvt_share.py $(FINAL_DB) $(REPORT_DIR)/slvt_share.txt || status=1; \
-	openroad -python -exit scripts/hold_buffers.py $(FINAL_DB) $(REPORT_DIR)/hold_buffers.txt || status=1; \
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
-	  --work $(BUILD_DIR)/scan_sim --report $(REPORT_DIR)/scan_shift.txt || status=1; \
+	$(CLOCK_REPORT) || status=1; \
+	$(SLVT_SHARE) || status=1; \
+	$(HOLD_BUFFERS) || status=1; \
+	$(SCAN_SHIFT) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Every own check and the sign-off command run even where an earlier one
-# fails, and the target fails if any did.
-signoff: $(FINAL_GDS) $(VIEW_LIBS)
+# From a clean checkout this builds every stage at the pinned THREADS and
+# BACKEND_THREADS. Every own check and the sign-off command then run even
+# where an earlier one fails, each with its time in the stage log, and the
+# target fails if any did.
+signoff: $(FINAL_GDS) views
 	status=0; \
-	$(MAKE) backend-checks || status=1; \
-	$(PYTHON) scripts/reset_sim.py || status=1; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) || status=1; \
+	$(STAMP) time clock-report $(CLOCK_REPORT) || status=1; \
+	$(STAMP) time slvt-share $(SLVT_SHARE) || status=1; \
+	$(STAMP) time hold-buffers $(HOLD_BUFFERS) || status=1; \
+	$(STAMP) time scan-shift $(SCAN_SHIFT) || status=1; \
+	$(STAMP) time reset-sim $(RESET_SIM) || status=1; \
+	$(STAMP) time feed-points $(FEED_POINTS) || status=1; \
+	$(STAMP) time signoff signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(THREADS) \
+	  --out $(BUILD_DIR)/signoff || status=1; \
 	exit $$status

@@ -8,9 +8,9 @@ Run place1: First Full-Size Placement
 
 The first synthesis of the whole RTL gave 69,268 cells and 21,736 um2
 including the macros. The flow placed it on a 475.5 x 95.1 um core with the
-planned macro row. Functional-mode timing of the detailed placement at SS,
-read by a script of the lead's with ``constraints/func.sdc`` and placement
-parasitics, is given in the following table (``func_slack_by_unit.txt``).
+planned macro row. Functional-mode timing of the detailed placement at SS
+was read outside the flow with ``constraints/func.sdc`` and placement
+parasitics, and is given in the following table (``func_slack_by_unit.txt``).
 
 ==================  =========  ==========  ===========
 Unit                Endpoints  Worst (ps)  TNS (ps)
