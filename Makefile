@@ -21,8 +21,8 @@ export CLOCK_PERIOD_PS  = 1017.25
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-export CORE_WIDTH        = 480.5
-export CORE_HEIGHT       = 96.1
+export CORE_WIDTH        = 475.16
+export CORE_HEIGHT       = 95.04
 export CORE_MARGIN       = 1.08
 export CHANNEL_WIDTH     = 14.0
 export CHANNEL_MIN_WIDTH = 12.0
@@ -54,7 +54,7 @@ export PLACED_DEF    = $(BUILD_DIR)/placed.def
 
 KIT_SCRIPTS = flow/libraries.tcl
 
-.PHONY: synth floorplan scan global place ci ci-flow checks feed-points picture clean FORCE
+.PHONY: synth floorplan scan global place ci bench-lanes ci-flow checks feed-points picture clean FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(GRID_DB)
@@ -144,6 +144,16 @@ CHECK_DB ?= $(GLOBAL_DB)
 
 ci:
 	scripts/ci.sh
+
+# The sign-off's bench runs the chosen lane count; the other two run here.
+OTHER_LANES = 4 5
+
+bench-lanes:
+	status=0; \
+	for lanes in $(OTHER_LANES); do \
+	  scripts/bench_lanes.sh $$lanes $(BUILD_DIR)/bench_lanes$$lanes || status=1; \
+	done; \
+	exit $$status
 
 ci-flow: $(GLOBAL_DB)
 	$(MAKE) checks CHECK_DB=$(GLOBAL_DB)

@@ -433,8 +433,8 @@ Scan, the tree, repair and taps add about 3,500 um2 after synthesis, which
 brings the placed core to about 61%, and about half of the core outside the
 macros and their halos.
 
-Snapped to rows and sites, the core is 475.15 x 94.77 um and the die
-477.31 x 96.93 um (46,265 um2). The macros stand in one row against the
+Snapped to rows and sites, the core is 475.15 x 95.04 um and the die
+477.31 x 97.20 um (46,394 um2). The macros stand in one row against the
 south edge in nine face-to-face pairs, each pair's pins facing its shared
 channel: mirrored (MY) on the west of the channel and unmirrored (R0) on the
 east. From west to east the pairs are EB0/EB1 to EB6/EB7, CB0/CB1 to

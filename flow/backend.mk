@@ -44,10 +44,10 @@ views:  $(VIEW_LIBS)
 # ----------------------------------------------------------------------------
 BACK_TOOLS = OPENROAD_VERSION BACKEND_THREADS
 
-$(eval $(call stamp,cts,place,flow/cts.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(CTS_DB)))
-$(eval $(call stamp,groute,cts,flow/route.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(GROUTE_DB)))
+$(eval $(call stamp,cts,place,flow/cts.tcl flow/hold.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(CTS_DB)))
+$(eval $(call stamp,groute,cts,flow/route.tcl flow/hold.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(GROUTE_DB)))
 $(eval $(call stamp,route,groute,flow/route.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ROUTE_DB) $(ROUTE_SPEF)))
-$(eval $(call stamp,eco,route,flow/eco.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ECO_DB)))
+$(eval $(call stamp,eco,route,flow/eco.tcl flow/hold.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ECO_DB)))
 $(eval $(call stamp,finish,eco,flow/finish.tcl $(KIT_SCRIPTS),$(BACK_TOOLS) KLAYOUT_VERSION,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,views_$(corner),finish,flow/views.tcl $(KIT_SCRIPTS) $(VIEWS_SDC),$(BACK_TOOLS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef)))
 
@@ -95,21 +95,34 @@ backend-checks: $(FINAL_DB) $(FINAL_NETLIST) $(VIEW_LIBS)
 	$(SCAN_SHIFT) || status=1; \
 	exit $$status
 
+# Checks that the flow records on its way: the margin table of every stage,
+# the ECO's kept margin and the clock tree's routing layers
+STAGE_MARGINS = $(PYTHON) scripts/stage_margins.py $(BUILD_DIR)
+FLOW_RECORDS  = ! grep -H "^FAIL" $(REPORT_DIR)/eco_margin.txt $(REPORT_DIR)/groute_clock_layers.txt \
+  && grep -q "^PASS" $(REPORT_DIR)/eco_margin.txt && grep -q "^PASS" $(REPORT_DIR)/groute_clock_layers.txt
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # From a clean checkout this builds every stage at the pinned THREADS and
-# BACKEND_THREADS. Every own check and the sign-off command then run even
-# where an earlier one fails, each with its time in the stage log, and the
-# target fails if any did.
+# BACKEND_THREADS. The sign-off command runs beside the own checks, each
+# with its time in the stage log. Every one runs even where another fails,
+# and the target fails if any did. The integration tables are written last,
+# from this run's reports.
 signoff: $(FINAL_GDS) views
 	status=0; \
+	$(STAMP) time signoff signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(THREADS) \
+	  --out $(BUILD_DIR)/signoff > $(LOG_DIR)/signoff.log 2>&1 & signoff_pid=$$!; \
+	$(STAMP) time stage-margins $(STAGE_MARGINS) || status=1; \
+	$(STAMP) time flow-records sh -c '$(FLOW_RECORDS)' || status=1; \
 	$(STAMP) time clock-report $(CLOCK_REPORT) || status=1; \
 	$(STAMP) time slvt-share $(SLVT_SHARE) || status=1; \
 	$(STAMP) time hold-buffers $(HOLD_BUFFERS) || status=1; \
 	$(STAMP) time scan-shift $(SCAN_SHIFT) || status=1; \
 	$(STAMP) time reset-sim $(RESET_SIM) || status=1; \
 	$(STAMP) time feed-points $(FEED_POINTS) || status=1; \
-	$(STAMP) time signoff signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(THREADS) \
-	  --out $(BUILD_DIR)/signoff || status=1; \
+	$(STAMP) time port-table $(MAKE) port-table || status=1; \
+	wait $$signoff_pid || status=1; \
+	tail -n 40 $(LOG_DIR)/signoff.log; \
+	$(STAMP) time handoff-tables $(MAKE) handoff-tables SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
 	exit $$status

@@ -87,10 +87,31 @@ def area(inst):
 core_area = microns(core.dx()) * microns(core.dy())
 cell_area = sum(area(inst) for inst in cells)
 macro_area = sum(area(inst) for inst in macros)
-utilization = 100.0 * (cell_area + macro_area) / core_area
-record("utilization", utilization <= UTILIZATION_MAX,
-       f"{utilization:.1f}% of {core_area:.0f} um2 (cells {cell_area:.0f}, macros {macro_area:.0f}),"
-       f" at most {UTILIZATION_MAX:.0f}%")
+
+# The outline is derived from the synthesized standard cells and the macros
+# at 53%, so the core must hold them at no more than that and at no less than
+# a point under it, at 5:1 within 2%.
+synth_area = 0.0
+stat_path = os.path.join(setting("REPORT_DIR"), "synth_stat.txt")
+with open(stat_path) as handle:
+    for line in handle:
+        fields = line.split()
+        if len(fields) == 3 and "_ASAP7_75t_" in fields[2]:
+            synth_area += float(fields[1])
+if synth_area == 0.0:
+    sys.exit(f"check_floorplan: no standard cell area in {stat_path}")
+utilization = 100.0 * (synth_area + macro_area) / core_area
+record("utilization", UTILIZATION_MAX - 1.0 <= utilization <= UTILIZATION_MAX,
+       f"{utilization:.1f}% of {core_area:.0f} um2 (synthesized cells {synth_area:.0f}, macros {macro_area:.0f}),"
+       f" from {UTILIZATION_MAX - 1.0:.0f} to {UTILIZATION_MAX:.0f}%; placed cells now {cell_area:.0f}")
+
+aspect = core.dx() / core.dy()
+record("aspect", abs(aspect / 5.0 - 1.0) <= 0.02, f"core {aspect:.3f}:1, 5:1 within 2%")
+
+die_area = microns(die.dx()) * microns(die.dy())
+die_goal = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+record("die area", bool(die_goal) and die_area <= die_goal[0],
+       f"{die_area:.0f} um2, at most {die_goal[0] if die_goal else 'no goal'}")
 
 # ----------------------------------------------------------------------------
 # SRAM row

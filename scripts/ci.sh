@@ -34,6 +34,7 @@ signoff_front() {
 
 step vectors        vectors_current
 step signoff_front  signoff_front
+step bench_lanes    make bench-lanes
 step flow           make ci-flow THREADS=8
 
 echo "$passed passed, $failed failed"
