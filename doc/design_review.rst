@@ -177,3 +177,99 @@ README.
      - One rule for the model and the RTL: each term is rounded to a
        multiple of 16 before it is added with saturation (section 3.1).
      - Every bench run compares groups; ``test=saturation``.
+
+3. Lane Schedule Review
+=======================
+
+The move from four lanes to a lane count of 3 to 5 had a review of its own,
+by a reviewer who had only the requirements and the drafts of the lane
+schedule. The reviewer modelled every bank and energy-buffer access of a
+four-point report cycle by cycle at 3, 4 and 5 lanes, and found the six
+cases L1 to L6. Each is listed in the following table with the fix in the
+RTL and the schedule (Catboat-PMI Specification, section 9). The covering
+runs are the ten bench runs at 3, 4 and 5 lanes with assertions on
+(``scripts/bench_lanes.sh``). The RTL asserts one access a bank a cycle in
+the sequencer and in the pursuit, and one ES access a cycle in the rotation
+search. No assertion spans two owners of a bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The draft issued the square of each ``z`` one group after it and
+       added a square-only last group. With ``16 S mod LANES`` not 0 the
+       lanes without an item in the last z group never squared their last
+       ``z``, and the square-only group squared a square. At 3 lanes and
+       ``S = 8`` the power of ``z_125`` was missing from ``T[7]`` and a
+       wrong term was added to ``T[0]``, so the FD bases could be wrong.
+     - high
+     - Each lane squares every ``z`` in the cycle in which it appears,
+       which is the lane's free fifth cycle of its next group, and the
+       square-only group is gone (section 9.3.4).
+     - The bench at 3, 4 and 5 lanes, which compares the FD bases and the
+       coefficients of every report with the model. ``T`` is not visible
+       at the ports, so a wrong tap power is seen only when it changes
+       the choice of the bases.
+   * - L2
+     - The DFT's last writes reach CB(2p+1) up to 22 cycles after its last
+       group ends. With one configured point, or two at 4 or 5 lanes, the
+       first energy group reads that bank, and an energy pass that started
+       16 to 36 cycles after the last DFT group would have met the last
+       write in the same cycle.
+     - high
+     - The sequencer ends a phase 26 cycles after its last operation. The
+       DFT's last write is at the macro 2 cycles before the phase ends, and
+       the first energy read comes 39 cycles after that write, because the
+       energy pass issues its first group at the end of its first frame
+       (section 9.1.4).
+     - The single-point cases of ``test=sizes`` (smallest) and
+       ``test=directed`` at 3, 4 and 5 lanes, in which the first energy
+       group reads the bank of the DFT's last writes. No assertion covers
+       the case, because the sequencer and the pursuit check only their
+       own commands, so a clash would be seen only as a wrong report.
+   * - L3
+     - A member's bank is busy in nearly every cycle of the update, so a
+       group holds at most one member a bank. Once fewer than LANES banks
+       take part, lanes are idle in every group of the pass. At 5 lanes in
+       a round-robin order, pass 5 has 7 groups of 4 and pass 6 has 7
+       groups of 2.
+     - medium
+     - None. It costs frames only, and the report interval stays within
+       its limit. The idle lanes are recorded as a consequence of one
+       member a bank (section 9.2.6).
+     - The pursuit's assertion of one group access a cycle, and
+       ``test=workload`` with ``report_cycles`` against the limit at 3, 4
+       and 5 lanes.
+   * - L4
+     - The draft stated that two points have all their selections after
+       four selections, which is false. After five selections the groups
+       at 5 lanes can still have five members.
+     - low
+     - The text says after the sixth selection (section 9.2.6).
+     - A statement of the text only. No test covers it.
+   * - L5
+     - The draft stated that a member's bank is busy in every cycle from
+       age 112 to 143, and from frame age 40 to 71. Ages 113, 115, 117 and
+       119 have no access. There is no hazard.
+     - low
+     - The busy ages and the table of bank use are corrected (sections
+       9.2.3 and 9.2.4).
+     - The pursuit's assertion of one group access a cycle, in every
+       bench run at 3, 4 and 5 lanes.
+   * - L6
+     - The power-iteration pass is 26 cycles at 3 lanes against 22 at 4,
+       although the last row is taken at about the same time, which costs
+       32 cycles a report.
+     - low
+     - Not adopted. The pass lasts ``4 x groups + 18`` cycles at every
+       lane count, so 26 at 3 lanes. The 32 cycles are 0.07% of the
+       report interval at 3 lanes, and the shorter pass was not tried.
+     - ``test=workload`` at 3 lanes, where the power iteration takes 208
+       cycles and ``report_cycles`` is 44,315 against 50,666. No test
+       checks the pass length itself.

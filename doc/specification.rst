@@ -138,7 +138,8 @@ points)``. Each selection ``j`` from 0 to ``S - 1``:
    point's count rises by one. Selection ``j`` records ``(p, b, q)`` of ``s``.
 4. If ``E_s = 0`` the selection ends here. Otherwise, with
    ``n = bitlen(E_s)`` and ``r = floor(2^(n+15) / E_s)`` (17 bits), every
-   candidate ``c`` of a configured point that is not chosen is updated:
+   candidate ``c`` that is not chosen and whose point is configured and has
+   fewer than ``L[p]`` selections, counting this one, is updated:
 
    - ``rho = sum over k of cmul(conj(x_s[k]), x_c[k])``, exact;
    - ``rho' = rho div 2^(n-17)`` (floor) for ``n >= 17``, else
@@ -151,11 +152,12 @@ points)``. Each selection ``j`` from 0 to ``S - 1``:
      ``k``, with ``x_s`` as it was before the selection.
 
 ``E_s`` and ``x_s`` are the energy and residual of ``s`` as they stand at
-the start of the selection. The update also covers the candidates of a
-point that already has its ``L[p]`` selections. The updated residuals
-``x_c`` serve only the following selections, so neither those updates nor
-the updates of the last selection change the report. The coefficients
-reported are those of section 3.3.
+the start of the selection. The candidates of a point that has all its
+``L[p]`` selections are not updated, because they are never eligible again,
+so leaving them out does not change the report. The updated residuals
+``x_c`` serve only the following selections, so the updates of the last
+selection do not change the report either. The coefficients reported are
+those of section 3.3.
 
 3.6 Receive combining
 ---------------------
@@ -232,10 +234,25 @@ Receive combining   10 x 128 + 4 x 16 + 16 x 8 x 4                 1,856
 Total                                                              122,176
 ==================  =============================================  =========
 
-Selection ``j`` updates the ``62 - 2j`` candidates that are not chosen, 32
-MACs for ``rho`` and 32 for the residual each, which gives the 440 updates.
-A selection with ``E_s = 0`` makes none. The 48 updates of the last
-selection (3,072 MACs) do not change the report (section 3.5).
+Selection ``j`` updates at most the ``62 - 2j`` candidates that are not
+chosen, 32 MACs for ``rho`` and 32 for the residual each, which gives the
+440 updates. The table counts them as a bound, since the candidates of a
+point that has all its selections are left out (section 3.5). A selection
+with ``E_s = 0`` makes none. The 48 updates of the last selection (3,072
+MACs) do not change the report.
+
+The report interval is measured by the testbench as ``report_cycles`` in
+the workload (Catboat-PMI Verification, section 4) and must not exceed
+``max(38,000, 152,000 / LANES)`` cycles. The figures at each lane count are
+given in the following table, and the schedule behind them is in section 9.
+
+=======  ===============  ===========
+LANES    report_cycles    Limit
+=======  ===============  ===========
+3        44,315           50,666
+4        31,067           38,000
+5        30,063           38,000
+=======  ===============  ===========
 
 5. Units and Memories
 =====================
@@ -243,28 +260,28 @@ selection (3,072 MACs) do not change the report (section 3.5).
 Every unit is one module. The units and their place along the strip are
 given in the following table, from west to east.
 
-==================  ========================================================  ==================
-Module              Function                                                  Place
-==================  ========================================================  ==================
-``ingest``          stream parser, two configuration sets, error count        west end
-``estimate_buffer`` EB0 to EB7 and their read pipeline                        over the EB pairs
-``sequencer``       phase control and addresses of rotation, projection,      beside the array
-                    DFT and copy
-``twiddle_rom``     the 16 twiddles ``W[k]``                                  beside the array
-``mac_array``       ``LANES`` complex MAC lanes (``mac_lane``)                over the CB pairs
-``coef_bank``       one CB macro with its channel registers, eight copies     in each CB channel
-``rotation_search`` beam energy terms, ES read-modify-writes, group choice    east of the array
-``energy_buffer``   ES0 and ES1                                               east end
-``pursuit``         candidate energies, running maximum, reciprocal,          east of the array
-                    residual update, selections
-``combiner``        covariance, power iteration, combined coefficients,       east of the array
-                    FD bases
-``quantizer``       amplitude, phase and strongest coefficient                east end
-``packer``          report beats in the ``clk`` domain                        east end
-``report_if``       output stage in the ``rpt_clk`` domain                    east edge
-``report_clock``    divide-by-two enable, report clock gate, ``rpt_phase``    east end
-``reset_pipe``      reset sampling and distribution                           along the strip
-==================  ========================================================  ==================
+===================  ========================================================  ==================
+Module               Function                                                  Place
+===================  ========================================================  ==================
+``ingest``           stream parser, two configuration sets, error count        west end
+``estimate_buffer``  EB0 to EB7 and their read pipeline                        over the EB pairs
+``sequencer``        phase control and addresses of rotation search,           beside the array
+                     projection and DFT
+``twiddle_rom``      the 16 twiddles ``W[k]``                                  beside the array
+``mac_array``        ``LANES`` complex MAC lanes (``mac_lane``)                over the CB pairs
+``coef_bank``        one CB macro with its channel registers, eight copies     in each CB channel
+``rotation_search``  beam energy terms, ES read-modify-writes, group choice    east of the array
+``energy_buffer``    ES0 and ES1                                               east end
+``pursuit``          candidate energies, running maximum, reciprocal,          east of the array
+                     residual update, selections
+``combiner``         covariance, power iteration, combined coefficients,       east of the array
+                     tap powers ``T`` in registers, FD bases
+``quantizer``        amplitude, phase and strongest coefficient                east end
+``packer``           report beats in the ``clk`` domain                        east end
+``report_if``        output stage in the ``rpt_clk`` domain                    east edge
+``report_clock``     divide-by-two enable, report clock gate, ``rpt_phase``    east end
+``reset_pipe``       reset sampling and distribution                           along the strip
+===================  ========================================================  ==================
 
 The 18 macros are the kit's single-port ``fakeram_256x64`` (16.72 x 42.0
 um) and ``fakeram7_256x32`` (8.36 x 42.0 um), each behind a wrapper that
@@ -276,10 +293,13 @@ Macros     Kind              Contents
 =========  ================  ===================================================
 EB0-EB7    fakeram_256x64    estimates of point p, polarization q in EB(2p+q),
                              address ``16 sb + 4 a + port_pair``
-CB0-CB7    fakeram_256x64    projected coefficients, then the DFT taps of
-                             point p, polarization q in CB(2p+q): residuals in
-                             the lower half at ``16 b + 4 a + tau div 2``, the
-                             unchanged copy in the upper half
+CB0-CB7    fakeram_256x64    The horizontal beams ``t[l]`` of the rotation
+                             search, as scratch in CB0 to CB(LANES-1). Then the
+                             projected coefficients and the DFT taps of point
+                             p, polarization q in CB(2p+q). The DFT writes the
+                             residuals to the lower half at
+                             ``16 b + 4 a + tau div 2`` and their unchanged
+                             copy to the upper half.
 ES0, ES1   fakeram7_256x32   beam energies of points 0 and 1 (ES0) and 2 and 3
                              (ES1) at ``{p mod 2, g, b}``; after the pursuit,
                              ES0 holds ``z_r[tau]`` at ``8 r + tau``
@@ -397,3 +417,662 @@ rules forbid (M6.W.2, V7.M7.EN.1). Every via therefore joins neighbouring
 layers, and M7 carries 0.544 um straps every 10.8 um. For static drop the block is fed at a VDD and a
 VSS site every 50 um in two rows, at a quarter and three quarters of the
 height, each site being the points where the M9 straps cross a 16 um pad.
+
+9. Lane Schedule
+================
+
+Every array phase is spread over the ``LANES`` lanes of the array. The count
+is set by the package (``CATBOAT_PMI_LANES``, default 3) and the schedule
+below holds for 3, 4 and 5 lanes. ``L`` stands for ``LANES`` in this section,
+and every division in it is integer division. A lane takes an operation in
+the cycle in which it is at the lane inputs, and the result of a sum whose
+last operation is at the lane inputs in cycle ``t`` appears at the lane
+outputs in cycle ``t + 5``. A memory access is given as the cycle in which it
+is at the macro inputs (the outputs of the channel registers), unless a
+subsection states otherwise.
+
+9.1 Rotation search, projection and subband DFT
+-----------------------------------------------
+
+The sequencer drives the array in groups. In a group every lane starts its
+sum in the same cycle and all lanes take the same number of steps. The work
+of a phase is a list of items, and lane ``i`` of group ``k`` takes item
+``k L + i``. A lane whose item lies past the end of the list is idle for that
+group, which happens only in the last group of the list. ``K8 = ceil(8 / L)``
+and ``K16 = ceil(16 / L)`` are constants of the elaboration. The group's base
+``k L`` is kept by a counter that adds ``L`` and clears at the end of the
+list, so no unit divides by ``L`` in logic.
+
+Cycle ``G + s`` is the cycle in which step ``s`` of a group that starts in
+cycle ``G`` is at the lane inputs. An estimate read for step ``s`` is at the
+EB inputs in cycle ``G + s - 4`` and a coefficient read in cycle
+``G + s - 3``.
+
+The phases, their item lists and the loop split over the lanes are given in
+the following table. ``v = 4 a + 2 s8 + q`` is a rotation vector of the point
+(antenna ``a``, subband ``8 s8``, polarization ``q``).
+
+===================  =====================  =========  ======  =========
+Phase                Items of one list      Group      Steps   Groups
+                                            length             per list
+===================  =====================  =========  ======  =========
+Horizontal beams     ``l`` 0 to 15 of one   8          8       ``K16``
+                     vector ``v``
+Vertical beams       vectors ``v`` 0 to 15  16 rounds  16      ``K16``
+                     of one point           (``l``)
+Projection           beams ``b`` 0 to 7 of  8          8       ``K8``
+                     one ``(q, a, sb)``
+Subband DFT          taps ``tau`` 0 to 7    16         16      ``K8``
+                     of one ``(q, b, a)``
+===================  =====================  =========  ======  =========
+
+The groups of a list of 8 and of 16 items are given in the following table.
+Every list of a phase has the same groups.
+
+=====  ==================================  ==========================================
+L      List of 8 (projection, DFT)         List of 16 (horizontal, vertical beams)
+=====  ==================================  ==========================================
+3      0-2, 3-5, 6-7 (lane 2 idle)         0-2, 3-5, 6-8, 9-11, 12-14, 15 (lanes 1
+                                           and 2 idle)
+4      0-3, 4-7                            0-3, 4-7, 8-11, 12-15
+5      0-4, 5-7 (lanes 3 and 4 idle)       0-4, 5-9, 10-14, 15 (lanes 1 to 4 idle)
+=====  ==================================  ==========================================
+
+Each list is the longest loop of its phase whose items share one operand
+stream or, for the vertical beams, whose results share one energy word. A
+longer list would need two estimate words or two energy read-modify-writes
+in one cycle. At three lanes a list of 8 and a list of 16 each lose one lane
+step in nine, and at five lanes one in five.
+
+9.1.1 Rotation search
+~~~~~~~~~~~~~~~~~~~~~
+
+The configured points are taken in ascending order. For each point the
+horizontal beams of all 16 vectors come first and the vertical beams follow
+without a gap.
+
+The horizontal beams take the vectors in the order ``v`` 0 to 15, each in
+``K16`` groups of 8 steps. In step ``s`` every lane takes the estimate
+``h[p][q][8 s8][a][s]`` from EB(2p+q) at address ``128 s8 + 4 a + s div 2``
+(the low port on even steps) and the twiddle ``W[(s mod 4) l]`` of its own
+``l``. Steps 0 to 3 form ``t[l][0]`` and steps 4 to 7 form ``t[l][1]``, both
+with shift 16. ``t[l][0]`` is held when it appears in cycle ``G + 8``. When
+``t[l][1]`` appears in cycle ``G + 12`` the words ``{t[l][1], t[l][0]}`` of
+the valid lanes enter a write chain, and lane ``i``'s word is written in
+cycle ``G + 15 + i`` to CB(``v mod L``) at address ``16 (v div L) + l``. The
+bank and ``v div L`` come from counters that wrap at ``L``. At three lanes,
+for example, vector 7 goes to CB1 at addresses 32 to 47 and vector 15 to CB0
+at 80 to 95, and the last group of vector 15 writes only ``l = 15``.
+
+The vertical beams give lane ``j`` of group ``g`` (0 to ``K16 - 1``) the
+vector ``v = g L + j``. A group takes 16 rounds, ``l`` 0 to 15, of 16 steps.
+In the round that starts in cycle ``R`` every lane reads CB(``j``) at address
+``16 g + l`` in cycle ``R - 3``, so each of the ``L`` banks is read once in
+that cycle. Steps ``2m`` and ``2m + 1`` form
+``y[l][m] = t[l][0] W[0] + t[l][1] W[2m]`` with shift 15 from the low and
+then the high half of the lane's word. The last step carries the beam tag
+(point, group, beam in the group), with *clear* in group 0 and *final* in
+group ``K16 - 1``.
+
+The ``L`` results of beam ``(l, m)`` appear together in cycle
+``t = R + 2m + 6``. The rotation search squares and rounds each in its own
+power tree, adds the terms of the valid lanes and reads, modifies and writes
+the energy word ``{p mod 2, g, b}`` of ES(``p div 2``). The read is at the ES
+inputs in cycle ``t + 2`` and the write in cycle ``t + 7``. Group 0 writes
+without a read, and the write of group ``K16 - 1`` is final and enters the
+group choice.
+
+The accesses of one round are given in the following table, for a round
+that starts in cycle ``R`` and a point whose energies go to ES0.
+
+======================  ============================  ===================
+Cycle                   Macro                         Access
+======================  ============================  ===================
+``R - 3``               CB0 to CB(L-1)                read ``16 g + l``
+``R + 2m + 8``          ES0 (groups after the first)  read beam ``(l, m)``
+``R + 2m + 13``         ES0                           write beam ``(l, m)``
+======================  ============================  ===================
+
+ES reads fall on even cycles after ``R`` and writes on odd ones, so the
+accesses of a round never meet. The next read-modify-write of a beam comes
+256 cycles later, in the next group. CB0 to CB(L-1) are scratch in this
+phase, and their contents are overwritten by the projection.
+
+The horizontal writes of a group that starts in cycle ``G`` fall in cycles
+``G + 15`` to ``G + 19``, between the bank reads of the vertical beams in
+cycles ``G + 5`` and ``G + 21`` when ``G`` is the last horizontal group. The
+words those reads fetch were written by earlier groups, and the words of
+vector 15 are first read in the last vertical group.
+
+9.1.2 Projection
+~~~~~~~~~~~~~~~~
+
+The configured points are taken in ascending order, and within a point
+``q``, ``a`` and the subband pair ``sp`` 0 to 7. For each ``(q, a, sp)`` the
+beam groups ``kb`` 0 to ``K8 - 1`` each take two groups of 8 steps, first
+subband ``2 sp`` and then ``2 sp + 1``. Lane ``i`` takes beam
+``b = kb L + i``, ``l = 4 (b mod 4) + g1`` and ``m = 4 (b div 4) + g2`` for
+the point's group ``4 g2 + g1``. In step ``s`` every lane takes
+``h[p][q][sb][a][s]`` from EB(2p+q) at address ``16 sb + 4 a + s div 2`` and
+the twiddle ``W[(s mod 4) l + 2 (s div 4) m]``, with shift 17.
+
+The even result of a pair of groups that starts in cycle ``G`` appears in
+cycle ``G + 12`` and is held. The odd one appears in cycle ``G + 20``, when
+the words ``{y[2sp+1], y[2sp]}`` of the valid lanes enter the write chain.
+Lane ``i``'s word is written in cycle ``G + 23 + i`` to CB(2p+q) at address
+``128 (sp div 4) + 16 b + 4 a + sp mod 4``, and the next words enter the
+chain in cycle ``G + 36``. The projection reads only the EB macros of the
+point, once a cycle, and writes only its two CB macros, at most once a
+cycle.
+
+9.1.3 Subband DFT
+~~~~~~~~~~~~~~~~~
+
+The configured points are taken in ascending order, and within a point
+``q``, ``b`` and ``a``. Each vector ``(q, b, a)`` takes ``K8`` groups of 16
+steps, and lane ``i`` of group ``k`` forms tap ``tau = k L + i``. In step
+``s`` every lane takes ``y[s]``, the low half on even and the high half on
+odd steps of the word at ``128 (s div 8) + 16 b + 4 a + (s div 2) mod 4`` of
+CB(2p+q), read in cycle ``G + s - 3`` for even ``s``, and the twiddle
+``W[s tau]``, with shift 16.
+
+The taps of a group appear in cycle ``G + 20`` and are kept in an
+eight-entry tap buffer, tap ``tau`` from lane ``tau mod L`` when group
+``tau div L`` ends. The words of a vector are rewritten only after its last
+group has read them. With ``G`` the start of the vector's last group, the
+eight writes are in cycles ``G + 24 + 2w`` (``w`` 0 to 7). Word
+``j = w div 2`` is ``{x[2j+1], x[2j]}``, written at ``16 b + 4 a + j`` for
+even ``w`` and at ``128 + 16 b + 4 a + j`` for odd ``w``. The DFT therefore
+writes the residuals and their unchanged copy, and no phase copies them
+later. Reads fall on odd and writes on even cycles after ``G``, because the
+groups follow each other without a gap. The last write reads the buffer in
+cycle ``G + 36``, the cycle in which the taps of the next vector's first
+group enter it, so the buffer needs no second half.
+
+9.1.4 Phase end and cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accesses of the three phases are given in the following table. No two
+of them meet in one macro in one cycle, for any ``L`` from 3 to 5.
+
+===================  =============================  ===========================
+Phase                Reads                          Writes
+===================  =============================  ===========================
+Horizontal beams     EB pair of the point, every    one CB a cycle, CB0 to
+                     cycle                          CB(L-1), ``L`` a group
+Vertical beams       CB0 to CB(L-1), once each      ES(p div 2), odd cycles
+                     a round; ES(p div 2), even     after ``R``
+                     cycles after ``R``
+Projection           EB pair of the point, every    one CB a cycle, CB(2p)
+                     cycle                          and CB(2p+1)
+Subband DFT          CB(2p+q), odd cycles after     CB(2p+q) of the vector
+                     ``G``                          before, even cycles
+===================  =============================  ===========================
+
+A phase ends ``DRAIN = 26`` cycles after the sequencer forms its last
+operation, and the next phase, or ``pursuit_start`` after the DFT, follows
+in the next cycle. With the last operation formed in cycle ``X`` (at the
+lane inputs in ``X + 2 = G + 15``), the DFT's last write is at the macro
+inputs in cycle ``X + 25`` (``G + 38``) and the phase ends in cycle
+``X + 27``. ``pursuit_start`` is high in cycle ``X + 28``, and the first
+read of the energy pass reaches a macro 36 cycles later, in cycle
+``X + 64``, which is 39 cycles after the DFT's last write. The projection's
+last write is in cycle ``X + 10 + L - 1`` at most. The rotation search also
+waits until its last energy write is out.
+
+A phase takes its lane cycles and 32 more (the lead of the operand reads,
+the transport to the lanes and the drain). The cycles of a full report
+(four points) are given in the following table, as measured by the
+testbench in the workload.
+
+=====  =====  ====  ==================  ==========  ===========  ========
+L      K16    K8    Rotation search     Projection  Subband DFT  Total
+=====  =====  ====  ==================  ==========  ===========  ========
+3      6      3     9,248               12,320      12,320       33,888
+4      4      2     6,176               8,224       8,224        22,624
+5      4      2     6,176               8,224       8,224        22,624
+=====  =====  ====  ==================  ==========  ===========  ========
+
+A point takes ``384 K16`` lane cycles in the rotation search, ``1,024 K8``
+in the projection and ``1,024 K8`` in the DFT.
+
+9.2 Candidate energies and pursuit
+----------------------------------
+
+The candidate energies and the pursuit updates give every lane a whole
+candidate. The candidates are taken in slot order, slot ``s = 8 b + k`` for
+candidate ``c = 8 k + b`` (beam ``b``, CB bank ``k = c div 8``), so that
+neighbouring slots lie in different banks. A group is up to ``L`` candidates
+that are consecutive in slot order among those that take part in the pass.
+Its members are numbered 0 to ``n - 1`` in slot order, member ``m`` runs on
+lane ``m``, and every member of a group lies in a different bank.
+
+A group is issued at the start of a frame, and every later event of the
+group is at a fixed age in cycles from that start, independent of ``L``.
+Every lane of a group works in lockstep, so member ``m`` takes value
+``x_c[k']`` at the same age as every other member (``k' = 8 a + tau``, word
+``w = k' div 2`` at address ``16 b + w`` of the member's bank, the even
+``k'`` in bits 31 to 0). In this section the age of a bank access is the age
+at which its command is formed, and the age of a lane operation is the age
+at which it is formed. A command is at the macro inputs three cycles later
+and its read data is in the lane's stream register six cycles after it is
+formed. A lane operation is at the lane inputs one cycle after it is formed.
+
+9.2.1 Group formation
+~~~~~~~~~~~~~~~~~~~~~
+
+A pointer walks the slots one a cycle from the slot after the last member of
+the previous group. A slot that does not take part is passed over, and a
+slot that takes part is added as the next member. Collection stops at ``L``
+members, at a slot whose bank is already a member's bank (that slot starts
+the next group), or at the end of the slots. The group is issued at the next
+frame start, and a frame start without a complete group issues nothing. The
+energy pass and the load frame restart the frames and the pointer, so the
+first group of a pass is collected during the first frame and issued at its
+end.
+
+The slots that take part in each pass are given in the following table.
+
+============  ===============================================================
+Pass          Slot takes part when
+============  ===============================================================
+Energies      its point is configured
+Update        its point is configured, its pair is not chosen and its point
+              has fewer than ``L[p]`` selections
+============  ===============================================================
+
+9.2.2 Energy frames
+~~~~~~~~~~~~~~~~~~~
+
+An energy frame is 32 cycles. The events of a group issued at age 0 are given
+in the following table.
+
+=========  ================================================================
+Age        Event
+=========  ================================================================
+2 w        member ``m`` reads word ``w`` (0 to 15) of its candidate
+6 + k'     lane ``m`` is given ``x_c[k'] swap(x_c[k'])`` (``k'`` 0 to 31)
+44         the lane sums (37 bits) are held
+44 + m     the energy of member ``m`` enters the insert queue
+=========  ================================================================
+
+Each member reads only on even ages, and the members' banks are distinct,
+so a group makes at most one access per bank per cycle. The reads of the
+next group start at age 32, after the last read at age 30, so frames never
+meet at the banks. The lanes take the next group's values from age 38, so
+every lane is busy in every cycle of a full group.
+
+9.2.3 Update frames
+~~~~~~~~~~~~~~~~~~~
+
+An update frame is 72 cycles. In each frame a lane first forms ``rho`` of
+its member of the group issued in this frame (32 cycles) and then the
+products ``g x_s[k']`` of its member of the group issued one frame earlier
+(32 cycles). The other 8 cycles cover the read latency ahead of ``rho`` and
+the product latency ahead of the residual writes. The events of a group
+issued at age 0 are given in the following table.
+
+==================  =======================================================
+Age                 Event
+==================  =======================================================
+2 w                 member ``m`` reads word ``w`` for ``rho``
+6 + k'              lane ``m`` is given ``conj(x_s[k']) x_c[k']``
+44                  ``rho`` of every member is held, and the clamp of
+                    ``rho'`` is judged
+45 + 14 m to        member ``m``: steps 0 to 3 of the multiplier (``g``)
+48 + 14 m
+51 + 14 m to        member ``m``: steps 8 to 15 of the multiplier
+58 + 14 m           (``g.re rho.re + g.im rho.im``)
+52 + 14 m           ``g`` of member ``m`` is written for lane ``m``
+64 + 14 m           the energy drop of member ``m`` enters the insert queue
+110 + k'            lane ``m`` is given ``g x_s[k']`` with shift 14, first
+                    and last set
+112 + u(w)          member ``m`` reads word ``w`` for the update
+120 + u(w)          member ``m`` writes word ``w``
+==================  =======================================================
+
+The update read of word ``w`` is at ``u(w) = 2 w`` for ``w mod 8`` from 0 to
+3 and at ``u(w) = 2 w + 1`` for ``w mod 8`` from 4 to 7, so each word is
+written exactly 8 cycles after its read. The reads and writes of one member
+are given in the following table.
+
+=============  =========================================  ===================
+Words          Reads at age                               Writes at age
+=============  =========================================  ===================
+0 to 3         112, 114, 116, 118                         120, 122, 124, 126
+4 to 7         121, 123, 125, 127                         129, 131, 133, 135
+8 to 11        128, 130, 132, 134                         136, 138, 140, 142
+12 to 15       137, 139, 141, 143                         145, 147, 149, 151
+=============  =========================================  ===================
+
+The member's bank is therefore busy at ages 112, 114, 116 and 118, in every
+cycle from 120 to 143, and at ages 145, 147, 149 and 151. The product of
+``x_s[k']`` is at the lane outputs at age ``116 + k'`` and in the pursuit's
+product register at ``117 + k'``, so the products of word ``w`` are complete
+at ``118 + 2 w``, when the read data of a word
+with ``u(w) = 2 w`` arrives. A word with ``u(w) = 2 w + 1`` takes its
+products from a register one cycle older. The residual update of each member
+meets its read data without a stall, and the next selection's reads of the
+candidate come after the pass has ended.
+
+With five members the last ``g`` is written at age 108 and the first
+product is formed at 110. The multiplier is busy for 14 cycles a member, at
+most 70 of the 72 cycles of a frame, and the steps of the next group start
+at age 117. ``g`` is held in two sets of ``L`` registers, one for the groups
+of even and one for those of odd frames.
+
+9.2.4 Bank use in a frame
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accesses within one update frame (ages taken modulo 72 from the frame
+start) are given in the following table, for group ``G`` issued at this
+frame's start.
+
+=============  ===========================  ===============================
+Frame age      Group ``G`` (``rho``)        Group ``G - 1`` (update)
+=============  ===========================  ===============================
+0 to 7         reads on even ages           writes of words 12 to 15 of
+                                            ``G - 2`` on odd ages 1, 3, 5, 7
+8 to 31        reads on even ages           none
+32 to 39       none                         none
+40 to 47       none                         reads on even ages
+48 to 71       none                         reads and writes, every cycle
+=============  ===========================  ===============================
+
+In every cycle at most one group touches the banks, except at ages 0 to 7,
+where the ``rho`` reads are on even ages and the last writes of the update
+two frames back are on odd ages. Within a group the members' banks are
+distinct, so no bank sees two accesses in one cycle, for any choice of
+members and for every ``L``.
+
+The use of the lanes in an update frame is given in the following table.
+
+=============  ===========================================================
+Frame age      Lane ``m``
+=============  ===========================================================
+6 to 37        ``rho`` of member ``m`` of ``G``
+38 to 69       products of member ``m`` of ``G - 1``
+70, 71, 0-5    idle
+=============  ===========================================================
+
+9.2.5 Selected residual
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``x_s`` is kept in a ring of 16 words that every lane reads at its head. It
+is loaded in a load frame of 32 cycles after the selection, which reads
+words 0 to 15 of ``s`` at ages 0 to 15 and shifts them in at ages 6 to 21.
+The load frame starts in the cycle after the selection is marked, and the
+first update frame follows it. The reciprocal takes 34 cycles from the mark,
+so it is ready long before the first gain step at age 45 of that frame. In
+an update frame the ring turns one word every two cycles, on the odd frame
+ages from 7 to 69, and the half at its head is picked by the parity of the
+age. ``x_s[k']`` is therefore at the head at ages ``6 + k'`` and
+``38 + k'``, and the ring is back at word 0 at the start of every frame. A
+lane that has no member in a group is given no operation.
+
+9.2.6 Energy table head
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The candidate energies are held in a table of 64 entries in the pursuit,
+which rotates one slot a cycle through its own clock gate and takes a new
+value at its tail as a slot leaves its head. The head visits the slots in
+the same order as the pointer, and in an update pass it waits one cycle at
+each taking slot for the lower half of the subtraction. The energies (energy frames) or
+energy drops (update frames) leave the insert queue in member order, one at
+the head of each taking slot. An energy frame adds one value a cycle from
+age 44, and an update frame adds one value every 14 cycles from age 64. The
+queue holds ``2 L`` values. A count of the values issued and not yet
+inserted rises by ``n`` when a group is issued and falls by one at each
+insert, and a group is issued only while this count plus ``n`` is at most
+``2 L``. In normal operation the head has finished a group before the group
+two frames later is issued, so the count never holds back an issue. A pass
+ends when the head has passed slot 63 and the last group's writes are done.
+
+A group can repeat a bank, and so close early, only when it would span more
+than eight slots, that is when at least ``9 - n`` slots inside its span do
+not take part. In the energy pass the slots that take part depend on the
+bank alone, so every group of the pass has ``min(L, configured banks)``
+members except the last. In an update pass a member's bank is busy in
+nearly every cycle of the update (section 9.2.3), so a group holds at most
+one member a bank. Once fewer than ``L`` banks take part, lanes are idle in
+every group of the pass, not only in its last. At full load (four points,
+each ``L[p] = 2``) two points have all their selections only after the
+sixth selection, which leaves four banks, so from then on a five-lane group
+has at most four members. At any lane count a group also closes early where
+the chosen pairs of several points share a beam. Both cases cost frames and
+never an access conflict.
+
+9.2.7 Cycle counts
+~~~~~~~~~~~~~~~~~~
+
+The energy pass has ``ceil(64 / L)`` groups at full load, every one full
+except the last. Its first group is issued at the end of the first frame,
+and the pass ends when the last group's values are inserted,
+``32 x groups + 46 + n`` cycles after the pass starts, with ``n`` the size
+of the last group. An update pass ends ``72 x groups + 81`` cycles after the
+load frame, because the last group's writes end at age 151. Each selection
+also takes a scan of 65 cycles, the mark (1 cycle) and, when an update
+follows, the load frame of 32 cycles, all independent of ``L``.
+
+The cycles of each pass of the first workload report (four points, each
+``L[p] = 2``, ``S = 8``) are given in the following table, as measured by
+the testbench. The update passes shorten as the points reach their
+selections.
+
+=====  =======  ==========================================  ======  ========
+L      Energy   Update passes, ``j`` 0 to 6                 Groups  Pursuit
+=====  =======  ==========================================  ======  ========
+3      751      1,593 1,521 1,521 1,161 1,161 801 585       22      9,848
+4      562      1,233 1,161 1,161 873 873 585 585           16      7,787
+5      466      1,017 945 945 801 729 585 585               13      6,827
+=====  =======  ==========================================  ======  ========
+
+The column Groups holds the groups of the energy pass, and the column
+Pursuit the cycles from ``pursuit_start`` to ``combine_start``.
+
+9.3 Receive combining and FD bases
+----------------------------------
+
+The combiner runs the covariance, its shift, the power iteration, the
+combined coefficients with the tap powers, and the choice of the FD bases,
+in that order. ``S`` is the number of selections and ``V = 2 S`` the number
+of reported vectors. Selection ``j`` has point ``p_j`` and beam ``b_j``, and
+its vectors ``r = 2 j`` and ``r = 2 j + 1`` (polarizations 0 and 1) lie in
+CB(2 p_j) and CB(2 p_j + 1). In this section a cycle is counted at the input
+of the combiner's lane operation register, so a lane sees an operation one
+cycle later and gives a result 5 cycles after that for an operation with
+``last`` set.
+
+9.3.1 Pair stream
+~~~~~~~~~~~~~~~~~
+
+The covariance and the combined coefficients read the vectors as blocks. A
+block ``m = 4 j + t`` (``t`` 0 to 3) is the tap pair ``t`` of both vectors of
+selection ``j``, eight words in all. The word of antenna ``a`` is read from
+address ``128 + 16 b_j + 4 a + t``. Every block reads its polarization 0
+words from the even bank CB(2 p_j) in four consecutive cycles, antenna 0
+first, and its polarization 1 words from the odd bank CB(2 p_j + 1) in the
+same way. The read data of each parity fills a four-word slot register
+indexed by antenna (``E[a]`` from the even banks and ``O[a]`` from the odd
+banks). A slot holds until the same antenna of the next block of that parity
+is written.
+
+At most one even bank and one odd bank are read in any cycle, and no two
+reads of the same parity overlap, so no macro sees two accesses in a cycle.
+The banks of other points are not touched, and the combiner makes no CB
+writes.
+
+9.3.2 Covariance
+~~~~~~~~~~~~~~~~
+
+The entries are numbered ``e`` in the order given in the following table.
+
+===  =========  ===  =========
+e    Entry      e    Entry
+===  =========  ===  =========
+0    R[0][0]    5    R[0][2]
+1    R[1][1]    6    R[0][3]
+2    R[2][2]    7    R[1][2]
+3    R[3][3]    8    R[1][3]
+4    R[0][1]    9    R[2][3]
+===  =========  ===  =========
+
+An entry is one accumulation of ``8 V`` products, so it stays on one lane.
+Pass ``P`` gives entry ``P L + l`` to lane ``l``, and a lane whose entry
+number exceeds 9 is idle for that pass. The passes are given in the
+following table.
+
+=====  ==================================  ========  ===================
+L      Entries of each pass                Passes    Idle lanes
+=====  ==================================  ========  ===================
+3      {0 1 2} {3 4 5} {6 7 8} {9}         4         lanes 1, 2 in pass 3
+4      {0 1 2 3} {4 5 6 7} {8 9}           3         lanes 2, 3 in pass 2
+5      {0 1 2 3 4} {5 6 7 8 9}             2         none
+=====  ==================================  ========  ===================
+
+The sum over ``r`` and ``tau`` is not split over lanes. Every product needs
+two words, and only one even and one odd bank can be read in a cycle, so the
+lanes can be fed at one product a cycle each only when the words of a block
+serve several entries at once.
+
+Every pass reads all ``4 S`` blocks in order. A read requested in cycle
+``c`` fills its slot from cycle ``c + 5`` (command register, bank channel
+register, macro, capture register, slot). Blocks ``m`` are counted over the
+whole phase from its start ``c0``, and block ``m`` reads data block
+``m mod 4 S``. The even bank is read for antenna ``a`` in cycle
+``c0 + 4 m + a - 8`` and the odd bank in cycle ``c0 + 4 m + a - 6``.
+``E[a]`` is then valid from ``c0 + 4 m + a - 3`` and ``O[a]`` from
+``c0 + 4 m + a - 1``, and all lanes take the products of the block as given
+in the following table.
+
+=============  ==========  =======  ===================================
+Cycle          Vector      Tap      Operands of lane l, entry (a, a')
+=============  ==========  =======  ===================================
+c0 + 4 m       2 j         2 t      ``E[a]`` low, ``E[a']`` low
+c0 + 4 m + 1   2 j         2 t + 1  ``E[a]`` high, ``E[a']`` high
+c0 + 4 m + 2   2 j + 1     2 t      ``O[a]`` low, ``O[a']`` low
+c0 + 4 m + 3   2 j + 1     2 t + 1  ``O[a]`` high, ``O[a']`` high
+=============  ==========  =======  ===================================
+
+In the second cycle of each parity the slot of antenna 0 already holds the
+next block, so that cycle takes antenna 0 from a register that copied the
+high half of the slot one cycle earlier. The lane forms
+``cmul(v[a'], swap(v[a]))``, which is ``(R.im, R.re)``. The first product of
+the first block of a pass has ``first`` and the last product of its last
+block has ``last``. The passes follow each other without a gap, so the
+phase issues ``ceil(10 / L) x 16 S`` products a lane.
+
+The results of a pass appear on all its lanes in the same cycle and are held
+by the lanes for ``16 S`` cycles. The combiner takes them in lane order, one
+every two cycles, through a two-level OR tree with a register after each
+level. Entries therefore arrive in the order of the table, the four diagonal
+entries ahead of every off-diagonal one at every ``L``. Each diagonal entry
+updates the shift with its own bit length and is stored scaled by that
+shift, which therefore already covers the entry itself. Each off-diagonal
+entry is stored scaled by the shift of all four diagonal entries, which is
+final by then because no off-diagonal part is larger than the largest
+diagonal entry. After the last pass a fix-up of 5 cycles shifts each
+diagonal entry again by the difference to the final shift, which gives the
+value of section 3.6 because floor divisions by powers of two compose.
+
+9.3.3 Power iteration
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of the four steps is a measure pass, which finds ``mu``, and a scale
+pass with the same products, which writes ``u``. The scale pass is left out
+when ``mu = 0``. A pass deals the rows ``a`` to the lanes in groups of
+``L``. Row ``g L + l`` goes to lane ``l`` of group ``g``, and group ``g``
+issues in cycles ``4 g`` to ``4 g + 3`` of the pass the products
+``cmul(R[a][a'], u_a')`` for ``a' = 0`` to 3, with ``first`` on ``a' = 0``
+and ``last`` on ``a' = 3``. A pass lasts ``4 x groups + 18`` cycles. The
+groups are given in the following table.
+
+=====  ======================  ==============  ============
+L      Groups (rows)           Idle lanes      Pass cycles
+=====  ======================  ==============  ============
+3      {0 1 2} {3}             lanes 1, 2 in   26
+                               group 1
+4      {0 1 2 3}               none            22
+5      {0 1 2 3}               lane 4          22
+=====  ======================  ==============  ============
+
+A row is one accumulation of four products, so the iteration has only four
+work items and five lanes leave one idle. The rows of a group are taken from
+the lanes in lane order, one every two cycles, as in the covariance, and a
+group whose rows appear while the rows of the group before are being taken
+follows it. Only row 3 on lane 0 follows another row on the same lane, and
+it is taken after row 0. The scale pass writes ``u_a`` after every product
+of the pass has been issued. The phase lasts eight pass lengths.
+
+9.3.4 Combined coefficients and tap powers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Output ``n = 4 m + 2 q + i`` is ``z_r[tau]`` with ``r = 2 j + q`` and
+``tau = 2 t + i`` of block ``m = 4 j + t``, so there are ``16 S`` outputs.
+Each output is one item of four lane operations on lane ``l = n mod L``. The
+items are issued in groups of ``L`` every five cycles, so item ``n = g L + l``
+starts in cycle ``s(n) = 5 g + l``. Its operations and the square of its
+result are given in the following table.
+
+============  ===================================================  ===========
+Cycle         Operation on lane ``l``                              Flags
+============  ===================================================  ===========
+s(n) + a      ``cmul(u_a, swap(v_r[8 a + tau]))``, rounding        first on
+              shift 17, for ``a = 0`` to 3                         a = 0, last
+                                                                   on a = 3
+s(n) + 9      ``cmul(swap(z), z)`` with ``z = z_n`` as it appears  first and
+              at the lane's output                                 last
+============  ===================================================  ===========
+
+The second line gives ``(0, pow(z))``. Lane ``l`` gives ``z_n`` in cycle
+``s(n) + 9``, and the lane squares it in that cycle, which is
+``s(n + L) + 4``, the fifth cycle of the lane's next group. That cycle is
+free whether or not the next group holds an item on the lane, so the square
+needs neither a mux across lanes nor storage, and the last outputs need no
+group of their own. The z groups are ``ceil(16 S / L)``, 43, 32 and 26 at
+three, four and five lanes for ``S = 8``.
+
+The words come from the pair stream. The word of antenna ``a`` of block
+``m`` and polarization ``q`` is written to its slot at the end of cycle
+``s(4 m + 2 q) + a - 1``, one cycle before output ``4 m + 2 q`` first uses
+it, and output ``4 m + 2 q + 1`` uses the same slot in cycle
+``s(4 m + 2 q + 1) + a``. Because ``s`` rises by at least one from item to
+item, the next block of the same parity writes that slot after both uses,
+and the reads of one parity never overlap.
+
+Lane ``l`` of group ``g`` gives ``z`` in cycle ``5 g + l + 9`` and the square
+in cycle ``5 g + l + 15``, so in any cycle at most one lane gives a ``z``
+and at most one lane gives a square. Each ``z`` goes to ES0 at address
+``8 r + tau`` (one write a cycle, and ES0 is not read in this phase), and
+each square is added to ``T[tau]``. ``T`` is held in combiner registers, a
+lower part of 24 bits and an upper part that takes the carry one cycle
+later, so that no add is wider than 24 bits.
+
+9.3.5 FD bases
+~~~~~~~~~~~~~~
+
+The choice uses no lane. Each of the ``M`` rounds scans ``T[0]`` to
+``T[7]``, one tap a cycle, and marks the largest tap not yet chosen, ties
+going to the lower tap. The phase takes ``8 M + 1`` cycles.
+
+9.3.6 Cycle counts
+~~~~~~~~~~~~~~~~~~
+
+The cycles of each part for ``S = 8`` and ``M = 4`` are given in the
+following table, as measured by the testbench in the first workload report.
+The lane cycles of the formula come first, and the rest is the fill of the
+pipeline and the bank reads.
+
+======================  ==========================  =======  =======  =======
+Part                    Lane cycles                 L = 3    L = 4    L = 5
+======================  ==========================  =======  =======  =======
+Covariance              ceil(10 / L) x 16 S         532      406      284
+Fix-up of the diagonal  none                        5        5        5
+Power iteration         8 x pass cycles             208      176      176
+Combined coefficients   5 ceil(16 S / L)            235      182      151
+FD bases                none                        33       33       33
+Combining in all                                    1,015    804      651
+======================  ==========================  =======  =======  =======
+
+The last row counts from ``combine_start`` to the start of the
+quantization.

@@ -192,7 +192,30 @@ Run                     Cycles     Seconds  Result
 Total                   745,058    5.7
 ======================  =========  =======  ======
 
-The workload gives ``report_cycles`` 31,335 at 4 lanes.
+The workload gives ``report_cycles`` 44,315 at 3 lanes (section 5.1).
+
+5.1 Lane Counts
+---------------
+
+The package sets ``LANES`` to 3, the chosen count, and the sign-off's bench
+runs at that count. The counts 4 and 5 are kept working by ``make
+bench-lanes``, which runs ``scripts/bench_lanes.sh`` at 4 and at 5 lanes.
+The script builds the testbench with ``CATBOAT_PMI_LANES`` set and with
+assertions on, and runs all ten runs of section 2. A run passes only when it
+ends with BENCH PASS and no assertion has failed. CI runs the target on
+every change of the RTL.
+
+All ten runs pass at 3, 4 and 5 lanes on the RTL of this checkout. The
+workload's ``report_cycles`` at each count are given in the following table
+against the limit ``max(38,000, 152,000 / LANES)``.
+
+=======  ===============  ===========  ===========
+LANES    report_cycles    Limit        Margin
+=======  ===============  ===========  ===========
+3        44,315           50,666       6,351
+4        31,067           38,000       6,933
+5        30,063           38,000       7,937
+=======  ===============  ===========  ===========
 
 6. Surviving Mutants
 ====================
