@@ -198,25 +198,39 @@ The workload gives ``report_cycles`` 31,335 at 4 lanes.
 ====================
 
 The mutants of the sign-off that no run catches are given in the following
-table, each with the reason. They are named by their place, since their
-numbers change with the draw.
+table, each with its answer. They are named by their place, since their
+numbers change with the draw. The draw at the default seed leaves the MAC
+lane clock gate, the ``combiner`` ``shift`` load and the ``rotation_search``
+``access`` mutants. The ``ingest`` mutant was drawn from an earlier text of
+its line and is kept because it is not equivalent.
 
 =================================  ===========================================
-Mutant                             Reason
+Mutant                             Answer
 =================================  ===========================================
-``ingest`` free-set flag           With the set 0 term stuck at 0, it only
-                                   delays ``est_ready``, and the workload
-                                   gives ``report_cycles`` 31,903 instead of
+MAC lane clock gate, SE at 1       Proved equivalent at the lane level by the
+                                   proof ``mac_lane_gate`` (section 6.1). The
+                                   lane is clocked in every cycle, but each
+                                   lane register is either loaded under a
+                                   valid bit or read only when its valid bit
+                                   is set, so only the power changes. The
+                                   sign-off's own proof of the whole block
+                                   does not finish in its time, so the
+                                   sign-off still counts it as a survivor.
+``ingest`` free-set flag           Not equivalent, and no check written from
+                                   the interface can catch it. With the set 0
+                                   term stuck at 0, ``est_ready`` stays low
+                                   while set 0 is free and set 1 is not. All
+                                   ten runs pass, and the workload gives
+                                   ``report_cycles`` 31,903 instead of
                                    31,335. The interface leaves the time that
                                    ``est_ready`` is low open, and the only
-                                   stated bound on the report interval is the
-                                   goal of 38,000 cycles, so no run can fail
-                                   on it.
-MAC lane clock gate, SE at 1       The lane is clocked in every cycle. Each
-                                   lane register is either qualified by a
-                                   valid bit or read only when its valid bit
-                                   is set, so the outputs do not change and
-                                   only the power does.
+                                   bound on the report interval is the goal
+                                   of 38,000 cycles. A check would need a
+                                   stated bound, such as ``est_ready`` high
+                                   within a given number of cycles once a set
+                                   is free and the estimate buffers are
+                                   released, or a goal under 31,903 cycles at
+                                   4 lanes.
 ``combiner`` ``shift`` load        With the condition ``state == DIAGONAL``
                                    stuck at 1, ``shift`` is also loaded
                                    outside the diagonal phase, but always
@@ -233,9 +247,52 @@ MAC lane clock gate, SE at 1       The lane is clocked in every cycle. Each
 =================================  ===========================================
 
 The port outputs of all ten runs were compared in every cycle with and
-without each of the last three mutants and were the same. The sign-off's
-proof does not finish within its time for any of them, so they stay
-survivors.
+without each of the last two mutants and were the same. The sign-off's
+proof does not finish within its time for either of them, so they stay
+survivors and are argued here, not proved.
+
+6.1 Proofs
+----------
+
+The project's own proofs are run by ``make proofs``. Each proof in
+``tests/proofs`` is an SBY job with two tasks. Task ``proof`` must pass.
+Task ``broken`` checks the same properties on an edited copy of the RTL in
+which the mutation does change an output, and must fail. The target fails
+when either task ends otherwise, a time-out of 30 minutes and an unknown
+result included, and when an edit no longer matches the RTL. The proofs run
+on abc pdr, with z3 for the counterexample traces.
+
+The proofs are given in the following table. The times are for one task on
+one thread.
+
+=================  ====================================  ================================
+Proof              Property and start                    Broken input and result
+=================  ====================================  ================================
+``mac_lane_gate``  Two ``mac_lane`` instances take the   The condition ``emit_3`` of the
+                   same ``clk``, ``rst_core_n`` and      output registers replaced by
+                   ``op``, one with ``scan_en`` at 0     ``1'b1``, so the outputs load on
+                   and one with ``scan_en`` at 1. The    every edge of the gated clock.
+                   lane's ``scan_en`` drives only its    FAIL in 13 s on the output
+                   clock gate, so this is the mutant.    property.
+                   Every field of ``res`` is equal in
+                   both at every step, valid or not,
+                   which is stronger than equality
+                   where a valid bit qualifies it. The
+                   lanes start in any state that they
+                   share, with their clock gate latches
+                   free. From then on ``clk``,
+                   ``rst_core_n`` and every field of
+                   ``op`` are free at every step, so
+                   every reset sequence is covered. The
+                   lane's shift assertion is removed,
+                   and the clock gate is the latch of
+                   its simulation model. Eleven lemmas
+                   on the stages and the accumulator
+                   are proved with it. PASS in 489 s.
+=================  ====================================  ================================
+
+The target was also seen to fail with a time-out of 20 s, with an edit that
+matches nothing in the RTL, and with the inputs of the two tasks swapped.
 
 7. Own Checks on the Layout
 ===========================

@@ -1,0 +1,15 @@
+# ============================================================================
+# proofs.mk   Equivalence proofs of surviving mutants
+# ============================================================================
+
+PROOF_DIR  ?= $(BUILD_DIR)/proofs
+PROOF_JOBS  = mac_lane_gate
+
+.PHONY: proofs
+
+# Every job runs its proof and its broken input, and fails unless the proof
+# passes and the broken input fails
+proofs:
+	@printf '%s\n' $(PROOF_JOBS) | \
+	  xargs -P $(THREADS) -I JOB tests/proofs/run_proof.sh JOB $(PROOF_DIR)/JOB && \
+	  echo "PROOFS PASS" || { echo "PROOFS FAIL"; exit 1; }
