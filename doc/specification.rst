@@ -327,14 +327,14 @@ and one each for the rotation search, the pursuit table, the quantizer, the
 packer and the ingest data registers, besides the report clock gate. Their
 test enable is ``scan_en``. The modes are given in the following table.
 
-=======  ==========  ===================  ======================================
+=======  ===========  ===================  ======================================
 Mode     ``scan_en``  Clocks               Notes
-=======  ==========  ===================  ======================================
-func     0           clk 1,017.25 ps,     ``rpt_clk`` from edges 1, 2 and 5 of
-                     rpt_clk 2,034.5 ps   ``clk``
-shift    1           every clock 10 ns    every gate open, so ``rpt_clk`` is
-                                          ``clk`` (edges 1, 2 and 3)
-=======  ==========  ===================  ======================================
+=======  ===========  ===================  ======================================
+func     0            clk 1,017.25 ps,     ``rpt_clk`` from edges 1, 2 and 5 of
+                      rpt_clk 2,034.5 ps   ``clk``
+shift    1            every clock 10 ns    every gate open, so ``rpt_clk`` is
+                                           ``clk`` (edges 1, 2 and 3)
+=======  ===========  ===================  ======================================
 
 The flow replaces every flip-flop by the scan flip-flop ``SDFHx1``, whose
 only output is QN, so the chains invert. It stitches 16 chains by location
@@ -410,24 +410,24 @@ that keeps them apart (``SYNTH_UNITS=1``, counted by ``unit_cells.py``).
 Optimization across units is lost there, so its sum is 7% above the flat
 count.
 
-==================  ==========  ==========
-Unit                Cells       Area um2
-==================  ==========  ==========
-``pursuit``         23,386      3,651
-``mac_lane`` x 3    22,416      3,074
-``combiner``        14,354      1,884
-``rotation_search`` 6,673       835
-``sequencer``       5,792       741
-``quantizer``       5,731       750
-``coef_bank`` x 8   4,720       624
-``estimate_buffer`` 1,901       313
-``packer``          1,326       165
-``ingest``          977         132
-``report_if``       616         71
-``energy_buffer``   608         80
-other               339         34
-Sum                 88,839      12,355
-==================  ==========  ==========
+====================  ==========  ==========
+Unit                  Cells       Area um2
+====================  ==========  ==========
+``pursuit``           23,386      3,651
+``mac_lane`` x 3      22,416      3,074
+``combiner``          14,354      1,884
+``rotation_search``   6,673       835
+``sequencer``         5,792       741
+``quantizer``         5,731       750
+``coef_bank`` x 8     4,720       624
+``estimate_buffer``   1,901       313
+``packer``            1,326       165
+``ingest``            977         132
+``report_if``         616         71
+``energy_buffer``     608         80
+other                 339         34
+Sum                   88,839      12,355
+====================  ==========  ==========
 
 8.2 Outline
 -----------
