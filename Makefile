@@ -54,7 +54,7 @@ export PLACED_DEF    = $(BUILD_DIR)/placed.def
 
 KIT_SCRIPTS = flow/libraries.tcl
 
-.PHONY: synth floorplan scan global place ci bench-lanes ci-flow checks feed-points picture clean FORCE
+.PHONY: synth floorplan scan global place ci bench-lanes ci-flow checks feed-points picture final-picture clean FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(GRID_DB)
@@ -177,6 +177,12 @@ picture: $(BUILD_DIR)/placed.png
 
 $(BUILD_DIR)/placed.png: flow/picture.py $(STAMP_DIR)/place | $(PLACED_DB)
 	$(PYTHON_EXE) flow/picture.py $(PLACED_DEF) $@
+
+# The final layout, with its legend of unit colours
+final-picture: $(BUILD_DIR)/final.png
+
+$(BUILD_DIR)/final.png: flow/picture.py $(FINAL_DEF)
+	$(PYTHON_EXE) flow/picture.py $(FINAL_DEF) $@ $(BUILD_DIR)/final_legend.txt
 
 clean:
 	rm -rf $(BUILD_DIR)

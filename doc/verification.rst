@@ -173,23 +173,25 @@ Figure             Meaning
 5. Results
 ==========
 
-The results on the RTL of this checkout are given in the following table.
-The times are Verilator's own, with four runs side by side.
+The results of the sign-off's bench at three lanes (the RTL of this
+checkout, run syn-lanes front) are given in the following table. The cycles
+are ``clk`` edges and the seconds are Verilator's processor time, with four
+runs side by side.
 
 ======================  =========  =======  ======
 Run                     Cycles     Seconds  Result
 ======================  =========  =======  ======
-``test=workload``       126,808    1.1      pass
-``test=sizes``          40,810     0.3      pass
-``test=malformed``      38,002     0.3      pass
-``test=saturation``     32,756     0.3      pass
-``test=directed``       60,138     0.5      pass
-``test=strong_weak``    73,140     0.6      pass
-``test=backpressure``   34,972     0.4      pass
-``test=reset_core``     129,191    1.1      pass
-``test=reset_report``   114,316    0.6      pass
-``test=reset_both``     94,925     0.5      pass
-Total                   745,058    5.7
+``test=workload``       178,989    4.0      pass
+``test=sizes``          57,993     1.3      pass
+``test=malformed``      52,061     1.1      pass
+``test=saturation``     45,957     1.2      pass
+``test=directed``       82,363     1.8      pass
+``test=strong_weak``    102,445    2.3      pass
+``test=backpressure``   46,243     1.0      pass
+``test=reset_core``     178,936    3.8      pass
+``test=reset_report``   159,497    3.6      pass
+``test=reset_both``     130,614    2.9      pass
+Total                   1,035,098  22.8
 ======================  =========  =======  ======
 
 The workload gives ``report_cycles`` 44,315 at 3 lanes (section 5.1).

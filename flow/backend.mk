@@ -108,11 +108,17 @@ FLOW_RECORDS  = ! grep -H "^FAIL" $(REPORT_DIR)/eco_margin.txt $(REPORT_DIR)/gro
 # BACKEND_THREADS. The sign-off command runs beside the own checks, each
 # with its time in the stage log. Every one runs even where another fails,
 # and the target fails if any did. The integration tables are written last,
-# from this run's reports.
+# from this run's reports. The run refreshes the committed abstract and
+# timing models in views/ and records its figures in runs/signoff.csv, so
+# that git shows what changed and a later run at the commit that holds them
+# is held to them (rebuilt, record).
+SIGNOFF_ARGS ?= --record
+
 signoff: $(FINAL_GDS) views
 	status=0; \
+	$(MAKE) refresh-views || status=1; \
 	$(STAMP) time signoff signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(THREADS) \
-	  --out $(BUILD_DIR)/signoff > $(LOG_DIR)/signoff.log 2>&1 & signoff_pid=$$!; \
+	  $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff > $(LOG_DIR)/signoff.log 2>&1 & signoff_pid=$$!; \
 	$(STAMP) time stage-margins $(STAGE_MARGINS) || status=1; \
 	$(STAMP) time flow-records sh -c '$(FLOW_RECORDS)' || status=1; \
 	$(STAMP) time clock-report $(CLOCK_REPORT) || status=1; \

@@ -9,6 +9,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, picture = sys.argv[1], sys.argv[2]
+legend = sys.argv[3] if len(sys.argv) > 3 else None
 
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lefs = [os.path.join(kit, "lef", name) for name in (
@@ -63,7 +64,7 @@ for inst in top.each_inst():
     master = inst.cell.name
     if master.startswith("fakeram"):
         unit = "SRAM"
-    elif master.startswith("TAPCELL") or "_ASAP7_75t_" not in master:
+    elif master.startswith(("TAPCELL", "FILLER", "DECAP")) or "_ASAP7_75t_" not in master:
         continue
     elif master.startswith("SDFH"):
         unit = next((level for level in name.replace("\\", "").split(".")[:-1] if level.startswith("u_")), "top")
@@ -107,5 +108,10 @@ view.zoom_fit()
 
 width = 1100
 view.save_image(picture, width, round(width * die.height() / die.width()) + 10)
-for name in units:
-    print(f"{name:<20} #{COLOURS[units.index(name) % len(COLOURS)]:06x}")
+lines = [f"{name:<20} #{COLOURS[units.index(name) % len(COLOURS)]:06x}" for name in units]
+print("\n".join(lines))
+if legend:
+    with open(legend, "w") as handle:
+        handle.write(f"# Unit colours of {os.path.basename(picture)}, written by flow/picture.py\n")
+        handle.write("SRAM                 #a0a0a0\nlogic                #d0d0d0\n")
+        handle.write("\n".join(lines) + "\n")
