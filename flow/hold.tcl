@@ -45,18 +45,22 @@ switch $stage {
     estimate_parasitics -placement
   }
   groute {
+    # The global route's own segments are read back, for a report only. An
+    # incremental route started from them stopped at GRT-0229 (an edge usage
+    # of 65535) in run pass9a, and the database's guides are coarser than
+    # the routes. Fast hold is therefore repaired after the tree and in the
+    # ECO, and judged here.
     set_estimate_rc
-
-    # The global route's own segments are read back. The database's guides
-    # are coarser than the routes, and an incremental route started from
-    # them ended in congestion (GRT-0116). A fresh global route moved the
-    # critical nets and lost 40 ps of the repair.
     foreach {layer adjustment} $layer_adjustments {
       set_global_routing_layer_adjustment $layer $adjustment
     }
     read_global_route_segments $::env(GROUTE_SEGMENTS)
     estimate_parasitics -global_routing
-    global_route -start_incremental
+    report_worst_slack -min -digits 1  > $reports/groute_hold_fast.txt
+    report_tns -min -digits 1         >> $reports/groute_hold_fast.txt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+      -digits 1 > $reports/groute_hold_fast_paths.txt
+    exit
   }
   eco {
     read_spef $::env(ROUTE_SPEF)
@@ -93,7 +97,6 @@ set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # ----------------------------------------------------------------------------
 set margins [dict create \
   cts    {10 10} \
-  groute {5 10} \
   eco    {5 2}]
 lassign [dict get $margins $stage] hold_margin buffer_percent
 
@@ -129,11 +132,6 @@ check_placement
 switch $stage {
   cts {
     estimate_parasitics -placement
-  }
-  groute {
-    global_route -end_incremental -congestion_report_file $reports/groute_congestion_hold.rpt
-    write_global_route_segments $::env(GROUTE_SEGMENTS)
-    estimate_parasitics -global_routing
   }
   eco {
     global_route -end_incremental -congestion_report_file $reports/eco_congestion_hold.rpt

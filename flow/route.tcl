@@ -150,11 +150,15 @@ if {$step eq "global"} {
   set ::env(GROUTE_SEGMENTS) $::env(BUILD_DIR)/groute_segments.txt
   write_global_route_segments $::env(GROUTE_SEGMENTS)
 
+  # Fast hold is judged in a session of its own; a failure there leaves its
+  # report missing, which the stage table then shows.
   set ::env(HOLD_STAGE)  groute
   set ::env(HOLD_INPUT)  $::env(GROUTE_DB)
   set ::env(HOLD_OUTPUT) $::env(GROUTE_DB)
-  exec openroad -no_init -exit -threads [ord::thread_count] \
-    -log $::env(BUILD_DIR)/logs/groute_hold.log flow/hold.tcl >@ stdout 2>@ stderr
+  if {[catch {exec openroad -no_init -exit -threads [ord::thread_count] \
+      -log $::env(BUILD_DIR)/logs/groute_hold.log flow/hold.tcl >@ stdout 2>@ stderr} message]} {
+    puts "Fast hold report at global route failed: $message"
+  }
   exit
 }
 
