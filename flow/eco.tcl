@@ -84,7 +84,7 @@ global_route -start_incremental
 # The margins are those of global route, so that the ECO ends with the
 # margin that the earlier stages aimed at.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 set hold_cells [get_lib_cells */HB*xp67*]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2

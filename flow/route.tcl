@@ -63,15 +63,22 @@ if {$step eq "global"} {
   report_tns -digits 1                 >> $reports/groute_slack_before.txt
 
   # Repair against routed wires. Every change is routed again incrementally.
+  # Buffers are not removed: in run pass9a, with 24 removed, the incremental
+  # route stopped at GRT-0229 (an edge usage of 65535).
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 30
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 30 -skip_buffer_removal
   set hold_cells [get_lib_cells */HB*xp67*]
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10
   set_dont_use $hold_cells
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
+  if {[catch {global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt} message]} {
+    puts "Incremental global route failed ($message), so every net is routed again"
+    global_route \
+      -congestion_iterations     100 \
+      -congestion_report_file    $reports/groute_congestion_repair.rpt
+  }
 
   # --------------------------------------------------------------------------
   # Clock tree layers
