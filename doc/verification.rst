@@ -223,9 +223,15 @@ LANES    report_cycles    Limit        Margin
 The mutants of the sign-off that no run catches are given in the following
 table, each with its answer. They are named by their place, since their
 numbers change with the draw. The draw at the default seed leaves the MAC
-lane clock gate, the ``combiner`` ``shift`` load and the ``rotation_search``
-``access`` mutants. The ``ingest`` mutant was drawn from an earlier text of
+lane clock gate, the ``rotation_search`` ``access`` term and the two
+``pursuit`` mutants. The ``ingest`` mutant was drawn from an earlier text of
 its line and is kept because it is not equivalent.
+
+The port outputs of all ten runs were compared in every cycle with and
+without each of the ``rotation_search`` and ``pursuit`` mutants, on a bench
+built from the sign-off's mutated netlist, and were the same. The sign-off's
+own proof does not finish within its time for any of the four, so it counts
+them as survivors.
 
 =================================  ===========================================
 Mutant                             Answer
@@ -235,10 +241,36 @@ MAC lane clock gate, SE at 1       Proved equivalent at the lane level by the
                                    lane is clocked in every cycle, but each
                                    lane register is either loaded under a
                                    valid bit or read only when its valid bit
-                                   is set, so only the power changes. The
-                                   sign-off's own proof of the whole block
-                                   does not finish in its time, so the
-                                   sign-off still counts it as a survivor.
+                                   is set, so only the power changes.
+``rotation_search`` ``access``,    Proved by ``rotation_access`` (section
+ES0 term at 0                      6.1). In every cycle with an ES0 command
+                                   another term of the clock gate enable is
+                                   high, so the enable and every register of
+                                   the unit are the same with and without the
+                                   mutant. The sequencer keeps ``rs_active``
+                                   high until ``rs_pending`` falls, and every
+                                   read leaves ``valid_a`` set beside it.
+``pursuit`` ``pick`` of lane 0,    Argued, not proved. Without the reset,
+reset lost                         ``pick[0]`` keeps its bank select through a
+                                   block reset until the first read of member
+                                   0 sets it. ``stream[0]`` is read only by
+                                   the ring load, the lane 0 operation and
+                                   the lane 0 residual update. Each of these
+                                   comes six or more cycles after a read of
+                                   member 0 in its own group, and the read
+                                   has set ``pick[0]`` by then.
+``pursuit`` gain start of          Argued, not proved. The term is read only
+history entry 1, at 0              for a valid update group in entry 1. An
+                                   update group is issued at the end of a
+                                   load or update frame and is followed by an
+                                   update frame of 72 cycles, so it is still
+                                   in entry 0 at the gain start age of 43.
+                                   The update pass ends only when no update
+                                   group in the history is younger than 152
+                                   cycles. It cannot end on the edge that
+                                   issues a group, because the table head
+                                   does not pass the slots of a group before
+                                   their drops are inserted.
 ``ingest`` free-set flag           Not equivalent, and no check written from
                                    the interface can catch it. With the set 0
                                    term stuck at 0, ``est_ready`` stays low
@@ -254,25 +286,13 @@ MAC lane clock gate, SE at 1       Proved equivalent at the lane level by the
                                    is free and the estimate buffers are
                                    released, or a goal under 31,903 cycles at
                                    4 lanes.
-``combiner`` ``shift`` load        With the condition ``state == DIAGONAL``
-                                   stuck at 1, ``shift`` is also loaded
-                                   outside the diagonal phase, but always
-                                   from ``largest``, which changes only in
-                                   that phase and has already given
-                                   ``shift`` its value on the last diagonal
-                                   entry.
-``rotation_search`` ``access``     With the ES0 term stuck at 0, the clock
-                                   gate is no longer held open while an ES0
-                                   command is set. The sequencer keeps
-                                   ``rs_active`` high until ``rs_pending``
-                                   falls, so the gate is open anyway on the
-                                   edge that clears the last command.
 =================================  ===========================================
 
-The port outputs of all ten runs were compared in every cycle with and
-without each of the last two mutants and were the same. The sign-off's
-proof does not finish within its time for either of them, so they stay
-survivors and are argued here, not proved.
+Proofs of both ``pursuit`` mutants were tried on the ``pursuit`` alone, from
+a reset, with every input free and the running maximum cut to a free value.
+Each asserted the argument of its row in every cycle. Neither finished on abc
+pdr within 30 minutes, so both mutants remain survivors that are argued and
+not proved.
 
 6.1 Proofs
 ----------
@@ -283,36 +303,57 @@ Task ``broken`` checks the same properties on an edited copy of the RTL in
 which the mutation does change an output, and must fail. The target fails
 when either task ends otherwise, a time-out of 30 minutes and an unknown
 result included, and when an edit no longer matches the RTL. The proofs run
-on abc pdr, with z3 for the counterexample traces.
+on abc pdr, with z3 for the counterexample traces. The counterexample of the
+broken input of ``rotation_access`` is 4,633 steps long, which z3 does not
+replay within the time-out, so that task takes the status of abc pdr alone.
 
 The proofs are given in the following table. The times are for one task on
 one thread.
 
-=================  ====================================  ================================
-Proof              Property and start                    Broken input and result
-=================  ====================================  ================================
-``mac_lane_gate``  Two ``mac_lane`` instances take the   The condition ``emit_3`` of the
-                   same ``clk``, ``rst_core_n`` and      output registers replaced by
-                   ``op``, one with ``scan_en`` at 0     ``1'b1``, so the outputs load on
-                   and one with ``scan_en`` at 1. The    every edge of the gated clock.
-                   lane's ``scan_en`` drives only its    FAIL in 13 s on the output
-                   clock gate, so this is the mutant.    property.
-                   Every field of ``res`` is equal in
-                   both at every step, valid or not,
-                   which is stronger than equality
-                   where a valid bit qualifies it. The
-                   lanes start in any state that they
-                   share, with their clock gate latches
-                   free. From then on ``clk``,
-                   ``rst_core_n`` and every field of
-                   ``op`` are free at every step, so
-                   every reset sequence is covered. The
-                   lane's shift assertion is removed,
-                   and the clock gate is the latch of
-                   its simulation model. Eleven lemmas
-                   on the stages and the accumulator
-                   are proved with it. PASS in 489 s.
-=================  ====================================  ================================
+=====================  ====================================  ================================
+Proof                  Property and start                    Broken input and result
+=====================  ====================================  ================================
+``mac_lane_gate``      Two ``mac_lane`` instances take the   The condition ``emit_3`` of the
+                       same ``clk``, ``rst_core_n`` and      output registers replaced by
+                       ``op``, one with ``scan_en`` at 0     ``1'b1``, so the outputs load on
+                       and one with ``scan_en`` at 1. The    every edge of the gated clock.
+                       lane's ``scan_en`` drives only its    FAIL in 13 s on the output
+                       clock gate, so this is the mutant.    property.
+                       Every field of ``res`` is equal in
+                       both at every step, valid or not,
+                       which is stronger than equality
+                       where a valid bit qualifies it. The
+                       lanes start in any state that they
+                       share, with their clock gate latches
+                       free. From then on ``clk``,
+                       ``rst_core_n`` and every field of
+                       ``op`` are free at every step, so
+                       every reset sequence is covered. The
+                       lane's shift assertion is removed,
+                       and the clock gate is the latch of
+                       its simulation model. Eleven lemmas
+                       on the stages and the accumulator
+                       are proved with it. PASS in 489 s.
+``rotation_access``    ``sequencer``, ``mac_array`` and      The sequencer ends the rotation
+                       ``rotation_search`` as wired in the   phase one cycle after its last
+                       top level, with ``clk``,              op without waiting for
+                       ``rst_core_n`` and every other input  ``rs_pending``, and tags no
+                       free. The ops of the pursuit and the  write as final. ES0 writes are
+                       combiner are held at 0, because they  then still set after the phase
+                       drive ops only in their own phases.   ends. FAIL in 297 s, with the
+                       The run starts with a reset from any  property broken at step 4,633.
+                       state. In every later cycle with an
+                       ES0 command, one of ``rs_start``,
+                       ``rs_active``, ``rs_pending``, an
+                       ES1 command or the reset is high.
+                       The units' own assertions are
+                       removed. PASS in 63 s.
+=====================  ====================================  ================================
+
+``rotation_access`` proves a property of the design rather than the
+equality of two copies. The mutant changes only the enable of the unit's
+clock gate, and the property makes that enable the same in every state that
+the design reaches, so the two designs step together. That step is argued.
 
 The target was also seen to fail with a time-out of 20 s, with an edit that
 matches nothing in the RTL, and with the inputs of the two tasks swapped.

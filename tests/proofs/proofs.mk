@@ -3,7 +3,7 @@
 # ============================================================================
 
 PROOF_DIR  ?= $(BUILD_DIR)/proofs
-PROOF_JOBS  = mac_lane_gate
+PROOF_JOBS  = mac_lane_gate rotation_access
 
 .PHONY: proofs
 
