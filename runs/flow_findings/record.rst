@@ -162,8 +162,9 @@ M3 in both runs, since the router applies the clock range only to nets that
 drive no register.
 
 The global route stage now measures the tree's guides by layer
-(``groute_clock_layers.txt``) and fails where more than 5% of its run lies
-outside ``CLOCK_ROUTING_LAYERS``. Pass7's global route gives 10.0% and
+(``groute_clock_layers.txt``) and records a failure, which ``make signoff``
+reports, where more than 5% of its run lies outside
+``CLOCK_ROUTING_LAYERS``. Pass7's global route gives 10.0% and
 fails, pass8's 1.6%, and the new flow on pass8's placement 1.3%.
 
 4. Margin by Stage and the ECO
@@ -188,8 +189,10 @@ measures the routed FF hold before it repairs.
 
 Pass8's ECO repaired at zero margin and was judged only by the sign-off. It
 now repairs fast hold first, in its own session, then setup with a margin of
-5 ps and slow hold, as global route does. It fails before its detailed route
-where setup or either hold ends below the routed database's figure. On
+5 ps and slow hold, as global route does. Where setup or either hold ends
+below the routed database's figure it records a failure in
+``eco_margin.txt``, which ``make signoff`` reports, and goes on to route, so
+that the rest of the sign-off still runs. On
 pass8's routed database the ECO, stopped before its detailed route, gave the
 figures of the following table.
 
@@ -208,7 +211,22 @@ pass8's folder, and the layer check on pass7's global route. The routed
 parasitics are read onto nets that the ECO has split, which leaves those
 nets partly annotated (STA-1651), as in pass8's ECO.
 
-5. Not Checked
+5. Run pass9a
+=============
+
+The first full run of the three-lane design with these changes (run pass9a,
+commit 10afdbc) stopped in global route. The fast-corner session there
+read the main session's segments back and routed its hold buffers
+incrementally, and the main session's own incremental route after repair
+stopped at ``GRT-0229`` (a vertical edge usage of 65,535, an underflow),
+after a setup repair that had removed 24 buffers. Pass8's repair had
+removed one. Two changes followed. Setup repair at global route and in the
+ECO keeps existing buffers (``-skip_buffer_removal``), and the global route
+stage routes every net again should the incremental route still fail. Fast
+hold at global route is judged only, and repaired after the tree and in the
+ECO. The same global route on pass9a's tree then completed.
+
+6. Not Checked
 ==============
 
 No detailed route or ECO route was run, so the routed effect of the new
