@@ -19,8 +19,6 @@ export GROUTE_DB     = $(BUILD_DIR)/groute.odb
 export ROUTE_DB      = $(BUILD_DIR)/route.odb
 export ROUTE_SPEF    = $(BUILD_DIR)/route.spef
 export ECO_DB        = $(BUILD_DIR)/eco.odb
-export ECO2_DB       = $(BUILD_DIR)/eco2.odb
-export VT_ECO_DB     = $(BUILD_DIR)/vt_eco.odb
 export FINAL_DB      = $(BUILD_DIR)/final.odb
 export FINAL_DEF     = $(BUILD_DIR)/final.def
 export FINAL_NETLIST = $(BUILD_DIR)/final.v
@@ -32,14 +30,12 @@ VIEW_CORNERS = SS TT FF
 VIEW_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 MODE_SDCS    = func=constraints/func.sdc shift=constraints/shift.sdc
 
-.PHONY: cts groute route eco eco2 vt-eco finish views backend-checks signoff
+.PHONY: cts groute route eco finish views backend-checks signoff
 
 cts:    $(CTS_DB)
 groute: $(GROUTE_DB)
 route:  $(ROUTE_DB)
 eco:    $(ECO_DB)
-eco2:   $(ECO2_DB)
-vt-eco: $(VT_ECO_DB)
 finish: $(FINAL_GDS)
 views:  $(VIEW_LIBS)
 
@@ -52,9 +48,7 @@ $(eval $(call stamp,cts,place,flow/cts.tcl flow/hold.tcl $(KIT_SCRIPTS) $(FLOW_S
 $(eval $(call stamp,groute,cts,flow/route.tcl flow/hold.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(GROUTE_DB)))
 $(eval $(call stamp,route,groute,flow/route.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ROUTE_DB) $(ROUTE_SPEF)))
 $(eval $(call stamp,eco,route,flow/eco.tcl flow/hold.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ECO_DB)))
-$(eval $(call stamp,eco2,eco,flow/eco2.tcl flow/eco.tcl flow/hold.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ECO2_DB)))
-$(eval $(call stamp,vt_eco,eco2,flow/vt_eco.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(VT_ECO_DB)))
-$(eval $(call stamp,finish,vt_eco,flow/finish.tcl $(KIT_SCRIPTS),$(BACK_TOOLS) KLAYOUT_VERSION,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)))
+$(eval $(call stamp,finish,eco,flow/finish.tcl $(KIT_SCRIPTS),$(BACK_TOOLS) KLAYOUT_VERSION,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,views_$(corner),finish,flow/views.tcl $(KIT_SCRIPTS) $(VIEWS_SDC),$(BACK_TOOLS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef)))
 
 # ----------------------------------------------------------------------------
@@ -72,13 +66,7 @@ $(ROUTE_DB) $(ROUTE_SPEF) &: $(STAMP_DIR)/route | $(GROUTE_DB)
 $(ECO_DB): $(STAMP_DIR)/eco | $(ROUTE_DB) $(ROUTE_SPEF)
 	$(STAGE) eco $(BACKEND_ROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
 
-$(ECO2_DB): $(STAMP_DIR)/eco2 | $(ECO_DB)
-	$(STAGE) eco2 $(BACKEND_ROAD) -log $(LOG_DIR)/eco2.log flow/eco2.tcl
-
-$(VT_ECO_DB): $(STAMP_DIR)/vt_eco | $(ECO2_DB)
-	$(STAGE) vt_eco $(BACKEND_ROAD) -log $(LOG_DIR)/vt_eco.log flow/vt_eco.tcl
-
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) &: $(STAMP_DIR)/finish | $(VT_ECO_DB)
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) &: $(STAMP_DIR)/finish | $(ECO_DB)
 	$(STAGE) finish $(BACKEND_ROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl
 
 $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(STAMP_DIR)/views_% | $(FINAL_DB)

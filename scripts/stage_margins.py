@@ -41,15 +41,6 @@ STAGES = [
         "hold_ss": ("reports/eco_slack.txt", "min"),
         "hold_ff": ("reports/eco_hold_fast.txt", "min"),
     }),
-    ("eco2", {
-        "setup_ss": ("reports/eco2/eco_slack.txt", "max"),
-        "hold_ss": ("reports/eco2/eco_slack.txt", "min"),
-        "hold_ff": ("reports/eco2/eco_hold_fast.txt", "min"),
-    }),
-    ("vt_eco", {
-        "setup_ss": ("reports/vt_eco_slack.txt", "max"),
-        "hold_ss": ("reports/vt_eco_slack.txt", "min"),
-    }),
     ("final", {
         "setup_ss": (f"views/{DESIGN}_SS_slack.txt", "max"),
         "hold_ss": (f"views/{DESIGN}_SS_slack.txt", "min"),
