@@ -21,6 +21,9 @@ route5     69d94d9   sign-off    -13        -27         0.3    0         1,075  
 pass6      3e55fd6   global rt.  3.4        0           -47    0         .      74,922 cells, 10,576
 pass7      07aba67   routed      -35        -745        -28    0         0      74,922 cells, 10,576
 pass8      96b2ae0   sign-off    6.7        0           4.6    0         0      74,922 cells, 10,576
+syn-lanes  860b9b5   synthesis   .          .           .      .         .      83,235 cells, 11,995
+pass9a     10afdbc   global rt.  .          .           .      .         .      83,235 cells, 11,995
+pass9      b78e348   sign-off    -9.1       -12         -8.8   0         0      83,235 cells, 11,995
 =========  ========  ==========  =========  ==========  =====  ========  =====  ==========
 
 A dot marks a figure that the stage does not give. Run place1 was
@@ -35,3 +38,27 @@ placement. Pass7 was stopped in its ECO, after the first detailed route had
 stopped at DRT-1231, to give its cores to pass8. Hold in the flow's
 two-corner session is not a sign-off figure (Run route5, section 4). Each
 run that decided something has a short record in its folder.
+
+Run pass9e (commit 7281a5e) continued pass9 with a second ECO and threshold
+swaps; its LVS failed and the stages were removed (Run pass9, section 4).
+Run syn-lanes sized the lane-general RTL at three, four and five lanes and
+chose three. Run pass9a stopped in global route at ``GRT-0229`` (Flow
+Findings of Run pass8, section 5). Run pass9 is one ``make signoff`` from a
+clean checkout with an empty build folder at 12 threads.
+
+The worst slack of every stage of run pass9 is given in the following table
+(``scripts/stage_margins.py``), in ps. Placement times an ideal clock at SS
+only, the ECO's figures are those before its route, and the final ones come
+from the views' constraints on the final database.
+
+===========  ========  =======  =======
+Stage        Setup SS  Hold SS  Hold FF
+===========  ========  =======  =======
+placement    -85.2     18.1     .
+cts          -27.6     9.9      9.9
+groute       -129.8    6.1      -23.9
+route        -87.0     8.2      -16.7
+eco          5.1       23.3     1.0
+final        -9.3      15.5     -6.5
+===========  ========  =======  =======
+

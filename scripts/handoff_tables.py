@@ -141,10 +141,15 @@ for line in clock_text.splitlines():
     if match:
         corner, clock, sinks, mean, low, high, skew = match.groups()
         rows.append([corner, clock, f"{int(sinks):,}", mean, low, high, skew])
-if not rows or "clock report: PASS" not in clock_text:
-    fail(f"{args.clock_report}: no functional rows or no PASS line")
-write("clock.rst", [f"The clock tree of {run} is given in the following table, in ps from",
-                    "the ``clk`` pin, over the register and SRAM clock pins of each clock.", ""]
+verdict = re.search(r"^clock report: (PASS|FAIL)$", clock_text, re.M)
+if not rows or not verdict:
+    fail(f"{args.clock_report}: no functional rows or no verdict line")
+misses = [line.split(":", 1)[1].strip() for line in clock_text.splitlines() if line.startswith("FAILED:")]
+lead = [f"The clock tree of {run} is given in the following table, in ps from",
+        "the ``clk`` pin, over the register and SRAM clock pins of each clock."]
+if misses:
+    lead.append("It misses its targets as follows: " + "; ".join(misses) + ".")
+write("clock.rst", lead + [""]
       + table(["Corner", "Clock", "Sinks", "Mean", "Earliest", "Latest", "Skew"], rows))
 
 hold_text = read(args.hold_buffers)

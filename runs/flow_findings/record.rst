@@ -83,8 +83,8 @@ worst slack falls from 45 to 29 ps. Global route and repair on pass8's
 
 .. code-block:: text
 
-   0* |  0 |   0 |  0 | 0 | 0 | +0.0% | -41.631 | -887.3 | -1823.9 | 276 | u_quantizer.cfg_far\[21\]$_DFFE_PP_/D
-final |  2 | 106 | 40 | 0 | 3 | +0.0% |   5.004 |    0.0 |     0.0 |   0 | u_mac_array.g_lane\[1\].u_lane.result_re\[22\]$_DFFE_PP_/D
+      0* |  0 |   0 |  0 | 0 | 0 | +0.0% | -41.631 | -887.3 | -1823.9 | 276 | u_quantizer.cfg_far\[21\]$_DFFE_PP_/D
+   final |  2 | 106 | 40 | 0 | 3 | +0.0% |   5.004 |    0.0 |     0.0 |   0 | u_mac_array.g_lane\[1\].u_lane.result_re\[22\]$_DFFE_PP_/D
 
 Pass8's repair had started at ``u_mac_array.g_lane[1].u_lane.res[107]``.
 The rest of the gap sits in single nets. ``_048461_`` runs 78 um on M6

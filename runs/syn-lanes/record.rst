@@ -2,9 +2,9 @@
 .. record.rst   Run syn-lanes, sizing at three, four and five lanes
 .. ==========================================================================
 
-==========================================
+============================================
 Run syn-lanes: Sizing at Three to Five Lanes
-==========================================
+============================================
 
 The lane schedule was rewritten so that every phase spreads over ``LANES``
 lanes for any count from 3 to 5 (Catboat-PMI Specification, section 9).
