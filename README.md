@@ -141,7 +141,8 @@ Open:
 - Two points of the RTL comparison (`u_quantizer.x_square[62]`,
   `y_square[62]`) rest on random cycles.
 - The `rpt_clk` domain has its own scan chain of 71 flip-flops.
-- CI took 31 minutes beside a place-and-route run, against an aim of 20.
+- CI takes about 27 minutes (on commit 2c063e2, from a clean clone with an
+  empty HOME), against an aim of 20; global placement alone takes 14.
 
 ## Building
 
