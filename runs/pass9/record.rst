@@ -102,8 +102,12 @@ not analysed, and the two stages were taken out again (commit dfba961).
 ==============
 
 The release run (``signoff run --release``) was not started, since its
-bars fail on the pending rows. The DRC deck and the mutants were not drawn
-again with ``--seed`` on the final database. A ``make handoff-tables`` run
+bars fail on the pending rows. The DRC deck ran again on the final database
+with ``--seed 2`` and ``--seed 3``, each with its own output folder, on 96
+other windows each. Both passed, with no judged marker (101,835 and 100,374
+markers in the 15 and 14 rules that stock blocks break too). The mutants'
+draws with ``--seed 2`` and ``--seed 3`` ran on the RTL, with 26 of 30 caught
+in each (Catboat-PMI Verification, section 6). A ``make handoff-tables`` run
 on pass9's folder after the sign-off, without ``THREADS=12``, rebuilt its
 floorplan to tree stages at 8 threads before it was stopped, so the folder's
 early databases are no longer those of the run. The final database, views,

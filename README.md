@@ -136,8 +136,9 @@ Open:
   proofs timed out at 30 minutes), and the draws `--seed 2` and `--seed 3`
   pass with 26 of 30, one above the bar, with three survivors that change
   only the report's timing.
-- The sign-off's DRC deck ran on 96 of 480 windows; the draws with
-  `--seed 2` and `--seed 3` on the final database were not run.
+- The sign-off's DRC deck ran on 96 of 480 windows, and on two further
+  draws (`--seed 2` and `--seed 3`) with no judged marker; the remaining
+  windows were not run.
 - Two points of the RTL comparison (`u_quantizer.x_square[62]`,
   `y_square[62]`) rest on random cycles.
 - The `rpt_clk` domain has its own scan chain of 71 flip-flops.
