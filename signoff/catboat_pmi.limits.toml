@@ -110,8 +110,8 @@ figure = "report_cycles_over_budget"
 value  = "bench_report_cycles - max(38000, 152000 / bench_lanes)"
 max    = 0
 
-# Outline frozen at RTL freeze: 53% utilization with the macros, 5:1
-# (die 482.65 x 98.01 um, four lanes)
+# Outline frozen at RTL freeze: 53% utilization of the synthesized cells
+# with the macros, 5:1 (die 477.31 x 97.20 um, three lanes)
 [[goal]]
 figure = "die_area_um2"
-max    = 47305
+max    = 46395
