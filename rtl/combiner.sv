@@ -170,6 +170,7 @@ module combiner
   // State
   // --------------------------------------------------------------------------
   state_t     state;
+  state_t     state_next;
   logic [2:0] last_selection;
   logic [2:0] last_round;
   logic       phase_end;
@@ -187,19 +188,24 @@ module combiner
     end
   end
 
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE:       if (combine_start) state_next = COVARIANCE;
+      COVARIANCE: if (phase_end) state_next = FIXUP;
+      FIXUP:      if (phase_end) state_next = ITERATE;
+      ITERATE:    if (phase_end) state_next = COMBINE;
+      COMBINE:    if (phase_end) state_next = SELECT;
+      SELECT:     if (phase_end) state_next = DONE;
+      default:    state_next = IDLE;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       state <= IDLE;
     end else begin
-      case (state)
-        IDLE:       if (combine_start) state <= COVARIANCE;
-        COVARIANCE: if (phase_end) state <= FIXUP;
-        FIXUP:      if (phase_end) state <= ITERATE;
-        ITERATE:    if (phase_end) state <= COMBINE;
-        COMBINE:    if (phase_end) state <= SELECT;
-        SELECT:     if (phase_end) state <= DONE;
-        default:    state <= IDLE;
-      endcase
+      state <= state_next;
     end
   end
 
@@ -514,12 +520,13 @@ module combiner
   logic        [4:0]  diagonal_shift [ANTENNAS];
   logic signed [15:0] upper_re [6];
   logic signed [15:0] upper_im [6];
-  logic        [5:0]  exact;
+  logic signed [15:0] lower_im [6];
   logic signed [15:0] direction_re [ANTENNAS];
   logic signed [15:0] direction_im [ANTENNAS];
 
-  // Entry (row, column) of the shifted covariance, conjugated below the
-  // diagonal as floor(-im / 2^sh), which is ~im + 1 when the shift was exact
+  // Entry (row, column) of the shifted covariance. The conjugate below the
+  // diagonal is stored with the entry, so that no adder follows the operand
+  // select.
   function automatic cplx_t covariance(input logic [1:0] row, input logic [1:0] column);
     logic [2:0] index;
     index = (row < column) ? entry_of(row, column) : entry_of(column, row);
@@ -529,7 +536,7 @@ module combiner
     if (row < column) begin
       return {upper_im[index], upper_re[index]};
     end
-    return {~upper_im[index] + 16'(exact[index]), upper_re[index]};
+    return {lower_im[index], upper_re[index]};
   endfunction
 
   function automatic cplx_t direction_of(input logic [1:0] antenna);
@@ -542,15 +549,48 @@ module combiner
   // Each iteration is a pass that finds mu and a pass that scales w into u,
   // with the same products. Row g LANES + lane is formed on the lane in
   // cycles 4 g to 4 g + 3 of the pass.
-  logic       iterating;
   logic [4:0] iterate_cycle;
+  logic [4:0] iterate_next;
   logic [2:0] pass;
+  logic [2:0] pass_next;
   logic       pass_measure;
-  logic       pass_skip;
+  logic [5:0] mu_length_next;
+  logic       iterating_next;
 
   assign pass_measure = ~pass[0];
-  assign iterating    = (state == ITERATE) && (iterate_cycle < 5'(4 * ROW_GROUPS))
-                      && (pass_measure || !pass_skip);
+
+  // The row selects are registered from the next values of the schedule, so
+  // that the operand selects start at flip-flops and not behind its decode
+  assign iterating_next = (state_next == ITERATE) && (iterate_next < 5'(4 * ROW_GROUPS))
+                        && (!pass_next[0] || mu_length_next != '0);
+
+  // Row select of a lane: its group and the antenna of w
+  typedef struct packed {
+    logic       run;
+    logic [1:0] group;
+    logic [1:0] column;
+  } row_pick_t;
+
+  // Copies of the row select: control, a.re, a.im, b.re and b.im
+  localparam int PICK_COPIES  = 5;
+  localparam int PICK_CONTROL = 0;
+  localparam int PICK_A_RE    = 1;
+  localparam int PICK_A_IM    = 2;
+  localparam int PICK_B_RE    = 3;
+  localparam int PICK_B_IM    = 4;
+
+  // Covariance entry in the lane's row of a group
+  function automatic cplx_t row_entry(input int lane, input logic [1:0] group,
+                                      input logic [1:0] column);
+    cplx_t value;
+    value = '0;
+    for (int g = 0; g < ROW_GROUPS; g++) begin
+      if (g * LANES + lane < ANTENNAS && group == 2'(g)) begin
+        value = covariance(2'(g * LANES + lane), column);
+      end
+    end
+    return value;
+  endfunction
 
   // ==========================================================================
   // Lane operations
@@ -561,7 +601,8 @@ module combiner
     item_t      z_item;
     logic       square;
     logic [3:0] entry;
-    logic [3:0] row;
+    row_pick_t  row_pick_next;
+    row_pick_t [PICK_COPIES-1:0] row_pick;
     lane_op_t   operation;
 
     always_ff @(posedge clk) begin
@@ -588,8 +629,25 @@ module combiner
     // A z of the lane is squared in the cycle it appears, which is always
     // the free fifth cycle of the lane's group
     assign square = (state == COMBINE) && lane_res[lane].valid && lane_res[lane].tag[TAG_Z];
-    assign entry  = 4'(32'(issue.pass) * LANES + lane);
-    assign row    = 4'(32'(iterate_cycle[3:2]) * LANES + lane);
+    assign entry = 4'(32'(issue.pass) * LANES + lane);
+
+    // Row select, one copy for each part of the operation. The copies are
+    // kept, since synthesis would merge them with each other and with the
+    // schedule counter.
+    assign row_pick_next.run    = iterating_next && (32'(iterate_next[3:2]) * LANES + lane < ANTENNAS);
+    assign row_pick_next.group  = iterate_next[3:2];
+    assign row_pick_next.column = iterate_next[1:0];
+
+    for (genvar copy = 0; copy < PICK_COPIES; copy++) begin : g_pick
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_core_n) begin
+          row_pick[copy] <= '0;
+        end else begin
+          row_pick[copy] <= row_pick_next;
+        end
+      end
+    end
 
     always_comb begin
       operation = '0;
@@ -605,13 +663,23 @@ module combiner
       end
 
       // Row of w
-      if (iterating && row < 4'(ANTENNAS)) begin
+      if (row_pick[PICK_CONTROL].run) begin
         operation.valid = 1'b1;
-        operation.first = (iterate_cycle[1:0] == 2'd0);
-        operation.last  = (iterate_cycle[1:0] == 2'd3);
-        operation.a     = covariance(row[1:0], iterate_cycle[1:0]);
-        operation.b     = direction_of(iterate_cycle[1:0]);
-        operation.tag   = TAG_W'(row);
+        operation.first = (row_pick[PICK_CONTROL].column == 2'd0);
+        operation.last  = (row_pick[PICK_CONTROL].column == 2'd3);
+        operation.tag   = TAG_W'(32'(row_pick[PICK_CONTROL].group) * LANES + lane);
+      end
+      if (row_pick[PICK_A_RE].run) begin
+        operation.a.re = row_entry(lane, row_pick[PICK_A_RE].group, row_pick[PICK_A_RE].column).re;
+      end
+      if (row_pick[PICK_A_IM].run) begin
+        operation.a.im = row_entry(lane, row_pick[PICK_A_IM].group, row_pick[PICK_A_IM].column).im;
+      end
+      if (row_pick[PICK_B_RE].run) begin
+        operation.b.re = direction_re[row_pick[PICK_B_RE].column];
+      end
+      if (row_pick[PICK_B_IM].run) begin
+        operation.b.im = direction_im[row_pick[PICK_B_IM].column];
       end
 
       // z as swapped z with a rounding shift, or the square of the last z
@@ -841,7 +909,8 @@ module combiner
     end
   end
 
-  // Off-diagonal entries
+  // Off-diagonal entries. The imaginary part below the diagonal is
+  // floor(-im / 2^sh), which is ~im + 1 when the shift was exact.
   always_ff @(posedge clk) begin
     if (state == COVARIANCE && store_tag >= 4'd4) begin
       if (step[2]) begin
@@ -849,7 +918,7 @@ module combiner
       end
       if (step[3]) begin
         upper_im[3'(store_tag - 4'd4)] <= scaled_q;
-        exact[3'(store_tag - 4'd4)]    <= exact_q;
+        lower_im[3'(store_tag - 4'd4)] <= ~scaled_q + 16'(exact_q);
       end
     end
   end
@@ -874,39 +943,50 @@ module combiner
   // ==========================================================================
   // Power iteration
   // ==========================================================================
+  always_comb begin
+    if (state != ITERATE) begin
+      iterate_next = '0;
+      pass_next    = '0;
+    end else if (iterate_cycle == 5'(PASS_CYCLES - 1)) begin
+      iterate_next = '0;
+      pass_next    = pass + 3'd1;
+    end else begin
+      iterate_next = iterate_cycle + 5'd1;
+      pass_next    = pass;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       iterate_cycle <= '0;
       pass          <= '0;
-    end else if (state != ITERATE) begin
-      iterate_cycle <= '0;
-      pass          <= '0;
-    end else if (iterate_cycle == 5'(PASS_CYCLES - 1)) begin
-      iterate_cycle <= '0;
-      pass          <= pass + 3'd1;
     end else begin
-      iterate_cycle <= iterate_cycle + 5'd1;
+      iterate_cycle <= iterate_next;
+      pass          <= pass_next;
     end
   end
 
   // Bit length of mu
-  always_ff @(posedge clk) begin
-    length_re <= magnitude_length(value_re);
-    length_im <= magnitude_length(value_im);
+  always_comb begin
+    mu_length_next = mu_length;
     if (state == ITERATE && pass_measure) begin
       if (iterate_cycle == '0) begin
-        mu_length <= '0;
+        mu_length_next = '0;
       end else if (step[2]) begin
         if (length_re > mu_length && length_re >= length_im) begin
-          mu_length <= length_re;
+          mu_length_next = length_re;
         end else if (length_im > mu_length) begin
-          mu_length <= length_im;
+          mu_length_next = length_im;
         end
       end
     end
   end
 
-  assign pass_skip = (mu_length == '0);
+  always_ff @(posedge clk) begin
+    length_re <= magnitude_length(value_re);
+    length_im <= magnitude_length(value_im);
+    mu_length <= mu_length_next;
+  end
 
   always_ff @(posedge clk) begin
     if (state == FIXUP && phase_end) begin
