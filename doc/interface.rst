@@ -131,9 +131,16 @@ with the first report completed after it.
 
 ``est_ready`` is low while either reset is active, from the cycles given in section 4. It is also low while the
 estimate buffers still hold the previous complete report (until that
-report's projection ends) or no configuration set is free. The number of
-cycles that ``est_ready`` stays low is not specified, and the outcome of a
-stream does not depend on it.
+report's projection ends) or no configuration set is free.
+
+The first beat of a report leaves only after the projection of that report
+has ended and every report before it has been quantized. From the cycle in
+which that beat is first offered, the estimate buffers are therefore
+released and a configuration set is free, and ``est_ready`` must be high
+within 8 ``clk`` cycles. The rule does not apply once the last estimate beat
+of the next report has been taken, because the buffers then hold that
+report, nor while either reset is active. The outcome of a stream does not
+depend on the time that ``est_ready`` stays low.
 
 3. Report Stream
 ================
@@ -195,6 +202,28 @@ phase           [3:0]       16-PSK phase relative to the point's
 amplitude       [6:4]       amplitude code, 0 to 7
 nonzero         [7]         bitmap bit, 1 when amplitude is not 0
 ==============  ==========  ==============================================
+
+3.3 Beat timing
+---------------
+
+The block bounds the time at which report beats are offered, counted in
+``clk`` cycles at 3 lanes. The bounds are given in the following table. A
+beat is offered in the first ``rpt_clk`` cycle in which ``rpt_valid`` shows
+it, and taken on the edge at which ``rpt_ready`` is also high.
+
+===================  ========================================  ===============
+Beat                 Counted from                              Offered within
+===================  ========================================  ===============
+first of a report    the later of the last estimate beat of    11,683 cycles
+                     the report taken, the last beat of the    for each
+                     report before it taken, or the end of a   configured
+                     block reset                               point
+any other            the beat before it taken                  40 cycles
+===================  ========================================  ===============
+
+Neither bound applies to a report that follows a report reset, since the
+block discards the rest of the cut report out of sight. More lanes shorten
+the processing, so the bounds also hold at 4 and 5 lanes.
 
 4. Clocks and Resets
 ====================

@@ -28,6 +28,11 @@ module catboat_pmi_tb;
   localparam int EST_READY_RESTART   = 3;
   localparam int PHASE_RESTART       = 4;
 
+  // Report timing bounds of the interface, in clk cycles
+  localparam int READY_CYCLES    = 8;
+  localparam int BEAT_GAP_CYCLES = 40;
+  localparam int POINT_CYCLES    = 11683;
+
   localparam int WATCHDOG_CYCLES = 200000 / LANES + 20000;
   localparam int DRAIN_CYCLES    = 200;
   localparam int ERROR_LIMIT     = 8;
@@ -136,6 +141,8 @@ module catboat_pmi_tb;
   int     restart_in    [REPORT_DEPTH];
   int     restart_out   [REPORT_DEPTH];
   longint first_edge    [REPORT_DEPTH];
+  int     last_input    [REPORT_DEPTH];
+  longint input_done    [REPORT_DEPTH];
 
   bit     chain_clean  = 0;
 
@@ -236,6 +243,11 @@ module catboat_pmi_tb;
       report_end[r]    = (r + 1 < report_count) ? report_start[r + 1] : out_count;
       report_config[r] = in_base + int'(case_marks[r - first_report][63:32]);
       first_edge[r]    = -1;
+      input_done[r]    = -1;
+      last_input[r]    = report_config[r];
+      for (int p = 0; p < 4; p++) begin
+        last_input[r] += POINT_BEATS * int'(in_mem[report_config[r]][p]);
+      end
       if (!out_mem[report_end[r] - 1][64]) begin
         fail($sformatf("case %s: report %0d does not end with a last beat", name, r - first_report));
       end
@@ -271,6 +283,15 @@ module catboat_pmi_tb;
     out_count    = 0;
     report_count = 0;
   endtask
+
+  function automatic int report_ending_at(int pointer);
+    for (int r = 0; r < report_count; r++) begin
+      if (pointer == last_input[r]) begin
+        return r;
+      end
+    end
+    return -1;
+  endfunction
 
   function automatic int report_of(int pointer);
     for (int r = 0; r < report_count; r++) begin
@@ -314,6 +335,22 @@ module catboat_pmi_tb;
   longint      est_beats         = 0;
   longint      report_beats      = 0;
   longint      quiet_cycles      = 0;
+
+  // report timing
+  int          ready_limit       = READY_CYCLES;
+  int          gap_limit         = BEAT_GAP_CYCLES;
+  int          point_limit       = POINT_CYCLES;
+  bit          beat_waiting      = 0;
+  bit          ready_watch       = 0;
+  longint      ready_from        = 0;
+  int          ready_report      = 0;
+  bit          gap_watch         = 0;
+  longint      gap_from          = 0;
+  longint      path_free         = -1;
+  bit          path_restart      = 0;
+  longint      ready_lag_max     = 0;
+  longint      gap_max           = 0;
+  real         point_lag_max     = 0.0;
 
   // --------------------------------------------------------------------------
   // Port model
@@ -494,12 +531,106 @@ module catboat_pmi_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Report timing
+  // --------------------------------------------------------------------------
+  function automatic int points_of(int report);
+    logic [3:0] mask;
+
+    mask = in_mem[report_config[report]][3:0];
+    return int'(mask[0]) + int'(mask[1]) + int'(mask[2]) + int'(mask[3]);
+  endfunction
+
+  // The report path is free from the cycle in which the last beat of a
+  // report is taken, or from the end of a block reset. After a report reset
+  // it is free again only from the next last beat, because the block
+  // discards the rest of the cut report out of sight.
+  task automatic check_timing();
+    int     report;
+    longint from;
+    longint lag;
+
+    if (core_state != STATE_RUN || !seen_rst_n) begin
+      path_restart = 1;
+      for (int r = 0; r < report_count; r++) begin
+        input_done[r] = -1;
+      end
+    end
+    if (core_state != STATE_RUN || report_state != REPORT_RUN || !seen_rst_n || !seen_rpt_rst_n) begin
+      beat_waiting = 0;
+      ready_watch  = 0;
+      gap_watch    = 0;
+      path_free    = -1;
+      return;
+    end
+    if (path_restart) begin
+      path_restart = 0;
+      path_free    = cycle;
+    end
+
+    if (rpt_edge) begin
+      // beats of a report while the next one is due
+      if (gap_watch && (seen_report[66] && !beat_waiting || cycle - gap_from > gap_limit)) begin
+        gap_max   = (cycle - gap_from > gap_max) ? cycle - gap_from : gap_max;
+        gap_watch = 0;
+        if (cycle - gap_from > gap_limit) begin
+          fail($sformatf("report beat offered %0d cycles after the one before was taken", cycle - gap_from));
+        end
+      end
+
+      // a new beat on this rpt_clk edge
+      if (seen_report[66] && !beat_waiting) begin
+        report = report_of(expect_pointer);
+        if (seen_report[65] && !resync && alternate_pointer < 0 && expect_pointer < expect_end &&
+            expect_pointer == report_start[report]) begin
+          ready_watch  = 1;
+          ready_from   = cycle;
+          ready_report = report + 1;
+          if (input_done[report] >= 0 && path_free >= 0) begin
+            from = (input_done[report] > path_free) ? input_done[report] : path_free;
+            lag  = cycle - from;
+            if (real'(lag) / points_of(report) > point_lag_max) begin
+              point_lag_max = real'(lag) / points_of(report);
+            end
+            if (lag > longint'(point_limit) * points_of(report)) begin
+              fail($sformatf("first beat of report %0d offered %0d cycles after its inputs and the report before it",
+                             report, lag));
+            end
+          end
+        end
+      end
+
+      beat_waiting = seen_report[66] && !seen_rpt_ready;
+      if (seen_report[66] && seen_rpt_ready) begin
+        gap_watch = !seen_report[64];
+        gap_from  = cycle;
+        if (seen_report[64]) begin
+          path_free = cycle;
+        end
+      end
+    end
+
+    // est_ready after a first beat
+    if (ready_watch) begin
+      if (seen_est_ready) begin
+        ready_lag_max = (cycle - ready_from > ready_lag_max) ? cycle - ready_from : ready_lag_max;
+        ready_watch   = 0;
+      end else if (ready_report < report_count && in_pointer > last_input[ready_report]) begin
+        ready_watch = 0;
+      end else if (cycle - ready_from >= ready_limit) begin
+        fail($sformatf("est_ready low %0d cycles after the first beat of a report", cycle - ready_from));
+        ready_watch = 0;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sample and check, half a period after the rising edge
   // --------------------------------------------------------------------------
   task automatic sample_cycle();
     bit est_fire;
     bit rpt_fire;
     bit changed;
+    int report;
 
     seen_rst_n     = rst_n;
     seen_rpt_rst_n = rpt_rst_n;
@@ -614,10 +745,16 @@ module catboat_pmi_tb;
       end
     end
 
+    check_timing();
+
     // transfers on the next rising edge
     est_fire = core_state != STATE_POWER_UP && seen_est_valid && seen_est_ready;
     rpt_fire = rpt_edge && seen_report[66] && seen_rpt_ready;
     if (est_fire) begin
+      report = report_ending_at(in_pointer);
+      if (report >= 0) begin
+        input_done[report] = cycle;
+      end
       in_pointer++;
       est_hold = 0;
       est_beats++;
@@ -765,6 +902,19 @@ module catboat_pmi_tb;
     end
   endtask
 
+  // A chain ends with the report whose configuration beat has been sent, so
+  // that no report is computed after the last event of a run. This holds
+  // only for chains of one-report cases without dropped beats.
+  task automatic trim_stream();
+    for (int r = 0; r < report_count; r++) begin
+      if (report_config[r] > in_pointer) begin
+        in_end     = report_config[r];
+        expect_end = report_start[r];
+        return;
+      end
+    end
+  endtask
+
   task automatic run_case(string name);
     clear_stream();
     append_case(name, 1);
@@ -863,6 +1013,22 @@ module catboat_pmi_tb;
     $display("FIGURE lanes %0d", LANES);
   endtask
 
+  // Beat 1 held while the rest of a long report is produced, which fills
+  // the report buffer and stalls the quantizer
+  task automatic run_held_case(string name, int hold);
+    longint held;
+
+    clear_stream();
+    append_case(name, 1);
+    full_reset();
+    start_stream(0, 0);
+    hold_beat(AT_MIDDLE, held);
+    wait_cycles(hold);
+    ready_override = OVERRIDE_NONE;
+    finish_stream();
+    $display("case %s: beat 1 held for %0d cycles, done at cycle %0d", name, hold, cycle);
+  endtask
+
   // Error count saturation at 255, and its clearing with the report
   task automatic run_drops();
     clear_stream();
@@ -937,6 +1103,9 @@ module catboat_pmi_tb;
                core_reset_from, offset, report);
       release_beat(held, 3);
       restart_after_core_reset(report);
+      if (offset == 1) begin
+        trim_stream();
+      end
       ready_override = OVERRIDE_NONE;
       wait_report_done(report);
     end
@@ -1011,6 +1180,8 @@ module catboat_pmi_tb;
       end
       if (step < 6) begin
         release_beat(held, 2);
+      end else begin
+        trim_stream();
       end
       wait_until(report_reset_to + 4);
       ready_override = OVERRIDE_NONE;
@@ -1056,9 +1227,13 @@ module catboat_pmi_tb;
         end while ((resync || !at_position(AT_FIRST)) && expect_pointer < expect_end);
       end else begin
         restart_after_core_reset(report);
+        if (step == 3) begin
+          trim_stream();
+        end
         wait_report_done(report);
       end
     end
+    trim_stream();
     finish_stream();
   endtask
 
@@ -1074,6 +1249,9 @@ module catboat_pmi_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    void'($value$plusargs("ready_cycles=%d", ready_limit));
+    void'($value$plusargs("beat_gap_cycles=%d", gap_limit));
+    void'($value$plusargs("point_cycles=%d", point_limit));
     random_state = random_state ^ seed;
     for (int i = 0; i < test_name.len(); i++) begin
       random_state = random_state * 33 + test_name[i];
@@ -1089,7 +1267,7 @@ module catboat_pmi_tb;
       end
       "sizes": begin
         run_case("smallest");
-        run_case("largest");
+        run_held_case("largest", 400);
       end
       "malformed": begin
         run_case("malformed");
@@ -1131,6 +1309,8 @@ module catboat_pmi_tb;
     end
     $display("%s: %0d cycles, %0d input beats and %0d report beats taken", test_name, cycle, est_beats,
              report_beats);
+    $display("report timing: est_ready within %0d cycles, beats within %0d cycles, first beats within %0.1f cycles a point",
+             ready_lag_max, gap_max, point_lag_max);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
