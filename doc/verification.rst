@@ -37,6 +37,13 @@ xorshift generator, so every simulator sees the same stream (``+seed=N``
 gives another). A watchdog ends a run with BENCH FAIL when no beat moves on
 either stream for ``200,000 / LANES + 20,000`` cycles.
 
+The three reset runs load a longer chain than they need and end the stream
+at their last reset. From then on only the reports whose configuration beat
+has been sent are sent whole and checked, and the rest of the chain is
+dropped. Processing a report is what costs time in simulation, so a chained
+report after the last reset would only repeat traffic that the runs have
+already checked.
+
 The bench is built and run from the project root as follows. The sign-off
 adds ``+period_ns=1.01725`` to every run and supplies its own macro and
 clock-gate models.
@@ -61,7 +68,9 @@ Run                      Cases and stimulus                      Covers
                          the cycles, reports back to back        configuration sets in flight
                                                                  (specification, section 4)
 ``test=sizes``           smallest and largest, 95% on both       S of 1 and of 8, report length
-                         streams                                 (interface, section 3.1)
+                         streams, beat 1 of largest held for     (interface, section 3.1), and
+                         400 cycles                              the quantizer stalled by a full
+                                                                 report buffer
 ``test=malformed``       malformed, then a chain of 3 reports    collection rules and error count
                          with 300 and 200 dropped beats of the   (interface, section 2.4), its
                          four kinds ahead of the first and       saturation at 255 and clearing
@@ -78,22 +87,24 @@ Run                      Cases and stimulus                      Covers
                          for 3,000 and 2,000 cycles,
                          ``rpt_ready`` toggling and high in one
                          ``rpt_clk`` cycle of 16
-``test=reset_core``      chain of 8 reports, ``rst_n`` for 5     block reset sequence and report
-                         cycles with E0 from 5 edges before to   outputs on every edge
-                         1 edge after a beat transfer, an        (interface, section 4.3), and
-                         estimate beat in the first cycle        the error count and collection
-                         after release, then malformed reset     state cleared by the reset
-                         twice with errors counted and a
-                         collection open
-``test=reset_report``    chain of 16 reports, ``rpt_rst_n`` for  report reset (interface,
-                         1 ``rpt_clk`` cycle (once for 3) with   section 4.4)
-                         F0 from 2 cycles before to 1 after a
-                         middle beat transfer, on a first and a
-                         last beat, and between reports
-``test=reset_both``      chain of 12 reports, each reset alone   resets at their minimum lengths
-                         and both together at random cycles of   from a random state
-                         random traffic, an estimate beat in
-                         the first cycle after each release
+``test=reset_core``      chain of up to 8 reports, ``rst_n``     block reset sequence and report
+                         for 5 cycles with E0 from 5 edges       outputs on every edge
+                         before to 1 edge after a beat           (interface, section 4.3), and
+                         transfer, an estimate beat in the       the error count and collection
+                         first cycle after release, then         state cleared by the reset
+                         malformed reset twice with errors
+                         counted and a collection open
+``test=reset_report``    chain of up to 16 reports,              report reset (interface,
+                         ``rpt_rst_n`` for 1 ``rpt_clk`` cycle   section 4.4)
+                         (once for 3) with F0 from 2 cycles
+                         before to 1 after a middle beat
+                         transfer, on a first and a last beat,
+                         and between reports
+``test=reset_both``      chain of up to 12 reports, each reset   resets at their minimum lengths
+                         alone and both together at random       from a random state
+                         cycles of random traffic, an estimate
+                         beat in the first cycle after each
+                         release
 =======================  ======================================  ================================
 
 The case carry_edges holds values at the carry boundaries of the prefix
@@ -153,7 +164,64 @@ Stable outputs          No output changes between ``clk`` edges, and
                         within a cycle.
 Idle                    ``est_ready`` is high 200 cycles after every report
                         of a case has been sent.
+``est_ready`` release   ``est_ready`` is high within the bound of the
+                        interface (section 2.4) after the first beat of a
+                        report is offered, unless the last estimate beat of
+                        the next report has been taken by then.
+Report latency          The first beat of a report is offered within the
+                        bound of the interface (section 3.3) for each of its
+                        configured points.
+Beat spacing            Every other beat of a report is offered within the
+                        bound of the interface (section 3.3) after the beat
+                        before it was taken.
 ======================  ====================================================
+
+The last three checks are not made from E0 until the block reset ends, nor
+from F0 of a report reset until the last beat of the next report has been
+taken. Every run prints the largest values that it saw.
+
+3.1 Timing Bounds
+-----------------
+
+The bounds of the interface were set from the largest values over the ten
+runs at 3 lanes, which are given in the following table. In every run
+``est_ready`` was already high when the first beat was offered. Its bound
+leaves room for the four registers between the release of a configuration
+set and the port. The latency of the first beat is largest for the
+largest case, which has L of 4 at every point and M of 8, at 46,730 cycles
+for 4 points. Its bound is set 2 cycles above that, because the
+``combiner`` sweep mutant of section 6 delays that report by 3 cycles and
+nothing else at the ports. The beat spacing is set one ``rpt_clk`` cycle
+above its largest value.
+
+=====================  =====================  ==================  ===============
+Check                  Largest value seen     Bound               Margin
+=====================  =====================  ==================  ===============
+``est_ready`` release  0 cycles               8 cycles            8 cycles
+Report latency         11,682.5 cycles a      11,683 cycles a     2 cycles at 4
+                       point (``sizes``)      point               points
+Beat spacing           38 cycles              40 cycles           2 cycles
+=====================  =====================  ==================  ===============
+
+Each check was seen to fail once on a bad input, as given in the following
+table. The plusargs ``+ready_cycles=N``, ``+point_cycles=N`` and
+``+beat_gap_cycles=N`` replace the bounds for such a trial.
+
+=====================  ==========================================  =====================================
+Check                  Bad input                                   Result
+=====================  ==========================================  =====================================
+``est_ready`` release  RTL with the free flag of set 0 stuck at    ``test=workload`` fails twice,
+                       0 in the ``ingest`` (section 6)             ``est_ready`` low 8 cycles after the
+                                                                   first beats of reports 1 and 3
+Report latency         the sign-off's netlist with the             ``test=sizes`` fails, the first beat
+                       ``combiner`` sweep mutant on (section 6)    of the largest report offered after
+                                                                   46,733 cycles
+Report latency         ``+point_cycles=11682``                     ``test=sizes`` fails at 46,730
+                                                                   cycles
+Beat spacing           ``+beat_gap_cycles=36``                     ``test=directed`` fails, a beat
+                                                                   offered 38 cycles after the one
+                                                                   before
+=====================  ==========================================  =====================================
 
 4. Figures
 ==========
@@ -173,26 +241,38 @@ Figure             Meaning
 5. Results
 ==========
 
-The results of the sign-off's bench at three lanes (the RTL of this
-checkout, run syn-lanes front) are given in the following table. The cycles
-are ``clk`` edges and the seconds are Verilator's processor time, with four
-runs side by side.
+The results of the sign-off's bench at three lanes are given in the
+following table. The cycles are ``clk`` edges and the seconds are
+Verilator's processor time, with three runs side by side on a shared
+machine at a load of about 14.
 
 ======================  =========  =======  ======
 Run                     Cycles     Seconds  Result
 ======================  =========  =======  ======
-``test=workload``       178,989    4.0      pass
-``test=sizes``          57,993     1.3      pass
-``test=malformed``      52,061     1.1      pass
-``test=saturation``     45,957     1.2      pass
-``test=directed``       82,363     1.8      pass
-``test=strong_weak``    102,445    2.3      pass
-``test=backpressure``   46,243     1.0      pass
-``test=reset_core``     178,936    3.8      pass
-``test=reset_report``   159,497    3.6      pass
-``test=reset_both``     130,614    2.9      pass
-Total                   1,035,098  22.8
+``test=workload``       178,990    4.0      pass
+``test=sizes``          58,378     1.3      pass
+``test=malformed``      52,062     2.0      pass
+``test=saturation``     45,958     1.0      pass
+``test=directed``       82,364     2.2      pass
+``test=strong_weak``    102,446    2.4      pass
+``test=backpressure``   46,244     1.5      pass
+``test=reset_core``     168,792    3.7      pass
+``test=reset_report``   139,216    3.1      pass
+``test=reset_both``     60,777     1.5      pass
+Total                   935,227    22.7
 ======================  =========  =======  ======
+
+A profile of the workload run puts about three quarters of the simulation
+time in the registers of the MAC lanes on their gated clocks, and under 2%
+in the testbench. A cycle in which the block processes a report costs about
+23 us, and an idle cycle about 1.6 us, so the time follows the cycles in
+which reports are processed. Merging the drive of the inputs into the
+sample point would save only 3.5%, and was not done. The reset runs were
+shortened instead (section 1), so the ten runs take 99,881 fewer cycles
+than before, 9.6% of them. Run right before on the same machine, the bench
+with the full reset runs took 29.2 s for 1,035,108 cycles, against 22.7 s
+here. The times of single runs vary by up to 30% with the load of the
+machine, so the saving to expect is nearer the share of cycles.
 
 The workload gives ``report_cycles`` 44,315 at 3 lanes (section 5.1).
 
@@ -207,8 +287,10 @@ assertions on, and runs all ten runs of section 2. A run passes only when it
 ends with BENCH PASS and no assertion has failed. CI runs the target on
 every change of the RTL.
 
-All ten runs pass at 3, 4 and 5 lanes on the RTL of this checkout. The
-workload's ``report_cycles`` at each count are given in the following table
+All ten runs pass at 3, 4 and 5 lanes on the RTL of this checkout, with
+the timing checks of section 3.1. The first beats come within 8,648 cycles
+a point at 4 lanes and 8,574 at 5, and the beat spacing stays at 38 cycles.
+The workload's ``report_cycles`` at each count are given in the following table
 against the limit ``max(38,000, 152,000 / LANES)``.
 
 =======  ===============  ===========  ===========
@@ -222,12 +304,13 @@ LANES    report_cycles    Limit        Margin
 6. Surviving Mutants
 ====================
 
-The mutants of the sign-off that no run catches are given in the following
-table, each with its answer. They are named by their place, since their
-numbers change with the draw. The draw at the default seed leaves the MAC
-lane clock gate, the ``rotation_search`` ``access`` term and the two
-``pursuit`` mutants. The ``ingest`` mutant was drawn from an earlier text of
-its line and is kept because it is not equivalent.
+The mutants of the sign-off that no run catches, and those that changed
+only the timing at the ports until the checks of section 3.1, are given in
+the following table, each with its answer. They are named by their place,
+since their numbers change with the draw, and by the seed of the draw when
+it is not the default. The draw at the default seed leaves the MAC lane
+clock gate, the ``rotation_search`` ``access`` term and the two ``pursuit``
+mutants. The ``ingest`` mutant was drawn from an earlier text of its line.
 
 The port outputs of all ten runs were compared in every cycle with and
 without each of the ``rotation_search`` and ``pursuit`` mutants, on a bench
@@ -252,49 +335,71 @@ ES0 term at 0                      6.1). In every cycle with an ES0 command
                                    mutant. The sequencer keeps ``rs_active``
                                    high until ``rs_pending`` falls, and every
                                    read leaves ``valid_a`` set beside it.
-``pursuit`` ``pick`` of lane 0,    Argued, not proved. Without the reset,
-reset lost                         ``pick[0]`` keeps its bank select through a
-                                   block reset until the first read of member
-                                   0 sets it. ``stream[0]`` is read only by
-                                   the ring load, the lane 0 operation and
-                                   the lane 0 residual update. Each of these
-                                   comes six or more cycles after a read of
-                                   member 0 in its own group, and the read
-                                   has set ``pick[0]`` by then.
-``pursuit`` gain start of          Argued, not proved. The term is read only
-history entry 1, at 0              for a valid update group in entry 1. An
-                                   update group is issued at the end of a
-                                   load or update frame and is followed by an
-                                   update frame of 72 cycles, so it is still
-                                   in entry 0 at the gain start age of 43.
-                                   The update pass ends only when no update
-                                   group in the history is younger than 152
-                                   cycles. It cannot end on the edge that
-                                   issues a group, because the table head
-                                   does not pass the slots of a group before
-                                   their drops are inserted.
-``ingest`` free-set flag           Not equivalent, and no check written from
-                                   the interface can catch it. With the set 0
-                                   term stuck at 0, ``est_ready`` stays low
-                                   while set 0 is free and set 1 is not. All
-                                   ten runs pass, and the workload gives
-                                   ``report_cycles`` 31,903 instead of
-                                   31,335. The interface leaves the time that
-                                   ``est_ready`` is low open, and the only
-                                   bound on the report interval is the goal
-                                   of 38,000 cycles. A check would need a
-                                   stated bound, such as ``est_ready`` high
-                                   within a given number of cycles once a set
-                                   is free and the estimate buffers are
-                                   released, or a goal under 31,903 cycles at
-                                   4 lanes.
+``pursuit`` ``pick`` of lane 0,    Proved by ``pursuit_pick_reset`` (section
+reset lost                         6.1). Without the reset, ``pick[0]`` keeps
+                                   its bank select through a block reset until
+                                   the next read of member 0 leaves the delay
+                                   line. ``stream[0]`` is read only by the
+                                   lane 0 operand, the ring load and the
+                                   member 0 residual, and none of these takes
+                                   it while it is stale.
+``pursuit`` gain start of          Proved by ``pursuit_gain_start`` (section
+history entry 1, at 0              6.1). Update groups exist only in the
+                                   update pass, whose frames are 72 cycles, so
+                                   an update group in entry 1 or 2 is 72 to
+                                   215 cycles old and never at the gain start
+                                   age of 43.
+``ingest`` free-set flag           Caught by the ``est_ready`` release check
+                                   (section 3.1). With the set 0 term stuck
+                                   at 0, ``est_ready`` stays low while set 0
+                                   is free and set 1 is not, until set 1 is
+                                   free. On RTL with the term stuck by hand,
+                                   ``test=workload`` fails twice and gives
+                                   ``report_cycles`` 44,894 instead of
+                                   44,315.
+``combiner`` sweep request,        Caught by the report latency check
+``sweep_pending`` inverted         (section 3.1) in ``test=sizes``. A sweep
+(seed 2)                           is requested whenever none is pending,
+                                   which delays the first beat of every
+                                   report by 2 to 8 cycles and changes
+                                   nothing else at the ports.
+``packer`` ``pack_space`` stuck    Caught by ``test=sizes``, which holds
+at 1 (seed 3)                      beat 1 of the largest report for 400
+                                   cycles. The quantizer then no longer waits
+                                   for space in the report buffer, overwrites
+                                   entries that were not sent, and beat 2 is
+                                   wrong. No run filled the buffer before,
+                                   so the mutant only let the coefficient
+                                   beats leave 4 cycles earlier.
+``quantizer`` step, space term     Caught as the ``packer`` mutant above, for
+at 1 (seed 3)                      the same reason.
 =================================  ===========================================
 
-Proofs of both ``pursuit`` mutants were tried on the ``pursuit`` alone, from
-a reset, with every input free and the running maximum cut to a free value.
-Each asserted the argument of its row in every cycle. Neither finished on abc
-pdr within 30 minutes, so both mutants remain survivors that are argued and
-not proved.
+With the checks of section 3.1 and the held beat of ``test=sizes``, the
+mutant check passes at the default seed and at seeds 2 and 3. The default
+draw leaves the four mutants of the table above. The survivors of the other
+draws are given in the following table. With each of them every run ends
+on the same cycle and with the same timing figures as without it, and they
+have not been analysed further.
+
+======  ==================================================================
+Seed    Survivors
+======  ==================================================================
+2       ``reset_pipe`` ``rst_core_n[1]`` stuck at 1, ``combiner``
+        ``burst_antenna`` constant bit, ``sequencer`` ``taps`` compare
+        bit, ``pursuit`` ``g_queue[5].moved`` and ``queue_filled``,
+        ``quantizer`` ``pipe_valid`` clear, ``ingest`` ``set_cfg`` reset,
+        ``packer`` ``in_report_next`` condition
+3       ``rotation_search`` ``carry_b`` data bit, ``packer`` ``fill[0]``
+        in ``buffer_word``, ``combiner`` ``bank_read`` constant bit,
+        ``combiner`` ``last_round`` condition, ``combiner`` ``diagonal``
+        condition
+======  ==================================================================
+
+Earlier proofs of both ``pursuit`` mutants asserted the argument of each row
+on the ``pursuit`` alone and did not finish on abc pdr within 30 minutes.
+Both are now proved by k-induction, with lemmas that make the argument
+inductive (section 6.1).
 
 6.1 Proofs
 ----------
@@ -304,58 +409,105 @@ The project's own proofs are run by ``make proofs``. Each proof in
 Task ``broken`` checks the same properties on an edited copy of the RTL in
 which the mutation does change an output, and must fail. The target fails
 when either task ends otherwise, a time-out of 30 minutes and an unknown
-result included, and when an edit no longer matches the RTL. The proofs run
-on abc pdr, with z3 for the counterexample traces. The counterexample of the
-broken input of ``rotation_access`` is 4,633 steps long, which z3 does not
-replay within the time-out, so that task takes the status of abc pdr alone.
+result included, and when an edit no longer matches the RTL. The lane and
+rotation proofs run on abc pdr, with z3 for the counterexample traces. The
+counterexample of the broken input of ``rotation_access`` is 4,633 steps
+long, which z3 does not replay within the time-out, so that task takes the
+status of abc pdr alone.
+
+The two ``pursuit`` proofs are k-induction on smtbmc with yices, with their
+lemmas asserted beside the property, and pass at a depth of 4. Their broken
+tasks are a bounded check of 100 cycles on abc bmc3 and take its status
+alone, because the conversion of its trace to a Yosys witness stops with an
+internal error. Both proofs cut
+``max_energy`` and ``max_candidate`` to values that are free in every cycle.
+The properties never read them, and a cut only adds behaviour, so a pass
+holds for the unit as written. The cut removes the energy table and the data
+path from the model, and with them both clock gates.
 
 The proofs are given in the following table. The times are for one task on
 one thread.
 
-=====================  ====================================  ================================
-Proof                  Property and start                    Broken input and result
-=====================  ====================================  ================================
-``mac_lane_gate``      Two ``mac_lane`` instances take the   The condition ``emit_3`` of the
-                       same ``clk``, ``rst_core_n`` and      output registers replaced by
-                       ``op``, one with ``scan_en`` at 0     ``1'b1``, so the outputs load on
-                       and one with ``scan_en`` at 1. The    every edge of the gated clock.
-                       lane's ``scan_en`` drives only its    FAIL in 13 s on the output
-                       clock gate, so this is the mutant.    property.
-                       Every field of ``res`` is equal in
-                       both at every step, valid or not,
-                       which is stronger than equality
-                       where a valid bit qualifies it. The
-                       lanes start in any state that they
-                       share, with their clock gate latches
-                       free. From then on ``clk``,
-                       ``rst_core_n`` and every field of
-                       ``op`` are free at every step, so
-                       every reset sequence is covered. The
-                       lane's shift assertion is removed,
-                       and the clock gate is the latch of
-                       its simulation model. Eleven lemmas
-                       on the stages and the accumulator
-                       are proved with it. PASS in 489 s.
-``rotation_access``    ``sequencer``, ``mac_array`` and      The sequencer ends the rotation
-                       ``rotation_search`` as wired in the   phase one cycle after its last
-                       top level, with ``clk``,              op without waiting for
-                       ``rst_core_n`` and every other input  ``rs_pending``, and tags no
-                       free. The ops of the pursuit and the  write as final. ES0 writes are
-                       combiner are held at 0, because they  then still set after the phase
-                       drive ops only in their own phases.   ends. FAIL in 297 s, with the
-                       The run starts with a reset from any  property broken at step 4,633.
-                       state. In every later cycle with an
-                       ES0 command, one of ``rs_start``,
-                       ``rs_active``, ``rs_pending``, an
-                       ES1 command or the reset is high.
-                       The units' own assertions are
-                       removed. PASS in 63 s.
-=====================  ====================================  ================================
+========================  ====================================  ================================
+Proof                     Property and start                    Broken input and result
+========================  ====================================  ================================
+``mac_lane_gate``         Two ``mac_lane`` instances take the   The condition ``emit_3`` of the
+                          same ``clk``, ``rst_core_n`` and      output registers replaced by
+                          ``op``, one with ``scan_en`` at 0     ``1'b1``, so the outputs load on
+                          and one with ``scan_en`` at 1. The    every edge of the gated clock.
+                          lane's ``scan_en`` drives only its    FAIL in 13 s on the output
+                          clock gate, so this is the mutant.    property.
+                          Every field of ``res`` is equal in
+                          both at every step, valid or not,
+                          which is stronger than equality
+                          where a valid bit qualifies it. The
+                          lanes start in any state that they
+                          share, with their clock gate latches
+                          free. From then on ``clk``,
+                          ``rst_core_n`` and every field of
+                          ``op`` are free at every step, so
+                          every reset sequence is covered. The
+                          lane's shift assertion is removed,
+                          and the clock gate is the latch of
+                          its simulation model. Eleven lemmas
+                          on the stages and the accumulator
+                          are proved with it. PASS in 489 s.
+``rotation_access``       ``sequencer``, ``mac_array`` and      The sequencer ends the rotation
+                          ``rotation_search`` as wired in the   phase one cycle after its last
+                          top level, with ``clk``,              op without waiting for
+                          ``rst_core_n`` and every other input  ``rs_pending``, and tags no
+                          free. The ops of the pursuit and the  write as final. ES0 writes are
+                          combiner are held at 0, because they  then still set after the phase
+                          drive ops only in their own phases.   ends. FAIL in 297 s, with the
+                          The run starts with a reset from any  property broken at step 4,633.
+                          state. In every later cycle with an
+                          ES0 command, one of ``rs_start``,
+                          ``rs_active``, ``rs_pending``, an
+                          ES1 command or the reset is high.
+                          The units' own assertions are
+                          removed. PASS in 63 s.
+``pursuit_pick_reset``    ``pursuit`` with every input free,    ``OPERATE_A`` moved from 6 to 5,
+                          from a reset in any state. A flag     so the lane operations of a
+                          marks ``pick[0]`` stale from a reset  group start a cycle before its
+                          until a member 0 read leaves the      first read data. FAIL in 6 s,
+                          delay line, and its copies one to     with the lane 0 operand
+                          four cycles later mark ``stream[0]``  property broken in frame 39.
+                          and the three residual stages. In
+                          every cycle the lane 0 energy or
+                          correlation operand, the ring load
+                          and a member 0 write never take a
+                          stale word. The 24 lemmas bound the
+                          age of every group while a flag is
+                          set and place its first read in the
+                          command path. PASS in 3 s.
+``pursuit_gain_start``    ``pursuit`` with every input free,    ``issued.update`` set for every
+                          from a reset in any state. Entries    group, so the groups of the
+                          1 and 2 of the history never hold a   energy pass, with frames of 32
+                          valid update group at age             cycles, count as update groups.
+                          ``GAIN_START``. Six lemmas keep       FAIL in 3 s, with the lemma on
+                          update groups to the update pass,     entry 0 broken in frame 34.
+                          entry 0 as old as the frame and each
+                          later entry a frame of 72 cycles
+                          older. PASS in 2 s.
+========================  ====================================  ================================
 
 ``rotation_access`` proves a property of the design rather than the
 equality of two copies. The mutant changes only the enable of the unit's
 clock gate, and the property makes that enable the same in every state that
 the design reaches, so the two designs step together. That step is argued.
+
+The ``pursuit`` proofs take the same approach. The mutant of
+``pursuit_pick_reset`` changes ``pick[0]`` only while the flag is set.
+``pick[0]`` drives only ``stream[0]``, which drives only the lane 0 operand,
+the ring and the member 0 residual stages, and the last stage drives only
+the write data of a member 0 write. None of these takes a stale word, so
+every output is the same. Before the first reset the mutant has no effect,
+and the proof covers every state from which that reset is taken. The mutant
+of ``pursuit_gain_start`` removes a term that is never true once the unit
+has been reset. The sign-off names the
+mutated comparison by its line only, which every history entry shares, so
+the proof covers entries 1 and 2. The term of entry 0 starts the gain
+sequence of every update group and is not covered.
 
 The target was also seen to fail with a time-out of 20 s, with an edit that
 matches nothing in the RTL, and with the inputs of the two tasks swapped.
@@ -443,3 +595,10 @@ The following are not checked, each for the reason given.
 - The transfer of a report from ``clk`` to ``rpt_clk`` inside the block is
   not visible at the ports, so the report reset is placed on the ``rpt_clk``
   edges around a beat transfer instead of on each cycle of that transfer.
+- The timing rules of the interface bound only how late ``est_ready`` rises
+  and beats leave. A block that is faster is never wrong for the encoder,
+  so no lower bound is checked.
+- The bound on the first beat of a report is 2 cycles above the largest
+  case at 3 lanes. A change of the RTL that makes that case slower by more
+  than that fails ``test=sizes``, and the bound must then be derived again
+  (section 3.1).
