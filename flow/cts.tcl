@@ -186,11 +186,18 @@ set trunk_y   [expr {($macro_top + [ord::dbu_to_microns [$core yMax]]) / 2}]
 set tap_count    8
 set trunk_buffer BUFx24_ASAP7_75t_SL
 
-set root [clock_buffer clk_trunk_root [expr {$core_west + $core_width / 2}] $trunk_y $clock_net $trunk_buffer]
+# The root and the two half buffers sit one M6 strap pitch above the taps.
+# On one row, the root's net and the halves' nets shared the M6 gcells of
+# the trunk between the half buffers and the inner taps, and in run pass9
+# the global router sent the root's west branch round by M2 to M4 near the
+# north edge (131 um of M4). Its slew at the west half buffer was 248 ps at
+# FF, and the west half of the tree 40 ps later than the east.
+set root_y [expr {$trunk_y + 5.4}]
+set root [clock_buffer clk_trunk_root [expr {$core_west + $core_width / 2}] $root_y $clock_net $trunk_buffer]
 set halves {}
 for {set i 0} {$i < 2} {incr i} {
   set x [expr {$core_west + ($i + 0.5) * $core_width / 2}]
-  lappend halves [clock_buffer clk_trunk_half_$i $x $trunk_y [output_net $root] $trunk_buffer]
+  lappend halves [clock_buffer clk_trunk_half_$i $x $root_y [output_net $root] $trunk_buffer]
 }
 set taps {}
 for {set i 0} {$i < $tap_count} {incr i} {
@@ -199,10 +206,17 @@ for {set i 0} {$i < $tap_count} {incr i} {
   lappend taps [clock_buffer clk_trunk_tap_$i $x $trunk_y [output_net $feed] $trunk_buffer]
 }
 
-# The trunk's nets take the default rule. A rule of double width on M6 and
-# M7 left every last violation of the detailed router on the trunk (Rect
-# Only on M2, M4 and M5 where its wide vias met single-width wire, about 30
-# after 40 iterations), and it had nothing else to fix.
+# The trunk's nets take double spacing on the clock layers, which the
+# global router serves ahead of the signals. With the default rule it sent
+# the root's net round the logic on M2 to M4 (75% of its 296 um on a
+# placement of run pass9, 40% in pass9 itself), so the west half of the tree
+# came 40 ps late. A rule of double width on M6 and M7 left every last
+# violation of the detailed router on the trunk (Rect Only on M2, M4 and M5
+# where its wide vias met single-width wire), so the width stays single.
+create_ndr -name trunk -spacing {M5:M7 *2}
+foreach buffer [concat [list $root] $halves $taps] {
+  assign_ndr -ndr trunk -net [[output_net $buffer] getName]
+}
 
 # The tap that serves a point of the strip
 proc tap_at {x} {

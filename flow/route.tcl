@@ -134,11 +134,40 @@ if {$step eq "global"} {
   }
   set spill [expr {100.0 * $outside / max(1, $inside + $outside)}]
   puts $handle [format "tree outside %s: %.1f%% of its run, limit %.1f%%" $clock_layers $spill $clock_spill_limit]
+
+  # Trunk nets one by one. In run pass9 the whole tree kept 97% of its run
+  # on the clock layers, yet the root's net alone had 40% of its run on M4.
+  set trunk_spill 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![regexp {^clk_trunk_\S+_out$} [$net getName]]} {
+      continue
+    }
+    set inside_net  0
+    set outside_net 0
+    foreach guide [$net getGuides] {
+      set box   [$guide getBox]
+      set run   [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+      set level [[$guide getLayer] getRoutingLevel]
+      if {$level >= $lowest && $level <= $highest} {
+        incr inside_net $run
+      } else {
+        incr outside_net $run
+      }
+    }
+    set share [expr {100.0 * $outside_net / max(1, $inside_net + $outside_net)}]
+    puts $handle [format "trunk %-24s run %7.1f um, outside %s %5.1f%%" [$net getName] \
+      [ord::dbu_to_microns [expr {$inside_net + $outside_net}]] $clock_layers $share]
+    if {$share > $clock_spill_limit} {
+      incr trunk_spill
+    }
+  }
+
   # A spill is recorded, not fatal, so that the run goes on to sign-off;
   # make signoff fails on the FAIL line.
-  if {$spill > $clock_spill_limit} {
+  if {$spill > $clock_spill_limit || $trunk_spill} {
     puts $handle "FAIL clock tree run outside its layers"
-    puts [format "clock tree: %.1f%% of its run lies outside %s" $spill $clock_layers]
+    puts [format "clock tree: %.1f%% of its run lies outside %s, %d trunk nets over %.1f%%" \
+      $spill $clock_layers $trunk_spill $clock_spill_limit]
   } else {
     puts $handle "PASS clock tree run within its layers"
   }
