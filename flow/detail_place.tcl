@@ -20,6 +20,17 @@ set_dont_use $dont_use_cells
 set reports $::env(REPORT_DIR)
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis maps every constant onto one tie cell. In run pass9 the tie-low
+# net reached six pins over 298 um, and its far pin saw a slew of 617 ps.
+# Each load gets a tie cell of its own beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
+# ----------------------------------------------------------------------------
 # Port buffers and design rules
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
