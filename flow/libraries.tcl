@@ -78,29 +78,33 @@ set layer_adjustments {
 # Parasitic estimate at global route
 # ----------------------------------------------------------------------------
 # The platform's layer values are a correlation to other designs. These are
-# fitted to this block's extracted nets, which read M2 and M3 a third and a
-# tenth less resistive, and M5 to M7 8 to 31% more capacitive. Units are
-# kohm and fF per um.
+# fitted to this block's extracted nets (run pass9). Resistance is set so
+# that two-pin nets, whose whole resistance lies between driver and load,
+# match their extraction. The estimate adds a stub on M2 from every pin to
+# its gcell center, a third more M2 than the detailed route has, so M2 is
+# set below the metal's own values. Units are kohm and fF per um.
 set estimate_layer_rc {
-  M2  3.07e-02  1.54e-01
-  M3  3.20e-02  1.45e-01
-  M4  1.82e-02  1.94e-01
-  M5  1.91e-02  1.92e-01
-  M6  1.19e-02  1.90e-01
-  M7  1.27e-02  1.93e-01
+  M2  2.03e-02  1.32e-01
+  M3  2.93e-02  1.57e-01
+  M4  1.72e-02  2.12e-01
+  M5  1.73e-02  1.86e-01
+  M6  1.12e-02  2.04e-01
+  M7  1.14e-02  1.87e-01
 }
 
-# A routed net has about 1.9 times the V1 to V3 cuts and 1.4 times the upper
-# cuts of its global route, from pin access and layer changes. The estimate
-# counts only the global route's cuts, so each carries the resistance of that
-# many (the kit's 17.2, 11.8 and 8.2 ohm a cut).
+# A routed signal net has 2.4 times the V2 and V3 cuts of its global route,
+# 1.7 times the V4 and 1.3 to 1.4 times the upper cuts, from pin access and
+# layer changes. Each cut the estimate counts carries the resistance of the
+# routed cuts it stands for (the kit's 17.2, 11.8 and 8.2 ohm a cut). The
+# estimate counts two V1 cuts a pin where the route has one, so V1 carries
+# half a cut.
 set estimate_via_resistance {
-  V1  3.27e-02
-  V2  3.27e-02
-  V3  3.27e-02
-  V4  1.65e-02
-  V5  1.65e-02
-  V6  1.11e-02
+  V1  9.0e-03
+  V2  3.65e-02
+  V3  4.18e-02
+  V4  1.96e-02
+  V5  1.55e-02
+  V6  1.16e-02
 }
 
 proc set_estimate_rc {} {

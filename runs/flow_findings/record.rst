@@ -234,3 +234,115 @@ estimate and the ECO's final figures are open. The next full run gives them.
 The margin check of the ECO compares figures that the ECO computes with the
 routed parasitics, on which new cells have none yet. The 5% limit on the
 tree's layers rests on the two runs above.
+
+7. Estimate at Global Route Against Run pass9's Extraction
+==========================================================
+
+In run pass9 the estimate of global route read -129.8 ps of setup slack,
+and the same netlist read -87.0 ps routed and extracted. Global route and
+detailed route hold the same 95,116 cells with the same masters, so the two
+were compared path by path at SS, with the flow's constraints and the
+supply-port guard of the tree stage. One session read ``groute.odb``, its
+segments and the estimate as the hold session of global route does, the
+other ``route.odb`` and ``route.spef``:
+
+.. code-block:: text
+
+   read_db groute.odb; read_sdc flow.sdc; set_propagated_clock [all_clocks]
+   set_estimate_rc; set_routing_layers -signal M2-M7 -clock M5-M7
+   read_global_route_segments groute_segments.txt
+   estimate_parasitics -global_routing [-spef_file ...]
+   report_checks -path_delay max -from CK -through ... -to D -format json
+
+The worst endpoint is the same in both (``u_quantizer.cfg_far[5]``), but
+over many endpoints the gap is a spread rather than an offset. On the 2,755
+endpoints below 100 ps routed, the estimate reads 4.3 ps above the routed
+slack on average, with a standard deviation of 27.0 ps. The 100 worst routed
+endpoints therefore read 27.2 ps above and the 100 worst estimated ones
+37.2 ps below, and the worst slack takes the low tail. Repair at global
+route works on that tail, which keeps the two selections apart.
+
+The estimate was checked term by term. A resistance set to zero in turn
+for each cut and for M2 and M3 shows what the estimate counts for every
+unit of the global route's segments. M4 to M7 carry no stubs and were
+taken at their segment lengths. The following table compares it with
+the routed signal nets of 5 um and more (20,647 nets).
+
+=========  ===================  ================
+Item       Counted in estimate  Routed
+=========  ===================  ================
+V1 cuts    2.04                 1.05
+V2 cuts    1.13                 2.39
+V3 cuts    1.00                 2.43
+V4 cuts    1.01                 1.68
+V5 cuts    1.00                 1.31
+V6 cuts    1.00                 1.41
+M2 length  1.32                 0.97
+M3 length  1.07                 1.07
+=========  ===================  ================
+
+The estimate adds a V1 cut and an M2 stub from every pin to its gcell
+center. With the fitted 1.9 cuts on each, a pin carried 67 ohm of V1
+against 18 ohm routed, and on M2 a third more wire than routed. On the other
+hand, pass9's routes have more V2 and V3 cuts than pass8's, and its routed
+layers are more capacitive, 0.180, 0.206 and 0.202 fF/um on M2, M4 and M6
+against 0.154, 0.194 and 0.190 fitted on pass8.
+
+The estimate now takes these counts. Each cut carries the kit's resistance
+times the routed count over the counted one, and M2 is scaled down by its
+stub. The layer capacitance is pass9's fit on the routed lengths, and the
+layer resistance is set so that two-pin nets, whose whole resistance lies
+between driver and load, match their extraction. The following table gives
+the extracted net totals over the estimated ones.
+
+======================  ======  ==================  ==================
+Nets by routed length   Nets    R, two-pin nets     C, all nets
+======================  ======  ==================  ==================
+Signal, 5 to 20 um      9,679   0.814 to 1.018      0.981 to 0.997
+Signal, 20 to 80 um     8,314   0.877 to 0.970      1.017 to 0.986
+Signal, over 80 um      2,654   0.928 to 0.996      1.042 to 0.999
+Clock                   871     0.714 to 0.773      0.841 to 0.864
+======================  ======  ==================  ==================
+
+The same endpoints and the same paths give the gaps of the following table,
+estimate minus extraction in ps, as mean and standard deviation. Launch and
+capture are the clock arrivals at the two registers, and the data part runs
+from the launch clock pin to the endpoint.
+
+=========================  ============  ============  ============  ============
+Figure                     100 worst     100 worst     100 worst     100 worst
+                           routed,       routed,       estimated,    estimated,
+                           before        after         before        after
+=========================  ============  ============  ============  ============
+Slack                      +27.2 / 37.4  +26.6 / 37.6  -37.2 / 23.7  -31.6 / 23.7
+Launch clock               +27.2 / 3.5   +24.8 / 3.4   +28.4 / 5.3   +25.5 / 4.9
+Capture clock              +26.1 / 4.4   +24.4 / 4.6   +28.4 / 4.6   +26.6 / 4.7
+Data, wires                -16.9 / 22.1  -21.2 / 23.4  +19.9 / 17.2  +16.7 / 17.1
+Data, cells                -10.3 / 15.8  -5.0 / 16.1   +19.1 / 12.2  +17.7 / 11.9
+=========================  ============  ============  ============  ============
+
+Over the 2,755 endpoints below 100 ps routed, the mean gap is 4.3 ps before
+and 5.7 ps after, and the deviation falls from 27.0 to 25.6 ps. The worst
+estimated slack moves from -129.8 to -140.9 ps, and the total from -2,280
+to -1,890 ps (routed -1,026 ps). Slow-corner hold reads 4.6 ps where it read
+6.1 ps (routed 8.2 ps).
+
+The correction thus fixes the estimate's counting but narrows the spread
+only a little. The spread sits in single nets. ``net14713`` on 16 of the
+routed worst paths has 79 V2 cuts routed and 14 in its global route, and
+its wire reads 38 ps fast. ``net13021`` on the worst path has a global route
+10% longer than its route and a slew of 730 ps at its load, and it reads 34
+to 36 ps slow before and after. No layer value foresees either.
+
+The clock reads about 25 ps slow at both registers. Its nets extract at 14%
+less capacitance than estimated (0.131 fF/um on M5, where signal nets have
+0.190), and their cut stacks to M5 are routed as estimated. The
+estimate takes one value per layer for clock and signal nets alike (a
+``set_wire_rc -clock`` leaves it unchanged), so this part stays. It cancels
+in register-to-register slack to 2 ps or less, but it makes the estimated
+insertion about 7% long.
+
+Not checked: global route and repair were not run again with the new
+values, so whether the repair now ends closer to the routed figure is open.
+The fast-corner hold judged at global route takes the same estimate and was
+not compared.
