@@ -19,6 +19,9 @@ export GROUTE_DB     = $(BUILD_DIR)/groute.odb
 export ROUTE_DB      = $(BUILD_DIR)/route.odb
 export ROUTE_SPEF    = $(BUILD_DIR)/route.spef
 export ECO_DB        = $(BUILD_DIR)/eco.odb
+export ECO_SPEF      = $(BUILD_DIR)/eco.spef
+export ECO2_DB       = $(BUILD_DIR)/eco2.odb
+export ECO2_SPEF     = $(BUILD_DIR)/eco2.spef
 export FINAL_DB      = $(BUILD_DIR)/final.odb
 export FINAL_DEF     = $(BUILD_DIR)/final.def
 export FINAL_NETLIST = $(BUILD_DIR)/final.v
@@ -30,12 +33,13 @@ VIEW_CORNERS = SS TT FF
 VIEW_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 MODE_SDCS    = func=constraints/func.sdc shift=constraints/shift.sdc
 
-.PHONY: cts groute route eco finish views backend-checks signoff
+.PHONY: cts groute route eco eco2 finish views backend-checks signoff
 
 cts:    $(CTS_DB)
 groute: $(GROUTE_DB)
 route:  $(ROUTE_DB)
 eco:    $(ECO_DB)
+eco2:   $(ECO2_DB)
 finish: $(FINAL_GDS)
 views:  $(VIEW_LIBS)
 
@@ -47,8 +51,10 @@ BACK_TOOLS = OPENROAD_VERSION BACKEND_THREADS
 $(eval $(call stamp,cts,place,flow/cts.tcl flow/hold.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(CTS_DB)))
 $(eval $(call stamp,groute,cts,flow/route.tcl flow/hold.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(GROUTE_DB)))
 $(eval $(call stamp,route,groute,flow/route.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ROUTE_DB) $(ROUTE_SPEF)))
-$(eval $(call stamp,eco,route,flow/eco.tcl flow/hold.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ECO_DB)))
-$(eval $(call stamp,finish,eco,flow/finish.tcl $(KIT_SCRIPTS),$(BACK_TOOLS) KLAYOUT_VERSION,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)))
+ECO_SCRIPTS = flow/eco.tcl flow/eco_nets.tcl flow/eco_extract.tcl flow/hold.tcl
+$(eval $(call stamp,eco,route,$(ECO_SCRIPTS) $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ECO_DB) $(ECO_SPEF)))
+$(eval $(call stamp,eco2,eco,$(ECO_SCRIPTS) $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ECO2_DB) $(ECO2_SPEF)))
+$(eval $(call stamp,finish,eco2,flow/finish.tcl $(KIT_SCRIPTS),$(BACK_TOOLS) KLAYOUT_VERSION,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,views_$(corner),finish,flow/views.tcl $(KIT_SCRIPTS) $(VIEWS_SDC),$(BACK_TOOLS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef)))
 
 # ----------------------------------------------------------------------------
@@ -63,10 +69,19 @@ $(GROUTE_DB): $(STAMP_DIR)/groute | $(CTS_DB)
 $(ROUTE_DB) $(ROUTE_SPEF) &: $(STAMP_DIR)/route | $(GROUTE_DB)
 	$(STAGE) route env ROUTE_STEP=detail $(BACKEND_ROAD) -log $(LOG_DIR)/route.log flow/route.tcl
 
-$(ECO_DB): $(STAMP_DIR)/eco | $(ROUTE_DB) $(ROUTE_SPEF)
-	$(STAGE) eco $(BACKEND_ROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
+# Two ECO rounds, each on the extraction of the routes before it. The second
+# takes setup by threshold swaps only.
+$(ECO_DB) $(ECO_SPEF) &: $(STAMP_DIR)/eco | $(ROUTE_DB) $(ROUTE_SPEF)
+	$(STAGE) eco env ECO_ROUND=1 ECO_INPUT_DB=$(ROUTE_DB) ECO_INPUT_SPEF=$(ROUTE_SPEF) \
+	  ECO_INPUT_SLACK=$(REPORT_DIR)/route_slack.txt ECO_OUTPUT_DB=$(ECO_DB) ECO_OUTPUT_SPEF=$(ECO_SPEF) \
+	  $(BACKEND_ROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
 
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) &: $(STAMP_DIR)/finish | $(ECO_DB)
+$(ECO2_DB) $(ECO2_SPEF) &: $(STAMP_DIR)/eco2 | $(ECO_DB) $(ECO_SPEF)
+	$(STAGE) eco2 env ECO_ROUND=2 ECO_INPUT_DB=$(ECO_DB) ECO_INPUT_SPEF=$(ECO_SPEF) \
+	  ECO_INPUT_SLACK=$(REPORT_DIR)/eco_routed_slack.txt ECO_OUTPUT_DB=$(ECO2_DB) ECO_OUTPUT_SPEF=$(ECO2_SPEF) \
+	  $(BACKEND_ROAD) -log $(LOG_DIR)/eco2.log flow/eco.tcl
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) &: $(STAMP_DIR)/finish | $(ECO2_DB)
 	$(STAGE) finish $(BACKEND_ROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl
 
 $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(STAMP_DIR)/views_% | $(FINAL_DB)
@@ -98,8 +113,9 @@ backend-checks: $(FINAL_DB) $(FINAL_NETLIST) $(VIEW_LIBS)
 # Checks that the flow records on its way: the margin table of every stage,
 # the ECO's kept margin and the clock tree's routing layers
 STAGE_MARGINS = $(PYTHON) scripts/stage_margins.py $(BUILD_DIR)
-FLOW_RECORDS  = ! grep -H "^FAIL" $(REPORT_DIR)/eco_margin.txt $(REPORT_DIR)/groute_clock_layers.txt \
-  && grep -q "^PASS" $(REPORT_DIR)/eco_margin.txt && grep -q "^PASS" $(REPORT_DIR)/groute_clock_layers.txt
+FLOW_RECORDS  = ! grep -H "^FAIL" $(REPORT_DIR)/eco_margin.txt $(REPORT_DIR)/eco2_margin.txt \
+  $(REPORT_DIR)/groute_clock_layers.txt && grep -q "^PASS" $(REPORT_DIR)/eco_margin.txt \
+  && grep -q "^PASS" $(REPORT_DIR)/eco2_margin.txt && grep -q "^PASS" $(REPORT_DIR)/groute_clock_layers.txt
 
 # ----------------------------------------------------------------------------
 # Whole sign-off

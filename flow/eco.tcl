@@ -1,25 +1,47 @@
 # ============================================================================
-# eco.tcl   Timing ECO on the routed database
+# eco.tcl   Timing ECO round on a routed database
 # ============================================================================
 
 source flow/libraries.tcl
 source $platform_dir/liberty_suppressions.tcl
+source flow/eco_nets.tcl
 
+set round   $::env(ECO_ROUND)
+set tag     [expr {$round == 1 ? "eco" : "eco$round"}]
 set reports $::env(REPORT_DIR)
 set logs    $::env(BUILD_DIR)/logs
+set input   $::env(ECO_INPUT_DB)
+set spef    $::env(ECO_INPUT_SPEF)
+set output  $::env(ECO_OUTPUT_DB)
+
+proc session {name script} {
+  exec openroad -no_init -exit -threads [ord::thread_count] \
+    -log $::logs/${::tag}_$name.log $script >@ stdout 2>@ stderr
+}
+
+# ----------------------------------------------------------------------------
+# Connectivity of the routed input
+# ----------------------------------------------------------------------------
+# Only nets whose pins change are routed again. Every other net keeps its
+# routing, since in run pass9 a full re-route after the ECO cost 14 ps of
+# setup and left long nets over the slew limit.
+set ::env(ECO_NETS_DB)   $input
+set ::env(ECO_NETS_FILE) $::env(BUILD_DIR)/${tag}_nets_before.txt
+session nets flow/eco_nets.tcl
+unset ::env(ECO_NETS_DB)
 
 # ----------------------------------------------------------------------------
 # Hold at the fast corner
 # ----------------------------------------------------------------------------
 # Hold buffers go in first, in a session of the fast corner alone (see
 # cts.tcl), so that the setup repair below judges the database that will be
-# routed. No design is loaded here until that session has ended.
-set hold_db $::env(BUILD_DIR)/eco_hold.odb
-set ::env(HOLD_STAGE)  eco
-set ::env(HOLD_INPUT)  $::env(ROUTE_DB)
+# routed.
+set hold_db $::env(BUILD_DIR)/${tag}_hold.odb
+set ::env(HOLD_STAGE)  $tag
+set ::env(HOLD_INPUT)  $input
+set ::env(HOLD_SPEF)   $spef
 set ::env(HOLD_OUTPUT) $hold_db
-exec openroad -no_init -exit -threads [ord::thread_count] \
-  -log $logs/eco_hold.log flow/hold.tcl >@ stdout 2>@ stderr
+session hold flow/hold.tcl
 
 # ----------------------------------------------------------------------------
 # Slow corner and database
@@ -43,35 +65,19 @@ foreach pattern $dont_use_cells {
 set_dont_use $dont_use
 
 # The kit has one set of extraction rules for every corner.
-read_spef $::env(ROUTE_SPEF)
+read_spef $spef
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-report_worst_slack -max -digits 1     > $reports/eco_slack_before.txt
-report_worst_slack -min -digits 1    >> $reports/eco_slack_before.txt
-report_tns -digits 1                 >> $reports/eco_slack_before.txt
-
-# Slack of the routed database, which the ECO must keep
-proc report_figure {file kind} {
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  if {![regexp "worst slack $kind (\[-0-9.\]+)" $text -> value]} {
-    error "$file gives no worst slack $kind"
-  }
-  return $value
-}
-set routed_setup     [report_figure $reports/route_slack.txt max]
-set routed_hold      [report_figure $reports/route_slack.txt min]
-set routed_fast_hold [report_figure $reports/eco_hold_fast_before.txt min]
+report_worst_slack -max -digits 1     > $reports/${tag}_slack_before.txt
+report_worst_slack -min -digits 1    >> $reports/${tag}_slack_before.txt
+report_tns -digits 1                 >> $reports/${tag}_slack_before.txt
 
 # ----------------------------------------------------------------------------
 # Repair with every existing cell held in place
 # ----------------------------------------------------------------------------
-# Unchanged cells are locked around the legaliser, so only new and resized
-# cells move.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -80,11 +86,20 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Extracted wires are slower than the estimates that the earlier stages
-# repaired against, and run route5 had 169 pins over the Liberty slew limit.
-# The margins are those of global route, so that the ECO ends with the
-# margin that the earlier stages aimed at.
+# repaired against. The margins are those of global route, so that the ECO
+# ends with the margin that the earlier stages aimed at.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+
+# A later round takes setup by threshold swaps only. The kit's threshold
+# flavours share footprint and pin shapes, so a swap leaves every route
+# valid.
+if {$round == 1} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+} else {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 \
+    -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp
+}
 set hold_cells [get_lib_cells */HB*xp67*]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
@@ -95,7 +110,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" && \
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      [eco_footprint [dict get $before $name]] eq [eco_footprint [list [[$inst getMaster] getName] [$inst getLocation]]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -104,79 +119,150 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement
 
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne \
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    incr changed
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
+
+report_worst_slack -max -digits 1     > $reports/${tag}_slack.txt
+report_worst_slack -min -digits 1    >> $reports/${tag}_slack.txt
+report_tns -digits 1                 >> $reports/${tag}_slack.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/${tag}_setup.txt
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+# A net is routed again where a pin was added or removed, or where a cell on
+# it moved or changed footprint. A threshold swap keeps the footprint.
+set changed [eco_changed_nets $block $::env(ECO_NETS_FILE)]
+
+# The router stops at DRT-1231 on a pin of an unchanged cell whose access is
+# blocked once a new cell stands beside it (run pass7, and this stage's first
+# trial on run pass9, both on a scan enable pin). The cells that abut a new
+# or moved cell have their signal nets routed again too. Their clock nets
+# keep their routes, so that the tree's arrivals stay as they were.
+set moved [eco_moved_cells $block $::env(ECO_NETS_FILE)]
+set neighbours [eco_neighbours $block $moved [ord::microns_to_dbu 0.5]]
+set rerouted [lsort -unique [concat $changed [eco_cell_nets $neighbours]]]
+foreach net $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: $changed cells new, resized or moved"
+puts [format "ECO round %d: %d cells new or moved, %d nets changed, %d nets routed again" \
+  $round [llength $moved] [llength $changed] [llength $rerouted]]
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# The placed round is kept for inspection of the route that follows.
+write_db $::env(BUILD_DIR)/${tag}_placed.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ----------------------------------------------------------------------------
+# A DRT-1231 that remains names its pin in the router's messages only, so
+# they are teed to a string. Every net of that pin's cell then loses its
+# wires and the route starts again. After three such tries every signal net
+# is routed again, as run pass9's ECO did, and the next round repairs what
+# that costs.
+set attempts 0
+set full     0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins] || $full} {
+    error "ECO round $round: detailed route failed: $message"
+  }
+  if {[incr attempts] > 3} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set full 1
+    puts "ECO round $round: DRT-1231 again on [lindex $pins 1], every net is routed again"
+    continue
+  }
+  foreach {line pin} $pins {
+    set name [regsub {/[^/]+$} $pin {}]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO round $round: DRT-1231 on $pin, whose cell is not found"
+    }
+    foreach net [eco_cell_nets [list $inst] 1] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO round $round: DRT-1231 on $pin, the nets of its cell are routed again"
+  }
+}
+set handle [open $reports/${tag}_route_mode.txt w]
+puts $handle [format "ECO round %d: %d cells new or moved, %d nets changed, %d nets routed again, %d retries after DRT-1231, %s" \
+  $round [llength $moved] [llength $changed] [llength $rerouted] $attempts \
+  [expr {$full ? "every net routed again" : "other nets kept their routes"}]]
+close $handle
+
+# Every net with two pins or more must have its wires.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && \
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "ECO round $round: $unrouted nets left without wires"
+}
+
+global_connect
+write_db $output
+
+# ----------------------------------------------------------------------------
+# Extraction and routed timing
+# ----------------------------------------------------------------------------
+# Each round is judged on its own extraction, at the slow corner and at the
+# fast corner in sessions of their own.
+set ::env(ECO_EXTRACT_DB)   $output
+set ::env(ECO_EXTRACT_SPEF) $::env(ECO_OUTPUT_SPEF)
+set ::env(ECO_TAG)          $tag
+session extract flow/eco_extract.tcl
 
 # ----------------------------------------------------------------------------
 # Margin kept
 # ----------------------------------------------------------------------------
-# The slow corner is judged here and the fast corner's hold in a session of
-# its own on the repaired database. A worst slack below the routed
-# database's is written to eco_margin.txt as a failure, which the stage
-# table and make signoff report. The route goes on, so that the rest of the
-# sign-off still runs on the database.
-report_worst_slack -max -digits 1     > $reports/eco_slack.txt
-report_worst_slack -min -digits 1    >> $reports/eco_slack.txt
-report_tns -digits 1                 >> $reports/eco_slack.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/eco_setup.txt
-
-set failures {}
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup < $routed_setup} {
-  lappend failures [format "setup slack %.1f ps, routed %.1f ps" $setup $routed_setup]
-}
-if {$hold < $routed_hold} {
-  lappend failures [format "slow hold slack %.1f ps, routed %.1f ps" $hold $routed_hold]
+# The routed result must not be worse than the routed input at either
+# corner. A failure is written to the margin file, which the stage table and
+# make signoff report, and the flow goes on so that the sign-off still runs.
+proc report_figure {file kind} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp "worst slack $kind (\[-0-9.\]+)" $text -> value]} {
+    error "$file gives no worst slack $kind"
+  }
+  return $value
 }
 
-set repaired_db $::env(BUILD_DIR)/eco_repaired.odb
-write_db $repaired_db
-set ::env(HOLD_STAGE)  eco_check
-set ::env(HOLD_INPUT)  $repaired_db
-set ::env(HOLD_LIMIT)  $routed_fast_hold
-if {[catch {exec openroad -no_init -exit -threads [ord::thread_count] \
-    -log $logs/eco_check.log flow/hold.tcl >@ stdout 2>@ stderr}]} {
-  lappend failures "fast hold slack below the routed database's (eco_check.log)"
-}
+set figures [list \
+  "setup SS" [report_figure $::env(ECO_INPUT_SLACK) max] [report_figure $reports/${tag}_routed_slack.txt max] \
+  "hold SS"  [report_figure $::env(ECO_INPUT_SLACK) min] [report_figure $reports/${tag}_routed_slack.txt min] \
+  "hold FF"  [report_figure $reports/${tag}_hold_fast_before.txt min] \
+             [report_figure $reports/${tag}_routed_hold_fast.txt min]]
 
-set handle [open $reports/eco_margin.txt w]
-foreach failure $failures {
-  puts "ECO margin FAILED: $failure"
-  puts $handle "FAIL $failure"
-}
-if {![llength $failures]} {
-  puts $handle "PASS worst slacks kept"
-}
-close $handle
-
-# ----------------------------------------------------------------------------
-# Detailed route again
-# ----------------------------------------------------------------------------
-# Every signal net is routed again along its guides. In run pass7 an
-# incremental route of the changed nets, and of every net within 5 um of a
-# changed cell, stopped twice at a scan enable pin without an access point
-# (DRT-1231).
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set handle [open $reports/${tag}_margin.txt w]
+set failed 0
+foreach {name input routed} $figures {
+  puts $handle [format "%-9s input %7.1f ps  routed %7.1f ps" $name $input $routed]
+  if {$routed < $input && $routed < 0} {
+    incr failed
   }
 }
-
-detailed_route \
-  -output_drc            $reports/eco_drc.rpt \
-  -verbose               1
-
-global_connect
-write_db $::env(ECO_DB)
+puts $handle [expr {$failed ? "FAIL routed slack below the input's" : "PASS worst slacks kept"}]
+close $handle

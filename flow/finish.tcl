@@ -5,7 +5,7 @@
 source flow/libraries.tcl
 source $platform_dir/liberty_suppressions.tcl
 
-read_db $::env(ECO_DB)
+read_db $::env(ECO2_DB)
 
 set block [ord::get_db_block]
 

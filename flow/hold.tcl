@@ -62,30 +62,13 @@ switch $stage {
       -digits 1 > $reports/groute_hold_fast_paths.txt
     exit
   }
-  eco {
-    read_spef $::env(ROUTE_SPEF)
+  eco - eco2 {
+    read_spef $::env(HOLD_SPEF)
     global_route -start_incremental
   }
-  eco_check {
-    read_spef $::env(ROUTE_SPEF)
-  }
   default {
-    error "HOLD_STAGE $stage is none of cts, groute, eco, eco_check"
+    error "HOLD_STAGE $stage is none of cts, groute, eco, eco2"
   }
-}
-
-# After the ECO's setup repair, fast hold is judged only. It must not have
-# fallen below the routed database's.
-if {$stage eq "eco_check"} {
-  report_worst_slack -min -digits 1  > $reports/eco_hold_fast.txt
-  report_tns -min -digits 1         >> $reports/eco_hold_fast.txt
-  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -digits 1 > $reports/eco_hold_fast_paths.txt
-  set slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  if {$slack < $::env(HOLD_LIMIT)} {
-    error [format "fast hold slack %.1f ps after the ECO, routed %.1f ps" $slack $::env(HOLD_LIMIT)]
-  }
-  exit
 }
 
 report_worst_slack -min -digits 1  > $reports/${stage}_hold_fast_before.txt
@@ -97,7 +80,8 @@ set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # ----------------------------------------------------------------------------
 set margins [dict create \
   cts    {10 10} \
-  eco    {5 2}]
+  eco    {5 2} \
+  eco2   {5 2}]
 lassign [dict get $margins $stage] hold_margin buffer_percent
 
 set placed [dict create]
@@ -113,7 +97,7 @@ set_dont_use $hold_cells
 
 # On a routed database only the new cells move.
 set locked {}
-if {$stage eq "eco"} {
+if {$stage ne "cts"} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED" && \
@@ -133,8 +117,8 @@ switch $stage {
   cts {
     estimate_parasitics -placement
   }
-  eco {
-    global_route -end_incremental -congestion_report_file $reports/eco_congestion_hold.rpt
+  eco - eco2 {
+    global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_hold.rpt
   }
 }
 

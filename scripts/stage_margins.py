@@ -15,7 +15,9 @@ DESIGN = "catboat_pmi"
 # Each entry names a file under the build folder and the figure that it
 # holds. Placement times an ideal clock at the slow corner only, so it gives
 # no fast-corner hold. The routed database's fast hold is measured by the
-# ECO's hold session before it repairs anything.
+# ECO's hold session before it repairs anything. An ECO round gives its
+# figures before its route (on the estimate of its changes) and routed (on
+# its own extraction).
 STAGES = [
     ("placement", {
         "setup_ss": ("logs/detail_place.log", "max"),
@@ -40,6 +42,21 @@ STAGES = [
         "setup_ss": ("reports/eco_slack.txt", "max"),
         "hold_ss": ("reports/eco_slack.txt", "min"),
         "hold_ff": ("reports/eco_hold_fast.txt", "min"),
+    }),
+    ("eco routed", {
+        "setup_ss": ("reports/eco_routed_slack.txt", "max"),
+        "hold_ss": ("reports/eco_routed_slack.txt", "min"),
+        "hold_ff": ("reports/eco_routed_hold_fast.txt", "min"),
+    }),
+    ("eco2", {
+        "setup_ss": ("reports/eco2_slack.txt", "max"),
+        "hold_ss": ("reports/eco2_slack.txt", "min"),
+        "hold_ff": ("reports/eco2_hold_fast.txt", "min"),
+    }),
+    ("eco2 routed", {
+        "setup_ss": ("reports/eco2_routed_slack.txt", "max"),
+        "hold_ss": ("reports/eco2_routed_slack.txt", "min"),
+        "hold_ff": ("reports/eco2_routed_hold_fast.txt", "min"),
     }),
     ("final", {
         "setup_ss": (f"views/{DESIGN}_SS_slack.txt", "max"),
@@ -112,9 +129,9 @@ def main():
     # Table
     # ------------------------------------------------------------------------
     print(f"Worst slack in ps by stage, {args.build}")
-    print(f"{'Stage':<10}  " + "  ".join(f"{HEADINGS[column]:>9}" for column in COLUMNS))
+    print(f"{'Stage':<12}  " + "  ".join(f"{HEADINGS[column]:>9}" for column in COLUMNS))
     for row in rows:
-        print(f"{row['stage']:<10}  " + "  ".join(f"{row[column]:>9}" for column in COLUMNS))
+        print(f"{row['stage']:<12}  " + "  ".join(f"{row[column]:>9}" for column in COLUMNS))
     for problem in problems:
         print(f"FAILED: {problem}")
     return 1 if problems else 0
