@@ -32,10 +32,30 @@ signoff_front() {
   signoff run signoff/catboat_pmi.toml --only "${SIGNOFF_FRONT:-lock,design,bench,coverage,mutants}"
 }
 
+# The flow to placement takes most of the time and eight cores, so it runs
+# beside the other steps. Its output is printed, and its result counted,
+# once it ends.
+flow_log=$(mktemp)
+flow_start=$SECONDS
+make ci-flow THREADS=8 > "$flow_log" 2>&1 &
+flow_pid=$!
+
 step vectors        vectors_current
 step signoff_front  signoff_front
 step bench_lanes    make bench-lanes
-step flow           make ci-flow THREADS=8
+
+echo "==== flow"
+wait "$flow_pid"
+flow_status=$?
+cat "$flow_log"
+rm -f "$flow_log"
+if [ "$flow_status" -eq 0 ]; then
+  passed=$((passed + 1))
+  echo "ci: flow passed in $((SECONDS - flow_start)) s"
+else
+  failed=$((failed + 1))
+  echo "ci: flow FAILED in $((SECONDS - flow_start)) s"
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
