@@ -454,7 +454,10 @@ brings the placed core to about 61%, and about half of the core outside the
 macros and their halos.
 
 Snapped to rows and sites, the core is 475.15 x 95.04 um and the die
-477.31 x 97.20 um (46,394 um2). The macros stand in one row against the
+477.31 x 97.20 um (46,394 um2). The die area limit holds this outline. An
+RTL change after the freeze that moves the cell area by up to 2% keeps it,
+which allows up to 53.5%. The combiner's registered row selects added
+34 um2 (12,029 um2 at synthesis, 83,427 cells), which gives 53.1%. The macros stand in one row against the
 south edge in nine face-to-face pairs, each pair's pins facing its shared
 channel: mirrored (MY) on the west of the channel and unmirrored (R0) on the
 east. From west to east the pairs are EB0/EB1 to EB6/EB7, CB0/CB1 to

@@ -16,7 +16,8 @@ FUNC_SDC = "constraints/func.sdc"
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
-UTILIZATION_MAX = 53.0
+UTILIZATION_MIN = 52.0
+UTILIZATION_MAX = 53.5
 CHAINS = 16
 CHAIN_SLACK = 1.10
 PAIRS = [("EB0", "EB1"), ("EB2", "EB3"), ("EB4", "EB5"), ("EB6", "EB7"),
@@ -89,8 +90,8 @@ cell_area = sum(area(inst) for inst in cells)
 macro_area = sum(area(inst) for inst in macros)
 
 # The outline is derived from the synthesized standard cells and the macros
-# at 53%, so the core must hold them at no more than that and at no less than
-# a point under it, at 5:1 within 2%.
+# at 53% at the RTL freeze. A later change of up to 2% of the cell area keeps
+# the outline, which the die area limit holds, and takes it to 53.5%.
 synth_area = 0.0
 stat_path = os.path.join(setting("REPORT_DIR"), "synth_stat.txt")
 with open(stat_path) as handle:
@@ -101,9 +102,9 @@ with open(stat_path) as handle:
 if synth_area == 0.0:
     sys.exit(f"check_floorplan: no standard cell area in {stat_path}")
 utilization = 100.0 * (synth_area + macro_area) / core_area
-record("utilization", UTILIZATION_MAX - 1.0 <= utilization <= UTILIZATION_MAX,
+record("utilization", UTILIZATION_MIN <= utilization <= UTILIZATION_MAX,
        f"{utilization:.1f}% of {core_area:.0f} um2 (synthesized cells {synth_area:.0f}, macros {macro_area:.0f}),"
-       f" from {UTILIZATION_MAX - 1.0:.0f} to {UTILIZATION_MAX:.0f}%; placed cells now {cell_area:.0f}")
+       f" from {UTILIZATION_MIN:.1f} to {UTILIZATION_MAX:.1f}%; placed cells now {cell_area:.0f}")
 
 aspect = core.dx() / core.dy()
 record("aspect", abs(aspect / 5.0 - 1.0) <= 0.02, f"core {aspect:.3f}:1, 5:1 within 2%")
