@@ -71,9 +71,11 @@ Run                      Cases and stimulus                      Covers
                          streams, beat 1 of largest held for     (interface, section 3.1), and
                          400 cycles                              the quantizer stalled by a full
                                                                  report buffer
-``test=malformed``       malformed, then a chain of 3 reports    collection rules and error count
-                         with 300 and 200 dropped beats of the   (interface, section 2.4), its
-                         four kinds ahead of the first and       saturation at 255 and clearing
+``test=malformed``       malformed with ``rst_n`` twice, with    collection rules and error count
+                         errors counted and a collection open,   (interface, section 2.4), both
+                         then whole, then a chain of 3 reports   cleared by the block reset, and
+                         with 300 and 200 dropped beats of the   the count's saturation at 255
+                         four kinds ahead of the first and       and clearing
                          third, 95% on both streams
 ``test=saturation``      saturation, 95% on both streams         every 16-bit saturation and the
                                                                  32-bit beam energy
@@ -89,11 +91,9 @@ Run                      Cases and stimulus                      Covers
                          ``rpt_clk`` cycle of 16
 ``test=reset_core``      chain of up to 8 reports, ``rst_n``     block reset sequence and report
                          for 5 cycles with E0 from 5 edges       outputs on every edge
-                         before to 1 edge after a beat           (interface, section 4.3), and
-                         transfer, an estimate beat in the       the error count and collection
-                         first cycle after release, then         state cleared by the reset
-                         malformed reset twice with errors
-                         counted and a collection open
+                         before to 1 edge after a beat           (interface, section 4.3)
+                         transfer, an estimate beat in the
+                         first cycle after release
 ``test=reset_report``    chain of up to 16 reports,              report reset (interface,
                          ``rpt_rst_n`` for 1 ``rpt_clk`` cycle   section 4.4)
                          (once for 3) with F0 from 2 cycles

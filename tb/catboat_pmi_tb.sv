@@ -1029,6 +1029,28 @@ module catboat_pmi_tb;
     $display("case %s: beat 1 held for %0d cycles, done at cycle %0d", name, hold, cycle);
   endtask
 
+  // rst_n twice with errors counted and a collection open, which the reset
+  // must clear, then the case whole
+  task automatic run_malformed();
+    clear_stream();
+    append_case("malformed", 1);
+    full_reset();
+    start_stream(0, 0);
+    for (int step = 0; step < 2; step++) begin
+      do begin
+        @(cycle_done);
+      end while (in_pointer < ((step == 0) ? 60 : report_config[1] + 100));
+      core_reset_from = cycle + 1;
+      core_reset_to   = core_reset_from + CORE_RESET_CYCLES;
+      $display("rst_n low from cycle %0d at input beat %0d of malformed, restart at its start", core_reset_from,
+               in_pointer);
+      restart_after_core_reset(0);
+    end
+    finish_stream();
+    $display("case malformed: %0d input beats, %0d report beats in %0d reports, done at cycle %0d", in_count,
+             out_count, report_count, cycle);
+  endtask
+
   // Error count saturation at 255, and its clearing with the report
   task automatic run_drops();
     clear_stream();
@@ -1108,23 +1130,6 @@ module catboat_pmi_tb;
       end
       ready_override = OVERRIDE_NONE;
       wait_report_done(report);
-    end
-    finish_stream();
-
-    // with errors counted and a collection open, which the reset must clear
-    clear_stream();
-    append_case("malformed", 1);
-    full_reset();
-    start_stream(0, 0);
-    for (int step = 0; step < 2; step++) begin
-      do begin
-        @(cycle_done);
-      end while (in_pointer < ((step == 0) ? 60 : report_config[1] + 100));
-      core_reset_from = cycle + 1;
-      core_reset_to   = core_reset_from + CORE_RESET_CYCLES;
-      $display("rst_n low from cycle %0d at input beat %0d of malformed, restart at its start", core_reset_from,
-               in_pointer);
-      restart_after_core_reset(0);
     end
     finish_stream();
   endtask
@@ -1270,7 +1275,7 @@ module catboat_pmi_tb;
         run_held_case("largest", 400);
       end
       "malformed": begin
-        run_case("malformed");
+        run_malformed();
         run_drops();
       end
       "saturation": begin
