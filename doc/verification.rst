@@ -73,10 +73,7 @@ Run                      Cases and stimulus                      Covers
                                                                  report buffer
 ``test=malformed``       malformed with ``rst_n`` twice, with    collection rules and error count
                          errors counted and a collection open,   (interface, section 2.4), both
-                         then whole, then a chain of 3 reports   cleared by the block reset, and
-                         with 300 and 200 dropped beats of the   the count's saturation at 255
-                         four kinds ahead of the first and       and clearing
-                         third, 95% on both streams
+                         then whole, 95% on both streams         cleared by the block reset
 ``test=saturation``      saturation, 95% on both streams         every 16-bit saturation and the
                                                                  32-bit beam energy
 ``test=directed``        plane_wave_beam, pol_copy,              group choice, polarization copy,
@@ -84,9 +81,11 @@ Run                      Cases and stimulus                      Covers
                          carry_edges, 95% on both streams        carries of the prefix adders
 ``test=strong_weak``     strong_weak and four_then_one, 95%      eligibility and per-point limits
                          on both streams                         of the pursuit
-``test=backpressure``    chain of 4 reports, est_valid low for   no beat lost or repeated, beats
-                         3,000 and 2,000 cycles, a beat held     held while not ready
-                         for 3,000 and 2,000 cycles,
+``test=backpressure``    chain of 4 reports with 300 and 200     no beat lost or repeated, beats
+                         dropped beats of the four kinds ahead   held while not ready, and the
+                         of the first and third, est_valid low   error count's saturation at 255
+                         for 3,000 and 2,000 cycles, a beat      and clearing (interface, section
+                         held for 3,000 and 2,000 cycles,        2.4)
                          ``rpt_ready`` toggling and high in one
                          ``rpt_clk`` cycle of 16
 ``test=reset_core``      chain of up to 8 reports, ``rst_n``     block reset sequence and report

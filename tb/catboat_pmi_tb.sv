@@ -1051,22 +1051,17 @@ module catboat_pmi_tb;
              out_count, report_count, cycle);
   endtask
 
-  // Error count saturation at 255, and its clearing with the report
-  task automatic run_drops();
+  // The chain carries 300 and 200 dropped beats ahead of its first and third
+  // reports, which saturate the error count at 255 and clear it with the
+  // report
+  task automatic run_backpressure();
+    longint held;
+
     clear_stream();
     append_case("smallest", 1, 300);
     append_case("plane_wave_beam", 0);
     append_case("pol_copy", 0, 200);
-    full_reset();
-    start_stream(0, 0);
-    finish_stream();
-    $display("chain with 300 and 200 dropped beats: done at cycle %0d", cycle);
-  endtask
-
-  task automatic run_backpressure();
-    longint held;
-
-    load_chain(1);
+    append_case("antenna_wave", 0);
     est_percent   = 100;
     ready_percent = 90;
     full_reset();
@@ -1075,7 +1070,7 @@ module catboat_pmi_tb;
     // estimates stopped in mid-report
     do begin
       @(cycle_done);
-    end while (in_pointer < 100);
+    end while (in_pointer < report_config[0] + 100);
     est_block_from = cycle + 1;
     est_block_to   = cycle + 3001;
 
@@ -1276,7 +1271,6 @@ module catboat_pmi_tb;
       end
       "malformed": begin
         run_malformed();
-        run_drops();
       end
       "saturation": begin
         run_case("saturation");
