@@ -241,37 +241,27 @@ Figure             Meaning
 ==========
 
 The results of the sign-off's bench at three lanes are given in the
-following table. The cycles are ``clk`` edges and the seconds are
-Verilator's processor time, with three runs side by side on a shared
-machine at a load of about 14.
+following table. They come from one check of ``signoff run
+signoff/catboat_pmi.toml --only bench -j 2`` at commit f87717f on the shared
+build machine, whose total was the median of three. The cycles are ``clk``
+edges and the seconds are Verilator's processor time, with two runs side by
+side.
 
 ======================  =========  =======  ======
 Run                     Cycles     Seconds  Result
 ======================  =========  =======  ======
-``test=workload``       178,990    4.0      pass
-``test=sizes``          58,378     1.3      pass
-``test=malformed``      52,062     2.0      pass
-``test=saturation``     45,958     1.0      pass
-``test=directed``       82,364     2.2      pass
+``test=workload``       178,990    3.8      pass
+``test=sizes``          58,378     1.2      pass
+``test=malformed``      27,680     0.6      pass
+``test=saturation``     45,958     0.9      pass
+``test=directed``       82,364     2.0      pass
 ``test=strong_weak``    102,446    2.4      pass
-``test=backpressure``   46,244     1.5      pass
-``test=reset_core``     168,792    3.7      pass
-``test=reset_report``   139,216    3.1      pass
-``test=reset_both``     60,777     1.5      pass
-Total                   935,227    22.7
+``test=backpressure``   46,544     1.1      pass
+``test=reset_core``     141,075    3.1      pass
+``test=reset_report``   139,216    2.9      pass
+``test=reset_both``     60,777     1.1      pass
+Total                   883,428    19.1
 ======================  =========  =======  ======
-
-A profile of the workload run puts about three quarters of the simulation
-time in the registers of the MAC lanes on their gated clocks, and under 2%
-in the testbench. A cycle in which the block processes a report costs about
-23 us, and an idle cycle about 1.6 us, so the time follows the cycles in
-which reports are processed. Merging the drive of the inputs into the
-sample point would save only 3.5%, and was not done. The reset runs were
-shortened instead (section 1), so the ten runs take 99,881 fewer cycles
-than before, 9.6% of them. Run right before on the same machine, the bench
-with the full reset runs took 29.2 s for 1,035,108 cycles, against 22.7 s
-here. The times of single runs vary by up to 30% with the load of the
-machine, so the saving to expect is nearer the share of cycles.
 
 The workload gives ``report_cycles`` 44,315 at 3 lanes (section 5.1).
 
@@ -299,6 +289,71 @@ LANES    report_cycles    Limit        Margin
 4        31,067           38,000       6,933
 5        30,063           38,000       7,937
 =======  ===============  ===========  ===========
+
+5.2 Run Time
+------------
+
+The sign-off counts the processor time of the ten runs against 40 s and
+does not count the build of the bench. In one check on two cores the build
+takes 25 to 31 s of wall time (Verilator 6 to 7 s and the C++ compile 19 to
+24 s), and the ten runs take 9 to 11 s.
+
+The bench was measured before the change. A profile of ``test=sizes``
+under ``perf`` put 79% of the processor time in the MAC lanes, 12% in the
+rest of the block, 4.5% in the simulator's scheduler and 1.2% in the
+processes of the testbench. The lanes were clocked in 92% of the cycles of
+the ten runs (81% in ``test=backpressure``, 91 to 94% in the others). A
+cycle with the lanes clocked cost about 23 us and an idle cycle 3.7 us, so
+the time follows the cycles in which the block computes reports. The 72,173
+idle cycles took 1.3% of the time. Printing, lookups and idle waits of the
+testbench could not give a saving that would show, and they were left as
+they were.
+
+Two parts of the stimulus were sent twice and are now sent once. The
+malformed case was sent whole after a reset in ``test=malformed`` and again
+after the two block resets of ``test=reset_core``. Those resets now run in
+``test=malformed`` and end in its whole pass of the case. The chain of
+smallest, plane_wave_beam and pol_copy with dropped beats repeated the first
+three reports of ``test=backpressure``, whose chain now carries the dropped
+beats. Every case, check and bound of section 3 is kept. The coverage check
+leaves the same lines and branches uncovered before and after, and the
+changed runs pass at 4 and 5 lanes with assertions on. The mutant check at
+commit f87717f catches 29 of 30 and 17 of 20 mutants, and its survivors are
+the four of the default draw in section 6.
+
+The cycles and the processor time of each run before and after the change
+are given in the following table. The seconds are the mean of three rounds
+in which the programs that the check built at commits 8acbb1c and f87717f
+ran the same run side by side, so that both saw the same load.
+
+======================  =========  =========  =======  =======
+Run                     Cycles     Cycles     Seconds  Seconds
+                        before     after      before   after
+======================  =========  =========  =======  =======
+``test=workload``       178,990    178,990    3.95     4.00
+``test=sizes``          58,378     58,378     1.31     1.27
+``test=malformed``      52,062     27,680     1.17     0.57
+``test=saturation``     45,958     45,958     1.16     1.07
+``test=directed``       82,364     82,364     1.73     1.84
+``test=strong_weak``    102,446    102,446    2.23     2.27
+``test=backpressure``   46,244     46,544     0.92     0.96
+``test=reset_core``     168,792    141,075    3.73     3.21
+``test=reset_report``   139,216    139,216    3.32     3.27
+``test=reset_both``     60,777     60,777     1.51     1.46
+Total                   935,227    883,428    21.03    19.92
+======================  =========  =========  =======  =======
+
+The runs take 5.5% fewer cycles and 5.3% less processor time. A single run
+took up to 45% longer in one round than in another, and whole checks of
+``signoff run --only bench -j 2`` on the loaded machine gave 17.1 to 21.2 s
+in four checks at commit 8acbb1c and 17.8 to 19.5 s in five at commit
+f87717f. The spread between checks of one bench is larger than the saving.
+
+The single-point cases of ``test=sizes`` and ``test=directed`` are also
+sent whole in the chained runs, 41,730 cycles in all, but the plan review
+names those runs as their cover (Catboat-PMI Plan Review, section 2), so
+they were kept. Most of the remaining time is in the reports that the reset
+runs compute again after each reset, which is the stimulus of those runs.
 
 6. Surviving Mutants
 ====================
