@@ -28,21 +28,30 @@ vectors_current() {
 }
 
 # Sign-off front groups
-signoff_front() {
-  signoff run signoff/catboat_pmi.toml --only "${SIGNOFF_FRONT:-lock,design,bench,coverage,mutants}"
+# The bench runs are timed against the design file's limit, so they run
+# before the flow loads the machine. Each sign-off run empties its own
+# output folder.
+signoff_bench() {
+  signoff run signoff/catboat_pmi.toml --only lock,design,bench,coverage --out build/signoff/front
 }
 
+signoff_mutants() {
+  signoff run signoff/catboat_pmi.toml --only mutants --out build/signoff/mutants
+}
+
+step vectors          vectors_current
+step signoff_bench    signoff_bench
+
 # The flow to placement takes most of the time and eight cores, so it runs
-# beside the other steps. Its output is printed, and its result counted,
-# once it ends.
+# beside the mutants and the lane benches. Its output is printed, and its
+# result counted, once it ends.
 flow_log=$(mktemp)
 flow_start=$SECONDS
 make ci-flow THREADS=8 > "$flow_log" 2>&1 &
 flow_pid=$!
 
-step vectors        vectors_current
-step signoff_front  signoff_front
-step bench_lanes    make bench-lanes
+step signoff_mutants  signoff_mutants
+step bench_lanes      make bench-lanes
 
 echo "==== flow"
 wait "$flow_pid"
