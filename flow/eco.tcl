@@ -92,9 +92,12 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # A later round takes setup by threshold swaps only. The kit's threshold
 # flavours share footprint and pin shapes, so a swap leaves every route
-# valid.
+# valid. Pins are never swapped, since a swapped pin lies off its net's
+# extracted network and is timed without its wire (run pass10's first round
+# met +5.3 ps before its route and -57.2 ps extracted).
 if {$round == 1} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal \
+    -skip_pin_swap
 } else {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 \
     -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
@@ -104,6 +107,68 @@ set hold_cells [get_lib_cells */HB*xp67*]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 set_dont_use $hold_cells
+
+# ----------------------------------------------------------------------------
+# Slew on the extracted wires
+# ----------------------------------------------------------------------------
+# repair_design times a net that it has not changed on wire loads, which
+# have no wire, so it passes over a long routed net whose extracted slew is
+# over the limit (17 pins in run pass10, up to 346 ps at SS). Such a net
+# gets a buffer halfway between its driver and the loads over the limit,
+# which then drives those loads.
+report_check_types -max_slew -violators -digits 1 > $reports/${tag}_slew_before.txt
+set over [dict create]
+set handle [open $reports/${tag}_slew_before.txt]
+foreach line [split [read $handle] \n] {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+    continue
+  }
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$inst eq "NULL"} {
+    error "slew repair: cell $inst_name not found"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  dict lappend over [[$iterm getNet] getName] $iterm
+}
+close $handle
+
+set slew_buffers 0
+dict for {net_name loads} $over {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+  set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+  # Without names of its own the new cell's name crashes the command.
+  insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell BUFx6f_ASAP7_75t_R \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${tag}_slew -net_name ${tag}_slew_net
+  incr slew_buffers
+}
+puts "ECO round $round: $slew_buffers buffers for slew on extracted wires"
 
 # A resized cell is wider, so it stays free to move off its neighbours.
 set locked {}
