@@ -342,7 +342,6 @@ estimate takes one value per layer for clock and signal nets alike (a
 in register-to-register slack to 2 ps or less, but it makes the estimated
 insertion about 7% long.
 
-Not checked: global route and repair were not run again with the new
-values, so whether the repair now ends closer to the routed figure is open.
-The fast-corner hold judged at global route takes the same estimate and was
-not compared.
+Global route and repair were not run again with the new values on pass9.
+Run pass10 then read -51.4 ps at global route and -54.6 ps routed and
+extracted, and fast hold 0.2 against -2.3 ps (Run pass10, section 7).
