@@ -24,6 +24,8 @@ pass8      96b2ae0   sign-off    6.7        0           4.6    0         0      
 syn-lanes  860b9b5   synthesis   .          .           .      .         .      83,235 cells, 11,995
 pass9a     10afdbc   global rt.  .          .           .      .         .      83,235 cells, 11,995
 pass9      b78e348   sign-off    -9.1       -12         -8.8   0         0      83,235 cells, 11,995
+pass10     8acbb1c   sign-off    4.9        0           2.5    0         0      83,427 cells, 12,029
+pass11     172a758   sign-off    4.9        0           2.5    0         0      83,427 cells, 12,029
 =========  ========  ==========  =========  ==========  =====  ========  =====  ==========
 
 A dot marks a figure that the stage does not give. Run place1 was
@@ -39,6 +41,19 @@ stopped at DRT-1231, to give its cores to pass8. Hold in the flow's
 two-corner session is not a sign-off figure (Run route5, section 4). Each
 run that decided something has a short record in its folder.
 
+Run pass10 is one ``make signoff`` from a clean checkout with an empty build
+folder at 12 threads. It met setup and hold, and its sign-off failed on the
+slew check and on run pass9's pending rows, which it no longer needed. Run
+pass11, the release run, rebuilt the ECO rounds and every later stage on a
+copy of pass10's folder after a change of the ECO script, and reused the
+earlier stages by their content stamps. Runs tree1 and tree2 tried the
+clock trunk's row and its non-default rule at global route on copies of
+pass9's placement, and run eco1 the incremental ECO route on pass9's routed
+database (Run pass10, sections 2 and 4). Runs ci10 and ci11 are CI on clean
+clones of commits 8acbb1c and 92dea0d. Ci10 failed on the floorplan rule's
+utilization bound (53.1% against 53%), which commit d462393 widened to
+53.5% for changes after the freeze, and ci11 passed.
+
 Run pass9e (commit 7281a5e) continued pass9 with a second ECO and threshold
 swaps; its LVS failed and the stages were removed (Run pass9, section 4).
 Run syn-lanes sized the lane-general RTL at three, four and five lanes and
@@ -46,19 +61,22 @@ chose three. Run pass9a stopped in global route at ``GRT-0229`` (Flow
 Findings of Run pass8, section 5). Run pass9 is one ``make signoff`` from a
 clean checkout with an empty build folder at 12 threads.
 
-The worst slack of every stage of run pass9 is given in the following table
+The worst slack of every stage of run pass11 is given in the following table
 (``scripts/stage_margins.py``), in ps. Placement times an ideal clock at SS
-only, the ECO's figures are those before its route, and the final ones come
-from the views' constraints on the final database.
+only, an ECO round's first row is its own figure before its route, and the
+final one comes from the views' constraints on the final database. The
+stages through detailed route are those of run pass10.
 
-===========  ========  =======  =======
-Stage        Setup SS  Hold SS  Hold FF
-===========  ========  =======  =======
-placement    -85.2     18.1     .
-cts          -27.6     9.9      9.9
-groute       -129.8    6.1      -23.9
-route        -87.0     8.2      -16.7
-eco          5.1       23.3     1.0
-final        -9.3      15.5     -6.5
-===========  ========  =======  =======
-
+=============  ========  =======  =======
+Stage          Setup SS  Hold SS  Hold FF
+=============  ========  =======  =======
+placement      -217.8    20.8     .
+cts            -36.5     10.0     10.0
+groute         -51.4     20.0     0.2
+route          -54.6     19.9     -2.3
+eco            5.3       20.5     5.0
+eco routed     -17.5     20.5     2.5
+eco2           5.1       20.5     5.1
+eco2 routed    4.9       20.5     2.5
+final          4.9       20.5     2.5
+=============  ========  =======  =======
