@@ -49,10 +49,12 @@ copy of pass10's folder after a change of the ECO script, and reused the
 earlier stages by their content stamps. Runs tree1 and tree2 tried the
 clock trunk's row and its non-default rule at global route on copies of
 pass9's placement, and run eco1 the incremental ECO route on pass9's routed
-database (Run pass10, sections 2 and 4). Runs ci10 and ci11 are CI on clean
-clones of commits 8acbb1c and 92dea0d. Ci10 failed on the floorplan rule's
-utilization bound (53.1% against 53%), which commit d462393 widened to
-53.5% for changes after the freeze, and ci11 passed.
+database (Run pass10, sections 2 and 4). Runs ci10, ci11 and ci12 are CI on clean
+clones of commits 8acbb1c, 92dea0d and f3597a0 with an empty HOME. Ci10
+failed on the floorplan rule's utilization bound (53.1% against 53%), which
+commit d462393 widened to 53.5% for changes after the freeze. Ci11 passed in
+26 min 44 s beside a detailed route, and ci12 in 34 min 48 s beside the
+release sign-off.
 
 Run pass9e (commit 7281a5e) continued pass9 with a second ECO and threshold
 swaps; its LVS failed and the stages were removed (Run pass9, section 4).

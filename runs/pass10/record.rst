@@ -259,8 +259,9 @@ CI took about 27 minutes on commit 2c063e2, with its steps in a row. The
 flow to global placement now runs beside the mutants and the lane benches,
 after the bench and coverage. Run ci11 (commit 92dea0d, a clean clone with
 an empty HOME) passed in 26 min 44 s, beside this run's detailed route at
-12 threads, and its flow step took 25 min 39 s of it. CI was not timed on an
-unloaded machine.
+12 threads, and its flow step took 25 min 39 s of it. Run ci12 (commit
+f3597a0) passed in 34 min 48 s beside the release sign-off. CI was not
+timed on an unloaded machine.
 
 10. Not Checked
 ===============

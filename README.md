@@ -75,7 +75,7 @@ Three attempts are recorded for the slew misses: run pass9 (28 to 32 pins,
 617 ps), run pass10 (17 pins, 348 ps) and run pass11 (2 pins, 370 ps). Run
 pass11 is not a clean checkout: its build folder was a copy of run pass10's,
 and it rebuilt the ECO rounds and every later stage because the ECO script
-had changed (Run pass11). Everything else is signed off: function, coverage,
+had changed (Run pass11, introduction). Everything else is signed off: function, coverage,
 mutants, equivalence, setup and hold in both modes at SS, TT and FF, the
 clock tree, DRC, LVS, routing, drop, power, the constraints, and the
 project's own checks. The earlier four-lane run pass8 (commit 96b2ae0) was
@@ -136,7 +136,8 @@ Open:
 - The ten bench runs take 17 to 21 s of processor time unloaded, and 37 to
   46 s of wall time in CI; the aim of about 30 s under load is not met
   (Catboat-PMI Verification, section 5.2).
-- CI took 26 min 44 s on commit 92dea0d beside a detailed route (run ci11),
+- CI took 26 min 44 s on commit 92dea0d beside a detailed route (run ci11)
+  and 34 min 48 s on commit f3597a0 beside the release sign-off (run ci12),
   against an aim of 20; it was not timed on an unloaded machine.
 - The draws `--seed 2` and `--seed 3` of the mutant check leave survivors
   that were not analysed (Catboat-PMI Verification, section 6).
