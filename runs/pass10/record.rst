@@ -245,7 +245,7 @@ Hold at SS read 20.0 against 19.9 ps, and at FF 0.2 against -2.3 ps.
 
 The ten runs take 17 to 21 s of processor time on an unloaded machine in
 ``signoff run --only bench -j 2``, and 37 s in the CI run beside this run
-(run ci10). The 38 s of the finding was taken on a loaded machine. The time
+(run ci10). The 38 s measured before was taken on a loaded machine. The time
 follows the cycles in which the lanes are clocked, and two parts of the
 stimulus that were sent twice are now sent once, which saves 5.5% of the
 cycles (Catboat-PMI Verification, section 5.2). The bench and coverage now
