@@ -85,29 +85,6 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Extracted wires are slower than the estimates that the earlier stages
-# repaired against. The margins are those of global route, so that the ECO
-# ends with the margin that the earlier stages aimed at.
-repair_design -slew_margin 10 -cap_margin 10
-
-# A later round takes setup by threshold swaps only. The kit's threshold
-# flavours share footprint and pin shapes, so a swap leaves every route
-# valid. Pins are never swapped, since a swapped pin lies off its net's
-# extracted network and is timed without its wire (run pass10's first round
-# met +5.3 ps before its route and -57.2 ps extracted).
-if {$round == 1} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal \
-    -skip_pin_swap
-} else {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 \
-    -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
-    -skip_buffering -skip_buffer_removal -skip_last_gasp
-}
-set hold_cells [get_lib_cells */HB*xp67*]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-set_dont_use $hold_cells
-
 # ----------------------------------------------------------------------------
 # Slew on the extracted wires
 # ----------------------------------------------------------------------------
@@ -115,7 +92,10 @@ set_dont_use $hold_cells
 # have no wire, so it passes over a long routed net whose extracted slew is
 # over the limit (17 pins in run pass10, up to 346 ps at SS). Such a net
 # gets a buffer halfway between its driver and the loads over the limit,
-# which then drives those loads.
+# which then drives those loads. The step reads the extraction before any
+# repair: in run pass11 it came after repair_design, whose second round had
+# already rebuffered the one such net with a BUFx2 placed without its wire
+# in view (440 ps before, 370 ps routed), so the step found nothing.
 report_check_types -max_slew -violators -digits 1 > $reports/${tag}_slew_before.txt
 set over [dict create]
 set handle [open $reports/${tag}_slew_before.txt]
@@ -169,6 +149,29 @@ dict for {net_name loads} $over {
   incr slew_buffers
 }
 puts "ECO round $round: $slew_buffers buffers for slew on extracted wires"
+
+# Extracted wires are slower than the estimates that the earlier stages
+# repaired against. The margins are those of global route, so that the ECO
+# ends with the margin that the earlier stages aimed at.
+repair_design -slew_margin 10 -cap_margin 10
+
+# A later round takes setup by threshold swaps only. The kit's threshold
+# flavours share footprint and pin shapes, so a swap leaves every route
+# valid. Pins are never swapped, since a swapped pin lies off its net's
+# extracted network and is timed without its wire (run pass10's first round
+# met +5.3 ps before its route and -57.2 ps extracted).
+if {$round == 1} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal \
+    -skip_pin_swap
+} else {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 \
+    -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp
+}
+set hold_cells [get_lib_cells */HB*xp67*]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+set_dont_use $hold_cells
 
 # A resized cell is wider, so it stays free to move off its neighbours.
 set locked {}
