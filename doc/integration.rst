@@ -89,9 +89,9 @@ The port budgets of the interface (Catboat-PMI Interface, section 1) count
 from the mean arrival of ``clk`` at the block's registers. The modem's tree
 must therefore deliver ``clk`` to the block's pin earlier than to the
 neighbouring registers by the mean insertion of ``clk`` in the table above,
-at each corner. In run pass11 that latency is 279.1 ps at SS, 216.8 ps at
-TT and 183.6 ps at FF, with a skew of 45.4, 37.1 and 32.9 ps over the
-register and SRAM clock pins. The timing models carry a span of insertion of their own
+at each corner. In run pass12 (commit acaf014), the release run, that
+latency is 279.1 ps at SS, 216.8 ps at TT and 183.6 ps at FF, with a skew
+of 45.2, 37.1 and 33.0 ps over the register and SRAM clock pins. The timing models carry a span of insertion of their own
 (section 5), which the port table uses.
 
 Hold was repaired inside the block at every corner with the buffers given

@@ -625,9 +625,9 @@ over 60 ps of clock pin slew at TT. It failed on the routed database of run
 route5 (404.1 ps of insertion and 80.7 ps of skew on ``clk`` at SS). On run
 pass8 every script of this section passes (Run pass8, section 5). On run
 pass9 ``clock_report.py`` fails (370.1 ps of insertion on ``clk`` at SS) and
-the others pass (Run pass9, section 3). On runs pass10 and pass11 every
-script of this section passes (Run pass10, section 1, and Run pass11,
-section 2).
+the others pass (Run pass9, section 3). On runs pass10, pass11 and pass12 every
+script of this section passes (Run pass10, section 1, Run pass11,
+section 2, and Run pass12, section 2).
 
 The floorplan rule script holds the outline to its derivation: the
 synthesized cells and the macros must fill 52 to 53.5% of the core (53% at
