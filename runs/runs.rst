@@ -26,6 +26,7 @@ pass9a     10afdbc   global rt.  .          .           .      .         .      
 pass9      b78e348   sign-off    -9.1       -12         -8.8   0         0      83,235 cells, 11,995
 pass10     8acbb1c   sign-off    4.9        0           2.5    0         0      83,427 cells, 12,029
 pass11     172a758   sign-off    4.9        0           2.5    0         0      83,427 cells, 12,029
+pass12     acaf014   sign-off    5.9        0           2.5    0         0      83,427 cells, 12,029
 =========  ========  ==========  =========  ==========  =====  ========  =====  ==========
 
 A dot marks a figure that the stage does not give. Run place1 was
@@ -46,7 +47,11 @@ folder at 12 threads. It met setup and hold, and its sign-off failed on the
 slew check and on run pass9's pending rows, which it no longer needed. Run
 pass11, the release run, rebuilt the ECO rounds and every later stage on a
 copy of pass10's folder after a change of the ECO script, and reused the
-earlier stages by their content stamps. Runs tree1 and tree2 tried the
+earlier stages by their content stamps. Run pass12, the release run of release
+1.0, is one ``make signoff`` from a clean checkout of commit acaf014 with an
+empty build folder at 12 threads; its stages through detailed route came
+out the same as pass10's, and its sign-off passed. Run slewtest2 tried
+pass12's ECO script on a copy of pass11's folder (Run pass12, section 1). Runs tree1 and tree2 tried the
 clock trunk's row and its non-default rule at global route on copies of
 pass9's placement, and run eco1 the incremental ECO route on pass9's routed
 database (Run pass10, sections 2 and 4). Runs ci10, ci11 and ci12 are CI on clean

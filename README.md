@@ -8,11 +8,11 @@ residual-energy pursuit, quantizes the coefficients and sends the report to
 the UCI encoder. It is one flat ASAP7 block at 983.04 MHz with 18 SRAM macros
 and 83,427 standard cells at synthesis, at three MAC lanes.
 
-![Final layout of run pass11, flip-flops coloured by unit](runs/pass11/layout.png)
+![Final layout of run pass12, flip-flops coloured by unit](runs/pass12/layout.png)
 
-The picture shows the final layout of run pass11, the release run, with the
+The picture shows the final layout of run pass12, the release run, with the
 flip-flops of each unit in its colour, the rest of the logic in light grey
-and the SRAMs in dark grey (`runs/pass11/layout_legend.txt`).
+and the SRAMs in dark grey (`runs/pass12/layout_legend.txt`).
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -25,68 +25,72 @@ and the SRAMs in dark grey (`runs/pass11/layout_legend.txt`).
 | `#b6992d` | `reset_pipe` | `#499894` | `rotation_search` |
 | `#1f3a93` | `sequencer` |  | |
 
-**Release 1.0 is run pass11, and its release bars fail on one open item.** Run pass11
-(commit 172a758) gives **SIGNOFF OPEN** in its recorded sign-off: 28
-checks pass in both modes at every corner, and the slew check is open on
-two pins at SS, listed in
-`signoff/pending`. Every one of the project's own scripts passes. The
-release bars therefore fail on that one open item (section Release 1.0). Setup,
-hold, the clock tree and the port budgets are met. The figures below come
-from run pass11 at commit 172a758 unless a row names another run.
+**Release 1.0 is run pass12, signed off.** Run pass12 is one clean `make
+signoff THREADS=12 BACKEND_THREADS=12` of commit acaf014 with an empty
+build folder. Its recorded sign-off gives **SIGNOFF PASS** (28 checks pass
+in both modes at every corner), and its sign-off with the release bars
+(`--release`) gives **SIGNOFF PASS** (30 checks pass, the lock and the
+record of figures among them). Every one of the project's
+own scripts passes, and nothing stands in a pending list. The figures below
+come from run pass12 at commit acaf014 unless a row names another run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Report interval at 3 lanes | at most 50,666 cycles | 44,315 cycles (31,067 at 4 lanes, 30,063 at 5) | pass11 bench `test=workload`; `make bench-lanes` in CI (run ci12, commit f3597a0) |
-| Bench against the model | every beat | 10 of 10 runs pass on RTL and both netlists | pass11 bench and gatesim |
-| Coverage | 90% lines and branches | 99.5% of lines, 99.2% of branches | pass11 |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 85%; 4 survivors, each proved equivalent (`make proofs`) | pass11 |
-| Equivalence to synthesis and to RTL | proved | synthesis proved; RTL proved but 2 of 55,370 points, on random cycles (`u_quantizer.x_square[62]`, `y_square[62]`) | pass11 |
-| Setup, every mode and corner | WNS >= 0 | +4.9 ps (func at SS); shift +5.4 ns | pass11 |
-| Hold, every mode and corner | >= 0 | +2.5 ps (FF) | pass11 |
-| Slew, capacitance, fanout | within Liberty | **2 pins over 320 ps at SS (worst 370 ps), none at TT and FF** | pass11 |
-| Skew per domain, SRAM pins in, every corner | at most 80 ps | `clk` 45.4 ps, `rpt_clk` 18.7 ps (SS) | pass11, `scripts/clock_report.py` |
-| Insertion `clk` / `rpt_clk`, every corner | 350 / 420 ps | 296.0 / 269.8 ps (SS) | pass11, `scripts/clock_report.py` |
-| SLVT share | at most 25% of cells | 1.68% of 90,143 cells | pass11 |
-| Hold buffers | under 10% of cell area | 2.30% (3,253 buffers, 332.0 um2) | pass11 |
-| Static IR drop per rail | at most 3% | VDD 2.07%, VSS 1.89% (estimate) | pass11 |
-| DRC, LVS, routing | clean | no judged DRC marker on 96 of 480 windows; LVS and routing clean | pass11 |
-| Scan shift through 16 chains | every bit | every bit of 16 chains of the final netlist | pass11 |
-| Four-state reset simulation | no unknown output | passed | pass11 |
-| Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass11, `scripts/port_table.py` |
-| Outline | 52 to 53.5% with macros, 5:1, at most 46,395 um2 | 477.31 x 97.20 um, 46,394 um2, 53.1% | pass11 |
-| Cell count | about 50,000 planned | 83,427 at synthesis, 90,143 final | pass11 |
-| Power at TT, workload | none set | 122.7 mW (estimate) | pass11 |
+| Report interval at 3 lanes | at most 50,666 cycles | 44,315 cycles (31,067 at 4 lanes, 30,063 at 5) | pass12 bench `test=workload`; `make bench-lanes` in CI (run ci13, commit acaf014) |
+| Bench against the model | every beat | 10 of 10 runs pass on RTL and both netlists | pass12 bench and gatesim |
+| Coverage | 90% lines and branches | 99.5% of lines, 99.2% of branches | pass12 |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 85%; 4 survivors, each proved equivalent (`make proofs`) | pass12 |
+| Equivalence to synthesis and to RTL | proved | synthesis proved; RTL proved but 2 of 55,370 points, on random cycles (`u_quantizer.x_square[62]`, `y_square[62]`) | pass12 |
+| Setup, every mode and corner | WNS >= 0 | +5.9 ps (func at SS); shift +5.4 ns | pass12 |
+| Hold, every mode and corner | >= 0 | +2.5 ps (FF) | pass12 |
+| Slew, capacitance, fanout | within Liberty | no pin over, at SS, TT and FF | pass12 |
+| Skew per domain, SRAM pins in, every corner | at most 80 ps | `clk` 45.2 ps, `rpt_clk` 18.7 ps (SS) | pass12, `scripts/clock_report.py` |
+| Insertion `clk` / `rpt_clk`, every corner | 350 / 420 ps | 295.8 / 269.9 ps (SS) | pass12, `scripts/clock_report.py` |
+| SLVT share | at most 25% of cells | 1.69% of 90,141 cells | pass12 |
+| Hold buffers | under 10% of cell area | 2.30% (3,253 buffers, 332.0 um2) | pass12 |
+| Static IR drop per rail | at most 3% | VDD 2.07%, VSS 1.89% (estimate) | pass12 |
+| DRC, LVS, routing | clean | no judged DRC marker on 96 of 480 windows; LVS and routing clean | pass12 |
+| Scan shift through 16 chains | every bit | every bit of 16 chains of the final netlist | pass12 |
+| Four-state reset simulation | no unknown output | passed | pass12 |
+| Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass12, `scripts/port_table.py` |
+| Outline | 52 to 53.5% with macros, 5:1, at most 46,395 um2 | 477.31 x 97.20 um, 46,394 um2, 53.1% | pass12 |
+| Cell count | about 50,000 planned | 83,427 at synthesis, 90,141 final | pass12 |
+| Power at TT, workload | none set | 122.7 mW (estimate) | pass12 |
 
 ## Release 1.0
 
-Release 1.0 is the layout of run pass11. `make signoff` built it, and the
-sign-off was then run on its build twice, once with `--record` into
-`runs/signoff.csv` and once with the release bars (`--release`), since the
-command takes the two in runs of their own. The release bars fail on any
-open item. The release run gives **SIGNOFF FAIL**: 29 checks pass, the
-record of figures included, and the electrical check fails on the one open
-row of `signoff/pending`, two pins over the 320 ps slew limit at SS
-(`clone23801/A` at 370 ps and `place15055/A` at 334 ps), none at TT or FF.
-They lie on nets that the second ECO round buffered without their wires in
-view (Run pass11, section 1).
-Three attempts are recorded for the slew misses: run pass9 (28 to 32 pins,
-617 ps), run pass10 (17 pins, 348 ps) and run pass11 (2 pins, 370 ps). Run
-pass11 is not a clean checkout: its build folder was a copy of run pass10's,
-and it rebuilt the ECO rounds and every later stage because the ECO script
-had changed (Run pass11, introduction). Everything else is signed off: function, coverage,
-mutants, equivalence, setup and hold in both modes at SS, TT and FF, the
-clock tree, DRC, LVS, routing, drop, power, the constraints, and the
-project's own checks. The earlier four-lane run pass8 (commit 96b2ae0) was
-signed off and is history only, since its RTL no longer builds.
+Release 1.0 is the layout of run pass12, at commit acaf014. One `make
+signoff THREADS=12 BACKEND_THREADS=12` from a clean clone with an empty
+build folder built every stage in 2 h 17 min to the final database and the
+views, ran the project's checks and the sign-off with `--record` into
+`runs/signoff.csv`, and wrote the integration tables, in 2 h 59 min in
+all. Its sign-off gives **SIGNOFF PASS**. The release bars (`--release`)
+were then run on the same build, since the command takes the record and the
+release in runs of their own. The release run gives **SIGNOFF PASS**: 30
+checks pass, the locked limits and the record of figures (17 of 17)
+among them, and frozen, antenna, levels and faults have nothing to judge.
+It took 33 min. The recorded run's clone stood where the locked limits
+are not found, so it compared no lock; the release run compared them
+(Run pass12, section 2). Function, coverage, mutants,
+equivalence, setup and hold in both modes at SS, TT and FF, slew and
+capacitance, the clock tree, DRC, LVS, routing, drop, power, the
+constraints and the project's own checks are signed off (Run pass12).
+
+The slew misses took four recorded attempts: run pass9 (28 to 32 pins,
+617 ps), run pass10 (17 pins, 348 ps), run pass11 (2 pins, 370 ps) and run
+pass12 (none), whose ECO rounds buffer each net over the limit in their
+extraction before `repair_design` runs (Run pass12, section 1). The
+earlier four-lane run pass8 (commit 96b2ae0) was signed off and is history
+only, since its RTL no longer builds.
 
 What rests on estimates: the SRAMs have typical-only timing views, derated
 at SS and FF, and the static drop and the power use the specification's
 macro power figures.
 
-The views are built from run pass11 by the make targets of the following
-table, and their committed copies are those of pass11.
+The views are built from run pass12 by the make targets of the following
+table, and their committed copies are those of pass12.
 
 | View | File in `BUILD_DIR/views` | Make target | Committed |
 |---|---|---|---|
@@ -99,7 +103,7 @@ table, and their committed copies are those of pass11.
 | Port and integration tables | `doc/generated/*.rst` | `make port-table handoff-tables` | yes |
 
 The sign-off compares the committed abstract and timing models with the
-views in the build folder (`[[rebuilt]]`), which passed on run pass11. The
+views in the build folder (`[[rebuilt]]`), which passed on run pass12. The
 integration notes (`doc/integration.rst`) give the clock insertion that the
 modem top's tree must balance against, per corner, from the same run.
 
@@ -118,15 +122,9 @@ by the content of their inputs.
 
 Open:
 
-- Two pins over the slew limit at SS (the row of `signoff/pending`). The
-  second ECO round's slew step runs after its `repair_design`, which
-  buffered those nets without their wires in view, so the step found
-  nothing (Run pass11, section 1).
-- Run pass11 is not a clean `make signoff`; the stages through detailed
-  route are those of run pass10 (commit 8acbb1c), reused by their content
-  stamps.
-- The first ECO round's routed setup is 23 ps below its own figure, from
-  new nets that it times without wire; the second round takes it back.
+- The first ECO round's routed setup is 20.3 ps below its own figure
+  (-15.0 against +5.3 ps), from new nets that it times without wire; the
+  second round takes it back to +5.9 ps (Run pass12, section 1).
 - Placement leaves the pursuit's history registers 150 to 300 um from its
   gain queue (-217.8 ps at placement in run pass10), which repair after the
   tree takes to -36.5 ps (Run pass10, section 6).
@@ -142,7 +140,7 @@ Open:
 - The draws `--seed 2` and `--seed 3` of the mutant check leave survivors
   that were not analysed (Catboat-PMI Verification, section 6).
 - The sign-off's DRC deck ran on 96 of the die's 480 windows, with no
-  judged marker; the remaining windows were not run on pass11.
+  judged marker; the remaining windows were not run on pass12.
 - Two points of the RTL comparison (`u_quantizer.x_square[62]`,
   `y_square[62]`) rest on random cycles.
 - The `rpt_clk` domain has its own scan chain of 71 flip-flops.
@@ -173,8 +171,7 @@ vectors match the model, runs `signoff run signoff/catboat_pmi.toml --only
 lock,design,bench,coverage` on an unloaded machine, and then runs the
 mutant check (`--only mutants`) and the bench at four and five lanes beside
 the flow through global placement with its checks, the early sign-off run
-and the floorplan rule script. `make signoff THREADS=12 BACKEND_THREADS=12` rebuilds run pass11, with
-the stages through detailed route as run pass10 built them. `build/` may be a link to a scratch folder.
+and the floorplan rule script. `make signoff THREADS=12 BACKEND_THREADS=12` rebuilds run pass12. `build/` may be a link to a scratch folder.
 
 ## Documents
 
