@@ -59,7 +59,10 @@ clones of commits 8acbb1c, 92dea0d and f3597a0 with an empty HOME. Ci10
 failed on the floorplan rule's utilization bound (53.1% against 53%), which
 commit d462393 widened to 53.5% for changes after the freeze. Ci11 passed in
 26 min 44 s beside a detailed route, and ci12 in 34 min 48 s beside the
-release sign-off.
+release sign-off. Runs ci13 and ci14 are CI on clean clones with an empty HOME
+too. Ci13, on commit acaf014, passed in 36 min 48 s beside
+the release sign-off of run pass12, and ci14, on commit cbfc317, in
+31 min 4 s with nothing else running on the machine.
 
 Run pass9e (commit 7281a5e) continued pass9 with a second ECO and threshold
 swaps; its LVS failed and the stages were removed (Run pass9, section 4).

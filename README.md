@@ -134,9 +134,11 @@ Open:
 - The ten bench runs take 17 to 21 s of processor time unloaded, and 37 to
   46 s of wall time in CI; the aim of about 30 s under load is not met
   (Catboat-PMI Verification, section 5.2).
-- CI took 26 min 44 s on commit 92dea0d beside a detailed route (run ci11)
-  and 34 min 48 s on commit f3597a0 beside the release sign-off (run ci12),
-  against an aim of 20; it was not timed on an unloaded machine.
+- CI takes 31 min 4 s on an otherwise idle machine (run ci14, commit
+  cbfc317, clean clone with an empty HOME), against an aim of 20; the flow
+  through global placement, with the mutant check and the lane benches
+  beside it, is 29.6 min of it. Beside the release sign-off
+  it took 36 min 48 s (run ci13, commit acaf014).
 - The draws `--seed 2` and `--seed 3` of the mutant check leave survivors
   that were not analysed (Catboat-PMI Verification, section 6).
 - The sign-off's DRC deck ran on 96 of the die's 480 windows, with no
