@@ -124,7 +124,12 @@ flow records        pass    both ECO rounds kept their margins
 ==============
 
 The DRC deck ran on 96 of the die's 480 windows, drawn by the sign-off
-command; the other windows were not run. Two of the 55,370 compare points
+command. After the release, three more draws were run on the same build
+(``signoff run ... --only drc --seed N`` for seeds 2, 3 and 4, 18 min each
+at four threads, side by side): each passed, with no judged marker in its 96
+windows. The draws may overlap, and which windows they hold was not
+worked out, so how many of the 480 windows have been run is not known; the
+rest were not run. Two of the 55,370 compare points
 of the RTL comparison rest on random cycles. For its first 22 minutes (synthesis to
 global placement), the trial's fill and GDS stage and a sign-off of its
 electrical and slack checks at three threads ran beside the run. The tree

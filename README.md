@@ -142,7 +142,9 @@ Open:
 - The draws `--seed 2` and `--seed 3` of the mutant check leave survivors
   that were not analysed (Catboat-PMI Verification, section 6).
 - The sign-off's DRC deck ran on 96 of the die's 480 windows, with no
-  judged marker; the remaining windows were not run on pass12.
+  judged marker. Three more draws of 96 (seeds 2, 3 and 4) passed on
+  pass12's build too, but they may overlap, so how many windows have been
+  run is not known (Run pass12, section 3).
 - Two points of the RTL comparison (`u_quantizer.x_square[62]`,
   `y_square[62]`) rest on random cycles.
 - The `rpt_clk` domain has its own scan chain of 71 flip-flops.
