@@ -115,3 +115,16 @@ max    = 0
 [[goal]]
 figure = "die_area_um2"
 max    = 46395
+
+# Size at three lanes: no larger than the earlier four-lane design less one
+# lane (74,904 - 7,472 cells at synthesis), within 4%
+[[goal]]
+figure = "synth_cells"
+max    = 70000
+
+# Standard-cell area of the final layout, the synthesized area at that size
+# (about 10,100 um2) and the 2,400 um2 of scan, tree, repair and hold cells
+# that the flow added in the three-lane layout of 83,427 cells
+[[goal]]
+figure = "cell_area_um2"
+max    = 12500
