@@ -48,10 +48,18 @@ refresh-views: $(VIEW_LEF) $(VIEW_LIBS)
 # ----------------------------------------------------------------------------
 # Integration tables
 # ----------------------------------------------------------------------------
-# The tables name the run and the commit that built it, which default to the
-# build folder's name and the checkout's commit.
-RUN         ?= $(notdir $(BUILD_DIR))
+# The tables name the run and the commit that built it. The run's name has no
+# default, so that a run started without one stops before it builds anything
+# and no table is labelled with a folder's name. The commit defaults to the
+# checkout's.
+RUN         ?=
 RUN_COMMIT  ?= $(shell git rev-parse --short HEAD)
+
+ifneq ($(filter signoff port-table handoff-tables,$(MAKECMDGOALS)),)
+ifeq ($(strip $(RUN)),)
+$(error make $(filter signoff port-table handoff-tables,$(MAKECMDGOALS)) needs the run's name: RUN=NAME)
+endif
+endif
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 TABLE_DIR    = doc/generated
 
