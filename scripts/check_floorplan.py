@@ -16,8 +16,9 @@ FUNC_SDC = "constraints/func.sdc"
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
-UTILIZATION_MIN = 52.0
 UTILIZATION_MAX = 53.5
+FROZEN_DIE = (0.0, 0.0, 477.306, 97.2)
+FROZEN_CORE = (1.08, 1.08, 476.226, 96.12)
 CHAINS = 16
 CHAIN_SLACK = 1.10
 PAIRS = [("EB0", "EB1"), ("EB2", "EB3"), ("EB4", "EB5"), ("EB6", "EB7"),
@@ -89,9 +90,10 @@ core_area = microns(core.dx()) * microns(core.dy())
 cell_area = sum(area(inst) for inst in cells)
 macro_area = sum(area(inst) for inst in macros)
 
-# The outline is derived from the synthesized standard cells and the macros
-# at 53% at the RTL freeze. A later change of up to 2% of the cell area keeps
-# the outline, which the die area limit holds, and takes it to 53.5%.
+# The outline was derived from the synthesized standard cells and the macros
+# at 53% at the RTL freeze and is frozen. A later change of up to 2% of the
+# cell area keeps it and takes it to 53.5%, the upper bound. A smaller design
+# keeps the outline too, so its utilization is reported and not bounded below.
 synth_area = 0.0
 stat_path = os.path.join(setting("REPORT_DIR"), "synth_stat.txt")
 with open(stat_path) as handle:
@@ -102,9 +104,17 @@ with open(stat_path) as handle:
 if synth_area == 0.0:
     sys.exit(f"check_floorplan: no standard cell area in {stat_path}")
 utilization = 100.0 * (synth_area + macro_area) / core_area
-record("utilization", UTILIZATION_MIN <= utilization <= UTILIZATION_MAX,
+record("utilization", utilization <= UTILIZATION_MAX,
        f"{utilization:.1f}% of {core_area:.0f} um2 (synthesized cells {synth_area:.0f}, macros {macro_area:.0f}),"
-       f" from {UTILIZATION_MIN:.1f} to {UTILIZATION_MAX:.1f}%; placed cells now {cell_area:.0f}")
+       f" at most {UTILIZATION_MAX:.1f}%; placed cells now {cell_area:.0f}")
+
+
+def box(rect):
+    return tuple(round(microns(value), 3) for value in (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+
+
+record("outline", box(die) == FROZEN_DIE and box(core) == FROZEN_CORE,
+       f"die {box(die)} and core {box(core)} um, frozen at die {FROZEN_DIE} and core {FROZEN_CORE}")
 
 aspect = core.dx() / core.dy()
 record("aspect", abs(aspect / 5.0 - 1.0) <= 0.02, f"core {aspect:.3f}:1, 5:1 within 2%")
