@@ -34,6 +34,7 @@ export MACRO_HALO_Y      = 1.08
 # ----------------------------------------------------------------------------
 export FLOW_SDC                = constraints/flow.sdc
 export PLACE_DENSITY           = 0.55
+export GPL_TIMING_DRIVEN      ?= 1
 export CELL_PAD                = 1
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
@@ -93,7 +94,7 @@ $(eval $(call stamp,floorplan,synth,flow/floorplan.tcl $(KIT_SCRIPTS),$(FRONT_TO
 $(eval $(call stamp,pins,floorplan,flow/pins.tcl $(KIT_SCRIPTS),$(FRONT_TOOLS),$(PINS_DB)))
 $(eval $(call stamp,grid,pins,flow/power_grid.tcl $(KIT_SCRIPTS),$(FRONT_TOOLS),$(GRID_DB)))
 $(eval $(call stamp,scan,grid,flow/scan_replace.tcl,$(FRONT_TOOLS),$(SCAN_DB)))
-$(eval $(call stamp,global,scan,flow/global_place.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(FRONT_TOOLS),$(GLOBAL_DB) $(SCAN_CHAINS)))
+$(eval $(call stamp,global,scan,flow/global_place.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(FRONT_TOOLS) GPL_TIMING_DRIVEN,$(GLOBAL_DB) $(SCAN_CHAINS)))
 $(eval $(call stamp,place,global,flow/detail_place.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(FRONT_TOOLS),$(PLACED_DB) $(PLACED_DEF)))
 
 FORCE:

@@ -25,7 +25,12 @@ set block [ord::get_db_block]
 # placer's own repair buffers the long nets where they lie.
 remove_buffers
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+# The timing-driven mode rebuffers the design twice on the way and takes
+# most of the stage's time (13 and 3 of 19 minutes at 8 threads). CI's
+# checks read the constraints, the floorplan and the chains, which don't
+# depend on it, so CI places without it (GPL_TIMING_DRIVEN=0).
+set timing_args [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+global_placement {*}$timing_args -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
 # ----------------------------------------------------------------------------

@@ -363,11 +363,16 @@ with open(FUNC_SDC) as handle:
 report_gate = gate[1] if gate else None
 
 
+# Every flip-flop's clock is traced back through nets of thousands of pins,
+# so each net's driver is looked up once.
+drivers = {}
+
+
 def driver(net):
-    for term in net.getITerms():
-        if term.isOutputSignal():
-            return term
-    return None
+    key = net.getId()
+    if key not in drivers:
+        drivers[key] = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+    return drivers[key]
 
 
 def upstream(term, through):

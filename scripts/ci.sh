@@ -43,11 +43,12 @@ step vectors          vectors_current
 step signoff_bench    signoff_bench
 
 # The flow to placement takes most of the time and eight cores, so it runs
-# beside the mutants and the lane benches. Its output is printed, and its
-# result counted, once it ends.
+# beside the mutants and the lane benches. It places without the
+# timing-driven mode, which its checks don't need. Its output is printed,
+# and its result counted, once it ends.
 flow_log=$(mktemp)
 flow_start=$SECONDS
-make ci-flow THREADS=8 > "$flow_log" 2>&1 &
+make ci-flow THREADS=8 GPL_TIMING_DRIVEN=0 > "$flow_log" 2>&1 &
 flow_pid=$!
 
 step signoff_mutants  signoff_mutants
