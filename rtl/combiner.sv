@@ -116,6 +116,7 @@ module combiner
   localparam int ISSUE_DELAY   = 8;
   localparam int ITEM_DELAY    = 5;
   localparam int Z_SHIFT       = 17;
+  localparam int SLOT_DEPTH    = 5;
 
   // Tag of a combining operation: [8] z, [7] last item, [6:3] vector, [2:0] tap
   localparam int TAG_Z    = 8;
@@ -415,8 +416,7 @@ module combiner
   logic [7:0]  bank_addr [CB_COUNT];
   landing_t    landing   [2][READ_DELAY];
   logic [3:0]  pick      [2];
-  logic [63:0] slot      [2][ANTENNAS];
-  logic [31:0] slot_copy [2];
+  logic [63:0] slot      [2][SLOT_DEPTH];
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -462,8 +462,9 @@ module combiner
     end
   end
 
-  // Slots, and the upper half of antenna 0 one cycle late for the second
-  // product of a covariance block, when its slot already holds the next block
+  // Slot lines. Each parity shifts its read data in every cycle, zero when
+  // nothing lands, so slot k holds the word that landed k cycles ago and
+  // every reader takes its word at a fixed age instead of by antenna.
   always_ff @(posedge clk) begin
     for (int parity = 0; parity < 2; parity++) begin
       logic [63:0] data;
@@ -471,10 +472,10 @@ module combiner
       for (int point = 0; point < POINTS; point++) begin
         data = data | (cb_rdata[2 * point + parity] & {64{pick[parity][point]}});
       end
-      if (landing[parity][READ_DELAY-1].valid) begin
-        slot[parity][landing[parity][READ_DELAY-1].antenna] <= data;
+      slot[parity][0] <= data;
+      for (int age = 1; age < SLOT_DEPTH; age++) begin
+        slot[parity][age] <= slot[parity][age-1];
       end
-      slot_copy[parity] <= slot[parity][0][63:32];
     end
   end
 
@@ -482,7 +483,8 @@ module combiner
   // Covariance issue
   // ==========================================================================
   // The even read of antenna k is issued eight cycles later as product k of
-  // the block: even taps low and high, then odd taps low and high
+  // the block: even taps low and high, then odd taps low and high. Antenna a
+  // is then at age 3 - a for a low half and 4 - a for a high half.
   read_t       issue_delay [ISSUE_DELAY];
   read_t       issue;
   logic [31:0] view [ANTENNAS];
@@ -505,10 +507,10 @@ module combiner
   always_comb begin
     for (int a = 0; a < ANTENNAS; a++) begin
       case (issue.antenna)
-        2'd0:    view[a] = slot[0][a][31:0];
-        2'd1:    view[a] = (a == 0) ? slot_copy[0] : slot[0][a][63:32];
-        2'd2:    view[a] = slot[1][a][31:0];
-        default: view[a] = (a == 0) ? slot_copy[1] : slot[1][a][63:32];
+        2'd0:    view[a] = slot[0][3-a][31:0];
+        2'd1:    view[a] = slot[0][4-a][63:32];
+        2'd2:    view[a] = slot[1][3-a][31:0];
+        default: view[a] = slot[1][4-a][63:32];
       endcase
     end
   end
@@ -626,6 +628,10 @@ module combiner
       end
     end
 
+    // Age of the word of an odd item, which starts one cycle after its even
+    // item, or 6 - LANES cycles after it when the even item closed a group
+    localparam int ODD_AGE = (lane == 0) ? 6 - LANES : 1;
+
     // A z of the lane is squared in the cycle it appears, which is always
     // the free fifth cycle of the lane's group
     assign square = (state == COMBINE) && lane_res[lane].valid && lane_res[lane].tag[TAG_Z];
@@ -689,8 +695,8 @@ module combiner
         operation.last  = (z_antenna == 2'd3);
         operation.shift = 5'(Z_SHIFT);
         operation.a     = direction_of(z_antenna);
-        operation.b     = swap(z_item.half ? slot[z_item.polarization][z_antenna][63:32]
-                                           : slot[z_item.polarization][z_antenna][31:0]);
+        operation.b     = swap(z_item.half ? slot[z_item.polarization][ODD_AGE][63:32]
+                                           : slot[z_item.polarization][0][31:0]);
         operation.tag   = TAG_W'({1'b1, z_item.last, z_item.selection, z_item.polarization,
                                   z_item.tap, z_item.half});
       end else if (square) begin
