@@ -156,17 +156,6 @@ module combiner
     endcase
   endfunction
 
-  function automatic logic [2:0] entry_of(input logic [1:0] row, input logic [1:0] column);
-    case ({row, column})
-      4'b00_01: return 3'd0;
-      4'b00_10: return 3'd1;
-      4'b00_11: return 3'd2;
-      4'b01_10: return 3'd3;
-      4'b01_11: return 3'd4;
-      default:  return 3'd5;
-    endcase
-  endfunction
-
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
@@ -528,17 +517,26 @@ module combiner
 
   // Entry (row, column) of the shifted covariance. The conjugate below the
   // diagonal is stored with the entry, so that no adder follows the operand
-  // select.
+  // select. Every entry is picked by a decode of its own, so the select is
+  // defined for every row and column and folds to the entries a constant
+  // row can reach.
   function automatic cplx_t covariance(input logic [1:0] row, input logic [1:0] column);
-    logic [2:0] index;
-    index = (row < column) ? entry_of(row, column) : entry_of(column, row);
-    if (row == column) begin
-      return {16'sd0, diagonal[row]};
+    cplx_t value;
+    value = '0;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      if (row == 2'(a) && column == 2'(a)) begin
+        value = {16'sd0, diagonal[a]};
+      end
     end
-    if (row < column) begin
-      return {upper_im[index], upper_re[index]};
+    for (int e = 4; e < ENTRIES; e++) begin
+      if (row == row_of(4'(e)) && column == column_of(4'(e))) begin
+        value = {upper_im[e-4], upper_re[e-4]};
+      end
+      if (row == column_of(4'(e)) && column == row_of(4'(e))) begin
+        value = {lower_im[e-4], upper_re[e-4]};
+      end
     end
-    return {lower_im[index], upper_re[index]};
+    return value;
   endfunction
 
   function automatic cplx_t direction_of(input logic [1:0] antenna);
