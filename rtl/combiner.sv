@@ -539,10 +539,6 @@ module combiner
     return value;
   endfunction
 
-  function automatic cplx_t direction_of(input logic [1:0] antenna);
-    return {direction_im[antenna], direction_re[antenna]};
-  endfunction
-
   // ==========================================================================
   // Power iteration schedule
   // ==========================================================================
@@ -679,21 +675,22 @@ module combiner
       if (row_pick[PICK_A_IM].run) begin
         operation.a.im = row_entry(lane, row_pick[PICK_A_IM].group, row_pick[PICK_A_IM].column).im;
       end
-      if (row_pick[PICK_B_RE].run) begin
-        operation.b.re = direction_re[row_pick[PICK_B_RE].column];
+      if (row_pick[PICK_B_RE].run || z_busy) begin
+        operation.b.re = direction_re[z_busy ? z_antenna : row_pick[PICK_B_RE].column];
       end
-      if (row_pick[PICK_B_IM].run) begin
-        operation.b.im = direction_im[row_pick[PICK_B_IM].column];
+      if (row_pick[PICK_B_IM].run || z_busy) begin
+        operation.b.im = direction_im[z_busy ? z_antenna : row_pick[PICK_B_IM].column];
       end
 
-      // z as swapped z with a rounding shift, or the square of the last z
+      // z as swapped z with a rounding shift, or the square of the last z.
+      // The word is taken as a and u as b, so that u has one select for the
+      // rows of w and for z.
       if (z_busy) begin
         operation.valid = 1'b1;
         operation.first = (z_antenna == 2'd0);
         operation.last  = (z_antenna == 2'd3);
         operation.shift = 5'(Z_SHIFT);
-        operation.a     = direction_of(z_antenna);
-        operation.b     = swap(z_item.half ? slot[z_item.polarization][ODD_AGE][63:32]
+        operation.a     = swap(z_item.half ? slot[z_item.polarization][ODD_AGE][63:32]
                                            : slot[z_item.polarization][0][31:0]);
         operation.tag   = TAG_W'({1'b1, z_item.last, z_item.selection, z_item.polarization,
                                   z_item.tap, z_item.half});
