@@ -281,62 +281,61 @@ module combiner
   // Groups of five cycles, item n starting on lane n mod LANES in cycle
   // 5 g + lane. Counting the fields in the order selection, tap, polarization,
   // half counts n itself.
-  logic       item_run;
-  logic [2:0] item_slot;
-  logic [2:0] item_selection;
-  logic [1:0] item_tap;
-  logic       item_polarization;
-  logic       item_half;
+  //
+  // Two copies of the item counter run the stream. Copy 0 forms the bank
+  // reads, and copy 1 starts the lanes ITEM_DELAY cycles later.
+  logic [ITEM_DELAY-1:0] item_start_delay;
+  logic       item_start  [2];
+  logic       item_run    [2];
+  logic [2:0] item_slot   [2];
+  logic [6:0] item_number [2];
+  item_t      item_stream [2];
   item_t      item;
-  item_t      item_delay [ITEM_DELAY];
   item_t      item_issue;
 
-  always_comb begin
-    item.valid        = item_run && (item_slot < 3'(LANES));
-    item.last         = (item_selection == last_selection) && (item_tap == 2'd3)
-                      && item_polarization && item_half;
-    item.lane         = item_slot;
-    item.selection    = item_selection;
-    item.tap          = item_tap;
-    item.polarization = item_polarization;
-    item.half         = item_half;
-  end
+  assign item_start[0] = (state == ITERATE) && phase_end;
+  assign item_start[1] = item_start_delay[ITEM_DELAY-1];
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      item_run <= 1'b0;
-      item_slot <= '0;
-      {item_selection, item_tap, item_polarization, item_half} <= '0;
-    end else if (state == ITERATE && phase_end) begin
-      item_run <= 1'b1;
-      item_slot <= '0;
-      {item_selection, item_tap, item_polarization, item_half} <= '0;
-    end else if (item_run) begin
-      item_slot <= (item_slot == 3'd4) ? 3'd0 : item_slot + 3'd1;
-      if (item.valid) begin
-        {item_selection, item_tap, item_polarization, item_half} <=
-          {item_selection, item_tap, item_polarization, item_half} + 7'd1;
-        if (item.last) begin
-          item_run <= 1'b0;
+      item_start_delay <= '0;
+    end else begin
+      item_start_delay <= {item_start_delay[ITEM_DELAY-2:0], item_start[0]};
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_item
+    always_comb begin
+      item_stream[copy].valid = item_run[copy] && (item_slot[copy] < 3'(LANES));
+      item_stream[copy].last  = (item_number[copy] == {last_selection, 4'b1111});
+      item_stream[copy].lane  = item_slot[copy];
+      {item_stream[copy].selection, item_stream[copy].tap,
+       item_stream[copy].polarization, item_stream[copy].half} = item_number[copy];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_core_n) begin
+        item_run[copy]    <= 1'b0;
+        item_slot[copy]   <= '0;
+        item_number[copy] <= '0;
+      end else if (item_start[copy]) begin
+        item_run[copy]    <= 1'b1;
+        item_slot[copy]   <= '0;
+        item_number[copy] <= '0;
+      end else if (item_run[copy]) begin
+        item_slot[copy] <= (item_slot[copy] == 3'd4) ? 3'd0 : item_slot[copy] + 3'd1;
+        if (item_stream[copy].valid) begin
+          item_number[copy] <= item_number[copy] + 7'd1;
+          if (item_stream[copy].last) begin
+            item_run[copy] <= 1'b0;
+          end
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      for (int d = 0; d < ITEM_DELAY; d++) begin
-        item_delay[d] <= '0;
-      end
-    end else begin
-      item_delay[0] <= item;
-      for (int d = 1; d < ITEM_DELAY; d++) begin
-        item_delay[d] <= item_delay[d-1];
-      end
-    end
-  end
-
-  assign item_issue = item_delay[ITEM_DELAY-1];
+  assign item       = item_stream[0];
+  assign item_issue = item_stream[1];
 
   // ==========================================================================
   // Bursts
@@ -474,24 +473,63 @@ module combiner
   // The even read of antenna k is issued eight cycles later as product k of
   // the block: even taps low and high, then odd taps low and high. Antenna a
   // is then at age 3 - a for a low half and 4 - a for a high half.
-  read_t       issue_delay [ISSUE_DELAY];
+  //
+  // A copy of the block counter forms the issue, ISSUE_DELAY + 1 cycles
+  // behind it. The block counter starts the copy in the first cycle of tap 2
+  // of its first pass, ISSUE_DELAY cycles after its own start.
+  logic        issue_start;
+  logic        issue_run;
+  logic [1:0]  issue_antenna;
+  logic [1:0]  issue_pass;
+  logic [2:0]  issue_selection;
+  logic [1:0]  issue_tap;
+  logic        issue_block_last;
   read_t       issue;
   logic [31:0] view [ANTENNAS];
 
+  assign issue_start      = cov_run && (cov_pass == '0) && (cov_selection == '0)
+                          && (cov_tap == 2'(ISSUE_DELAY / 4)) && (cov_cycle == 2'(ISSUE_DELAY % 4));
+  assign issue_block_last = (issue_selection == last_selection) && (issue_tap == 2'd3);
+
+  always_comb begin
+    issue.valid     = issue_run;
+    issue.first     = (issue_selection == '0) && (issue_tap == '0) && (issue_antenna == '0);
+    issue.last      = issue_block_last && (issue_antenna == 2'd3);
+    issue.pass      = issue_pass;
+    issue.antenna   = issue_antenna;
+    issue.selection = issue_selection;
+    issue.tap       = issue_tap;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      for (int d = 0; d < ISSUE_DELAY; d++) begin
-        issue_delay[d] <= '0;
-      end
-    end else begin
-      issue_delay[0] <= (state == COVARIANCE) ? request[0] : '0;
-      for (int d = 1; d < ISSUE_DELAY; d++) begin
-        issue_delay[d] <= issue_delay[d-1];
+      issue_run       <= 1'b0;
+      issue_antenna   <= '0;
+      issue_pass      <= '0;
+      issue_selection <= '0;
+      issue_tap       <= '0;
+    end else if (issue_start) begin
+      issue_run       <= 1'b1;
+      issue_antenna   <= '0;
+      issue_pass      <= '0;
+      issue_selection <= '0;
+      issue_tap       <= '0;
+    end else if (issue_run) begin
+      issue_antenna <= issue_antenna + 2'd1;
+      if (issue_antenna == 2'd3) begin
+        issue_tap <= issue_tap + 2'd1;
+        if (issue_tap == 2'd3) begin
+          issue_selection <= issue_block_last ? '0 : issue_selection + 3'd1;
+        end
+        if (issue_block_last) begin
+          issue_pass <= issue_pass + 2'd1;
+          if (issue_pass == 2'(COV_PASSES - 1)) begin
+            issue_run <= 1'b0;
+          end
+        end
       end
     end
   end
-
-  assign issue = issue_delay[ISSUE_DELAY-1];
 
   always_comb begin
     for (int a = 0; a < ANTENNAS; a++) begin
