@@ -86,12 +86,12 @@ module combiner
     logic       half;
   } item_t;
 
-  // A square on its way to T
+  // A square on its way to T, whose value travels in the wide_im field of
+  // the result
   typedef struct packed {
     logic        valid;
     logic        last;
     logic [2:0]  tap;
-    logic [35:0] power;
   } power_t;
 
   // Scan of T for the FD bases
@@ -761,6 +761,7 @@ module combiner
   logic                   sweep_busy;
   logic                   sweep_request;
   logic [LANES-1:0]       select_result;
+  logic [LANES-1:0]       select_wide;
   logic [LANES-1:0]       select_power;
 
   assign gathering     = (state == COVARIANCE) || (state == ITERATE);
@@ -782,12 +783,13 @@ module combiner
   end
 
   // In combining a z goes to ES0 and a square to T, at most one of each a
-  // cycle
+  // cycle. The square is carried in the wide_im field, which no z needs.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       select_result[lane] = (fresh[lane] && take[2 * lane])
                           || ((state == COMBINE) && lane_res[lane].valid && lane_res[lane].tag[TAG_Z]);
       select_power[lane]  = (state == COMBINE) && lane_res[lane].valid && !lane_res[lane].tag[TAG_Z];
+      select_wide[lane]   = (fresh[lane] && take[2 * lane]) || select_power[lane];
     end
   end
 
@@ -806,11 +808,15 @@ module combiner
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane / 3 == group) begin
           if (select_result[lane]) begin
-            collected = collected | lane_res[lane];
+            collected.tag     = collected.tag | lane_res[lane].tag;
+            collected.sum     = collected.sum | lane_res[lane].sum;
+            collected.wide_re = collected.wide_re | lane_res[lane].wide_re;
+          end
+          if (select_wide[lane]) begin
+            collected.wide_im = collected.wide_im | lane_res[lane].wide_im;
           end
           if (select_power[lane]) begin
-            squared = squared | {1'b1, lane_res[lane].tag[TAG_LAST], lane_res[lane].tag[2:0],
-                                 lane_res[lane].wide_im[35:0]};
+            squared = squared | {1'b1, lane_res[lane].tag[TAG_LAST], lane_res[lane].tag[2:0]};
           end
         end
       end
@@ -1068,7 +1074,7 @@ module combiner
     end
   end
 
-  assign low_sum = {1'b0, tap_low[result_power.tap]} + {1'b0, result_power.power[23:0]};
+  assign low_sum = {1'b0, tap_low[result_power.tap]} + {1'b0, result.wide_im[23:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -1082,7 +1088,7 @@ module combiner
 
   always_ff @(posedge clk) begin
     high_tap   <= result_power.tap;
-    high_part  <= result_power.power[35:24];
+    high_part  <= result.wide_im[35:24];
     high_carry <= low_sum[24];
     if (state == IDLE) begin
       for (int tap = 0; tap < TAPS; tap++) begin
