@@ -954,10 +954,11 @@ selection ``j``, eight words in all. The word of antenna ``a`` is read from
 address ``128 + 16 b_j + 4 a + t``. Every block reads its polarization 0
 words from the even bank CB(2 p_j) in four consecutive cycles, antenna 0
 first, and its polarization 1 words from the odd bank CB(2 p_j + 1) in the
-same way. The read data of each parity fills a four-word slot register
-indexed by antenna (``E[a]`` from the even banks and ``O[a]`` from the odd
-banks). A slot holds until the same antenna of the next block of that parity
-is written.
+same way. The read data of each parity enters a line of five slot
+registers, which shifts by one slot every cycle and takes zero in a cycle
+without read data. A word that enters slot 0 in cycle ``t`` is in slot ``k``
+in cycle ``t + k``, so every reader takes it from a fixed slot. ``E[a]`` is a
+word of the even line and ``O[a]`` a word of the odd line.
 
 At most one even bank and one odd bank are read in any cycle, and no two
 reads of the same parity overlap, so no macro sees two accesses in a cycle.
@@ -998,14 +999,15 @@ lanes can be fed at one product a cycle each only when the words of a block
 serve several entries at once.
 
 Every pass reads all ``4 S`` blocks in order. A read requested in cycle
-``c`` fills its slot from cycle ``c + 5`` (command register, bank channel
-register, macro, capture register, slot). Blocks ``m`` are counted over the
-whole phase from its start ``c0``, and block ``m`` reads data block
+``c`` enters slot 0 of its line in cycle ``c + 5`` (command register, bank
+channel register, macro, capture register, slot). Blocks ``m`` are counted
+over the whole phase from its start ``c0``, and block ``m`` reads data block
 ``m mod 4 S``. The even bank is read for antenna ``a`` in cycle
 ``c0 + 4 m + a - 8`` and the odd bank in cycle ``c0 + 4 m + a - 6``.
-``E[a]`` is then valid from ``c0 + 4 m + a - 3`` and ``O[a]`` from
-``c0 + 4 m + a - 1``, and all lanes take the products of the block as given
-in the following table.
+``E[a]`` then enters the even line in cycle ``c0 + 4 m + a - 3`` and
+``O[a]`` the odd line in cycle ``c0 + 4 m + a - 1``, and all lanes take the
+products of the block as given in the following table. A product takes its
+low halves from slot ``3 - a`` and its high halves from slot ``4 - a``.
 
 =============  ==========  =======  ===================================
 Cycle          Vector      Tap      Operands of lane l, entry (a, a')
@@ -1016,9 +1018,8 @@ c0 + 4 m + 2   2 j + 1     2 t      ``O[a]`` low, ``O[a']`` low
 c0 + 4 m + 3   2 j + 1     2 t + 1  ``O[a]`` high, ``O[a']`` high
 =============  ==========  =======  ===================================
 
-In the second cycle of each parity the slot of antenna 0 already holds the
-next block, so that cycle takes antenna 0 from a register that copied the
-high half of the slot one cycle earlier. The lane forms
+In the second cycle of each parity ``E[0]`` or ``O[0]`` of the block is in
+slot 4, and slot 0 already holds that word of the next block. The lane forms
 ``cmul(v[a'], swap(v[a]))``, which is ``(R.im, R.re)``. The first product of
 the first block of a pass has ``first`` and the last product of its last
 block has ``last``. The passes follow each other without a gap, so the
@@ -1079,14 +1080,16 @@ result are given in the following table.
 ============  ===================================================  ===========
 Cycle         Operation on lane ``l``                              Flags
 ============  ===================================================  ===========
-s(n) + a      ``cmul(u_a, swap(v_r[8 a + tau]))``, rounding        first on
+s(n) + a      ``cmul(swap(v_r[8 a + tau]), u_a)``, rounding        first on
               shift 17, for ``a = 0`` to 3                         a = 0, last
                                                                    on a = 3
 s(n) + 9      ``cmul(swap(z), z)`` with ``z = z_n`` as it appears  first and
               at the lane's output                                 last
 ============  ===================================================  ===========
 
-The second line gives ``(0, pow(z))``. Lane ``l`` gives ``z_n`` in cycle
+The word is operand ``a`` and ``u_a`` operand ``b``, so that z and the rows
+of w read ``u`` through one select a lane. The second line gives
+``(0, pow(z))``. Lane ``l`` gives ``z_n`` in cycle
 ``s(n) + 9``, and the lane squares it in that cycle, which is
 ``s(n + L) + 4``, the fifth cycle of the lane's next group. That cycle is
 free whether or not the next group holds an item on the lane, so the square
@@ -1095,12 +1098,25 @@ group of their own. The z groups are ``ceil(16 S / L)``, 43, 32 and 26 at
 three, four and five lanes for ``S = 8``.
 
 The words come from the pair stream. The word of antenna ``a`` of block
-``m`` and polarization ``q`` is written to its slot at the end of cycle
-``s(4 m + 2 q) + a - 1``, one cycle before output ``4 m + 2 q`` first uses
-it, and output ``4 m + 2 q + 1`` uses the same slot in cycle
-``s(4 m + 2 q + 1) + a``. Because ``s`` rises by at least one from item to
-item, the next block of the same parity writes that slot after both uses,
-and the reads of one parity never overlap.
+``m`` and polarization ``q`` enters slot 0 of its line in cycle
+``s(4 m + 2 q) + a``, when output ``4 m + 2 q`` takes it. Output
+``4 m + 2 q + 1`` takes it in cycle ``s(4 m + 2 q + 1) + a`` from slot
+``s(4 m + 2 q + 1) - s(4 m + 2 q)``. That is 1 when the odd output follows
+its even output in the same group, and ``6 - L`` when the odd output starts
+a group on lane 0. The slots that the outputs read are given in the
+following table.
+
+=====  ================  ========================  ========================
+L      Even output       Odd output, other lanes   Odd output, lane 0
+=====  ================  ========================  ========================
+3      slot 0, low half  slot 1, high half         slot 3, high half
+4      slot 0, low half  slot 1, high half         none (even outputs are
+                                                   on lanes 0 and 2 only)
+5      slot 0, low half  slot 1, high half         slot 1, high half
+=====  ================  ========================  ========================
+
+A word is never overwritten in the line, only moved on, so the reads of one
+parity never meet, and every lane selects among four fixed sources.
 
 Lane ``l`` of group ``g`` gives ``z`` in cycle ``5 g + l + 9`` and the square
 in cycle ``5 g + l + 15``, so in any cycle at most one lane gives a ``z``
