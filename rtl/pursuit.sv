@@ -335,28 +335,51 @@ module pursuit
   // A group leaves the history three frames after its issue, after its last
   // event. The history is cleared as a scan starts, before the frames change
   // length.
-  group_t history [HISTORY];
+  group_t history      [HISTORY];
+  group_t history_next [HISTORY];
+  logic   update_busy;
+  logic   update_busy_next;
+
+  always_comb begin
+    for (int k = 0; k < HISTORY; k++) begin
+      history_next[k]     = history[k];
+      history_next[k].age = history[k].age + 8'd1;
+    end
+    if (frame_end) begin
+      history_next[0] = issued;
+      for (int k = 1; k < HISTORY; k++) begin
+        history_next[k]     = history[k-1];
+        history_next[k].age = history[k-1].age + 8'd1;
+      end
+    end
+    if (scan_start) begin
+      for (int k = 0; k < HISTORY; k++) begin
+        history_next[k].valid = 1'b0;
+      end
+    end
+  end
+
+  // The pass end reads only this flag, decoded from the next history. The
+  // wide history records would otherwise sit in the cone of the running
+  // maximum through scan_start.
+  always_comb begin
+    update_busy_next = 1'b0;
+    for (int k = 0; k < HISTORY; k++) begin
+      update_busy_next = update_busy_next
+                       | (history_next[k].valid && history_next[k].update && history_next[k].age < UPDATE_END);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
+      update_busy <= 1'b0;
       for (int k = 0; k < HISTORY; k++) begin
         history[k] <= '0;
       end
     end else begin
+      update_busy <= update_busy_next;
       for (int k = 0; k < HISTORY; k++) begin
-        history[k].age <= history[k].age + 8'd1;
-      end
-      if (frame_end) begin
-        history[0] <= issued;
-        for (int k = 1; k < HISTORY; k++) begin
-          history[k]     <= history[k-1];
-          history[k].age <= history[k-1].age + 8'd1;
-        end
-      end
-      if (scan_start) begin
-        for (int k = 0; k < HISTORY; k++) begin
-          history[k].valid <= 1'b0;
-        end
+        history[k] <= history_next[k];
       end
     end
   end
@@ -373,7 +396,6 @@ module pursuit
   logic             gain_start;
   logic [LANES-1:0] gain_group;
   logic             gain_group_parity;
-  logic             update_busy;
   logic [5:0]       selected_slot;
 
   always_comb begin
@@ -384,7 +406,6 @@ module pursuit
     gain_start        = 1'b0;
     gain_group        = '0;
     gain_group_parity = 1'b0;
-    update_busy       = 1'b0;
 
     for (int k = 0; k < HISTORY; k++) begin
       group_t     group;
@@ -414,7 +435,6 @@ module pursuit
 
         capture     = capture | (group.age == CAPTURE);
         energy_push = energy_push | (!group.update && in_window(group.age, ENERGY_PUSH, 8'(group.size)));
-        update_busy = update_busy | (group.update && group.age < UPDATE_END);
 
         if (group.update && group.age == GAIN_START) begin
           gain_start        = 1'b1;
