@@ -789,33 +789,33 @@ Age                 Event
 64 + 14 m           the energy drop of member ``m`` enters the insert queue
 110 + k'            lane ``m`` is given ``g x_s[k']`` with shift 14, first
                     and last set
-112 + u(w)          member ``m`` reads word ``w`` for the update
-120 + u(w)          member ``m`` writes word ``w``
+112 + 2 w           member ``m`` reads word ``w`` for the update
+117 + 2 w           member ``m`` writes word ``w``
 ==================  =======================================================
 
-The update read of word ``w`` is at ``u(w) = 2 w`` for ``w mod 8`` from 0 to
-3 and at ``u(w) = 2 w + 1`` for ``w mod 8`` from 4 to 7, so each word is
-written exactly 8 cycles after its read. The reads and writes of one member
-are given in the following table.
+Every update read is on an even age and every write on an odd age, five
+cycles after the read of the same word, so the reads and writes of a member
+never meet. The reads and writes of one member are given in the following
+table.
 
 =============  =========================================  ===================
 Words          Reads at age                               Writes at age
 =============  =========================================  ===================
-0 to 3         112, 114, 116, 118                         120, 122, 124, 126
-4 to 7         121, 123, 125, 127                         129, 131, 133, 135
-8 to 11        128, 130, 132, 134                         136, 138, 140, 142
-12 to 15       137, 139, 141, 143                         145, 147, 149, 151
+0 to 3         112, 114, 116, 118                         117, 119, 121, 123
+4 to 7         120, 122, 124, 126                         125, 127, 129, 131
+8 to 11        128, 130, 132, 134                         133, 135, 137, 139
+12 to 15       136, 138, 140, 142                         141, 143, 145, 147
 =============  =========================================  ===================
 
-The member's bank is therefore busy at ages 112, 114, 116 and 118, in every
-cycle from 120 to 143, and at ages 145, 147, 149 and 151. The product of
-``x_s[k']`` is at the lane outputs at age ``116 + k'`` and in the pursuit's
-product register at ``117 + k'``, so the products of word ``w`` are complete
-at ``118 + 2 w``, when the read data of a word
-with ``u(w) = 2 w`` arrives. A word with ``u(w) = 2 w + 1`` takes its
-products from a register one cycle older. The residual update of each member
-meets its read data without a stall, and the next selection's reads of the
-candidate come after the pass has ended.
+The member's bank is therefore busy at ages 112, 114 and 116, in every cycle
+from 117 to 143, and at ages 145 and 147. The product of ``x_s[k']`` is at
+the lane outputs at age ``116 + k'`` and in the pursuit's product register at
+``117 + k'``. The read data of word ``w`` is in the lane's stream register at
+``118 + 2 w``, beside the products of ``x_s[2 w]`` (one cycle old) and
+``x_s[2 w + 1]``, one cycle after the write of the word is formed. The
+updated word goes from the subtraction to the write in that cycle, and it is
+at the macro inputs at ``120 + 2 w``. The residual update of each member meets its read data without a stall, and the
+next selection's reads of the candidate come after the pass has ended.
 
 With five members the last ``g`` is written at age 108 and the first
 product is formed at 110. The multiplier is busy for 14 cycles a member, at
@@ -833,15 +833,16 @@ frame's start.
 =============  ===========================  ===============================
 Frame age      Group ``G`` (``rho``)        Group ``G - 1`` (update)
 =============  ===========================  ===============================
-0 to 7         reads on even ages           writes of words 12 to 15 of
-                                            ``G - 2`` on odd ages 1, 3, 5, 7
-8 to 31        reads on even ages           none
+0 to 3         reads on even ages           writes of words 14 and 15 of
+                                            ``G - 2`` on odd ages 1 and 3
+4 to 31        reads on even ages           none
 32 to 39       none                         none
-40 to 47       none                         reads on even ages
-48 to 71       none                         reads and writes, every cycle
+40 to 44       none                         reads on even ages
+45 to 71       none                         reads on even and writes on odd
+                                            ages, every cycle
 =============  ===========================  ===============================
 
-In every cycle at most one group touches the banks, except at ages 0 to 7,
+In every cycle at most one group touches the banks, except at ages 0 to 3,
 where the ``rho`` reads are on even ages and the last writes of the update
 two frames back are on odd ages. Within a group the members' banks are
 distinct, so no bank sees two accesses in one cycle, for any choice of
@@ -912,7 +913,8 @@ except the last. Its first group is issued at the end of the first frame,
 and the pass ends when the last group's values are inserted,
 ``32 x groups + 46 + n`` cycles after the pass starts, with ``n`` the size
 of the last group. An update pass ends ``72 x groups + 81`` cycles after the
-load frame, because the last group's writes end at age 151. Each selection
+load frame, at age 152 of the last group, four cycles after its last write
+is formed. Each selection
 also takes a scan of 65 cycles, the mark (1 cycle) and, when an update
 follows, the load frame of 32 cycles, all independent of ``L``.
 

@@ -56,11 +56,12 @@ module pursuit
   localparam age_t ENERGY_PUSH = 8'd44;
   localparam age_t GAIN_START  = 8'd43;
 
-  // Rank-one update. Word w is read at READ_B + 2 w, one cycle later for
-  // words 4 to 7 and 12 to 15, and written eight cycles after its read.
+  // Rank-one update. Word w is read at READ_B + 2 w and written five cycles
+  // later, as its read data and products meet. The pass ends at UPDATE_END,
+  // four cycles after the last write, which fixes the pass length.
   localparam age_t OPERATE_B  = 8'd110;
   localparam age_t READ_B     = 8'd112;
-  localparam age_t WRITE_B    = 8'd120;
+  localparam age_t WRITE_B    = 8'd117;
   localparam age_t UPDATE_END = 8'd152;
 
   // Gain sequence of one member: multiplier steps 0 to 3 from cycle 0, g.re
@@ -116,7 +117,6 @@ module pursuit
 
   typedef struct packed {
     logic             valid;
-    logic             late;
     logic [LANES-1:0] member;
     lane_bank_t       bank;
   } read_t;
@@ -151,7 +151,7 @@ module pursuit
   function automatic logic [4:0] update_access(input age_t age, input age_t start);
     age_t offset;
     offset = age - start;
-    return {(offset < VALUES) && (offset[0] == offset[3]), offset[4:1]};
+    return {(offset < VALUES) && !offset[0], offset[4:1]};
   endfunction
 
   function automatic cplx_t swap(input cplx_t value);
@@ -904,7 +904,7 @@ module pursuit
   logic        bank_write [CB_COUNT];
   logic [7:0]  bank_addr  [CB_COUNT];
   logic [63:0] write_data [CB_COUNT];
-  logic [63:0] residual_hold [LANES][3];
+  logic [63:0] residual_new [LANES];
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -915,7 +915,7 @@ module pursuit
   end
 
   // Transport to the banks. Each bank takes the residual of the member that
-  // lives in it.
+  // lives in it, formed in the cycle in which the write is staged.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       for (int i = 0; i < CB_COUNT; i++) begin
@@ -929,7 +929,7 @@ module pursuit
         logic [63:0] residual;
         residual = '0;
         for (int m = 0; m < LANES; m++) begin
-          residual = residual | (residual_hold[m][2] & {64{stage.member[m] && stage.bank[m] == 3'(i)}});
+          residual = residual | (residual_new[m] & {64{stage.member[m] && stage.bank[m] == 3'(i)}});
         end
         bank_read[i]  <= stage.valid && !stage.write && stage.used[i];
         bank_write[i] <= stage.valid && stage.write && stage.used[i];
@@ -946,7 +946,6 @@ module pursuit
   // Read data select, timed to the bank latency. A lane keeps its select
   // until its next read, because the banks hold their read data.
   logic [CB_COUNT-1:0] pick [LANES];
-  logic                pick_late;
 
   assign oldest = delay[2];
 
@@ -958,9 +957,8 @@ module pursuit
       for (int m = 0; m < LANES; m++) begin
         pick[m] <= '0;
       end
-      pick_late <= 1'b0;
     end else begin
-      delay[0] <= {stage.valid && !stage.write, stage.word[2], stage.member, stage.bank};
+      delay[0] <= {stage.valid && !stage.write, stage.member, stage.bank};
       for (int d = 1; d < 3; d++) begin
         delay[d] <= delay[d-1];
       end
@@ -968,9 +966,6 @@ module pursuit
         if (oldest.valid && oldest.member[m]) begin
           pick[m] <= CB_COUNT'(1) << oldest.bank[m];
         end
-      end
-      if (oldest.valid) begin
-        pick_late <= oldest.late;
       end
     end
   end
@@ -1502,31 +1497,19 @@ module pursuit
   // ==========================================================================
   // Residual update
   // ==========================================================================
-  // Read data and products meet here four cycles after the read reaches the
-  // bank. A word read one cycle late takes its products one cycle older, and
-  // the products are picked a cycle ahead to keep the select out of the
-  // subtraction. Three holding stages keep the read-to-write latency at the
-  // fixed eight cycles.
+  // A word's read data is in its stream register in the cycle in which its
+  // write is staged, with its lower product one cycle older than its upper
   for (genvar m = 0; m < LANES; m++) begin : g_residual
-    cplx_t       low_product;
-    cplx_t       high_product;
-    logic [63:0] residual_new;
+    cplx_t low_product;
+    cplx_t high_product;
 
-    always_ff @(posedge clk) begin
-      low_product  <= pick_late ? product[m][1] : product[m][0];
-      high_product <= pick_late ? product[m][0] : lane_res[m].sum;
-    end
+    assign low_product  = product[m][1];
+    assign high_product = product[m][0];
 
-    assign residual_new[15:0]  = subtract_saturate(stream[m][15:0], low_product.re);
-    assign residual_new[31:16] = subtract_saturate(stream[m][31:16], low_product.im);
-    assign residual_new[47:32] = subtract_saturate(stream[m][47:32], high_product.re);
-    assign residual_new[63:48] = subtract_saturate(stream[m][63:48], high_product.im);
-
-    always_ff @(posedge clk) begin
-      residual_hold[m][0] <= residual_new;
-      residual_hold[m][1] <= residual_hold[m][0];
-      residual_hold[m][2] <= residual_hold[m][1];
-    end
+    assign residual_new[m][15:0]  = subtract_saturate(stream[m][15:0], low_product.re);
+    assign residual_new[m][31:16] = subtract_saturate(stream[m][31:16], low_product.im);
+    assign residual_new[m][47:32] = subtract_saturate(stream[m][47:32], high_product.re);
+    assign residual_new[m][63:48] = subtract_saturate(stream[m][63:48], high_product.im);
   end
 
 endmodule

@@ -70,13 +70,12 @@ module pursuit_pick_check
   // --------------------------------------------------------------------------
   // Without its reset, pick[0] keeps its old select from a reset until the
   // next member 0 read leaves the delay line. Its stream word is stale a
-  // cycle later, and the residual holding stages one to three cycles after.
+  // cycle later.
   localparam logic [2:0] LOAD = 3'd4;
 
-  logic       read_0 [5];
-  logic       stale_pick   = 1'b1;
-  logic       stale_stream = 1'b1;
-  logic [2:0] stale_hold   = 3'b111;
+  logic read_0 [5];
+  logic stale_pick   = 1'b1;
+  logic stale_stream = 1'b1;
 
   assign read_0[0] = u_pursuit.command.valid && !u_pursuit.command.write && u_pursuit.command.member[0];
   assign read_0[1] = u_pursuit.stage.valid && !u_pursuit.stage.write && u_pursuit.stage.member[0];
@@ -87,20 +86,19 @@ module pursuit_pick_check
   always_ff @(posedge clk) begin
     stale_pick   <= !rst_core_n || (stale_pick && !read_0[4]);
     stale_stream <= stale_pick;
-    stale_hold   <= {stale_hold[1:0], stale_stream};
   end
 
   // --------------------------------------------------------------------------
   // Property
   // --------------------------------------------------------------------------
   // stream[0] reaches the outputs through the lane 0 operand, the ring load
-  // and the residual of member 0
+  // and the residual of member 0, which is taken as its write is staged
   always_comb begin
     if (started) begin
       assert (!(stale_stream && u_pursuit.control.member[0]
                 && (u_pursuit.control.energy || u_pursuit.control.correlate)));
       assert (!(stale_stream && u_pursuit.ring_load));
-      assert (!(stale_hold[2] && u_pursuit.stage.valid && u_pursuit.stage.write && u_pursuit.stage.member[0]));
+      assert (!(stale_stream && u_pursuit.stage.valid && u_pursuit.stage.write && u_pursuit.stage.member[0]));
     end
   end
 
@@ -135,9 +133,6 @@ module pursuit_pick_check
         assert (!stale_pick || age <= 8'd4);
         assert (!stale_pick || age == '0 || age > 8'd4 || read_0[age[2:0]]);
         assert (!stale_stream || age <= 8'd5);
-        assert (!stale_hold[0] || age <= 8'd6);
-        assert (!stale_hold[1] || age <= 8'd7);
-        assert (!stale_hold[2] || age <= 8'd8);
       end
     end
   end
