@@ -904,8 +904,11 @@ module pursuit
   logic        bank_read  [CB_COUNT];
   logic        bank_write [CB_COUNT];
   logic [7:0]  bank_addr  [CB_COUNT];
-  logic [63:0] write_data [CB_COUNT];
   logic [63:0] residual_new [LANES];
+
+  logic [63:0]      write_word [LANES];
+  logic [LANES-1:0] write_lane [CB_COUNT];
+  logic [63:0]      write_data [CB_COUNT];
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -915,27 +918,43 @@ module pursuit
     end
   end
 
-  // Transport to the banks. Each bank takes the residual of the member that
-  // lives in it, formed in the cycle in which the write is staged.
+  // Transport to the banks
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       for (int i = 0; i < CB_COUNT; i++) begin
         bank_read[i]  <= 1'b0;
         bank_write[i] <= 1'b0;
         bank_addr[i]  <= '0;
-        write_data[i] <= '0;
+        write_lane[i] <= '0;
       end
     end else begin
       for (int i = 0; i < CB_COUNT; i++) begin
-        logic [63:0] residual;
-        residual = '0;
-        for (int m = 0; m < LANES; m++) begin
-          residual = residual | (residual_new[m] & {64{stage.member[m] && stage.bank[m] == 3'(i)}});
-        end
         bank_read[i]  <= stage.valid && !stage.write && stage.used[i];
         bank_write[i] <= stage.valid && stage.write && stage.used[i];
         bank_addr[i]  <= (stage.valid && stage.used[i]) ? {1'b0, stage.beam[i], stage.word} : '0;
-        write_data[i] <= (stage.valid && stage.write) ? residual : '0;
+        for (int m = 0; m < LANES; m++) begin
+          write_lane[i][m] <= stage.valid && stage.write && stage.member[m] && stage.bank[m] == 3'(i);
+        end
+      end
+    end
+  end
+
+  // The residual of a member is formed as its write is staged and is held
+  // per lane. Each bank then takes the word of the lane that writes it
+  // through a select after the last register, which keeps the write data
+  // at L words instead of one a bank. The select is zero without a write,
+  // because the bank ORs the commands of its owners.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < LANES; m++) begin
+      write_word[m] <= residual_new[m];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < CB_COUNT; i++) begin
+      write_data[i] = '0;
+      for (int m = 0; m < LANES; m++) begin
+        write_data[i] = write_data[i] | (write_word[m] & {64{write_lane[i][m]}});
       end
     end
   end
