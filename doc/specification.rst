@@ -779,10 +779,9 @@ Age                 Event
 ==================  =======================================================
 2 w                 member ``m`` reads word ``w`` for ``rho``
 6 + k'              lane ``m`` is given ``conj(x_s[k']) x_c[k']``
-44                  ``rho`` of every member is held, and the clamp of
-                    ``rho'`` is judged
-45 + 14 m to        member ``m``: steps 0 to 3 of the multiplier (``g``)
-48 + 14 m
+44                  ``rho`` of every member is held
+45 + 14 m to        member ``m``: steps 0 to 3 of the multiplier (``g``),
+48 + 14 m           each with the clamp of its part of ``rho'``
 51 + 14 m to        member ``m``: steps 8 to 15 of the multiplier
 58 + 14 m           (``g.re rho.re + g.im rho.im``)
 52 + 14 m           ``g`` of member ``m`` is written for lane ``m``

@@ -50,8 +50,8 @@ module pursuit
   localparam age_t OPERATE_A = 8'd6;
 
   // The lane sums are held from age 44, where the energies enter the insert
-  // queue one a cycle and rho is judged for the clamp. The gain sequence
-  // runs one cycle ahead of the multiplier, whose first step is at age 45.
+  // queue one a cycle. The gain sequence runs one cycle ahead of the
+  // multiplier, whose first step is at age 45.
   localparam age_t CAPTURE     = 8'd43;
   localparam age_t ENERGY_PUSH = 8'd44;
   localparam age_t GAIN_START  = 8'd43;
@@ -1089,44 +1089,25 @@ module pursuit
   // The sums of a group are held in member order and move down one place
   // each time member 0 is done with them. rho.re comes from the imaginary
   // part of a lane, rho.im from its real part, and an energy takes the place
-  // of rho.re. The clamp of rho' is judged for every member a cycle after the
-  // capture, in time for the gain steps. clamp_mask is set in MARK, before
-  // the update pass.
+  // of rho.re.
   logic signed [37:0] held_re [LANES];
   logic signed [37:0] held_im [LANES];
-  logic               clamp_re [LANES];
-  logic               clamp_im [LANES];
-  logic               judge;
   logic               advance;
   late_t              late;
   cplx_t              product [LANES][2];
 
   assign advance = late.advance | energy_push;
 
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      judge <= 1'b0;
-    end else begin
-      judge <= capture;
-    end
-  end
-
   for (genvar m = 0; m < LANES; m++) begin : g_held
     logic signed [37:0] next_re;
     logic signed [37:0] next_im;
-    logic               next_clamp_re;
-    logic               next_clamp_im;
 
     if (m < LANES - 1) begin : g_inner
-      assign next_re       = held_re[m+1];
-      assign next_im       = held_im[m+1];
-      assign next_clamp_re = clamp_re[m+1];
-      assign next_clamp_im = clamp_im[m+1];
+      assign next_re = held_re[m+1];
+      assign next_im = held_im[m+1];
     end else begin : g_last
-      assign next_re       = held_re[m];
-      assign next_im       = held_im[m];
-      assign next_clamp_re = clamp_re[m];
-      assign next_clamp_im = clamp_im[m];
+      assign next_re = held_re[m];
+      assign next_im = held_im[m];
     end
 
     always_ff @(posedge clk) begin
@@ -1136,14 +1117,6 @@ module pursuit
       end else if (advance) begin
         held_re[m] <= next_re;
         held_im[m] <= next_im;
-      end
-
-      if (judge) begin
-        clamp_re[m] <= |((held_re[m][36:0] ^ {37{held_re[m][37]}}) & clamp_mask);
-        clamp_im[m] <= |((held_im[m][36:0] ^ {37{held_im[m][37]}}) & clamp_mask);
-      end else if (advance) begin
-        clamp_re[m] <= next_clamp_re;
-        clamp_im[m] <= next_clamp_im;
       end
     end
 
@@ -1293,10 +1266,12 @@ module pursuit
   logic signed [15:0] gain_re_hold;
   logic signed [15:0] gain_im_hold;
 
-  // rho' = (rho 2^16) >> (n - 1), clamped to 20 bits
+  // rho' = (rho 2^16) >> (n - 1), clamped to 20 bits. The clamp is judged
+  // here at every step from the head member, beside the shift, because
+  // clamp_mask holds from MARK to the end of the update pass.
   assign scale_in       = multiply_step[1] ? held_im[0] : held_re[0];
   assign scaled         = 20'($signed({scale_in, 16'b0}) >>> shift_amount);
-  assign scale_overflow = multiply_step[1] ? clamp_im[0] : clamp_re[0];
+  assign scale_overflow = |((scale_in[36:0] ^ {37{scale_in[37]}}) & clamp_mask);
   assign rho_scaled     = scale_overflow ? {scale_in[37], {19{~scale_in[37]}}} : scaled;
 
   // Factors of a step
