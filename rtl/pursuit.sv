@@ -88,31 +88,31 @@ module pursuit
     DONE
   } state_t;
 
-  typedef logic [CB_COUNT-1:0][2:0] bank_beam_t;
-  typedef logic [LANES-1:0][2:0]    lane_bank_t;
+  typedef logic [LANES-1:0][2:0] lane_beam_t;
+  typedef logic [LANES-1:0][2:0] lane_bank_t;
 
   // A table slot is {beam, bank}, so candidate c = 8 bank + beam sits in
-  // slot 8 beam + bank and neighbouring slots are in different banks
+  // slot 8 beam + bank and neighbouring slots are in different banks. Groups
+  // and commands name the beam and bank of each member, and the bank stage
+  // turns them into one address a bank.
   typedef struct packed {
-    logic                valid;
-    logic                update;
-    logic                parity;
-    age_t                age;
-    logic [2:0]          size;
-    logic [LANES-1:0]    member;
-    logic [CB_COUNT-1:0] used;
-    bank_beam_t          beam;
-    lane_bank_t          bank;
+    logic             valid;
+    logic             update;
+    logic             parity;
+    age_t             age;
+    logic [2:0]       size;
+    logic [LANES-1:0] member;
+    lane_beam_t       beam;
+    lane_bank_t       bank;
   } group_t;
 
   typedef struct packed {
-    logic                valid;
-    logic                write;
-    logic [3:0]          word;
-    logic [CB_COUNT-1:0] used;
-    bank_beam_t          beam;
-    logic [LANES-1:0]    member;
-    lane_bank_t          bank;
+    logic             valid;
+    logic             write;
+    logic [3:0]       word;
+    logic [LANES-1:0] member;
+    lane_beam_t       beam;
+    lane_bank_t       bank;
   } command_t;
 
   typedef struct packed {
@@ -280,8 +280,9 @@ module pursuit
   // already holds, which then starts the next group, or at the last slot.
   // It is issued at the next frame start while the insert queue has room
   // for its values.
-  group_t     gather;
-  group_t     issued;
+  group_t              gather;
+  logic [CB_COUNT-1:0] gather_used;
+  group_t              issued;
   logic       gather_stop;
   logic       gathering;
   logic       taking;
@@ -297,21 +298,22 @@ module pursuit
   assign issue     = gathering && frame_end && complete
                    && ({1'b0, queued} + 5'(gather.size) <= 5'(QUEUE));
   assign step      = gathering && !pointer[6] && !gather_stop
-                   && !(taking && gather.used[pointer[2:0]]);
+                   && !(taking && gather_used[pointer[2:0]]);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n || frame_restart || issue) begin
       gather      <= '0;
+      gather_used <= '0;
       gather_stop <= 1'b0;
     end else if (gathering && !pointer[6] && !gather_stop && taking) begin
-      if (gather.used[pointer[2:0]]) begin
+      if (gather_used[pointer[2:0]]) begin
         gather_stop <= 1'b1;
       end else begin
-        gather.used[pointer[2:0]] <= 1'b1;
-        gather.beam[pointer[2:0]] <= pointer[5:3];
+        gather_used[pointer[2:0]] <= 1'b1;
         for (int m = 0; m < LANES; m++) begin
           if (gather.size == 3'(m)) begin
             gather.member[m] <= 1'b1;
+            gather.beam[m]   <= pointer[5:3];
             gather.bank[m]   <= pointer[2:0];
           end
         end
@@ -419,17 +421,17 @@ module pursuit
 
         // Candidate words for the energy or rho
         if (group.age < VALUES && !group.age[0]) begin
-          command  = {1'b1, 1'b0, group.age[4:1], group.used, group.beam, group.member, group.bank};
+          command  = {1'b1, 1'b0, group.age[4:1], group.member, group.beam, group.bank};
           accesses = accesses + 2'd1;
         end
 
         // Residual reads and writes of the rank-one update
         if (group.update && update_read[4]) begin
-          command  = {1'b1, 1'b0, update_read[3:0], group.used, group.beam, group.member, group.bank};
+          command  = {1'b1, 1'b0, update_read[3:0], group.member, group.beam, group.bank};
           accesses = accesses + 2'd1;
         end
         if (group.update && update_write[4]) begin
-          command  = {1'b1, 1'b1, update_write[3:0], group.used, group.beam, group.member, group.bank};
+          command  = {1'b1, 1'b1, update_write[3:0], group.member, group.beam, group.bank};
           accesses = accesses + 2'd1;
         end
 
@@ -447,12 +449,9 @@ module pursuit
     // Selected residual, words 0 to 15 in the first half of the load frame
     if (state == LOAD && frame_cycle < 7'd16) begin
       command.valid = 1'b1;
-      command.word  = frame_cycle[3:0];
-      command.used  = CB_COUNT'(1) << selected_slot[2:0];
-      for (int i = 0; i < CB_COUNT; i++) begin
-        command.beam[i] = selected_slot[5:3];
-      end
+      command.word      = frame_cycle[3:0];
       command.member[0] = 1'b1;
+      command.beam[0]   = selected_slot[5:3];
       command.bank[0]   = selected_slot[2:0];
     end
   end
@@ -929,12 +928,17 @@ module pursuit
       end
     end else begin
       for (int i = 0; i < CB_COUNT; i++) begin
-        bank_read[i]  <= stage.valid && !stage.write && stage.used[i];
-        bank_write[i] <= stage.valid && stage.write && stage.used[i];
-        bank_addr[i]  <= (stage.valid && stage.used[i]) ? {1'b0, stage.beam[i], stage.word} : '0;
+        logic [LANES-1:0] hit;
+        logic [2:0]       beam;
+        beam = '0;
         for (int m = 0; m < LANES; m++) begin
-          write_lane[i][m] <= stage.valid && stage.write && stage.member[m] && stage.bank[m] == 3'(i);
+          hit[m] = stage.valid && stage.member[m] && stage.bank[m] == 3'(i);
+          beam   = beam | (stage.beam[m] & {3{hit[m]}});
         end
+        bank_read[i]  <= !stage.write && (hit != '0);
+        bank_write[i] <= stage.write && (hit != '0);
+        bank_addr[i]  <= (hit != '0) ? {1'b0, beam, stage.word} : '0;
+        write_lane[i] <= stage.write ? hit : '0;
       end
     end
   end

@@ -114,7 +114,7 @@ module pursuit_pick_check
 
   always_comb begin
     if (started) begin
-      assert (!(u_pursuit.gather.size != '0 || u_pursuit.gather.used != '0 || u_pursuit.gather_stop)
+      assert (!(u_pursuit.gather.size != '0 || u_pursuit.gather_used != '0 || u_pursuit.gather_stop)
               || u_pursuit.gather.member[0]);
       assert (!(u_pursuit.state == LOAD && stale_pick) || frame_age <= 8'd4);
       assert (!(u_pursuit.state == LOAD && stale_pick) || frame_age == '0 || frame_age > 8'd4
