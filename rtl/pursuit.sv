@@ -283,14 +283,14 @@ module pursuit
   group_t              gather;
   logic [CB_COUNT-1:0] gather_used;
   group_t              issued;
-  logic       gather_stop;
-  logic       gathering;
-  logic       taking;
-  logic       complete;
-  logic       issue;
-  logic       step;
-  logic [3:0] queued;
-  logic       scan_start;
+  logic                gather_stop;
+  logic                gathering;
+  logic                taking;
+  logic                complete;
+  logic                issue;
+  logic                step;
+  logic [3:0]          queued;
+  logic                scan_start;
 
   assign gathering = (state == ENERGY) || (state == LOAD) || (state == UPDATE);
   assign taking    = (state == ENERGY) ? pointer_configured : pointer_eligible;
@@ -448,7 +448,7 @@ module pursuit
 
     // Selected residual, words 0 to 15 in the first half of the load frame
     if (state == LOAD && frame_cycle < 7'd16) begin
-      command.valid = 1'b1;
+      command.valid     = 1'b1;
       command.word      = frame_cycle[3:0];
       command.member[0] = 1'b1;
       command.beam[0]   = selected_slot[5:3];
