@@ -813,8 +813,9 @@ the lane outputs at age ``116 + k'`` and in the pursuit's product register at
 ``118 + 2 w``, beside the products of ``x_s[2 w]`` (one cycle old) and
 ``x_s[2 w + 1]``, one cycle after the write of the word is formed. The
 updated word goes from the subtraction to the write in that cycle, and it is
-at the macro inputs at ``120 + 2 w``. The residual update of each member meets its read data without a stall, and the
-next selection's reads of the candidate come after the pass has ended.
+at the macro inputs at ``120 + 2 w``. The residual update of each member
+meets its read data without a stall, and the next selection's reads of the
+candidate come after the pass has ended.
 
 With five members the last ``g`` is written at age 108 and the first
 product is formed at 110. The multiplier is busy for 14 cycles a member, at
@@ -913,9 +914,9 @@ and the pass ends when the last group's values are inserted,
 ``32 x groups + 46 + n`` cycles after the pass starts, with ``n`` the size
 of the last group. An update pass ends ``72 x groups + 81`` cycles after the
 load frame, at age 152 of the last group, four cycles after its last write
-is formed. Each selection
-also takes a scan of 65 cycles, the mark (1 cycle) and, when an update
-follows, the load frame of 32 cycles, all independent of ``L``.
+is formed. Each selection also takes a scan of 65 cycles, the mark (1 cycle)
+and, when an update follows, the load frame of 32 cycles, all independent of
+``L``.
 
 The cycles of each pass of the first workload report (four points, each
 ``L[p] = 2``, ``S = 8``) are given in the following table, as measured by
