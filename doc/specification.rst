@@ -376,7 +376,7 @@ The RTL therefore holds every stage to at most 780 ps of logic and wire at
 SS. A 16 x 16 multiplier takes two stages, SRAM inputs come straight from
 registers and read data is registered before any logic, and a bus between
 the far ends of the strip gets a register every 150 um at most. The
-coefficient update loop has a fixed latency of 8 cycles from read address to
+coefficient update loop has a fixed latency of 5 cycles from read address to
 write, and the running maximum compares and selects in one cycle.
 
 8. Floorplan
