@@ -111,12 +111,11 @@ module rotation_search
   logic valid_a;
   logic valid_b;
   logic valid_c;
-  logic valid_d;
   logic valid_e;
   logic final_write;
   logic access;
 
-  assign rs_pending = valid_a | valid_b | valid_c | valid_d | valid_e | final_write;
+  assign rs_pending = valid_a | valid_b | valid_c | valid_e | final_write;
   assign busy       = rs_start | rs_active | rs_pending | access | ~rst_core_n;
 
   clock_gate u_clock_gate (
@@ -129,35 +128,72 @@ module rotation_search
   // --------------------------------------------------------------------------
   // Stage A: transport and magnitudes
   // --------------------------------------------------------------------------
-  // Every lane delivers its output of the beam in the same cycle. Lanes past
-  // the last vector of a partial group are idle and their terms are zero.
+  // Every lane delivers its output of the beam in the same cycle and holds
+  // it through the next, when beams are at least two cycles apart. Tree j
+  // takes lane j in the first cycle and lane j + TREES in the second. Idle
+  // lanes, and trees with no second lane, take zero, whose rounded power is
+  // zero.
+  localparam int TREES = (LANES + 1) / 2;
+
   logic             take;
-  logic [15:0]      magnitude_re [LANES];
-  logic [15:0]      magnitude_im [LANES];
-  logic [LANES-1:0] present_a;
+  logic             second_take;
+  logic             second_a;
+  cplx_t            value        [TREES];
+  logic [15:0]      magnitude_re [TREES];
+  logic [15:0]      magnitude_im [TREES];
   logic [TAG_W-1:0] tag_a;
 
-  assign take = rs_active & lane_res[0].valid & lane_res[0].tag[TAG_BEAM];
+  assign take        = rs_active & lane_res[0].valid & lane_res[0].tag[TAG_BEAM];
+  assign second_take = valid_a & ~second_a;
 
   function automatic logic [15:0] magnitude(input logic signed [15:0] part);
     return part[15] ? 16'(prefix_add(PW'(~part), '0, 1'b1)) : part;
   endfunction
 
+  for (genvar tree = 0; tree < TREES; tree++) begin : g_select
+    cplx_t first_value;
+    cplx_t second_value;
+
+    assign first_value = lane_res[tree].valid ? lane_res[tree].sum : '0;
+
+    if (tree + TREES < LANES) begin : g_second
+      logic present;
+
+      always_ff @(posedge gated_clk) begin
+        present <= lane_res[tree + TREES].valid;
+      end
+
+      assign second_value = present ? lane_res[tree + TREES].sum : '0;
+    end else begin : g_none
+      assign second_value = '0;
+    end
+
+    assign value[tree] = second_take ? second_value : first_value;
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_core_n) begin
-      valid_a <= 1'b0;
+      valid_a  <= 1'b0;
+      second_a <= 1'b0;
     end else begin
-      valid_a <= take;
+      valid_a  <= take | second_take;
+      second_a <= second_take;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      magnitude_re[lane] <= magnitude(lane_res[lane].sum.re);
-      magnitude_im[lane] <= magnitude(lane_res[lane].sum.im);
-      present_a[lane]    <= lane_res[lane].valid;
+    for (int tree = 0; tree < TREES; tree++) begin
+      magnitude_re[tree] <= magnitude(value[tree].re);
+      magnitude_im[tree] <= magnitude(value[tree].im);
     end
     tag_a <= lane_res[0].tag;
+  end
+
+  // Beams two cycles apart
+  always_ff @(posedge gated_clk) begin
+    if (rst_core_n) begin
+      assert (!(take && second_take));
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -173,27 +209,27 @@ module rotation_search
     return row;
   endfunction
 
-  row_t rows [LANES][ROWS];
+  row_t rows [TREES][ROWS];
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int tree = 0; tree < TREES; tree++) begin
       for (int i = 0; i < 9; i++) begin
-        rows[lane][i]     = square_row(magnitude_re[lane], i);
-        rows[lane][9 + i] = square_row(magnitude_im[lane], i);
+        rows[tree][i]     = square_row(magnitude_re[tree], i);
+        rows[tree][9 + i] = square_row(magnitude_im[tree], i);
         if (i < 7) begin
-          rows[lane][i]     = rows[lane][i] | square_row(magnitude_re[lane], i + 9);
-          rows[lane][9 + i] = rows[lane][9 + i] | square_row(magnitude_im[lane], i + 9);
+          rows[tree][i]     = rows[tree][i] | square_row(magnitude_re[tree], i + 9);
+          rows[tree][9 + i] = rows[tree][9 + i] | square_row(magnitude_im[tree], i + 9);
         end
       end
 
       // Rounding constant of (pow + 8) div 16, in a free bit of row 7
-      rows[lane][7][3] = 1'b1;
+      rows[tree][7][3] = 1'b1;
     end
   end
 
-  row_t compressed [LANES][2];
+  row_t compressed [TREES][2];
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_tree
+  for (genvar tree = 0; tree < TREES; tree++) begin : g_tree
     for (genvar level = 0; level < LEVELS; level++) begin : g_level
       localparam int INPUTS  = rows_at(ROWS, level);
       localparam int OUTPUTS = rows_at(ROWS, level + 1);
@@ -203,7 +239,7 @@ module rotation_search
 
       for (genvar slot = 0; slot < INPUTS; slot++) begin : g_input
         if (level == 0) begin : g_first
-          assign stage_in[slot] = rows[lane][slot];
+          assign stage_in[slot] = rows[tree][slot];
         end else begin : g_next
           assign stage_in[slot] = g_level[level-1].stage_out[slot];
         end
@@ -219,13 +255,13 @@ module rotation_search
       end
     end
 
-    assign compressed[lane][0] = g_level[LEVELS-1].stage_out[0];
-    assign compressed[lane][1] = g_level[LEVELS-1].stage_out[1];
+    assign compressed[tree][0] = g_level[LEVELS-1].stage_out[0];
+    assign compressed[tree][1] = g_level[LEVELS-1].stage_out[1];
   end
 
-  row_t             sum_b     [LANES];
-  row_t             carry_b   [LANES];
-  logic [LANES-1:0] present_b;
+  row_t             sum_b    [TREES];
+  row_t             carry_b  [TREES];
+  logic             second_b;
   logic [TAG_W-1:0] tag_b;
 
   always_ff @(posedge gated_clk) begin
@@ -237,20 +273,87 @@ module rotation_search
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      sum_b[lane]   <= compressed[lane][0];
-      carry_b[lane] <= compressed[lane][1];
+    for (int tree = 0; tree < TREES; tree++) begin
+      sum_b[tree]   <= compressed[tree][0];
+      carry_b[tree] <= compressed[tree][1];
     end
-    present_b <= present_a;
-    tag_b     <= tag_a;
+    second_b <= second_a;
+    tag_b    <= tag_a;
   end
 
   // --------------------------------------------------------------------------
-  // Stage C: rounded terms
+  // Stage C: rounded terms, summed in carry-save form
   // --------------------------------------------------------------------------
-  row_t             power_sum [LANES];
-  row_t             term_c    [LANES];
-  logic [TAG_W-1:0] tag_c;
+  // (s + c) div 16 is s div 16 + c div 16 + the carry out of the low four
+  // bits, so a tree's term needs no adder. The carry goes into the free low
+  // bit of a carry row. The first cycle of a beam clears the sum and the
+  // second adds to it. Every row is non-negative and LANES terms of at most
+  // 2^27 fit 30 bits, so the rows are cut to 30 bits.
+  localparam int TERM_W      = 30;
+  localparam int TERM_ROWS   = 2 * TREES + 2;
+  localparam int TERM_LEVELS = term_levels(TERM_ROWS);
+
+  function automatic int triples_before(input int level);
+    int count;
+    count = 0;
+    for (int step = 0; step < level; step++) begin
+      count += rows_at(TERM_ROWS, step) / 3;
+    end
+    return count;
+  endfunction
+
+  logic [TREES-1:0]  low_carry;
+  row_t              term_rows [TERM_ROWS];
+  logic [TERM_W-1:0] sum_c;
+  logic [TERM_W-1:0] carry_c;
+  logic              second_c;
+  logic [TAG_W-1:0]  tag_c;
+
+  for (genvar tree = 0; tree < TREES; tree++) begin : g_term
+    logic [PW-1:0] carries;
+
+    assign carries                = prefix_carries(PW'(sum_b[tree][3:0]), PW'(carry_b[tree][3:0]), 1'b0);
+    assign low_carry[tree]        = carries[3];
+    assign term_rows[2*tree]      = PW'(sum_b[tree][PW-1:4]);
+    assign term_rows[2*tree + 1]  = PW'(carry_b[tree][PW-1:4]);
+  end
+
+  assign term_rows[2*TREES]     = second_b ? PW'(sum_c) : '0;
+  assign term_rows[2*TREES + 1] = second_b ? PW'(carry_c) : '0;
+
+  for (genvar level = 0; level < TERM_LEVELS; level++) begin : g_terms
+    localparam int INPUTS  = rows_at(TERM_ROWS, level);
+    localparam int OUTPUTS = rows_at(TERM_ROWS, level + 1);
+    localparam int FIRST   = triples_before(level);
+
+    row_t stage_in  [INPUTS];
+    row_t stage_out [OUTPUTS];
+
+    for (genvar slot = 0; slot < INPUTS; slot++) begin : g_input
+      if (level == 0) begin : g_first
+        assign stage_in[slot] = term_rows[slot];
+      end else begin : g_next
+        assign stage_in[slot] = g_terms[level-1].stage_out[slot];
+      end
+    end
+
+    for (genvar triple = 0; triple < INPUTS / 3; triple++) begin : g_adder
+      row_t carry;
+
+      assign carry                 = carry_row(stage_in[3*triple], stage_in[3*triple+1], stage_in[3*triple+2]);
+      assign stage_out[2*triple]   = sum_row(stage_in[3*triple], stage_in[3*triple+1], stage_in[3*triple+2]);
+
+      if (FIRST + triple < TREES) begin : g_low
+        assign stage_out[2*triple+1] = {carry[PW-1:1], low_carry[FIRST + triple]};
+      end else begin : g_plain
+        assign stage_out[2*triple+1] = carry;
+      end
+    end
+
+    for (genvar rest = 0; rest < INPUTS % 3; rest++) begin : g_pass
+      assign stage_out[2*(INPUTS/3)+rest] = stage_in[3*(INPUTS/3)+rest];
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_core_n) begin
@@ -260,84 +363,37 @@ module rotation_search
     end
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_term
-    assign power_sum[lane] = prefix_add(sum_b[lane], carry_b[lane], 1'b0);
-
-    always_ff @(posedge gated_clk) begin
-      term_c[lane] <= present_b[lane] ? PW'(power_sum[lane][31:4]) : '0;
-    end
-  end
-
   always_ff @(posedge gated_clk) begin
-    tag_c <= tag_b;
+    sum_c    <= g_terms[TERM_LEVELS-1].stage_out[0][TERM_W-1:0];
+    carry_c  <= g_terms[TERM_LEVELS-1].stage_out[1][TERM_W-1:0];
+    second_c <= second_b;
+    tag_c    <= tag_b;
   end
 
   // --------------------------------------------------------------------------
-  // Stage D: carry-save sum of the lanes
+  // Stage E: read word and terms
   // --------------------------------------------------------------------------
-  // LANES terms of at most 2^27 fit 30 bits
-  localparam int TERM_LEVELS = term_levels(LANES);
-
-  row_t             sum_d;
-  row_t             carry_d;
-  logic [TAG_W-1:0] tag_d;
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_core_n) begin
-      valid_d <= 1'b0;
-    end else begin
-      valid_d <= valid_c;
-    end
-  end
-
-  for (genvar level = 0; level < TERM_LEVELS; level++) begin : g_terms
-    localparam int INPUTS  = rows_at(LANES, level);
-    localparam int OUTPUTS = rows_at(LANES, level + 1);
-
-    row_t stage_in  [INPUTS];
-    row_t stage_out [OUTPUTS];
-
-    for (genvar slot = 0; slot < INPUTS; slot++) begin : g_input
-      if (level == 0) begin : g_first
-        assign stage_in[slot] = term_c[slot];
-      end else begin : g_next
-        assign stage_in[slot] = g_terms[level-1].stage_out[slot];
-      end
-    end
-
-    for (genvar triple = 0; triple < INPUTS / 3; triple++) begin : g_adder
-      assign stage_out[2*triple]   = sum_row(stage_in[3*triple], stage_in[3*triple+1], stage_in[3*triple+2]);
-      assign stage_out[2*triple+1] = carry_row(stage_in[3*triple], stage_in[3*triple+1], stage_in[3*triple+2]);
-    end
-
-    for (genvar rest = 0; rest < INPUTS % 3; rest++) begin : g_pass
-      assign stage_out[2*(INPUTS/3)+rest] = stage_in[3*(INPUTS/3)+rest];
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    sum_d   <= g_terms[TERM_LEVELS-1].stage_out[0];
-    carry_d <= g_terms[TERM_LEVELS-1].stage_out[1];
-    tag_d   <= tag_c;
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage E: sum of the lanes
-  // --------------------------------------------------------------------------
-  logic [31:0]      terms_e;
+  // The read data is at the buffer outputs when the sum of the lanes is
+  // complete, and the two are reduced to two rows for the energy adder
+  row_t             energy_read;
+  row_t             sum_e;
+  row_t             carry_e;
   logic [TAG_W-1:0] tag_e;
+
+  assign energy_read = tag_c[TAG_CLEAR] ? 32'd0 : es_rdata[tag_c[8]];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_core_n) begin
       valid_e <= 1'b0;
     end else begin
-      valid_e <= valid_d;
+      valid_e <= valid_c & second_c;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    terms_e <= prefix_add(sum_d, carry_d, 1'b0);
-    tag_e   <= tag_d;
+    sum_e   <= sum_row(energy_read, PW'(sum_c), PW'(carry_c));
+    carry_e <= carry_row(energy_read, PW'(sum_c), PW'(carry_c));
+    tag_e   <= tag_c;
   end
 
   // --------------------------------------------------------------------------
@@ -351,19 +407,13 @@ module rotation_search
   // saturates.
   logic        read_issue;
   logic        write_issue;
-  logic [31:0] energy_read;
   logic [31:0] energy_new;
 
   assign read_issue  = take & ~lane_res[0].tag[TAG_CLEAR];
   assign write_issue = valid_e;
   assign access      = rs_cmd[0].read | rs_cmd[0].write | rs_cmd[1].read | rs_cmd[1].write;
 
-  // Read data arrives with the beam at stage D
-  always_ff @(posedge gated_clk) begin
-    energy_read <= tag_d[TAG_CLEAR] ? 32'd0 : es_rdata[tag_d[8]];
-  end
-
-  assign energy_new = prefix_add(energy_read, terms_e, 1'b0);
+  assign energy_new = prefix_add(sum_e, carry_e, 1'b0);
 
   // One access a buffer a cycle
   always_ff @(posedge gated_clk) begin
