@@ -631,105 +631,146 @@ module sequencer
   // Lane 0 takes part in every group, so its tag stands for the group
   result_tag_t result;
   logic        result_event;
+  logic        hold_load;
+  logic        chain_load;
+  logic        tap_load;
 
   assign result       = lane_res[0].tag;
   assign result_event = lane_res[0].valid & ~result.beam
                       & ((state == ROTATION) | (state == PROJECTION) | (state == DFT));
+  assign hold_load    = result_event & ((result.kind == KIND_T0) | (result.kind == KIND_EVEN));
+  assign chain_load   = result_event & ((result.kind == KIND_T1) | (result.kind == KIND_ODD));
+  assign tap_load     = result_event & (result.kind == KIND_TAP);
 
-  // Write chain of the horizontal beams and the projection. A lane's first
-  // result is held until its second, and both enter the chain, which
-  // writes one word a cycle from its head.
-  logic [31:0]         hold [LANES];
-  logic [63:0]         chain [LANES];
+  // Held results. Entry e holds tap e of the DFT groups before the last and
+  // always loads from lane e mod LANES. Entries below LANES also hold the
+  // first result of each lane in the horizontal beams and the projection,
+  // which never run with the DFT.
+  localparam int HELD = (GROUPS_8 - 1) * LANES;
+
+  logic [31:0] held [HELD];
+
+  for (genvar entry = 0; entry < HELD; entry++) begin : g_held
+    localparam logic [2:0] TAP_BASE = 3'((entry / LANES) * LANES);
+
+    logic load;
+
+    if (entry < LANES) begin : g_first
+      assign load = hold_load | (tap_load & (result.word[7:5] == TAP_BASE));
+    end else begin : g_tap
+      assign load = tap_load & (result.word[7:5] == TAP_BASE);
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        held[entry] <= lane_res[entry % LANES].sum;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Words of the horizontal beams and the projection
+  // --------------------------------------------------------------------------
+  // Lane 0's word {second, first} is formed in the cycle its second result
+  // appears and lane i's word i cycles later, from the lane output and the
+  // held first result. A lane output keeps the second result for four
+  // cycles in the horizontal beams, so lanes from LATE_LANE on take a copy.
+  localparam int LATE_LANE = 4;
+
+  logic [31:0]         second [LANES];
+  logic [LANES-1:0]    chain_turn;
   logic [LANES-1:0]    chain_valid;
   logic [CB_COUNT-1:0] chain_bank;
   logic [7:0]          chain_addr;
   logic [7:0]          chain_stride;
-  logic                chain_load;
-  logic                hold_load;
+  logic [7:0]          load_stride;
+  logic                chain_write;
+  logic [63:0]         chain_word;
 
-  assign hold_load  = result_event & ((result.kind == KIND_T0) | (result.kind == KIND_EVEN));
-  assign chain_load = result_event & ((result.kind == KIND_T1) | (result.kind == KIND_ODD));
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_second
+    if (lane < LATE_LANE) begin : g_direct
+      assign second[lane] = lane_res[lane].sum;
+    end else begin : g_copy
+      logic [31:0] copy;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_chain
-    always_ff @(posedge clk) begin
-      if (hold_load) begin
-        hold[lane] <= lane_res[lane].sum;
+      always_ff @(posedge clk) begin
+        if (chain_load) begin
+          copy <= lane_res[lane].sum;
+        end
       end
+
+      assign second[lane] = copy;
     end
+  end
 
-    if (lane == LANES - 1) begin : g_tail
-      always_ff @(posedge clk) begin
-        if (!rst_core_n) begin
-          chain_valid[lane] <= 1'b0;
-        end else if (chain_load) begin
-          chain_valid[lane] <= lane_res[lane].valid;
-        end else begin
-          chain_valid[lane] <= 1'b0;
-        end
+  // The turn marks the lane whose word is formed, lane 0 being the load
+  // itself
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      chain_turn  <= '0;
+      chain_valid <= '0;
+    end else if (chain_load) begin
+      chain_turn <= LANES'(2);
+      for (int lane = 0; lane < LANES; lane++) begin
+        chain_valid[lane] <= lane_res[lane].valid;
       end
+    end else begin
+      chain_turn <= chain_turn << 1;
+    end
+  end
 
-      always_ff @(posedge clk) begin
-        if (chain_load) begin
-          chain[lane] <= {lane_res[lane].sum, hold[lane]};
-        end
-      end
-    end else begin : g_link
-      always_ff @(posedge clk) begin
-        if (!rst_core_n) begin
-          chain_valid[lane] <= 1'b0;
-        end else if (chain_load) begin
-          chain_valid[lane] <= lane_res[lane].valid;
-        end else begin
-          chain_valid[lane] <= chain_valid[lane+1];
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (chain_load) begin
-          chain[lane] <= {lane_res[lane].sum, hold[lane]};
-        end else begin
-          chain[lane] <= chain[lane+1];
-        end
+  always_comb begin
+    chain_write = chain_load;
+    chain_word  = {lane_res[0].sum, held[0]};
+    if (!chain_load) begin
+      chain_word = '0;
+      for (int lane = 1; lane < LANES; lane++) begin
+        chain_write = chain_write | (chain_turn[lane] & chain_valid[lane]);
+        chain_word  = chain_word | (chain_turn[lane] ? {second[lane], held[lane]} : 64'd0);
       end
     end
   end
 
   // Horizontal words go to 16 (v div LANES) + l, projected words to
   // 128 (sp div 4) + 16 b + 4 a + sp mod 4
+  assign load_stride = (result.kind == KIND_T1) ? 8'd1 : 8'd16;
+
   always_ff @(posedge clk) begin
     if (chain_load) begin
       chain_bank   <= CB_COUNT'(1) << result.bank;
-      chain_addr   <= result.word;
-      chain_stride <= (result.kind == KIND_T1) ? 8'd1 : 8'd16;
+      chain_addr   <= result.word + load_stride;
+      chain_stride <= load_stride;
     end else begin
       chain_addr <= chain_addr + chain_stride;
     end
   end
 
-  // Tap buffer of the DFT. Tap t comes from lane t mod LANES at the end of
-  // group t div LANES.
-  logic [31:0]         taps [8];
-  logic                tap_load;
+  // --------------------------------------------------------------------------
+  // Taps of the DFT
+  // --------------------------------------------------------------------------
+  // Tap t comes from lane t mod LANES at the end of group t div LANES. The
+  // last group's taps stay at the lane outputs until the next vector's
+  // first taps appear, 16 cycles later. The writes therefore begin with the
+  // word at FIRST_WORD, the first that holds a tap of the last group, so that
+  // the last two writes take only held taps.
+  localparam logic [1:0] FIRST_WORD = 2'(HELD / 2);
+
+  logic [31:0]         tap_value [8];
   logic                tap_run;
   logic [3:0]          tap_count;
   logic [CB_COUNT-1:0] tap_bank;
   logic [4:0]          tap_vector;
 
-  assign tap_load = result_event & (result.kind == KIND_TAP);
-
   for (genvar tap = 0; tap < 8; tap++) begin : g_tap
-    localparam logic [2:0] TAP_BASE = 3'((tap / LANES) * LANES);
-
-    always_ff @(posedge clk) begin
-      if (tap_load && result.word[7:5] == TAP_BASE) begin
-        taps[tap] <= lane_res[tap % LANES].sum;
-      end
+    if (tap < HELD) begin : g_held
+      assign tap_value[tap] = held[tap];
+    end else begin : g_lane
+      assign tap_value[tap] = lane_res[tap % LANES].sum;
     end
   end
 
   // Eight writes on every other cycle from the second cycle after the last
-  // group's taps, words 0 to 3 each to the lower and then the upper half
+  // group's taps, each word to the lower and then the upper half
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       tap_run <= 1'b0;
@@ -768,20 +809,24 @@ module sequencer
   logic [1:0]          tap_word;
 
   assign tap_write = tap_run & tap_count[0];
-  assign tap_word  = tap_count[3:2];
+  assign tap_word  = FIRST_WORD + tap_count[3:2];
 
   always_comb begin
     next_write = '0;
     next_addr  = read_addr[1];
     next_wdata = 64'd0;
-    if (chain_valid[0]) begin
+    if (chain_load) begin
+      next_write = CB_COUNT'(1) << result.bank;
+      next_addr  = result.word;
+      next_wdata = chain_word;
+    end else if (chain_write) begin
       next_write = chain_bank;
       next_addr  = chain_addr;
-      next_wdata = chain[0];
+      next_wdata = chain_word;
     end else if (tap_write) begin
       next_write = tap_bank;
       next_addr  = {tap_count[1], tap_vector, tap_word};
-      next_wdata = {taps[2*tap_word+1], taps[2*tap_word]};
+      next_wdata = {tap_value[2*tap_word+1], tap_value[2*tap_word]};
     end
   end
 
@@ -789,7 +834,7 @@ module sequencer
   always_ff @(posedge clk) begin
     if (rst_core_n) begin
       assert (!((|read_bank[1]) && (|next_write)));
-      assert (!(chain_valid[0] && tap_write));
+      assert (!(chain_write && tap_write));
     end
   end
 
