@@ -677,19 +677,44 @@ module sequencer
   // cycles in the horizontal beams, so lanes from LATE_LANE on take a copy.
   localparam int LATE_LANE = 4;
 
-  logic [31:0]         second [LANES];
-  logic [LANES-1:0]    chain_turn;
-  logic [LANES-1:0]    chain_valid;
+  logic [31:0]         late_word [LANES];
+  logic [LANES-1:1]    chain_turn;
+  logic [LANES-1:1]    chain_valid;
   logic [CB_COUNT-1:0] chain_bank;
   logic [7:0]          chain_addr;
   logic [7:0]          chain_stride;
   logic [7:0]          load_stride;
+  logic [LANES-1:0]    chain_pick;
   logic                chain_write;
-  logic [63:0]         chain_word;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_second
+  // The turn marks the lane whose word is formed after lane 0, whose word
+  // is formed in the load cycle itself
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      chain_turn  <= '0;
+      chain_valid <= '0;
+    end else if (chain_load) begin
+      chain_turn <= (LANES - 1)'(1);
+      for (int lane = 1; lane < LANES; lane++) begin
+        chain_valid[lane] <= lane_res[lane].valid;
+      end
+    end else begin
+      chain_turn <= chain_turn << 1;
+    end
+  end
+
+  always_comb begin
+    chain_pick[0] = chain_load;
+    for (int lane = 1; lane < LANES; lane++) begin
+      chain_pick[lane] = chain_turn[lane] & chain_valid[lane];
+    end
+  end
+
+  assign chain_write = |chain_pick;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_late
     if (lane < LATE_LANE) begin : g_direct
-      assign second[lane] = lane_res[lane].sum;
+      assign late_word[lane] = 32'd0;
     end else begin : g_copy
       logic [31:0] copy;
 
@@ -699,35 +724,7 @@ module sequencer
         end
       end
 
-      assign second[lane] = copy;
-    end
-  end
-
-  // The turn marks the lane whose word is formed, lane 0 being the load
-  // itself
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      chain_turn  <= '0;
-      chain_valid <= '0;
-    end else if (chain_load) begin
-      chain_turn <= LANES'(2);
-      for (int lane = 0; lane < LANES; lane++) begin
-        chain_valid[lane] <= lane_res[lane].valid;
-      end
-    end else begin
-      chain_turn <= chain_turn << 1;
-    end
-  end
-
-  always_comb begin
-    chain_write = chain_load;
-    chain_word  = {lane_res[0].sum, held[0]};
-    if (!chain_load) begin
-      chain_word = '0;
-      for (int lane = 1; lane < LANES; lane++) begin
-        chain_write = chain_write | (chain_turn[lane] & chain_valid[lane]);
-        chain_word  = chain_word | (chain_turn[lane] ? {second[lane], held[lane]} : 64'd0);
-      end
+      assign late_word[lane] = chain_pick[lane] ? copy : 32'd0;
     end
   end
 
@@ -755,19 +752,10 @@ module sequencer
   // the last two writes take only held taps.
   localparam logic [1:0] FIRST_WORD = 2'(HELD / 2);
 
-  logic [31:0]         tap_value [8];
   logic                tap_run;
   logic [3:0]          tap_count;
   logic [CB_COUNT-1:0] tap_bank;
   logic [4:0]          tap_vector;
-
-  for (genvar tap = 0; tap < 8; tap++) begin : g_tap
-    if (tap < HELD) begin : g_held
-      assign tap_value[tap] = held[tap];
-    end else begin : g_lane
-      assign tap_value[tap] = lane_res[tap % LANES].sum;
-    end
-  end
 
   // Eight writes on every other cycle from the second cycle after the last
   // group's taps, each word to the lower and then the upper half
@@ -807,26 +795,72 @@ module sequencer
   logic [63:0]         next_wdata;
   logic                tap_write;
   logic [1:0]          tap_word;
+  logic [7:0]          tap_pick;
 
   assign tap_write = tap_run & tap_count[0];
   assign tap_word  = FIRST_WORD + tap_count[3:2];
 
   always_comb begin
+    for (int tap = 0; tap < 8; tap++) begin
+      tap_pick[tap] = tap_write & (tap_word == 2'(tap / 2));
+    end
+  end
+
+  always_comb begin
     next_write = '0;
     next_addr  = read_addr[1];
-    next_wdata = 64'd0;
     if (chain_load) begin
       next_write = CB_COUNT'(1) << result.bank;
       next_addr  = result.word;
-      next_wdata = chain_word;
     end else if (chain_write) begin
       next_write = chain_bank;
       next_addr  = chain_addr;
-      next_wdata = chain_word;
     end else if (tap_write) begin
       next_write = tap_bank;
       next_addr  = {tap_count[1], tap_vector, tap_word};
-      next_wdata = {tap_value[2*tap_word+1], tap_value[2*tap_word]};
+    end
+  end
+
+  // Write data as one select per source and half, so that a held entry or
+  // a lane output that feeds both a chain word and a tap word is gated once
+  logic [HELD-1:0]  held_low;
+  logic [HELD-1:0]  held_high;
+  logic [LANES-1:0] lane_low;
+  logic [LANES-1:0] lane_high;
+
+  always_comb begin
+    held_low  = '0;
+    held_high = '0;
+    lane_low  = '0;
+    lane_high = '0;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      held_low[lane]  = chain_pick[lane];
+      lane_high[lane] = (lane < LATE_LANE) & chain_pick[lane];
+    end
+
+    for (int tap = 0; tap < 8; tap++) begin
+      if (tap < HELD && tap % 2 == 0) begin
+        held_low[tap] = held_low[tap] | tap_pick[tap];
+      end else if (tap < HELD) begin
+        held_high[tap] = tap_pick[tap];
+      end else if (tap % 2 == 0) begin
+        lane_low[tap % LANES] = lane_low[tap % LANES] | tap_pick[tap];
+      end else begin
+        lane_high[tap % LANES] = lane_high[tap % LANES] | tap_pick[tap];
+      end
+    end
+  end
+
+  always_comb begin
+    next_wdata = 64'd0;
+    for (int entry = 0; entry < HELD; entry++) begin
+      next_wdata[31:0]  = next_wdata[31:0] | (held_low[entry] ? held[entry] : 32'd0);
+      next_wdata[63:32] = next_wdata[63:32] | (held_high[entry] ? held[entry] : 32'd0);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_wdata[31:0]  = next_wdata[31:0] | (lane_low[lane] ? lane_res[lane].sum : 32'd0);
+      next_wdata[63:32] = next_wdata[63:32] | (lane_high[lane] ? lane_res[lane].sum : 32'd0) | late_word[lane];
     end
   end
 
