@@ -468,11 +468,10 @@ module rotation_search
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    final_point  <= tag_e[8:7];
-    final_group  <= tag_e[6:3];
-    final_energy <= energy_new;
-  end
+  // The command registers of a final write still hold its word and address
+  assign final_point  = {rs_cmd[1].write, rs_cmd[0].addr[7]};
+  assign final_group  = rs_cmd[0].addr[6:3];
+  assign final_energy = rs_cmd[0].wdata[31:0];
 
   assign take_best = ~best_valid
                    | (final_point != best_point)
