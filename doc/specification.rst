@@ -558,11 +558,13 @@ The horizontal beams take the vectors in the order ``v`` 0 to 15, each in
 ``h[p][q][8 s8][a][s]`` from EB(2p+q) at address ``128 s8 + 4 a + s div 2``
 (the low port on even steps) and the twiddle ``W[(s mod 4) l]`` of its own
 ``l``. Steps 0 to 3 form ``t[l][0]`` and steps 4 to 7 form ``t[l][1]``, both
-with shift 16. ``t[l][0]`` is held when it appears in cycle ``G + 8``. When
-``t[l][1]`` appears in cycle ``G + 12`` the words ``{t[l][1], t[l][0]}`` of
-the valid lanes enter a write chain, and lane ``i``'s word is written in
-cycle ``G + 15 + i`` to CB(``v mod L``) at address ``16 (v div L) + l``. The
-bank and ``v div L`` come from counters that wrap at ``L``. At three lanes,
+with shift 16. ``t[l][0]`` is held when it appears in cycle ``G + 8``, and
+``t[l][1]`` appears in cycle ``G + 12``. The word ``{t[l][1], t[l][0]}`` of
+valid lane ``i`` is formed in cycle ``G + 12 + i`` and written in cycle
+``G + 14 + i`` to CB(``v mod L``) at address ``16 (v div L) + l``. The lane
+outputs keep ``t[l][1]`` only until cycle ``G + 15``, so lane 4 at five lanes
+takes a copy of it in cycle ``G + 12``. The bank and ``v div L`` come from
+counters that wrap at ``L``. At three lanes,
 for example, vector 7 goes to CB1 at addresses 32 to 47 and vector 15 to CB0
 at 80 to 95, and the last group of vector 15 writes only ``l = 15``.
 
@@ -577,12 +579,27 @@ then the high half of the lane's word. The last step carries the beam tag
 group ``K16 - 1``.
 
 The ``L`` results of beam ``(l, m)`` appear together in cycle
-``t = R + 2m + 6``. The rotation search squares and rounds each in its own
-power tree, adds the terms of the valid lanes and reads, modifies and writes
-the energy word ``{p mod 2, g, b}`` of ES(``p div 2``). The read is at the ES
-inputs in cycle ``t + 2`` and the write in cycle ``t + 7``. Group 0 writes
-without a read, and the write of group ``K16 - 1`` is final and enters the
-group choice.
+``t = R + 2m + 6`` and stay at the lane outputs through cycle ``t + 1``. The
+rotation search has ``T = (L + 1) div 2`` power trees. Tree ``j`` squares
+the result of lane ``j`` in cycle ``t`` and that of lane ``j + T`` in cycle
+``t + 1``, and it takes zero for an idle lane and for ``j + T >= L``. Each
+term ``(pow(y[l][m]) + 8) div 16`` is taken exactly from the two carry-save
+rows of its tree, as the high bits of both rows plus the carry out of their
+low four bits, and the terms of both cycles are added in carry-save form. The
+rotation search then reads, modifies and writes the energy word
+``{p mod 2, g, b}`` of ES(``p div 2``). The read is at the ES inputs in cycle
+``t + 2`` and the write in cycle ``t + 7``. Group 0 writes without a read,
+and the write of group ``K16 - 1`` is final and enters the group choice.
+
+The lanes of each tree are given in the following table.
+
+=====  =====  ======================  ======================  ======================
+L      T      Tree 0                  Tree 1                  Tree 2
+=====  =====  ======================  ======================  ======================
+3      2      lane 0, then lane 2     lane 1, then zero
+4      2      lane 0, then lane 2     lane 1, then lane 3
+5      3      lane 0, then lane 3     lane 1, then lane 4     lane 2, then zero
+=====  =====  ======================  ======================  ======================
 
 The accesses of one round are given in the following table, for a round
 that starts in cycle ``R`` and a point whose energies go to ES0.
@@ -601,7 +618,7 @@ accesses of a round never meet. The next read-modify-write of a beam comes
 phase, and their contents are overwritten by the projection.
 
 The horizontal writes of a group that starts in cycle ``G`` fall in cycles
-``G + 15`` to ``G + 19``, between the bank reads of the vertical beams in
+``G + 14`` to ``G + 18``, between the bank reads of the vertical beams in
 cycles ``G + 5`` and ``G + 21`` when ``G`` is the last horizontal group. The
 words those reads fetch were written by earlier groups, and the words of
 vector 15 are first read in the last vertical group.
@@ -619,11 +636,11 @@ the point's group ``4 g2 + g1``. In step ``s`` every lane takes
 the twiddle ``W[(s mod 4) l + 2 (s div 4) m]``, with shift 17.
 
 The even result of a pair of groups that starts in cycle ``G`` appears in
-cycle ``G + 12`` and is held. The odd one appears in cycle ``G + 20``, when
-the words ``{y[2sp+1], y[2sp]}`` of the valid lanes enter the write chain.
-Lane ``i``'s word is written in cycle ``G + 23 + i`` to CB(2p+q) at address
-``128 (sp div 4) + 16 b + 4 a + sp mod 4``, and the next words enter the
-chain in cycle ``G + 36``. The projection reads only the EB macros of the
+cycle ``G + 12`` and is held. The odd one appears in cycle ``G + 20``, and
+the word ``{y[2sp+1], y[2sp]}`` of valid lane ``i`` is formed in cycle
+``G + 20 + i`` and written in cycle ``G + 22 + i`` to CB(2p+q) at address
+``128 (sp div 4) + 16 b + 4 a + sp mod 4``. The next words are formed from
+cycle ``G + 36``. The projection reads only the EB macros of the
 point, once a cycle, and writes only its two CB macros, at most once a
 cycle.
 
@@ -638,18 +655,38 @@ odd steps of the word at ``128 (s div 8) + 16 b + 4 a + (s div 2) mod 4`` of
 CB(2p+q), read in cycle ``G + s - 3`` for even ``s``, and the twiddle
 ``W[s tau]``, with shift 16.
 
-The taps of a group appear in cycle ``G + 20`` and are kept in an
-eight-entry tap buffer, tap ``tau`` from lane ``tau mod L`` when group
-``tau div L`` ends. The words of a vector are rewritten only after its last
-group has read them. With ``G`` the start of the vector's last group, the
-eight writes are in cycles ``G + 24 + 2w`` (``w`` 0 to 7). Word
-``j = w div 2`` is ``{x[2j+1], x[2j]}``, written at ``16 b + 4 a + j`` for
+The taps of a group appear in cycle ``G + 20``. The taps of groups 0 to
+``K8 - 2`` are kept in a tap buffer of ``(K8 - 1) L`` entries, tap ``tau``
+from lane ``tau mod L`` when group ``tau div L`` ends. The taps of the last
+group are read from the lane outputs, which hold them until the next
+vector's first taps appear in cycle ``G + 36``. Entries 0 to ``L - 1`` of
+the buffer also hold ``t[l][0]`` and the even projection results, because
+those phases never run with the DFT.
+
+The words of a vector are rewritten only after its last group has read
+them. With ``G`` the start of the vector's last group, the eight writes are
+in cycles ``G + 24 + 2w`` (``w`` 0 to 7), and their data is read two cycles
+earlier. Write ``w`` takes word ``j = (J + w div 2) mod 4``, where
+``J = ((K8 - 1) L) div 2`` is the first word that holds a tap of the last
+group. Word ``j`` is ``{x[2j+1], x[2j]}``, written at ``16 b + 4 a + j`` for
 even ``w`` and at ``128 + 16 b + 4 a + j`` for odd ``w``. The DFT therefore
 writes the residuals and their unchanged copy, and no phase copies them
 later. Reads fall on odd and writes on even cycles after ``G``, because the
-groups follow each other without a gap. The last write reads the buffer in
-cycle ``G + 36``, the cycle in which the taps of the next vector's first
-group enter it, so the buffer needs no second half.
+groups follow each other without a gap.
+
+The word order is given in the following table.
+
+=====  ===========  =====  ============  ==================================
+L      Taps held    J      Word order    Last-group taps read from lanes
+=====  ===========  =====  ============  ==================================
+3      0 to 5       3      3, 0, 1, 2    ``G + 22`` and ``G + 24``
+4      0 to 3       2      2, 3, 0, 1    ``G + 22`` to ``G + 28``
+5      0 to 4       2      2, 3, 0, 1    ``G + 22`` to ``G + 28``
+=====  ===========  =====  ============  ==================================
+
+The last write reads the buffer in cycle ``G + 36``, the cycle in which the
+taps of the next vector's first group enter it, so the buffer needs no
+second half, and that write holds no tap of the last group.
 
 9.1.4 Phase end and cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -679,7 +716,7 @@ inputs in cycle ``X + 25`` (``G + 38``) and the phase ends in cycle
 ``X + 27``. ``pursuit_start`` is high in cycle ``X + 28``, and the first
 read of the energy pass reaches a macro 36 cycles later, in cycle
 ``X + 64``, which is 39 cycles after the DFT's last write. The projection's
-last write is in cycle ``X + 10 + L - 1`` at most. The rotation search also
+last write is in cycle ``X + 9 + L - 1`` at most. The rotation search also
 waits until its last energy write is out.
 
 A phase takes its lane cycles and 32 more (the lead of the operand reads,
