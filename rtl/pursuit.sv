@@ -639,7 +639,17 @@ module pursuit
 
   assign queue_pop   = table_insert;
   assign queue_ready = (queue_fill != '0);
-  assign queue_head  = queue_entry[queue_read];
+
+  // The read pointer never passes QUEUE - 1, but the head is decoded entry
+  // by entry so that every pointer value reads a defined word.
+  always_comb begin
+    queue_head = '0;
+    for (int entry = 0; entry < QUEUE; entry++) begin
+      if (queue_read == QUEUE_INDEX'(entry)) begin
+        queue_head = queue_entry[entry];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
