@@ -674,8 +674,15 @@ module sequencer
   // Lane 0's word {second, first} is formed in the cycle its second result
   // appears and lane i's word i cycles later, from the lane output and the
   // held first result. A lane output keeps the second result for four
-  // cycles in the horizontal beams, so lanes from LATE_LANE on take a copy.
-  localparam int LATE_LANE = 4;
+  // cycles in the horizontal beams, but for only two after a point's last
+  // horizontal group, because the vertical beams follow it without a gap.
+  // Lanes formed later take a copy: lanes from 4 on, and lanes 2 and 3
+  // where they are valid in that last group (four lanes).
+  localparam int LAST_LANES = 16 - (GROUPS_16 - 1) * LANES;
+
+  function automatic bit late_lane(input int lane);
+    return (lane >= 4) || (lane >= 2 && lane < LAST_LANES);
+  endfunction
 
   logic [31:0]         late_word [LANES];
   logic [LANES-1:1]    chain_turn;
@@ -713,8 +720,17 @@ module sequencer
   assign chain_write = |chain_pick;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_late
-    if (lane < LATE_LANE) begin : g_direct
+    if (!late_lane(lane)) begin : g_direct
       assign late_word[lane] = 32'd0;
+
+      // A lane without a copy still holds the result that it had at the load
+      if (lane > 0) begin : g_held
+        always_ff @(posedge clk) begin
+          if (rst_core_n && chain_pick[lane]) begin
+            assert (lane_res[lane].sum == $past(lane_res[lane].sum, lane));
+          end
+        end
+      end
     end else begin : g_copy
       logic [31:0] copy;
 
@@ -836,7 +852,7 @@ module sequencer
 
     for (int lane = 0; lane < LANES; lane++) begin
       held_low[lane]  = chain_pick[lane];
-      lane_high[lane] = (lane < LATE_LANE) & chain_pick[lane];
+      lane_high[lane] = !late_lane(lane) & chain_pick[lane];
     end
 
     for (int tap = 0; tap < 8; tap++) begin
