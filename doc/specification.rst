@@ -562,11 +562,14 @@ with shift 16. ``t[l][0]`` is held when it appears in cycle ``G + 8``, and
 ``t[l][1]`` appears in cycle ``G + 12``. The word ``{t[l][1], t[l][0]}`` of
 valid lane ``i`` is formed in cycle ``G + 12 + i`` and written in cycle
 ``G + 14 + i`` to CB(``v mod L``) at address ``16 (v div L) + l``. The lane
-outputs keep ``t[l][1]`` only until cycle ``G + 15``, so lane 4 at five lanes
-takes a copy of it in cycle ``G + 12``. The bank and ``v div L`` come from
-counters that wrap at ``L``. At three lanes,
-for example, vector 7 goes to CB1 at addresses 32 to 47 and vector 15 to CB0
-at 80 to 95, and the last group of vector 15 writes only ``l = 15``.
+outputs keep ``t[l][1]`` until cycle ``G + 15``, but after a point's last
+horizontal group only until ``G + 13``, because the first vertical results
+appear in ``G + 14``. A lane whose word is formed later takes a copy of
+``t[l][1]`` in cycle ``G + 12``: lane 4 at five lanes, and lanes 2 and 3 at
+four lanes, where the last group is full. The bank and ``v div L`` come
+from counters that wrap at ``L``. At three lanes, for example, vector 7
+goes to CB1 at addresses 32 to 47 and vector 15 to CB0 at 80 to 95, and the
+last group of vector 15 writes only ``l = 15``.
 
 The vertical beams give lane ``j`` of group ``g`` (0 to ``K16 - 1``) the
 vector ``v = g L + j``. A group takes 16 rounds, ``l`` 0 to 15, of 16 steps.
