@@ -91,11 +91,12 @@ foreach lib $macro_libs {
   lappend macro_args -liberty $lib
 }
 
-# ABC's script for a delay target, without its fanout buffering. Global
-# placement removes every buffer of the netlist before it places (5,869 in
-# run pass12) and buffers where the wires lie, so the synthesis buffers
-# only added to the count.
-set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2;dretime;strash;&get,-n;&dch,-f;&nf,{D};&put;upsize,{D};dnsize,{D};stime,-p"
+# ABC's script for a delay target, with its buffering step reduced to
+# sizing (buffer -s). Global placement removes every buffer of the netlist
+# before it places (5,869 in run pass12) and buffers where the wires lie, so
+# the synthesis buffers only added to the count. Without the sizing step
+# the mapping kept its fastest cells, nearly all LVT.
+set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2;dretime;strash;&get,-n;&dch,-f;&nf,{D};&put;buffer,-s;upsize,{D};dnsize,{D};stime,-p"
 abc -D $abc_delay {*}$liberty_args {*}$dont_use_args -constr $constraints -script $abc_script
 
 # ----------------------------------------------------------------------------
