@@ -273,3 +273,55 @@ search. No assertion spans two owners of a bank.
      - ``test=workload`` at 3 lanes, where the power iteration takes 208
        cycles and ``report_cycles`` is 44,315 against 50,666. No test
        checks the pass length itself.
+
+4. Area Schedule Review
+=======================
+
+The area recovery at three lanes (run area1) changed the schedules of the
+pursuit, the combiner, the rotation search and the sequencer. The proposed
+changes had a review of their own, by a reviewer who had only the
+specification and the proposals. The reviewer worked each proposal cycle
+by cycle at 3, 4 and 5 lanes: the coefficient update from read to write
+back, the running maximum's compare and select, every access of each bank
+that a proposal touches across group and frame boundaries, a reset in
+mid-report, the rotation search's energy read-modify-write with shared
+power trees, the sequencer's words formed from the lane outputs and the
+combiner's slot line. Two cases were found, which are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The sequencer forms each lane's horizontal-beam word from the lane
+       output, which the proposal took to hold the second result until the
+       next group. After a point's last horizontal group the vertical beams
+       follow without a gap, and their first results reach the lanes 14
+       cycles after the group starts. At four lanes that group is full, so
+       lanes 2 and 3 formed their words from the first vertical result, and
+       vector 15 added a wrong term to 16 beam energies of every point. At
+       three and five lanes only lane 0 is valid in that group.
+     - high
+     - A lane takes a copy of its second result in the load cycle when its
+       word is formed after ``G + 13`` in a point's last horizontal group:
+       lanes 2 and 3 at four lanes, as lane 4 at five (section 9.1.1). No
+       register is added at three lanes.
+     - The sequencer asserts that every lane without a copy still holds
+       its result at its turn. Without the copy the assertion fails in all
+       ten bench runs at four lanes, and with it every run passes at 3, 4
+       and 5 lanes. The bench itself passed at four lanes with the two
+       wrong words, since its cases never let those beams decide a
+       group.
+   * - A2
+     - Section 7 gave the coefficient update a latency of 8 cycles from
+       read address to write. With the new update schedule it is 5.
+     - low
+     - The text says 5 cycles (section 7).
+     - A statement of the text only. The bench's bank assertions cover the
+       schedule itself.
