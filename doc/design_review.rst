@@ -315,9 +315,8 @@ following table.
      - The sequencer asserts that every lane without a copy still holds
        its result at its turn. Without the copy the assertion fails in all
        ten bench runs at four lanes, and with it every run passes at 3, 4
-       and 5 lanes. The bench itself passed at four lanes with the two
-       wrong words, since its cases never let those beams decide a
-       group.
+       and 5 lanes. The bench's report checks passed at four lanes with
+       the two wrong words, so only the assertion covers the case.
    * - A2
      - Section 7 gave the coefficient update a latency of 8 cycles from
        read address to write. With the new update schedule it is 5.
