@@ -613,26 +613,18 @@ module pursuit
   // --------------------------------------------------------------------------
   // Insert queue
   // --------------------------------------------------------------------------
-  // Energies and energy drops wait here in slot order for the table head, in
-  // a ring of entries that stay in place. A count of the values issued and
-  // not yet inserted keeps the queue from overflowing.
-  localparam int QUEUE_INDEX = $clog2(QUEUE);
-
-  logic                   queue_push;
-  logic                   queue_pop;
-  logic [37:0]            queue_data;
-  logic [37:0]            queue_head;
-  logic [37:0]            queue_entry [QUEUE];
-  logic [QUEUE_INDEX-1:0] queue_write;
-  logic [QUEUE_INDEX-1:0] queue_read;
-  logic [3:0]             queue_fill;
-  logic [3:0]             queue_filled;
-  logic [3:0]             queue_added;
-  logic                   queue_ready;
-
-  function automatic logic [QUEUE_INDEX-1:0] queue_step(input logic [QUEUE_INDEX-1:0] index);
-    return (index == QUEUE_INDEX'(QUEUE - 1)) ? '0 : index + 1'b1;
-  endfunction
+  // Energies and energy drops wait here in slot order for the table head. A
+  // count of the values issued and not yet inserted keeps the queue from
+  // overflowing. The pop comes late from the head, so every entry and count
+  // is formed both with and without it.
+  logic        queue_push;
+  logic        queue_pop;
+  logic [37:0] queue_data;
+  logic [37:0] queue_head;
+  logic [3:0]  queue_fill;
+  logic [3:0]  queue_filled;
+  logic [3:0]  queue_added;
+  logic        queue_ready;
 
   assign queue_filled = queue_fill + 4'(queue_push);
   assign queue_added  = queued + (issue ? 4'(gather.size) : 4'd0);
@@ -640,36 +632,33 @@ module pursuit
   assign queue_pop   = table_insert;
   assign queue_ready = (queue_fill != '0);
 
-  // The read pointer never passes QUEUE - 1, but the head is decoded entry
-  // by entry so that every pointer value reads a defined word.
-  always_comb begin
-    queue_head = '0;
-    for (int entry = 0; entry < QUEUE; entry++) begin
-      if (queue_read == QUEUE_INDEX'(entry)) begin
-        queue_head = queue_entry[entry];
-      end
+  for (genvar i = 0; i < QUEUE; i++) begin : g_queue
+    logic [37:0] entry;
+    logic [37:0] behind;
+    logic [37:0] kept;
+    logic [37:0] moved;
+
+    if (i < QUEUE - 1) begin : g_inner
+      assign behind = g_queue[i+1].entry;
+    end else begin : g_last
+      assign behind = entry;
+    end
+
+    assign kept  = (queue_push && queue_fill == 4'(i)) ? queue_data : entry;
+    assign moved = (queue_push && queue_fill == 4'(i + 1)) ? queue_data : behind;
+
+    always_ff @(posedge clk) begin
+      entry <= queue_pop ? moved : kept;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_entry[queue_write] <= queue_data;
-    end
-  end
+  assign queue_head = g_queue[0].entry;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      queue_write <= '0;
-      queue_read  <= '0;
-      queue_fill  <= '0;
-      queued      <= '0;
+      queue_fill <= '0;
+      queued     <= '0;
     end else begin
-      if (queue_push) begin
-        queue_write <= queue_step(queue_write);
-      end
-      if (queue_pop) begin
-        queue_read <= queue_step(queue_read);
-      end
       queue_fill <= queue_pop ? queue_filled - 4'd1 : queue_filled;
       queued     <= queue_pop ? queue_added - 4'd1 : queue_added;
     end
