@@ -86,7 +86,8 @@ module combiner
     logic       half;
   } item_t;
 
-  // A square on its way to T, its value in the wide_im field of the result
+  // A square on its way to T, whose value travels in the wide_im field of
+  // the result
   typedef struct packed {
     logic        valid;
     logic        last;
@@ -1062,12 +1063,6 @@ module combiner
   logic [2:0]  high_tap;
   logic [11:0] high_part;
   logic        high_carry;
-  logic [2:0]  low_index;
-  logic [2:0]  high_index;
-  logic [23:0] low_read;
-  logic [11:0] high_read;
-  logic        scanning;
-  logic [2:0]  scan_tap;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -1079,13 +1074,7 @@ module combiner
     end
   end
 
-  // The scan of the FD bases reads T through the selects of the adds, which
-  // are idle then
-  assign low_index  = scanning ? scan_tap : result_power.tap;
-  assign high_index = scanning ? scan_tap : high_tap;
-  assign low_read   = tap_low[low_index];
-  assign high_read  = tap_high[high_index];
-  assign low_sum    = {1'b0, low_read} + {1'b0, result.wide_im[23:0]};
+  assign low_sum = {1'b0, tap_low[result_power.tap]} + {1'b0, result.wide_im[23:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -1111,7 +1100,7 @@ module combiner
         tap_low[result_power.tap] <= low_sum[23:0];
       end
       if (high_valid) begin
-        tap_high[high_tap] <= high_read + high_part + 12'(high_carry);
+        tap_high[high_tap] <= tap_high[high_tap] + high_part + 12'(high_carry);
       end
     end
   end
@@ -1121,6 +1110,8 @@ module combiner
   // ==========================================================================
   // Each round scans T in tap order and marks the largest tap not yet
   // chosen, ties to the lower tap
+  logic        scanning;
+  logic [2:0]  scan_tap;
   logic [2:0]  scan_round;
   scan_t       scan;
   scan_t       arrived;
@@ -1173,7 +1164,7 @@ module combiner
   // Each value is compared a cycle ahead, as it enters t_read, with both
   // values that best can hold when it arrives: best as it is, or the value
   // now in t_read when that one is taken
-  assign t_next = {high_read, low_read};
+  assign t_next = {tap_high[scan_tap], tap_low[scan_tap]};
 
   always_ff @(posedge clk) begin
     t_read     <= t_next;
