@@ -91,13 +91,22 @@ foreach lib $macro_libs {
   lappend macro_args -liberty $lib
 }
 
-# ABC's script for a delay target, with its buffering step reduced to
-# sizing (buffer -s). Global placement removes every buffer of the netlist
-# before it places (5,869 in run pass12) and buffers where the wires lie, so
-# the synthesis buffers only added to the count. Without the sizing step
-# the mapping kept its fastest cells, nearly all LVT.
-set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2;dretime;strash;&get,-n;&dch,-f;&nf,{D};&put;buffer,-s;upsize,{D};dnsize,{D};stime,-p"
-abc -D $abc_delay {*}$liberty_args {*}$dont_use_args -constr $constraints -script $abc_script
+abc -D $abc_delay {*}$liberty_args {*}$dont_use_args -constr $constraints
+
+# ABC's fanout buffers are removed, since global placement removes every
+# buffer of the netlist before it places (5,869 in run pass12) and buffers
+# where the wires lie. ABC maps and sizes with its buffers in place, because
+# a script without them kept slower cells on the lanes' accumulate paths
+# (-251 against +61 ps at placement).
+set buffer_map [file join [file dirname $reports] synth_buffer_map.v]
+set handle [open $buffer_map w]
+foreach vt {L R SL} {
+  foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+    puts $handle "module BUFx${size}_ASAP7_75t_${vt} (input A, output Y);\n  assign Y = A;\nendmodule"
+  }
+}
+close $handle
+techmap -map $buffer_map
 
 # ----------------------------------------------------------------------------
 # Clean-up and netlist
