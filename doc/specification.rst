@@ -386,48 +386,50 @@ write, and the running maximum compares and selects in one cycle.
 --------
 
 Lane count moves size most, so the design was synthesized at three, four and
-five lanes with the same script (run syn-lanes, ``make synth SYNTH_LANES=N``).
-The results are given in the following table. Areas are those of the standard
-cells, without the macros.
+five lanes with the same script (``make synth SYNTH_LANES=N``). The results
+after the area recovery of run area1 are given in the following table.
+Areas are those of the standard cells, without the macros. ABC's fanout
+buffers are left out of the netlist, since global placement removes every
+synthesis buffer before it places.
 
 =====  ==========  ==========  ===========  ======================
 Lanes  Cells       Area um2    Flip-flops   Workload cycles
 =====  ==========  ==========  ===========  ======================
-3      83,235      11,995      17,658       44,315 (limit 50,666)
-4      97,448      13,976      19,937       31,067 (limit 38,000)
-5      112,322     16,002      22,055       30,063 (limit 38,000)
+3      70,553      10,506      15,913       44,315 (limit 50,666)
+4      80,810      12,025      17,794       31,067 (limit 38,000)
+5      92,251      13,719      19,625       30,063 (limit 38,000)
 =====  ==========  ==========  ===========  ======================
 
-Three lanes is the count nearest the planned size of about 50,000 cells, and
-``LANES`` is set to 3. The measured size at three lanes is 83,235 cells, not
-50,000. The schedule that spreads every phase over any lane count costs
-registers of its own, so the design at four lanes is 22,500 cells larger than
-the earlier four-lane design, whose schedule was written for four lanes only
-(74,904 cells and 10,817 um2 in the same count).
+``LANES`` is 3, the count nearest the planned size. The planned size is now
+that of this synthesis, about 70,000 cells at three lanes, and not the
+50,000 of the first plan. Release 1.0 had 83,427 cells at three lanes, of
+which 5,854 were ABC's buffers. The recovery removed registers that the
+general lane schedule had added (run area1), and with ABC's buffers kept the
+design would have 75,697 cells and 10,882 um2.
 
 The units at three lanes are given in the following table, from a synthesis
 that keeps them apart (``SYNTH_UNITS=1``, counted by ``unit_cells.py``).
 Optimization across units is lost there, so its sum is 7% above the flat
 count.
 
-====================  ==========  ==========
-Unit                  Cells       Area um2
-====================  ==========  ==========
-``pursuit``           23,386      3,651
-``mac_lane`` x 3      22,416      3,074
-``combiner``          14,354      1,884
-``rotation_search``   6,673       835
-``sequencer``         5,792       741
-``quantizer``         5,731       750
-``coef_bank`` x 8     4,720       624
-``estimate_buffer``   1,901       313
-``packer``            1,326       165
-``ingest``            977         132
-``report_if``         616         71
-``energy_buffer``     608         80
-other                 339         34
-Sum                   88,839      12,355
-====================  ==========  ==========
+====================  ==========  ==========  ===========
+Unit                  Cells       Area um2    Flip-flops
+====================  ==========  ==========  ===========
+``mac_lane`` x 3      20,835      2,959       3,174
+``pursuit``           19,187      3,062       5,941
+``combiner``          11,314      1,568       2,329
+``quantizer``         5,330       721         733
+``rotation_search``   4,774       592         445
+``coef_bank`` x 8     4,392       601         1,112
+``sequencer``         4,269       541         763
+``estimate_buffer``   1,786       305         737
+``packer``            1,256       160         274
+``ingest``            942         130         263
+``energy_buffer``     575         77          150
+``report_if``         490         62          70
+other                 339         34          27
+Sum                   75,489      10,811      16,018
+====================  ==========  ==========  ===========
 
 8.2 Outline
 -----------
@@ -454,10 +456,23 @@ brings the placed core to about 61%, and about half of the core outside the
 macros and their halos.
 
 Snapped to rows and sites, the core is 475.15 x 95.04 um and the die
-477.31 x 97.20 um (46,394 um2). The die area limit holds this outline. An
-RTL change after the freeze that moves the cell area by up to 2% keeps it,
-which allows up to 53.5%. The combiner's registered row selects added
-34 um2 (12,029 um2 at synthesis, 83,427 cells), which gives 53.1%. The macros stand in one row against the
+477.31 x 97.20 um (46,394 um2). The die area limit holds this outline, and
+it is frozen. An RTL change after the freeze that moves the cell area by up
+to 2% keeps it, which allows up to 53.5%. The area recovery of run area1
+keeps it too, with the utilization below the 53% of the freeze: 10,506 um2
+of cells at synthesis and the macros fill 49.7% of the core. The floorplan
+rule therefore holds the frozen die and core and the upper bound of 53.5%,
+and reports the utilization.
+
+Global placement keeps its target density of 0.55. The movable cells,
+padded, fill 46.8% of the free core at its start (51.8% in release 1.0), and
+the target lets them gather up to the local density that routed without
+overflow in release 1.0, with the rest of the core left free. The tree keeps
+its eight taps. Each tap serves an eighth of the strip, 59 um wide, and with
+15,913 flip-flops in leaf clusters of at most 44 it drives about 45 leaf
+buffers, against 51 in release 1.0.
+
+The macros stand in one row against the
 south edge in nine face-to-face pairs, each pair's pins facing its shared
 channel: mirrored (MY) on the west of the channel and unmirrored (R0) on the
 east. From west to east the pairs are EB0/EB1 to EB6/EB7, CB0/CB1 to
