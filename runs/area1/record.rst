@@ -139,11 +139,56 @@ Power trees                           345    magnitudes, carry-save      1 of 2 
                                                                          K8                    last group's are read from the lanes.
 ====================================  =====  ==========================  =========  =========  ============================================
 
-3. Outcome of the Count
-=======================
+3. Changes and Outcome
+======================
 
-The estimates of section 2 come to about 3,000 cells in the pursuit, 2,200
-in the combiner and 3,400 in the rotation search and sequencer, so the four
-units stay above their four-lane size. The savings are measured change by
-change in the commits that follow and in the size table of the Catboat-PMI
-Specification, section 8.1.
+The changes that landed are given in the following table, with the unit
+synthesis of each unit before and after its changes (same script, ABC's
+buffers kept as in section 1). Each commit names the register group of
+section 2 that it answers and its own figures.
+
+=========================  ===============  ===============  ============
+Unit                       Before           After            Flip-flops
+                           cells / um2      cells / um2      before/after
+=========================  ===============  ===============  ============
+``pursuit``                23,360 / 3,651   20,215 / 3,135   7,122 / 5,947
+``combiner``               14,646 / 1,936   12,245 / 1,622   2,477 / 2,329
+``rotation_search``        6,673 / 835      4,958 / 605      666 / 445
+``sequencer``              5,810 / 742      4,611 / 568      1,114 / 763
+=========================  ===============  ===============  ============
+
+Two changes were taken back after the placement of the integrated RTL (run
+integ4, ideal clock, SS), because each gave a unit's worst path. The
+pursuit's insert queue as a ring put a six-way select of its head ahead of
+the insert subtraction (-150.4 ps into ``energy_table[63]``), and the
+combiner's scan of T through the selects of the T adds put the scan flag
+ahead of every T add (-96.2 ps into ``tap_low``). Together they had saved
+294 cells. With both taken back, the worst delay in ABC's own timing fell
+from 843 to 753 ps (781 ps for release 1.0). ABC recovers area up to that
+delay on every other path, so the MAC lanes' accumulate paths were mapped
+slower with the two changes in (-91.6 ps at placement in run integ4).
+
+The schedule review found one fault in the new sequencer (Catboat-PMI Plan
+Review, section 4, case A1), fixed with no register at three lanes.
+
+The flat synthesis of the release commit is given in the following table.
+ABC's fanout buffers are removed after mapping, since global placement
+removes every synthesis buffer before it places.
+
+====================================  ===========  ==========  ===========
+Synthesis                             Cells        Area um2    Flip-flops
+====================================  ===========  ==========  ===========
+Release 1.0 (run pass12)              83,427       12,029      17,814
+This RTL, ABC's buffers kept          75,697       10,882      15,913
+This RTL, ABC's buffers removed       70,553       10,506      15,913
+====================================  ===========  ==========  ===========
+
+The goal of at most 70,000 cells is missed by 553 after three attempts:
+the register changes above (83,427 to 75,697), synthesis without ABC's
+buffers (70,553), and Han-Carlson in place of Kogge-Stone adders, which gave
+70,070 cells before the two changes were taken back but a longer ABC path
+(824 against 753 ps) and so slower logic everywhere. What is left is
+mostly the energy table and the selected residual of the pursuit (64 x 37
+and 16 x 64 bits, read and written in every cycle of a pass), the lanes'
+operand and read selects and the MAC lanes themselves, which the general
+schedule did not change.
