@@ -290,6 +290,13 @@ LANES    report_cycles    Limit        Margin
 5        30,063           38,000       7,937
 =======  ===============  ===========  ===========
 
+At four lanes two horizontal-beam words of every point were wrong in a
+draft of the area recovery (Catboat-PMI Plan Review, case A1), and all ten
+runs passed with them, because no case let those beam energies decide a
+group. The sequencer's assertion that a lane without a copy still holds its
+result at its turn is the check of that case, and it fails in all ten runs
+at four lanes on that draft.
+
 5.2 Run Time
 ------------
 
@@ -363,8 +370,9 @@ only the timing at the ports until the checks of section 3.1, are given in
 the following table, each with its answer. They are named by their place,
 since their numbers change with the draw, and by the seed of the draw when
 it is not the default. The draw at the default seed leaves the MAC lane
-clock gate, the ``rotation_search`` ``access`` term and the two ``pursuit``
-mutants. The ``ingest`` mutant was drawn from an earlier text of its line.
+clock gate, the ``rotation_search`` ``access`` term, the two ``pursuit``
+mutants and the ``combiner`` item stream reset. The ``ingest`` mutant was
+drawn from an earlier text of its line.
 
 The port outputs of all ten runs were compared in every cycle with and
 without each of the ``rotation_search`` and ``pursuit`` mutants, on a bench
@@ -395,14 +403,22 @@ reset lost                         6.1). Without the reset, ``pick[0]`` keeps
                                    the next read of member 0 leaves the delay
                                    line. ``stream[0]`` is read only by the
                                    lane 0 operand, the ring load and the
-                                   member 0 residual, and none of these takes
-                                   it while it is stale.
+                                   member 0 write word, and none of these
+                                   takes it while it is stale.
 ``pursuit`` gain start of          Proved by ``pursuit_gain_start`` (section
 history entry 1, at 0              6.1). Update groups exist only in the
                                    update pass, whose frames are 72 cycles, so
                                    an update group in entry 1 or 2 is 72 to
                                    215 cycles old and never at the gain start
                                    age of 43.
+``combiner`` item stream, reset    Listed, not answered. The mutant keeps
+lost                               ``item_run`` of a counter copy set through
+                                   a core reset, so a reset while the
+                                   combined coefficients are issued would
+                                   leave the item stream running. No bench
+                                   run resets the core in that phase, and
+                                   the bench is not changed in this release,
+                                   so its better test waits.
 ``ingest`` free-set flag           Caught by the ``est_ready`` release check
                                    (section 3.1). With the set 0 term stuck
                                    at 0, ``est_ready`` stays low while set 0
@@ -430,25 +446,38 @@ at 1 (seed 3)                      the same reason.
 =================================  ===========================================
 
 With the checks of section 3.1 and the held beat of ``test=sizes``, the
-mutant check passes at the default seed and at seeds 2 and 3. The default
-draw leaves the four mutants of the table above. The survivors of the other
-draws are given in the following table. With each of them every run ends
-on the same cycle and with the same timing figures as without it, and they
-have not been analysed further.
+mutant check passes at the default seed and at seeds 2 and 3 on the RTL of
+release 1.1 (29 of 30 and 16 of 20 at the default seed, and the bars at
+seeds 2 and 3). The survivors of the other draws are given in the following
+table. Those marked new come from the area recovery of run area1. The
+others were also left on the RTL of release 1.0 and have not been analysed
+further.
 
 ======  ==================================================================
 Seed    Survivors
 ======  ==================================================================
-2       ``reset_pipe`` ``rst_core_n[1]`` stuck at 1, ``combiner``
-        ``burst_antenna`` constant bit, ``sequencer`` ``taps`` compare
-        bit, ``pursuit`` ``g_queue[5].moved`` and ``queue_filled``,
-        ``quantizer`` ``pipe_valid`` clear, ``ingest`` ``set_cfg`` reset,
-        ``packer`` ``in_report_next`` condition
-3       ``rotation_search`` ``carry_b`` data bit, ``packer`` ``fill[0]``
-        in ``buffer_word``, ``combiner`` ``bank_read`` constant bit,
+2       ``reset_pipe`` ``rst_core_n[1]`` stuck at 1, ``mac_lane`` prefix
+        term of the ``result_im`` adder at 0 (new in the draw, in RTL
+        that did not change), ``sequencer`` ``tap_load`` of held entry 4
+        at 1 (new), ``pursuit`` ``g_queue[5].moved`` and
+        ``queue_filled``, ``quantizer`` ``pipe_valid`` clear, ``ingest``
+        ``set_cfg`` reset, ``packer`` ``in_report_next`` condition
+3       ``rotation_search`` ``carry_b`` data bit of tree 1 (new),
+        ``pursuit`` ``update_busy`` (new), ``packer`` ``fill[0]`` in
+        ``buffer_word``, ``combiner`` ``bank_read`` constant bit,
         ``combiner`` ``last_round`` condition, ``combiner`` ``diagonal``
-        condition
+        condition, ``combiner`` ``issue_run`` (new)
 ======  ==================================================================
+
+Three of the new survivors were looked at. With ``update_busy`` stuck at 0
+the update pass ends when the head passes slot 63, and the workload takes
+43,849 cycles in place of 44,315 while every run passes, so the bench does
+not see a pass that ends early. The ``carry_b`` bit changes the stored
+beam energies and not the chosen groups of the bench's cases. Entry 4 of
+the sequencer's tap buffer is read in the DFT only after it is loaded
+again, which would make the ``tap_load`` mutant equivalent, but no proof
+covers it. The ``combiner`` ``issue_run`` mutant and the ``mac_lane``
+prefix term were not analysed.
 
 Earlier proofs of both ``pursuit`` mutants asserted the argument of each row
 on the ``pursuit`` alone and did not finish on abc pdr within 30 minutes.
@@ -465,9 +494,8 @@ which the mutation does change an output, and must fail. The target fails
 when either task ends otherwise, a time-out of 30 minutes and an unknown
 result included, and when an edit no longer matches the RTL. The lane and
 rotation proofs run on abc pdr, with z3 for the counterexample traces. The
-counterexample of the broken input of ``rotation_access`` is 4,633 steps
-long, which z3 does not replay within the time-out, so that task takes the
-status of abc pdr alone.
+broken input of ``rotation_access`` takes z3 minutes a step near the end of
+its counterexample, so that task takes the status of abc pdr alone.
 
 The two ``pursuit`` proofs are k-induction on smtbmc with yices, with their
 lemmas asserted beside the property, and pass at a depth of 4. Their broken
@@ -505,35 +533,35 @@ Proof                     Property and start                    Broken input and
                           and the clock gate is the latch of
                           its simulation model. Eleven lemmas
                           on the stages and the accumulator
-                          are proved with it. PASS in 489 s.
+                          are proved with it. PASS in 867 s.
 ``rotation_access``       ``sequencer``, ``mac_array`` and      The sequencer ends the rotation
                           ``rotation_search`` as wired in the   phase one cycle after its last
                           top level, with ``clk``,              op without waiting for
                           ``rst_core_n`` and every other input  ``rs_pending``, and tags no
                           free. The ops of the pursuit and the  write as final. ES0 writes are
                           combiner are held at 0, because they  then still set after the phase
-                          drive ops only in their own phases.   ends. FAIL in 297 s, with the
-                          The run starts with a reset from any  property broken at step 4,633.
-                          state. In every later cycle with an
-                          ES0 command, one of ``rs_start``,
-                          ``rs_active``, ``rs_pending``, an
-                          ES1 command or the reset is high.
-                          The units' own assertions are
-                          removed. PASS in 63 s.
+                          drive ops only in their own phases.   ends. The phases are cut to one
+                          The run starts with a reset from any  vector and one vertical round, so
+                          state. In every later cycle with an   that abc pdr reaches the failure
+                          ES0 command, one of ``rs_start``,     in about 150 steps. With the full
+                          ``rs_active``, ``rs_pending``, an     walk it did not reach it within
+                          ES1 command or the reset is high.     the time-out on this RTL. FAIL in
+                          The units' own assertions are         63 s.
+                          removed. PASS in 96 s.
 ``pursuit_pick_reset``    ``pursuit`` with every input free,    ``OPERATE_A`` moved from 6 to 5,
                           from a reset in any state. A flag     so the lane operations of a
                           marks ``pick[0]`` stale from a reset  group start a cycle before its
                           until a member 0 read leaves the      first read data. FAIL in 6 s,
                           delay line, and its copies one to     with the lane 0 operand
                           four cycles later mark ``stream[0]``  property broken in frame 39.
-                          and the three residual stages. In
+                          and the member 0 write word. In
                           every cycle the lane 0 energy or
                           correlation operand, the ring load
                           and a member 0 write never take a
-                          stale word. The 24 lemmas bound the
+                          stale word. The 15 lemmas bound the
                           age of every group while a flag is
                           set and place its first read in the
-                          command path. PASS in 3 s.
+                          command path. PASS in 2 s.
 ``pursuit_gain_start``    ``pursuit`` with every input free,    ``issued.update`` set for every
                           from a reset in any state. Entries    group, so the groups of the
                           1 and 2 of the history never hold a   energy pass, with frames of 32
@@ -553,8 +581,8 @@ the design reaches, so the two designs step together. That step is argued.
 The ``pursuit`` proofs take the same approach. The mutant of
 ``pursuit_pick_reset`` changes ``pick[0]`` only while the flag is set.
 ``pick[0]`` drives only ``stream[0]``, which drives only the lane 0 operand,
-the ring and the member 0 residual stages, and the last stage drives only
-the write data of a member 0 write. None of these takes a stale word, so
+the ring and the member 0 write word, which drives only the write data of a
+member 0 write. None of these takes a stale word, so
 every output is the same. Before the first reset the mutant has no effect,
 and the proof covers every state from which that reset is taken. The mutant
 of ``pursuit_gain_start`` removes a term that is never true once the unit
