@@ -292,8 +292,7 @@ LANES    report_cycles    Limit        Margin
 
 At four lanes two horizontal-beam words of every point were wrong in a
 draft of the area recovery (Catboat-PMI Plan Review, case A1), and all ten
-runs passed with them, because no case let those beam energies decide a
-group. The sequencer's assertion that a lane without a copy still holds its
+runs passed with them. The sequencer's assertion that a lane without a copy still holds its
 result at its turn is the check of that case, and it fails in all ten runs
 at four lanes on that draft.
 
