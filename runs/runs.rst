@@ -27,6 +27,11 @@ pass9      b78e348   sign-off    -9.1       -12         -8.8   0         0      
 pass10     8acbb1c   sign-off    4.9        0           2.5    0         0      83,427 cells, 12,029
 pass11     172a758   sign-off    4.9        0           2.5    0         0      83,427 cells, 12,029
 pass12     acaf014   sign-off    5.9        0           2.5    0         0      83,427 cells, 12,029
+area1      b49df40   synthesis   .          .           .      .         .      83,427 cells, 12,029
+integ3     ef3948c+  placement   -251.2     -43,864     .      .         .      70,073 cells, 10,460
+hc3        ef3948c+  placement   -196.8     -31,454     .      .         .      69,576 cells, 10,431
+integ4     ef3948c+  placement   -150.4     -12,959     .      .         .      70,073 cells, 10,459
+pass13     c7c6750   placement   -41.4      -270        .      .         .      70,553 cells, 10,506
 =========  ========  ==========  =========  ==========  =====  ========  =====  ==========
 
 A dot marks a figure that the stage does not give. Run place1 was
@@ -64,6 +69,17 @@ too. Ci13, on commit acaf014, passed in 36 min 48 s beside
 the release sign-off of run pass12, and ci14, on commit cbfc317, in
 31 min 4 s with nothing else running on the machine.
 
+Run area1 counted cells, area and flip-flops by unit and register at three
+lanes against the four-lane RTL before the area recovery. Runs integ3, hc3
+and integ4 placed the integrated RTL of the recovery (commit ef3948c with
+the synthesis script of its working tree): integ3 with ABC's sizing
+without buffers, hc3 the same with Han-Carlson adders, and integ4 with
+ABC's buffers removed after mapping, which is the script that was kept.
+Integ4's worst paths led to two changes being taken back (Run area1,
+section 3). Run pass13, the release run of release 1.1, is one ``make
+signoff`` from a clean checkout of commit c7c6750 with an empty build
+folder at 12 threads; its placement row is the check before the later
+stages, which it passed at -41.4 ps against about -51.
 Run pass9e (commit 7281a5e) continued pass9 with a second ECO and threshold
 swaps; its LVS failed and the stages were removed (Run pass9, section 4).
 Run syn-lanes sized the lane-general RTL at three, four and five lanes and
