@@ -67,7 +67,14 @@ commit d462393 widened to 53.5% for changes after the freeze. Ci11 passed in
 release sign-off. Runs ci13 and ci14 are CI on clean clones with an empty HOME
 too. Ci13, on commit acaf014, passed in 36 min 48 s beside
 the release sign-off of run pass12, and ci14, on commit cbfc317, in
-31 min 4 s with nothing else running on the machine.
+31 min 4 s with nothing else running on the machine. Run ci15, on commit
+1ba1896, passed in 11 min 3 s beside the global and detailed route of run
+pass13, after CI was changed to place without the timing-driven mode and
+the floorplan rule script to look each net's driver up once. Its steps took
+2 s (vectors), 60 s (lock, design, bench and coverage, with 29.2 s of
+simulation in the bench), 304 s (mutants) and 151 s (lanes) ahead of and
+beside the flow, whose 600 s were 194 s of synthesis, 124 s of power grid,
+104 s of global placement and 165 s of checks.
 
 Run area1 counted cells, area and flip-flops by unit and register at three
 lanes against the four-lane RTL before the area recovery. Runs integ3, hc3
