@@ -305,8 +305,8 @@ takes 25 to 31 s of wall time (Verilator 6 to 7 s and the C++ compile 19 to
 24 s), and the ten runs take 9 to 11 s.
 
 On the RTL of release 1.1 the ten runs took 18.2 s of processor time in a
-check beside two placements (commit ef3948c, same RTL of the lanes and the
-bench), and 29.2 s in CI run ci15 beside run pass13's routing, whose bench
+check beside two placements (commit ef3948c, before two changes of the
+pursuit and the combiner were taken back), and 29.2 s in CI run ci15 beside run pass13's routing, whose bench
 check took 42.5 s of wall time with its build. Both are under the 40 s that
 the sign-off allows. The aim of about 30 s of processor time under load is
 met in these two checks, with no margin in the second.
