@@ -89,9 +89,10 @@ The port budgets of the interface (Catboat-PMI Interface, section 1) count
 from the mean arrival of ``clk`` at the block's registers. The modem's tree
 must therefore deliver ``clk`` to the block's pin earlier than to the
 neighbouring registers by the mean insertion of ``clk`` in the table above,
-at each corner. In run pass12 (commit acaf014), the release run, that
-latency is 279.1 ps at SS, 216.8 ps at TT and 183.6 ps at FF, with a skew
-of 45.2, 37.1 and 33.0 ps over the register and SRAM clock pins. The timing models carry a span of insertion of their own
+at each corner. In run pass13 (commit c7c6750), the release run of release
+1.1, that latency is 274.8 ps at SS, 213.1 ps at TT and 180.2 ps at FF, with
+a skew of 46.1, 37.3 and 33.5 ps over the register and SRAM clock pins. The
+timing models carry a span of insertion of their own
 (section 5), which the port table uses.
 
 Hold was repaired inside the block at every corner with the buffers given
@@ -171,7 +172,10 @@ sections 4.3 and 4.4.
 The block has 16 scan chains between ``scan_in[15:0]`` and
 ``scan_out[15:0]``. The flip-flops are ``SDFHx1``, whose only output is QN,
 so each chain inverts at every stage. No chain mixes the two clocks, so one
-chain holds the ``rpt_clk`` flip-flops alone and is the shortest. The chains
+chain holds the ``rpt_clk`` flip-flops alone and is the shortest. The scan
+ports stand over their chains, so their places follow the chains: in
+release 1.1 all 32 scan ports moved along the north edge against release
+1.0, and every other pin of the abstract stayed where it was. The chains
 are given in the following table.
 
 .. include:: generated/scan.rst
