@@ -31,7 +31,7 @@ area1      b49df40   synthesis   .          .           .      .         .      
 integ3     ef3948c+  placement   -251.2     -43,864     .      .         .      70,073 cells, 10,460
 hc3        ef3948c+  placement   -196.8     -31,454     .      .         .      69,576 cells, 10,431
 integ4     ef3948c+  placement   -150.4     -12,959     .      .         .      70,073 cells, 10,459
-pass13     c7c6750   placement   -41.4      -270        .      .         .      70,553 cells, 10,506
+pass13     c7c6750   sign-off    6.2        0           0.8    0         0      70,553 cells, 10,506
 =========  ========  ==========  =========  ==========  =====  ========  =====  ==========
 
 A dot marks a figure that the stage does not give. Run place1 was
@@ -85,8 +85,9 @@ ABC's buffers removed after mapping, which is the script that was kept.
 Integ4's worst paths led to two changes being taken back (Run area1,
 section 3). Run pass13, the release run of release 1.1, is one ``make
 signoff`` from a clean checkout of commit c7c6750 with an empty build
-folder at 12 threads; its placement row is the check before the later
-stages, which it passed at -41.4 ps against about -51.
+folder at 12 threads. Its placement was the check before the later
+stages, which it passed at -41.4 ps (TNS -270 ps) against about -51, and
+its recorded sign-off is SIGNOFF OPEN, with the two area goals open.
 Run pass9e (commit 7281a5e) continued pass9 with a second ECO and threshold
 swaps; its LVS failed and the stages were removed (Run pass9, section 4).
 Run syn-lanes sized the lane-general RTL at three, four and five lanes and

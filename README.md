@@ -6,13 +6,14 @@ ports in two polarizations, 16 subbands and four receive antennas, picks each
 point's beams and the common frequency-domain bases by greedy
 residual-energy pursuit, quantizes the coefficients and sends the report to
 the UCI encoder. It is one flat ASAP7 block at 983.04 MHz with 18 SRAM macros
-and 83,427 standard cells at synthesis, at three MAC lanes.
+and 70,553 standard cells at synthesis, at three MAC lanes.
 
-![Final layout of run pass12, flip-flops coloured by unit](runs/pass12/layout.png)
+![Final layout of run pass13, flip-flops coloured by unit](runs/pass13/layout.png)
 
-The picture shows the final layout of run pass12, the release run, with the
-flip-flops of each unit in its colour, the rest of the logic in light grey
-and the SRAMs in dark grey (`runs/pass12/layout_legend.txt`).
+The picture shows the final layout of run pass13, the release run of
+release 1.1, with the flip-flops of each unit in its colour, the rest of
+the logic in light grey and the SRAMs in dark grey
+(`runs/pass13/layout_legend.txt`).
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -25,72 +26,84 @@ and the SRAMs in dark grey (`runs/pass12/layout_legend.txt`).
 | `#b6992d` | `reset_pipe` | `#499894` | `rotation_search` |
 | `#1f3a93` | `sequencer` |  | |
 
-**Release 1.0 is run pass12, signed off.** Run pass12 is one clean `make
-signoff THREADS=12 BACKEND_THREADS=12` of commit acaf014 with an empty
-build folder. Its recorded sign-off gives **SIGNOFF PASS** (28 checks pass
-in both modes at every corner), and its sign-off with the release bars
-(`--release`) gives **SIGNOFF PASS** (30 checks pass, the lock and the
-record of figures among them). Every one of the project's
-own scripts passes, and nothing stands in a pending list. The figures below
-come from run pass12 at commit acaf014 unless a row names another run.
+**Release 1.1 is run pass13, not signed off in full.** Run pass13 is one
+clean `make signoff RUN=pass13 THREADS=12 BACKEND_THREADS=12` of commit
+c7c6750 with an empty build folder. Its recorded sign-off gives **SIGNOFF
+OPEN**: 28 checks pass, and the two new goals of the area recovery, on
+synthesized cells and on final cell area, are missed and stand on the
+pending list (`tb/pending`) with their figures. RELEASE_VERDICT Every one
+of the project's own scripts passes. The figures below come from run
+pass13 at commit c7c6750 unless a row names another run. Release 1.0 (run
+pass12, commit acaf014) was signed off with SIGNOFF PASS and stays as it
+was (section Release 1.0).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Report interval at 3 lanes | at most 50,666 cycles | 44,315 cycles (31,067 at 4 lanes, 30,063 at 5) | pass12 bench `test=workload`; `make bench-lanes` in CI (run ci13, commit acaf014) |
-| Bench against the model | every beat | 10 of 10 runs pass on RTL and both netlists | pass12 bench and gatesim |
-| Coverage | 90% lines and branches | 99.5% of lines, 99.2% of branches | pass12 |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 85%; 4 survivors, each proved equivalent (`make proofs`) | pass12 |
-| Equivalence to synthesis and to RTL | proved | synthesis proved; RTL proved but 2 of 55,370 points, on random cycles (`u_quantizer.x_square[62]`, `y_square[62]`) | pass12 |
-| Setup, every mode and corner | WNS >= 0 | +5.9 ps (func at SS); shift +5.4 ns | pass12 |
-| Hold, every mode and corner | >= 0 | +2.5 ps (FF) | pass12 |
-| Slew, capacitance, fanout | within Liberty | no pin over, at SS, TT and FF | pass12 |
-| Skew per domain, SRAM pins in, every corner | at most 80 ps | `clk` 45.2 ps, `rpt_clk` 18.7 ps (SS) | pass12, `scripts/clock_report.py` |
-| Insertion `clk` / `rpt_clk`, every corner | 350 / 420 ps | 295.8 / 269.9 ps (SS) | pass12, `scripts/clock_report.py` |
-| SLVT share | at most 25% of cells | 1.69% of 90,141 cells | pass12 |
-| Hold buffers | under 10% of cell area | 2.30% (3,253 buffers, 332.0 um2) | pass12 |
-| Static IR drop per rail | at most 3% | VDD 2.07%, VSS 1.89% (estimate) | pass12 |
-| DRC, LVS, routing | clean | no judged DRC marker on 96 of 480 windows; LVS and routing clean | pass12 |
-| Scan shift through 16 chains | every bit | every bit of 16 chains of the final netlist | pass12 |
-| Four-state reset simulation | no unknown output | passed | pass12 |
-| Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass12, `scripts/port_table.py` |
-| Outline | 52 to 53.5% with macros, 5:1, at most 46,395 um2 | 477.31 x 97.20 um, 46,394 um2, 53.1% | pass12 |
-| Cell count | about 50,000 planned | 83,427 at synthesis, 90,141 final | pass12 |
-| Power at TT, workload | none set | 122.7 mW (estimate) | pass12 |
+| Report interval at 3 lanes | at most 50,666 cycles | 44,315 cycles (31,067 at 4 lanes, 30,063 at 5) | pass13 bench `test=workload`; `make bench-lanes` (run ci15, commit 1ba1896) |
+| Bench against the model | every beat | 10 of 10 runs pass on RTL and both netlists | pass13 bench and gatesim |
+| Coverage | 90% lines and branches | 99.5% of lines, 99.2% of branches | pass13 |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 80%; 5 survivors, 4 proved equivalent (`make proofs`) and 1 listed | pass13 |
+| Equivalence to synthesis and to RTL | proved | synthesis proved; RTL proved but 2 of 49,698 points, on random cycles (`u_quantizer.x_square[62]`, `y_square[62]`) | pass13 |
+| Setup, every mode and corner | WNS >= 0 | +6.2 ps (func at SS); shift +5.46 ns | pass13 |
+| Hold, every mode and corner | >= 0 | +0.8 ps (FF) | pass13 |
+| Slew, capacitance, fanout | within Liberty | no pin over, at SS, TT and FF | pass13 |
+| Skew per domain, SRAM pins in, every corner | at most 80 ps | `clk` 46.1 ps, `rpt_clk` 9.3 ps (SS) | pass13, `scripts/clock_report.py` |
+| Insertion `clk` / `rpt_clk`, every corner | 350 / 420 ps | 292.7 / 267.6 ps (SS) | pass13, `scripts/clock_report.py` |
+| SLVT share | at most 25% of cells | 1.59% of 81,557 cells | pass13 |
+| Hold buffers | under 10% of cell area | 2.35% (3,001 buffers, 306.3 um2) | pass13 |
+| Static IR drop per rail | at most 3% | VDD 2.04%, VSS 1.72% (estimate) | pass13 |
+| DRC, LVS, routing | clean | no judged DRC marker on the windows run (DRC_WINDOWS); LVS and routing clean | pass13 |
+| Scan shift through 16 chains | every bit | every bit of 16 chains of the final netlist | pass13 |
+| Four-state reset simulation | no unknown output | passed | pass13 |
+| Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass13, `scripts/port_table.py` |
+| Outline | frozen, at most 53.5% with macros, 5:1, at most 46,395 um2 | 477.31 x 97.20 um, 46,394 um2, 49.7% | pass13 |
+| Cells at synthesis | at most 70,000 | **70,553, missed** (75,697 with ABC's buffers kept) | pass13, pending |
+| Cell area, final | at most 12,500 um2 | **13,025 um2, missed** | pass13, pending |
+| Power at TT, workload | none set | 118.4 mW (estimate) | pass13 |
+| CI | about 20 min | 11 min 3 s beside run pass13's routing | ci15, commit 1ba1896 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of run pass12, at commit acaf014. One `make
-signoff THREADS=12 BACKEND_THREADS=12` from a clean clone with an empty
-build folder built every stage in 2 h 17 min to the final database and the
-views, ran the project's checks and the sign-off with `--record` into
-`runs/signoff.csv`, and wrote the integration tables, in 2 h 59 min in
-all. Its sign-off gives **SIGNOFF PASS**. The release bars (`--release`)
-were then run on the same build, since the command takes the record and the
-release in runs of their own. The release run gives **SIGNOFF PASS**: 30
-checks pass, the locked limits and the record of figures (17 of 17)
-among them, and frozen, antenna, levels and faults have nothing to judge.
-It took 33 min. The recorded run's clone stood where the locked limits
-are not found, so it compared no lock; the release run compared them
-(Run pass12, section 2). Function, coverage, mutants,
-equivalence, setup and hold in both modes at SS, TT and FF, slew and
-capacitance, the clock tree, DRC, LVS, routing, drop, power, the
-constraints and the project's own checks are signed off (Run pass12).
+Release 1.1 is the layout of run pass13, at commit c7c6750. It recovers
+area at three lanes without changing the function, the report interval or
+the outline: the registers that the lane-general schedule had added are
+narrower, shared or gone (run area1), and ABC's fanout buffers, which
+placement removed anyway, are no longer in the netlist. One `make signoff
+RUN=pass13 THREADS=12 BACKEND_THREADS=12` from a clean clone with an empty
+build folder built every stage in 1 h 53 min to the final database and
+1 h 58 min to the views, ran the project's checks and the sign-off with
+`--record` into `runs/signoff.csv`, and wrote the integration tables, in
+2 h 27 min in all. The placement was judged before the later stages: -41.4
+ps at an ideal clock at SS, and release 1.0's worst path, from the
+pursuit's group history to its running maximum, is gone at its cause
+(Run pass13, section 1).
 
-The slew misses took four recorded attempts: run pass9 (28 to 32 pins,
-617 ps), run pass10 (17 pins, 348 ps), run pass11 (2 pins, 370 ps) and run
-pass12 (none), whose ECO rounds buffer each net over the limit in their
-extraction before `repair_design` runs (Run pass12, section 1). The
-earlier four-lane run pass8 (commit 96b2ae0) was signed off and is history
-only, since its RTL no longer builds.
+The recorded sign-off gives **SIGNOFF OPEN**. Function, coverage,
+mutants, equivalence, setup and hold in both modes at SS, TT and FF, slew
+and capacitance, the clock tree, DRC on the windows run, LVS, routing,
+drop, power, the constraints and the project's own checks pass. The two
+area goals are missed after three attempts each, and the release goes on
+with them on the pending list:
 
-What rests on estimates: the SRAMs have typical-only timing views, derated
-at SS and FF, and the static drop and the power use the specification's
-macro power figures.
+- Cells at synthesis: 70,553 against 70,000. The register changes took
+  83,427 to 75,697, synthesis without ABC's buffers to 70,553, and
+  Han-Carlson adders gave 70,070 but a longer path in ABC's own timing and
+  so slower logic everywhere. What is left is mostly the pursuit's energy
+  table and selected residual, the lanes' operand and read selects and the
+  MAC lanes, which the general schedule did not change (Run area1,
+  section 3).
+- Cell area: 13,025 um2 against 12,500. Synthesis gives 10,506 um2, and
+  scan flip-flops, repair, the tree and hold buffers add 2,519 um2, of which
+  scan is 1,166 (Run pass13, section 4).
 
-The views are built from run pass12 by the make targets of the following
-table, and their committed copies are those of pass12.
+RELEASE_PARAGRAPH
+
+The views are built from run pass13 by the make targets of the following
+table, and their committed copies are those of pass13. Against release 1.0
+the abstract differs only in the places of the 32 scan ports, which stand
+over their chains.
 
 | View | File in `BUILD_DIR/views` | Make target | Committed |
 |---|---|---|---|
@@ -100,51 +113,62 @@ table, and their committed copies are those of pass12.
 | Netlist and its scan chains | `catboat_pmi.v`, `catboat_pmi_scan_chains.txt` | `make views` | no |
 | SPEF at SS, TT, FF | `catboat_pmi_SS.spef` and the others | `make views` | no |
 | SDC of each mode | `catboat_pmi_func.sdc`, `catboat_pmi_shift.sdc` | `make views` | no |
-| Port and integration tables | `doc/generated/*.rst` | `make port-table handoff-tables` | yes |
+| Port and integration tables | `doc/generated/*.rst` | `make port-table handoff-tables RUN=NAME` | yes |
 
 The sign-off compares the committed abstract and timing models with the
-views in the build folder (`[[rebuilt]]`), which passed on run pass12. The
+views in the build folder (`[[rebuilt]]`), which passed on run pass13. The
 integration notes (`doc/integration.rst`) give the clock insertion that the
 modem top's tree must balance against, per corner, from the same run.
 
+What rests on estimates: the SRAMs have typical-only timing views, derated
+at SS and FF, and the static drop and the power use the specification's
+macro power figures.
+
+## Release 1.0
+
+Release 1.0 is the layout of run pass12, at commit acaf014, with 83,427
+cells at synthesis. One `make signoff THREADS=12 BACKEND_THREADS=12` from a
+clean clone of that commit with an empty build folder rebuilds it (the run
+name was not yet a setting there). Its recorded sign-off and its sign-off
+with the release bars gave **SIGNOFF PASS** (28 and 30 checks pass), with
+setup +5.9 ps and FF hold +2.5 ps (Run pass12). Its views and tables are in
+the history of commit cbfc317.
+
 ## What is closed and what is open
 
-Closed: the specification with its lane schedule and its review, the
-interface, the reference model and its vectors, the RTL at three, four and
-five lanes with the bench passing at each, coverage and mutants in CI,
-equivalence proofs for the four mutant survivors (`make proofs`),
-synthesis, floorplan, pins, power grid, scan, placement, the clock tree
-with its trunk on M5 to M7, routing, two ECO rounds that keep the routes of
-the nets they do not change, fill, GDS, setup and hold at every corner, the
-clock tree's insertion and skew, the port budgets, the hand-off views and
-their committed copies, the integration notes, and make stages that rebuild
-by the content of their inputs.
+Closed: the specification with its lane schedule, its review and the
+review of the area recovery, the interface, the reference model and its
+vectors, the RTL at three, four and five lanes with the bench passing at
+each, coverage and mutants in CI, equivalence proofs for the four mutant
+survivors of the default draw (`make proofs`), synthesis, floorplan, pins,
+power grid, scan, placement, the clock tree with its trunk on M5 to M7,
+routing, two ECO rounds that keep the routes of the nets they do not
+change, fill, GDS, setup and hold at every corner, the clock tree's
+insertion and skew, the port budgets, the hand-off views and their
+committed copies, the integration notes, make stages that rebuild by the
+content of their inputs, the pursuit's history path, defined reads of the
+combiner's six-entry arrays, and CI within its aim.
 
 Open:
 
-- The first ECO round's routed setup is 20.3 ps below its own figure
-  (-15.0 against +5.3 ps), from new nets that it times without wire; the
-  second round takes it back to +5.9 ps (Run pass12, section 1).
-- Placement leaves the pursuit's history registers 150 to 300 um from its
-  gain queue (-217.8 ps at placement in run pass10), which repair after the
-  tree takes to -36.5 ps (Run pass10, section 6).
-- The lane-general RTL is 22,500 cells larger at four lanes than the
-  four-lane design it replaced, mostly registers of the new schedule, so
-  three lanes give 83,427 cells against the planned 50,000.
-- The ten bench runs take 17 to 21 s of processor time unloaded, and 37 to
-  46 s of wall time in CI; the aim of about 30 s under load is not met
-  (Catboat-PMI Verification, section 5.2).
-- CI takes 31 min 4 s on an otherwise idle machine (run ci14, commit
-  cbfc317, clean clone with an empty HOME), against an aim of 20; the flow
-  through global placement, with the mutant check and the lane benches
-  beside it, is 29.6 min of it. Beside the release sign-off
-  it took 36 min 48 s (run ci13, commit acaf014).
-- The draws `--seed 2` and `--seed 3` of the mutant check leave survivors
-  that were not analysed (Catboat-PMI Verification, section 6).
-- The sign-off's DRC deck ran on 96 of the die's 480 windows, with no
-  judged marker. Three more draws of 96 (seeds 2, 3 and 4) passed on
-  pass12's build too, but they may overlap, so how many windows have been
-  run is not known (Run pass12, section 3).
+- The goals on synthesized cells (70,553 against 70,000) and on final cell
+  area (13,025 against 12,500 um2) are missed and stand in `tb/pending`.
+- The first ECO round's routed setup is 54.3 ps below its own figure
+  (-48.6 against +5.7 ps), from the wires of its new buffers on the
+  quantizer's path across the strip; the second round takes it to +6.2 ps
+  (Run pass13, section 2).
+- Hold at FF is +0.8 ps, 1.7 ps thinner than in release 1.0.
+- The combiner's item stream reset survives the default mutant draw and is
+  not answered, since no bench run resets the core while the combined
+  coefficients are issued and the bench was locked for this release. Of the
+  new survivors of seeds 2 and 3, the `pursuit` `update_busy` mutant shows
+  that the bench does not see an update pass that ends early, and two were
+  not analysed (Catboat-PMI Verification, section 6).
+- DRC_OPEN
+- The RTL's assertions are guarded by the core reset alone, so with random
+  power-up values (Verilator's `+verilator+rand+reset+2`) some fire before
+  the reset pipe has acted; the bench itself stops at cycle 0 with such
+  values on its own case sizes.
 - Two points of the RTL comparison (`u_quantizer.x_square[62]`,
   `y_square[62]`) rest on random cycles.
 - The `rpt_clk` domain has its own scan chain of 71 flip-flops.
@@ -161,10 +185,10 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | `make synth`, `make floorplan`, `make place` | the stages through detailed placement |
 | `make cts`, `make groute`, `make route`, `make eco`, `make eco2`, `make finish` | tree, routing, the two ECO rounds, fill and GDS |
 | `make views` | GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, netlist with its scan chains, SDC of each mode |
-| `make port-table handoff-tables` | the integration tables in `doc/generated` |
-| `make signoff` | every stage from a clean checkout, the project's own checks and the whole sign-off run |
+| `make port-table handoff-tables RUN=NAME` | the integration tables in `doc/generated` |
+| `make signoff RUN=NAME` | every stage from a clean checkout, the project's own checks and the whole sign-off run, with the tables labelled by the run's name |
 | `make bench-lanes` | the bench at four and five lanes |
-| `make proofs` | the equivalence proofs of the four mutant survivors |
+| `make proofs` | the equivalence proofs of four mutant survivors |
 | `make synth SYNTH_LANES=N SYNTH_UNITS=1` | a sizing synthesis at N lanes with the units kept apart |
 | `python3 tests/gen_cases.py` | the bench vectors, from the model |
 
@@ -175,7 +199,11 @@ vectors match the model, runs `signoff run signoff/catboat_pmi.toml --only
 lock,design,bench,coverage` on an unloaded machine, and then runs the
 mutant check (`--only mutants`) and the bench at four and five lanes beside
 the flow through global placement with its checks, the early sign-off run
-and the floorplan rule script. `make signoff THREADS=12 BACKEND_THREADS=12` rebuilds run pass12. `build/` may be a link to a scratch folder.
+and the floorplan rule script. CI places without the timing-driven mode,
+which none of its checks needs. `make signoff RUN=pass13 THREADS=12
+BACKEND_THREADS=12` rebuilds run pass13, and `make signoff` stops before it
+builds anything when `RUN` is not given. `build/` may be a link to a
+scratch folder.
 
 ## Documents
 
