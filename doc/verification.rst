@@ -659,18 +659,21 @@ over 60 ps of clock pin slew at TT. It failed on the routed database of run
 route5 (404.1 ps of insertion and 80.7 ps of skew on ``clk`` at SS). On run
 pass8 every script of this section passes (Run pass8, section 5). On run
 pass9 ``clock_report.py`` fails (370.1 ps of insertion on ``clk`` at SS) and
-the others pass (Run pass9, section 3). On runs pass10, pass11 and pass12 every
-script of this section passes (Run pass10, section 1, Run pass11,
-section 2, and Run pass12, section 2).
+the others pass (Run pass9, section 3). On runs pass10, pass11, pass12 and
+pass13 every script of this section passes (Run pass10, section 1, Run
+pass11, section 2, Run pass12, section 2, and Run pass13, section 3).
 
-The floorplan rule script holds the outline to its derivation: the
-synthesized cells and the macros must fill 52 to 53.5% of the core (53% at
-the freeze, and up to 2% more cell area after it), the core must be 5:1
-within 2%, and the die must lie within the outline goal. On the
-global-placement database of run pass8, whose outline was derived for four
-lanes with scan and repair counted, it fails (49.4%, exit 1). With the bound
-at 53% it failed in CI on the combiner's change (53.1%, run ci10), and with
-53.5% it passes (run ci11).
+The floorplan rule script holds the outline to its derivation. The die and
+the core must be the frozen ones, the synthesized cells and the macros may
+fill at most 53.5% of the core (53% at the freeze, and up to 2% more cell
+area after it), the core must be 5:1 within 2%, and the die must lie within
+the outline goal. The utilization is reported and has no lower bound since
+the area recovery, which keeps the outline at 49.7%. The outline rule fails
+on a copy of run pass12's placement with the die widened by 4 um (exit 1).
+Before the recovery the bound was 52 to 53.5%: on the global-placement
+database of run pass8, whose outline was derived for four lanes with scan
+and repair counted, the script failed (49.4%, exit 1), and with the upper
+bound at 53% it failed in CI on the combiner's change (53.1%, run ci10).
 
 8. Limits
 =========
