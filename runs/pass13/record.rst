@@ -163,3 +163,24 @@ Time in all                            2 h 59 min       2 h 27 min
 =====================================  ===============  ===============
 
 Hold at FF is 1.7 ps thinner than in release 1.0 and positive.
+
+5. DRC Windows
+==============
+
+The sign-off's DRC deck runs on a draw of 96 of the die's 480 windows. The
+recorded sign-off's draw and four more (``--seed 2`` to ``5``, each a
+``--only drc`` run on this build) passed with no judged marker. The windows
+of each draw, read from its clips by ``scripts/drc_windows.py``, are in
+``drc_windows.txt``. The five draws covered 279 windows, and the 201 windows
+not run are listed there. The release bars' run drew the same windows as
+the recorded one.
+
+6. What Failed or Went Unchecked
+================================
+
+The two area goals fail (section 3) and stand on the pending list. The
+release bars take no pending row, so that run gives SIGNOFF FAIL on them,
+with 29 checks passing, the lock and the record of figures (17 of 17)
+among them, in 36 min. DRC has not run on 201 windows (section 5). Two
+points of the RTL comparison rest on 20,000 random cycles
+(``u_quantizer.x_square[62]`` and ``y_square[62]``), as in release 1.0.

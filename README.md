@@ -31,7 +31,10 @@ clean `make signoff RUN=pass13 THREADS=12 BACKEND_THREADS=12` of commit
 c7c6750 with an empty build folder. Its recorded sign-off gives **SIGNOFF
 OPEN**: 28 checks pass, and the two new goals of the area recovery, on
 synthesized cells and on final cell area, are missed and stand on the
-pending list (`tb/pending`) with their figures. RELEASE_VERDICT Every one
+pending list (`tb/pending`) with their figures. Its sign-off with the
+release bars (`--release`) gives **SIGNOFF FAIL** on those two goals alone,
+since the release bars take no pending row: 29 checks pass there, the
+locked limits and the record of figures (17 of 17) among them. Every one
 of the project's own scripts passes. The figures below come from run
 pass13 at commit c7c6750 unless a row names another run. Release 1.0 (run
 pass12, commit acaf014) was signed off with SIGNOFF PASS and stays as it
@@ -54,7 +57,7 @@ was (section Release 1.0).
 | SLVT share | at most 25% of cells | 1.59% of 81,557 cells | pass13 |
 | Hold buffers | under 10% of cell area | 2.35% (3,001 buffers, 306.3 um2) | pass13 |
 | Static IR drop per rail | at most 3% | VDD 2.04%, VSS 1.72% (estimate) | pass13 |
-| DRC, LVS, routing | clean | no judged DRC marker on the windows run (DRC_WINDOWS); LVS and routing clean | pass13 |
+| DRC, LVS, routing | clean | no judged DRC marker in five draws that covered 279 of 480 windows; LVS and routing clean | pass13 |
 | Scan shift through 16 chains | every bit | every bit of 16 chains of the final netlist | pass13 |
 | Four-state reset simulation | no unknown output | passed | pass13 |
 | Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass13, `scripts/port_table.py` |
@@ -98,7 +101,12 @@ with them on the pending list:
   scan flip-flops, repair, the tree and hold buffers add 2,519 um2, of which
   scan is 1,166 (Run pass13, section 4).
 
-RELEASE_PARAGRAPH
+The release bars (`--release`) were run by hand on the same build folder and
+clone, since the command takes the record and the release in runs of their
+own. They give **SIGNOFF FAIL** on the two goals and nothing else: 29
+checks pass, the lock and the record of figures (17 of 17) among them,
+and frozen, antenna, levels and faults have nothing to judge. That run
+took 36 min.
 
 The views are built from run pass13 by the make targets of the following
 table, and their committed copies are those of pass13. Against release 1.0
@@ -164,7 +172,10 @@ Open:
   new survivors of seeds 2 and 3, the `pursuit` `update_busy` mutant shows
   that the bench does not see an update pass that ends early, and two were
   not analysed (Catboat-PMI Verification, section 6).
-- DRC_OPEN
+- The DRC deck has run on 279 of the die's 480 windows of run pass13, in
+  the sign-off's draw and four more (seeds 2 to 5), all without a judged
+  marker; the 201 windows not run are listed in
+  `runs/pass13/drc_windows.txt` (Run pass13, section 5).
 - The RTL's assertions are guarded by the core reset alone, so with random
   power-up values (Verilator's `+verilator+rand+reset+2`) some fire before
   the reset pipe has acted; the bench itself stops at cycle 0 with such
