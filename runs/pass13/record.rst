@@ -178,8 +178,8 @@ the recorded one.
 6. What Failed or Went Unchecked
 ================================
 
-The two area goals fail (section 3) and stand on the pending list. The
-release bars take no pending row, so that run gives SIGNOFF FAIL on them,
+The two area goals fail (section 3) and stand on the pending list. Nothing
+may be open under the release bars, so that run gives SIGNOFF FAIL on them,
 with 29 checks passing, the lock and the record of figures (17 of 17)
 among them, in 36 min. DRC has not run on 201 windows (section 5). Two
 points of the RTL comparison rest on 20,000 random cycles

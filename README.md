@@ -33,7 +33,7 @@ OPEN**: 28 checks pass, and the two new goals of the area recovery, on
 synthesized cells and on final cell area, are missed and stand on the
 pending list (`tb/pending`) with their figures. Its sign-off with the
 release bars (`--release`) gives **SIGNOFF FAIL** on those two goals alone,
-since the release bars take no pending row: 29 checks pass there, the
+since nothing may be open under the release bars: 29 checks pass there, the
 locked limits and the record of figures (17 of 17) among them. Every one
 of the project's own scripts passes. The figures below come from run
 pass13 at commit c7c6750 unless a row names another run. Release 1.0 (run
