@@ -21,8 +21,8 @@ export CLOCK_PERIOD_PS  = 1017.25
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-export CORE_WIDTH        = 475.16
-export CORE_HEIGHT       = 95.04
+export CORE_WIDTH        = 460.19
+export CORE_HEIGHT       = 92.08
 export CORE_MARGIN       = 1.08
 export CHANNEL_WIDTH     = 14.0
 export CHANNEL_MIN_WIDTH = 12.0

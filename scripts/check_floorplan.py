@@ -16,9 +16,10 @@ FUNC_SDC = "constraints/func.sdc"
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
+UTILIZATION_MIN = 52.5
 UTILIZATION_MAX = 53.5
-FROZEN_DIE = (0.0, 0.0, 477.306, 97.2)
-FROZEN_CORE = (1.08, 1.08, 476.226, 96.12)
+FROZEN_DIE = (0.0, 0.0, 462.348, 94.23)
+FROZEN_CORE = (1.08, 1.08, 461.268, 93.15)
 CHAINS = 16
 CHAIN_SLACK = 1.10
 PAIRS = [("EB0", "EB1"), ("EB2", "EB3"), ("EB4", "EB5"), ("EB6", "EB7"),
@@ -91,9 +92,10 @@ cell_area = sum(area(inst) for inst in cells)
 macro_area = sum(area(inst) for inst in macros)
 
 # The outline was derived from the synthesized standard cells and the macros
-# at 53% at the RTL freeze and is frozen. A later change of up to 2% of the
-# cell area keeps it and takes it to 53.5%, the upper bound. A smaller design
-# keeps the outline too, so its utilization is reported and not bounded below.
+# at 53% at the RTL freeze (52.97% once snapped to rows and sites) and is
+# frozen. A later change of up to 2% of the cell area, either way, moves the
+# utilization by 0.5 points and keeps the outline: 52.5% to 53.5%. A larger
+# change derives the outline again (Catboat-PMI Specification, section 8.2).
 synth_area = 0.0
 stat_path = os.path.join(setting("REPORT_DIR"), "synth_stat.txt")
 with open(stat_path) as handle:
@@ -104,9 +106,9 @@ with open(stat_path) as handle:
 if synth_area == 0.0:
     sys.exit(f"check_floorplan: no standard cell area in {stat_path}")
 utilization = 100.0 * (synth_area + macro_area) / core_area
-record("utilization", utilization <= UTILIZATION_MAX,
+record("utilization", UTILIZATION_MIN <= utilization <= UTILIZATION_MAX,
        f"{utilization:.1f}% of {core_area:.0f} um2 (synthesized cells {synth_area:.0f}, macros {macro_area:.0f}),"
-       f" at most {UTILIZATION_MAX:.1f}%; placed cells now {cell_area:.0f}")
+       f" from {UTILIZATION_MIN:.1f} to {UTILIZATION_MAX:.1f}%; placed cells now {cell_area:.0f}")
 
 
 def box(rect):
