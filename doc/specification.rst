@@ -436,52 +436,118 @@ Sum                   75,489      10,811      16,018
 
 The block is a 5:1 strip between the demodulator (north) and the LDPC
 decoder (south). The core is sized at RTL freeze for 53% utilization
-counting the macros, as derived in the following table.
+counting the macros. The RTL was frozen again with the area recovery of run
+area1 (release 1.1), and the outline is derived again from that synthesis
+(run pass13), as given in the following table.
 
 =========================================  ===========
 Item                                       um2
 =========================================  ===========
-Standard cells at synthesis, three lanes   11,995
+Standard cells at synthesis, three lanes   10,506
 Macros (LEF outlines)                      11,938
-Sum                                        23,933
-Core at 53% (475.2 x 95.0 um at 5:1)       45,156
+Sum                                        22,444
+Core at 53% (460.2 x 92.0 um at 5:1)       42,348
 =========================================  ===========
 
-The first outline, at four lanes, also counted scan flip-flops and 15% for
-the tree and repair before taking 53%. The same count at three lanes gives a
-core of 51,600 um2, larger than the four-lane outline, so the utilization is
-now taken as the flow takes it, from the synthesized cells and the macros.
-Scan, the tree, repair and taps add about 3,500 um2 after synthesis, which
-brings the placed core to about 61%, and about half of the core outside the
-macros and their halos.
+Snapped to rows of 0.27 um and sites of 0.054 um, the core is 460.188 x
+92.07 um (8,522 sites by 341 rows, 42,370 um2, 4.998:1) and the die, with
+margins of 1.08 um, 462.348 x 94.23 um (43,567 um2, within the die area
+limit of 43,600 um2). The synthesized cells and the macros fill 52.97% of
+this core. The outlines of the releases are given in the following table;
+utilization is that of the cells at synthesis with the macros.
 
-Snapped to rows and sites, the core is 475.15 x 95.04 um and the die
-477.31 x 97.20 um (46,394 um2). The die area limit holds this outline, and
-it is frozen. An RTL change after the freeze that moves the cell area by up
-to 2% keeps it, which allows up to 53.5%. The area recovery of run area1
-keeps it too, with the utilization below the 53% of the freeze: 10,506 um2
-of cells at synthesis and the macros fill 49.7% of the core. The floorplan
-rule therefore holds the frozen die and core and the upper bound of 53.5%,
-and reports the utilization.
+=======  ==================  ==================  ======  ============
+Release  Die um              Core um             um2     Utilization
+=======  ==================  ==================  ======  ============
+1.0      477.306 x 97.20     475.146 x 95.04     46,394  52.9%
+1.1      477.306 x 97.20     475.146 x 95.04     46,394  49.7%
+1.2      462.348 x 94.23     460.188 x 92.07     43,567  52.97%
+=======  ==================  ==================  ======  ============
 
-Global placement keeps its target density of 0.55. The movable cells,
-padded, fill 46.8% of the free core at its start (51.8% in release 1.0), and
-the target lets them gather up to the local density that routed without
-overflow in release 1.0, with the rest of the core left free. The tree keeps
-its eight taps. Each tap serves an eighth of the strip, 59 um wide, and with
-15,913 flip-flops in leaf clusters of at most 44 it drives about 45 leaf
-buffers, against 51 in release 1.0.
+The outline is frozen with the RTL. A later RTL change that moves the cell
+area at synthesis by up to 2% either way keeps it, which moves the
+utilization by 0.5 points, so the floorplan rule holds the frozen die and
+core and a utilization from 52.5% to 53.5%. A larger change derives the
+outline again. Release 1.1's outline fails the rule twice: its die and core
+are not the frozen ones, and its 49.7% is under the lower bound.
 
-The macros stand in one row against the
-south edge in nine face-to-face pairs, each pair's pins facing its shared
-channel: mirrored (MY) on the west of the channel and unmirrored (R0) on the
-east. From west to east the pairs are EB0/EB1 to EB6/EB7, CB0/CB1 to
-CB6/CB7 and ES0/ES1, with 14 um channels. The 65 um east of the macro row
-and the band above it, from y = 44.18 um, hold the logic. The estimate ports
-are on the west edge and the report ports on the east edge within the logic
-band, on M4 and M6. ``clk`` is at the middle of the north edge with the
-resets beside it, and the scan ports are on the north edge over their
-chains.
+Macro row
+~~~~~~~~~
+
+The macros stand in one row against the south edge in nine face-to-face
+pairs, each pair's pins facing its shared channel: mirrored (MY) on the west
+of the channel and unmirrored (R0) on the east. From west to east the pairs
+are EB0/EB1 to EB6/EB7, CB0/CB1 to CB6/CB7 and ES0/ES1. The 16 macros of
+16.72 um and the 2 of 8.36 um take 284.24 um, and nine channels of 14 um
+take 126 um, so the row ends 410.24 um east of the core's west edge (x =
+411.32 um) and the east end is 49.95 um wide (64.9 um in release 1.1).
+
+The channels keep their 14 um. Each holds its pair's channel registers (in
+run pass13, 750 of the coefficient banks' 1,112 flip-flops and 675 of the
+estimate buffer's 737 stood in channels) and the hold buffers of the paths
+from the banks to the lanes; the floorplan script would allow up to 19.5 um
+at this width, and narrower channels would give the east end at most 5.5 um
+each while crowding the bank-to-lane hold buffers into the channels' mouths.
+
+The east end, 49.95 x 92.07 um (4,599 um2, against 6,169), holds the report
+path beside its ports: the quantizer, the packer, the report output stage
+and the report clock, 1,079 flip-flops in run pass13. In run pass13's placement it
+also held 2,454 of the pursuit's 5,941 flip-flops and 262 of the
+combiner's, with 2,315 um2 of cells filling 37.5% of it. At that fill the
+new east end takes about 1,720 um2, so about 600 um2, mostly of the
+pursuit, moves west into the band above ES0/ES1 and CB6/CB7.
+
+The band above the macros runs from y = 44.184 um (the macros' top at
+43.104 um and a halo of 1.08 um) to the core's north edge at 93.15 um: 48.97
+um tall (51.94 um in release 1.1) and 410.24 um long. It holds the ingest
+at the west end, the estimate buffer's read pipeline over the EB pairs, the
+MAC lanes over the CB pairs with the sequencer and twiddle ROM beside them,
+and the rotation search, pursuit and combiner east of the lanes. The
+regions' contents of a placed database are counted by
+``scripts/region_units.py``.
+
+Pins
+~~~~
+
+The short edges are the west and east edges, 94.23 um. The 132 estimate
+ports are on the west edge and the 69 report ports (all ``rpt_`` ports but
+``rpt_rst_n``) on the east edge, within the band's 48.97 um, on M4 and M6 at
+least 0.5 um apart: at 66 pins a layer the estimate ports take about 33 um.
+The long edges carry only clock, reset and scan pins, all on the north edge:
+``clk`` at its middle (x = 231.174 um) on M7, ``rst_n``, ``rpt_rst_n`` and
+``scan_en`` on M5 within 4 um of it, and each ``scan_in`` and ``scan_out``
+port on M5 above the first or last flip-flop of its chain, which is stitched
+by location after global
+placement. The south edge has no pin. Signals route on M1 to M7, and power
+on M8 and M9.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+Global placement keeps its target density of 0.55. Release 1.0 placed from
+a padded fill of 51.8% of the free core with this target, its minimum
+feasible density after the timing-driven repair was 0.52, and its final
+cells with the macros filled 58.4% of the core, which routed without
+overflow. In the new core the same cells as in release 1.1 (13,025 um2 at
+sign-off in run pass13) with the macros fill 58.9%, and the padded fill at
+the start is about 51.3% (14,919 um2 on about 29,070 um2 free of macros,
+halos and taps), so the density's margin over the start is that of release
+1.0 and the minimum feasible density after repair, about 0.53, stays under
+the target.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps its eight taps at the middles of the eighths, 57.52 um wide
+(59.39 um in release 1.1). With 15,913 flip-flops in leaf clusters of at
+most 44 (30 behind a gate) each tap drives about 45 leaf buffers, as
+before, on 3% less width. Each half buffer reaches taps 172.6 um apart
+(178.2 um), and the band is 3 um lower, so the trunk is shorter and the
+leaf nets no longer. The insertion is expected at or a little under release
+1.1's (292.7 ps on ``clk`` and 267.6 ps on ``rpt_clk`` at SS, against 350
+and 420 ps), and the skew near its 46.1 ps at SS, against 80 ps. The SRAM
+chains from their taps down the channels keep their length, since the
+channels' height is the macros'.
 
 8.3 Power Grid
 --------------
@@ -491,9 +557,35 @@ its M4 supply pins), M7 straps and a main mesh on M8 and M9. The M9 straps
 are the supply pins. The plan left M7 to via landings, but a stack from M5
 to M8 leaves landings of the M8 strap's width on M6 and M7, which the kit's
 rules forbid (M6.W.2, V7.M7.EN.1). Every via therefore joins neighbouring
-layers, and M7 carries 0.544 um straps every 10.8 um. For static drop the block is fed at a VDD and a
-VSS site every 50 um in two rows, at a quarter and three quarters of the
-height, each site being the points where the M9 straps cross a 16 um pad.
+layers. The straps are given in the following table; their pitches do not
+depend on the outline.
+
+=====  ==========  ==========  ========================================
+Layer  Width um    Pitch um    Use
+=====  ==========  ==========  ========================================
+M1/M2  0.018       0.54        rails on every row
+M5     0.12        2.16        straps over logic and over each macro
+M6     0.288       5.4         straps
+M7     0.544       10.8        straps carrying the stack to M8
+M8     1.6         10.8        mesh
+M9     1.6         8.0         mesh and supply pins
+=====  ==========  ==========  ========================================
+
+In the outline of release 1.2 the M9 supply pins are 57 VDD straps (x =
+7.08 to 455.08 um) and 58 VSS straps (x = 3.08 to 459.08 um), every 8 um
+(59 and 60 in release 1.1). For static drop the block is fed at sites every
+25 um that alternate VDD and VSS, centred on the die, in two rows at a
+quarter and three quarters of the height (y = 23.558 and 70.673 um), each
+site being the points where the M9 straps of its net cross a 16 um pad.
+The die now holds 18 sites a row, 9 of each net, where release 1.1 had 19,
+10 of them VDD. ``scripts/feed_points.py`` derives the points from the grid
+into the sign-off configuration (36 for each net, against 40 VDD and 36 VSS).
+
+The power is about that of release 1.1 (118.4 mW at TT in run pass13, with
+the same macro power), now drawn through 10% fewer VDD sites and the same
+number of VSS sites, over a die 3% lower. The static drop is therefore
+expected at about 2.04 x 1.1 = 2.2% on VDD and near 1.7% on VSS (run
+pass13: 2.04% and 1.72%), against the limit of 3%.
 
 9. Lane Schedule
 ================
