@@ -663,17 +663,26 @@ the others pass (Run pass9, section 3). On runs pass10, pass11, pass12 and
 pass13 every script of this section passes (Run pass10, section 1, Run
 pass11, section 2, Run pass12, section 2, and Run pass13, section 3).
 
-The floorplan rule script holds the outline to its derivation. The die and
-the core must be the frozen ones, the synthesized cells and the macros may
-fill at most 53.5% of the core (53% at the freeze, and up to 2% more cell
-area after it), the core must be 5:1 within 2%, and the die must lie within
-the outline goal. The utilization is reported and has no lower bound since
-the area recovery, which keeps the outline at 49.7%. The outline rule fails
-on a copy of run pass12's placement with the die widened by 4 um (exit 1).
-Before the recovery the bound was 52 to 53.5%: on the global-placement
-database of run pass8, whose outline was derived for four lanes with scan
-and repair counted, the script failed (49.4%, exit 1), and with the upper
-bound at 53% it failed in CI on the combiner's change (53.1%, run ci10).
+The floorplan rule script holds the outline to its derivation
+(Catboat-PMI Specification, section 8.2). The die and the core must be the
+frozen ones of release 1.2, the synthesized cells and the macros must fill
+52.5% to 53.5% of the core (52.97% at the freeze, and up to 2% of cell area
+either way after it), the core must be 5:1 within 2%, and the die must lie
+within the die area limit. On run pass13's placement (release 1.1's
+outline) the script fails on the outline, the utilization (49.7%) and the
+die area (46,394 um2 against 43,600), exit 1. Release 1.1's rule held the
+old outline and only the upper bound; it failed on a copy of run pass12's
+placement with the die widened by 4 um (exit 1). Before the recovery the
+bound was 52 to 53.5%: on the global-placement database of run pass8 the
+script failed (49.4%, exit 1), and with the upper bound at 53% it failed in
+CI on the combiner's change (53.1%, run ci10).
+
+``hold_classes.py`` lists the worst hold endpoints of a sign-off run at one
+corner, over both modes, with a class each (bank, cross-rate, scan, other).
+It reports and judges nothing, and it stops with exit 1 where a timing table
+is missing, has no hold rows or holds a row that does not parse. It was seen
+to stop on a copy of run pass13's FF table cut to its first 2,000 lines (no
+hold rows) and on one with a slack that is not a number.
 
 8. Limits
 =========
