@@ -450,7 +450,22 @@ module sequencer
     group_copy <= group;
   end
 
-  assign chosen        = group_copy[op.point];
+  // The chosen group is selected by the front walker's point and carried
+  // LEAD cycles to the op that uses it. The select by the op's own point put
+  // the copy and its select beside the rotation search, 250 um from the
+  // decode, and the op walker's point crossed the strip twice in one cycle
+  // (run out1, placed slack -105.1 ps into issue_index). Each stage here
+  // has a whole cycle for the wire.
+  logic [3:0] chosen_lead [LEAD];
+
+  always_ff @(posedge clk) begin
+    chosen_lead[0] <= group_copy[front.point];
+    for (int stage = 1; stage < LEAD; stage++) begin
+      chosen_lead[stage] <= chosen_lead[stage - 1];
+    end
+  end
+
+  assign chosen        = chosen_lead[LEAD - 1];
   assign op_horizontal = op.run & (op.mode == HORIZONTAL);
   assign op_vertical   = op.run & (op.mode == VERTICAL);
   assign op_projection = op.run & (op.mode == PROJECTION_WALK);
@@ -877,6 +892,13 @@ module sequencer
     for (int lane = 0; lane < LANES; lane++) begin
       next_wdata[31:0]  = next_wdata[31:0] | (lane_low[lane] ? lane_res[lane].sum : 32'd0);
       next_wdata[63:32] = next_wdata[63:32] | (lane_high[lane] ? lane_res[lane].sum : 32'd0) | late_word[lane];
+    end
+  end
+
+  // The carried group is the op's own
+  always_ff @(posedge clk) begin
+    if (rst_core_n && op_projection) begin
+      assert (chosen == group_copy[op.point]);
     end
   end
 
