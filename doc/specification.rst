@@ -464,12 +464,13 @@ Release  Die um              Core um             um2     Utilization
 1.2      462.348 x 94.23     460.188 x 92.07     43,567  52.97%
 =======  ==================  ==================  ======  ============
 
-The outline is frozen with the RTL. A later RTL change that moves the cell
-area at synthesis by up to 2% either way keeps it, which moves the
-utilization by 0.5 points, so the floorplan rule holds the frozen die and
-core and a utilization from 52.5% to 53.5%. A larger change derives the
-outline again. Release 1.1's outline fails the rule twice: its die and core
-are not the frozen ones, and its 49.7% is under the lower bound.
+The outline is frozen with the RTL. The floorplan rule holds the frozen die
+and core and a utilization from 52.5% to 53.5%, which a later RTL change
+keeps while its cells at synthesis stay from 10,306 to 10,730 um2 (-1.9% to
++2.1%). A change outside that window derives the outline again. Release
+1.1's outline fails the rule three times: its die and core are not the
+frozen ones, its 49.7% is under the lower bound, and its die is over the
+die area limit.
 
 Macro row
 ~~~~~~~~~
@@ -482,20 +483,26 @@ are EB0/EB1 to EB6/EB7, CB0/CB1 to CB6/CB7 and ES0/ES1. The 16 macros of
 take 126 um, so the row ends 410.24 um east of the core's west edge (x =
 411.32 um) and the east end is 49.95 um wide (64.9 um in release 1.1).
 
-The channels keep their 14 um. Each holds its pair's channel registers (in
-run pass13, 750 of the coefficient banks' 1,112 flip-flops and 675 of the
-estimate buffer's 737 stood in channels) and the hold buffers of the paths
-from the banks to the lanes; the floorplan script would allow up to 19.5 um
-at this width, and narrower channels would give the east end at most 5.5 um
-each while crowding the bank-to-lane hold buffers into the channels' mouths.
+The channels keep their 14 um. A pair of 256 x 64 macros has about 280 channel
+registers (74 inputs and 64 read-data bits a macro), which with their hold
+buffers take about a quarter of the channel inside its halos. The floorplan script would allow up to 19.5 um at this width,
+and narrower channels would give the east end at most 5.5 um each. No
+placement region binds the channel registers. In run out1's placement 763
+of the coefficient banks' 1,112 flip-flops and 697 of the estimate
+buffer's 737 stood in their channels, 253 and 39 more within 10 um of a
+channel's mouth, and 96 of the coefficient banks' farther away. Where they
+stand is judged by the setup and hold of the macro pins at sign-off.
 
 The east end, 49.95 x 92.07 um (4,599 um2, against 6,169), holds the report
 path beside its ports: the quantizer, the packer, the report output stage
-and the report clock, 1,079 flip-flops in run pass13. In run pass13's placement it
-also held 2,454 of the pursuit's 5,941 flip-flops and 262 of the
-combiner's, with 2,315 um2 of cells filling 37.5% of it. At that fill the
-new east end takes about 1,720 um2, so about 600 um2, mostly of the
-pursuit, moves west into the band above ES0/ES1 and CB6/CB7.
+and the report clock, 1,079 flip-flops. In run pass13's placement it also
+held 2,454 of the pursuit's 5,941 flip-flops and 262 of the combiner's,
+with 2,315 um2 of cells filling 37.5% of it. The same cells would fill
+50.3% of the new east end, under the placement's target density, so the
+plan moves nothing west on purpose. In run out1's placement of the new
+outline the east end holds 1,989 um2 (43.2%): the report path, 2,357 of
+the pursuit's flip-flops and 70 of the combiner's. The combiner's other
+190 moved into the band.
 
 The band above the macros runs from y = 44.184 um (the macros' top at
 43.104 um and a halo of 1.08 um) to the core's north edge at 93.15 um: 48.97
@@ -539,15 +546,41 @@ Clock tree
 ~~~~~~~~~~
 
 The tree keeps its eight taps at the middles of the eighths, 57.52 um wide
-(59.39 um in release 1.1). With 15,913 flip-flops in leaf clusters of at
-most 44 (30 behind a gate) each tap drives about 45 leaf buffers, as
-before, on 3% less width. Each half buffer reaches taps 172.6 um apart
+(59.39 um in release 1.1). Each half buffer reaches taps 172.6 um apart
 (178.2 um), and the band is 3 um lower, so the trunk is shorter and the
-leaf nets no longer. The insertion is expected at or a little under release
-1.1's (292.7 ps on ``clk`` and 267.6 ps on ``rpt_clk`` at SS, against 350
-and 420 ps), and the skew near its 46.1 ps at SS, against 80 ps. The SRAM
-chains from their taps down the channels keep their length, since the
-channels' height is the macros'.
+leaf nets no longer. The flip-flops are not spread evenly over the eighths,
+as the following table from the trees of runs pass13 and out1 shows. Leaf
+drivers are the leaf buffers and clock gate copies under a tap's mid
+buffers.
+
+===  ===========================  ===========================
+Tap  Run pass13 leaves / flops    Run out1 leaves / flops
+===  ===========================  ===========================
+0    43 / 790                     71 / 1,190
+1    107 / 1,603                  125 / 1,987
+2    122 / 2,552                  94 / 2,305
+3    76 / 1,984                   74 / 1,798
+4    77 / 1,853                   68 / 1,668
+5    88 / 1,811                   80 / 1,562
+6    72 / 1,664                   86 / 1,696
+7    187 / 3,656                  194 / 3,707
+===  ===========================  ===========================
+
+The east tap serves the east end with the report path and much of the
+pursuit, about twice the load of any other, as in release 1.1, and the
+balance pads the other branches up to it. The insertion is therefore
+expected near release 1.1's (292.7 ps on ``clk`` and 267.6 ps on
+``rpt_clk`` at SS, against 350 and 420 ps), and the skew near its 46.1 ps
+at SS, against 80 ps.
+
+The SRAM clock pins stand at the top of the macros, so each channel's
+chain runs from its tap across to the channel's mouth. The taps move with the
+width and the channels do not, so those runs change by up to 12 um, and the
+chains of EB4/EB5 and CB6/CB7 hang on other taps than before. The tree
+script sizes each chain against the measured arrival at the channel's
+registers, to clock the pair 10 to 22 ps ahead of them, so the new runs are
+taken up when the tree is built, and the clock report judges the SRAM
+clock pins with the registers.
 
 8.3 Power Grid
 --------------
@@ -567,7 +600,7 @@ M1/M2  0.018       0.54        rails on every row
 M5     0.12        2.16        straps over logic and over each macro
 M6     0.288       5.4         straps
 M7     0.544       10.8        straps carrying the stack to M8
-M8     1.6         10.8        mesh
+M8     1.6         10.2        mesh
 M9     1.6         8.0         mesh and supply pins
 =====  ==========  ==========  ========================================
 
@@ -581,11 +614,24 @@ The die now holds 18 sites a row, 9 of each net, where release 1.1 had 19,
 10 of them VDD. ``scripts/feed_points.py`` derives the points from the grid
 into the sign-off configuration (36 for each net, against 40 VDD and 36 VSS).
 
-The power is about that of release 1.1 (118.4 mW at TT in run pass13, with
-the same macro power), now drawn through 10% fewer VDD sites and the same
-number of VSS sites, over a die 3% lower. The static drop is therefore
-expected at about 2.04 x 1.1 = 2.2% on VDD and near 1.7% on VSS (run
-pass13: 2.04% and 1.72%), against the limit of 3%.
+The row of sites starts with VDD at the west end (x = 18.674 um) and ends
+with VSS at the east end (x = 443.674 um), so each net's last site on its
+far side stands 43.67 um from that edge of the die (VDD's east of x =
+418.674 um, VSS's west of x = 43.674 um). Release 1.1 had VDD at both ends.
+The site count does not set the drop: in run pass13 VSS had fewer points
+than VDD and the lower drop (1.72% against 2.04%).
+
+The M8 straps are 1.6 um wide every 10.2 um (VSS first, at 1.9 um above
+the core's south edge), so that nine straps of each net fit the core's
+92.07 um and VDD's last strap lies 1.87 um below its north edge. At the
+10.8 um pitch of release 1.1 the new core held eight VDD straps and nine
+VSS, and the north rows lay 7.6 um from the nearest VDD strap. An estimate
+outside the flow, on the placed databases of runs pass13 and out1 with run
+pass13's instance power, put the new outline's drop at 2.25% (VDD) and 2.41%
+(VSS) with the 10.8 um pitch and 1.79% and 2.07% with 10.2 um, against 1.96%
+and 1.67% for release 1.1's placement, which signed off at 2.04% and 1.72%.
+That estimate is not rebuilt by the repository; the sign-off's static drop
+of the release run is the measure, against the limit of 3%.
 
 9. Lane Schedule
 ================

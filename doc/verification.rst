@@ -666,8 +666,8 @@ pass11, section 2, Run pass12, section 2, and Run pass13, section 3).
 The floorplan rule script holds the outline to its derivation
 (Catboat-PMI Specification, section 8.2). The die and the core must be the
 frozen ones of release 1.2, the synthesized cells and the macros must fill
-52.5% to 53.5% of the core (52.97% at the freeze, and up to 2% of cell area
-either way after it), the core must be 5:1 within 2%, and the die must lie
+52.5% to 53.5% of the core (52.97% at the freeze, and cells at synthesis
+from 10,306 to 10,730 um2 after it), the core must be 5:1 within 2%, and the die must lie
 within the die area limit. On run pass13's placement (release 1.1's
 outline) the script fails on the outline, the utilization (49.7%) and the
 die area (46,394 um2 against 43,600), exit 1. Release 1.1's rule held the

@@ -93,9 +93,8 @@ macro_area = sum(area(inst) for inst in macros)
 
 # The outline was derived from the synthesized standard cells and the macros
 # at 53% at the RTL freeze (52.97% once snapped to rows and sites) and is
-# frozen. A later change of up to 2% of the cell area, either way, moves the
-# utilization by 0.5 points and keeps the outline: 52.5% to 53.5%. A larger
-# change derives the outline again (Catboat-PMI Specification, section 8.2).
+# frozen. A later change keeps it while the utilization stays from 52.5% to
+# 53.5%, cells at synthesis from 10,306 to 10,730 um2 (-1.9% to +2.1%).
 synth_area = 0.0
 stat_path = os.path.join(setting("REPORT_DIR"), "synth_stat.txt")
 with open(stat_path) as handle:
