@@ -64,12 +64,21 @@ foreach pattern $dont_use_cells {
 }
 set_dont_use $dont_use
 
-# The kit has one set of extraction rules for every corner.
-read_spef $spef
-
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# The kit has one set of extraction rules for every corner.
+#
+# A placement estimate comes first, and the extraction then replaces it on
+# every routed net. The estimate makes placement the resizer's source of
+# parasitics, so that each net that the round adds or changes is timed with
+# its wire estimated from where its cells are placed. Without it such a net
+# had no wire at all: in run pass13 the first round met +5.7 ps on its own
+# figure and -48.6 ps routed, on the quantizer's state to its far
+# configuration copy, where new buffers drove long nets.
+estimate_parasitics -placement
+read_spef $spef
 
 report_worst_slack -max -digits 1     > $reports/${tag}_slack_before.txt
 report_worst_slack -min -digits 1    >> $reports/${tag}_slack_before.txt
@@ -160,14 +169,29 @@ repair_design -slew_margin 10 -cap_margin 10
 # valid. Pins are never swapped, since a swapped pin lies off its net's
 # extracted network and is timed without its wire (run pass10's first round
 # met +5.3 ps before its route and -57.2 ps extracted).
-if {$round == 1} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal \
-    -skip_pin_swap
-} else {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 \
-    -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
-    -skip_buffering -skip_buffer_removal -skip_last_gasp
+proc setup_repair {round} {
+  if {$round == 1} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal \
+      -skip_pin_swap
+  } else {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 \
+      -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
+      -skip_buffering -skip_buffer_removal -skip_last_gasp
+  }
 }
+
+# The resizer estimates every net that it tries, and keeps the estimate when
+# it takes a move back, so after a pass unchanged nets that keep their
+# routes are timed on estimates too. On run pass13's routed database such
+# nets put the first round's figure 33 ps above its routed figure. The
+# extraction goes back on every net that keeps its route before a second
+# pass and before the round's figure.
+setup_repair $round
+lassign [eco_rerouted_nets $block $::env(ECO_NETS_FILE)] changed moved rerouted
+set dropped [eco_restore_extraction $spef $rerouted $::env(BUILD_DIR)/${tag}_kept.spef]
+puts "ECO round $round: extraction restored, $dropped nets on the estimate"
+setup_repair $round
+
 set hold_cells [get_lib_cells */HB*xp67*]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
@@ -191,6 +215,10 @@ check_placement
 
 global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 
+lassign [eco_rerouted_nets $block $::env(ECO_NETS_FILE)] changed moved rerouted
+set dropped [eco_restore_extraction $spef $rerouted $::env(BUILD_DIR)/${tag}_kept.spef]
+puts "ECO round $round: extraction restored, $dropped nets on the estimate"
+
 report_worst_slack -max -digits 1     > $reports/${tag}_slack.txt
 report_worst_slack -min -digits 1    >> $reports/${tag}_slack.txt
 report_tns -digits 1                 >> $reports/${tag}_slack.txt
@@ -202,16 +230,13 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 # ----------------------------------------------------------------------------
 # A net is routed again where a pin was added or removed, or where a cell on
 # it moved or changed footprint. A threshold swap keeps the footprint.
-set changed [eco_changed_nets $block $::env(ECO_NETS_FILE)]
-
+#
 # The router stops at DRT-1231 on a pin of an unchanged cell whose access is
 # blocked once a new cell stands beside it (run pass7, and this stage's first
 # trial on run pass9, both on a scan enable pin). The cells that abut a new
 # or moved cell have their signal nets routed again too. Their clock nets
-# keep their routes, so that the tree's arrivals stay as they were.
-set moved [eco_moved_cells $block $::env(ECO_NETS_FILE)]
-set neighbours [eco_neighbours $block $moved [ord::microns_to_dbu 0.5]]
-set rerouted [lsort -unique [concat $changed [eco_cell_nets $neighbours]]]
+# keep their routes, so that the tree's arrivals stay as they were. The
+# sets are those of the round's figure above.
 foreach net $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

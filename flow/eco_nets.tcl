@@ -118,6 +118,65 @@ proc eco_neighbours {block insts gap} {
   return [lsort -unique $found]
 }
 
+# Copy of an extraction without the given nets, so that the placement
+# estimate stands for them once the copy is read over it. Names are compared
+# without their escapes.
+proc eco_spef_without {spef nets output} {
+  set skipped [dict create]
+  foreach net $nets {
+    dict set skipped [string map {\\ {}} [$net getName]] 1
+  }
+  set ids [dict create]
+  set in  [open $spef]
+  set out [open $output w]
+  set section ""
+  set dropping 0
+  while {[gets $in line] >= 0} {
+    if {$dropping} {
+      if {[string match {\*END*} $line]} {
+        set dropping 0
+      }
+      continue
+    }
+    if {[string match {\*D_NET *} $line]} {
+      set section D_NET
+      regexp {^\*D_NET (\S+)} $line -> id
+      if {[dict exists $ids $id]} {
+        set dropping 1
+        continue
+      }
+    } elseif {[string match {\*NAME_MAP*} $line]} {
+      set section NAME_MAP
+    } elseif {$section eq "NAME_MAP" && [regexp {^(\*\d+) (.*)$} $line -> id name]} {
+      if {[dict exists $skipped [string map {\\ {}} $name]]} {
+        dict set ids $id 1
+      }
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  return [dict size $ids]
+}
+
+# Nets to route again: those whose pins changed, and the signal nets of the
+# cells that abut a new or moved cell
+proc eco_rerouted_nets {block file} {
+  set changed    [eco_changed_nets $block $file]
+  set moved      [eco_moved_cells $block $file]
+  set neighbours [eco_neighbours $block $moved [ord::microns_to_dbu 0.5]]
+  return [list $changed $moved [lsort -unique [concat $changed [eco_cell_nets $neighbours]]]]
+}
+
+# Extraction on every net that keeps its route, the placement estimate on
+# the rest
+proc eco_restore_extraction {spef nets copy} {
+  set dropped [eco_spef_without $spef $nets $copy]
+  estimate_parasitics -placement
+  read_spef $copy
+  return $dropped
+}
+
 # ----------------------------------------------------------------------------
 # Session of its own: the routed input's nets
 # ----------------------------------------------------------------------------
