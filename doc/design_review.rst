@@ -324,3 +324,104 @@ following table.
      - The text says 5 cycles (section 7).
      - A statement of the text only. The bench's bank assertions cover the
        schedule itself.
+
+5. Outline Review
+=================
+
+The outline of release 1.2 was derived again at 53% for the recovered size
+(Catboat-PMI Specification, sections 8.2 and 8.3). The derivation had a
+review of its own, by a reviewer who had only the specification and the
+kit's views. The reviewer worked the snapping of the outline, the macro
+row and its pins against the macros' LEF, the channels' registers and the
+hold of the macro inputs, the east end with the report path and its ports,
+the clock entry and taps on the shorter strip, the feed sites and supply
+pins, and the densest region at global route. The cases that held are not
+listed. Seven faults were found, which are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The text let the cell area move 2% either way within the rule's
+       bounds of 52.5% to 53.5%. A 2% recovery gives 52.48%, under the
+       lower bound: the bounds hold cells at synthesis from 10,306 to
+       10,730 um2, -1.9% to +2.1%.
+     - low
+     - The text and the rule script state the window in um2 of cells at
+       synthesis, with the bounds unchanged (section 8.2).
+     - The floorplan rule script on every placement (CI, and run
+       pass14's checks).
+   * - B2
+     - The derivation cited run pass13's 750 of 1,112 coefficient-bank
+       flip-flops in channels as showing that the channels hold their
+       registers. Nearly all of those flip-flops are channel registers, so
+       the figure shows that about a third stood outside.
+     - medium
+     - The text gives the placement as it is (run out1: 763 and 697 in
+       the channels, 253 and 39 within 10 um of a mouth, 96 farther) and
+       no longer claims more. No placement region binds the registers: the
+       structure rule of section 5 (a register on every macro pin, with no
+       logic between) is kept by the RTL, and where each register stands
+       is judged by the macro pins' setup and hold.
+     - Setup and hold at the macro pins in the sign-off of run pass14,
+       every mode and corner.
+   * - B3
+     - The derivation moved about 600 um2 of the pursuit out of the east
+       end, although the same cells fill only 50.3% of it, and it compared
+       density over the whole core only. East of the EB pairs the units of
+       section 5 fill about two thirds of the free area, so the band over
+       the lanes and the ES pair is the densest region, and the plan added
+       to it.
+     - medium
+     - The plan moves nothing on purpose (section 8.2). Run out1's
+       placement kept the report path and 2,357 pursuit flip-flops in the
+       east end (43.2% filled). The densest region is read in the global
+       route's congestion map before detailed routing.
+     - Run out2's global route: no overflow after 36 extra iterations
+       (run out1: 19), and the densest bins in the band at x = 225 to
+       255 um, over CB0 to CB3, at up to 93% of M4's tracks against 88% in
+       run pass13 (``congestion_map.py``). Run pass14's global route.
+   * - B4
+     - The static drop was scaled by the count of VDD sites (2.04 x 1.1).
+       Run pass13's VSS, with fewer sites than VDD, had the lower drop, so
+       count does not set it, and the new row puts one end site of each
+       net 43.67 um from its edge of the die. The margin under 3% was not
+       shown.
+     - medium
+     - The text names the end sites (VDD at the west end, VSS at the east)
+       and drops the scaling (section 8.3). The case also showed that the
+       M8 pitch of 10.8 um left VDD eight straps in the new core, the
+       north rows 7.6 um from the nearest. The pitch is now 10.2 um, nine
+       straps a net. An estimate outside the flow on run out1's placement
+       with run pass13's instance power gave 2.25% and 2.41% (VDD, VSS)
+       with the old pitch and 1.79% and 2.07% with the new.
+     - The static drop in the sign-off of run pass14.
+   * - B5
+     - The text said the SRAM clock chains keep their length. The clock
+       pins are at the top of the macros, so each chain runs across from
+       its tap, and the taps moved: the runs change by up to 12 um, and
+       two channels hang on other taps.
+     - low
+     - The text says so, and that the tree script sizes each chain against
+       the measured arrival of its channel's registers when the tree is
+       built (section 8.2).
+     - ``clock_report.py`` with the SRAM clock pins among the sinks, run
+       pass14.
+   * - B6
+     - The text gave each tap about 45 leaf drivers. The flip-flops are not
+       spread evenly, and the east tap serves the east end alone.
+     - low
+     - The text gives the leaves and flip-flops of each tap from the trees
+       of runs pass13 and out1 (east tap: 194 leaves, 3,707 flip-flops).
+     - A statement of the text only.
+   * - B7
+     - The VDD factor 10 / 9 is 1.11, not 1.1.
+     - low
+     - The scaling is gone (B4).
+     - As B4.
