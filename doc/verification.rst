@@ -677,6 +677,11 @@ bound was 52 to 53.5%: on the global-placement database of run pass8 the
 script failed (49.4%, exit 1), and with the upper bound at 53% it failed in
 CI on the combiner's change (53.1%, run ci10).
 
+In the new outline the rule's feed points failed in CI (run ci16), since
+the script rounded the upper row at 70.6725 um to 70.672 where the
+configuration, written by ``feed_points.py``, holds 70.673. The script now
+rounds half up from the exact values, as ``feed_points.py`` does.
+
 ``hold_classes.py`` lists the worst hold endpoints of a sign-off run at one
 corner, over both modes, with a class each (bank, cross-rate, scan, other).
 It reports and judges nothing, and it stops with exit 1 where a timing table

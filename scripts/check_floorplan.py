@@ -6,6 +6,8 @@ import os
 import re
 import sys
 import tomllib
+from decimal import ROUND_HALF_UP, Decimal
+from fractions import Fraction
 
 import odb
 
@@ -324,19 +326,26 @@ record("supply layers", all(mesh.values()),
 # ----------------------------------------------------------------------------
 # A VDD and a VSS site every 50 um in two rows, each the points where the
 # net's M9 straps cross a 16 um pad centred on the site.
+# Places are rounded half up to 1 nm from their exact values, as the
+# configuration's are: Python's round() took 70.6725 um to 70.672.
+def nanometres(value):
+    exact = Decimal(value.numerator) / Decimal(value.denominator)
+    return float(exact.quantize(Decimal("0.001"), rounding=ROUND_HALF_UP))
+
+
 width = microns(die.dx())
-height = microns(die.dy())
 count = int((width - PAD) // SITE_PITCH) + 1
 first = (width - SITE_PITCH * (count - 1)) / 2
 expected_sources = {"VDD": [], "VSS": []}
-for row in (height / 4, 3 * height / 4):
+for quarter in (1, 3):
+    row = Fraction(die.yMin(), dbu) + Fraction(quarter * die.dy(), 4 * dbu)
     for site in range(count):
         net = "VDD" if site % 2 == 0 else "VSS"
         centre = microns(die.xMin()) + first + site * SITE_PITCH
         for layer, left, bottom, right, top in supply_shapes[net]:
-            x = microns(left + right) / 2
-            if layer == "M9" and abs(x - centre) < PAD / 2 and microns(bottom) <= row <= microns(top):
-                expected_sources[net].append(["M9", round(x, 3), round(row, 3)])
+            x = Fraction(left + right, 2 * dbu)
+            if layer == "M9" and abs(float(x) - centre) < PAD / 2 and Fraction(bottom, dbu) <= row <= Fraction(top, dbu):
+                expected_sources[net].append(["M9", nanometres(x), nanometres(row)])
 
 given = config.get("power", {}).get("sources", {})
 same = all(sorted(map(tuple, given.get(net, []))) == sorted(map(tuple, points))
