@@ -28,10 +28,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 640 nm tall (M6.W.2); its M7 landings broke V7.M7.EN.1. M7 straps carry
 # the stack instead.
 #
-# The M8 pitch fits nine straps of each net into the core's height, so that
-# each net has a strap within 2 um of one edge of the core. At 10.8 um the
-# core of 92.07 um held eight VDD straps, and its top rows lay 7.6 um from
-# the nearest one.
+# At this pitch the core holds eight VDD and nine VSS straps on M8, and its
+# north rows lie 7.6 um from the nearest VDD strap. A pitch of 10.2 um held
+# nine of each, but its M7 landings took 323 of M7's routing resources, and
+# the global route of run pass14 then ended with 113 overflows where run
+# out2's, with the same placement, had none.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -39,7 +40,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset 1.4
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.5   -pitch 10.2 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
