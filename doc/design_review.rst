@@ -397,10 +397,12 @@ listed. Seven faults were found, which are listed in the following table.
      - The text names the end sites (VDD at the west end, VSS at the east)
        and drops the scaling (section 8.3). The case also showed that the
        M8 pitch of 10.8 um left VDD eight straps in the new core, the
-       north rows 7.6 um from the nearest. The pitch is now 10.2 um, nine
-       straps a net. An estimate outside the flow on run out1's placement
-       with run pass13's instance power gave 2.25% and 2.41% (VDD, VSS)
-       with the old pitch and 1.79% and 2.07% with the new.
+       north rows 7.6 um from the nearest. An estimate outside the flow on
+       run out1's placement with run pass13's instance power gave 2.25%
+       and 2.41% (VDD, VSS) at that pitch and 1.79% and 2.07% at 10.2 um.
+       The 10.2 um pitch was built in run pass14, whose global route then
+       failed with 113 overflows, so the pitch stays 10.8 um and the
+       estimate's margin under 3% is what remains.
      - The static drop in the sign-off of run pass14.
    * - B5
      - The text said the SRAM clock chains keep their length. The clock

@@ -604,7 +604,7 @@ M1/M2  0.018       0.54        rails on every row
 M5     0.12        2.16        straps over logic and over each macro
 M6     0.288       5.4         straps
 M7     0.544       10.8        straps carrying the stack to M8
-M8     1.6         10.2        mesh
+M8     1.6         10.8        mesh
 M9     1.6         8.0         mesh and supply pins
 =====  ==========  ==========  ========================================
 
@@ -625,16 +625,17 @@ far side stands 43.67 um from that edge of the die (VDD's east of x =
 The site count does not set the drop: in run pass13 VSS had fewer points
 than VDD and the lower drop (1.72% against 2.04%).
 
-The M8 straps are 1.6 um wide every 10.2 um (VSS first, at 1.9 um above
-the core's south edge), so that nine straps of each net fit the core's
-92.07 um and VDD's last strap lies 1.87 um below its north edge. At the
-10.8 um pitch of release 1.1 the new core held eight VDD straps and nine
-VSS, and the north rows lay 7.6 um from the nearest VDD strap. An estimate
+The M8 straps keep release 1.1's pitch of 10.8 um. In the new core that
+gives eight VDD straps and nine VSS, and the north rows lie 7.6 um from the
+nearest VDD strap on M8 (release 1.1 had nine of each). A pitch of 10.2 um
+gave nine of each, but its M7 landings took 323 of M7's routing resources,
+and the global route of run pass14 ended with 113 overflows where run
+out2's, with the same placement and the old pitch, had none. An estimate
 outside the flow, on the placed databases of runs pass13 and out1 with run
 pass13's instance power, put the new outline's drop at 2.25% (VDD) and 2.41%
-(VSS) with the 10.8 um pitch and 1.79% and 2.07% with 10.2 um, against 1.96%
+(VSS) with the 10.8 um pitch (1.79% and 2.07% with 10.2 um), against 1.96%
 and 1.67% for release 1.1's placement, which signed off at 2.04% and 1.72%.
-That estimate is not rebuilt by the repository; the sign-off's static drop
+That estimate is not rebuilt by the repository. The sign-off's static drop
 of the release run is the measure, against the limit of 3%.
 
 9. Lane Schedule
