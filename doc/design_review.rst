@@ -356,7 +356,7 @@ listed. Seven faults were found, which are listed in the following table.
      - The text and the rule script state the window in um2 of cells at
        synthesis, with the bounds unchanged (section 8.2).
      - The floorplan rule script on every placement (CI, and run
-       pass14's checks).
+       pass15's checks).
    * - B2
      - The derivation cited run pass13's 750 of 1,112 coefficient-bank
        flip-flops in channels as showing that the channels hold their
@@ -369,7 +369,7 @@ listed. Seven faults were found, which are listed in the following table.
        structure rule of section 5 (a register on every macro pin, with no
        logic between) is kept by the RTL, and where each register stands
        is judged by the macro pins' setup and hold.
-     - Setup and hold at the macro pins in the sign-off of run pass14,
+     - Setup and hold at the macro pins in the sign-off of run pass15,
        every mode and corner.
    * - B3
      - The derivation moved about 600 um2 of the pursuit out of the east
@@ -386,7 +386,7 @@ listed. Seven faults were found, which are listed in the following table.
      - Run out2's global route: no overflow after 36 extra iterations
        (run out1: 19), and the densest bins in the band at x = 225 to
        255 um, over CB0 to CB3, at up to 93% of M4's tracks against 88% in
-       run pass13 (``congestion_map.py``). Run pass14's global route.
+       run pass13 (``congestion_map.py``). Run pass15's global route.
    * - B4
      - The static drop was scaled by the count of VDD sites (2.04 x 1.1).
        Run pass13's VSS, with fewer sites than VDD, had the lower drop, so
@@ -403,7 +403,7 @@ listed. Seven faults were found, which are listed in the following table.
        The 10.2 um pitch was built in run pass14, whose global route then
        failed with 113 overflows, so the pitch stays 10.8 um and the
        estimate's margin under 3% is what remains.
-     - The static drop in the sign-off of run pass14.
+     - The static drop in the sign-off of run pass15.
    * - B5
      - The text said the SRAM clock chains keep their length. The clock
        pins are at the top of the macros, so each chain runs across from
@@ -414,7 +414,7 @@ listed. Seven faults were found, which are listed in the following table.
        the measured arrival of its channel's registers when the tree is
        built (section 8.2).
      - ``clock_report.py`` with the SRAM clock pins among the sinks, run
-       pass14.
+       pass15.
    * - B6
      - The text gave each tap about 45 leaf drivers. The flip-flops are not
        spread evenly, and the east tap serves the east end alone.

@@ -402,7 +402,7 @@ Lanes  Cells       Area um2    Flip-flops   Workload cycles
 
 Release 1.2 changed only the sequencer, which carries the chosen group
 from its front walker to the op (run out1), and gives 70,377 cells,
-10,505 um2 and 15,933 flip-flops at three lanes (run pass14).
+10,505 um2 and 15,933 flip-flops at three lanes (run pass15).
 
 ``LANES`` is 3, the count nearest the planned size. The planned size is now
 that of this synthesis, about 70,000 cells at three lanes, and not the

@@ -9,9 +9,9 @@ Run out2: Placement and Global Route, Release 1.2
 Run out2 is ``make groute THREADS=12 BACKEND_THREADS=12`` of release 1.1's
 RTL with the sequencer's chosen group carried from the front walker (commit
 2010986), in the outline of release 1.2 and with release 1.1's power grid.
-It shows the placement and global route that the release run reproduces,
-since the later changes of the release commit (the M8 pitch and the ECO
-rounds) touch neither.
+Its placement and tree are those of runs pass14 and pass15, and its global
+route that of run pass15, whose grid is the same. Run pass14's denser M8
+changed the global route's resources, and its route did not converge.
 
 1. Placement
 ============
