@@ -26,6 +26,14 @@ the logic in light grey and the SRAMs in dark grey
 | `#b6992d` | `reset_pipe` | `#499894` | `rotation_search` |
 | `#1f3a93` | `sequencer` |  | |
 
+**Release 1.2 is in progress.** The outline was derived again at 53% for
+the recovered size (462.35 x 94.23 um, Catboat-PMI Specification, section
+8.2) and reviewed (Catboat-PMI Plan Review, section 5), the sequencer
+carries the chosen group from its front walker (runs out1 and out2), and the
+ECO rounds time their changes with estimated wires. Its release run, run
+pass15 of commit 7209023, is not finished, and no figure of release 1.2 is
+given here yet. Everything below describes release 1.1.
+
 **Release 1.1 is run pass13, not signed off in full.** Run pass13 is one
 clean `make signoff RUN=pass13 THREADS=12 BACKEND_THREADS=12` of commit
 c7c6750 with an empty build folder. Its recorded sign-off gives **SIGNOFF
