@@ -36,7 +36,20 @@ reaches the outline.
 
 .. include:: generated/pins.rst
 
-2.2 Keep-outs and routing over the block
+2.2 Changes from release 1.1
+----------------------------
+
+Release 1.2 has a smaller outline, derived again for the recovered size
+(Catboat-PMI Specification, section 8.2). The macros, their channels and
+the west edge keep their places, the die loses 14.96 um of width at the
+east end and 2.97 um of height, and the pins follow the new edges. Every
+signal port's place in both releases is given in the following table. The
+supply straps keep their pitch, so the modem's feed sites move with the
+die (section 3).
+
+.. include:: generated/port_moves.rst
+
+2.3 Keep-outs and routing over the block
 ----------------------------------------
 
 Signals inside the block use M1 to M7, and its supply mesh uses M8 and M9.
@@ -175,7 +188,8 @@ so each chain inverts at every stage. No chain mixes the two clocks, so one
 chain holds the ``rpt_clk`` flip-flops alone and is the shortest. The scan
 ports stand over their chains, so their places follow the chains: in
 release 1.1 all 32 scan ports moved along the north edge against release
-1.0, and every other pin of the abstract stayed where it was. The chains
+1.0, and every other pin of the abstract stayed where it was. In release
+1.2 every pin moved with the outline (section 2.2). The chains
 are given in the following table.
 
 .. include:: generated/scan.rst

@@ -32,7 +32,23 @@ integ3     ef3948c+  placement   -251.2     -43,864     .      .         .      
 hc3        ef3948c+  placement   -196.8     -31,454     .      .         .      69,576 cells, 10,431
 integ4     ef3948c+  placement   -150.4     -12,959     .      .         .      70,073 cells, 10,459
 pass13     c7c6750   sign-off    6.2        0           0.8    0         0      70,553 cells, 10,506
+out1       0aa780c   placement   -105.1     -642        .      .         .      70,553 cells, 10,506
+out2       2010986   global rt.  -21.9      -50         1.5    0         .      70,377 cells, 10,505
+pass14     0ffda20   global rt.  .          .           .      113       .      70,377 cells, 10,505
+pass15     7209023   sign-off    5.5        0           5.1    0         0      70,377 cells, 10,505
 =========  ========  ==========  =========  ==========  =====  ========  =====  ==========
+
+Runs out1, out2, pass14 and pass15 lay out release 1.2 in the outline of
+462.35 x 94.23 um; the runs before them used 477.31 x 97.20 um. Run out1
+placed release 1.1's RTL at -105.1 ps from the sequencer's group select,
+and run out2 placed the carried group at -49.3 ps (TNS -181.5 ps) and
+routed it globally without overflow. Run pass14, a release run with M8 at
+10.2 um, stopped at global route with 113 overflows. Run pass15 is the
+release run of release 1.2, one ``make signoff`` from a clean checkout of
+commit 7209023 with an empty build folder at 12 threads. Run ecofix tried
+the new ECO round on a copy of run pass13's routed database (Run pass15,
+section 2). CI run ci16 failed on the floorplan rule's rounding and ci17
+passed in 8 min 10 s.
 
 A dot marks a figure that the stage does not give. Run place1 was
 synthesized from the working tree before the RTL was first committed. From
