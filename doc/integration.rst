@@ -102,9 +102,9 @@ The port budgets of the interface (Catboat-PMI Interface, section 1) count
 from the mean arrival of ``clk`` at the block's registers. The modem's tree
 must therefore deliver ``clk`` to the block's pin earlier than to the
 neighbouring registers by the mean insertion of ``clk`` in the table above,
-at each corner. In run pass13 (commit c7c6750), the release run of release
-1.1, that latency is 274.8 ps at SS, 213.1 ps at TT and 180.2 ps at FF, with
-a skew of 46.1, 37.3 and 33.5 ps over the register and SRAM clock pins. The
+at each corner. In run pass15 (commit 7209023), the release run of release
+1.2, that latency is 270.4 ps at SS, 209.2 ps at TT and 176.6 ps at FF, with
+a skew of 43.9, 38.3 and 36.8 ps over the register and SRAM clock pins. The
 timing models carry a span of insertion of their own
 (section 5), which the port table uses.
 

@@ -157,8 +157,11 @@ Specification, section 8.3).
 
 The sign-off's deck ran on 94 of the die's 470 windows of 10 um without a
 judged marker. Further draws with ``--seed`` ran beside the release bars.
-The draws of this run are listed in ``drc_windows.txt``
-(``scripts/drc_windows.py``), with what each window not run holds.
+The draws with seeds 2 and 3 passed too, and the three draws covered 219
+windows, adding 94, 72 and 53. The 251 windows not run are listed in
+``drc_windows.txt`` (``scripts/drc_windows.py``) with what each holds: 127
+lie over a macro, 25 in a channel and 99 in logic. The draws did not reach
+two in a row that add no window.
 
 6. Release Bars
 ===============
