@@ -27,13 +27,14 @@ the logic in light grey and the SRAMs in dark grey
 | `#b6992d` | `reset_pipe` | `#499894` | `rotation_search` |
 | `#1f3a93` | `sequencer` |  | |
 
-**Release 1.2 is run pass15: signed off.** Run pass15 is one clean
+**Release 1.2 is run pass15, and its recorded sign-off passes.** Run pass15 is one clean
 `make signoff RUN=pass15 THREADS=12 BACKEND_THREADS=12` of commit 7209023
 with an empty build folder, in a clone beside the locked limits. Its recorded
 sign-off gives **SIGNOFF PASS**: 29 checks pass, and frozen, antenna,
 levels, faults and record have nothing to judge. Its sign-off with the
-release bars (`--release`) had not finished at this commit. Every one of the project's own
-scripts passes.
+release bars (`--release`) had not finished at this commit. Every one of
+the project's own scripts passes.
+
 The figures below come from run pass15 at commit 7209023 unless a row names
 another run. Releases 1.1 (run pass13, commit c7c6750) and 1.0 (run pass12,
 commit acaf014) stay as they were, each signed off against the limits of
