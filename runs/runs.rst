@@ -48,7 +48,7 @@ release run of release 1.2, one ``make signoff`` from a clean checkout of
 commit 7209023 with an empty build folder at 12 threads. Run ecofix tried
 the new ECO round on a copy of run pass13's routed database (Run pass15,
 section 2). CI run ci16 failed on the floorplan rule's rounding and ci17
-passed in 8 min 10 s.
+passed in 8 min 10 s, and ci18 on commit 7326d0d in 11 min 48 s beside the release bars run.
 
 A dot marks a figure that the stage does not give. Run place1 was
 synthesized from the working tree before the RTL was first committed. From

@@ -64,7 +64,7 @@ its time (sections Release 1.1 and Release 1.0).
 | Outline | frozen, 52.5 to 53.5% with macros, 5:1, die at most 43,600 um2 | 462.35 x 94.23 um, 43,567 um2, 52.97% | pass15, `scripts/check_floorplan.py` in CI |
 | Cells at synthesis, cell area final | none set (release 1.1's goals) | 70,377 cells; 13,129 um2 | pass15 |
 | Power at TT, workload | none set | 118.8 mW (estimate) | pass15 |
-| CI | about 20 min | 8 min 10 s | ci17, commit b89df60 |
+| CI | about 20 min | 11 min 48 s beside the release bars run | ci18, commit 7326d0d |
 
 ## Release 1.2
 
