@@ -166,9 +166,11 @@ two in a row that add no window.
 6. Release Bars
 ===============
 
-The sign-off with the release bars was started on the same build folder
-and clone once the recorded run had ended; its verdict is given in the
-README.
+The sign-off with the release bars (``--release``) was run by hand on the
+same build folder and clone once the recorded run had ended, and gives
+**SIGNOFF PASS**: 30 checks pass, the lock and the record of figures among
+them, and frozen, antenna, levels and faults have nothing to judge. It took about
+30 min, beside two DRC draws and CI run ci18.
 
 7. Not Checked
 ==============

@@ -27,12 +27,14 @@ the logic in light grey and the SRAMs in dark grey
 | `#b6992d` | `reset_pipe` | `#499894` | `rotation_search` |
 | `#1f3a93` | `sequencer` |  | |
 
-**Release 1.2 is run pass15, and its recorded sign-off passes.** Run pass15 is one clean
+**Release 1.2 is run pass15, signed off.** Run pass15 is one clean
 `make signoff RUN=pass15 THREADS=12 BACKEND_THREADS=12` of commit 7209023
 with an empty build folder, in a clone beside the locked limits. Its recorded
 sign-off gives **SIGNOFF PASS**: 29 checks pass, and frozen, antenna,
 levels, faults and record have nothing to judge. Its sign-off with the
-release bars (`--release`) had not finished at this commit. Every one of
+release bars (`--release`), run by hand on the same build folder and clone
+after the recorded run, gives **SIGNOFF PASS** with 30 checks passing, the
+lock and the record of figures among them (about 30 min). Every one of
 the project's own scripts passes.
 
 The figures below come from run pass15 at commit 7209023 unless a row names
@@ -170,7 +172,6 @@ release 1.1, and CI within its aim.
 
 Open:
 
-- The sign-off with the release bars had not finished at this commit.
 - The DRC deck has run on 219 (three draws: the sign-off's and seeds 2 and 3) of the die's 470 windows of run pass15,
   all without a judged marker; the windows not run are listed, with what
   each holds, in `runs/pass15/drc_windows.txt`. The draws did not reach two
