@@ -157,11 +157,11 @@ Specification, section 8.3).
 
 The sign-off's deck ran on 94 of the die's 470 windows of 10 um without a
 judged marker. Further draws with ``--seed`` ran beside the release bars.
-The draws with seeds 2 and 3 passed too, and the three draws covered 219
-windows, adding 94, 72 and 53. The 251 windows not run are listed in
-``drc_windows.txt`` (``scripts/drc_windows.py``) with what each holds: 127
-lie over a macro, 25 in a channel and 99 in logic. The draws did not reach
-two in a row that add no window.
+The draws with seeds 2 to 5 passed too, with no judged marker, and the
+five draws covered 280 windows, adding 94, 72, 53, 38 and 23. The 190
+windows not run are listed in ``drc_windows.txt`` (``scripts/drc_windows.py``)
+with what each holds: 123 lie over a macro, 13 in a channel and 54 in
+logic. The draws did not reach two in a row that add no window.
 
 6. Release Bars
 ===============
@@ -170,7 +170,7 @@ The sign-off with the release bars (``--release``) was run by hand on the
 same build folder and clone once the recorded run had ended, and gives
 **SIGNOFF PASS**: 30 checks pass, the lock and the record of figures among
 them, and frozen, antenna, levels and faults have nothing to judge. It took about
-30 min, beside two DRC draws and CI run ci18.
+30 min, beside the draws with seeds 4 and 5 and CI run ci18.
 
 7. Not Checked
 ==============

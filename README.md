@@ -172,7 +172,8 @@ release 1.1, and CI within its aim.
 
 Open:
 
-- The DRC deck has run on 219 (three draws: the sign-off's and seeds 2 and 3) of the die's 470 windows of run pass15,
+- The DRC deck has run on 280 (five draws: the sign-off's and seeds 2 to 5, adding 94, 72, 53, 38
+  and 23) of the die's 470 windows of run pass15,
   all without a judged marker; the windows not run are listed, with what
   each holds, in `runs/pass15/drc_windows.txt`. The draws did not reach two
   in a row that add no window.
