@@ -734,6 +734,15 @@ module sequencer
 
   assign chain_write = |chain_pick;
 
+  // Checks wait for the first reset, so that they skip power-up values
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_late
     if (!late_lane(lane)) begin : g_direct
       assign late_word[lane] = 32'd0;
@@ -741,7 +750,7 @@ module sequencer
       // A lane without a copy still holds the result that it had at the load
       if (lane > 0) begin : g_held
         always_ff @(posedge clk) begin
-          if (rst_core_n && chain_pick[lane]) begin
+          if (reset_seen && rst_core_n && chain_pick[lane]) begin
             assert (lane_res[lane].sum == $past(lane_res[lane].sum, lane));
           end
         end
@@ -897,14 +906,14 @@ module sequencer
 
   // The carried group is the op's own
   always_ff @(posedge clk) begin
-    if (rst_core_n && op_projection) begin
+    if (reset_seen && rst_core_n && op_projection) begin
       assert (chosen == group_copy[op.point]);
     end
   end
 
   // One access a bank a cycle
   always_ff @(posedge clk) begin
-    if (rst_core_n) begin
+    if (reset_seen && rst_core_n) begin
       assert (!((|read_bank[1]) && (|next_write)));
       assert (!(chain_write && tap_write));
     end
