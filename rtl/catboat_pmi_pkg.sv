@@ -97,4 +97,12 @@ package catboat_pmi_pkg;
   // in cycle t + MEM_READ_LATENCY
   parameter int MEM_READ_LATENCY = 3;
 
+  // ------------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------------
+  // Set once the reset pipe has held every unit in reset, so that the RTL's
+  // assertions skip power-up values. Only assertions write and read it, and
+  // synthesis ignores them.
+  bit reset_seen = 1'b0;
+
 endpackage

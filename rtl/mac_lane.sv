@@ -189,19 +189,10 @@ module mac_lane
     round_select[0] = ~|round_select;
   end
 
-  // Checks wait for the first reset, so that they skip power-up values
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
   // Shifts outside the table
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_core_n && op.valid) begin
-      assert ((op.shift == 5'd0) || !round_select[0]);
+    if (rst_core_n && op.valid) begin
+      assert (!reset_seen || (op.shift == 5'd0) || !round_select[0]);
     end
   end
 

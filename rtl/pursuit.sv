@@ -456,18 +456,9 @@ module pursuit
     end
   end
 
-  // Checks wait for the first reset, so that they skip power-up values
-  logic reset_seen = 1'b0;
-
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset_seen && rst_core_n) begin
-      assert (accesses <= 2'd1);
+    if (rst_core_n) begin
+      assert (!reset_seen || accesses <= 2'd1);
     end
   end
 

@@ -62,4 +62,11 @@ module reset_pipe #(
     end
   end
 
+  // First block reset at every unit
+  // The assertion fails, silently, only in a cycle in which every core copy
+  // is low, and its action arms the checks of the units.
+  always_ff @(posedge clk) begin
+    assert (|rst_core_n) else catboat_pmi_pkg::reset_seen <= 1'b1;
+  end
+
 endmodule

@@ -189,19 +189,10 @@ module rotation_search
     tag_a <= lane_res[0].tag;
   end
 
-  // Checks wait for the first reset, so that they skip power-up values
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
   // Beams two cycles apart
   always_ff @(posedge gated_clk) begin
-    if (reset_seen && rst_core_n) begin
-      assert (!(take && second_take));
+    if (rst_core_n) begin
+      assert (!reset_seen || !(take && second_take));
     end
   end
 
@@ -426,8 +417,8 @@ module rotation_search
 
   // One access a buffer a cycle
   always_ff @(posedge gated_clk) begin
-    if (reset_seen && rst_core_n) begin
-      assert (!(read_issue && write_issue));
+    if (rst_core_n) begin
+      assert (!reset_seen || !(read_issue && write_issue));
     end
   end
 

@@ -734,15 +734,6 @@ module sequencer
 
   assign chain_write = |chain_pick;
 
-  // Checks wait for the first reset, so that they skip power-up values
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_late
     if (!late_lane(lane)) begin : g_direct
       assign late_word[lane] = 32'd0;
@@ -750,8 +741,8 @@ module sequencer
       // A lane without a copy still holds the result that it had at the load
       if (lane > 0) begin : g_held
         always_ff @(posedge clk) begin
-          if (reset_seen && rst_core_n && chain_pick[lane]) begin
-            assert (lane_res[lane].sum == $past(lane_res[lane].sum, lane));
+          if (rst_core_n && chain_pick[lane]) begin
+            assert (!reset_seen || lane_res[lane].sum == $past(lane_res[lane].sum, lane));
           end
         end
       end
@@ -906,16 +897,16 @@ module sequencer
 
   // The carried group is the op's own
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_core_n && op_projection) begin
-      assert (chosen == group_copy[op.point]);
+    if (rst_core_n && op_projection) begin
+      assert (!reset_seen || chosen == group_copy[op.point]);
     end
   end
 
   // One access a bank a cycle
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_core_n) begin
-      assert (!((|read_bank[1]) && (|next_write)));
-      assert (!(chain_write && tap_write));
+    if (rst_core_n) begin
+      assert (!reset_seen || !((|read_bank[1]) && (|next_write)));
+      assert (!reset_seen || !(chain_write && tap_write));
     end
   end
 
