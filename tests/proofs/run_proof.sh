@@ -19,7 +19,8 @@ work=$(cd "$2" && pwd)
 # Each NAME.sed names its source in a line '# rtl/FILE.sv' and writes NAME.sv.
 # Every expression is applied on its own and must change the text, so an edit
 # that no longer matches the RTL stops the job instead of proving the original.
-for edit in "$job_dir"/*.sed; do
+# The edits beside this script serve every job.
+for edit in "$root"/tests/proofs/*.sed "$job_dir"/*.sed; do
   [ -e "$edit" ] || continue
   name=$(basename "$edit" .sed)
   source=$(sed -n 's|^# *\(rtl/[^ ]*\.sv\) *$|\1|p' "$edit" | head -n 1)
