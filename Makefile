@@ -55,7 +55,7 @@ export PLACED_DEF    = $(BUILD_DIR)/placed.def
 
 KIT_SCRIPTS = flow/libraries.tcl
 
-.PHONY: synth floorplan scan global place ci bench-lanes ci-flow checks feed-points picture final-picture clean FORCE
+.PHONY: synth floorplan scan global place ci bench-lanes bench-power-up ci-flow checks feed-points picture final-picture clean FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(GRID_DB)
@@ -155,6 +155,9 @@ bench-lanes:
 	  scripts/bench_lanes.sh $$lanes $(BUILD_DIR)/bench_lanes$$lanes || status=1; \
 	done; \
 	exit $$status
+
+bench-power-up:
+	scripts/bench_power_up.sh $(BUILD_DIR)/bench_power_up
 
 ci-flow: $(GLOBAL_DB)
 	$(MAKE) checks CHECK_DB=$(GLOBAL_DB)

@@ -48,7 +48,9 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_report",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_issue",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,7 +43,7 @@ step vectors          vectors_current
 step signoff_bench    signoff_bench
 
 # The flow to placement takes most of the time and eight cores, so it runs
-# beside the mutants and the lane benches. It places without the
+# beside the mutants and the lane and power-up benches. It places without the
 # timing-driven mode, which its checks don't need. Its output is printed,
 # and its result counted, once it ends.
 flow_log=$(mktemp)
@@ -53,6 +53,7 @@ flow_pid=$!
 
 step signoff_mutants  signoff_mutants
 step bench_lanes      make bench-lanes
+step bench_power_up   make bench-power-up
 
 echo "==== flow"
 wait "$flow_pid"

@@ -28,6 +28,14 @@ module catboat_pmi_tb;
   localparam int EST_READY_RESTART   = 3;
   localparam int PHASE_RESTART       = 4;
 
+  // rst_n falls these many cycles after the last estimate beat of
+  // plane_wave_beam is taken, so that E3 lands early, in the middle and late
+  // in the issue of its combined coefficients. That issue was measured once
+  // with a probe inside the combiner at 9,971 to 10,028 cycles after the
+  // beat, from 6 cycles earlier in some runs, at 3 lanes.
+  localparam int ISSUE_STEPS = 5;
+  localparam int ISSUE_RESET_OFFSET [ISSUE_STEPS] = '{9975, 9987, 9999, 10011, 10017};
+
   // Report timing bounds of the interface, in clk cycles
   localparam int READY_CYCLES    = 8;
   localparam int BEAT_GAP_CYCLES = 40;
@@ -40,21 +48,23 @@ module catboat_pmi_tb;
   // --------------------------------------------------------------------------
   // Ports
   // --------------------------------------------------------------------------
-  logic         clk;
-  logic         rst_n;
-  logic         rpt_rst_n;
-  logic         est_valid;
-  logic [1:0]   est_type;
-  logic [127:0] est_data;
+  // The inputs start at their values from time 0, with both resets low, so
+  // that no random start value of a bench variable reaches the block.
+  logic         clk       = 1'b0;
+  logic         rst_n     = 1'b0;
+  logic         rpt_rst_n = 1'b0;
+  logic         est_valid = 1'b0;
+  logic [1:0]   est_type  = 2'd0;
+  logic [127:0] est_data  = '0;
   logic         est_ready;
   logic         rpt_valid;
   logic         rpt_first;
   logic         rpt_last;
   logic [63:0]  rpt_data;
-  logic         rpt_ready;
+  logic         rpt_ready = 1'b0;
   logic         rpt_phase;
-  logic         scan_en;
-  logic [15:0]  scan_in;
+  logic         scan_en   = 1'b0;
+  logic [15:0]  scan_in   = '0;
   logic [15:0]  scan_out;
 
   catboat_pmi dut (
@@ -374,18 +384,18 @@ module catboat_pmi_tb;
   bit            report_clear_edge = 0;
 
   // values before the inputs of a cycle are driven
-  logic         early_est_ready;
-  logic [66:0]  early_report;
-  logic         early_rpt_phase;
+  logic         early_est_ready = 1'b0;
+  logic [66:0]  early_report    = '0;
+  logic         early_rpt_phase = 1'b0;
 
   // values of the cycle, sampled before the next rising edge
-  logic         seen_rst_n;
-  logic         seen_rpt_rst_n;
-  logic         seen_est_valid;
-  logic         seen_est_ready;
-  logic [66:0]  seen_report;
-  logic         seen_rpt_ready;
-  logic         seen_rpt_phase;
+  logic         seen_rst_n      = 1'b0;
+  logic         seen_rpt_rst_n  = 1'b0;
+  logic         seen_est_valid  = 1'b0;
+  logic         seen_est_ready  = 1'b0;
+  logic [66:0]  seen_report     = '0;
+  logic         seen_rpt_ready  = 1'b0;
+  logic         seen_rpt_phase  = 1'b0;
 
   // values of the previous cycle
   logic         last_rst_n     = 1'b0;
@@ -825,16 +835,6 @@ module catboat_pmi_tb;
     half_ns  = period_ns / 2.0;
     drive_ns = period_ns / 10.0;
 
-    clk       = 1'b0;
-    rst_n     = 1'b0;
-    rpt_rst_n = 1'b0;
-    est_valid = 1'b0;
-    est_type  = 2'd0;
-    est_data  = '0;
-    rpt_ready = 1'b0;
-    scan_en   = 1'b0;
-    scan_in   = '0;
-
     forever begin
       #(half_ns);
       clk   = 1'b1;
@@ -1237,6 +1237,58 @@ module catboat_pmi_tb;
     finish_stream();
   endtask
 
+  // rst_n while the combiner issues the combined coefficients of
+  // plane_wave_beam, which restarts after each reset. smallest is held back
+  // until the last reset and then follows whole.
+  task automatic run_reset_issue();
+    clear_stream();
+    append_case("plane_wave_beam", 1);
+    append_case("smallest", 0);
+    full_reset();
+    start_stream(0, 0);
+
+    for (int step = 0; step < ISSUE_STEPS; step++) begin
+      if (step < ISSUE_STEPS - 1) begin
+        in_end     = report_config[1];
+        expect_end = report_start[1];
+      end
+      do begin
+        @(cycle_done);
+      end while (input_done[0] < 0);
+      core_reset_from = input_done[0] + ISSUE_RESET_OFFSET[step];
+      core_reset_to   = core_reset_from + CORE_RESET_CYCLES;
+      $display("rst_n low from cycle %0d, %0d cycles after the last estimate beat of report 0, restart at report 0",
+               core_reset_from, ISSUE_RESET_OFFSET[step]);
+      restart_after_core_reset(0);
+    end
+    finish_stream();
+  endtask
+
+  // The first case follows the power-up reset, and every further case a
+  // block reset of its own
+  string power_up_cases [$] = '{"smallest"};
+
+  // rst_n and rpt_rst_n low from time 0 to E4, the shortest reset that
+  // clears the block from any start
+  task automatic run_power_up();
+    clear_stream();
+    append_case(power_up_cases[0], 1);
+    core_reset_from   = 0;
+    core_reset_to     = CORE_RESET_CYCLES;
+    report_reset_from = 0;
+    report_reset_to   = CORE_RESET_CYCLES;
+    do begin
+      @(cycle_done);
+    end while (core_state != STATE_RUN);
+    start_stream(0, 0);
+    finish_stream();
+    $display("case %s after power-up: %0d input beats, %0d report beats in %0d reports, done at cycle %0d",
+             power_up_cases[0], in_count, out_count, report_count, cycle);
+    for (int i = 1; i < power_up_cases.size(); i++) begin
+      run_case(power_up_cases[i]);
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
@@ -1297,6 +1349,12 @@ module catboat_pmi_tb;
       end
       "reset_both": begin
         run_reset_both();
+      end
+      "reset_issue": begin
+        run_reset_issue();
+      end
+      "power_up": begin
+        run_power_up();
       end
       default: begin
         fail({"unknown test ", test_name});
