@@ -20,13 +20,16 @@ an edge when valid and ready were both high in the cycle before it. The bench
 stands for the UCI encoder. It takes report beats only on the ``clk`` edges
 that end a cycle with ``rpt_phase`` high, and it changes ``rpt_ready`` and
 ``rpt_rst_n`` only in the cycle after such an edge, which keeps them within
-their 1,000 ps budget. The scan inputs are held at 0.
+their 1,000 ps budget. The scan inputs are held at 0. Every input holds
+its start value from time 0, with both resets low, so a random start value
+of a testbench variable never reaches the block.
 
 The estimate stream is sent with random gaps and each beat is held until it
 is taken. While ``est_valid`` is low, ``est_type`` and ``est_data`` carry
 random values. Every case starts after a block reset of 16 cycles, except in
 the chained runs, which join the clean one-point cases (smallest,
-plane_wave_beam, pol_copy and antenna_wave) without a reset between them. A
+plane_wave_beam, pol_copy and antenna_wave) without a reset between them, and
+the first case of ``test=power_up``, which follows the power-up reset. A
 case is clean when it ends idle with no error counted, which the bench checks
 from its vectors before it joins it.
 
@@ -43,6 +46,28 @@ has been sent are sent whole and checked, and the rest of the chain is
 dropped. Processing a report is what costs time in simulation, so a chained
 report after the last reset would only repeat traffic that the runs have
 already checked.
+
+The block resets of ``test=reset_issue`` fall while the combiner issues the
+combined coefficients of plane_wave_beam to the lanes. The bench cannot see
+that phase, so each reset is placed a fixed number of cycles after the last
+estimate beat of the case is taken, which is the port event that starts its
+processing. The issue was measured once at 3 lanes with a probe inside the
+combiner, in a copy of the testbench outside the repository. It lasts from
+9,971 to 10,028 cycles after that beat, and up to 6 cycles earlier when the
+case starts at another phase of the lane schedule. ``rst_n`` falls 9,975,
+9,987, 9,999, 10,011 and 10,017 cycles after the beat, so the control
+registers are cleared (E3) 4 cycles later, at the start, in the middle and
+near the end of the issue. The case is sent again after each reset, and
+smallest, held back until the last reset, follows it whole.
+
+``test=power_up`` starts the block from random register and memory values
+(``+verilator+rand+reset+2`` at a fixed seed). It holds ``rst_n`` and
+``rpt_rst_n`` low from time 0 up to E4, the shortest reset that clears the
+report domain when the divide is unknown (Catboat-PMI Interface, section
+4.3). ``rpt_rst_n`` is released with ``rst_n``, so it is sampled on the
+``rpt_clk`` edges at the ``clk`` rate from E4 on. The first case of the list
+``power_up_cases`` in the bench (smallest) then follows, checked in full,
+and every further case of that list is sent after a block reset of its own.
 
 The bench is built and run from the project root as follows. The sign-off
 adds ``+period_ns=1.01725`` to every run and supplies its own macro and
@@ -104,6 +129,16 @@ Run                      Cases and stimulus                      Covers
                          cycles of random traffic, an estimate
                          beat in the first cycle after each
                          release
+``test=reset_issue``     plane_wave_beam with ``rst_n`` for 5    block reset while the combiner
+                         cycles at five times over the issue     issues the combined
+                         of its combined coefficients, the       coefficients, and the restart
+                         case again after each reset, then       after it (interface, section
+                         smallest whole, 95% on both streams     4.3)
+``test=power_up``        smallest from random start values       power-up reset at its minimum
+                         (``+verilator+rand+reset+2              length, and a report from a
+                         +verilator+seed+7``), ``rst_n`` and     random start (interface,
+                         ``rpt_rst_n`` low from time 0 up to     section 4.3)
+                         E4, 95% on both streams
 =======================  ======================================  ================================
 
 The case carry_edges holds values at the carry boundaries of the prefix
@@ -179,6 +214,10 @@ The last three checks are not made from E0 until the block reset ends, nor
 from F0 of a report reset until the last beat of the next report has been
 taken. Every run prints the largest values that it saw.
 
+In ``test=power_up`` the checks of the block reset start from random values
+of every register and memory, so ``est_ready`` low from E2 and the report
+outputs at 0 from E4 are checked against an unknown start.
+
 3.1 Timing Bounds
 -----------------
 
@@ -202,9 +241,10 @@ Report latency         11,682.5 cycles a      11,683 cycles a     2 cycles at 4
 Beat spacing           38 cycles              40 cycles           2 cycles
 =====================  =====================  ==================  ===============
 
-Each check was seen to fail once on a bad input, as given in the following
-table. The plusargs ``+ready_cycles=N``, ``+point_cycles=N`` and
-``+beat_gap_cycles=N`` replace the bounds for such a trial.
+Each check, and each run added for the resets, was seen to fail once on a
+bad input, as given in the following table. The plusargs
+``+ready_cycles=N``, ``+point_cycles=N`` and ``+beat_gap_cycles=N`` replace
+the bounds for such a trial. The bad RTL was a copy outside the repository.
 
 =====================  ==========================================  =====================================
 Check                  Bad input                                   Result
@@ -220,6 +260,15 @@ Report latency         ``+point_cycles=11682``                     ``test=sizes`
 Beat spacing           ``+beat_gap_cycles=36``                     ``test=directed`` fails, a beat
                                                                    offered 38 cycles after the one
                                                                    before
+``test=reset_issue``   RTL whose sequencer keeps its state under   ``test=reset_issue`` fails on the
+                       ``rst_n`` in its combining phase            watchdog after its first reset, 257
+                                                                   of 514 input beats sent, and the
+                                                                   other reset runs pass
+``test=power_up``      RTL with the reset of ``rpt_data`` lost     ``test=power_up`` fails at E4, report
+                                                                   outputs not cleared by ``rst_n``,
+                                                                   and passes from a start of zeros
+``bench-power-up``     RTL of commit 58b4652, whose assertions     7 of 9 starts fail, assertions of the
+                       fire on random start values                 ``sequencer`` and ``mac_lane``
 =====================  ==========================================  =====================================
 
 4. Figures
@@ -242,25 +291,28 @@ Figure             Meaning
 
 The results of the sign-off's bench at three lanes are given in the
 following table. They come from one check of ``signoff run
-signoff/catboat_pmi.toml --only bench -j 2`` at commit f87717f on the shared
-build machine, whose total was the median of three. The cycles are ``clk``
-edges and the seconds are Verilator's processor time, with two runs side by
-side.
+signoff/catboat_pmi.toml --only design,bench -j 2`` at commit 9caa25c on the
+shared build machine, beside other long runs. The cycles are ``clk`` edges
+and the seconds are Verilator's processor time, with two runs side by side.
+The first ten runs take the same cycles as at commit f87717f, where their
+total was 19.1 s.
 
 ======================  =========  =======  ======
 Run                     Cycles     Seconds  Result
 ======================  =========  =======  ======
-``test=workload``       178,990    3.8      pass
-``test=sizes``          58,378     1.2      pass
+``test=workload``       178,990    4.1      pass
+``test=sizes``          58,378     1.4      pass
 ``test=malformed``      27,680     0.6      pass
-``test=saturation``     45,958     0.9      pass
-``test=directed``       82,364     2.0      pass
+``test=saturation``     45,958     1.0      pass
+``test=directed``       82,364     1.9      pass
 ``test=strong_weak``    102,446    2.4      pass
-``test=backpressure``   46,544     1.1      pass
+``test=backpressure``   46,544     1.0      pass
 ``test=reset_core``     141,075    3.1      pass
-``test=reset_report``   139,216    2.9      pass
-``test=reset_both``     60,777     1.1      pass
-Total                   883,428    19.1
+``test=reset_report``   139,216    3.3      pass
+``test=reset_both``     60,777     1.3      pass
+``test=reset_issue``    71,352     1.5      pass
+``test=power_up``       9,806      0.2      pass
+Total                   964,586    21.8
 ======================  =========  =======  ======
 
 The workload gives ``report_cycles`` 44,315 at 3 lanes (section 5.1).
@@ -272,7 +324,7 @@ The package sets ``LANES`` to 3, the chosen count, and the sign-off's bench
 runs at that count. The counts 4 and 5 are kept working by ``make
 bench-lanes``, which runs ``scripts/bench_lanes.sh`` at 4 and at 5 lanes.
 The script builds the testbench with ``CATBOAT_PMI_LANES`` set and with
-assertions on, and runs all ten runs of section 2. A run passes only when it
+assertions on, and runs every run of section 2. A run passes only when it
 ends with BENCH PASS and no assertion has failed. CI runs the target on
 every change of the RTL.
 
@@ -296,10 +348,16 @@ runs passed with them. The sequencer's assertion that a lane without a copy stil
 result at its turn is the check of that case, and it fails in all ten runs
 at four lanes on that draft.
 
+``test=reset_issue`` and ``test=power_up`` also pass at 4 and 5 lanes with
+assertions on, ``test=power_up`` from the random start of section 2 and from
+all ones. The processing is shorter there, so the resets of
+``test=reset_issue`` fall after plane_wave_beam has been sent and exercise
+only the restart.
+
 5.2 Run Time
 ------------
 
-The sign-off counts the processor time of the ten runs against 40 s and
+The sign-off counts the processor time of all runs against 40 s and
 does not count the build of the bench. In one check on two cores the build
 takes 25 to 31 s of wall time (Verilator 6 to 7 s and the C++ compile 19 to
 24 s), and the ten runs take 9 to 11 s.
@@ -367,6 +425,21 @@ sent whole in the chained runs, 41,730 cycles in all, but the plan review
 names those runs as their cover (Catboat-PMI Plan Review, section 2), so
 they were kept. Most of the remaining time is in the reports that the reset
 runs compute again after each reset, which is the stimulus of those runs.
+
+5.3 Power-Up
+------------
+
+The registers and memories of the block hold random values at power-up.
+``make bench-power-up`` runs ``scripts/bench_power_up.sh``, which builds the
+testbench once with assertions on and runs ``test=power_up`` from random
+start values at seeds 1 to 8 (``+verilator+rand+reset+2``) and from all ones
+(``+verilator+rand+reset+1``). A start passes only when its run ends with
+BENCH PASS and no assertion has failed. CI runs the target beside the lane
+benches. It took 60 s of wall time on two cores, most of it the build.
+
+All nine starts pass on the RTL of this checkout, in 9,806 cycles each. The
+assertions of the RTL wait for the first block reset, so random values
+before it do not fire them.
 
 6. Surviving Mutants
 ====================
