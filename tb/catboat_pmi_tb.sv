@@ -29,10 +29,10 @@ module catboat_pmi_tb;
   localparam int PHASE_RESTART       = 4;
 
   // rst_n falls these many cycles after the last estimate beat of
-  // plane_wave_beam is taken, so that E3 lands early, in the middle and late
-  // in the issue of its combined coefficients. That issue was measured once
-  // with a probe inside the combiner at 9,971 to 10,028 cycles after the
-  // beat, from 6 cycles earlier in some runs, at 3 lanes.
+  // plane_wave_beam is taken, and E3 four cycles later, early, in the middle
+  // and late in the issue of its combined coefficients. That issue was
+  // measured once at 3 lanes, with a probe inside the combiner, at 9,971 to
+  // 10,028 cycles after the beat, and up to 6 cycles earlier in other runs.
   localparam int ISSUE_STEPS = 5;
   localparam int ISSUE_RESET_OFFSET [ISSUE_STEPS] = '{9975, 9987, 9999, 10011, 10017};
 
@@ -1264,8 +1264,8 @@ module catboat_pmi_tb;
     finish_stream();
   endtask
 
-  // The first case follows the power-up reset, and every further case a
-  // block reset of its own
+  // Cases of test=power_up. The first follows the power-up reset, and every
+  // further case a block reset of its own.
   string power_up_cases [$] = '{"smallest"};
 
   // rst_n and rpt_rst_n low from time 0 to E4, the shortest reset that
