@@ -315,6 +315,11 @@ Run                     Cycles     Seconds  Result
 Total                   964,586    21.8
 ======================  =========  =======  ======
 
+A second check at commit 44d11f0, which changes only comments of the bench,
+gave the same cycles and 23.1 s. The coverage check (``--only coverage``)
+with the twelve runs reaches 2,311 of 2,311 lines and 880 of 882 branches of
+the RTL.
+
 The workload gives ``report_cycles`` 44,315 at 3 lanes (section 5.1).
 
 5.1 Lane Counts
