@@ -1281,6 +1281,7 @@ module catboat_pmi_tb;
         run_case("antenna_wave");
         run_case("all_zero");
         run_case("carry_edges");
+        run_case("update_tail");
       end
       "strong_weak": begin
         run_case("strong_weak");

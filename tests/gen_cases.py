@@ -472,6 +472,44 @@ def case_carry_edges():
         "to %d" % first_update)
 
 
+# Beam 7 of point 0 (polarization 1) and of point 1 (polarization 0) share a
+# path with beam 0 of point 0 and form the last group of the first update
+# pass. The second selection then correlates with the other member of that
+# group, and the third selection needs the residual writes of both members.
+def case_update_tail():
+    shared = [1, cmath.exp(0.7j), cmath.exp(-1.9j), cmath.exp(2.6j)]
+    strong = model.beam_of(0, 0)
+    tail = model.beam_of(0, 7)
+    weak = model.beam_of(0, 3)
+
+    first = zero_channel()
+    add_path(first, strong[0], strong[1], 1, [1.0, 0.0], shared)
+    add_path(first, tail[0], tail[1], 1, [0.0, 0.8 * cmath.exp(0.5j)], shared)
+    add_path(first, tail[0], tail[1], 3, [0.0, 0.45],
+             [1, cmath.exp(-1.2j), cmath.exp(0.4j), cmath.exp(2.2j)])
+
+    second = zero_channel()
+    add_path(second, tail[0], tail[1], 1, [0.8 * cmath.exp(-1.3j), 0.0], shared)
+    add_path(second, tail[0], tail[1], 5, [0.6, 0.0],
+             [1, cmath.exp(2.3j), cmath.exp(-0.6j), cmath.exp(1.4j)])
+    add_path(second, weak[0], weak[1], 7, [0.3, 0.0],
+             [1, cmath.exp(1.0j), cmath.exp(-2.8j), cmath.exp(0.1j)])
+
+    points = [quantize_channel(first, 3000.0), quantize_channel(second, 3000.0), None, None]
+    results, inputs, outputs = write_case("update_tail", report_beats(0x3, [2, 2, 1, 1], 2, 90,
+                                                                      points))
+
+    trace = results[0]["trace"]
+    expected = [(0, 0, 0), (1, 7, 0), (0, 7, 1), (1, 3, 0)]
+    check(trace["groups"][:2] == [0, 0], "update_tail", "groups 0")
+    check(trace["selections"] == expected, "update_tail", "selections %s"
+          % selection_text(trace["selections"]))
+    check(not any(trace["counters"].clamps.values()), "update_tail", "no clamps")
+    return results, inputs, outputs, (
+        "beam 7 of points 0 and 1 shares a path with beam 0 of point 0 and closes the first "
+        "update pass, selections %s" % selection_text(trace["selections"]))
+
+
 CASES = (
     ("workload",        case_workload),
     ("smallest",        case_smallest),
@@ -485,6 +523,7 @@ CASES = (
     ("pol_copy",        case_pol_copy),
     ("antenna_wave",    case_antenna_wave),
     ("carry_edges",     case_carry_edges),
+    ("update_tail",     case_update_tail),
 )
 
 
