@@ -3,7 +3,8 @@
 # ============================================================================
 
 PROOF_DIR  ?= $(BUILD_DIR)/proofs
-PROOF_JOBS  = mac_lane_gate rotation_access pursuit_pick_reset pursuit_gain_start pursuit_queue_room
+PROOF_JOBS  = mac_lane_gate rotation_access pursuit_pick_reset pursuit_gain_start pursuit_queue_room \
+              sequencer_tap_hold
 
 .PHONY: proofs
 
