@@ -473,9 +473,10 @@ def case_carry_edges():
 
 
 # Beam 7 of point 0 (polarization 1) and of point 1 (polarization 0) share a
-# path with beam 0 of point 0 and form the last group of the first update
-# pass. The second selection then correlates with the other member of that
-# group, and the third selection needs the residual writes of both members.
+# path with beam 0 of point 0 and sit in the last group of the first update
+# pass. The second selection is one of them, and the third selection needs
+# the residual writes of that group, since the second pass correlates the
+# two.
 def case_update_tail():
     shared = [1, cmath.exp(0.7j), cmath.exp(-1.9j), cmath.exp(2.6j)]
     strong = model.beam_of(0, 0)
