@@ -1266,7 +1266,7 @@ module catboat_pmi_tb;
 
   // Cases of test=power_up. The first follows the power-up reset, and every
   // further case a block reset of its own.
-  string power_up_cases [$] = '{"smallest"};
+  string power_up_cases [$] = '{"smallest", "update_tail"};
 
   // rst_n and rpt_rst_n low from time 0 to E4, the shortest reset that
   // clears the block from any start
@@ -1333,7 +1333,6 @@ module catboat_pmi_tb;
         run_case("antenna_wave");
         run_case("all_zero");
         run_case("carry_edges");
-        run_case("update_tail");
       end
       "strong_weak": begin
         run_case("strong_weak");
