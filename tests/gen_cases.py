@@ -472,6 +472,81 @@ def case_carry_edges():
         "to %d" % first_update)
 
 
+def case_energy_tie():
+    # Power of a beam output as the rotation search compresses it, two rows
+    # whose sum is re^2 + im^2 + 8 (one row of each part's square per bit
+    # pair, the rounding constant in row 7)
+    def power_rows(y):
+        magnitudes = [abs(part) & 0xFFFF for part in y]
+        rows = []
+        for u in magnitudes:
+            for i in range(9):
+                row = 0
+                for k in (i, i + 9) if i < 7 else (i,):
+                    if (u >> k) & 1:
+                        row |= 1 << (2 * k)
+                        for j in range(k + 1, 16):
+                            row |= ((u >> j) & 1) << (k + j + 1)
+                rows.append(row)
+        rows[7] |= 1 << 3
+        while len(rows) > 2:
+            full = len(rows) // 3
+            level = []
+            for x, y1, z in (rows[3 * t:3 * t + 3] for t in range(full)):
+                level += [x ^ y1 ^ z, (((x & y1) | (x & z) | (y1 & z)) << 1) & 0xFFFFFFFF]
+            rows = level + rows[3 * full:]
+        return rows
+
+    # Point 0 has port 4 alone, as point 1 of carry_edges, so groups 0 to 3
+    # and 8 to 11 tie. The carry row of beam (0, 0) has bit 9 set and that
+    # of beam (0, 2) has it clear, so the tie is decided by that bit as well.
+    single = [(0, 0)] * model.PORTS
+    single[4] = (3857, -8568)
+    points = [uniform_point(single), None, None, None]
+    results, inputs, outputs = write_case("energy_tie", report_beats(0x1, [1, 1, 1, 1], 1, 90,
+                                                                    points))
+
+    trace = results[0]["trace"]
+    scores = trace["group scores"][0]
+    carries = [(power_rows(beam_output(single, 0, m))[1] >> 9) & 1 for m in (0, 2)]
+    check(len(results) == 1, "energy_tie", "one report")
+    check(trace["groups"][0] == 0 and scores[0] == scores[8] and scores[0] > max(scores[4:8]),
+          "energy_tie", "groups 0 and 8 tie, group 0 chosen")
+    check(all(sum(power_rows(beam_output(single, 0, m))) == model.power(beam_output(single, 0, m))
+              + 8 for m in (0, 2)), "energy_tie", "power rows add up")
+    check(carries == [1, 0], "energy_tie", "carry bit 9 set on beam (0, 0) only, got %s" % carries)
+    return results, inputs, outputs, (
+        "groups 0 to 3 and 8 to 11 of point 0 tie at energy %d, group %d chosen, carry row bit 9 "
+        "of the tied beam outputs %d and %d" % (scores[0], trace["groups"][0], carries[0],
+                                                carries[1]))
+
+
+def case_antenna_taper():
+    # Two paths whose antenna gains rise after antenna 0, so the longer
+    # diagonal entries of R come later and the earlier ones are shifted
+    # again once the largest is known. With two paths the direction of u
+    # changes the ratios of the combined taps, not only their common phase.
+    channel = zero_channel()
+    add_path(channel, 13, 5, 3.5, [1.0, 0.5 * cmath.exp(0.4j)],
+             [0.2, 0.9 * cmath.exp(1.1j), 0.5 * cmath.exp(-0.7j), cmath.exp(2.3j)])
+    add_path(channel, 9, 3, 5.5, [0.7 * cmath.exp(2.0j), 0.4 * cmath.exp(-1.0j)],
+             [0.2 * cmath.exp(-2.5j), 0.6, cmath.exp(0.8j), 0.8 * cmath.exp(-1.9j)])
+    points = [None, None, quantize_channel(channel, 3000.0), None]
+    results, inputs, outputs = write_case("antenna_taper", report_beats(0x4, [1, 1, 1, 1], 2,
+                                                                       91, points))
+
+    combining = results[0]["trace"]["combining"]
+    lengths = [combining["R"][a][a][0].bit_length() for a in range(model.ANTENNAS)]
+    check(len(results) == 1, "antenna_taper", "one report")
+    check(combining["R shift"] > 0 and lengths[0] - 15 < combining["R shift"], "antenna_taper",
+          "antenna 0 shifted again after the later diagonal entries, lengths %s" % lengths)
+    check(combining["start antenna"] != 0, "antenna_taper", "power iteration not from antenna 0")
+    return results, inputs, outputs, (
+        "two paths with antenna 0 at gain 0.2, diagonal entries of R of %s bits, R shift %d, "
+        "power iteration from antenna %d"
+        % (" ".join(str(n) for n in lengths), combining["R shift"], combining["start antenna"]))
+
+
 CASES = (
     ("workload",        case_workload),
     ("smallest",        case_smallest),
@@ -485,6 +560,8 @@ CASES = (
     ("pol_copy",        case_pol_copy),
     ("antenna_wave",    case_antenna_wave),
     ("carry_edges",     case_carry_edges),
+    ("energy_tie",      case_energy_tie),
+    ("antenna_taper",   case_antenna_taper),
 )
 
 
