@@ -3,7 +3,8 @@
 # ============================================================================
 
 PROOF_DIR  ?= $(BUILD_DIR)/proofs
-PROOF_JOBS  = mac_lane_gate rotation_access pursuit_pick_reset pursuit_gain_start
+PROOF_JOBS  = mac_lane_gate rotation_access pursuit_pick_reset pursuit_gain_start \
+              mac_lane_unsaturated combiner_last_round
 
 .PHONY: proofs
 
