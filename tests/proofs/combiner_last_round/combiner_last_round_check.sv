@@ -17,7 +17,9 @@ module combiner_last_round_check
   input  logic                         rs_pending,
   input  logic [POINTS-1:0][3:0]       group_bits,
   input  logic                         pursuit_done,
-  input  logic                         quant_done,
+  input  logic [31:0]                  es_rdata,
+  input  logic                         pack_space,
+  input  logic                         pack_idle,
   input  logic [3:0]                   sel_count,
   input  logic [SELECTIONS-1:0][$bits(sel_t)-1:0] sel_bits
 );
@@ -54,6 +56,13 @@ module combiner_last_round_check
   logic        combine_done;
   logic        quant_start;
   logic [7:0]  fd_mask;
+  logic        quant_done;
+  mem_cmd_t    q_cmd;
+  logic        item_valid;
+  logic        item_word;
+  logic        item_first;
+  logic        item_last;
+  logic [63:0] item_data;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign lane_res[lane] = lane_res_bits[lane];
@@ -138,6 +147,29 @@ module combiner_last_round_check
     .fd_mask       (fd_mask)
   );
 
+  quantizer u_quantizer (
+    .clk         (clk),
+    .rst_core_n  (rst_core_n),
+    .scan_en     (1'b0),
+    .quant_start (quant_start),
+    .quant_done  (quant_done),
+    .cfg         (cfg),
+    .act_set     (act_set),
+    .group       (group),
+    .sel_count   (sel_count),
+    .sel         (sel),
+    .fd_mask     (fd_mask),
+    .q_cmd       (q_cmd),
+    .es_rdata    (es_rdata),
+    .item_valid  (item_valid),
+    .item_word   (item_word),
+    .item_first  (item_first),
+    .item_last   (item_last),
+    .item_data   (item_data),
+    .pack_space  (pack_space),
+    .pack_idle   (pack_idle)
+  );
+
   // --------------------------------------------------------------------------
   // Start from a reset
   // --------------------------------------------------------------------------
@@ -151,17 +183,6 @@ module combiner_last_round_check
     if (!started) begin
       assume (!rst_core_n);
     end
-  end
-
-  // --------------------------------------------------------------------------
-  // Quantizer
-  // --------------------------------------------------------------------------
-  // The quantizer ends only the work that quant_start gave it, which the
-  // sequencer issues as it enters its last phase and waits for there
-  localparam logic [2:0] QUANTIZE = 3'd6;
-
-  always_comb begin
-    assume (!quant_done || u_sequencer.state == QUANTIZE);
   end
 
   // --------------------------------------------------------------------------
@@ -179,6 +200,23 @@ module combiner_last_round_check
   always_comb begin
     if (started) begin
       assert (!u_combiner.scanning || u_combiner.last_round == previous_code);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lemma
+  // --------------------------------------------------------------------------
+  // The quantizer works only in the sequencer's last phase, which lasts
+  // until its quant_done
+  localparam logic [2:0] QUANTIZE = 3'd6;
+
+  logic quantizing;
+
+  assign quantizing = quant_start || quant_done || (u_quantizer.state != '0);
+
+  always_comb begin
+    if (started) begin
+      assert (quantizing == (u_sequencer.state == QUANTIZE));
     end
   end
 
