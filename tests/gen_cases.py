@@ -474,8 +474,8 @@ def case_carry_edges():
 
 def case_energy_tie():
     # Power of a beam output as the rotation search compresses it, two rows
-    # whose sum is re^2 + im^2 + 8 (one row of each part's square per bit
-    # pair, the rounding constant in row 7)
+    # whose sum is re^2 + im^2 + 8. Bits i and i + 9 of a part share a row of
+    # its square, and the rounding constant sits in row 7.
     def power_rows(y):
         magnitudes = [abs(part) & 0xFFFF for part in y]
         rows = []
@@ -499,7 +499,8 @@ def case_energy_tie():
 
     # Point 0 has port 4 alone, as point 1 of carry_edges, so groups 0 to 3
     # and 8 to 11 tie. The carry row of beam (0, 0) has bit 9 set and that
-    # of beam (0, 2) has it clear, so the tie is decided by that bit as well.
+    # of beam (0, 2) has it clear, so a wrong bit 9 of that row moves the
+    # choice.
     single = [(0, 0)] * model.PORTS
     single[4] = (3857, -8568)
     points = [uniform_point(single), None, None, None]
