@@ -1266,7 +1266,7 @@ module catboat_pmi_tb;
 
   // Cases of test=power_up. The first follows the power-up reset, and every
   // further case a block reset of its own.
-  string power_up_cases [$] = '{"smallest", "update_tail"};
+  string power_up_cases [$] = '{"smallest", "update_tail", "energy_tie", "antenna_taper"};
 
   // rst_n and rpt_rst_n low from time 0 to E4, the shortest reset that
   // clears the block from any start
