@@ -472,6 +472,69 @@ def case_carry_edges():
         "to %d" % first_update)
 
 
+# Point 2 at a high level, so that coefficient powers reach bits 20 to 26.
+# One peak update is decided in bits 23 and 22 against lower bits 21 and 20,
+# and one power has bit 26 set over clear bits 25 to 20, so its carry crosses
+# six bits of the quantizer's power adder.
+def case_power_carries():
+    generator = random.Random(175)
+    strong = random_point(generator, 6320.0)
+    beats = report_beats(0x4, [1, 1, 1, 1], 8, 82, [None, None, strong, None])
+    results, inputs, outputs = write_case("power_carries", beats)
+
+    trace = results[0]["trace"]
+    powers = [item["P"] for item in trace["coefficients"]]
+    updates = []
+    peak = 0
+    for power in powers:
+        if power > peak:
+            updates.append((peak, power))
+            peak = power
+    decided = [(old, new) for old, new in updates
+               if old >> 24 == new >> 24 and (new >> 22) & 3 > (old >> 22) & 3
+               and (old >> 20) & 3 > (new >> 20) & 3]
+    crossing = [power for power in powers if (power >> 20) & 0x7F == 0x40]
+    check(len(results) == 1 and trace["selections"][0][0] == 2, "power_carries",
+          "one report of point 2")
+    check(len(decided) > 0 and decided[-1][1] == peak, "power_carries",
+          "the last peak update is decided in bits 23 and 22 above higher bits 21 and 20")
+    check(len(crossing) > 0, "power_carries", "a power with bit 26 over clear bits 25 to 20")
+    check(trace["indicators"][2] == powers.index(peak), "power_carries",
+          "the strongest coefficient is the last update")
+    last_update = decided[-1] if decided else (0, 0)
+    return results, inputs, outputs, (
+        "point 2 alone at a high level, peak update from %d to %d decided in bits 23 and 22, "
+        "and a power of %d with bit 26 over clear bits 25 to 20"
+        % (last_update + ((crossing or [0])[0],)))
+
+
+# Point 0 has the same value on every port, so beam (0, 0) outputs exactly
+# that value for every vector and adds the same term 16 times. Its energy
+# reaches 2^27 at the fifth write with bits 26 to 19 clear, a carry through
+# eight bits of the energy adder.
+def case_energy_carries():
+    value = (-1287, -11899)
+    plane = uniform_point([value] * model.PORTS)
+    beats = report_beats(0x1, [1, 1, 1, 1], 8, 83, [plane, None, None, None])
+    results, inputs, outputs = write_case("energy_carries", beats)
+
+    trace = results[0]["trace"]
+    scores = trace["group scores"][0]
+    term = (model.power(value) + 8) >> 4
+    writes = [term * min(3 * (write + 1), 16) for write in range(6)]
+    crossing = [write for write in range(1, 6)
+                if writes[write - 1] < 1 << 27 <= writes[write] and (writes[write] >> 19) & 0xFF == 0]
+    check(len(results) == 1 and trace["groups"][0] == 0, "energy_carries", "group 0")
+    check(beam_output([value] * model.PORTS, 0, 0) == value
+          and trace["rotation energies"][0][0][0] == writes[-1], "energy_carries",
+          "beam (0, 0) adds the same term for every vector")
+    check(crossing == [4], "energy_carries", "the fifth write of beam (0, 0) reaches 2^27 with bits 26 to 19 clear")
+    check(scores[0] - (1 << 27) < max(scores[1:]), "energy_carries", "group 0 loses without bit 27")
+    return results, inputs, outputs, (
+        "every port (%d, %d), beam (0, 0) of group 0 reaches %d at its fifth write and ends at %d, "
+        "next group %d at %d" % (value + (writes[4], writes[-1], scores.index(max(scores[1:])), max(scores[1:]))))
+
+
 CASES = (
     ("workload",        case_workload),
     ("smallest",        case_smallest),
@@ -485,6 +548,8 @@ CASES = (
     ("pol_copy",        case_pol_copy),
     ("antenna_wave",    case_antenna_wave),
     ("carry_edges",     case_carry_edges),
+    ("power_carries",   case_power_carries),
+    ("energy_carries",  case_energy_carries),
 )
 
 
