@@ -535,6 +535,45 @@ def case_energy_carries():
         "next group %d at %d" % (value + (writes[4], writes[-1], scores.index(max(scores[1:])), max(scores[1:]))))
 
 
+# Point 1 is point 0 turned by j, so the candidates of the two points come in
+# pairs of nearly equal energy. After the first update the two leading
+# candidates of selection 1 are such a pair, closer than the drop of one
+# step of either gain part, and one gain part lies within 2^13 of its
+# rounding step, so an error that small in the gain sum moves the choice.
+def case_turned_pair():
+    generator = random.Random(0)
+    first = random_point(generator)
+    turned = model.empty_point()
+    for q in range(model.POLS):
+        for sb in range(model.SUBBANDS):
+            for a in range(model.ANTENNAS):
+                turned[q][sb][a] = [(-im, re) for re, im in first[q][sb][a]]
+    beats = report_beats(0x3, [2, 1, 1, 1], 8, 84, [first, turned, None, None])
+    results, inputs, outputs = write_case("turned_pair", beats)
+
+    trace = results[0]["trace"]
+    update, selection = trace["pursuit"][0], trace["pursuit"][1]
+    energies = update["energies"]
+    leading = sorted(selection["eligible"], key=lambda c: (-energies[c], c))[:2]
+    items = {item["c"]: item for item in update["updates"]}
+    steps = [max(abs(part) for part in items[c]["rho"]) >> 14 for c in leading if c in items]
+    gap = abs(energies[leading[0]] - energies[leading[1]])
+    margins = [(part * update["r"] + (1 << 17)) % (1 << 18) for c in leading if c in items
+               for part in items[c]["rho'"]]
+    check(len(results) == 1 and len(trace["selections"]) == 3, "turned_pair", "three selections")
+    check(leading[0] ^ leading[1] == 16, "turned_pair", "selection 1 led by a pair of the two points")
+    check(len(steps) == 2 and 0 < gap < min(steps), "turned_pair",
+          "the pair closer than the drop of one gain step")
+    check(any(min(margin, (1 << 18) - margin) < 1 << 13 for margin in margins), "turned_pair",
+          "a gain part of the pair within 2^13 of its rounding step")
+    closest = min([min(margin, (1 << 18) - margin) for margin in margins] or [0])
+    return results, inputs, outputs, (
+        "point 1 is point 0 turned by j, candidates %d and %d lead selection 1 %d apart against "
+        "gain steps of %d and %d, a gain part %d from its rounding step, selections %s"
+        % tuple(leading + [gap] + (steps if len(steps) == 2 else [0, 0])
+                + [closest, selection_text(trace["selections"])]))
+
+
 CASES = (
     ("workload",        case_workload),
     ("smallest",        case_smallest),
@@ -550,6 +589,7 @@ CASES = (
     ("carry_edges",     case_carry_edges),
     ("power_carries",   case_power_carries),
     ("energy_carries",  case_energy_carries),
+    ("turned_pair",     case_turned_pair),
 )
 
 
