@@ -1,0 +1,8 @@
+# ============================================================================
+# mac_lane_cut.sed   Lane whose saturated-sum adder is cut to a free value
+# ============================================================================
+# rtl/mac_lane.sv
+
+s/^module mac_lane$/module mac_lane_cut/
+s/^  localparam logic signed \[ACC_W-1:0\] ACC_MIN = .*$/&\n\n  logic signed [ACC_W-1:0] below_max_cut;/
+s/^    below_max = prefix_add(addend, {ACC_W{1'b1}}, 1'b0) ^ ACC_MIN;$/    below_max = below_max_cut;/
