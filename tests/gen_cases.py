@@ -509,9 +509,10 @@ def case_power_carries():
 
 
 # Point 0 has the same value on every port, so beam (0, 0) outputs exactly
-# that value for every vector and adds the same term 16 times. Its energy
-# reaches 2^27 at the fifth write with bits 26 to 19 clear, a carry through
-# eight bits of the energy adder.
+# that value for every vector and adds the same term 16 times. With three
+# lanes each write adds three terms, and the fifth reaches 2^27 with bits 26
+# to 19 clear, a carry through eight bits of the energy adder. The carry-save
+# form that leaves this carry to bits 11 to 18 holds at three lanes only.
 def case_energy_carries():
     value = (-1287, -11899)
     plane = uniform_point([value] * model.PORTS)
@@ -528,7 +529,8 @@ def case_energy_carries():
     check(beam_output([value] * model.PORTS, 0, 0) == value
           and trace["rotation energies"][0][0][0] == writes[-1], "energy_carries",
           "beam (0, 0) adds the same term for every vector")
-    check(crossing == [4], "energy_carries", "the fifth write of beam (0, 0) reaches 2^27 with bits 26 to 19 clear")
+    check(crossing == [4], "energy_carries",
+          "the fifth write of beam (0, 0) reaches 2^27 with bits 26 to 19 clear")
     check(scores[0] - (1 << 27) < max(scores[1:]), "energy_carries", "group 0 loses without bit 27")
     return results, inputs, outputs, (
         "every port (%d, %d), beam (0, 0) of group 0 reaches %d at its fifth write and ends at %d, "
