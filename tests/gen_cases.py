@@ -583,6 +583,108 @@ def case_antenna_taper():
         "two paths with antenna 0 at gain 0.2, diagonal entries of R of %s bits, R shift %d, "
         "power iteration from antenna %d"
         % (" ".join(str(n) for n in lengths), combining["R shift"], combining["start antenna"]))
+# Point 2 at a high level, so that coefficient powers reach bits 20 to 26.
+# One peak update is decided in bits 23 and 22 against lower bits 21 and 20,
+# and one power has bit 26 set over clear bits 25 to 20, so its carry crosses
+# six bits of the quantizer's power adder.
+def case_power_carries():
+    generator = random.Random(175)
+    strong = random_point(generator, 6320.0)
+    beats = report_beats(0x4, [1, 1, 1, 1], 8, 82, [None, None, strong, None])
+    results, inputs, outputs = write_case("power_carries", beats)
+
+    trace = results[0]["trace"]
+    powers = [item["P"] for item in trace["coefficients"]]
+    updates = []
+    peak = 0
+    for power in powers:
+        if power > peak:
+            updates.append((peak, power))
+            peak = power
+    decided = [(old, new) for old, new in updates
+               if old >> 24 == new >> 24 and (new >> 22) & 3 > (old >> 22) & 3
+               and (old >> 20) & 3 > (new >> 20) & 3]
+    crossing = [power for power in powers if (power >> 20) & 0x7F == 0x40]
+    check(len(results) == 1 and trace["selections"][0][0] == 2, "power_carries",
+          "one report of point 2")
+    check(len(decided) > 0 and decided[-1][1] == peak, "power_carries",
+          "the last peak update is decided in bits 23 and 22 above higher bits 21 and 20")
+    check(len(crossing) > 0, "power_carries", "a power with bit 26 over clear bits 25 to 20")
+    check(trace["indicators"][2] == powers.index(peak), "power_carries",
+          "the strongest coefficient is the last update")
+    last_update = decided[-1] if decided else (0, 0)
+    return results, inputs, outputs, (
+        "point 2 alone at a high level, peak update from %d to %d decided in bits 23 and 22, "
+        "and a power of %d with bit 26 over clear bits 25 to 20"
+        % (last_update + ((crossing or [0])[0],)))
+
+
+# Point 0 has the same value on every port, so beam (0, 0) outputs exactly
+# that value for every vector and adds the same term 16 times. With three
+# lanes each write adds three terms, and the fifth reaches 2^27 with bits 26
+# to 19 clear, a carry through eight bits of the energy adder. The carry-save
+# form that leaves this carry to bits 11 to 18 holds at three lanes only.
+def case_energy_carries():
+    value = (-1287, -11899)
+    plane = uniform_point([value] * model.PORTS)
+    beats = report_beats(0x1, [1, 1, 1, 1], 8, 83, [plane, None, None, None])
+    results, inputs, outputs = write_case("energy_carries", beats)
+
+    trace = results[0]["trace"]
+    scores = trace["group scores"][0]
+    term = (model.power(value) + 8) >> 4
+    writes = [term * min(3 * (write + 1), 16) for write in range(6)]
+    crossing = [write for write in range(1, 6)
+                if writes[write - 1] < 1 << 27 <= writes[write] and (writes[write] >> 19) & 0xFF == 0]
+    check(len(results) == 1 and trace["groups"][0] == 0, "energy_carries", "group 0")
+    check(beam_output([value] * model.PORTS, 0, 0) == value
+          and trace["rotation energies"][0][0][0] == writes[-1], "energy_carries",
+          "beam (0, 0) adds the same term for every vector")
+    check(crossing == [4], "energy_carries",
+          "the fifth write of beam (0, 0) reaches 2^27 with bits 26 to 19 clear")
+    check(scores[0] - (1 << 27) < max(scores[1:]), "energy_carries", "group 0 loses without bit 27")
+    return results, inputs, outputs, (
+        "every port (%d, %d), beam (0, 0) of group 0 reaches %d at its fifth write and ends at %d, "
+        "next group %d at %d" % (value + (writes[4], writes[-1], scores.index(max(scores[1:])), max(scores[1:]))))
+
+
+# Point 1 is point 0 turned by j, so the candidates of the two points come in
+# pairs of nearly equal energy. After the first update the two leading
+# candidates of selection 1 are such a pair, closer than the drop of one
+# step of either gain part, and one gain part lies within 2^13 of its
+# rounding step, so an error that small in the gain sum moves the choice.
+def case_turned_pair():
+    generator = random.Random(0)
+    first = random_point(generator)
+    turned = model.empty_point()
+    for q in range(model.POLS):
+        for sb in range(model.SUBBANDS):
+            for a in range(model.ANTENNAS):
+                turned[q][sb][a] = [(-im, re) for re, im in first[q][sb][a]]
+    beats = report_beats(0x3, [2, 1, 1, 1], 8, 84, [first, turned, None, None])
+    results, inputs, outputs = write_case("turned_pair", beats)
+
+    trace = results[0]["trace"]
+    update, selection = trace["pursuit"][0], trace["pursuit"][1]
+    energies = update["energies"]
+    leading = sorted(selection["eligible"], key=lambda c: (-energies[c], c))[:2]
+    items = {item["c"]: item for item in update["updates"]}
+    steps = [max(abs(part) for part in items[c]["rho"]) >> 14 for c in leading if c in items]
+    gap = abs(energies[leading[0]] - energies[leading[1]])
+    margins = [(part * update["r"] + (1 << 17)) % (1 << 18) for c in leading if c in items
+               for part in items[c]["rho'"]]
+    check(len(results) == 1 and len(trace["selections"]) == 3, "turned_pair", "three selections")
+    check(leading[0] ^ leading[1] == 16, "turned_pair", "selection 1 led by a pair of the two points")
+    check(len(steps) == 2 and 0 < gap < min(steps), "turned_pair",
+          "the pair closer than the drop of one gain step")
+    check(any(min(margin, (1 << 18) - margin) < 1 << 13 for margin in margins), "turned_pair",
+          "a gain part of the pair within 2^13 of its rounding step")
+    closest = min([min(margin, (1 << 18) - margin) for margin in margins] or [0])
+    return results, inputs, outputs, (
+        "point 1 is point 0 turned by j, candidates %d and %d lead selection 1 %d apart against "
+        "gain steps of %d and %d, a gain part %d from its rounding step, selections %s"
+        % tuple(leading + [gap] + (steps if len(steps) == 2 else [0, 0])
+                + [closest, selection_text(trace["selections"])]))
 
 
 CASES = (
@@ -601,6 +703,9 @@ CASES = (
     ("update_tail",     case_update_tail),
     ("energy_tie",      case_energy_tie),
     ("antenna_taper",   case_antenna_taper),
+    ("power_carries",   case_power_carries),
+    ("energy_carries",  case_energy_carries),
+    ("turned_pair",     case_turned_pair),
 )
 
 

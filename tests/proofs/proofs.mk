@@ -4,7 +4,8 @@
 
 PROOF_DIR  ?= $(BUILD_DIR)/proofs
 PROOF_JOBS  = mac_lane_gate rotation_access pursuit_pick_reset pursuit_gain_start \
-              pursuit_queue_room sequencer_tap_hold mac_lane_unsaturated combiner_last_round
+              pursuit_queue_room sequencer_tap_hold mac_lane_unsaturated combiner_last_round \
+              mac_lane_below_max rotation_carry_bit
 
 .PHONY: proofs
 
