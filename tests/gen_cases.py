@@ -472,6 +472,30 @@ def case_carry_edges():
         "to %d" % first_update)
 
 
+def case_start_tie():
+    channel = zero_channel()
+    add_path(channel, 5, 2, 1, [1.0, 0.6], [1, 0, 0, 0])
+    add_path(channel, 5, 2, 4, [1.0, 0.6], [0, 1, 0, 0])
+    points = [quantize_channel(channel, 3000.0), None, None, None]
+    results, inputs, outputs = write_case("start_tie", report_beats(0x1, [1, 1, 1, 1], 2, 90,
+                                                                    points))
+
+    combining = results[0]["trace"]["combining"]
+    covariance = combining["R normalized"]
+    diagonal = [covariance[a][a][0] for a in range(model.ANTENNAS)]
+
+    # The tie must sit on a value with bit 5 set, so that the start antenna
+    # depends on every bit of the running maximum
+    check(diagonal[0] == diagonal[1] and diagonal[0] & 0x20, "start_tie",
+          "antennas 0 and 1 tie on a value with bit 5 set, got %s" % diagonal)
+    check(covariance[0][1] == (0, 0), "start_tie", "antennas 0 and 1 uncorrelated")
+    check(combining["start antenna"] == 0, "start_tie", "iteration starts at antenna 0")
+    return results, inputs, outputs, (
+        "paths of equal power on antennas 0 and 1 at delays 1 and 4, R diagonal %s, the power "
+        "iteration stays on antenna 0, fd_mask %02x"
+        % (" ".join(str(d) for d in diagonal), results[0]["trace"]["fd_mask"]))
+
+
 CASES = (
     ("workload",        case_workload),
     ("smallest",        case_smallest),
@@ -485,6 +509,7 @@ CASES = (
     ("pol_copy",        case_pol_copy),
     ("antenna_wave",    case_antenna_wave),
     ("carry_edges",     case_carry_edges),
+    ("start_tie",       case_start_tie),
 )
 
 
