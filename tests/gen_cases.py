@@ -496,6 +496,40 @@ def case_start_tie():
         % (" ".join(str(d) for d in diagonal), results[0]["trace"]["fd_mask"]))
 
 
+def case_shared_path():
+    def phases(values):
+        return [cmath.exp(1j * value) for value in values]
+
+    shared = (5, 6, 6, phases([4.0, 3.0, 1.4, 5.0]))
+    own = (5, 3, 0, phases([0.1, 5.9, 2.7, 0.9]))
+    other = (7, 3, 0, phases([2.7, 6.3, 4.8, 2.6]))
+    channels = [zero_channel() for _ in range(3)]
+    add_path(channels[0], *shared[:3], [1.1, 0.0], shared[3])
+    add_path(channels[1], *shared[:3], [0.0, 1.0], shared[3])
+    add_path(channels[1], *own[:3], [0.0, 0.6], own[3])
+    add_path(channels[2], *own[:3], [0.5, 0.0], own[3])
+    add_path(channels[2], *other[:3], [0.45, 0.0], other[3])
+    points = [quantize_channel(channel, 3000.0) for channel in channels] + [None]
+    results, inputs, outputs = write_case("shared_path", report_beats(0x7, [1, 1, 2, 1], 2, 91,
+                                                                      points))
+
+    trace = results[0]["trace"]
+    records = trace["pursuit"]
+    second = records[1]["s"]
+    gains = [update["g"] for update in records[0]["updates"] if update["c"] == second]
+
+    # The second selection must be a residual of bank 3 (point 1,
+    # polarization 1) that the first update changed, and it must not be the
+    # last selection, so that its stored residual is read again
+    check(second // 8 == 3, "shared_path", "second selection in bank 3, got %d" % second)
+    check(gains != [] and gains[0] != (0, 0), "shared_path",
+          "second selection changed by the first update")
+    check(len(trace["selections"]) == 4, "shared_path", "four selections")
+    return results, inputs, outputs, (
+        "point 1 polarization 1 holds the path of point 0 polarization 0 and one of its own, "
+        "selected second from its residual, selections %s" % selection_text(trace["selections"]))
+
+
 CASES = (
     ("workload",        case_workload),
     ("smallest",        case_smallest),
@@ -510,6 +544,7 @@ CASES = (
     ("antenna_wave",    case_antenna_wave),
     ("carry_edges",     case_carry_edges),
     ("start_tie",       case_start_tie),
+    ("shared_path",     case_shared_path),
 )
 
 
