@@ -218,7 +218,6 @@ module combiner_step_miter
     assert (gold_fd_mask == mutant_fd_mask);
   end
 
-`ifndef OUTPUTS_ONLY
   // --------------------------------------------------------------------------
   // Lemmas
   // --------------------------------------------------------------------------
@@ -338,6 +337,5 @@ module combiner_step_miter
     assert (u_sequencer.state <= 3'd1 || since >= 5'd17);
     assert (!u_sequencer.draining || {1'b0, since} + {1'b0, u_sequencer.drain} >= 6'd27);
   end
-`endif
 
 endmodule
