@@ -472,6 +472,31 @@ def case_carry_edges():
         "to %d" % first_update)
 
 
+def case_one_beam_chain():
+    # One beam a report gives the shortest covariance schedule, and four FD
+    # bases set the gap from one combining to the next, so each combining
+    # starts at the same point of the schedule that ended before it.
+    generator = random.Random(109)
+    beats = []
+    for report in range(4):
+        point = generator.randrange(model.POINTS)
+        points = [None] * model.POINTS
+        points[point] = random_point(generator)
+        beams = [4] * model.POINTS
+        beams[point] = 1
+        beats += report_beats(1 << point, beams, 4, 51 + report, points)
+    results, inputs, outputs = write_case("one_beam_chain", beats)
+
+    check(len(results) == 4, "one_beam_chain", "four reports")
+    for result in results:
+        trace = result["trace"]
+        check(len(trace["selections"]) == 1, "one_beam_chain", "S 1")
+        check(bin(trace["fd_mask"]).count("1") == 4, "one_beam_chain", "four FD bases")
+    selections = " ".join(selection_text(r["trace"]["selections"]) for r in results)
+    return results, inputs, outputs, (
+        "four one-point reports back to back with L 1 and M 4, selections %s" % selections)
+
+
 CASES = (
     ("workload",        case_workload),
     ("smallest",        case_smallest),
@@ -485,6 +510,7 @@ CASES = (
     ("pol_copy",        case_pol_copy),
     ("antenna_wave",    case_antenna_wave),
     ("carry_edges",     case_carry_edges),
+    ("one_beam_chain",  case_one_beam_chain),
 )
 
 
