@@ -3,7 +3,7 @@
 # ============================================================================
 
 PROOF_DIR  ?= $(BUILD_DIR)/proofs
-PROOF_JOBS  = mac_lane_gate rotation_access pursuit_pick_reset pursuit_gain_start
+PROOF_JOBS  = mac_lane_gate rotation_access pursuit_pick_reset pursuit_gain_start combiner_item_reset
 
 .PHONY: proofs
 
