@@ -3,7 +3,8 @@
 # ============================================================================
 
 PROOF_DIR  ?= $(BUILD_DIR)/proofs
-PROOF_JOBS  = mac_lane_gate rotation_access pursuit_pick_reset pursuit_gain_start combiner_item_reset
+PROOF_JOBS  = mac_lane_gate rotation_access pursuit_pick_reset pursuit_gain_start combiner_item_reset \
+              array_reset_quiet
 
 .PHONY: proofs
 
