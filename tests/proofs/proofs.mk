@@ -4,7 +4,7 @@
 
 PROOF_DIR  ?= $(BUILD_DIR)/proofs
 PROOF_JOBS  = mac_lane_gate rotation_access pursuit_pick_reset pursuit_gain_start combiner_item_reset \
-              array_reset_quiet
+              array_reset_quiet mac_lane_first_op
 
 .PHONY: proofs
 
