@@ -473,9 +473,10 @@ def case_carry_edges():
 
 
 def case_one_beam_chain():
-    # One beam a report gives the shortest covariance schedule, and four FD
-    # bases set the gap from one combining to the next, so each combining
-    # starts at the same point of the schedule that ended before it.
+    # One beam a report makes the covariance issue 64 cycles long, and four
+    # FD bases start each later combining 56 to 58 cycles past a multiple of
+    # 64 from the issue before, where issue counters left running would
+    # close pass 3 inside the combining's first nine cycles.
     generator = random.Random(109)
     beats = []
     for report in range(4):
