@@ -1,5 +1,5 @@
 // ============================================================================
-// array_quiet_check.sv   No lane op or phase start before a whole report
+// array_quiet_check.sv   No lane op or start before a whole report
 // ============================================================================
 
 module array_quiet_check

@@ -1,5 +1,5 @@
 # ============================================================================
-# combiner_item_set.sed   Bank copy of the item stream set by the reset
+# combiner_item_set.sed   Bank copy of the item stream set by reset
 # ============================================================================
 # rtl/combiner.sv
 

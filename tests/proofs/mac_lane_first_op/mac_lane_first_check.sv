@@ -1,5 +1,5 @@
 // ============================================================================
-// mac_lane_first_check.sv   Lane results from a first op on, any prior state
+// mac_lane_first_check.sv   Lane results after a first op, from any state
 // ============================================================================
 
 module mac_lane_first_check
