@@ -741,6 +741,30 @@ def case_shared_path():
     return results, inputs, outputs, (
         "point 1 polarization 1 holds the path of point 0 polarization 0 and one of its own, "
         "selected second from its residual, selections %s" % selection_text(trace["selections"]))
+def case_one_beam_chain():
+    # One beam a report makes the covariance issue 64 cycles long, and four
+    # FD bases start each later combining 56 to 58 cycles past a multiple of
+    # 64 from the issue before, where issue counters left running would
+    # close pass 3 inside the combining's first nine cycles.
+    generator = random.Random(109)
+    beats = []
+    for report in range(4):
+        point = generator.randrange(model.POINTS)
+        points = [None] * model.POINTS
+        points[point] = random_point(generator)
+        beams = [4] * model.POINTS
+        beams[point] = 1
+        beats += report_beats(1 << point, beams, 4, 51 + report, points)
+    results, inputs, outputs = write_case("one_beam_chain", beats)
+
+    check(len(results) == 4, "one_beam_chain", "four reports")
+    for result in results:
+        trace = result["trace"]
+        check(len(trace["selections"]) == 1, "one_beam_chain", "S 1")
+        check(bin(trace["fd_mask"]).count("1") == 4, "one_beam_chain", "four FD bases")
+    selections = " ".join(selection_text(r["trace"]["selections"]) for r in results)
+    return results, inputs, outputs, (
+        "four one-point reports back to back with L 1 and M 4, selections %s" % selections)
 
 
 CASES = (
@@ -764,6 +788,7 @@ CASES = (
     ("turned_pair",     case_turned_pair),
     ("start_tie",       case_start_tie),
     ("shared_path",     case_shared_path),
+    ("one_beam_chain",  case_one_beam_chain),
 )
 
 
