@@ -3,7 +3,8 @@
 # ============================================================================
 
 PROOF_DIR  ?= $(BUILD_DIR)/proofs
-PROOF_JOBS  = mac_lane_gate rotation_access pursuit_pick_reset pursuit_gain_start
+PROOF_JOBS  = mac_lane_gate rotation_access pursuit_pick_reset pursuit_gain_start \
+              quantizer_valid_reset ingest_cfg_reset packer_fill_clear
 
 .PHONY: proofs
 
