@@ -1267,7 +1267,8 @@ module catboat_pmi_tb;
   // Cases of test=power_up. The first follows the power-up reset, and every
   // further case a block reset of its own.
   string power_up_cases [$] = '{"smallest", "update_tail", "energy_tie", "antenna_taper",
-                                   "power_carries", "energy_carries", "turned_pair"};
+                                   "power_carries", "energy_carries", "turned_pair", "start_tie",
+                                   "shared_path", "one_beam_chain"};
 
   // rst_n and rpt_rst_n low from time 0 to E4, the shortest reset that
   // clears the block from any start
