@@ -7,7 +7,7 @@ PROOF_JOBS  = mac_lane_gate rotation_access pursuit_pick_reset pursuit_gain_star
               pursuit_queue_room sequencer_tap_hold mac_lane_unsaturated combiner_last_round \
               mac_lane_below_max rotation_carry_bit combiner_item_reset array_reset_quiet \
               mac_lane_first_op combiner_landing_reset combiner_step_reset quantizer_valid_reset \
-              ingest_cfg_reset packer_fill_clear
+              ingest_cfg_reset packer_fill_clear packer_gate report_reset_order
 
 .PHONY: proofs
 
