@@ -137,8 +137,13 @@ Run                      Cases and stimulus                      Covers
 ``test=power_up``        smallest from random start values       power-up reset at its minimum
                          (``+verilator+rand+reset+2              length, and a report from a
                          +verilator+seed+7``), ``rst_n`` and     random start (interface,
-                         ``rpt_rst_n`` low from time 0 up to     section 4.3)
-                         E4, 95% on both streams
+                         ``rpt_rst_n`` low from time 0 up to     section 4.3), and value and
+                         E4, then update_tail, energy_tie,       timing corners that random
+                         antenna_taper, power_carries,           channels do not reach
+                         energy_carries, turned_pair,            (section 6)
+                         start_tie, shared_path and
+                         one_beam_chain, each after a block
+                         reset of its own, 95% on both streams
 =======================  ======================================  ================================
 
 The case carry_edges holds values at the carry boundaries of the prefix
@@ -150,6 +155,20 @@ real and imaginary parts of their beam outputs swapped, so a wrong bit of
 one magnitude moves the choice. Its second report turns polarization 1 of a
 point by j, which gives nearly equal coefficient powers, and one update of
 the quantizer's peak is decided in bits 11 and 10 above equal bits 9 and 8.
+
+The cases that ``test=power_up`` sends after smallest hold values that random
+channels almost never reach, and each of them was built for a mutant of
+section 6 that no other run caught. Their content is given in the
+Catboat-PMI Test Vectors. In update_tail the second selection and a
+candidate that shares a path with the first one lie in the last group of
+the first update pass. energy_tie and start_tie tie groups and diagonal
+entries of R exactly, and turned_pair puts two candidates 172 apart against
+a gain step of 634. antenna_taper spreads the diagonal entries of R over 23
+to 28 bits. power_carries and energy_carries decide a peak update, a power
+and a beam energy in the carries of their prefix adders. In shared_path a
+polarization repeats a path of another point and is selected second, and
+one_beam_chain sends four one-point reports back to back, so that each
+combining starts at the same point of the covariance schedule.
 
 The reset offsets are counted in ``clk`` edges from the edge T on which the
 beat is taken. With E0 from T - 5 to T + 1, the report domain is cleared on
@@ -291,34 +310,36 @@ Figure             Meaning
 
 The results of the sign-off's bench at three lanes are given in the
 following table. They come from one check of ``signoff run
-signoff/catboat_pmi.toml --only design,bench -j 2`` at commit 9caa25c on the
-shared build machine, beside other long runs. The cycles are ``clk`` edges
-and the seconds are Verilator's processor time, with two runs side by side.
-The first ten runs take the same cycles as at commit f87717f, where their
-total was 19.1 s.
+signoff/catboat_pmi.toml --only lock,design,bench,coverage -j 2`` at commit
+791ff98 on the shared build machine, beside a layout run. The cycles are
+``clk`` edges and the seconds are Verilator's processor time, with two runs
+side by side. The first eleven runs take the same cycles as in the earlier
+check at commit 9caa25c, where the twelve runs took 964,586 cycles and
+21.8 s.
 
 ======================  =========  =======  ======
 Run                     Cycles     Seconds  Result
 ======================  =========  =======  ======
-``test=workload``       178,990    4.1      pass
-``test=sizes``          58,378     1.4      pass
-``test=malformed``      27,680     0.6      pass
-``test=saturation``     45,958     1.0      pass
-``test=directed``       82,364     1.9      pass
-``test=strong_weak``    102,446    2.4      pass
-``test=backpressure``   46,544     1.0      pass
-``test=reset_core``     141,075    3.1      pass
-``test=reset_report``   139,216    3.3      pass
-``test=reset_both``     60,777     1.3      pass
-``test=reset_issue``    71,352     1.5      pass
-``test=power_up``       9,806      0.2      pass
-Total                   964,586    21.8
+``test=workload``       178,990    4.03     pass
+``test=sizes``          58,378     1.55     pass
+``test=malformed``      27,680     0.69     pass
+``test=saturation``     45,958     1.22     pass
+``test=directed``       82,364     2.18     pass
+``test=strong_weak``    102,446    2.44     pass
+``test=backpressure``   46,544     1.22     pass
+``test=reset_core``     141,075    3.29     pass
+``test=reset_report``   139,216    3.38     pass
+``test=reset_both``     60,777     1.52     pass
+``test=reset_issue``    71,352     1.71     pass
+``test=power_up``       169,348    4.22     pass
+Total                   1,124,128  27.45
 ======================  =========  =======  ======
 
-A second check at commit 44d11f0, which changes only comments of the bench,
-gave the same cycles and 23.1 s. The coverage check (``--only coverage``)
-with the twelve runs reaches 2,311 of 2,311 lines and 880 of 882 branches of
-the RTL.
+The twelve runs take 27.4 s of the 40 s that the sign-off allows. The
+coverage check of the same command reaches 2,297 of 2,297 lines and 872 of
+874 branches of the RTL. The two branches left are the true branch of the
+condition at line 41 of ``rtl/mac_lane.sv`` and the else branch at line
+1069 of ``rtl/pursuit.sv``.
 
 The workload gives ``report_cycles`` 44,315 at 3 lanes (section 5.1).
 
@@ -353,11 +374,13 @@ runs passed with them. The sequencer's assertion that a lane without a copy stil
 result at its turn is the check of that case, and it fails in all ten runs
 at four lanes on that draft.
 
-``test=reset_issue`` and ``test=power_up`` also pass at 4 and 5 lanes with
-assertions on, ``test=power_up`` from the random start of section 2 and from
-all ones. The processing is shorter there, so the resets of
-``test=reset_issue`` fall after plane_wave_beam has been sent and exercise
-only the restart.
+``make bench-lanes`` was last run at commit 9a7ca40, which has the RTL of
+this release, before the nine cases after smallest were added to
+``test=power_up``. All twelve runs pass there at 4 and at 5 lanes with
+assertions on. At 4 and 5 lanes the processing is shorter, so the resets
+of ``test=reset_issue`` fall after plane_wave_beam has been sent and
+exercise only the restart. ``test=power_up`` with its new cases has not yet
+been run at 4 and 5 lanes.
 
 5.2 Run Time
 ------------
@@ -373,6 +396,13 @@ pursuit and the combiner were taken back), and 29.2 s in CI run ci15 beside run 
 check took 42.5 s of wall time with its build. Both are under the 40 s that
 the sign-off allows. The aim of about 30 s of processor time under load is
 met in these two checks, with no margin in the second.
+
+In this release ``test=power_up`` grows from 9,806 to 169,348 cycles and
+from 0.2 to 4.2 s, because it sends nine cases after smallest, each after a
+block reset of its own. The twelve runs take 27.4 s in the check of section
+5, beside a layout run. Scaled by the cycles, the 29.2 s of CI run ci15
+would become 35 to 37 s for the twelve runs, so a check under that load
+would leave only 3 to 5 s of the 40 s.
 
 The bench was measured before the change. A profile of ``test=sizes``
 under ``perf`` put 79% of the processor time in the MAC lanes, 12% in the
@@ -440,222 +470,915 @@ testbench once with assertions on and runs ``test=power_up`` from random
 start values at seeds 1 to 8 (``+verilator+rand+reset+2``) and from all ones
 (``+verilator+rand+reset+1``). A start passes only when its run ends with
 BENCH PASS and no assertion has failed. CI runs the target beside the lane
-benches. It took 60 s of wall time on two cores, most of it the build.
+benches.
 
-All nine starts pass on the RTL of this checkout, in 9,806 cycles each. The
-assertions of the RTL wait for the first block reset, so random values
-before it do not fire them.
+All nine starts pass at commit 791ff98, in 169,348 cycles each, with the
+nine cases that follow smallest. The target took 82 s of wall time on two
+cores with the build. The assertions of the RTL wait for the first block
+reset, so random values before it do not fire them.
+
+An earlier note in the project's README said that the testbench stopped at
+cycle 0 from random start values. It came from a probe run outside the
+project root, where the vectors were not found, and not from the block.
 
 6. Surviving Mutants
 ====================
 
-The mutants of the sign-off that no run catches, and those that changed
-only the timing at the ports until the checks of section 3.1, are given in
-the following table, each with its answer. They are named by their place,
-since their numbers change with the draw, and by the seed of the draw when
-it is not the default. The draw at the default seed leaves the MAC lane
-clock gate, the ``rotation_search`` ``access`` term, the two ``pursuit``
-mutants and the ``combiner`` item stream reset. The ``ingest`` mutant was
-drawn from an earlier text of its line.
+The mutant check of the sign-off draws 30 mutants from the whole block and 20
+from its control logic, and it passes when at least 85% of the first and 70%
+of the second are caught. Five draws of the check (``--only mutants`` at the
+default seed and at seeds 2 to 5) were run on the RTL of this release, first
+with the bench of release 1.2 and then with the bench of this release at
+commit 791ff98. The RTL of this release differs from release 1.2 only in its
+assertions, and each draw holds the same mutants with both benches, as a
+comparison mutant by mutant showed. The scores are given in the following
+table.
+
+========  ==========  ==========  ==========  ==========
+Seed      All         Control     All         Control
+          before      before      after       after
+========  ==========  ==========  ==========  ==========
+default   29 of 30    16 of 20    29 of 30    16 of 20
+2         28 of 30    14 of 20    28 of 30    14 of 20
+3         26 of 30    17 of 20    28 of 30    19 of 20
+4         23 of 30    20 of 20    26 of 30    20 of 20
+5         25 of 30    17 of 20    28 of 30    17 of 20
+========  ==========  ==========  ==========  ==========
+
+With the bench of release 1.2 the draws at seeds 4 and 5 fail the bar of the
+whole block (76.7% and 83.3%). With the bench of this release every draw
+passes. Ten mutants are caught that were not caught before, all of them by
+``test=power_up``: four at seed 3, three at seed 4 and three at seed 5. At
+seed 5 a prefix term of ``acc_im`` of lane 0 in ``mac_lane``, which the
+sign-off's own proof found equivalent in the first check, was set aside in
+the second, which leaves the score unchanged.
+
+The 35 survivors of the draws with the bench of release 1.2 are given in the
+following table, each with its answer. They are named by their place, since
+their numbers change with the draw, and by the seed of the draw when it is
+not the default. A survivor is caught by a named run, proved equivalent by a
+job of ``make proofs`` (section 6.1), or listed as a weakness with what was
+run and read. Every mutant that is answered as caught is caught by
+``test=power_up`` in the draw of the same seed with the bench of this
+release.
+
+==================================  ===========================================
+Mutant                              Answer
+==================================  ===========================================
+MAC lane clock gate, SE at 1        Proved equivalent at the lane level by the
+                                    proof ``mac_lane_gate`` (section 6.1). The
+                                    lane is clocked in every cycle, but each
+                                    lane register is either loaded under a
+                                    valid bit or read only when its valid bit
+                                    is set, so only the power changes.
+``rotation_search`` ``access``,     Proved by ``rotation_access`` (section
+ES0 term at 0                       6.1). In every cycle with an ES0 command
+                                    another term of the clock gate enable is
+                                    high, so the enable and every register of
+                                    the unit are the same with and without the
+                                    mutant. The sequencer keeps ``rs_active``
+                                    high until ``rs_pending`` falls, and every
+                                    read leaves ``valid_a`` set beside it.
+``pursuit`` ``pick`` of lane 0,     Proved by ``pursuit_pick_reset`` (section
+reset lost                          6.1). Without the reset, ``pick[0]`` keeps
+                                    its bank select through a block reset until
+                                    the next read of member 0 leaves the delay
+                                    line. ``stream[0]`` is read only by the
+                                    lane 0 operand, the ring load and the
+                                    member 0 write word, and none of these
+                                    takes it while it is stale.
+``pursuit`` gain start of           Proved by ``pursuit_gain_start`` (section
+history entry 1, at 0               6.1). Update groups exist only in the
+                                    update pass, whose frames are 72 cycles, so
+                                    an update group in entry 1 or 2 is 72 to
+                                    215 cycles old and never at the gain start
+                                    age of 43.
+``combiner`` item stream, reset     Proved equivalent by
+lost                                ``combiner_item_reset``,
+                                    ``array_reset_quiet`` and
+                                    ``mac_lane_first_op`` (section 6.1), whose
+                                    composition is argued. Without its reset,
+                                    ``item_run`` of the lane copy stays set
+                                    through a core reset taken while the
+                                    combined coefficients are issued, and the
+                                    stream then issues items 0 to 127 again,
+                                    since ``sel_count`` is 0 after the reset.
+                                    ``combiner_item_reset`` shows that the
+                                    combiner with the mutant equals the written
+                                    one at every output but the lane ops, and
+                                    at those from cycle 217 after the release
+                                    of ``rst_core_n``, while the written one
+                                    issues no lane op before then. It assumes
+                                    no ``combine_start`` and ``sel_count`` at 0
+                                    in those cycles, which
+                                    ``array_reset_quiet`` proves on the ingest,
+                                    the sequencer and the pursuit for 259
+                                    cycles, with no op of the sequencer or the
+                                    pursuit, because a report needs 256
+                                    estimate writes before ``rep_valid`` rises.
+                                    The leftover results leave the lanes by
+                                    cycle 221. ``mac_lane_first_op`` shows that
+                                    the lane results from the first result
+                                    after the next op on do not depend on what
+                                    the stream left in the lanes, because the
+                                    first walk starts with an op that opens an
+                                    accumulation on every lane. With the mutant
+                                    made by hand, ``test=reset_issue`` passes,
+                                    its lane ops end 217 cycles after each of
+                                    the five releases, and the first op of the
+                                    sequencer follows 277 to 286 cycles after
+                                    them.
+``reset_pipe`` ``rst_core_n[1]``    Listed, not answered. The copy of the core
+stuck at 1 (seed 2)                 reset that reaches the estimate buffer
+                                    stays high, so its ``cmd_en``, ``enable``
+                                    and ``write`` are not cleared. The ingest
+                                    and the sequencer are cleared on the same
+                                    edge, so the buffer only completes what was
+                                    in flight, which is the write of the beat
+                                    taken on E2 and up to two reads whose data
+                                    no op takes. A later report reads that
+                                    point only after it has written it whole.
+                                    All twelve runs pass on RTL with this reset
+                                    copy tied high by hand, and so does
+                                    ``test=power_up`` from all ones and from
+                                    random starts at seeds 1 to 8. No proof
+                                    covers the claim that the sequencer reads
+                                    only words written since the last reset.
+``mac_lane`` prefix term of the     Proved equivalent by
+``result_im`` adder at 0 (seed 2)   ``mac_lane_unsaturated`` (section 6.1). The
+                                    term is the level 3 term of bit 24 in the
+                                    adder of ``below_max`` of lane 2, as the
+                                    mutated netlist of the draw shows. That
+                                    adder is selected only while the
+                                    accumulator is saturated at its maximum. A
+                                    run of at most 128 ops of 33-bit products
+                                    stays within 40 bits, so the lane never
+                                    saturates. Every unit opens its runs with a
+                                    first op. The longest run is a covariance
+                                    entry of the combiner, 8 selections by 4
+                                    tap pairs by 4 antennas, and the pursuit
+                                    runs 32 ops and the sequencer at most 16.
+                                    The same adder is covered by
+                                    ``mac_lane_below_max``.
+``sequencer`` ``tap_load`` of       Proved by ``sequencer_tap_hold`` (section
+held entry 4 at 1 (seed 2)          6.1). The entry then loads lane 1 on every
+                                    lane 0 tag of tap base 3, valid or not and
+                                    in any phase. The loads before group 1 of a
+                                    DFT vector are overwritten by its tap. The
+                                    later ones come while lane 0 still shows
+                                    that tap, when lane 1 holds the same value,
+                                    and no tag of base 3 appears again before
+                                    the tap writes of the vector are done.
+``pursuit`` ``g_queue[5].moved``,   Proved equivalent by ``pursuit_queue_room``
+term of fill 6 at 0 (seed 2)        (section 6.1). Entry 5 takes a value pushed
+                                    beside a pop only at a fill of 6, and the
+                                    queue is never pushed at that fill.
+``pursuit`` ``queue_filled``,       Proved by ``pursuit_queue_room``. The fill
+``queue_fill[3]`` at 0 (seed 2)     never exceeds 6, so its bit 3 is always 0.
+``quantizer`` ``pipe_valid``,       Proved by ``quantizer_valid_reset``
+clear of tag 5 lost (seed 2)        (section 6.1). Tag 5 of the coefficient
+                                    tags keeps its value through a block reset
+                                    instead of clearing. The tags are read only
+                                    at the end of the chain and only in the
+                                    pass and drain states. The sequencer raises
+                                    ``quant_start`` no sooner than six edges
+                                    after the release, so the held tag has left
+                                    the chain before the first pass.
+``ingest`` ``set_cfg``,             Proved by ``ingest_cfg_reset`` (section
+``rst_core_n`` at 1 (seed 2)        6.1). In the first cycle of a block reset,
+                                    a completion that was registered just
+                                    before it still loads the error count of
+                                    set 0, so the set leaves the reset with
+                                    that count in place of 0. The set is free
+                                    after the reset, and the start that takes
+                                    it writes the whole configuration before
+                                    the set can be queued and read.
+``packer`` ``in_report_next``,      Listed, not answered. The mutant takes a
+``item_valid`` at 1 (seed 2)        report as started from ``quant_start``
+                                    instead of from its first header beat. A
+                                    report reset while a report waits in the
+                                    quantizer then discards that report whole.
+                                    No run resets the report domain in that
+                                    window. A step that holds the last beat of
+                                    a report until the next report waits in the
+                                    quantizer and then resets the report domain
+                                    stops on the watchdog with the mutant made
+                                    by hand, but it is not part of the bench.
+``rotation_search`` ``carry_b``     Caught by ``test=power_up`` in the case
+bit 9 of tree 1 stuck at 1          energy_tie. With ``LANES`` at 3, tree 1 has
+(seed 3)                            no lane in the second cycle of a beam nor
+                                    for vector 16, and there its carry row is
+                                    zero, so the mutant adds 224 to every beam
+                                    energy and 160 more when bit 9 is clear in
+                                    the five lane 1 terms. Random channels do
+                                    not tie that closely. In energy_tie point 0
+                                    has port 4 alone, so groups 0 to 3 and 8 to
+                                    11 tie at 1,379,360. Bit 9 of the carry row
+                                    is set for beam (0, 0) and clear for beam
+                                    (0, 2), so the mutant takes group 8. On RTL
+                                    with the bit stuck by hand, the case fails
+                                    on its header beat (group field 8 in place
+                                    of 0) in a test that sends that case alone,
+                                    and so does the mutated netlist of the
+                                    draw. Seen failing in ``test=power_up`` on
+                                    the RTL with the change made by hand.
+``pursuit`` ``update_busy`` at 0    Caught by ``test=power_up`` in the case
+(seed 3)                            update_tail. The update pass then ends when
+                                    the head passes slot 63, before the
+                                    residual reads and writes of its last
+                                    group, which start at ages 112 and 117. In
+                                    the case that group holds the second
+                                    selection and a candidate that shares a
+                                    path with the first, so the second pass
+                                    correlates two residuals that were never
+                                    updated and the third selection changes. On
+                                    RTL with the flag stuck by hand, the case
+                                    fails on beats 1 and 4 of its report in a
+                                    test that sends it after the directed
+                                    cases, and the workload gives
+                                    ``report_cycles`` 43,849. Seen failing in
+                                    ``test=power_up`` on the RTL with the
+                                    change made by hand.
+``packer`` ``fill[0]`` inverted     Proved by ``packer_fill_clear`` (section
+in the clear of ``buffer_word``     6.1). Byte 1 of entry 2 is not cleared by
+(seed 3)                            the first field of a beat. A report has
+                                    ``sel_count`` times 2 times the number of
+                                    FD bases fields, an even number, so no beat
+                                    holds a single field and the second field
+                                    writes byte 1 before the beat is pushed.
+                                    The same proof shows that no item is kept
+                                    while four beats wait, so the report side
+                                    never reads the entry that is being filled.
+``combiner`` ``bank_read``          Listed, not answered. The mutant sets the
+constant bit (seed 3)               reset value of ``bank_read[6]`` to 1.
+                                    ``coef_bank`` holds its enable low through
+                                    the reset, so CB6 gets one extra read of
+                                    word 0 in the cycle after the release, and
+                                    only the read data held at ``cb_rdata[6]``
+                                    changes. Every consumer selects that data
+                                    only at the read latency after a read of
+                                    its own. On RTL with the reset value set by
+                                    hand, the port outputs of the first ten
+                                    runs of section 2, hashed in every cycle,
+                                    were the same as on the RTL. No proof
+                                    covers it.
+``combiner`` ``last_round``         Proved by ``combiner_last_round`` (section
+condition stuck at 1 (seed 3)       6.1). ``last_round`` then takes the M code
+                                    of the active set in every cycle. The set
+                                    stays busy and ``act_set`` stays put from
+                                    ``combine_start`` until the report is
+                                    quantized, so the code does not change
+                                    while the FD scan reads it. On RTL with the
+                                    condition stuck by hand, the port outputs
+                                    of the first ten runs of section 2, hashed
+                                    in every cycle, were the same as on the
+                                    RTL.
+``combiner`` ``diagonal``           Caught by ``test=power_up`` in the case
+condition inverted (seed 3)         antenna_taper. Inverted, the condition
+                                    removes the fix-up write, so a diagonal
+                                    entry of R keeps the shift known when it
+                                    arrived. Random channels give every antenna
+                                    the same power, so the first entry already
+                                    sets the final shift and the fix-up changes
+                                    nothing. In antenna_taper antenna 0 has
+                                    gain 0.2 on two paths, the diagonal entries
+                                    have 23, 28, 26 and 28 bits, and entry 0 is
+                                    stored with shift 8 in place of 13. On RTL
+                                    with the fix-up write removed by hand, the
+                                    case fails on report beats 2 and 3 in a
+                                    test that sends that case alone, and so
+                                    does the mutated netlist of the draw. Seen
+                                    failing in ``test=power_up`` on the RTL
+                                    with the change made by hand.
+``combiner`` ``issue_run`` at 1     Caught by ``test=power_up`` in the case
+outside the issue (seed 3)          one_beam_chain. The mutant sets
+                                    ``issue_run`` in every cycle after the
+                                    reset, so the covariance issue counters run
+                                    on outside the issue, and the lanes take
+                                    covariance ops in the nine cycles of the
+                                    covariance phase before the issue starts
+                                    and in those after it ends. An extra op
+                                    that closes an accumulation there gives a
+                                    result from the old sum of the lane. When
+                                    it is entry 9 (pass 3, lane 0), the
+                                    covariance phase ends at once and the
+                                    report is formed from the covariance
+                                    registers of the report before. The
+                                    counters restart at each issue, so the
+                                    point that they have reached at the next
+                                    combining depends on the gap between the
+                                    two. The case has four one-point reports
+                                    with L 1 and M 4 back to back, which puts
+                                    each later combining 56 to 58 cycles into
+                                    the 64-cycle schedule and ends the
+                                    covariance phases of reports 1 to 3 early.
+                                    On RTL with ``issue_run`` set by hand, a
+                                    test that sends smallest and then that case
+                                    fails on four beats of reports 2 and 3 of
+                                    the case, and it passes on the RTL from
+                                    three random starts and from all ones. In
+                                    the twelve runs of release 1.2 an entry 9
+                                    close fell in the window six times, in
+                                    ``test=reset_core``, ``test=reset_report``
+                                    and ``test=reset_both``, always in a
+                                    combining with one selection, and these
+                                    runs still pass. Seen failing in
+                                    ``test=power_up`` on the RTL with the
+                                    change made by hand.
+``combiner`` ``strongest_value``    Caught by ``test=power_up`` in the case
+bit 5 stuck at 0 (seed 4)           start_tie. The running maximum of the
+                                    fix-up then reads 32 less when bit 5 is
+                                    set, so a later diagonal entry within 32 of
+                                    the strongest one, or equal to it, starts
+                                    the power iteration. The case puts paths of
+                                    equal power on antennas 0 and 1 at delays 1
+                                    and 4, so R has two equal diagonal entries
+                                    (23,906, bit 5 set) and no term between
+                                    them, and the iteration stays on the
+                                    antenna that it starts from. With the
+                                    mutant made by hand it starts on antenna 1,
+                                    and the header gives ``fd_mask`` 11 instead
+                                    of 03 in a test that sends that case alone.
+                                    No case had a tie or a near tie on the
+                                    diagonal before. Seen failing in
+                                    ``test=power_up`` on the RTL with the
+                                    change made by hand.
+``rotation_search`` energy adder,   Caught by ``test=power_up`` in the case
+prefix term of bit 26 at level 3    energy_carries. The term carries a generate
+at 0 (seed 4)                       of bits 11 to 18 through bits 19 to 26 into
+                                    bit 27. The case sets every port of point 0
+                                    to (-1287, -11899), so beam (0, 0) adds the
+                                    same term for all 16 vectors and reaches
+                                    134,289,915 (2^27 + 72,187) at its fifth
+                                    write at three lanes. Without the term its
+                                    energy ends 2^27 lower and group 12 wins
+                                    instead of group 0. Only the saturation
+                                    case brought a beam energy to 2^27 before,
+                                    and there the mutant changes two beam
+                                    energies but not the group. The case was
+                                    seen failing with the mutant made by hand
+                                    in a test that sends that case alone. Seen
+                                    failing in ``test=power_up`` on the RTL
+                                    with the change made by hand.
+``quantizer`` ``greater`` of        Caught by ``test=power_up`` in the case
+point 2, propagate of bits 23       power_carries. The stuck term lets a carry
+and 22 at 1 (seed 4)                of bits 20 and 21 pass bits 22 and 23. In
+                                    the case the peak of point 2 rises from
+                                    72,675,370 to 75,703,330, equal in bits 31
+                                    to 24, higher in bits 23 and 22 and lower
+                                    in bits 21 and 20, so the mutant misses the
+                                    update. The indicator, amplitudes and
+                                    phases of point 2 change. Only point 2
+                                    reads this comparison. The case was seen
+                                    failing with the mutant made by hand in a
+                                    test that sends that case alone. Seen
+                                    failing in ``test=power_up`` on the RTL
+                                    with the change made by hand.
+``packer`` clock gate, SE at 1      Listed, not answered. With the gate always
+(seed 4)                            open, the entry at the write pointer takes
+                                    the held outputs of the quantizer in every
+                                    cycle without an item. That entry is never
+                                    one that the report stage can load, because
+                                    buffer and flight hold at most 25 fields, a
+                                    read needs the room flag, and a report has
+                                    an even number of fields, so its padded
+                                    last beat never makes a fourth waiting
+                                    beat. A head beat, which writes a whole
+                                    entry, comes only with no field collected.
+                                    In simulation no run had more than three
+                                    waiting beats. A proof of the two report
+                                    paths with ``scan_en`` at 0 and at 1 was
+                                    written but is not part of ``make proofs``
+                                    in this release.
+``combiner`` ``step`` reset,        Proved by ``combiner_step_reset`` (section
+constant bit 0 inverted (seed 4)    6.1). The step pipe resets to 1, so after a
+                                    reset the unit loads its store tag once
+                                    more and sees step 2 and step 3 in the next
+                                    two cycles. Every reader of these bits is
+                                    gated by a state other than idle, and the
+                                    sequencer starts the unit at the earliest
+                                    27 cycles after a reset.
+``mac_lane`` saturated-sum adder,   Proved equivalent at the lane level by
+propagate of bits 5 to 20 of        ``mac_lane_below_max`` (section 6.1). The
+lane 2 ``acc_re`` inverted          term lies in the adder that forms
+(seed 4)                            ``below_max``, the addend minus one, which
+                                    only an accumulator saturated at its
+                                    maximum takes. A sum of the schedule has at
+                                    most 128 ops (a covariance entry with S of
+                                    8), and 128 addends of 33 bits stay within
+                                    40 bits, so the flag is never set. The
+                                    proof holds for any value of ``below_max``.
+``rotation_search`` carry row of    Proved constant by ``rotation_carry_bit``
+tree 0, level 1, bit 7 of           (section 6.1), and equivalent at the ports
+``x & y`` inverted (seed 4)         by the argument of that section. The term
+                                    is always 0, so the mutant sets bit 8 of
+                                    that carry row in every cycle, where it is
+                                    otherwise always 0. Every tree 0 term then
+                                    rises by exactly 16, zero inputs included.
+                                    Every write of every beam takes two tree 0
+                                    terms, so every beam energy rises by the
+                                    same 192 at three lanes (128 at four and
+                                    five), to at most 2^31 + 192, and the group
+                                    choice, a greater-than with ties to the
+                                    lowest group, is unchanged.
+``pursuit`` ``bank_write`` of       Caught by ``test=power_up`` in the case
+bank 3 stuck at 0 (seed 5)          shared_path. The residuals of point 1,
+                                    polarization 1 are then never written back,
+                                    which changes nothing while each selected
+                                    residual is orthogonal to the earlier ones,
+                                    because the energy drops do not depend on
+                                    the part that is missing. It shows only
+                                    when such a candidate is selected after the
+                                    first selection and before the last one,
+                                    since its load then reads the unchanged
+                                    candidate. The random cases give
+                                    polarization 1 less power than polarization
+                                    0, so this is rare. In workload and
+                                    strong_weak such a residual is loaded once
+                                    (the fifth of eight selections of
+                                    strong_weak) and changes no later choice.
+                                    In shared_path, point 1 polarization 1
+                                    repeats the strongest path of point 0, has
+                                    one path of its own and is selected second.
+                                    With the mutant made by hand the fourth
+                                    selection is beam 3 of point 2 instead of
+                                    beam 1, and three beats differ in a test
+                                    that sends that case alone. Seen failing in
+                                    ``test=power_up`` on the RTL with the
+                                    change made by hand.
+``mac_lane`` saturated-sum adder,   Proved equivalent at the lane level by
+generate of bits 26 and 27 of       ``mac_lane_below_max``, as the lane 2 term
+lane 0 ``result_im`` at 0           of seed 4 above. The term lies in the adder
+(seed 5)                            that forms ``below_max``.
+``mac_lane`` saturated-sum adder,   Proved equivalent at the lane level by
+term of bit 13 at level 0 of        ``mac_lane_below_max``, as the lane 2 term
+lane 2 ``acc_re`` inverted          of seed 4 above. The term lies in the adder
+(seed 5)                            that forms ``below_max``.
+``pursuit`` ``add_sum`` bit 12      Caught by ``test=power_up`` in the case
+inverted (seed 5)                   turned_pair. Every step of the 20 x 10
+                                    multiplier then adds 2^12 more or less, so
+                                    a gain part moves by one step when its
+                                    product lies within 2^13 of a rounding
+                                    step, and the energy drop grows by up to 2.
+                                    Point 1 of the case is point 0 turned by j,
+                                    so candidates 0 and 16 lead selection 1
+                                    only 172 apart, against 634 for one gain
+                                    step, and one gain part of candidate 0 lies
+                                    6,238 from its rounding step. The
+                                    selections change from p0b1q0 p1b0q0 p0b6q0
+                                    to p0b1q0 p0b0q0 p1b6q0 in a test that
+                                    sends that case alone. Random channels
+                                    seldom hold two candidates that close. Seen
+                                    failing in ``test=power_up`` on the RTL
+                                    with the change made by hand.
+``quantizer`` ``power_sum``,        Caught by ``test=power_up`` in the case
+prefix term of bit 25 at span 4     power_carries. The term carries a generate
+at 0 (seed 5)                       of bits 18 to 21 through bits 22 to 25. The
+                                    power 67,670,480 (bit 26 over clear bits 25
+                                    to 20) loses 2^26 and its amplitude code 6
+                                    becomes 0. The case was seen failing with
+                                    the mutant made by hand in a test that
+                                    sends that case alone. Seen failing in
+                                    ``test=power_up`` on the RTL with the
+                                    change made by hand.
+``pursuit`` ``sel_count`` load      Listed, not answered. The mutant loads the
+condition inverted (seed 5)         count in every cycle but the start, from
+                                    the configuration set of ``act_set``, so it
+                                    is the same as long as that set does not
+                                    change from two cycles before the pursuit
+                                    start until the quantizer takes the count
+                                    at its start. The set stays busy until the
+                                    quantizer is done, so this holds by design,
+                                    but no proof covers the ingest, sequencer,
+                                    pursuit, combiner and quantizer together. A
+                                    check added to a copy of the RTL found the
+                                    count equal in every cycle that reads it in
+                                    the first ten runs of section 2 (about
+                                    150,000 cycles).
+``combiner`` ``landing`` entry 1    Proved by ``combiner_landing_reset``
+of parity 0, reset lost (seed 5)    (section 6.1). The entry keeps its value
+                                    through a reset, reaches the slot line of
+                                    parity 0 three cycles after it and leaves
+                                    the line before the covariance issue (at
+                                    the earliest ten cycles after a reset) or a
+                                    combining operation reads it.
+``pursuit`` ``bank_write`` of       Listed, not answered. The flag keeps its
+bank 6, reset lost (seed 5)         value through a reset, so a reset taken
+                                    while the pursuit writes bank 6 (point 3,
+                                    polarization 0) writes 0 to its address 0
+                                    in the second cycle after the release.
+                                    Every report writes that word in its DFT
+                                    phase before the pursuit reads it, and the
+                                    combiner reads only the upper half, so the
+                                    mutant is equivalent by design. No proof
+                                    covers the sequencer, the pursuit and the
+                                    banks together. A check added to a copy of
+                                    the RTL found no read of the word after a
+                                    reset before its write in the first ten
+                                    runs of section 2, out of 173 reads.
+==================================  ===========================================
 
 The port outputs of all ten runs were compared in every cycle with and
-without each of the ``rotation_search`` and ``pursuit`` mutants, on a bench
-built from the sign-off's mutated netlist, and were the same. The sign-off's
-own proof does not finish within its time for any of the four, so it counts
-them as survivors.
+without each of the ``rotation_search`` and ``pursuit`` mutants of
+the default draw, on a bench built from the sign-off's mutated netlist, and
+were the same. The sign-off's own proof does not finish within its time for
+any of the four, so it counts them as survivors.
 
-=================================  ===========================================
-Mutant                             Answer
-=================================  ===========================================
-MAC lane clock gate, SE at 1       Proved equivalent at the lane level by the
-                                   proof ``mac_lane_gate`` (section 6.1). The
-                                   lane is clocked in every cycle, but each
-                                   lane register is either loaded under a
-                                   valid bit or read only when its valid bit
-                                   is set, so only the power changes.
-``rotation_search`` ``access``,    Proved by ``rotation_access`` (section
-ES0 term at 0                      6.1). In every cycle with an ES0 command
-                                   another term of the clock gate enable is
-                                   high, so the enable and every register of
-                                   the unit are the same with and without the
-                                   mutant. The sequencer keeps ``rs_active``
-                                   high until ``rs_pending`` falls, and every
-                                   read leaves ``valid_a`` set beside it.
-``pursuit`` ``pick`` of lane 0,    Proved by ``pursuit_pick_reset`` (section
-reset lost                         6.1). Without the reset, ``pick[0]`` keeps
-                                   its bank select through a block reset until
-                                   the next read of member 0 leaves the delay
-                                   line. ``stream[0]`` is read only by the
-                                   lane 0 operand, the ring load and the
-                                   member 0 write word, and none of these
-                                   takes it while it is stale.
-``pursuit`` gain start of          Proved by ``pursuit_gain_start`` (section
-history entry 1, at 0              6.1). Update groups exist only in the
-                                   update pass, whose frames are 72 cycles, so
-                                   an update group in entry 1 or 2 is 72 to
-                                   215 cycles old and never at the gain start
-                                   age of 43.
-``combiner`` item stream, reset    Listed, not answered. The mutant keeps
-lost                               ``item_run`` of a counter copy set through
-                                   a core reset, so a reset while the
-                                   combined coefficients are issued would
-                                   leave the item stream running. No bench
-                                   run resets the core in that phase, and
-                                   the bench is not changed in this release,
-                                   so its better test waits.
-``ingest`` free-set flag           Caught by the ``est_ready`` release check
-                                   (section 3.1). With the set 0 term stuck
-                                   at 0, ``est_ready`` stays low while set 0
-                                   is free and set 1 is not, until set 1 is
-                                   free. On RTL with the term stuck by hand,
-                                   ``test=workload`` fails twice and gives
-                                   ``report_cycles`` 44,894 instead of
-                                   44,315.
-``combiner`` sweep request,        Caught by the report latency check
-``sweep_pending`` inverted         (section 3.1) in ``test=sizes``. A sweep
-(seed 2)                           is requested whenever none is pending,
-                                   which delays the first beat of every
-                                   report by 2 to 8 cycles and changes
-                                   nothing else at the ports.
-``packer`` ``pack_space`` stuck    Caught by ``test=sizes``, which holds
-at 1 (seed 3)                      beat 1 of the largest report for 400
-                                   cycles. The quantizer then no longer waits
-                                   for space in the report buffer, overwrites
-                                   entries that were not sent, and beat 2 is
-                                   wrong. No run filled the buffer before,
-                                   so the mutant only let the coefficient
-                                   beats leave 4 cycles earlier.
-``quantizer`` step, space term     Caught as the ``packer`` mutant above, for
-at 1 (seed 3)                      the same reason.
-=================================  ===========================================
+Five survivors are listed as weaknesses. The ``reset_pipe`` reset copy, the
+``combiner`` ``bank_read`` bit and the ``pursuit`` ``sel_count`` load and
+bank 6 write are equivalent by an argument over several units that no proof
+covers. The ``packer`` ``in_report_next`` mutant changes an output, but only
+under a report reset that no run gives. The ``packer`` clock gate is a sixth
+until its proof is part of ``make proofs``.
 
-With the checks of section 3.1 and the held beat of ``test=sizes``, the
-mutant check passes at the default seed and at seeds 2 and 3 on the RTL of
-release 1.1 (29 of 30 and 16 of 20 at the default seed, and the bars at
-seeds 2 and 3). The survivors of the other draws are given in the following
-table. Those marked new come from the area recovery of run area1. The
-others were also left on the RTL of release 1.0 and have not been analysed
-further.
+The update pass of the ``pursuit`` goes on after the head has passed slot
+63, until the residual reads and writes of its last group are done. With
+``update_busy`` stuck at 0 the pass ends at the head, and the workload takes
+466 cycles fewer. Only the 67 of these cycles that fall in the last update
+pass of a report are dead work, because no later pass reads the residuals
+written there. This is a finding for a later change, and the RTL is not
+changed in this release.
 
-======  ==================================================================
-Seed    Survivors
-======  ==================================================================
-2       ``reset_pipe`` ``rst_core_n[1]`` stuck at 1, ``mac_lane`` prefix
-        term of the ``result_im`` adder at 0 (new in the draw, in RTL
-        that did not change), ``sequencer`` ``tap_load`` of held entry 4
-        at 1 (new), ``pursuit`` ``g_queue[5].moved`` and
-        ``queue_filled``, ``quantizer`` ``pipe_valid`` clear, ``ingest``
-        ``set_cfg`` reset, ``packer`` ``in_report_next`` condition
-3       ``rotation_search`` ``carry_b`` data bit of tree 1 (new),
-        ``pursuit`` ``update_busy`` (new), ``packer`` ``fill[0]`` in
-        ``buffer_word``, ``combiner`` ``bank_read`` constant bit,
-        ``combiner`` ``last_round`` condition, ``combiner`` ``diagonal``
-        condition, ``combiner`` ``issue_run`` (new)
-======  ==================================================================
+The mutants of earlier releases that no run caught, or that changed only the
+timing at the ports until the checks of section 3.1, are given in the
+following table with their answers. The ``ingest`` mutant was drawn from an
+earlier text of its line.
 
-Three of the new survivors were looked at. With ``update_busy`` stuck at 0
-the update pass ends when the head passes slot 63, and the workload takes
-43,849 cycles in place of 44,315 while every run passes, so the bench does
-not see a pass that ends early. The ``carry_b`` bit changes the stored
-beam energies and not the chosen groups of the bench's cases. Entry 4 of
-the sequencer's tap buffer is read in the DFT only after it is loaded
-again, which would make the ``tap_load`` mutant equivalent, but no proof
-covers it. The ``combiner`` ``issue_run`` mutant and the ``mac_lane``
-prefix term were not analysed.
-
-Earlier proofs of both ``pursuit`` mutants asserted the argument of each row
-on the ``pursuit`` alone and did not finish on abc pdr within 30 minutes.
-Both are now proved by k-induction, with lemmas that make the argument
-inductive (section 6.1).
+==================================  ===========================================
+Mutant                              Answer
+==================================  ===========================================
+``ingest`` free-set flag            Caught by the ``est_ready`` release check
+                                    (section 3.1). With the set 0 term stuck at
+                                    0, ``est_ready`` stays low while set 0 is
+                                    free and set 1 is not, until set 1 is free.
+                                    On RTL with the term stuck by hand,
+                                    ``test=workload`` fails twice and gives
+                                    ``report_cycles`` 44,894 instead of 44,315.
+``combiner`` sweep request,         Caught by the report latency check (section
+``sweep_pending`` inverted          3.1) in ``test=sizes``. A sweep is
+(seed 2)                            requested whenever none is pending, which
+                                    delays the first beat of every report by 2
+                                    to 8 cycles and changes nothing else at the
+                                    ports.
+``packer`` ``pack_space`` stuck     Caught by ``test=sizes``, which holds beat
+at 1 (seed 3)                       1 of the largest report for 400 cycles. The
+                                    quantizer then no longer waits for space in
+                                    the report buffer, overwrites entries that
+                                    were not sent, and beat 2 is wrong. No run
+                                    filled the buffer before, so the mutant
+                                    only let the coefficient beats leave 4
+                                    cycles earlier.
+``quantizer`` step, space term      Caught as the ``packer`` mutant above, for
+at 1 (seed 3)                       the same reason.
+==================================  ===========================================
 
 6.1 Proofs
 ----------
 
-The project's own proofs are run by ``make proofs``. Each proof in
-``tests/proofs`` is an SBY job with two tasks. Task ``proof`` must pass.
-Task ``broken`` checks the same properties on an edited copy of the RTL in
-which the mutation does change an output, and must fail. The target fails
-when either task ends otherwise, a time-out of 30 minutes and an unknown
-result included, and when an edit no longer matches the RTL. The lane and
-rotation proofs run on abc pdr, with z3 for the counterexample traces. The
-broken input of ``rotation_access`` takes z3 minutes a step near the end of
-its counterexample, so that task takes the status of abc pdr alone.
+The project's own proofs are run by ``make proofs``, which runs the jobs side
+by side, one on each thread. Each job in ``tests/proofs`` is an SBY job with two tasks. Task
+``proof`` must pass. Task ``broken`` checks the same properties, or the
+property alone where the table says so, on an edited copy of the RTL in
+which the property no longer holds, and must fail. The target fails when
+either task ends otherwise, a time-out of 30 minutes (60 minutes for
+``combiner_item_reset``, ``array_reset_quiet`` and ``mac_lane_first_op``)
+and an unknown result included, and when an edit no longer matches the RTL.
 
-The two ``pursuit`` proofs are k-induction on smtbmc with yices, with their
-lemmas asserted beside the property, and pass at a depth of 4. Their broken
-tasks are a bounded check of 100 cycles on abc bmc3 and take its status
-alone, because the conversion of its trace to a Yosys witness stops with an
-internal error. Both proofs cut
-``max_energy`` and ``max_candidate`` to values that are free in every cycle.
-The properties never read them, and a cut only adds behaviour, so a pass
-holds for the unit as written. The cut removes the energy table and the data
-path from the model, and with them both clock gates.
+Every job reads the package through the shared edit
+``tests/proofs/catboat_pmi_pkg.sed``, which makes the flag that arms the
+units' own assertions a constant. Yosys reads no package variable in a
+formal design, and every job removes the assertions of the units that it
+reads.
 
-The proofs are given in the following table. The times are for one task on
-one thread.
+The proofs are given in the following table.
 
-========================  ====================================  ================================
-Proof                     Property and start                    Broken input and result
-========================  ====================================  ================================
-``mac_lane_gate``         Two ``mac_lane`` instances take the   The condition ``emit_3`` of the
-                          same ``clk``, ``rst_core_n`` and      output registers replaced by
-                          ``op``, one with ``scan_en`` at 0     ``1'b1``, so the outputs load on
-                          and one with ``scan_en`` at 1. The    every edge of the gated clock.
-                          lane's ``scan_en`` drives only its    FAIL in 13 s on the output
-                          clock gate, so this is the mutant.    property.
-                          Every field of ``res`` is equal in
-                          both at every step, valid or not,
-                          which is stronger than equality
-                          where a valid bit qualifies it. The
-                          lanes start in any state that they
-                          share, with their clock gate latches
-                          free. From then on ``clk``,
-                          ``rst_core_n`` and every field of
-                          ``op`` are free at every step, so
-                          every reset sequence is covered. The
-                          lane's shift assertion is removed,
-                          and the clock gate is the latch of
-                          its simulation model. Eleven lemmas
-                          on the stages and the accumulator
-                          are proved with it. PASS in 867 s.
-``rotation_access``       ``sequencer``, ``mac_array`` and      The sequencer ends the rotation
-                          ``rotation_search`` as wired in the   phase one cycle after its last
-                          top level, with ``clk``,              op without waiting for
-                          ``rst_core_n`` and every other input  ``rs_pending``, and tags no
-                          free. The ops of the pursuit and the  write as final. ES0 writes are
-                          combiner are held at 0, because they  then still set after the phase
-                          drive ops only in their own phases.   ends. The phases are cut to one
-                          The run starts with a reset from any  vector and one vertical round, so
-                          state. In every later cycle with an   that abc pdr reaches the failure
-                          ES0 command, one of ``rs_start``,     in about 150 steps. With the full
-                          ``rs_active``, ``rs_pending``, an     walk it did not reach it within
-                          ES1 command or the reset is high.     the time-out on this RTL. FAIL in
-                          The units' own assertions are         63 s.
-                          removed. PASS in 96 s.
-``pursuit_pick_reset``    ``pursuit`` with every input free,    ``OPERATE_A`` moved from 6 to 5,
-                          from a reset in any state. A flag     so the lane operations of a
-                          marks ``pick[0]`` stale from a reset  group start a cycle before its
-                          until a member 0 read leaves the      first read data. FAIL in 6 s,
-                          delay line, and its copies one to     with the lane 0 operand
-                          four cycles later mark ``stream[0]``  property broken in frame 39.
-                          and the member 0 write word. In
-                          every cycle the lane 0 energy or
-                          correlation operand, the ring load
-                          and a member 0 write never take a
-                          stale word. The 15 lemmas bound the
-                          age of every group while a flag is
-                          set and place its first read in the
-                          command path. PASS in 2 s.
-``pursuit_gain_start``    ``pursuit`` with every input free,    ``issued.update`` set for every
-                          from a reset in any state. Entries    group, so the groups of the
-                          1 and 2 of the history never hold a   energy pass, with frames of 32
-                          valid update group at age             cycles, count as update groups.
-                          ``GAIN_START``. Six lemmas keep       FAIL in 3 s, with the lemma on
-                          update groups to the update pass,     entry 0 broken in frame 34.
-                          entry 0 as old as the frame and each
-                          later entry a frame of 72 cycles
-                          older. PASS in 2 s.
-========================  ====================================  ================================
+==========================  ====================================  ================================
+Proof                       Property and start                    Broken input and result
+==========================  ====================================  ================================
+``mac_lane_gate``           Two ``mac_lane`` instances take the   The condition ``emit_3`` of the
+                            same ``clk``, ``rst_core_n`` and      output registers replaced by
+                            ``op``, one with ``scan_en`` at 0     ``1'b1``, so the outputs load on
+                            and one with ``scan_en`` at 1. The    every edge of the gated clock.
+                            lane's ``scan_en`` drives only its    Fails on the output property.
+                            clock gate, so this is the mutant.
+                            Every field of ``res`` is equal in
+                            both at every step, valid or not,
+                            which is stronger than equality
+                            where a valid bit qualifies it. The
+                            lanes start in any state that they
+                            share, with their clock gate latches
+                            free. From then on ``clk``,
+                            ``rst_core_n`` and every field of
+                            ``op`` are free at every step, so
+                            every reset sequence is covered. The
+                            lane's shift assertion is removed,
+                            and the clock gate is the latch of
+                            its simulation model. Eleven lemmas
+                            on the stages and the accumulator
+                            are proved with it.
+``rotation_access``         ``sequencer``, ``mac_array`` and      The sequencer ends the rotation
+                            ``rotation_search`` as wired in the   phase one cycle after its last
+                            top level, with ``clk``,              op without waiting for
+                            ``rst_core_n`` and every other input  ``rs_pending``, and tags no
+                            free. The ops of the pursuit and the  write as final. ES0 writes are
+                            combiner are held at 0, because they  then still set after the phase
+                            drive ops only in their own phases.   ends. The phases are cut to one
+                            The run starts with a reset from any  vector and one vertical round,
+                            state. In every later cycle with an   so that abc pdr reaches the
+                            ES0 command, one of ``rs_start``,     failure in about 150 steps. With
+                            ``rs_active``, ``rs_pending``, an     the full walk it did not reach
+                            ES1 command or the reset is high.     it within the time-out.
+                            The units' own assertions are
+                            removed.
+``pursuit_pick_reset``      ``pursuit`` with every input free,    ``OPERATE_A`` moved from 6 to 5,
+                            from a reset in any state. A flag     so the lane operations of a
+                            marks ``pick[0]`` stale from a reset  group start a cycle before its
+                            until a member 0 read leaves the      first read data. Fails with the
+                            delay line, and its copies one to     lane 0 operand property broken
+                            four cycles later mark ``stream[0]``  in frame 39.
+                            and the member 0 write word. In
+                            every cycle the lane 0 energy or
+                            correlation operand, the ring load
+                            and a member 0 write never take a
+                            stale word. The 15 lemmas bound the
+                            age of every group while a flag is
+                            set and place its first read in the
+                            command path.
+``pursuit_gain_start``      ``pursuit`` with every input free,    ``issued.update`` set for every
+                            from a reset in any state. Entries 1  group, so the groups of the
+                            and 2 of the history never hold a     energy pass, with frames of 32
+                            valid update group at age             cycles, count as update groups.
+                            ``GAIN_START``. Six lemmas keep       Fails with the lemma on entry 0
+                            update groups to the update pass,     broken in frame 34.
+                            entry 0 as old as the frame and each
+                            later entry a frame of 72 cycles
+                            older.
+``pursuit_queue_room``      ``pursuit`` with every input free,    The issue allows 14 queued
+                            from a reset in any state. The        values, and the head takes
+                            insert queue is never pushed at a     energies only after the pointer
+                            fill of 6, and bit 3 of               has walked every slot. Checked
+                            ``queue_fill`` is never set. The 23   on the property without the
+                            lemmas keep ``queued`` at most 6 and  lemmas, which breaks in frame
+                            at least the fill plus the values     142.
+                            still owed by the history, the gain
+                            sequence and the drop delay line,
+                            with the shape and age of every
+                            group.
+``sequencer_tap_hold``      ``sequencer`` and ``mac_array`` as    ``DRAIN`` of 8, so that the DFT
+                            wired in the top level, with every    ends during its tap writes and
+                            other input free, from a reset in     pursuit ops can replace the lane
+                            any state. The pursuit and combiner   outputs before the held taps are
+                            ops are free in their own phases and  written. The walks are cut to
+                            zero in all others, and each unit     one vector. Checked on the
+                            reports done only with the lanes      property without the lemmas,
+                            empty. A register loads as the        which breaks in frame 215. With
+                            mutant's entry 4 does, from the       the cuts alone the property
+                            entry's start value, and equals       holds for 240 steps.
+                            entry 4 at every tap write that
+                            reads it. The 13 lemmas tie each
+                            walk to its phase and place the
+                            group 1 tap, the last group and the
+                            tap writes of every vector against
+                            the walker. The lanes take
+                            ``scan_en`` at 1.
+``mac_lane_unsaturated``    One ``mac_lane`` with ``clk``,        The overflow test of the
+                            ``rst_core_n`` and every field of     accumulate step replaced by a
+                            ``op`` free, from a reset in any      range of 33 bits, so the
+                            state, and both products cut to free  accumulator saturates above
+                            values of 33 bits. The ops are        2^32. Fails with the accumulator
+                            assumed to come in runs of at most    lemma broken in step 11.
+                            128 that open with a first op after
+                            the last reset. Whenever a later op
+                            of a run reaches the accumulate
+                            step, ``acc_im`` is not saturated,
+                            so neither ``acc_im`` nor
+                            ``result_im`` takes ``below_max``.
+                            Lemmas count each op down the
+                            pipeline and bound the sum of n
+                            terms by n 2^32.
+``combiner_last_round``     ``ingest``, ``sequencer``,            The ingest frees the set with
+                            ``combiner`` and ``quantizer`` as     the estimate buffers instead of
+                            wired in the top level, on one core   at the end of quantization, and
+                            reset, from a reset in any state,     a collection takes 4 beats, so
+                            with the estimate stream and every    that the counterexample stays
+                            other input free. The phase ends of   short. A new configuration then
+                            the sequencer, the pass ends and      overwrites the active set during
+                            pipeline flags of the quantizer and   the scan. Fails, and a trace
+                            the counters behind the phase ends    taken once with z3 breaks the
+                            of the combiner, except the FD scan,  property at step 41.
+                            are cut to free values. While the FD
+                            scan runs, ``last_round`` equals the
+                            M code of the active set in the
+                            cycle before, which is what the
+                            mutant loads. One lemma keeps the
+                            work of the quantizer to the last
+                            phase of the sequencer.
+``mac_lane_below_max``      Two ``mac_lane`` instances take the   Both lanes set ``at_max`` at the
+                            same ``clk``, ``rst_core_n`` and      start of a sum with a positive
+                            ``op``. In the second, ``below_max``  product, so the next op of the
+                            is cut to a value that is free in     sum takes ``below_max``. Checked
+                            every cycle. The lanes start in any   on the output property alone,
+                            state that they share, with no sum    with the stage lemmas assumed,
+                            open. Every sum starts with an op     which breaks in frame 5.
+                            with ``first`` and takes at most 128
+                            ops, counted at stage 2. Every field
+                            of ``res`` is equal in both at every
+                            step. Seven lemmas keep the stages,
+                            the accumulators and their output
+                            copies equal, and each accumulator
+                            within the bound of its op count and
+                            off saturation. The lane's shift
+                            assertion is removed.
+``rotation_carry_bit``      ``rotation_search`` with every input  Every carry row of the unit with
+                            free. In every state, inputs 3 and 4  bit 7 of ``x & y`` inverted, as
+                            of level 1 of tree 0 never both have  the mutant does in one of them.
+                            bit 7 set, and bit 8 of carry row 3   Fails on the carry row property
+                            of that level is 0. The unit's own    in step 0.
+                            assertions are removed.
+``combiner_item_reset``     Two ``combiner`` instances take the   The reset sets the bank copy of
+                            same inputs, the written one and one  ``item_run`` instead of clearing
+                            whose lane copy of ``item_run``       it, so a stream of bank reads
+                            skips the reset, which is the         starts at every release. Fails
+                            mutant. Both start from zeros, as     over 20 cycles. The lemma on
+                            the mutant analysis does, and         ``item_run[0]`` breaks in frame
+                            ``rst_core_n`` and every other input  1, and without the lemmas the
+                            are free, so a reset can cut the      bank command property breaks in
+                            item stream anywhere. For 217 cycles  frame 3.
+                            after each release ``combine_start``
+                            is held low and ``sel_count`` at 0,
+                            which ``array_reset_quiet`` proves.
+                            ``combine_done``, ``fd_mask``,
+                            ``cm_cmd`` and every bank command
+                            are equal in every cycle, the lane
+                            ops from cycle 217 on, and the
+                            written combiner issues no lane op
+                            in cycles 1 to 216. The 170 lemmas
+                            make every other register equal and
+                            tie the leftover stream to the cycle
+                            count, and the lane registers of
+                            both to each other once the leftover
+                            is done.
+``array_reset_quiet``       ``ingest``, ``sequencer`` and         A point closes after 16
+                            ``pursuit`` as wired in the top       estimate beats instead of 256.
+                            level, with every other input free,   Fails over 40 cycles with the
+                            from a reset in any state. The        lemma on ``set_complete``
+                            registers behind clock gates (the     broken in frame 19. Without the
+                            captured beat, the pursuit ring and   lemmas ``rep_valid`` rises in
+                            energy table) are cut to free values  frame 20.
+                            and the units' own assertions are
+                            removed. For 259 cycles after each
+                            release ``rep_valid``, ``rs_start``,
+                            ``rs_active``, ``pursuit_start``,
+                            ``combine_start`` and
+                            ``quant_start`` are low,
+                            ``sel_count`` is 0 and every
+                            ``seq_op`` is 0, and from cycle 1
+                            every ``pursuit_op`` is 0. Seventeen
+                            lemmas bound the beat index by the
+                            cycle count, keep both sets from
+                            queued and busy and keep the
+                            sequencer and the pursuit idle.
+``mac_lane_first_op``       Two ``mac_lane`` instances take the   An op that opens an accumulation
+                            same ``clk``, ``rst_core_n`` and      keeps the upper saturation flag
+                            ``op``. They start idle, with no      of the old sum. Fails with the
+                            valid bit set, as a reset or a        output property broken in frame
+                            drained stream leaves them, and with  9.
+                            any data of their own in every other
+                            register. The first op, and the
+                            first after each reset, opens an
+                            accumulation. ``res.valid`` is equal
+                            in every cycle and all of ``res``
+                            from the first result on. The lane's
+                            shift assertion is removed and the
+                            clock gate latches are free.
+                            Eighteen lemmas on the stages, the
+                            accumulator and the output copies
+                            are proved with it.
+``combiner_landing_reset``  Two ``combiner`` instances take the   The burst registers keep their
+                            same inputs, with ``combine_start``   value in reset. Checked on the
+                            and every other input free, and the   outputs alone, which differ in
+                            second keeps landing entry 1 of       the bank commands.
+                            parity 0 through a reset, which is
+                            the mutant. The copies start in any
+                            state that they share. Every output
+                            is equal at every step. The lemmas
+                            follow the held entry into the slot
+                            line and bound the covariance issue
+                            and the combining operations to ten
+                            and more cycles after a reset.
+``combiner_step_reset``     Two ``combiner`` instances take the   ``combine_start`` of the
+                            same inputs, and the step pipe of     sequencer set by its reset, so
+                            the second resets to 1. The start     the unit starts in the cycle
+                            comes from a ``sequencer``, as in     after the release. Fails on the
+                            the top level, and every other input  lemma of the start.
+                            of both units is free. The copies
+                            start in any state that they share.
+                            Every output is equal at every step.
+                            93 lemmas hold every other register
+                            equal and bound the differing step
+                            bits, store tag and scaled value to
+                            the first cycles after a reset, with
+                            the unit idle then.
+``quantizer_valid_reset``   ``sequencer`` and ``quantizer`` as    The quantizer leaves its idle
+                            wired in the top level, with          state without ``quant_start``,
+                            ``clk``, ``rst_core_n`` and every     so a pass can follow a reset at
+                            other input free, from a reset in     once. Fails at step 3.
+                            any state. A copy of the tag chain
+                            in which tag 5 holds through a reset
+                            takes the issue stream of the
+                            quantizer and starts from any value.
+                            In every pass and drain state its
+                            last tag equals that of the
+                            quantizer. The phase end of the
+                            sequencer and the FD mask, selection
+                            count and last flags of the
+                            quantizer are cut to free values,
+                            which removes the data path and the
+                            clock gate.
+``ingest_cfg_reset``        Two ``ingest`` instances, the RTL     The sets leave reset queued in
+                            and a copy with the mutation, take    both copies, so a report starts
+                            the same inputs. The ``sequencer``    from a configuration that was
+                            is driven by the first and its        never written. Fails at step 4.
+                            handshakes reach both. The start is
+                            a reset, with the registers that the
+                            reset leaves equal and free, and the
+                            captured beat is cut in both and
+                            taken equal. ``est_ready``, the
+                            request, its set and the estimate
+                            writes are equal in every cycle, the
+                            configuration of the queued set when
+                            a request is raised, and that of the
+                            active set while the sequencer is
+                            not idle.
+``packer_fill_clear``       ``quantizer`` and ``packer``, from a  The last selection ends after
+                            reset in any state, with every other  one polarization, so a report
+                            input free. The report side is        can have an odd number of
+                            modelled by its read pointer, which   fields. Checked on the
+                            moves on by one while an entry is     properties alone.
+                            available and is cleared before the
+                            report reset ends (Catboat-PMI
+                            Interface, section 4.4). Both resets
+                            come from registers, that of the
+                            report domain whenever that of the
+                            core. A field that ends a report is
+                            never kept as the first field of its
+                            beat, and no item is kept while four
+                            beats wait. 26 lemmas relate the
+                            parity and the number of the fields
+                            of pass 2, counted from the position
+                            of the read loop, the tags in flight
+                            and the item register, to the fill
+                            count and occupancy of the packer.
+                            The clock gates are modelled.
+==========================  ====================================  ================================
+
+The engine and the time of each task are given in the following table.
+k-induction runs on smtbmc with yices, at the depth given, and a bounded
+check runs on abc bmc3, or on smtbmc where the table says so, over the
+cycles given. The times are for one task on one thread, each from one run
+on the shared machine beside other work, so they vary with its load.
+
+==========================  ==============================  ==============================
+Proof                       Task ``proof``                  Task ``broken``
+==========================  ==============================  ==============================
+``mac_lane_gate``           abc pdr, PASS in 867 s          abc pdr, FAIL in 13 s
+``rotation_access``         abc pdr, PASS in 96 s           abc pdr, FAIL in 63 s
+``pursuit_pick_reset``      k-induction 4, PASS in 2 s      bmc3 100, FAIL in 6 s
+``pursuit_gain_start``      k-induction 4, PASS in 2 s      bmc3 100, FAIL in 3 s
+``pursuit_queue_room``      k-induction 4, PASS in 3 s      bmc3 160, FAIL in 248 s
+``sequencer_tap_hold``      k-induction 10, PASS in 24 s    bmc3 240, FAIL in 83 s
+``mac_lane_unsaturated``    k-induction 20, PASS in 6 s     k-induction 20, FAIL in 4 s
+``combiner_last_round``     abc pdr, PASS in 146 s          abc pdr, FAIL in 6 s
+``mac_lane_below_max``      k-induction 4, PASS in 110 s    bmc3 24, FAIL in 47 s
+``rotation_carry_bit``      k-induction 2, PASS in 1 s      k-induction 2, FAIL in 2 s
+``combiner_item_reset``     k-induction 8, PASS in 48 s     bmc3 20, FAIL in 19 s
+``array_reset_quiet``       k-induction 8, PASS in 7 s      bmc3 40, FAIL in 14 s
+``mac_lane_first_op``       abc pdr, PASS in 504 s          abc pdr, FAIL in 66 s
+``combiner_landing_reset``  k-induction 3, PASS in 231 s    smtbmc 20, FAIL in 15 s
+``combiner_step_reset``     k-induction 3, PASS in 173 s    smtbmc 20, FAIL in 7 s
+``quantizer_valid_reset``   abc pdr, PASS in 3 s            abc pdr, FAIL in 3 s
+``ingest_cfg_reset``        abc pdr, PASS in 289 to 306 s   abc pdr, FAIL in 2 s
+``packer_fill_clear``       k-induction 24, PASS in 93 s    bmc3 80, FAIL in 32 s
+==========================  ==============================  ==============================
+
+The abc pdr jobs take their counterexample traces with z3. The broken input
+of ``rotation_access`` takes z3 minutes a step near the end of its
+counterexample, so that task takes the status of abc pdr alone. The broken
+tasks on abc bmc3 take its status alone, because the conversion of its trace
+to a Yosys witness stops with an internal error. The broken tasks of
+``pursuit_queue_room``, ``sequencer_tap_hold`` and ``packer_fill_clear``
+check the property without the lemmas, so that the property itself is seen
+to fail.
+
+Several jobs cut signals to values that are free in every cycle. The
+``pursuit`` proofs cut ``max_energy`` and ``max_candidate``,
+``sequencer_tap_hold`` cuts the accumulator copies ``result_re`` and
+``result_im`` of every lane, ``mac_lane_unsaturated`` cuts both products,
+and ``combiner_last_round``, ``array_reset_quiet``, ``quantizer_valid_reset``
+and ``ingest_cfg_reset`` cut the registers named in their rows. A cut only
+adds behaviour, so a pass holds for the units as written. In the ``pursuit``
+proofs the cut removes the energy table and the data path from the model,
+and with them both clock gates of the unit.
 
 ``rotation_access`` proves a property of the design rather than the
 equality of two copies. The mutant changes only the enable of the unit's
@@ -666,14 +1389,92 @@ The ``pursuit`` proofs take the same approach. The mutant of
 ``pursuit_pick_reset`` changes ``pick[0]`` only while the flag is set.
 ``pick[0]`` drives only ``stream[0]``, which drives only the lane 0 operand,
 the ring and the member 0 write word, which drives only the write data of a
-member 0 write. None of these takes a stale word, so
-every output is the same. Before the first reset the mutant has no effect,
-and the proof covers every state from which that reset is taken. The mutant
-of ``pursuit_gain_start`` removes a term that is never true once the unit
-has been reset. The sign-off names the
-mutated comparison by its line only, which every history entry shares, so
-the proof covers entries 1 and 2. The term of entry 0 starts the gain
-sequence of every update group and is not covered.
+member 0 write. None of these takes a stale word, so every output is the
+same. Before the first reset the mutant has no effect, and the proof covers
+every state from which that reset is taken. The mutant of
+``pursuit_gain_start`` removes a term that is never true once the unit has
+been reset. The sign-off names the mutated comparison by its line only,
+which every history entry shares, so the proof covers entries 1 and 2. The
+term of entry 0 starts the gain sequence of every update group and is not
+covered. The mutants of ``pursuit_queue_room`` change a term whose condition
+the proof shows never to be true once the unit has been reset. The mutated
+``g_queue[5].moved`` differs from the design only when a value is pushed at
+a fill of 6, and the mutated ``queue_filled`` only when bit 3 of the fill is
+set, so both mutants form the same values in every cycle.
+
+``sequencer_tap_hold`` carries the mutant's entry 4 beside the design,
+loaded on the mutated condition from the same start value. Entry 4 drives
+only the lower half of the tap 4 write data, under ``tap_pick[4]``, so
+equality at every such write makes every output the same, and the rest of
+the mutant is the design itself. The proof assumes that the pursuit and the
+combiner drive ops only in their own phases and report done only when the
+results of their ops have left the lanes. Its lanes take ``scan_en`` at 1,
+and the clock gate cell is read as its case with the test enable at 1, in
+which the gated clock is the clock. ``mac_lane_gate`` proves that a lane
+gives the same results with ``scan_en`` at 0 and at 1 from any state that
+both share, so the property holds for the lanes as used, and the proof needs
+no second clock. It passes at a depth of 10, since its lemmas reach back
+from step 7 of group 2 to the op of group 1 in the walker.
+
+``mac_lane_unsaturated`` and ``mac_lane_below_max`` prove the lane for the
+op streams that the schedule issues, as ``rotation_access`` proves a
+property of its unit. The bound of 128 ops a sum and the first op that opens
+every sum come from the schedule of the three units that drive the lanes
+(Catboat-PMI Specification, sections 4 and 9.3.2) and are argued, not
+proved for the top level. A copy of the RTL that counts the ops of every sum
+at stage 2 ran the first ten runs of section 2 and the cases power_carries,
+energy_carries and turned_pair without an error. The longest sum had 128
+ops (the covariance entries at S of 8), every sum after a reset began with
+``first``, and no accumulator saturated. Without the bound an accumulator
+can saturate, and every mutant of the adder then changes an output, as the
+broken input of ``mac_lane_below_max`` shows.
+
+``rotation_carry_bit`` proves only that the term is constant. The step from
+a constant carry bit to an equal offset of every beam energy is argued. The
+carry-save reduction and the term of the Catboat-PMI Specification, section
+9.1.1, are exact, so a row bit that is always set adds 256 to the sum of the
+tree and 16 to its term, and every write of every beam takes two tree 0
+terms.
+
+``combiner_last_round`` proves the value of ``last_round`` while the FD scan
+runs. The scan reads ``last_round`` only then, so the two designs step
+together. That step is argued.
+
+The three proofs of the ``combiner`` item stream each cover one unit or
+group of units, and their composition is argued. ``combiner_item_reset``
+assumes two inputs for 217 cycles after each release of ``rst_core_n``, and
+``array_reset_quiet`` proves them for 259 cycles on the units that drive
+them, which take the same reset copy timing from ``reset_pipe``. In those
+cycles no other unit drives a lane op, so the leftover ops of the mutant
+reach the lanes alone, and their results are out by cycle 221.
+``mac_lane_first_op`` then covers the lane state that they leave. That no
+unit reads a lane result while it is idle (the sequencer only in its array
+phases, the rotation search only with ``rs_active``, the combiner only in
+its own phases and the pursuit only for its own groups) is read from the RTL
+and not proved.
+
+Both ``combiner`` proofs of two copies with a free start
+(``combiner_landing_reset`` and ``combiner_step_reset``) read the case
+tables of the unit as logic and set undefined values to 0 in both copies.
+SBY would otherwise start the induction with a table memory of any content
+and make an undefined value free in each copy on its own, and either gave a
+false difference. The broken input of ``combiner_step_reset`` fails on the
+lemma of the start, because a bounded check of the outputs did not reach the
+ten cycles that the early start needs (abc bmc3 at five frames in 220 s).
+Earlier runs of both properties without lemmas on abc pdr did not finish
+within 10 minutes.
+
+``quantizer_valid_reset`` compares the last tag of the chain only in the
+pass and drain states, which are the only states that read it.
+``ingest_cfg_reset`` compares the outputs of the ingest that the sequencer
+and the rest of the block read, in the cycles in which they read them.
+``packer_fill_clear`` models the report side by its read pointer, as the
+interface defines the report reset, and not by the RTL of ``report_if``.
+
+Earlier proofs of ``pursuit_pick_reset`` and ``pursuit_gain_start`` asserted
+the argument of each row on the ``pursuit`` alone and did not finish on abc
+pdr within 30 minutes. Both are proved by k-induction, with lemmas that
+make the argument inductive.
 
 The target was also seen to fail with a time-out of 20 s, with an edit that
 matches nothing in the RTL, and with the inputs of the two tasks swapped.
