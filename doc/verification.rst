@@ -1361,9 +1361,11 @@ Proof                       Task ``proof``                  Task ``broken``
 ``packer_fill_clear``       k-induction 24, PASS in 93 s    bmc3 80, FAIL in 32 s
 ==========================  ==============================  ==============================
 
-The abc pdr jobs take their counterexample traces with z3. The broken input
-of ``rotation_access`` takes z3 minutes a step near the end of its
-counterexample, so that task takes the status of abc pdr alone. The broken
+The proof tasks of ``mac_lane_gate``, ``rotation_access``,
+``combiner_last_round`` and ``mac_lane_first_op`` take the counterexample
+traces of abc pdr with z3. The broken tasks of the last three take the
+status of abc pdr alone, since for the broken input of ``rotation_access``
+z3 takes minutes a step near the end of the counterexample. The broken
 tasks on abc bmc3 take its status alone, because the conversion of its trace
 to a Yosys witness stops with an internal error. The broken tasks of
 ``pursuit_queue_room``, ``sequencer_tap_hold`` and ``packer_fill_clear``
