@@ -1415,8 +1415,9 @@ and the clock gate cell is read as its case with the test enable at 1, in
 which the gated clock is the clock. ``mac_lane_gate`` proves that a lane
 gives the same results with ``scan_en`` at 0 and at 1 from any state that
 both share, so the property holds for the lanes as used, and the proof needs
-no second clock. It passes at a depth of 10, since its lemmas reach back
-from step 7 of group 2 to the op of group 1 in the walker.
+no second clock. ``sequencer_tap_hold`` needs a depth of 10, since its
+lemmas reach back from step 7 of group 2 to the op of group 1 in the
+walker.
 
 ``mac_lane_unsaturated`` and ``mac_lane_below_max`` prove the lane for the
 op streams that the schedule issues, as ``rotation_access`` proves a
@@ -1467,7 +1468,8 @@ Earlier runs of both properties without lemmas on abc pdr did not finish
 within 10 minutes.
 
 ``quantizer_valid_reset`` compares the last tag of the chain only in the
-pass and drain states, which are the only states that read it.
+pass and drain states. That the tags are read only there is read from the
+RTL and not proved.
 ``ingest_cfg_reset`` compares the outputs of the ingest that the sequencer
 and the rest of the block read, in the cycles in which they read them.
 ``packer_fill_clear`` models the report side by its read pointer, as the
