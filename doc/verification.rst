@@ -1314,11 +1314,11 @@ Proof                       Property and start                    Broken input a
                             reset in any state, with every other  one polarization, so a report
                             input free. The report side is        can have an odd number of
                             modelled by its read pointer, which   fields. Checked on the
-                            moves on by one while an entry is     properties alone.
-                            available and is cleared before the
-                            report reset ends (Catboat-PMI
-                            Interface, section 4.4). Both resets
-                            come from registers, that of the
+                            moves on by one while an entry is     properties alone. Run once
+                            available and is cleared before the   outside the job, a pass 2 that
+                            report reset ends (Catboat-PMI        reads without waiting for space
+                            Interface, section 4.4). Both resets  fails the buffer check at step
+                            come from registers, that of the      91 in 1,306 s.
                             report domain whenever that of the
                             core. A field that ends a report is
                             never kept as the first field of its
@@ -1357,8 +1357,8 @@ Proof                       Task ``proof``                  Task ``broken``
 ``combiner_landing_reset``  k-induction 3, PASS in 231 s    smtbmc 20, FAIL in 15 s
 ``combiner_step_reset``     k-induction 3, PASS in 173 s    smtbmc 20, FAIL in 7 s
 ``quantizer_valid_reset``   abc pdr, PASS in 3 s            abc pdr, FAIL in 3 s
-``ingest_cfg_reset``        abc pdr, PASS in 289 to 306 s   abc pdr, FAIL in 2 s
-``packer_fill_clear``       k-induction 24, PASS in 93 s    bmc3 80, FAIL in 32 s
+``ingest_cfg_reset``        abc pdr, PASS in 260 to 306 s   abc pdr, FAIL in 2 s
+``packer_fill_clear``       k-induction 24, PASS in 93 s    bmc3 80, FAIL in 29 to 32 s
 ==========================  ==============================  ==============================
 
 The proof tasks of ``mac_lane_gate``, ``rotation_access``,
