@@ -834,22 +834,20 @@ and 22 at 1 (seed 4)                of bits 20 and 21 pass bits 22 and 23. In
                                     test that sends that case alone. Seen
                                     failing in ``test=power_up`` on the RTL
                                     with the change made by hand.
-``packer`` clock gate, SE at 1      Listed, not answered. With the gate always
-(seed 4)                            open, the entry at the write pointer takes
-                                    the held outputs of the quantizer in every
-                                    cycle without an item. That entry is never
-                                    one that the report stage can load, because
-                                    buffer and flight hold at most 25 fields, a
-                                    read needs the room flag, and a report has
-                                    an even number of fields, so its padded
-                                    last beat never makes a fourth waiting
-                                    beat. A head beat, which writes a whole
-                                    entry, comes only with no field collected.
-                                    In simulation no run had more than three
-                                    waiting beats. A proof of the two report
-                                    paths with ``scan_en`` at 0 and at 1 was
-                                    written but is not part of ``make proofs``
-                                    in this release.
+``packer`` clock gate, SE at 1      Proved by ``packer_gate`` with
+(seed 4)                            ``report_reset_order`` (section 6.1). With
+                                    the gate always open, the entry at the
+                                    write pointer takes the held outputs of the
+                                    quantizer in every cycle without an item.
+                                    That entry is never one that the report
+                                    stage can load. Buffer and flight hold at
+                                    most 25 fields, because a read needs the
+                                    room flag, and a report has an even number
+                                    of fields, so its padded last beat never
+                                    makes a fourth waiting beat. A head beat,
+                                    which writes a whole entry, comes only with
+                                    no field collected. In simulation no run
+                                    had more than three waiting beats.
 ``combiner`` ``step`` reset,        Proved by ``combiner_step_reset`` (section
 constant bit 0 inverted (seed 4)    6.1). The step pipe resets to 1, so after a
                                     reset the unit loads its store tag once
@@ -988,8 +986,7 @@ Five survivors are listed as weaknesses. The ``reset_pipe`` reset copy, the
 ``combiner`` ``bank_read`` bit and the ``pursuit`` ``sel_count`` load and
 bank 6 write are equivalent by an argument over several units that no proof
 covers. The ``packer`` ``in_report_next`` mutant changes an output, but only
-under a report reset that no run gives. The ``packer`` clock gate is a sixth
-until its proof is part of ``make proofs``.
+under a report reset that no run gives.
 
 The update pass of the ``pursuit`` goes on after the head has passed slot
 63, until the residual reads and writes of its last group are done. With
@@ -1274,7 +1271,7 @@ Proof                       Property and start                    Broken input a
                             of both units is free. The copies
                             start in any state that they share.
                             Every output is equal at every step.
-                            93 lemmas hold every other register
+                            Lemmas hold the other 84 registers
                             equal and bound the differing step
                             bits, store tag and scaled value to
                             the first cycles after a reset, with
@@ -1330,6 +1327,34 @@ Proof                       Property and start                    Broken input a
                             and the item register, to the fill
                             count and occupancy of the packer.
                             The clock gates are modelled.
+``packer_gate``             Two ``packer`` instances take the     The quantizer reads without the
+                            items of one ``quantizer``, one with  room flag. Fails in frame 85, on
+                            ``scan_en`` at 0 and one at 1, each   a lemma.
+                            read by its own ``report_if``. The
+                            resets and the report clock come
+                            from ``reset_pipe`` and
+                            ``report_clock``, with ``rst_n``,
+                            ``rpt_rst_n``, ``rpt_ready`` and
+                            every input of the quantizer free,
+                            and the item data cut to free
+                            values. The run starts in a block
+                            reset, with the two report paths in
+                            any state that they share. The
+                            report outputs are equal at every
+                            step. The facts of
+                            ``report_reset_order`` are assumed,
+                            and lemmas bound buffer and flight
+                            to 25 fields and follow the parity
+                            of the fields of a pass.
+``report_reset_order``      ``reset_pipe``, ``report_clock`` and  The report reset sampled on
+                            a ``report_if`` with free inputs,     ``clk`` instead of ``rpt_clk``,
+                            from a block reset. A release of the  so a short report reset can pass
+                            report reset comes only after an      between two report clock edges.
+                            edge of the report clock has found    Fails.
+                            the report domain in reset, or on
+                            such an edge, the report stage is
+                            then at its reset values, and the
+                            core reset holds the report domain.
 ==========================  ====================================  ================================
 
 The engine and the time of each task are given in the following table.
@@ -1354,11 +1379,13 @@ Proof                       Task ``proof``                  Task ``broken``
 ``combiner_item_reset``     k-induction 8, PASS in 48 s     bmc3 20, FAIL in 19 s
 ``array_reset_quiet``       k-induction 8, PASS in 7 s      bmc3 40, FAIL in 14 s
 ``mac_lane_first_op``       abc pdr, PASS in 504 s          abc pdr, FAIL in 66 s
-``combiner_landing_reset``  k-induction 3, PASS in 231 s    smtbmc 20, FAIL in 15 s
-``combiner_step_reset``     k-induction 3, PASS in 173 s    smtbmc 20, FAIL in 7 s
+``combiner_landing_reset``  k-induction 3, PASS in 177 s    smtbmc 20, FAIL in 10 s
+``combiner_step_reset``     k-induction 3, PASS in 138 s    smtbmc 20, FAIL in 6 s
 ``quantizer_valid_reset``   abc pdr, PASS in 3 s            abc pdr, FAIL in 3 s
 ``ingest_cfg_reset``        abc pdr, PASS in 260 to 306 s   abc pdr, FAIL in 2 s
 ``packer_fill_clear``       k-induction 24, PASS in 93 s    bmc3 80, FAIL in 29 to 32 s
+``packer_gate``             k-induction 10, PASS in 9 s     bmc3 200, FAIL in 1,006 s
+``report_reset_order``      abc pdr, PASS in under 1 s      abc pdr, FAIL in under 1 s
 ==========================  ==============================  ==============================
 
 The proof tasks of ``mac_lane_gate``, ``rotation_access``,
@@ -1376,7 +1403,8 @@ Several jobs cut signals to values that are free in every cycle. The
 ``pursuit`` proofs cut ``max_energy`` and ``max_candidate``,
 ``sequencer_tap_hold`` cuts the accumulator copies ``result_re`` and
 ``result_im`` of every lane, ``mac_lane_unsaturated`` cuts both products,
-and ``combiner_last_round``, ``array_reset_quiet``, ``quantizer_valid_reset``
+``packer_gate`` cuts the item data and first flag of the quantizer, and
+``combiner_last_round``, ``array_reset_quiet``, ``quantizer_valid_reset``
 and ``ingest_cfg_reset`` cut the registers named in their rows. A cut only
 adds behaviour, so a pass holds for the units as written. In the ``pursuit``
 proofs the cut removes the energy table and the data path from the model,
@@ -1466,6 +1494,13 @@ lemma of the start, because a bounded check of the outputs did not reach the
 ten cycles that the early start needs (abc bmc3 at five frames in 220 s).
 Earlier runs of both properties without lemmas on abc pdr did not finish
 within 10 minutes.
+
+``packer_gate`` proves the equality under facts that it assumes, and
+``report_reset_order`` proves those facts on the same units from the same
+start for every input, so they hold in the composed model. Both tasks of
+``report_reset_order`` take the status of abc pdr alone, for the reason
+given for abc bmc3 above. An earlier run of the equality without lemmas on
+abc pdr proved 11 of its 18 properties within 30 minutes.
 
 ``quantizer_valid_reset`` compares the last tag of the chain only in the
 pass and drain states. That the tags are read only there is read from the
