@@ -507,7 +507,7 @@ default   29 of 30    16 of 20    29 of 30    16 of 20
 
 With the bench of release 1.2 the draws at seeds 4 and 5 fail the bar of the
 whole block (76.7% and 83.3%). With the bench of this release every draw
-passes. Ten mutants are caught that were not caught before, all of them by
+passes, the one at seed 4 with 86.7%, one mutant above the bar. Ten mutants are caught that were not caught before, all of them by
 ``test=power_up``: four at seed 3, three at seed 4 and three at seed 5. At
 seed 5 a prefix term of ``acc_im`` of lane 0 in ``mac_lane``, which the
 sign-off's own proof found equivalent in the first check, was set aside in
