@@ -976,6 +976,30 @@ bank 6, reset lost (seed 5)         value through a reset, so a reset taken
                                     runs of section 2, out of 173 reads.
 ==================================  ===========================================
 
+Each answer of a caught mutant was checked again on the bench of commit
+791ff98. The change was made by hand in a copy of that commit's RTL, the
+bench was built on it, and ``test=power_up`` was run at its design file
+plusargs. The unchanged RTL ends that run with BENCH PASS after 169,348
+cycles. The first failing beat of each mutant is given in the following
+table. The ``combiner`` ``strongest_value`` mutant first fails in
+update_tail, whose fix-up also reads the changed bit, and again in
+start_tie at cycle 100,928.
+
+======================================  =========  ===============  ===========================
+Mutant                                  Cycle      Case             First failing beat
+======================================  =========  ===============  ===========================
+``rotation_search`` ``carry_b``         40,898     energy_tie       report 0, beat 0
+``pursuit`` ``update_busy``             30,836     update_tail      report 0, beat 1
+``combiner`` ``diagonal``               50,726     antenna_taper    report 0, beat 2
+``combiner`` ``issue_run``              168,984    one_beam_chain   report 3, beat 0
+``combiner`` ``strongest_value[5]``     31,070     update_tail      report 0, beat 3
+``rotation_search`` energy prefix       70,492     energy_carries   report 0, beat 0
+``quantizer`` ``greater`` prefix        60,604     power_carries    report 0, beat 2
+``pursuit`` ``bank_write`` of bank 3    131,184    shared_path      report 0, beat 1
+``pursuit`` ``add_sum`` bit 12          91,132     turned_pair      report 0, beat 1
+``quantizer`` ``power_sum`` prefix      60,618     power_carries    report 0, beat 3
+======================================  =========  ===============  ===========================
+
 The port outputs of all ten runs were compared in every cycle with and
 without each of the ``rotation_search`` and ``pursuit`` mutants of
 the default draw, on a bench built from the sign-off's mutated netlist, and
