@@ -1384,32 +1384,34 @@ Proof                       Property and start                    Broken input a
 The engine and the time of each task are given in the following table.
 k-induction runs on smtbmc with yices, at the depth given, and a bounded
 check runs on abc bmc3, or on smtbmc where the table says so, over the
-cycles given. The times are for one task on one thread, each from one run
-on the shared machine beside other work, so they vary with its load.
+cycles given. The times are those of one ``make proofs THREADS=2`` at
+commit acc9b16, which gave PROOFS PASS in 35 min of wall time beside the
+release run pass16. Each task runs on one thread, and the times vary with
+the load of the machine.
 
 ==========================  ==============================  ==============================
 Proof                       Task ``proof``                  Task ``broken``
 ==========================  ==============================  ==============================
-``mac_lane_gate``           abc pdr, PASS in 867 s          abc pdr, FAIL in 13 s
-``rotation_access``         abc pdr, PASS in 96 s           abc pdr, FAIL in 63 s
-``pursuit_pick_reset``      k-induction 4, PASS in 2 s      bmc3 100, FAIL in 6 s
+``mac_lane_gate``           abc pdr, PASS in 834 s          abc pdr, FAIL in 24 s
+``rotation_access``         abc pdr, PASS in 188 s          abc pdr, FAIL in 80 s
+``pursuit_pick_reset``      k-induction 4, PASS in 3 s      bmc3 100, FAIL in 4 s
 ``pursuit_gain_start``      k-induction 4, PASS in 2 s      bmc3 100, FAIL in 3 s
-``pursuit_queue_room``      k-induction 4, PASS in 3 s      bmc3 160, FAIL in 248 s
-``sequencer_tap_hold``      k-induction 10, PASS in 24 s    bmc3 240, FAIL in 83 s
-``mac_lane_unsaturated``    k-induction 20, PASS in 6 s     k-induction 20, FAIL in 4 s
-``combiner_last_round``     abc pdr, PASS in 146 s          abc pdr, FAIL in 6 s
-``mac_lane_below_max``      k-induction 4, PASS in 110 s    bmc3 24, FAIL in 47 s
-``rotation_carry_bit``      k-induction 2, PASS in 1 s      k-induction 2, FAIL in 2 s
-``combiner_item_reset``     k-induction 8, PASS in 48 s     bmc3 20, FAIL in 19 s
-``array_reset_quiet``       k-induction 8, PASS in 7 s      bmc3 40, FAIL in 14 s
-``mac_lane_first_op``       abc pdr, PASS in 504 s          abc pdr, FAIL in 66 s
-``combiner_landing_reset``  k-induction 3, PASS in 177 s    smtbmc 20, FAIL in 10 s
-``combiner_step_reset``     k-induction 3, PASS in 138 s    smtbmc 20, FAIL in 6 s
-``quantizer_valid_reset``   abc pdr, PASS in 3 s            abc pdr, FAIL in 3 s
-``ingest_cfg_reset``        abc pdr, PASS in 260 to 306 s   abc pdr, FAIL in 2 s
-``packer_fill_clear``       k-induction 24, PASS in 93 s    bmc3 80, FAIL in 29 to 32 s
-``packer_gate``             k-induction 10, PASS in 9 s     bmc3 200, FAIL in 1,006 s
-``report_reset_order``      abc pdr, PASS in under 1 s      abc pdr, FAIL in under 1 s
+``pursuit_queue_room``      k-induction 4, PASS in 2 s      bmc3 160, FAIL in 177 s
+``sequencer_tap_hold``      k-induction 10, PASS in 21 s    bmc3 240, FAIL in 75 s
+``mac_lane_unsaturated``    k-induction 20, PASS in 5 s     k-induction 20, FAIL in 4 s
+``combiner_last_round``     abc pdr, PASS in 95 s           abc pdr, FAIL in 5 s
+``mac_lane_below_max``      k-induction 4, PASS in 107 s    bmc3 24, FAIL in 41 s
+``rotation_carry_bit``      k-induction 2, PASS in 2 s      k-induction 2, FAIL in 1 s
+``combiner_item_reset``     k-induction 8, PASS in 43 s     bmc3 20, FAIL in 16 s
+``array_reset_quiet``       k-induction 8, PASS in 7 s      bmc3 40, FAIL in 11 s
+``mac_lane_first_op``       abc pdr, PASS in 377 s          abc pdr, FAIL in 48 s
+``combiner_landing_reset``  k-induction 3, PASS in 183 s    smtbmc 20, FAIL in 9 s
+``combiner_step_reset``     k-induction 3, PASS in 167 s    smtbmc 20, FAIL in 4 s
+``quantizer_valid_reset``   abc pdr, PASS in 2 s            abc pdr, FAIL in 3 s
+``ingest_cfg_reset``        abc pdr, PASS in 255 s          abc pdr, FAIL in 2 s
+``packer_fill_clear``       k-induction 24, PASS in 90 s    bmc3 80, FAIL in 25 s
+``packer_gate``             k-induction 10, PASS in 8 s     bmc3 200, FAIL in 690 s
+``report_reset_order``      abc pdr, PASS in 1 s            abc pdr, FAIL in 1 s
 ==========================  ==============================  ==============================
 
 The proof tasks of ``mac_lane_gate``, ``rotation_access``,
