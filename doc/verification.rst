@@ -374,13 +374,11 @@ runs passed with them. The sequencer's assertion that a lane without a copy stil
 result at its turn is the check of that case, and it fails in all ten runs
 at four lanes on that draft.
 
-``make bench-lanes`` was last run at commit 9a7ca40, which has the RTL of
-this release, before the nine cases after smallest were added to
-``test=power_up``. All twelve runs pass there at 4 and at 5 lanes with
-assertions on. At 4 and 5 lanes the processing is shorter, so the resets
-of ``test=reset_issue`` fall after plane_wave_beam has been sent and
-exercise only the restart. ``test=power_up`` with its new cases has not yet
-been run at 4 and 5 lanes.
+``make bench-lanes`` at commit c59b56a, whose bench and RTL are those of
+the release commit 791ff98, passes all twelve runs at 4 and at 5 lanes with
+assertions on, ``test=power_up`` with all its cases included. At 4 and 5
+lanes the processing is shorter, so the resets of ``test=reset_issue`` fall
+after plane_wave_beam has been sent and exercise only the restart.
 
 5.2 Run Time
 ------------
