@@ -36,6 +36,7 @@ out1       0aa780c   placement   -105.1     -642        .      .         .      
 out2       2010986   global rt.  -21.9      -50         1.5    0         .      70,377 cells, 10,505
 pass14     0ffda20   global rt.  .          .           .      113       .      70,377 cells, 10,505
 pass15     7209023   sign-off    5.5        0           5.1    0         0      70,377 cells, 10,505
+pass16     791ff98   sign-off    5.5        0           5.1    0         0      70,377 cells, 10,505
 =========  ========  ==========  =========  ==========  =====  ========  =====  ==========
 
 Runs out1, out2, pass14 and pass15 lay out release 1.2 in the outline of
@@ -49,6 +50,12 @@ commit 7209023 with an empty build folder at 12 threads. Run ecofix tried
 the new ECO round on a copy of run pass13's routed database (Run pass15,
 section 2). CI run ci16 failed on the floorplan rule's rounding and ci17
 passed in 8 min 10 s, and ci18 on commit 7326d0d in 11 min 48 s beside the release bars run.
+
+Run pass16 is the release run of release 1.3, one ``make signoff`` from a
+clean checkout of commit 791ff98 with an empty build folder at 12 threads.
+That commit changes the RTL in its assertions only, and its netlist, global
+route, DEF and GDS equal run pass15's (Run pass16). CI run ci19 on commit
+36bd6e9 passed in 9 min 59 s beside it.
 
 A dot marks a figure that the stage does not give. Run place1 was
 synthesized from the working tree before the RTL was first committed. From

@@ -84,7 +84,7 @@ chosen ones ran whole. The twelve draws cover 372 windows
 (``drc_windows.txt``). Every channel window has been drawn. The 98 windows
 not run are 95 over a macro and three logic windows in the die's north-west
 corner, which hold filler only (1.8 and 1.9) and filler with 15 tap cells
-and 15 logic cells (2.9). No draw of the 46 seeds whose windows are known
+and 22 logic cells (2.9). No draw of the 46 seeds whose windows are known
 clipped those three.
 
 5. Not Checked
