@@ -68,8 +68,10 @@ simulation, the feed points and the port table.
 ===============
 
 The sign-off with the release bars (``--release``) was run by hand on the
-same build folder and clone once the recorded run had ended. Its result is
-given in the README (section Release 1.3).
+same build folder and clone once the recorded run had ended, and gives
+**SIGNOFF PASS**: 30 checks pass, the lock and the record of figures (17 of
+17) among them, and frozen, antenna, levels and faults have nothing to
+judge. It took 31 min.
 
 4. DRC Windows
 ==============

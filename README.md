@@ -9,12 +9,13 @@ the UCI encoder. It is one flat ASAP7 block at 983.04 MHz with 18 SRAM macros
 and 70,377 standard cells at synthesis, at three MAC lanes, in a die of
 462.35 x 94.23 um.
 
-![Final layout of run pass14, flip-flops coloured by unit](runs/pass14/layout.png)
+![Final layout of run pass16, flip-flops coloured by unit](runs/pass16/layout.png)
 
-The picture shows the final layout of run pass14, the release run of
-release 1.2, with the flip-flops of each unit in its colour, the rest of
+The picture shows the final layout of run pass16, the release run of
+release 1.3, with the flip-flops of each unit in its colour, the rest of
 the logic in light grey and the SRAMs in dark grey
-(`runs/pass14/layout_legend.txt`).
+(`runs/pass16/layout_legend.txt`). It is the same file as run pass15's,
+since the two runs built the same layout.
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -27,46 +28,97 @@ the logic in light grey and the SRAMs in dark grey
 | `#b6992d` | `reset_pipe` | `#499894` | `rotation_search` |
 | `#1f3a93` | `sequencer` |  | |
 
-**Release 1.2 is run pass15, signed off.** Run pass15 is one clean
-`make signoff RUN=pass15 THREADS=12 BACKEND_THREADS=12` of commit 7209023
-with an empty build folder, in a clone beside the locked limits. Its recorded
-sign-off gives **SIGNOFF PASS**: 29 checks pass, and frozen, antenna,
-levels, faults and record have nothing to judge. Its sign-off with the
-release bars (`--release`), run by hand on the same build folder and clone
-after the recorded run, gives **SIGNOFF PASS** with 30 checks passing, the
-lock and the record of figures among them (about 30 min). Every one of
+**Release 1.3 is run pass16, signed off.** Run pass16 is one clean
+`make signoff RUN=pass16 THREADS=12 BACKEND_THREADS=12` of commit 791ff98
+with an empty build folder, in a clone beside the locked limits, in 2 h 49
+min. Its recorded sign-off gives **SIGNOFF PASS**: 29 checks pass, and
+frozen, antenna, levels, faults and record have nothing to judge. Its
+sign-off with the release bars (`--release`), run by hand on the same build
+folder and clone after the recorded run, gives **SIGNOFF PASS** with 30 checks passing, the lock and the
+record of figures (17 of 17) among them (31 min). Every one of
 the project's own scripts passes.
 
-The figures below come from run pass15 at commit 7209023 unless a row names
-another run. Releases 1.1 (run pass13, commit c7c6750) and 1.0 (run pass12,
-commit acaf014) stay as they were, each signed off against the limits of
-its time (sections Release 1.1 and Release 1.0).
+The figures below come from run pass16 at commit 791ff98 unless a row names
+another run. Its layout is run pass15's, the same DEF and the same GDS
+apart from its dates (Run pass16, section 1), so its layout figures are
+those of release 1.2. Releases 1.2 (run
+pass15, commit 7209023), 1.1 (run pass13, commit c7c6750) and 1.0 (run
+pass12, commit acaf014) stay as they were, each signed off against the
+limits of its time (sections Release 1.2, Release 1.1 and Release 1.0).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Report interval at 3 lanes | at most 50,666 cycles | 44,315 cycles (4 and 5 lanes pass) | pass15 bench `test=workload`; `make bench-lanes` (run ci17) |
-| Bench against the model | every beat | 10 of 10 runs pass on RTL and both netlists | pass15 bench and gatesim |
-| Coverage | 90% lines and branches | 99.5% of lines, 99.2% of branches | pass15 |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 80%; 5 survivors, 4 proved equivalent (`make proofs`) and 1 listed | pass15 |
-| Equivalence to synthesis and to RTL | proved | synthesis proved; RTL proved but 2 of 49,758 points, on random cycles (`u_quantizer.x_square[62]`, `y_square[62]`) | pass15 |
-| Setup, every mode and corner | WNS >= 0 | +5.5 ps (func at SS); shift +5.39 ns | pass15 |
-| Hold, every mode and corner | >= 0 | +5.1 ps (FF) | pass15 |
-| Slew, capacitance, fanout | within Liberty | no pin over at SS, TT and FF; worst slew 317.3 ps against 320 | pass15 |
-| Skew per domain, SRAM pins in, every corner | at most 80 ps | `clk` 43.9 ps, `rpt_clk` 10.3 ps (SS) | pass15, `scripts/clock_report.py` |
-| Insertion `clk` / `rpt_clk`, every corner | 350 / 420 ps | 288.1 / 263.2 ps (SS) | pass15, `scripts/clock_report.py` |
-| SLVT share | at most 25% of cells | 1.71% of 81,946 cells | pass15 |
-| Hold buffers | under 10% of cell area | 2.48% (3,184 buffers, 325.0 um2) | pass15 |
-| Static IR drop per rail | at most 3% | VDD 2.40%, VSS 2.56% (estimate) | pass15 |
-| DRC, LVS, routing | clean | no judged marker in the sign-off draw of 94 of 470 windows and further draws (Run pass15, section 5); LVS and routing clean | pass15 |
-| Scan shift through 16 chains | every bit | every bit of 16 chains of the final netlist | pass15 |
-| Four-state reset simulation | no unknown output | passed | pass15 |
-| Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass15, `scripts/port_table.py` |
-| Outline | frozen, 52.5 to 53.5% with macros, 5:1, die at most 43,600 um2 | 462.35 x 94.23 um, 43,567 um2, 52.97% | pass15, `scripts/check_floorplan.py` in CI |
-| Cells at synthesis, cell area final | none set (release 1.1's goals) | 70,377 cells; 13,129 um2 | pass15 |
-| Power at TT, workload | none set | 118.8 mW (estimate) | pass15 |
-| CI | about 20 min | 11 min 48 s beside the release bars run | ci18, commit 7326d0d |
+| Report interval at 3 lanes | at most 50,666 cycles | 44,315 cycles (4 and 5 lanes pass) | pass16 bench `test=workload`; `make bench-lanes` (run ci19) |
+| Bench against the model | every beat | 12 of 12 runs pass on RTL and both netlists, from random starts and all ones; 28.8 s of the bench's 40 s | pass16 bench and gatesim |
+| Random power-up start | every run passes | `test=power_up` passes from 8 random starts and all ones | `make bench-power-up` (run ci19) |
+| Coverage | 90% lines and branches | 100% of lines, 99.8% of branches | pass16 |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 80% at the default seed; the draws at seeds 2 to 5 pass too; of 35 survivors of the five draws, 10 caught, 20 proved equivalent (`make proofs`) and 5 listed | pass16; draws of Catboat-PMI Verification, section 6 |
+| Equivalence to synthesis and to RTL | proved | synthesis proved; RTL proved but 2 of 49,758 points, on random cycles (`u_quantizer.x_square[62]`, `y_square[62]`) | pass16 |
+| Setup, every mode and corner | WNS >= 0 | +5.5 ps (func at SS); shift +5.39 ns | pass16 |
+| Hold, every mode and corner | >= 0 | +5.1 ps (FF) | pass16 |
+| Slew, capacitance, fanout | within Liberty | no pin over at SS, TT and FF; worst slew 317.3 ps against 320 | pass16 |
+| Skew per domain, SRAM pins in, every corner | at most 80 ps | `clk` 43.9 ps, `rpt_clk` 10.3 ps (SS) | pass16, `scripts/clock_report.py` |
+| Insertion `clk` / `rpt_clk`, every corner | 350 / 420 ps | 288.1 / 263.2 ps (SS) | pass16, `scripts/clock_report.py` |
+| SLVT share | at most 25% of cells | 1.71% of 81,946 cells | pass16 |
+| Hold buffers | under 10% of cell area | 2.48% (3,184 buffers, 325.0 um2) | pass16 |
+| Static IR drop per rail | at most 3% | VDD 2.40%, VSS 2.56% (estimate) | pass16 |
+| DRC, LVS, routing | clean | no judged marker in the sign-off draw of 94 of 470 windows and eleven further draws, 372 windows in all, every channel window among them (Run pass16, section 4); LVS and routing clean | pass16 |
+| Scan shift through 16 chains | every bit | every bit of 16 chains of the final netlist | pass16 |
+| Four-state reset simulation | no unknown output | passed | pass16 |
+| Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass16, `scripts/port_table.py` |
+| Outline | frozen, 52.5 to 53.5% with macros, 5:1, die at most 43,600 um2 | 462.35 x 94.23 um, 43,567 um2, 52.97% | pass16, `scripts/check_floorplan.py` in CI |
+| Cells at synthesis, cell area final | none set (release 1.1's goals) | 70,377 cells; 13,129 um2 | pass16 |
+| Power at TT, workload | none set | 118.8 mW (estimate) | pass16 |
+| CI | about 20 min | 9 min 59 s beside the release run | ci19, commit 36bd6e9 |
+
+## Release 1.3
+
+Release 1.3 is the layout of run pass16, at commit 791ff98. Its design and
+layout are release 1.2's, and it adds to the bench what release 1.2's bench
+did not see. The bench has two new runs. `test=reset_issue` resets the block
+at five points of the combiner's issue of the combined coefficients and
+checks the reports after each restart. `test=power_up` starts the block from
+random power-up values, applies both resets for the five edges that the
+interface gives for power-up, and checks smallest and then, each after a
+block reset, nine new directed cases. Each of those cases was built with the
+reference model to catch a mutant that no run saw (Catboat-PMI Verification,
+sections 2 and 6). `make bench-power-up` runs `test=power_up` from eight
+random starts and from all ones, in CI.
+
+The RTL changed in its assertions only. They now wait for the first cycle
+in which the reset pipe holds every unit in reset, through a package flag
+that only assertions write and read, so that random power-up values don't
+fire them. Synthesis ignores assertions, and the synthesized netlist of the
+release commit is byte for byte release 1.2's (the same MD5 as run pass15's
+`synth.v`). The global route, the final DEF and the GDS of run pass16 are
+those of run pass15 (the GDS apart from its dates, `scripts/gds_same.py`),
+so the layout figures are pass15's. An earlier form of the guard, a
+register in each unit, changed the netlist (70,591 cells against 70,395)
+through the order of Yosys's internal names, and was replaced (Run pass16,
+section 1).
+
+The sign-off's mutant check was run at the default seed and at seeds 2 to 5
+with the bench of release 1.2 and again with this release's bench. The two
+draws at seeds 4 and 5 failed the bar of the whole block before (76.7% and
+83.3%) and pass now. Each of the 35 survivors of the five draws has one
+answer in the verification plan: 10 are caught by `test=power_up`, each seen
+failing there with the change made by hand, 20 are proved equivalent by the
+20 jobs of `make proofs` (16 of them new), and 5 are listed as weaknesses
+with what was run and read (Catboat-PMI Verification, section 6).
+
+The DRC deck has now run on 372 of the die's 470 windows in twelve draws,
+every channel window and all but three logic windows among them, with no
+judged marker (Run pass16, section 4). The pursuit's update pass, which
+runs on after its head until the residuals of its last group are written,
+does dead work only in the last pass of a report: 67 of the 466 cycles that
+the `update_busy` mutant saves. This is left for a later change.
+
+One `make signoff RUN=pass16 THREADS=12 BACKEND_THREADS=12` from a clean
+clone of commit 791ff98 with an empty build folder, in a folder beside a
+copy of the locked limits, rebuilds release 1.3, and `make proofs` runs the
+20 proofs (PROOFS PASS at commit acc9b16 in 35 min at two threads).
 
 ## Release 1.2
 
@@ -161,8 +213,9 @@ Closed: the specification with its lane schedule and the outline derived
 again for release 1.2, the reviews of the plan, the lane schedule, the area
 recovery and the outline, the interface, the reference model and its
 vectors, the RTL at three, four and five lanes with the bench passing at
-each, coverage and mutants in CI, equivalence proofs for the four mutant
-survivors of the default draw (`make proofs`), synthesis, floorplan, pins,
+each, the bench from random power-up values, coverage and mutants in CI, an
+answer for each of the 35 mutant survivors of five draws with 20 proofs
+(`make proofs`), synthesis, floorplan, pins,
 power grid, scan, placement, the clock tree with its trunk on M5 to M7,
 routing without overflow, two ECO rounds whose own figures lie near their
 routed ones, fill, GDS, setup and hold at every corner, the clock tree's
@@ -172,11 +225,11 @@ release 1.1, and CI within its aim.
 
 Open:
 
-- The DRC deck has run on 280 (five draws: the sign-off's and seeds 2 to 5, adding 94, 72, 53, 38
-  and 23) of the die's 470 windows of run pass15,
-  all without a judged marker; the windows not run are listed, with what
-  each holds, in `runs/pass15/drc_windows.txt`. The draws did not reach two
-  in a row that add no window.
+- The DRC deck has run on 372 of the die's 470 windows in twelve draws
+  without a judged marker. The 98 windows not run are 95 over a macro and
+  three logic windows in the die's north-west corner that hold filler (1.8,
+  1.9) and filler with 15 tap and 22 logic cells (2.9), which none of 46
+  known draws clips (`runs/pass16/drc_windows.txt`).
 - The static drop rose to 2.40% (VDD) and 2.56% (VSS), under 3%. The M8
   pitch that would have lowered it made the global route overflow, and
   VDD's north rows lie 7.6 um from the nearest M8 strap (Catboat-PMI
@@ -184,15 +237,22 @@ Open:
 - The worst slew is 317.3 ps against the limit of 320 ps.
 - No placement region binds the channel registers to their channels; 784
   of the coefficient banks' 1,112 flip-flops stand in them (review row B2).
-- The combiner's item stream reset survives the default mutant draw and is
-  not answered, since no bench run resets the core while the combined
-  coefficients are issued and the bench is locked. Of the survivors of
-  seeds 2 and 3, the `pursuit` `update_busy` mutant shows that the bench
-  does not see an update pass that ends early, and two were not analysed
-  (Catboat-PMI Verification, section 6).
-- The RTL's assertions are guarded by the core reset alone, so with random
-  power-up values some fire before the reset pipe has acted; the bench
-  itself stops at cycle 0 with such values on its own case sizes.
+- Five mutant survivors of the five draws are listed, not answered
+  (Catboat-PMI Verification, section 6). Four are equivalent by an argument
+  over several units that no proof covers: the `reset_pipe` copy of the
+  estimate buffer stuck at 1, the `combiner` `bank_read` reset bit, and the
+  `pursuit` `sel_count` load and bank 6 write. The `packer`
+  `in_report_next` mutant changes a report only under a report reset while
+  a finished report waits in the quantizer, which no run gives. A step
+  added to `test=reset_report` caught it in a copy of the bench, and the
+  bench of this release was not changed after its freeze.
+- Several proofs rest on a step that is argued and not proved, each named
+  in its row: for instance that no sum of a MAC lane takes more than 128
+  ops, and that the first walk after a reset opens every lane's sum.
+- The bench takes 28.8 s of the sign-off's 40 s in run pass16, and up to
+  about 37 s on a loaded machine (Catboat-PMI Verification, section 5.2).
+- The pursuit's update pass does 67 cycles of dead work a report in its last
+  pass; the RTL is not changed in this release.
 - Two points of the RTL comparison (`u_quantizer.x_square[62]`,
   `y_square[62]`) rest on random cycles.
 - The `rpt_clk` domain has its own scan chain of 71 flip-flops.
@@ -214,7 +274,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | `make port-table handoff-tables RUN=NAME` | the integration tables in `doc/generated` |
 | `make signoff RUN=NAME` | every stage from a clean checkout, the project's own checks and the whole sign-off run, with the tables labelled by the run's name |
 | `make bench-lanes` | the bench at four and five lanes |
-| `make proofs` | the equivalence proofs of four mutant survivors |
+| `make bench-power-up` | `test=power_up` from eight random starts and from all ones |
+| `make proofs` | the 20 proofs that answer mutant survivors |
+| `scripts/gds_same.py A.gds B.gds` | two GDS files compared apart from their dates |
 | `make synth SYNTH_LANES=N SYNTH_UNITS=1` | a sizing synthesis at N lanes with the units kept apart |
 | `python3 tests/gen_cases.py` | the bench vectors, from the model |
 
@@ -223,11 +285,12 @@ constraints, settings, thread count and tool versions), and a restored
 build folder is reused. The test command is `make ci`. It checks that the
 vectors match the model, runs `signoff run signoff/catboat_pmi.toml --only
 lock,design,bench,coverage` on an unloaded machine, and then runs the
-mutant check (`--only mutants`) and the bench at four and five lanes beside
+mutant check (`--only mutants`), the bench at four and five lanes and the
+power-up starts beside
 the flow through global placement with its checks, the early sign-off run
 and the floorplan rule script. CI places without the timing-driven mode,
-which none of its checks needs. `make signoff RUN=pass15 THREADS=12
-BACKEND_THREADS=12` rebuilds run pass15, and `make signoff` stops before it
+which none of its checks needs. `make signoff RUN=pass16 THREADS=12
+BACKEND_THREADS=12` rebuilds run pass16, and `make signoff` stops before it
 builds anything when `RUN` is not given. `build/` may be a link to a
 scratch folder.
 
