@@ -55,7 +55,9 @@ Run pass16 is the release run of release 1.3, one ``make signoff`` from a
 clean checkout of commit 791ff98 with an empty build folder at 12 threads.
 That commit changes the RTL in its assertions only, and its netlist, global
 route, DEF and GDS equal run pass15's (Run pass16). CI run ci19 on commit
-36bd6e9 passed in 9 min 59 s beside it.
+36bd6e9 passed in 9 min 59 s beside it, and ci20 on commit 76d7533, the
+README of release 1.3, in 7 min 55 s on an unloaded machine. A first try of
+ci20 stopped when the disk filled with DRC clips, which were then removed.
 
 A dot marks a figure that the stage does not give. Run place1 was
 synthesized from the working tree before the RTL was first committed. From

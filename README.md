@@ -71,7 +71,7 @@ limits of its time (sections Release 1.2, Release 1.1 and Release 1.0).
 | Outline | frozen, 52.5 to 53.5% with macros, 5:1, die at most 43,600 um2 | 462.35 x 94.23 um, 43,567 um2, 52.97% | pass16, `scripts/check_floorplan.py` in CI |
 | Cells at synthesis, cell area final | none set (release 1.1's goals) | 70,377 cells; 13,129 um2 | pass16 |
 | Power at TT, workload | none set | 118.8 mW (estimate) | pass16 |
-| CI | about 20 min | 9 min 59 s beside the release run | ci19, commit 36bd6e9 |
+| CI | about 20 min | 7 min 55 s on an unloaded machine; 9 min 59 s beside the release run (ci19, commit 36bd6e9) | ci20, commit 76d7533 |
 
 ## Release 1.3
 
