@@ -50,17 +50,19 @@ export GRID_DB       = $(BUILD_DIR)/grid.odb
 export SCAN_DB       = $(BUILD_DIR)/scan.odb
 export GLOBAL_DB     = $(BUILD_DIR)/global.odb
 export SCAN_CHAINS   = $(BUILD_DIR)/scan_chains.txt
+export SPARES_DB     = $(BUILD_DIR)/spares.odb
 export PLACED_DB     = $(BUILD_DIR)/placed.odb
 export PLACED_DEF    = $(BUILD_DIR)/placed.def
 
 KIT_SCRIPTS = flow/libraries.tcl
 
-.PHONY: synth floorplan scan global place ci bench-lanes bench-power-up ci-flow checks feed-points picture final-picture clean FORCE
+.PHONY: synth floorplan scan global spares place ci bench-lanes bench-power-up ci-flow checks feed-points picture final-picture clean FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(GRID_DB)
 scan:      $(SCAN_DB)
 global:    $(GLOBAL_DB)
+spares:    $(SPARES_DB)
 place:     $(PLACED_DB)
 
 # ----------------------------------------------------------------------------
@@ -95,7 +97,8 @@ $(eval $(call stamp,pins,floorplan,flow/pins.tcl $(KIT_SCRIPTS),$(FRONT_TOOLS),$
 $(eval $(call stamp,grid,pins,flow/power_grid.tcl $(KIT_SCRIPTS),$(FRONT_TOOLS),$(GRID_DB)))
 $(eval $(call stamp,scan,grid,flow/scan_replace.tcl,$(FRONT_TOOLS),$(SCAN_DB)))
 $(eval $(call stamp,global,scan,flow/global_place.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(FRONT_TOOLS) GPL_TIMING_DRIVEN,$(GLOBAL_DB) $(SCAN_CHAINS)))
-$(eval $(call stamp,place,global,flow/detail_place.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(FRONT_TOOLS),$(PLACED_DB) $(PLACED_DEF)))
+$(eval $(call stamp,spares,global,flow/spares.tcl $(KIT_SCRIPTS),$(FRONT_TOOLS),$(SPARES_DB)))
+$(eval $(call stamp,place,spares,flow/detail_place.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(FRONT_TOOLS),$(PLACED_DB) $(PLACED_DEF)))
 
 FORCE:
 
@@ -125,7 +128,10 @@ $(SCAN_DB): $(STAMP_DIR)/scan | $(GRID_DB) $(LOG_DIR)
 $(GLOBAL_DB) $(SCAN_CHAINS) &: $(STAMP_DIR)/global | $(SCAN_DB) $(LOG_DIR)
 	$(STAGE) global $(OPENROAD) -log $(LOG_DIR)/global_place.log flow/global_place.tcl
 
-$(PLACED_DB) $(PLACED_DEF) &: $(STAMP_DIR)/place | $(GLOBAL_DB) $(LOG_DIR)
+$(SPARES_DB): $(STAMP_DIR)/spares | $(GLOBAL_DB) $(LOG_DIR)
+	$(STAGE) spares $(OPENROAD) -log $(LOG_DIR)/spares.log flow/spares.tcl
+
+$(PLACED_DB) $(PLACED_DEF) &: $(STAMP_DIR)/place | $(SPARES_DB) $(LOG_DIR)
 	$(STAGE) place $(OPENROAD) -log $(LOG_DIR)/detail_place.log flow/detail_place.tcl
 
 # ----------------------------------------------------------------------------
@@ -141,7 +147,7 @@ feed-points: $(GRID_DB)
 # ----------------------------------------------------------------------------
 # Checks through global placement
 # ----------------------------------------------------------------------------
-CHECK_DB ?= $(GLOBAL_DB)
+CHECK_DB ?= $(SPARES_DB)
 
 ci:
 	scripts/ci.sh
@@ -159,8 +165,8 @@ bench-lanes:
 bench-power-up:
 	scripts/bench_power_up.sh $(BUILD_DIR)/bench_power_up
 
-ci-flow: $(GLOBAL_DB)
-	$(MAKE) checks CHECK_DB=$(GLOBAL_DB)
+ci-flow: $(SPARES_DB)
+	$(MAKE) checks CHECK_DB=$(SPARES_DB)
 
 # The sign-off modes (func, shift) are read by the early sign-off run, so
 # only the flow's own and the views' constraints are read here.

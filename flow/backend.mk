@@ -100,6 +100,9 @@ SCAN_SHIFT   = $(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --
   --work $(BUILD_DIR)/scan_sim --report $(REPORT_DIR)/scan_shift.txt
 RESET_SIM    = $(PYTHON) scripts/reset_sim.py --build $(BUILD_DIR)/reset_sim
 FEED_POINTS  = openroad -python -exit scripts/feed_points.py $(FINAL_DB) $(SIGNOFF_CONFIG)
+SPARE_CELLS  = openroad -python -exit scripts/spare_cells.py $(REPORT_DIR)/spare_cells.txt \
+  spares=$(SPARES_DB) placed=$(PLACED_DB) cts=$(CTS_DB) groute=$(GROUTE_DB) route=$(ROUTE_DB) \
+  eco=$(ECO_DB) eco2=$(ECO2_DB) final=$(FINAL_DB)
 
 # All of them run, and the target fails if any did.
 backend-checks: $(FINAL_DB) $(FINAL_NETLIST) $(VIEW_LIBS)
@@ -108,6 +111,7 @@ backend-checks: $(FINAL_DB) $(FINAL_NETLIST) $(VIEW_LIBS)
 	$(SLVT_SHARE) || status=1; \
 	$(HOLD_BUFFERS) || status=1; \
 	$(SCAN_SHIFT) || status=1; \
+	$(SPARE_CELLS) || status=1; \
 	exit $$status
 
 # Checks that the flow records on its way: the margin table of every stage,
@@ -143,6 +147,7 @@ signoff: $(FINAL_GDS) views
 	$(STAMP) time scan-shift $(SCAN_SHIFT) || status=1; \
 	$(STAMP) time reset-sim $(RESET_SIM) || status=1; \
 	$(STAMP) time feed-points $(FEED_POINTS) || status=1; \
+	$(STAMP) time spare-cells $(SPARE_CELLS) || status=1; \
 	$(STAMP) time port-table $(MAKE) port-table || status=1; \
 	wait $$signoff_pid || status=1; \
 	tail -n 40 $(LOG_DIR)/signoff.log; \

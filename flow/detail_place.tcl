@@ -5,7 +5,7 @@
 source flow/libraries.tcl
 source $platform_dir/liberty_suppressions.tcl
 
-read_db $::env(GLOBAL_DB)
+read_db $::env(SPARES_DB)
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }

@@ -59,9 +59,14 @@ def layer_for(name):
 
 die = top.bbox()
 canvas.shapes(layer_for("outline")).insert(db.Box(die))
+islands = {}
 for inst in top.each_inst():
     name = str(inst.property(1) or "")
     master = inst.cell.name
+    if name.startswith("spare_"):
+        island = name.split("_")[1]
+        islands[island] = islands.get(island, db.Box()) + inst.bbox()
+        continue
     if master.startswith("fakeram"):
         unit = "SRAM"
     elif master.startswith(("TAPCELL", "FILLER", "DECAP")) or "_ASAP7_75t_" not in master:
@@ -72,10 +77,14 @@ for inst in top.each_inst():
         unit = "logic"
     canvas.shapes(layer_for(unit)).insert(inst.bbox())
 
+# Spare islands go on top, a micron wider than their cells.
+for box in islands.values():
+    canvas.shapes(layer_for("spare")).insert(box.enlarged(round(1.0 / placed.dbu)))
+
 # ----------------------------------------------------------------------------
 # Rendering
 # ----------------------------------------------------------------------------
-units = sorted(name for name in layers if name not in ("outline", "SRAM", "logic"))
+units = sorted(name for name in layers if name not in ("outline", "SRAM", "logic", "spare"))
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -92,6 +101,10 @@ for index, (name, layer) in enumerate(layers.items()):
     elif name == "logic":
         node.frame_color = 0xd0d0d0
         node.fill_color = 0xd0d0d0
+        node.dither_pattern = 0
+    elif name == "spare":
+        node.frame_color = 0x000000
+        node.fill_color = 0x000000
         node.dither_pattern = 0
     elif name == "SRAM":
         node.frame_color = 0x404040
@@ -113,5 +126,5 @@ print("\n".join(lines))
 if legend:
     with open(legend, "w") as handle:
         handle.write(f"# Unit colours of {os.path.basename(picture)}, written by flow/picture.py\n")
-        handle.write("SRAM                 #a0a0a0\nlogic                #d0d0d0\n")
+        handle.write("SRAM                 #a0a0a0\nlogic                #d0d0d0\nspare islands        #000000\n")
         handle.write("\n".join(lines) + "\n")

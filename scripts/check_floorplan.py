@@ -33,6 +33,13 @@ EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}
 SITE_PITCH = 25.0
 PAD = 16.0
 KEEP_OUT_SHARE = 0.02
+SPARE_PREFIX = "spare_"
+SPARE_MIX = {"SDFHx1": 4, "AOI21x1": 4, "OAI21x1": 4, "AOI22x1": 3, "OAI22x1": 3, "NAND2x1": 5, "NOR2x1": 4,
+             "XNOR2x2": 3, "XOR2x2": 2, "AO22x1": 1, "INVx1": 2, "INVx4": 1, "BUFx2": 1, "BUFx4": 1}
+SPARE_ISLANDS = 23
+SPARE_REACH = 40.0
+SPARE_SPAN = 15.0
+SPARE_SHARE = (0.8, 1.3)
 
 results = []
 
@@ -362,9 +369,89 @@ if not same:
         print("]")
 
 # ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+def base_name(master):
+    return re.sub(r"_ASAP7_75t_[A-Z]+$", "", master.getName())
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return microns(box.xMin() + box.xMax()) / 2, microns(box.yMin() + box.yMax()) / 2
+
+
+spares = [inst for inst in cells if inst.getName().startswith(SPARE_PREFIX)]
+islands = {}
+for inst in spares:
+    islands.setdefault(inst.getName().split("_")[1], []).append(inst)
+
+faults = []
+centres = {}
+for island, members in sorted(islands.items()):
+    kept = [inst for inst in members if not base_name(inst.getMaster()).startswith("TIE")]
+    mix = {}
+    for inst in kept:
+        mix[base_name(inst.getMaster())] = mix.get(base_name(inst.getMaster()), 0) + 1
+    if mix != SPARE_MIX:
+        faults.append(f"{island} holds {mix}")
+    points = [centre(inst) for inst in members]
+    centres[island] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    if any(abs(x - centres[island][0]) + abs(y - centres[island][1]) > SPARE_SPAN for x, y in points):
+        faults.append(f"{island} spreads over {SPARE_SPAN} um")
+    for inst in kept:
+        sequential = inst.getMaster().isSequential()
+        if not sequential and not inst.isDoNotTouch():
+            faults.append(f"{inst.getName()} is not dont_touch")
+        for term in inst.getITerms():
+            if term.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = term.getNet()
+            if term.isOutputSignal():
+                if net is not None:
+                    faults.append(f"{inst.getName()}/{term.getMTerm().getName()} drives {net.getName()}")
+            elif term.getMTerm().getName() == "CLK":
+                if net is None or not any(port.getName() == "clk" for port in net.getBTerms()) and \
+                        not net.getName().startswith("clk"):
+                    faults.append(f"{inst.getName()}/CLK is off the clk tree")
+            else:
+                sources = [other.getInst() for other in (net.getITerms() if net else [])
+                           if other.isOutputSignal()]
+                if len(sources) != 1 or not base_name(sources[0].getMaster()).startswith("TIE") \
+                        or not sources[0].getName().startswith(SPARE_PREFIX):
+                    faults.append(f"{inst.getName()}/{term.getMTerm().getName()} is not on a spare tie")
+
+logic = [inst for inst in cells if not inst.getName().startswith(SPARE_PREFIX)
+         and not re.match(r"(TAPCELL|FILLER|DECAP|FILL)", inst.getMaster().getName())]
+farthest = 0.0
+for inst in logic:
+    x, y = centre(inst)
+    nearest = min((((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres.values()), default=float("inf"))
+    farthest = max(farthest, nearest)
+
+channels_served = 0
+if sorted(banks) == sorted(expected):
+    for west, east in PAIRS:
+        left, right = microns(boxes[west].xMax()), microns(boxes[east].xMin())
+        top = microns(boxes[west].yMax())
+        if any(left < cx < right and cy < top for cx, cy in centres.values()):
+            channels_served += 1
+
+spare_area = sum(area(inst) for inst in spares)
+share = 100.0 * spare_area / max(1e-9, sum(area(inst) for inst in logic))
+passed = (len(islands) >= SPARE_ISLANDS and not faults and farthest <= SPARE_REACH
+          and channels_served == len(PAIRS) and SPARE_SHARE[0] <= share <= SPARE_SHARE[1])
+record("spare islands", passed,
+       f"{len(islands)} islands (at least {SPARE_ISLANDS}), {len(spares)} cells with their ties, "
+       f"{spare_area:.1f} um2 or {share:.2f}% of the cell area ({SPARE_SHARE[0]} to {SPARE_SHARE[1]}%), "
+       f"{channels_served} of {len(PAIRS)} pin channels served, every logic cell within {farthest:.1f} um "
+       f"(at most {SPARE_REACH:.0f})" + (": " + "; ".join(faults[:6]) if faults else ""))
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-flops = [inst for inst in cells if inst.getMaster().getName().startswith("SDFH")]
+# Spare flip-flops stay off the chains.
+flops = [inst for inst in cells if inst.getMaster().getName().startswith("SDFH")
+         and not inst.getName().startswith(SPARE_PREFIX)]
 plain = [inst.getName() for inst in cells if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())]
 record("scan flip-flops", not plain and flops, f"{len(flops)} SDFH flip-flops, {len(plain)} without scan")
 
@@ -482,7 +569,8 @@ else:
         faults.append(f"{chains_path} disagrees with the database")
 
     record("scan chains", not faults,
-           f"{len(chains)} chains of {min(lengths, default=0)} to {longest} flip-flops, gate {report_gate} apart"
+           f"{len(chains)} chains of {min(lengths, default=0)} to {longest} flip-flops, gate {report_gate} apart, "
+           f"{len(cells) and sum(1 for inst in spares if inst.getMaster().isSequential())} spare flip-flops off them"
            + (": " + "; ".join(faults) if faults else ""))
 
 # ----------------------------------------------------------------------------
