@@ -209,6 +209,34 @@ is before the next shift edge. That settling time is a multicycle path of
 the flow's constraints. The sign-off modes hold ``scan_en`` constant and do
 not time its change.
 
+7.1 Spare cells
+---------------
+
+The block holds 23 islands of spare cells for changes after tape-out that
+keep every base layer (Catboat-PMI Specification, section 8.4). Each island
+has four ``SDFHx1`` on the ``clk`` tree and 34 gates, with every input on a
+tie cell of its island and every output open. A metal-only change is made on
+the final database in the following order.
+
+1. Read the final database, the slow corner's libraries and the functional
+   constraints, and start an incremental global route
+   (``global_route -start_incremental``).
+2. Choose spares by name (``spare_i*``) near the logic to be changed. Clear
+   the dont_touch mark of each chosen cell and of its tie net first, since
+   the database refuses to disconnect a pin from a dont_touch net.
+3. Disconnect the chosen inputs from the tie net and connect them, and the
+   outputs, to the functional nets. A spare flip-flop keeps its clock pin.
+   The tie cell stays, still holding the island's unused inputs.
+4. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``),
+   then end the incremental global route (``global_route -end_incremental``)
+   and run ``detailed_route``, which routes only the nets without wires.
+5. Check antennas, write the GDS, and sign off with a ``[frozen]`` table that
+   keeps the base layers and names the changed spares as exceptions.
+
+The filler cells are not removed, since no cell moves. The change is timed
+on a new extraction of the whole block, as the router can move neighbouring
+wires.
+
 8. Hand-off Views
 =================
 

@@ -638,6 +638,68 @@ and 1.67% for release 1.1's placement, which signed off at 2.04% and 1.72%.
 That estimate is not rebuilt by the repository. The sign-off's static drop
 of the release run is the measure, against the limit of 3%.
 
+8.4 Spare Cells
+---------------
+
+Islands of spare cells let a change of a few registers and a few tens of
+gates be made in metal anywhere in the block. ``flow/spares.tcl`` makes them
+after global placement, so that they stay off the scan chains, and the
+detailed placement legalizes them with the rest of the logic. There are 23
+islands: one in each of the nine pin channels, one in the east end under the
+logic band, and 13 along the middle of the logic band, 35.4 um apart. Each
+island goes where global placement left the least cell area within 6 um of
+its place. At that spacing no logic cell lies more than 40 um from the
+centre of an island (32.7 um in the trial placement sp1).
+
+The mix follows the gate mix of the synthesized netlist. Each of its cells
+is counted under the spare function that a metal change would rebuild it
+from, as given in the following table, and 34 gates an island are shared
+out in proportion. Inverters and buffers come in two strengths each, and
+the kit has no multiplexer, so an ``AO22x1`` with one of the island's
+inverters stands in for one.
+
+==============  ===================================  ========  =================================
+Spare function  Netlist cells counted                Cells     Each island
+==============  ===================================  ========  =================================
+AOI and OAI     AO, OA, AOI, OAI of every form, MAJ  24,923    4 AOI21, 4 OAI21, 3 AOI22, 3 OAI22
+NAND2           NAND2, NAND3, AND2 to AND5           8,252     5 NAND2
+XOR and XNOR    XOR2, XNOR2                          8,236     3 XNOR2, 2 XOR2
+NOR2            NOR2, NOR3, OR2 to OR5               7,181     4 NOR2
+Inverter        INV                                  5,761     2 INVx1, 1 INVx4
+Buffer          BUF                                  80        1 BUFx2, 1 BUFx4
+Multiplexer     none                                 0         1 AO22
+Flip-flop       DFFHQN (scan flip-flop after scan)   15,933    4 SDFHx1
+==============  ===================================  ========  =================================
+
+The gates are RVT, as most of the netlist's are, and the flip-flops LVT, as
+the design's are. Each island holds 38 spare cells and five tie cells,
+5.56 um2, so the 23 islands take 127.8 um2, 1.03% of the 12,359 um2 of cells
+after global placement.
+
+Every input is held low by an RVT ``TIELOx1`` of the island, one for each
+eight spare cells. The placement stage gives each load of an LVT tie cell a
+cell of its own, and the RVT ties are not touched by that step. The outputs
+are left open. The gates, the ties and the tie nets are dont_touch, so no
+repair resizes, removes or uses them. The flip-flops are not, because the
+tree builder moves their clock pins and a dont_touch cell refuses that
+(ODB-0370). They have no timing path, since their D, SI and SE inputs are
+tied, so no repair step changes them either.
+
+The spare flip-flops join the ``clk`` tree as ordinary registers. A spare
+register is then balanced with the registers around it and can be used with
+no change to the tree, which a metal change could not rebalance. They add 92
+clock pins to the tree's 15,933 and are counted in the skew and insertion
+figures. A spare register for the ``rpt_clk`` domain needs its clock pin
+moved onto the report clock gate's output in metal, and is then not
+balanced. The spares are not on the scan chains, so the chain figures leave
+them out, and their faults cannot be tested.
+
+Spare names start with ``spare_i`` and the island's number, for example
+``spare_i07_nand2x1_3`` and its tie ``spare_i07_tie0``. The floorplan check
+counts the islands, their mix, ties, dont_touch marks, pin channels and
+reach, and ``scripts/spare_cells.py`` checks at every stage from placement to
+the final database that each spare is still there, unchanged and unused.
+
 9. Lane Schedule
 ================
 

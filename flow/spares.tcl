@@ -17,7 +17,8 @@ set row_h  [[[lindex [$block getRows] 0] getSite] getHeight]
 # ----------------------------------------------------------------------------
 # The gates follow the netlist's mix, mapped onto the functions that a
 # metal-only change rebuilds them from. The kit has no mux cell, so AO22 with
-# an inverter of the island stands in for one.
+# an inverter of the island stands in for one. Gates take the netlist's
+# usual RVT, flip-flops the LVT of the design's own.
 set island_cells {
   SDFHx1   4
   AOI21x1  4
@@ -34,8 +35,11 @@ set island_cells {
   BUFx2    1
   BUFx4    1
 }
-set spare_vt   L
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+
+proc spare_master {cell} {
+  return ${cell}_ASAP7_75t_[expr {[string match SDF* $cell] ? "L" : "R"}]
+}
 set tie_group  8
 set island_rows 4
 
@@ -101,9 +105,9 @@ foreach inst [$block getInsts] {
 
 set island_width 0
 foreach {cell count} $island_cells {
-  set master [$db findMaster ${cell}_ASAP7_75t_$spare_vt]
+  set master [$db findMaster [spare_master $cell]]
   if {$master eq "NULL"} {
-    error "spares: no master ${cell}_ASAP7_75t_$spare_vt"
+    error "spares: no master [spare_master $cell]"
   }
   incr island_width [expr {$count * [$master getWidth]}]
 }
@@ -187,7 +191,7 @@ foreach place $places {
   set tied 0
   set number 0
   foreach {cell count} $island_cells {
-    set master [$db findMaster ${cell}_ASAP7_75t_$spare_vt]
+    set master [$db findMaster [spare_master $cell]]
     for {set k 0} {$k < $count} {incr k} {
       if {$tied % $tie_group == 0} {
         set tie [odb::dbInst_create $block $tie_master ${name}_tie[expr {$tied / $tie_group}]]
