@@ -604,8 +604,8 @@ M1/M2  0.018       0.54        rails on every row
 M5     0.12        2.16        straps over logic and over each macro
 M6     0.288       5.4         straps
 M7     0.544       10.8        straps carrying the stack to M8
-M8     1.6         10.8        mesh
-M9     1.6         8.0         mesh and supply pins
+M8     2.0         10.8        mesh
+M9     2.0         8.0         mesh and supply pins
 =====  ==========  ==========  ========================================
 
 In the outline of release 1.2 the M9 supply pins are 57 VDD straps (x =
@@ -637,6 +637,27 @@ pass13's instance power, put the new outline's drop at 2.25% (VDD) and 2.41%
 and 1.67% for release 1.1's placement, which signed off at 2.04% and 1.72%.
 That estimate is not rebuilt by the repository. The sign-off's static drop
 of the release run is the measure, against the limit of 3%.
+
+The block keeps 2.25% of each rail, three quarters of the limit, and leaves
+the rest to the modem's grid. Release 1.3 dropped 2.40% on VDD and 2.56% on
+VSS, both worst at SRAMs. The west SRAM (EB0) lies 9 um from a VDD site but
+34 um from the nearest VSS site at x = 43.674 um, and its VSS current crosses
+that distance on M8, the only low-resistance horizontal layer (0.25 ohm/um a
+strap). EB1, the same macro under a VSS site, read 12.5 mV against EB0's 17.9 mV.
+VDD was worse than VSS at every other SRAM because its M8 straps lie 3.6 and
+3.3 um from the two rows of sites against 1.8 and 2.1 um for VSS, so the
+current from a VDD site runs further along M9 before it reaches M8. Both
+causes lie in the resistance of M8 and M9, so release 1.4 draws them at the
+kit's greatest width of 2.0 um (M8.W.5, M9.W.5) and keeps every pitch. The
+M8 offset moves from 2.7 to 2.5 um, so each M8 strap keeps its north edge
+and the M7 straps end where they did. Below M8 only the M7 enclosures of
+the V7 arrays change, inside the existing M7 straps, so no routing resource
+is lost. The feed points are unchanged. On run pass16's placement with the
+grid rebuilt, the drop estimate with the sign-off's script was 1.91% (VDD)
+and 1.89% (VSS) with feed boxes as wide as the straps, and 2.10% on VSS
+with the sign-off's 1.6 um boxes. Extra M8 straps over the macro row were
+also tried, but the grid generator dropped a second M8 pattern without a
+message.
 
 8.4 Spare Cells
 ---------------

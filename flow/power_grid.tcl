@@ -33,6 +33,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # nine of each, but its M7 landings took 323 of M7's routing resources, and
 # the global route of run pass14 then ended with 113 overflows where run
 # out2's, with the same placement, had none.
+#
+# M8 and M9 are drawn at the deck's maximum width (2.0 um, M8.W.5, M9.W.5).
+# The west SRAM sits 19 um from a VDD feed but 44 um from a VSS feed, and
+# its VSS current crosses that distance on M8, which held the worst drop at
+# 17.9 mV. The M8 offset keeps every strap's upper edge where it was, so the
+# M7 straps end exactly as before.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -40,8 +46,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset 1.4
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 3.4   -pitch 10.8 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 2.0   -pitch 8.0  -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
