@@ -97,7 +97,7 @@ $(eval $(call stamp,pins,floorplan,flow/pins.tcl $(KIT_SCRIPTS),$(FRONT_TOOLS),$
 $(eval $(call stamp,grid,pins,flow/power_grid.tcl $(KIT_SCRIPTS),$(FRONT_TOOLS),$(GRID_DB)))
 $(eval $(call stamp,scan,grid,flow/scan_replace.tcl,$(FRONT_TOOLS),$(SCAN_DB)))
 $(eval $(call stamp,global,scan,flow/global_place.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(FRONT_TOOLS) GPL_TIMING_DRIVEN,$(GLOBAL_DB) $(SCAN_CHAINS)))
-$(eval $(call stamp,spares,global,flow/spares.tcl $(KIT_SCRIPTS),$(FRONT_TOOLS),$(SPARES_DB)))
+$(eval $(call stamp,spares,global,flow/spares.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(FRONT_TOOLS),$(SPARES_DB)))
 $(eval $(call stamp,place,spares,flow/detail_place.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(FRONT_TOOLS),$(PLACED_DB) $(PLACED_DEF)))
 
 FORCE:

@@ -60,6 +60,12 @@ M9. Its only connections over the block are the vias onto the M9 supply
 straps at the feed sites of section 3. The signal pins are reached from
 outside the outline on their own layers.
 
+In release 1.4 the M8 and M9 straps are 2.0 um wide, the kit's greatest
+width, where release 1.3 had 1.6 um. Their pitches and the centres of the
+M9 supply pins are unchanged, so the feed sites stay where they were. A via
+that the modem drops onto a pin must keep within the 2.0 um width and have
+at least two cuts, as the kit's rules require for a wire of that width.
+
 3. Supply
 =========
 
@@ -73,8 +79,8 @@ straps at those sites or more densely.
 
 The drop in the following table is the block's own, from the feed sites to
 the cells. The modem's drop up to the sites adds to it, so the sum is what
-the block's cells see, and only the remainder of the limit is left to the
-modem's grid.
+the block's cells see. The block's share of the 3% limit is 2.25% of each
+rail, and the remaining 0.75% is the modem grid's.
 
 .. include:: generated/drop.rst
 
@@ -214,28 +220,37 @@ not time its change.
 
 The block holds 23 islands of spare cells for changes after tape-out that
 keep every base layer (Catboat-PMI Specification, section 8.4). Each island
-has four ``SDFHx1`` on the ``clk`` tree and 34 gates, with every input on a
-tie cell of its island and every output open. A metal-only change is made on
-the final database in the following order.
+has four ``SDFHx1`` on the clock tree (two of them on ``rpt_clk`` in the
+island nearest the report clock gate) and 34 gates, with every input on a
+tie cell of its island and every output open. A metal-only change keeps
+every cell, with its place and master, and so every layer up to the cells'
+own M1. It is made on the final database in the following order.
 
-1. Read the final database, the slow corner's libraries and the functional
-   constraints, and start an incremental global route
-   (``global_route -start_incremental``).
+1. Read the final database with the libraries of both corners and the
+   constraints of both modes, and start an incremental global route
+   (``global_route -start_incremental``). No command that adds, moves,
+   resizes or removes a cell may run, repair commands included.
 2. Choose spares by name (``spare_i*``) near the logic to be changed. Clear
    the dont_touch mark of each chosen cell and of its tie net first, since
    the database refuses to disconnect a pin from a dont_touch net.
 3. Disconnect the chosen inputs from the tie net and connect them, and the
-   outputs, to the functional nets. A spare flip-flop keeps its clock pin.
-   The tie cell stays, still holding the island's unused inputs.
+   outputs, to the functional nets. A spare flip-flop keeps its clock pin,
+   and its SI and SE stay tied unless it also joins a chain. Mark the tie
+   net dont_touch again, since it still holds the island's unused inputs.
 4. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``),
    then end the incremental global route (``global_route -end_incremental``)
    and run ``detailed_route``, which routes only the nets without wires.
-5. Check antennas, write the GDS, and sign off with a ``[frozen]`` table that
-   keeps the base layers and names the changed spares as exceptions.
+5. Extract the whole block, since the router can move neighbouring wires,
+   and time setup and hold at both corners in both modes. A miss is mended
+   with another spare buffer or inverter, from step 2.
+6. Write the GDS and sign off with a ``[frozen]`` table that keeps the
+   placement and the base layers and lists the used spares as exceptions.
+   ``scripts/spare_cells.py --used`` with the same names checks that every
+   other spare is still unused. The kit's LEF carries no antenna data, so
+   check_antennas finds nothing to judge and long new wires are best kept
+   on the upper layers.
 
-The filler cells are not removed, since no cell moves. The change is timed
-on a new extraction of the whole block, as the router can move neighbouring
-wires.
+The filler cells are not removed, since no cell moves.
 
 8. Hand-off Views
 =================

@@ -698,7 +698,8 @@ the design's are. Each island holds 38 spare cells and five tie cells,
 after global placement.
 
 Every input is held low by an RVT ``TIELOx1`` of the island, one for each
-eight spare cells. The placement stage gives each load of an LVT tie cell a
+eight spare cells, so a tie holds about 20 inputs. A constant 1 is taken
+from a spare inverter on a tie net. The placement stage gives each load of an LVT tie cell a
 cell of its own, and the RVT ties are not touched by that step. The outputs
 are left open. The gates, the ties and the tie nets are dont_touch, so no
 repair resizes, removes or uses them. The flip-flops are not, because the
@@ -706,20 +707,24 @@ tree builder moves their clock pins and a dont_touch cell refuses that
 (ODB-0370). They have no timing path, since their D, SI and SE inputs are
 tied, so no repair step changes them either.
 
-The spare flip-flops join the ``clk`` tree as ordinary registers. A spare
+The spare flip-flops join the clock tree as ordinary registers. A spare
 register is then balanced with the registers around it and can be used with
-no change to the tree, which a metal change could not rebalance. They add 92
-clock pins to the tree's 15,933 and are counted in the skew and insertion
-figures. A spare register for the ``rpt_clk`` domain needs its clock pin
-moved onto the report clock gate's output in metal, and is then not
-balanced. The spares are not on the scan chains, so the chain figures leave
-them out, and their faults cannot be tested.
+no change to the tree, which a metal change could not rebalance. Two of the
+four flip-flops of the island nearest the report clock gate (the east end,
+beside the packer) are on ``rpt_clk`` and the other 90 on ``clk``, so the
+tree has 92 more register clock pins, which are counted in the skew and
+insertion figures. The spares are not on the scan chains, so the chain
+figures leave them out, and their faults cannot be tested. A used spare
+flip-flop stays off the chains unless the change also rewires its SI and SE
+into a chain. No spare flip-flop has a reset, as no design flip-flop has
+one, so a reset is a gate in front of D.
 
 Spare names start with ``spare_i`` and the island's number, for example
 ``spare_i07_nand2x1_3`` and its tie ``spare_i07_tie0``. The floorplan check
 counts the islands, their mix, ties, dont_touch marks, pin channels and
 reach, and ``scripts/spare_cells.py`` checks at every stage from placement to
-the final database that each spare is still there, unchanged and unused.
+the final database that each spare is still there, unchanged and unused, and
+gives the spares' share of the cell area.
 
 9. Lane Schedule
 ================

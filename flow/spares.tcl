@@ -174,9 +174,31 @@ foreach target $targets {
 # Inputs hold low on RVT tie cells, so that the placement stage's tie repair,
 # which gives every LVT tie load a cell of its own, leaves them as they are.
 # The gates and ties are dont_touch. The flip-flops are not, since the tree
-# builder moves their clock pins. They join the clk tree, balanced like
+# builder moves their clock pins. They join the clock tree, balanced like
 # every other register, and stay off the scan chains.
 set clock_net [[$block findBTerm clk] getNet]
+
+# The island nearest the report clock gate puts half of its flip-flops on
+# rpt_clk, for the packer and the report interface.
+set handle [open $::env(FLOW_SDC)]
+regexp {create_generated_clock[^\n]*\\\n\s*\[get_pins\s+\{?([^\s\}\]]+)/GCLK} [read $handle] -> gate_name
+close $handle
+set gate [$block findInst $gate_name]
+if {$gate eq "NULL"} {
+  error "spares: no report clock gate $gate_name"
+}
+set report_net [[$gate findITerm GCLK] getNet]
+set gate_x [[$gate getBBox] xMin]
+set gate_y [[$gate getBBox] yMin]
+set report_island 0
+set nearest ""
+foreach place $places {
+  set distance [expr {abs([lindex $place 0] - $gate_x) + abs([lindex $place 1] - $gate_y)}]
+  if {$nearest eq "" || $distance < $nearest} {
+    set nearest $distance
+    set report_island [lsearch -exact $places $place]
+  }
+}
 set spare_area 0
 set spare_count 0
 set tie_nets {}
@@ -212,7 +234,9 @@ foreach place $places {
         if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
           continue
         }
-        if {[$mterm getName] eq "CLK"} {
+        if {[$mterm getName] eq "CLK" && $island == $report_island && $k < $count / 2} {
+          $iterm connect $report_net
+        } elseif {[$mterm getName] eq "CLK"} {
           $iterm connect $clock_net
         } else {
           $iterm connect $tie_net

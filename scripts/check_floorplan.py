@@ -325,8 +325,14 @@ for name in ("VDD", "VSS"):
 # mesh above it sits on M8 and M9.
 mesh = {layer: sum(1 for shapes in supply_shapes.values() for shape in shapes if shape[0] == layer)
         for layer in ("M7", "M8", "M9")}
-record("supply layers", all(mesh.values()),
-       f"straps on M7 {mesh['M7']}, M8 {mesh['M8']} and M9 {mesh['M9']}")
+# The mesh is drawn at the kit's greatest width, so a wider shape breaks
+# M8.W.5 or M9.W.5 and a narrower one loses the drop margin.
+MESH_WIDTH = 2.0
+widths = sorted({round(microns(min(shape[3] - shape[1], shape[4] - shape[2])), 3)
+                 for shapes in supply_shapes.values() for shape in shapes if shape[0] in ("M8", "M9")})
+record("supply layers", all(mesh.values()) and widths == [MESH_WIDTH],
+       f"straps on M7 {mesh['M7']}, M8 {mesh['M8']} and M9 {mesh['M9']}, M8 and M9 {widths} um wide"
+       f" (planned {MESH_WIDTH})")
 
 # ----------------------------------------------------------------------------
 # Sign-off feed points
@@ -410,9 +416,10 @@ for island, members in sorted(islands.items()):
                 if net is not None:
                     faults.append(f"{inst.getName()}/{term.getMTerm().getName()} drives {net.getName()}")
             elif term.getMTerm().getName() == "CLK":
-                if net is None or not any(port.getName() == "clk" for port in net.getBTerms()) and \
-                        not net.getName().startswith("clk"):
-                    faults.append(f"{inst.getName()}/CLK is off the clk tree")
+                gates = [other.getInst() for other in (net.getITerms() if net else []) if other.isOutputSignal()]
+                if net is None or not (any(port.getName() == "clk" for port in net.getBTerms()) or
+                                       (gates and gates[0].getMaster().getName().startswith("ICG"))):
+                    faults.append(f"{inst.getName()}/CLK is on neither clk nor a clock gate")
             else:
                 sources = [other.getInst() for other in (net.getITerms() if net else [])
                            if other.isOutputSignal()]

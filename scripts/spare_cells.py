@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import sys
 
 import odb
@@ -30,18 +31,22 @@ def upstream_port(term):
     return None
 
 
-def survey(path):
+def survey(path, used):
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
     block = database.getChip().getBlock()
     found = {}
     faults = []
+    area = 0
     for inst in block.getInsts():
         name = inst.getName()
         if not name.startswith(PREFIX):
             continue
         master = inst.getMaster()
         found[name] = master.getName()
+        area += master.getWidth() * master.getHeight()
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in used):
+            continue
         tie = master.getName().startswith("TIE")
         if not inst.isPlaced():
             faults.append(f"{name} is not placed")
@@ -68,27 +73,31 @@ def survey(path):
                 if len(drivers) != 1 or not drivers[0].getName().startswith(PREFIX) \
                         or not drivers[0].getMaster().getName().startswith("TIE"):
                     faults.append(f"{name}/{pin} is not held by a spare tie")
-    return found, faults
+    cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+                if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(("FILLER", "TAPCELL")))
+    return found, faults, 100.0 * area / max(1, cells - area)
 
 
 parser = argparse.ArgumentParser()
 parser.add_argument("report")
 parser.add_argument("databases", nargs="+", help="stage=path, the first one where the spares are made")
+parser.add_argument("--used", action="append", default=[],
+                    help="spares taken by a metal change (a name or pattern), checked only for presence")
 arguments = parser.parse_args()
 
 bad = 0
-lines = [f"{'stage':<8} {'spares':>7} {'ties':>5} {'flops':>6} {'changed':>8} {'faults':>7}"]
+lines = [f"{'stage':<8} {'spares':>7} {'ties':>5} {'flops':>6} {'share %':>8} {'changed':>8} {'faults':>7}"]
 reference = None
 for entry in arguments.databases:
     stage, path = entry.split("=", 1)
-    found, faults = survey(path)
+    found, faults, share = survey(path, arguments.used)
     if reference is None:
         reference = found
     changed = sorted(set(reference) ^ set(found)) + \
         sorted(name for name in set(reference) & set(found) if reference[name] != found[name])
     ties = sum(1 for master in found.values() if master.startswith("TIE"))
     flops = sum(1 for master in found.values() if master.startswith("SDFH"))
-    lines.append(f"{stage:<8} {len(found) - ties:>7} {ties:>5} {flops:>6} {len(changed):>8} {len(faults):>7}")
+    lines.append(f"{stage:<8} {len(found) - ties:>7} {ties:>5} {flops:>6} {share:>8.2f} {len(changed):>8} {len(faults):>7}")
     for fault in (changed[:5] + faults[:5]):
         lines.append(f"  {fault}")
     if not found or changed or faults:
