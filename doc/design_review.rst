@@ -427,3 +427,136 @@ listed. Seven faults were found, which are listed in the following table.
      - low
      - The scaling is gone (B4).
      - As B4.
+
+6. Spare and Grid Review
+========================
+
+The spare plan and the grid change of release 1.4 (Catboat-PMI
+Specification, sections 8.3 and 8.4, and Catboat-PMI Integration Notes,
+section 7.1) were reviewed before the layout by a reviewer who had only the
+requirements and those sections. The reviewer worked the area, the tie
+cells, the clock tree, scan, equivalence, LVS, the routing resources over the
+macros, the metal-only change and the islands' reach. The area, the feed
+points, the threshold flavours and the reach held. Sixteen findings are
+listed in the following table. The release run named in the README covers
+every run-based entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - The metal-only change named no frozen layers, so a repair or fill
+       step could add or move cells unnoticed.
+     - high
+     - The notes keep every cell with its place and master, forbid every
+       command that changes a cell, and sign off with a ``[frozen]`` table
+       of placement and base layers.
+     - A statement of the notes; no metal change has been made.
+   * - S2
+     - The change had no timing step, and hold is judged at the fast
+       corner and in the shift mode too.
+     - medium
+     - The notes extract the whole block and time both corners in both
+       modes, and mend a miss with another spare.
+     - A statement of the notes.
+   * - S3
+     - Clearing the tie net's dont_touch left it off, and the spare check
+       fails on any used spare.
+     - medium
+     - The tie net is marked again, and ``spare_cells.py --used`` exempts
+       the used spares.
+     - ``spare_cells.py`` on the stages of the release run, and with
+       ``--used`` on run sp1's spares database.
+   * - S4
+     - A used spare flip-flop is off the chains and has no reset.
+     - medium
+     - The specification says both: SI and SE can be rewired in metal, and
+       a reset is a gate in front of D, as for every design flip-flop.
+     - A statement of the specification.
+   * - S5
+     - A spare on ``rpt_clk`` needed its clock pin moved onto the report
+       clock gate, unbalanced.
+     - medium
+     - Two flip-flops of the island nearest the report clock gate are on
+       ``rpt_clk`` from the start, balanced by the tree.
+     - The floorplan check and ``clock_report.py`` of the release run.
+   * - S6
+     - The deck's M8.W.5 and M9.W.5 shrink twice, so they flag only shapes
+       over 4 um, and wide wires need vias of two or more cuts.
+     - medium
+     - The floorplan check holds every M8 and M9 shape at 2.0 um. The V7
+       and V8 arrays have 7 by 26 and 14 by 17 cuts.
+     - The floorplan check (seen failing on the 1.6 um grid), a DRC draw
+       of the grid on run pass16's placement and the sign-off's DRC.
+   * - S7
+     - Wider M9 straps change the supply pins that the modem connects to.
+     - medium
+     - The centres stay (the feed points are unchanged), and the notes give
+       the new width and the two-cut rule.
+     - ``make feed-points`` against the new grid, the committed LEF.
+   * - S8
+     - The requirements want every cell to serve the function, and spares
+       do not.
+     - medium
+     - That sentence governs the RTL. The spares are layout cells for
+       changes after tape-out, added after synthesis and absent from the
+       netlist that equivalence starts from.
+     - A statement of this review.
+   * - S9
+     - The share was given after global placement only, and drive
+       strengths were not all named.
+     - low
+     - The specification names every cell, and ``spare_cells.py`` gives
+       the share on every stage's database.
+     - ``spare_cells.py`` of the release run.
+   * - S10
+     - One tie per eight cells holds about 20 inputs, and there is no
+       tie-high cell.
+     - low
+     - The specification says so. A constant 1 comes from a spare inverter
+       on a tie net.
+     - A statement of the specification.
+   * - S11
+     - The spare flip-flops' tied inputs might show as unconstrained.
+     - low
+     - None needed: the constraint check finds no unclocked or
+       unconstrained pin with the spares in.
+     - CI's checks on the spares database.
+   * - S12
+     - Identical unused spares could match ambiguously in LVS, and a used
+       spare needs equivalence against the changed RTL.
+     - low
+     - The sign-off's LVS compares each pin's net with the database's. The
+       change's own sign-off runs equivalence.
+     - The sign-off's LVS and equivalence of the release run.
+   * - S13
+     - The grid generator dropped a second M8 pattern silently, and no
+       check counted the mesh.
+     - low
+     - The floorplan check counts the straps on M7 to M9 and their width.
+     - The floorplan check.
+   * - S14
+     - Channel islands sit among the channel registers of the bank loops.
+     - low
+     - Each goes where global placement left the least cell area within
+       6 um of the channel's centre.
+     - Setup at placement and global route of run sp1 against run pass16.
+   * - S15
+     - The kit's LEF has no antenna data, so the antenna check of a metal
+       change judges nothing.
+     - low
+     - The notes say so, and keep long new wires on the upper layers.
+     - A statement of the notes.
+   * - S16
+     - Spare flip-flops are free after the tree, so a later step could
+       resize them unnoticed.
+     - low
+     - None: they have no timing path, and ``spare_cells.py`` compares
+       every spare's master at every stage.
+     - ``spare_cells.py`` of the release run.
