@@ -105,7 +105,17 @@ global_route -start_incremental
 # repair: in run pass11 it came after repair_design, whose second round had
 # already rebuffered the one such net with a BUFx2 placed without its wire
 # in view (440 ps before, 370 ps routed), so the step found nothing.
+#
+# The step takes every load over 90% of its limit, the margin of
+# repair_design below. repair_design finds such a load on the extraction,
+# but sizes its repair on the placement estimate, where the net is far
+# inside its limit, so it leaves the net as it is (run pass16 kept 59 pins
+# from 288 to 317 ps at SS on nets built at global route). The limit is
+# lowered for the report only.
+set slew_limit [sta::max_slew_check_limit]
+set_max_transition [expr {0.9 * $slew_limit}] [current_design]
 report_check_types -max_slew -violators -digits 1 > $reports/${tag}_slew_before.txt
+set_max_transition $slew_limit [current_design]
 set over [dict create]
 set handle [open $reports/${tag}_slew_before.txt]
 foreach line [split [read $handle] \n] {
@@ -120,7 +130,7 @@ foreach line [split [read $handle] \n] {
     error "slew repair: cell $inst_name not found"
   }
   set iterm [$inst findITerm $pin_name]
-  if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+  if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
     continue
   }
   dict lappend over [[$iterm getNet] getName] $iterm
