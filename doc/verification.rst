@@ -1604,6 +1604,8 @@ pass9 ``clock_report.py`` fails (370.1 ps of insertion on ``clk`` at SS) and
 the others pass (Run pass9, section 3). On runs pass10, pass11, pass12 and
 pass13 every script of this section passes (Run pass10, section 1, Run
 pass11, section 2, Run pass12, section 2, and Run pass13, section 3).
+On run pass17 it fails on ``clk`` skew at SS (84.7 ps, both modes) and
+every other script of this section passes (Run pass17, section 5).
 
 The floorplan rule script holds the outline to its derivation
 (Catboat-PMI Specification, section 8.2). The die and the core must be the
@@ -1618,6 +1620,19 @@ placement with the die widened by 4 um (exit 1). Before the recovery the
 bound was 52 to 53.5%: on the global-placement database of run pass8 the
 script failed (49.4%, exit 1), and with the upper bound at 53% it failed in
 CI on the combiner's change (53.1%, run ci10).
+
+The spare rule of the floorplan script counts the islands (at least 23),
+the mix of each, its ties, the dont_touch marks, one island in each pin
+channel, the spares' share of the cell area (0.8% to 1.3%) and the distance
+from every logic cell to the nearest island's centre (at most 40 um). On a
+copy of run sp1's spares database with island ``spare_i05`` removed it
+fails (22 islands, one channel unserved, 52.7 um), exit 1. The mesh rule
+holds every M8 and M9 shape at 2.0 um and fails on run sp1's database,
+whose grid is release 1.3's (1.6 um), exit 1. ``spare_cells.py`` compares
+the spares of every stage's database with those of the spares stage and
+checks that none is missing, changed, used or loose. It fails on the same
+copy with the island removed (43 spares missing), exit 1, and passes on the
+eight stages of run pass17.
 
 In the new outline the rule's feed points failed in CI (run ci16), since
 the script rounded the upper row at 70.6725 um to 70.672 where the

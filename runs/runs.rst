@@ -37,6 +37,8 @@ out2       2010986   global rt.  -21.9      -50         1.5    0         .      
 pass14     0ffda20   global rt.  .          .           .      113       .      70,377 cells, 10,505
 pass15     7209023   sign-off    5.5        0           5.1    0         0      70,377 cells, 10,505
 pass16     791ff98   sign-off    5.5        0           5.1    0         0      70,377 cells, 10,505
+sp1        aea113b   global rt.  -49.2      -182        .      0         .      70,377 cells, 10,505
+pass17     a9c49b6   sign-off    5.6        0           5.0    0         0      70,377 cells, 10,505
 =========  ========  ==========  =========  ==========  =====  ========  =====  ==========
 
 Runs out1, out2, pass14 and pass15 lay out release 1.2 in the outline of
@@ -58,6 +60,17 @@ route, DEF and GDS equal run pass15's (Run pass16). CI run ci19 on commit
 36bd6e9 passed in 9 min 59 s beside it, and ci20 on commit 76d7533, the
 README of release 1.3, in 7 min 55 s on an unloaded machine. A first try of
 ci20 stopped when the disk filled with DRC clips, which were then removed.
+
+Runs sp1, grid1 and pass17 lay out release 1.4. Run sp1 placed the spare
+islands on run pass16's global placement at commit aea113b and reached the
+first global route of its tree, without overflow, before it was stopped for
+the release run. Its figures are those of placement. Run grid1 rebuilt the
+power grid with 2.0 um M8 and M9 straps on a copy of run pass16's final
+database for the drop estimates of Run pass17, section 4, and ran the DRC
+deck on its GDS at the default seed (no judged marker). Run pass17 is the
+release run of release 1.4, one ``make signoff`` from a clean checkout of
+commit a9c49b6 with an empty build folder at 12 threads. CI run ci21 on
+commit a9c49b6 passed in 8 min 29 s beside it.
 
 A dot marks a figure that the stage does not give. Run place1 was
 synthesized from the working tree before the RTL was first committed. From
