@@ -695,7 +695,7 @@ Flip-flop       DFFHQN (scan flip-flop after scan)   15,933    4 SDFHx1
 The gates are RVT, as most of the netlist's are, and the flip-flops LVT, as
 the design's are. Each island holds 38 spare cells and five tie cells,
 5.56 um2, so the 23 islands take 127.8 um2, 1.03% of the 12,359 um2 of cells
-after global placement.
+after global placement and 0.97% of the final cell area of run pass17.
 
 Every input is held low by an RVT ``TIELOx1`` of the island, one for each
 eight spare cells, so a tie holds about 20 inputs. A constant 1 is taken
