@@ -546,7 +546,9 @@ every run-based entry.
      - low
      - Each goes where global placement left the least cell area within
        6 um of the channel's centre.
-     - Setup at placement and global route of run sp1 against run pass16.
+     - Setup at placement of run sp1 against run pass16 (the same
+       -49.25 ps), and the first global route of runs sp1 and pass17
+       without overflow.
    * - S15
      - The kit's LEF has no antenna data, so the antenna check of a metal
        change judges nothing.

@@ -1631,7 +1631,7 @@ holds every M8 and M9 shape at 2.0 um and fails on run sp1's database,
 whose grid is release 1.3's (1.6 um), exit 1. ``spare_cells.py`` compares
 the spares of every stage's database with those of the spares stage and
 checks that none is missing, changed, used or loose. It fails on the same
-copy with the island removed (43 spares missing), exit 1, and passes on the
+copy with the island removed (38 spares and 5 ties missing), exit 1, and passes on the
 eight stages of run pass17.
 
 In the new outline the rule's feed points failed in CI (run ci16), since
