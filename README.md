@@ -9,13 +9,12 @@ the UCI encoder. It is one flat ASAP7 block at 983.04 MHz with 18 SRAM macros
 and 70,377 standard cells at synthesis, at three MAC lanes, in a die of
 462.35 x 94.23 um.
 
-![Final layout of run pass16, flip-flops coloured by unit](runs/pass16/layout.png)
+![Final layout of run pass17, flip-flops coloured by unit, spare islands in black](runs/pass17/layout.png)
 
-The picture shows the final layout of run pass16, the release run of
-release 1.3, with the flip-flops of each unit in its colour, the rest of
-the logic in light grey and the SRAMs in dark grey
-(`runs/pass16/layout_legend.txt`). It is the same file as run pass15's,
-since the two runs built the same layout.
+The picture shows the final layout of run pass17, the release run of
+release 1.4, with the flip-flops of each unit in its colour, the rest of
+the logic in light grey, the SRAMs in dark grey and the 23 spare islands as
+black boxes a micron wider than their cells (`runs/pass17/layout_legend.txt`).
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -26,52 +25,98 @@ since the two runs built the same layout.
 | `#9c755f` | `pursuit` | `#86bcb6` | `quantizer` |
 | `#d37295` | `report_clock` | `#8cd17d` | `report_if` |
 | `#b6992d` | `reset_pipe` | `#499894` | `rotation_search` |
-| `#1f3a93` | `sequencer` |  | |
+| `#1f3a93` | `sequencer` | `#000000` | spare islands |
 
-**Release 1.3 is run pass16, signed off.** Run pass16 is one clean
-`make signoff RUN=pass16 THREADS=12 BACKEND_THREADS=12` of commit 791ff98
-with an empty build folder, in a clone beside the locked limits, in 2 h 49
+**Release 1.4 is run pass17.** Run pass17 is one clean
+`make signoff RUN=pass17 THREADS=12 BACKEND_THREADS=12` of commit a9c49b6
+with an empty build folder, in a clone beside the locked limits, in 2 h 35
 min. Its recorded sign-off gives **SIGNOFF PASS**: 29 checks pass, and
 frozen, antenna, levels, faults and record have nothing to judge. Its
 sign-off with the release bars (`--release`), run by hand on the same build
-folder and clone after the recorded run, gives **SIGNOFF PASS** with 30 checks passing, the lock and the
-record of figures (17 of 17) among them (31 min). Every one of
-the project's own scripts passes.
+folder and clone after the recorded run, gives **SIGNOFF PASS** with 30
+checks passing, the lock and the record of figures (17 of 17) among them
+(23 min).
+Every one of the project's own scripts passes but the clock report: the
+`clk` skew with the SRAM pins is 84.7 ps at SS against the target of 80 ps
+(72.6 and 66.0 ps at TT and FF), because one net of the clock tree was
+routed round a detour (Run pass17, section 5). That miss stands in
+`tb/pending`, and `make signoff` ends with an error on it.
 
-The figures below come from run pass16 at commit 791ff98 unless a row names
-another run. Its layout is run pass15's, the same DEF and the same GDS
-apart from its dates (Run pass16, section 1), so its layout figures are
-those of release 1.2. Releases 1.2 (run
-pass15, commit 7209023), 1.1 (run pass13, commit c7c6750) and 1.0 (run
-pass12, commit acaf014) stay as they were, each signed off against the
-limits of its time (sections Release 1.2, Release 1.1 and Release 1.0).
+The figures below come from run pass17 at commit a9c49b6 unless a row names
+another run. Releases 1.3 (run pass16, commit 791ff98), 1.2 (run pass15,
+commit 7209023), 1.1 (run pass13, commit c7c6750) and 1.0 (run pass12,
+commit acaf014) stay as they were, each signed off against the limits of
+its time (sections Release 1.3 to Release 1.0).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Report interval at 3 lanes | at most 50,666 cycles | 44,315 cycles (4 and 5 lanes pass) | pass16 bench `test=workload`; `make bench-lanes` (run ci19) |
-| Bench against the model | every beat | 12 of 12 runs pass on RTL and both netlists, from random starts and all ones; 28.8 s of the bench's 40 s | pass16 bench and gatesim |
-| Random power-up start | every run passes | `test=power_up` passes from 8 random starts and all ones | `make bench-power-up` (run ci19) |
-| Coverage | 90% lines and branches | 100% of lines, 99.8% of branches | pass16 |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 80% at the default seed; the draws at seeds 2 to 5 pass too; of 35 survivors of the five draws, 10 caught, 20 proved equivalent (`make proofs`) and 5 listed | pass16; draws of Catboat-PMI Verification, section 6 |
-| Equivalence to synthesis and to RTL | proved | synthesis proved; RTL proved but 2 of 49,758 points, on random cycles (`u_quantizer.x_square[62]`, `y_square[62]`) | pass16 |
-| Setup, every mode and corner | WNS >= 0 | +5.5 ps (func at SS); shift +5.39 ns | pass16 |
-| Hold, every mode and corner | >= 0 | +5.1 ps (FF) | pass16 |
-| Slew, capacitance, fanout | within Liberty | no pin over at SS, TT and FF; worst slew 317.3 ps against 320 | pass16 |
-| Skew per domain, SRAM pins in, every corner | at most 80 ps | `clk` 43.9 ps, `rpt_clk` 10.3 ps (SS) | pass16, `scripts/clock_report.py` |
-| Insertion `clk` / `rpt_clk`, every corner | 350 / 420 ps | 288.1 / 263.2 ps (SS) | pass16, `scripts/clock_report.py` |
-| SLVT share | at most 25% of cells | 1.71% of 81,946 cells | pass16 |
-| Hold buffers | under 10% of cell area | 2.48% (3,184 buffers, 325.0 um2) | pass16 |
-| Static IR drop per rail | at most 3% | VDD 2.40%, VSS 2.56% (estimate) | pass16 |
-| DRC, LVS, routing | clean | no judged marker in the sign-off draw of 94 of 470 windows and eleven further draws, 372 windows in all, every channel window among them (Run pass16, section 4); LVS and routing clean | pass16 |
-| Scan shift through 16 chains | every bit | every bit of 16 chains of the final netlist | pass16 |
-| Four-state reset simulation | no unknown output | passed | pass16 |
-| Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass16, `scripts/port_table.py` |
-| Outline | frozen, 52.5 to 53.5% with macros, 5:1, die at most 43,600 um2 | 462.35 x 94.23 um, 43,567 um2, 52.97% | pass16, `scripts/check_floorplan.py` in CI |
-| Cells at synthesis, cell area final | none set (release 1.1's goals) | 70,377 cells; 13,129 um2 | pass16 |
-| Power at TT, workload | none set | 118.8 mW (estimate) | pass16 |
-| CI | about 20 min | 7 min 55 s on an unloaded machine; 9 min 59 s beside the release run (ci19, commit 36bd6e9) | ci20, commit 76d7533 |
+| Report interval at 3 lanes | at most 50,666 cycles | 44,315 cycles (4 and 5 lanes pass) | pass17 bench `test=workload`; `make bench-lanes` (run ci21) |
+| Bench against the model | every beat | 12 of 12 runs pass on RTL and both netlists, from random starts and all ones | pass17 bench and gatesim |
+| Random power-up start | every run passes | `test=power_up` passes from 8 random starts and all ones | `make bench-power-up` (run ci21) |
+| Coverage | 90% lines and branches | 100% of lines, 99.8% of branches | pass17 |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 80% at the default seed; of 35 survivors of five draws, 10 caught, 20 proved equivalent (`make proofs`) and 5 listed | pass17; draws of Catboat-PMI Verification, section 6 |
+| Equivalence to synthesis and to RTL | proved | synthesis proved, spares in; RTL proved but 2 points on random cycles (`u_quantizer.x_square[62]`, `y_square[62]`) | pass17 |
+| Setup, every mode and corner | WNS >= 0 | +5.6 ps (func at SS); shift +5.46 ns | pass17 |
+| Hold, every mode and corner | >= 0 | +5.0 ps (FF) | pass17 |
+| Slew, capacitance, fanout | within Liberty | no pin over at SS, TT and FF | pass17 |
+| Slew margin | at most 90% of the limit at SS (288 ps) | worst 285.4 ps at SS, no pin over 288 ps (282.9 at TT, 288.7 at FF); clock pins at most 48.4 ps | pass17 |
+| Skew per domain, SRAM pins in, every corner | at most 80 ps | **missed**: `clk` 84.7 ps at SS (72.6 TT, 66.0 FF), `rpt_clk` 15.0 ps | pass17, `scripts/clock_report.py` |
+| Insertion `clk` / `rpt_clk`, every corner | 350 / 420 ps | 329.5 / 285.8 ps (SS) | pass17, `scripts/clock_report.py` |
+| SLVT share | at most 25% of cells | 1.64% of 82,882 cells | pass17 |
+| Hold buffers | under 10% of cell area | 2.45% (3,183 buffers, 324.9 um2) | pass17 |
+| Static IR drop per rail | block's share 2.25% of the 3% | VDD 1.92%, VSS 1.90% (estimate) | pass17 |
+| Spare cells | islands within about 40 um of every logic cell, about 1% of cell area, kept and unused | 23 islands, 874 spares and 115 ties, 0.97% of the final cell area, every logic cell within 32.7 um, all unchanged and unused at every stage | pass17, `scripts/check_floorplan.py` and `scripts/spare_cells.py` |
+| DRC, LVS, routing | clean | no judged marker in the sign-off draw of 94 of 470 windows and eleven further draws, 374 windows in all, every channel window among them (Run pass17, section 6); LVS and routing clean | pass17 |
+| Scan shift through 16 chains | every bit | every bit of 16 chains of the final netlist; the 92 spare flip-flops are off the chains | pass17 |
+| Four-state reset simulation | no unknown output | passed | pass17 |
+| Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass17, `scripts/port_table.py` |
+| Outline | frozen, 52.5 to 53.5% with macros, 5:1, die at most 43,600 um2 | 462.35 x 94.23 um, 43,567 um2, 52.97% | pass17, `scripts/check_floorplan.py` in CI |
+| Cells at synthesis, cell area final | none set (release 1.1's goals) | 70,377 cells; 13,246 um2 | pass17 |
+| Power at TT, workload | none set | 119.3 mW (estimate) | pass17 |
+| CI | about 20 min | 8 min 29 s beside the release run (ci21, commit a9c49b6); 8 min 52 s beside seven DRC draws (ci22, commit 4e193e9) | ci21, ci22 |
+
+## Release 1.4
+
+Release 1.4 is the layout of run pass17, at commit a9c49b6. The RTL is
+release 1.3's, and synthesis gives its netlist byte for byte (the same MD5
+as run pass16's `synth.v`). The layout was made again with three changes
+inside the frozen outline (Run pass17, sections 2 to 4).
+
+- Spare cells: 23 islands of 38 spare cells each, with five tie cells, one
+  in each pin channel, one in the east end and 13 along the logic band, so
+  that every logic cell lies within 32.7 um of one. Their mix follows the
+  netlist's gate mix (four `SDFHx1`, AOI and OAI, NAND2, NOR2, XOR and XNOR,
+  AO22 for a mux, inverters and buffers of two strengths), and they take
+  0.97% of the final cell area. A stage of its own
+  (`flow/spares.tcl`) makes them after global placement, the floorplan
+  check in CI counts them, and `scripts/spare_cells.py` shows that every
+  stage keeps them unchanged and unused (Catboat-PMI Specification, section
+  8.4). The integration notes give the order of a metal-only change
+  (Catboat-PMI Integration Notes, section 7.1).
+- Slew margin: the ECO's step that buffers slow nets on the extracted wires
+  now takes every load over 90% of its limit. `repair_design` counted such
+  loads on the extraction but rebuilt their nets on the placement estimate
+  and left 59 pins between 288 and 317 ps in release 1.3. The worst slew is
+  now 285.4 ps at SS.
+- Static drop: the M8 and M9 straps are 2.0 um wide, the kit's greatest
+  width, with every pitch and feed point kept. The west SRAM's ground
+  current ran 34 um on M8 to its nearest VSS site, and VDD's current ran
+  further on M9 to its M8 straps. The drop is now 1.92% (VDD) and 1.90%
+  (VSS), within the block's share of 2.25% (Catboat-PMI Specification,
+  section 8.3).
+
+The spare plan and the grid change were reviewed before the layout, and the
+sixteen findings are in the plan review (section 6). The `clk` skew with the
+SRAM pins missed its target at SS in this run (84.7 ps against 80 ps), from
+a detour of one net of the clock tree in the detailed route, and is listed
+below.
+
+One `make signoff RUN=pass17 THREADS=12 BACKEND_THREADS=12` from a clean
+clone of commit a9c49b6 with an empty build folder, in a folder beside a
+copy of the locked limits, rebuilds release 1.4. Release 1.4 was signed off
+against the same limits as release 1.3.
 
 ## Release 1.3
 
@@ -219,24 +264,29 @@ answer for each of the 35 mutant survivors of five draws with 20 proofs
 power grid, scan, placement, the clock tree with its trunk on M5 to M7,
 routing without overflow, two ECO rounds whose own figures lie near their
 routed ones, fill, GDS, setup and hold at every corner, the clock tree's
-insertion and skew, the port budgets, the hand-off views and their
-committed copies, the integration notes with every port's place against
-release 1.1, and CI within its aim.
+insertion, the port budgets, the hand-off views and their committed copies,
+the integration notes with every port's place against release 1.1, the
+spare islands with their check at every stage, the slew margin of 90% at
+SS, the static drop within the block's share of 2.25%, and CI within its
+aim.
 
 Open:
 
-- The DRC deck has run on 372 of the die's 470 windows in twelve draws
-  without a judged marker. The 98 windows not run are 95 over a macro and
-  three logic windows in the die's north-west corner that hold filler (1.8,
-  1.9) and filler with 15 tap and 22 logic cells (2.9), which none of 46
-  known draws clips (`runs/pass16/drc_windows.txt`).
-- The static drop rose to 2.40% (VDD) and 2.56% (VSS), under 3%. The M8
-  pitch that would have lowered it made the global route overflow, and
-  VDD's north rows lie 7.6 um from the nearest M8 strap (Catboat-PMI
-  Specification, section 8.3).
-- The worst slew is 317.3 ps against the limit of 320 ps.
+- The `clk` skew with the SRAM pins is 84.7 ps at SS in run pass17, over
+  the target of 80 ps (72.6 and 66.0 ps at TT and FF). The net from
+  `clk_mid_53` to its four leaf buffers was routed 129.7 um, up to the
+  north edge and back, for buffers 28 um apart, and its latest register
+  arrives 329.5 ps after the pin. The detour lies in the global route's
+  guides, and the flow checks the tree's layers there but not its lengths
+  (Run pass17, section 5).
+- The DRC deck has run on 374 of the die's 470 windows in twelve draws of
+  run pass17's layout without a judged marker. The 96 windows not run are
+  93 over a macro and three logic windows in the die's north-west corner
+  that hold filler (1.8, 1.9) and filler with 15 tap and 22 logic cells
+  (2.9), which none of 46 known draws clips (`runs/pass17/drc_windows.txt`).
 - No placement region binds the channel registers to their channels; 784
-  of the coefficient banks' 1,112 flip-flops stand in them (review row B2).
+  of the coefficient banks' 1,112 flip-flops stood in them in release 1.2
+  (review row B2).
 - Five mutant survivors of the five draws are listed, not answered
   (Catboat-PMI Verification, section 6). Four are equivalent by an argument
   over several units that no proof covers: the `reset_pipe` copy of the
@@ -245,7 +295,7 @@ Open:
   `in_report_next` mutant changes a report only under a report reset while
   a finished report waits in the quantizer, which no run gives. A step
   added to `test=reset_report` caught it in a copy of the bench, and the
-  bench of this release was not changed after its freeze.
+  bench is locked as released in 1.3.
 - Several proofs rest on a step that is argued and not proved, each named
   in its row: for instance that no sum of a MAC lane takes more than 128
   ops, and that the first walk after a reset opens every lane's sum.
@@ -256,6 +306,8 @@ Open:
 - Two points of the RTL comparison (`u_quantizer.x_square[62]`,
   `y_square[62]`) rest on random cycles.
 - The `rpt_clk` domain has its own scan chain of 71 flip-flops.
+- The metal-only change of the integration notes has not been tried on the
+  final database, and the spares' faults cannot be tested.
 - Release 1.1's two area goals stay missed as they were (section Release
   1.1); they are not in the current limits.
 
@@ -268,7 +320,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | Command | Result |
 |---|---|
 | `bash .ci/run` | the landing checks (`make ci`) |
-| `make synth`, `make floorplan`, `make place` | the stages through detailed placement |
+| `make synth`, `make floorplan`, `make spares`, `make place` | the stages through detailed placement, with the spare islands after global placement |
 | `make cts`, `make groute`, `make route`, `make eco`, `make eco2`, `make finish` | tree, routing, the two ECO rounds, fill and GDS |
 | `make views` | GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, netlist with its scan chains, SDC of each mode |
 | `make port-table handoff-tables RUN=NAME` | the integration tables in `doc/generated` |
@@ -277,6 +329,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | `make bench-power-up` | `test=power_up` from eight random starts and from all ones |
 | `make proofs` | the 20 proofs that answer mutant survivors |
 | `scripts/gds_same.py A.gds B.gds` | two GDS files compared apart from their dates |
+| `scripts/spare_cells.py REPORT STAGE=DB...` | the spares of each stage against the spares stage (`--used` for a metal change) |
 | `make synth SYNTH_LANES=N SYNTH_UNITS=1` | a sizing synthesis at N lanes with the units kept apart |
 | `python3 tests/gen_cases.py` | the bench vectors, from the model |
 
@@ -286,11 +339,11 @@ build folder is reused. The test command is `make ci`. It checks that the
 vectors match the model, runs `signoff run signoff/catboat_pmi.toml --only
 lock,design,bench,coverage` on an unloaded machine, and then runs the
 mutant check (`--only mutants`), the bench at four and five lanes and the
-power-up starts beside
-the flow through global placement with its checks, the early sign-off run
-and the floorplan rule script. CI places without the timing-driven mode,
-which none of its checks needs. `make signoff RUN=pass16 THREADS=12
-BACKEND_THREADS=12` rebuilds run pass16, and `make signoff` stops before it
+power-up starts beside the flow through global placement and the spare
+islands, with its checks, the early sign-off run and the floorplan rule
+script, which counts the islands. CI places without the timing-driven mode,
+which none of its checks needs. `make signoff RUN=pass17 THREADS=12
+BACKEND_THREADS=12` rebuilds run pass17, and `make signoff` stops before it
 builds anything when `RUN` is not given. `build/` may be a link to a
 scratch folder.
 
