@@ -44,12 +44,12 @@ islands of 38 spare cells and five tie cells each: one in each of the nine
 pin channels, one in the east end under the logic band and 13 along the
 logic band. The trial sp1 placed them on run pass16's global placement and
 legalized them with ``flow/detail_place.tcl``. The worst setup slack after
-placement was -49.25 ps, as in run pass16, and the first global route of
-its tree had no overflow on any layer (31.54% of the resources used, against
+placement was -49.25 ps, as in run pass16, and the first global route
+after its tree had no overflow on any layer (31.54% of the resources used, against
 31.74% in run pass16). Two faults of the first form of the script were found
 there. A clock pin has the signal type CLOCK, so the spare flip-flops' clock
-pins were left open, which the constraint check of CI caught (92 unclocked
-pins). A dont_touch cell is skipped by ``global_connect``, so the supplies
+pins were left open, which the constraint check of ``make checks`` caught
+(92 unclocked pins). A dont_touch cell is skipped by ``global_connect``, so the supplies
 are connected before the marks are set.
 
 The floorplan check counts the islands, their mix, their ties, the
