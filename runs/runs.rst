@@ -71,7 +71,8 @@ deck on its GDS at the default seed (no judged marker). Run pass17 is the
 release run of release 1.4, one ``make signoff`` from a clean checkout of
 commit a9c49b6 with an empty build folder at 12 threads. CI run ci21 on
 commit a9c49b6 passed in 8 min 29 s beside it, and ci22 on commit 4e193e9,
-with the run's views and tables, in 8 min 52 s beside seven DRC draws.
+with the run's views and tables, in 8 min 52 s beside seven DRC draws, and
+ci23 on commit 4f9cc9e, the README of release 1.4, in 8 min 30 s.
 
 A dot marks a figure that the stage does not give. Run place1 was
 synthesized from the working tree before the RTL was first committed. From
