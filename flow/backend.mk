@@ -49,12 +49,12 @@ views:  $(VIEW_LIBS)
 BACK_TOOLS = OPENROAD_VERSION BACKEND_THREADS
 
 $(eval $(call stamp,cts,place,flow/cts.tcl flow/hold.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(CTS_DB)))
-$(eval $(call stamp,groute,cts,flow/route.tcl flow/hold.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(GROUTE_DB)))
-$(eval $(call stamp,route,groute,flow/route.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ROUTE_DB) $(ROUTE_SPEF)))
+$(eval $(call stamp,groute,cts,flow/route.tcl flow/tree_length.tcl flow/tree_route.tcl flow/hold.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(GROUTE_DB)))
+$(eval $(call stamp,route,groute,flow/route.tcl flow/tree_length.tcl $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ROUTE_DB) $(ROUTE_SPEF)))
 ECO_SCRIPTS = flow/eco.tcl flow/eco_nets.tcl flow/eco_extract.tcl flow/hold.tcl
 $(eval $(call stamp,eco,route,$(ECO_SCRIPTS) $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ECO_DB) $(ECO_SPEF)))
 $(eval $(call stamp,eco2,eco,$(ECO_SCRIPTS) $(KIT_SCRIPTS) $(FLOW_SDC),$(BACK_TOOLS),$(ECO2_DB) $(ECO2_SPEF)))
-$(eval $(call stamp,finish,eco2,flow/finish.tcl $(KIT_SCRIPTS),$(BACK_TOOLS) KLAYOUT_VERSION,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)))
+$(eval $(call stamp,finish,eco2,flow/finish.tcl flow/tree_length.tcl $(KIT_SCRIPTS),$(BACK_TOOLS) KLAYOUT_VERSION,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,views_$(corner),finish,flow/views.tcl $(KIT_SCRIPTS) $(VIEWS_SDC),$(BACK_TOOLS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef)))
 
 # ----------------------------------------------------------------------------
@@ -118,8 +118,22 @@ backend-checks: $(FINAL_DB) $(FINAL_NETLIST) $(VIEW_LIBS)
 # the ECO's kept margin and the clock tree's routing layers
 STAGE_MARGINS = $(PYTHON) scripts/stage_margins.py $(BUILD_DIR)
 FLOW_RECORDS  = ! grep -H "^FAIL" $(REPORT_DIR)/eco_margin.txt $(REPORT_DIR)/eco2_margin.txt \
-  $(REPORT_DIR)/groute_clock_layers.txt && grep -q "^PASS" $(REPORT_DIR)/eco_margin.txt \
-  && grep -q "^PASS" $(REPORT_DIR)/eco2_margin.txt && grep -q "^PASS" $(REPORT_DIR)/groute_clock_layers.txt
+  $(REPORT_DIR)/groute_clock_layers.txt $(REPORT_DIR)/groute_tree_length.txt \
+  $(REPORT_DIR)/final_tree_length.txt && grep -q "^PASS" $(REPORT_DIR)/eco_margin.txt \
+  && grep -q "^PASS" $(REPORT_DIR)/eco2_margin.txt && grep -q "^PASS" $(REPORT_DIR)/groute_clock_layers.txt \
+  && grep -q "^PASS" $(REPORT_DIR)/groute_tree_length.txt && grep -q "^PASS" $(REPORT_DIR)/final_tree_length.txt
+
+# The clock tree length check (flow/tree_length.tcl) on any saved database,
+# for example make tree-length TREE_DB=build/catboat_pmi/groute.odb
+TREE_DB     ?= $(GROUTE_DB)
+TREE_SOURCE ?= guides
+TREE_REPORT ?= $(REPORT_DIR)/tree_length_check.txt
+
+.PHONY: tree-length
+tree-length:
+	mkdir -p $(dir $(TREE_REPORT))
+	TREE_DB=$(TREE_DB) TREE_SOURCE=$(TREE_SOURCE) TREE_REPORT=$(TREE_REPORT) \
+	  openroad -no_init -exit -threads 1 flow/tree_length_run.tcl
 
 # ----------------------------------------------------------------------------
 # Whole sign-off

@@ -33,6 +33,11 @@ global_connect
 write_db  $::env(FINAL_DB)
 write_def $::env(FINAL_DEF)
 
+# The tree's routed lengths on the final database, recorded
+# (tree_length.tcl); make signoff needs its PASS line.
+source flow/tree_length.tcl
+check_tree_length $::env(REPORT_DIR)/final_tree_length.txt routed
+
 set physical {}
 foreach master [list TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL {*}$fillers] {
   if {[[ord::get_db] findMaster $master] ne "NULL"} {

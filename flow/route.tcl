@@ -34,6 +34,7 @@ foreach pattern $dont_use_cells {
 set_dont_use $dont_use
 
 set reports $::env(REPORT_DIR)
+source flow/tree_length.tcl
 
 # ----------------------------------------------------------------------------
 # Layers
@@ -78,6 +79,66 @@ if {$step eq "global"} {
     global_route \
       -congestion_iterations     100 \
       -congestion_report_file    $reports/groute_congestion_repair.rpt
+  }
+
+  # --------------------------------------------------------------------------
+  # Clock tree nets routed again on their own
+  # --------------------------------------------------------------------------
+  # The tree's nets may use M5 to M7 only, so M6 is their one horizontal
+  # layer, and the router serves them among the signals. In the middle of
+  # the logic band the signals fill M6 to 95% and more, and in run pass17
+  # the net clk_mid_53_out lost its way there: 131.1 um of guides up to the
+  # north edge and back for pins 37.6 um apart, which took the skew to
+  # 84.7 ps at SS (43.9 ps in release 1.3). Two more nets (clk_mid_58_out,
+  # clk_pad_155_out) went the long way too. A tree net over its length limit
+  # (tree_length.tcl) is routed again in a session of its own, in which every
+  # other net is set aside, so that it finds the clock layers as the grid
+  # leaves them, and its guides replace the shared route's. The detailed
+  # router then fits it beside the signals in the capacity that the layer
+  # adjustments keep back (15% of M6). The router's own copy of the routes,
+  # which the parasitic estimate below reads, keeps the shared route.
+  check_tree_length $reports/groute_tree_length_shared.txt guides
+  set again {}
+  set handle [open $reports/groute_tree_length_shared.txt]
+  foreach line [split [read $handle] \n] {
+    # Words, not a Tcl list: net names hold backslashes
+    if {[string match "* OVER" $line]} {
+      lappend again [lindex [regexp -all -inline {\S+} $line] 0]
+    }
+  }
+  close $handle
+  if {[llength $again]} {
+    set copy    $::env(BUILD_DIR)/groute_tree_copy.odb
+    set listing $::env(BUILD_DIR)/groute_tree_guides.txt
+    write_db $copy
+    exec env TREE_ROUTE_DB=$copy TREE_ROUTE_GUIDES=$listing TREE_ROUTE_NETS=[join $again " "] \
+      openroad -no_init -exit -threads [ord::thread_count] \
+      -log $::env(BUILD_DIR)/logs/groute_tree.log flow/tree_route.tcl >@ stdout 2>@ stderr
+    set tech    [ord::get_db_tech]
+    set cleared {}
+    set handle  [open $listing]
+    foreach line [split [string trim [read $handle]] \n] {
+      set words [regexp -all -inline {\S+} $line]
+      if {[llength $words] != 9} {
+        close $handle
+        error "tree route: unparsed line in $listing: $line"
+      }
+      lassign $words name layer via x0 y0 x1 y1 congested to_term
+      set net [[ord::get_db_block] findNet $name]
+      if {[lsearch -exact $cleared $name] < 0} {
+        $net clearGuides
+        lappend cleared $name
+      }
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+        [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsConnectedToTerm $to_term
+    }
+    close $handle
+    file delete $copy
+    if {[lsort $cleared] ne [lsort $again]} {
+      error "tree route: guides for [lsort $cleared], wanted [lsort $again]"
+    }
+    puts "Clock tree nets routed again on their own: [join $again { }]"
   }
 
   # --------------------------------------------------------------------------
@@ -173,6 +234,14 @@ if {$step eq "global"} {
   }
   close $handle
 
+  # --------------------------------------------------------------------------
+  # Clock tree route lengths
+  # --------------------------------------------------------------------------
+  # Every tree net's guides against the span of its pins (tree_length.tcl),
+  # after the nets above were routed again. A net still over its limit stops
+  # the stage here, before the detailed route, with the nets named.
+  set tree_over [check_tree_length $reports/groute_tree_length.txt guides]
+
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1     > $reports/groute_slack.txt
   report_worst_slack -min -digits 1    >> $reports/groute_slack.txt
@@ -182,6 +251,9 @@ if {$step eq "global"} {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
     -digits 1 > $reports/groute_hold.txt
 
+  if {$tree_over} {
+    error "clock tree: [exec tail -1 $reports/groute_tree_length.txt]"
+  }
   write_db $::env(GROUTE_DB)
   set ::env(GROUTE_SEGMENTS) $::env(BUILD_DIR)/groute_segments.txt
   write_global_route_segments $::env(GROUTE_SEGMENTS)
@@ -221,6 +293,9 @@ detailed_route \
 check_antennas -report_file $reports/antenna.txt
 
 write_db $::env(ROUTE_DB)
+
+# The tree's routed lengths, recorded (tree_length.tcl)
+check_tree_length $reports/route_tree_length.txt routed
 
 # ----------------------------------------------------------------------------
 # Parasitics for the ECO
