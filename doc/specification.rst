@@ -352,6 +352,36 @@ fewer hold buffers. The targets are a skew of at most 80 ps in each domain
 with the SRAM clock pins included, and an insertion of at most 350 ps on
 ``clk`` and 420 ps on ``rpt_clk``, at every corner.
 
+The tree's nets above the leaf drivers (the trunk, mid buffer, pad and SRAM
+chain nets) are routed on M5 to M7, so M6 is their one horizontal layer, and
+the global router serves them among the signals. In the middle of the logic
+band, from about x = 217 to 262 um, the signals fill M6 to 93% and half of
+its gcells to the last track (runs pass16 and pass17 alike), and a tree net
+there can be sent a long way round. The global route stage therefore checks
+every tree net's guides against the span of its pins, the length of the
+rectilinear minimum spanning tree through them, which is never shorter than
+the shortest route through the pins. The limit is::
+
+    length <= 1.25 * (span + 0.57 um * pins)
+
+where 0.57 um, one gcell, covers the snap of each pin to its gcell's centre,
+and the factor 1.25 the bends round full gcells. The factor is set by what a
+longer route costs the skew. On the longest mid net (span 54 um) a quarter
+more wire is 13.5 um of M5 (0.0173 kohm and 0.186 fF per um in the flow's
+estimate), which by the Elmore delay adds about 4 ps at its farthest leaf:
+2.6 ps in the wire itself, 1.0 ps for the mid buffer driving 2.5 fF more
+(BUFx12 SLVT, 0.40 ps per fF at SS) and 0.3 ps for the leaf's 1.2 fF pin.
+Against a target of 80 ps and a tree that measured 43.9 ps at SS in release
+1.3 that is a small share, while the 92 um detour of run pass17 costs about
+26 ps by the same estimate, before the slower slew at the leaf buffer, and
+the clock report measured 40.8 ps more skew. A tree net over its limit is
+routed again in a session of its own, in which every other net is set
+aside, and its guides replace the shared route's; the detailed router fits
+it in the M6 capacity that the layer adjustment keeps back (15%). The stage
+fails, before the detailed route, if any tree net is still over its limit.
+The same check on the routed database is recorded after the detailed route
+and on the final database, where make signoff needs it to pass.
+
 7. Timing Budget
 ================
 

@@ -1605,7 +1605,30 @@ the others pass (Run pass9, section 3). On runs pass10, pass11, pass12 and
 pass13 every script of this section passes (Run pass10, section 1, Run
 pass11, section 2, Run pass12, section 2, and Run pass13, section 3).
 On run pass17 it fails on ``clk`` skew at SS (84.7 ps, both modes) and
-every other script of this section passes (Run pass17, section 5).
+every other script of this section passes (Run pass17, section 5). On run
+pass18 every script of this section passes, the clock report with 48.0 ps
+of ``clk`` skew at SS (Run pass18, section 5).
+
+The clock tree length check (``flow/tree_length.tcl``) measures every net
+of the clock tree above the leaf drivers against the rectilinear spanning
+tree of its pins, with the limit of the Catboat-PMI Specification, section
+6: on the global route's guides it stops the global route stage before the
+detailed route, and on the routed lengths it is recorded after the detailed
+route and on the final database, where ``make signoff`` needs its PASS
+line. ``make tree-length`` runs it on any saved database and exits 1 when a
+net is over its limit or the check cannot run (a tree net without guides or
+without a routed length, an unparsed line of the wire length listing). On
+run pass17's global route database it fails with clk_mid_53_out (131.1 um
+of guides against a limit of 50.6 um), clk_mid_58_out (78.1 against 73.9)
+and clk_pad_155_out (63.2 against 45.0), exit 1, and on its final database
+with the routed lengths of clk_mid_53_out (129.9 um) and clk_pad_155_out
+(58.1 um), exit 1. Run pass16 would have failed it too: six nets over their
+limit at global route, among them clk_mid_55_out with 162.4 um of guides
+for a span of 50.0 um, and three after the detailed route (Run pass18,
+section 1). In run pass18 the global route stage routed the three nets of
+run pass17 again and the check passed on all 399 tree nets, at global
+route, after the detailed route and on the final database (Run pass18,
+section 3).
 
 The floorplan rule script holds the outline to its derivation
 (Catboat-PMI Specification, section 8.2). The die and the core must be the
