@@ -39,6 +39,8 @@ pass15     7209023   sign-off    5.5        0           5.1    0         0      
 pass16     791ff98   sign-off    5.5        0           5.1    0         0      70,377 cells, 10,505
 sp1        aea113b   global rt.  -49.2      -182        .      0         .      70,377 cells, 10,505
 pass17     a9c49b6   sign-off    5.6        0           5.0    0         0      70,377 cells, 10,505
+gr1        255897a+  global rt.  -399.2     -15,219     .      0         .      70,377 cells, 10,505
+pass18     d6cc335   sign-off    4.9        0           5.0    0         0      70,377 cells, 10,505
 =========  ========  ==========  =========  ==========  =====  ========  =====  ==========
 
 Runs out1, out2, pass14 and pass15 lay out release 1.2 in the outline of
@@ -73,6 +75,22 @@ commit a9c49b6 with an empty build folder at 12 threads. CI run ci21 on
 commit a9c49b6 passed in 8 min 29 s beside it, and ci22 on commit 4e193e9,
 with the run's views and tables, in 8 min 52 s beside seven DRC draws, and
 ci23 on commit 4f9cc9e, the README of release 1.4, in 8 min 30 s.
+
+Trials gr1 to gr8 and run pass18 lay out release 1.5. The trials ran on
+run pass17's databases (Run pass18, sections 1 and 2, and
+``runs/pass18/groute_trials.txt``): gr1 repeated the first global route of
+its tree database alone, with the figures of that route before any repair
+in the table; gr2 and gr3 gave every tree net a single- or double-spacing
+rule, gr4 and gr5 widened the clock layers to M4 to M7 and M5 to M8, gr6
+ran the stage code of commit d6cc335 on run pass17's global route
+database, and gr7 and gr8 tried to route the tree first in one session
+(the tool crashed, and the incremental route left the guides as they
+were). All eight ran on commit 255897a with the tree length check and,
+for gr6, the stage code of commit d6cc335 in the working tree before that
+commit, using the probes in ``runs/pass18/probes``. Run pass18 is the release run of release 1.5, one ``make
+signoff`` from a clean checkout of commit d6cc335 with an empty build
+folder at 12 threads. CI run ci24 on commit d6cc335 passed in 10 min 6 s
+beside it.
 
 A dot marks a figure that the stage does not give. Run place1 was
 synthesized from the working tree before the RTL was first committed. From

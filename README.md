@@ -9,12 +9,12 @@ the UCI encoder. It is one flat ASAP7 block at 983.04 MHz with 18 SRAM macros
 and 70,377 standard cells at synthesis, at three MAC lanes, in a die of
 462.35 x 94.23 um.
 
-![Final layout of run pass17, flip-flops coloured by unit, spare islands in black](runs/pass17/layout.png)
+![Final layout of run pass18, flip-flops coloured by unit, spare islands in black](runs/pass18/layout.png)
 
-The picture shows the final layout of run pass17, the release run of
-release 1.4, with the flip-flops of each unit in its colour, the rest of
+The picture shows the final layout of run pass18, the release run of
+release 1.5, with the flip-flops of each unit in its colour, the rest of
 the logic in light grey, the SRAMs in dark grey and the 23 spare islands as
-black boxes a micron wider than their cells (`runs/pass17/layout_legend.txt`).
+black boxes a micron wider than their cells (`runs/pass18/layout_legend.txt`).
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -27,55 +27,109 @@ black boxes a micron wider than their cells (`runs/pass17/layout_legend.txt`).
 | `#b6992d` | `reset_pipe` | `#499894` | `rotation_search` |
 | `#1f3a93` | `sequencer` | `#000000` | spare islands |
 
-**Release 1.4 is run pass17.** Run pass17 is one clean
-`make signoff RUN=pass17 THREADS=12 BACKEND_THREADS=12` of commit a9c49b6
-with an empty build folder, in a clone beside the locked limits, in 2 h 35
-min. Its recorded sign-off gives **SIGNOFF PASS**: 29 checks pass, and
-frozen, antenna, levels, faults and record have nothing to judge. Its
-sign-off with the release bars (`--release`), run by hand on the same build
-folder and clone after the recorded run, gives **SIGNOFF PASS** with 30
-checks passing, the lock and the record of figures (17 of 17) among them
-(23 min).
-Every one of the project's own scripts passes but the clock report: the
-`clk` skew with the SRAM pins is 84.7 ps at SS against the target of 80 ps
-(72.6 and 66.0 ps at TT and FF), because one net of the clock tree was
-routed round a detour (Run pass17, section 5). That miss stands in
-`tb/pending`, and `make signoff` ends with an error on it.
+**Release 1.5 is run pass18, and it is signed off.** Run pass18 is one
+clean `make signoff RUN=pass18 THREADS=12 BACKEND_THREADS=12` of commit
+d6cc335 with an empty build folder, in a clone beside the locked limits, in
+2 h 42 min. Its recorded sign-off gives **SIGNOFF PASS**: 29 checks pass,
+and frozen, antenna, levels, faults and record have nothing to judge. Every
+one of the project's own scripts passes, the clock report among them, and
+the make target exits without error. Its sign-off with the release bars
+(`--release`), run by hand on the same build folder and clone after the
+recorded run, gives **SIGNOFF PASS** with 30 checks passing, the lock and
+the record of figures (17 of 17) among them (26 min).
 
-The figures below come from run pass17 at commit a9c49b6 unless a row names
-another run. Releases 1.3 (run pass16, commit 791ff98), 1.2 (run pass15,
-commit 7209023), 1.1 (run pass13, commit c7c6750) and 1.0 (run pass12,
-commit acaf014) stay as they were, each signed off against the limits of
-its time (sections Release 1.3 to Release 1.0).
+By the project's definition a release is signed off when its release run
+gives SIGNOFF PASS and every one of the project's own scripts passes.
+Releases 1.5, 1.3, 1.2, 1.1 and 1.0 are signed off, each against the limits
+of its time. **Release 1.4 is not**: its recorded SIGNOFF PASS and release
+bars stand, but its clock report failed on the `clk` skew (84.7 ps at SS
+against 80 ps), which release 1.5 fixes at its cause.
+
+The figures below come from run pass18 at commit d6cc335 unless a row names
+another run. Releases 1.4 (run pass17, commit a9c49b6), 1.3 (run pass16,
+commit 791ff98), 1.2 (run pass15, commit 7209023), 1.1 (run pass13, commit
+c7c6750) and 1.0 (run pass12, commit acaf014) stay as they were (sections
+Release 1.4 to Release 1.0).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Report interval at 3 lanes | at most 50,666 cycles | 44,315 cycles (4 and 5 lanes pass) | pass17 bench `test=workload`; `make bench-lanes` (run ci21) |
-| Bench against the model | every beat | 12 of 12 runs pass on RTL and both netlists, from random starts and all ones | pass17 bench and gatesim |
-| Random power-up start | every run passes | `test=power_up` passes from 8 random starts and all ones | `make bench-power-up` (run ci21) |
-| Coverage | 90% lines and branches | 100% of lines, 99.8% of branches | pass17 |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 80% at the default seed; of 35 survivors of five draws, 10 caught, 20 proved equivalent (`make proofs`) and 5 listed | pass17; draws of Catboat-PMI Verification, section 6 |
-| Equivalence to synthesis and to RTL | proved | synthesis proved, spares in; RTL proved but 2 points on random cycles (`u_quantizer.x_square[62]`, `y_square[62]`) | pass17 |
-| Setup, every mode and corner | WNS >= 0 | +5.6 ps (func at SS); shift +5.46 ns | pass17 |
-| Hold, every mode and corner | >= 0 | +5.0 ps (FF) | pass17 |
-| Slew, capacitance, fanout | within Liberty | no pin over at SS, TT and FF | pass17 |
-| Slew margin | at most 90% of the limit at SS (288 ps) | worst 285.4 ps at SS, no pin over 288 ps (282.9 at TT, 288.7 at FF); clock pins at most 48.4 ps | pass17 |
-| Skew per domain, SRAM pins in, every corner | at most 80 ps | **missed**: `clk` 84.7 ps at SS (72.6 TT, 66.0 FF), `rpt_clk` 15.0 ps | pass17, `scripts/clock_report.py` |
-| Insertion `clk` / `rpt_clk`, every corner | 350 / 420 ps | 329.5 / 285.8 ps (SS) | pass17, `scripts/clock_report.py` |
-| SLVT share | at most 25% of cells | 1.64% of 82,882 cells | pass17 |
-| Hold buffers | under 10% of cell area | 2.45% (3,183 buffers, 324.9 um2) | pass17 |
-| Static IR drop per rail | block's share 2.25% of the 3% | VDD 1.92%, VSS 1.90% (estimate) | pass17 |
-| Spare cells | islands within about 40 um of every logic cell, about 1% of cell area, kept and unused | 23 islands, 874 spares and 115 ties, 0.97% of the final cell area, every logic cell within 32.7 um, all unchanged and unused at every stage | pass17, `scripts/check_floorplan.py` and `scripts/spare_cells.py` |
-| DRC, LVS, routing | clean | no judged marker in the sign-off draw of 94 of 470 windows and eleven further draws, 374 windows in all, every channel window among them (Run pass17, section 6); LVS and routing clean | pass17 |
-| Scan shift through 16 chains | every bit | every bit of 16 chains of the final netlist; the 92 spare flip-flops are off the chains | pass17 |
-| Four-state reset simulation | no unknown output | passed | pass17 |
-| Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass17, `scripts/port_table.py` |
-| Outline | frozen, 52.5 to 53.5% with macros, 5:1, die at most 43,600 um2 | 462.35 x 94.23 um, 43,567 um2, 52.97% | pass17, `scripts/check_floorplan.py` in CI |
-| Cells at synthesis, cell area final | none set (release 1.1's goals) | 70,377 cells; 13,246 um2 | pass17 |
-| Power at TT, workload | none set | 119.3 mW (estimate) | pass17 |
-| CI | about 20 min | 8 min 29 s beside the release run (ci21, commit a9c49b6); 8 min 52 s beside seven DRC draws (ci22, commit 4e193e9) | ci21, ci22 |
+| Report interval at 3 lanes | at most 50,666 cycles | 44,315 cycles (4 and 5 lanes pass) | pass18 bench `test=workload`; `make bench-lanes` (run ci24) |
+| Bench against the model | every beat | 12 of 12 runs pass on RTL and both netlists, from random starts and all ones | pass18 bench and gatesim |
+| Random power-up start | every run passes | `test=power_up` passes from 8 random starts and all ones | `make bench-power-up` (run ci24) |
+| Coverage | 90% lines and branches | 100% of lines, 99.8% of branches | pass18 |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 80% at the default seed; of 35 survivors of five draws, 10 caught, 20 proved equivalent (`make proofs`) and 5 listed | pass18; draws of Catboat-PMI Verification, section 6 |
+| Equivalence to synthesis and to RTL | proved | synthesis proved, spares in; RTL proved but 2 points on random cycles (`u_quantizer.x_square[62]`, `y_square[62]`) | pass18 |
+| Setup, every mode and corner | WNS >= 0 | +4.9 ps (func at SS); shift +5.46 ns | pass18 |
+| Hold, every mode and corner | >= 0 | +5.0 ps (FF) | pass18 |
+| Slew, capacitance, fanout | within Liberty | no pin over at SS, TT and FF | pass18 |
+| Slew margin | at most 90% of the limit at SS (288 ps) | worst 287.2 ps at SS, no pin over 288 ps (271.0 at TT, 276.3 at FF); clock pins at most 48.4 ps | pass18 |
+| Skew per domain, SRAM pins in, every corner | at most 80 ps | `clk` 48.0 ps at SS (39.1 TT, 35.4 FF), `rpt_clk` 15.0 ps; release 1.4 missed it (84.7 ps at SS, run pass17) | pass18, `scripts/clock_report.py` |
+| Insertion `clk` / `rpt_clk`, every corner | 350 / 420 ps | 292.9 / 286.2 ps (SS) | pass18, `scripts/clock_report.py` |
+| SLVT share | at most 25% of cells | 1.64% of 82,875 cells | pass18 |
+| Hold buffers | under 10% of cell area | 2.45% (3,177 buffers, 324.2 um2) | pass18 |
+| Clock tree route lengths | every tree net within 1.25 x (span + 0.57 um a pin), Catboat-PMI Specification, section 6 | all 399 tree nets at global route, after the detailed route and on the final database; three nets routed again on their own at global route | pass18, `flow/tree_length.tcl` |
+| Static IR drop per rail | block's share 2.25% of the 3% | VDD 1.92%, VSS 1.90% (estimate) | pass18 |
+| Spare cells | islands within about 40 um of every logic cell, about 1% of cell area, kept and unused | 23 islands, 874 spares and 115 ties, 0.97% of the final cell area, every logic cell within 32.7 um, all unchanged and unused at every stage | pass18, `scripts/check_floorplan.py` and `scripts/spare_cells.py` |
+| DRC, LVS, routing | clean | no judged marker in the sign-off draw of 94 of 470 windows and fifteen further draws, 381 windows in all, every channel window among them (Run pass18, section 6); LVS and routing clean | pass18 |
+| Scan shift through 16 chains | every bit | every bit of 16 chains of the final netlist; the 92 spare flip-flops are off the chains | pass18 |
+| Four-state reset simulation | no unknown output | passed | pass18 |
+| Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass18, `scripts/port_table.py` |
+| Outline | frozen, 52.5 to 53.5% with macros, 5:1, die at most 43,600 um2 | 462.35 x 94.23 um, 43,567 um2, 52.97% | pass18, `scripts/check_floorplan.py` in CI |
+| Cells at synthesis, cell area final | none set (release 1.1's goals) | 70,377 cells; 13,246 um2 | pass18 |
+| Power at TT, workload | none set | 119.3 mW (estimate) | pass18 |
+| CI | about 20 min | 10 min 6 s beside the release run (ci24, commit d6cc335) | ci24 |
+
+## Release 1.5
+
+Release 1.5 is the layout of run pass18, at commit d6cc335. The RTL, the
+outline, the spare islands, the 2.0 um M8 and M9 grid and the ECO's slew
+step are release 1.4's, synthesis gives the same netlist (the MD5 of runs
+pass16's and pass17's `synth.v`), and the database after the clock tree is
+run pass17's byte for byte. It fixes release 1.4's skew miss at its cause
+in the global route stage (Run pass18, sections 1 to 3).
+
+- Cause: the tree's nets above the leaf drivers may use M5 to M7 only, so
+  M6 is their one horizontal layer, and the global router serves them in
+  one run with the signals. In the middle of the logic band (x = 217 to
+  262 um) the signals fill M4 and M6 to 93% and half the M6 gcells to the
+  last track, in run pass16 as in run pass17. There the first global route
+  sent `clk_mid_53_out` 131.1 um round for pins 37.6 um apart, and two
+  more tree nets the long way. Run pass16 had such detours too (six nets),
+  on branches that did not set the latest arrival. Single- or
+  double-spacing rules on every tree net, or M4 among the clock layers,
+  left other tree nets over their limit (trials gr1 to gr5).
+- Fix: after the stage's repair and incremental route, every tree net's
+  guides are measured against the span of its pins, and a net over
+  1.25 x (span + 0.57 um a pin) is routed again in a session of its own
+  in which every other net is set aside (`flow/tree_route.tcl`); its
+  guides replace the shared route's, and the detailed router fits it in
+  the capacity that the M6 adjustment keeps back. The stage then fails if
+  any tree net is still over its limit (Catboat-PMI Specification,
+  section 6). In run pass18 the three nets were routed again, to 37.6,
+  35.3 and 47.9 um of guides.
+- Check: `flow/tree_length.tcl` runs at global route (fatal), after the
+  detailed route and on the final database (recorded, and `make signoff`
+  needs its PASS line); `make tree-length` runs it on any database. It
+  fails on run pass17's global route with `clk_mid_53_out`,
+  `clk_mid_58_out` and `clk_pad_155_out`, and on its final database with
+  the first and the last.
+
+The `clk` skew with the SRAM pins is back to 48.0 ps at SS (39.1 at TT,
+35.4 at FF), against 84.7 ps in release 1.4 and 43.9 ps in release 1.3,
+and the insertion to 292.9 ps at SS. The 4.1 ps over release 1.3 come
+from the tree's clusters, which the spare flip-flops changed in release
+1.4. Every other figure is within its noise of release 1.4's. The route's
+setup before the first ECO round stays at release 1.4's (-58.9 ps against
+-57.9 ps; release 1.3: -20.6 ps): none of its violators is clocked through
+the detoured net, and the difference to release 1.3 lies in data paths
+that the repairs after the tree left differently on release 1.4's
+placement (Run pass18, section 4).
+
+One `make signoff RUN=pass18 THREADS=12 BACKEND_THREADS=12` from a clean
+clone of commit d6cc335 with an empty build folder, in a folder beside a
+copy of the locked limits, rebuilds release 1.5.
 
 ## Release 1.4
 
@@ -110,13 +164,14 @@ inside the frozen outline (Run pass17, sections 2 to 4).
 The spare plan and the grid change were reviewed before the layout, and the
 sixteen findings are in the plan review (section 6). The `clk` skew with the
 SRAM pins missed its target at SS in this run (84.7 ps against 80 ps), from
-a detour of one net of the clock tree in the detailed route, and is listed
-below.
+a detour of one net of the clock tree made in the global route and followed
+by the detailed route; release 1.5 fixes it.
 
 One `make signoff RUN=pass17 THREADS=12 BACKEND_THREADS=12` from a clean
 clone of commit a9c49b6 with an empty build folder, in a folder beside a
-copy of the locked limits, rebuilds release 1.4. Release 1.4 was signed off
-against the same limits as release 1.3.
+copy of the locked limits, rebuilds release 1.4. Its sign-off ran against
+the same limits as release 1.3's and passed, but with its clock report
+failing release 1.4 is not signed off by the project's definition.
 
 ## Release 1.3
 
@@ -211,7 +266,8 @@ every port's place against release 1.1.
 | Netlist and its scan chains | `catboat_pmi.v`, `catboat_pmi_scan_chains.txt` | `make views` | no |
 | SPEF at SS, TT, FF | `catboat_pmi_SS.spef` and the others | `make views` | no |
 | SDC of each mode | `catboat_pmi_func.sdc`, `catboat_pmi_shift.sdc` | `make views` | no |
-| Port and integration tables | `doc/generated/*.rst` | `make port-table handoff-tables RUN=NAME` | yes |
+| Port and integration tables | `doc/generated/*.rst` | `make tree-length TREE_DB=DB [TREE_SOURCE=routed]` | the clock tree length check on a saved database |
+| `make port-table handoff-tables RUN=NAME` | yes |
 
 What rests on estimates: the SRAMs have typical-only timing views, derated
 at SS and FF, and the static drop and the power use the specification's
@@ -267,23 +323,31 @@ routed ones, fill, GDS, setup and hold at every corner, the clock tree's
 insertion, the port budgets, the hand-off views and their committed copies,
 the integration notes with every port's place against release 1.1, the
 spare islands with their check at every stage, the slew margin of 90% at
-SS, the static drop within the block's share of 2.25%, and CI within its
-aim.
+SS, the static drop within the block's share of 2.25%, the `clk` skew with
+the SRAM pins within 80 ps at every corner again, with the clock tree's
+route lengths checked at global route, after the detailed route and on the
+final database, and CI within its aim.
 
 Open:
 
-- The `clk` skew with the SRAM pins is 84.7 ps at SS in run pass17, over
-  the target of 80 ps (72.6 and 66.0 ps at TT and FF). The net from
-  `clk_mid_53` to its four leaf buffers was routed 129.7 um, up to the
-  north edge and back, for buffers 28 um apart, and its latest register
-  arrives 329.5 ps after the pin. The detour lies in the global route's
-  guides, and the flow checks the tree's layers there but not its lengths
-  (Run pass17, section 5).
-- The DRC deck has run on 374 of the die's 470 windows in twelve draws of
-  run pass17's layout without a judged marker. The 96 windows not run are
-  93 over a macro and three logic windows in the die's north-west corner
-  that hold filler (1.8, 1.9) and filler with 15 tap and 22 logic cells
-  (2.9), which none of 46 known draws clips (`runs/pass17/drc_windows.txt`).
+- The DRC deck has run on 381 of the die's 470 windows in sixteen draws of
+  run pass18's layout without a judged marker. The 89 windows not run are
+  86 over a macro and three logic windows in the die's north-west corner
+  that hold 3 logic cells among fillers (1.8), fillers only (1.9) and 26
+  logic and 16 tap cells among fillers (2.9), which no draw clips
+  (`runs/pass18/drc_windows.txt`).
+- The tree net `clk_mid_13_out` is a bend of 12 um round full gcells: 48.5
+  um of guides and 48.8 um routed against its limit of 49.0 um, in runs
+  pass17 and pass18 alike. The routed check has no second route of its
+  own, so a detailed route 0.2 um longer would fail `make signoff` on the
+  final record.
+- The global router's own copy of the routes keeps the shared route of a
+  tree net routed again, so the stage's parasitic estimate and its timing
+  report read the detour; the detailed route and every later stage use the
+  new guides.
+- The route's setup before the first ECO round is -58.9 ps (release 1.3:
+  -20.6 ps), from the pursuit's `late[8]` to `wide_q` and a coefficient
+  bank to the sequencer (Run pass18, section 4); the ECO rounds close it.
 - No placement region binds the channel registers to their channels; 784
   of the coefficient banks' 1,112 flip-flops stood in them in release 1.2
   (review row B2).
@@ -323,6 +387,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | `make synth`, `make floorplan`, `make spares`, `make place` | the stages through detailed placement, with the spare islands after global placement |
 | `make cts`, `make groute`, `make route`, `make eco`, `make eco2`, `make finish` | tree, routing, the two ECO rounds, fill and GDS |
 | `make views` | GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, netlist with its scan chains, SDC of each mode |
+| `make tree-length TREE_DB=DB [TREE_SOURCE=routed]` | the clock tree length check on a saved database |
 | `make port-table handoff-tables RUN=NAME` | the integration tables in `doc/generated` |
 | `make signoff RUN=NAME` | every stage from a clean checkout, the project's own checks and the whole sign-off run, with the tables labelled by the run's name |
 | `make bench-lanes` | the bench at four and five lanes |
@@ -342,8 +407,8 @@ mutant check (`--only mutants`), the bench at four and five lanes and the
 power-up starts beside the flow through global placement and the spare
 islands, with its checks, the early sign-off run and the floorplan rule
 script, which counts the islands. CI places without the timing-driven mode,
-which none of its checks needs. `make signoff RUN=pass17 THREADS=12
-BACKEND_THREADS=12` rebuilds run pass17, and `make signoff` stops before it
+which none of its checks needs. `make signoff RUN=pass18 THREADS=12
+BACKEND_THREADS=12` rebuilds run pass18, and `make signoff` stops before it
 builds anything when `RUN` is not given. `build/` may be a link to a
 scratch folder.
 
