@@ -165,9 +165,28 @@ m_code          [22:20]     from the configuration beat
 fd_mask         [31:24]     bit t set: tap t is one of the M FD bases
 error_count     [39:32]     errors counted before the report completed
 selections      [43:40]     S, from 1 to 8
+sequence        [47:44]     report sequence number, modulo 16
 group           [63:48]     rotation group of point p in [51+4p:48+4p],
                             0 for a point that is not configured
 ==============  ==========  ==============================================
+
+The sequence number lets the encoder tell a lost or repeated report. The
+first report sent whole after a block reset or a report reset carries 0,
+and each report after it carries one more, so that 15 is followed by 0. A
+report cut by either reset takes no number, and neither does a report that
+the ingest abandons (section 2.4), since neither reaches the report stream
+whole. The encoder expects 0 in the first report after ``rpt_first`` ends a
+cut report or follows a reset, and otherwise one more than in the report
+before. A report reset whose F1 comes after the last beat of a report was
+taken leaves that report's number as it was sent, and the next report
+carries 0 (section 4.4).
+
+Inside the block the count is held in the ``clk`` domain. It is cleared
+with the control registers of the ``clk`` domain by a block reset, and by a
+report reset over the span in which the ``clk`` domain discards report
+items (from the ``clk`` edge after F0 to the ``clk`` edge after G), and each
+header beat that the block keeps for sending takes the count and advances
+it. Releases up to 1.5 send 0 in bits [47:44] (section 5).
 
 Beat 1, selections. Selection ``j`` is bits ``[8j+7:8j]``:
 
@@ -295,6 +314,8 @@ The report outputs change only on the edge that clears them, and they hold
 0 until the report domain leaves reset. A beat may still be taken on that
 edge. Everything the block holds is lost, including estimate beats taken up
 to E2.
+The report sequence number is cleared on E3 with the ``clk`` domain, so the
+first report sent after R+5 carries 0 (section 3.1).
 
 4.4 Report reset
 ----------------
@@ -314,3 +335,23 @@ F1 are discarded, up to and including its last beat, even where the block
 produces that beat after G+1. The next report is sent whole and starts with
 ``rpt_first``. An encoder that sees ``rpt_first`` discards any report that
 it had not finished.
+
+The report sequence number restarts at 0 with the report reset alone,
+while the ``clk`` domain goes on working. The first report sent whole after
+the reset carries 0, whether or not a report was cut, and a report whose
+last beat was taken by F1 keeps the number that it was sent with (section
+3.1).
+
+5. Revisions
+============
+
+The interface follows the releases of the block. Its revisions are given in
+the following table.
+
+========  ========  ========================================================
+Revision  Release   Change
+========  ========  ========================================================
+1         1.0       first issue
+2         1.6       header bits [47:44] carry the report sequence number
+                    (section 3.1), where releases 1.0 to 1.5 send 0
+========  ========  ========================================================
