@@ -1472,3 +1472,126 @@ Combining in all                                    1,015    804      651
 
 The last row counts from ``combine_start`` to the start of the
 quantization.
+
+10. Report Sequence Change
+==========================
+
+Release 1.6 adds the report sequence number of revision 2 of the interface
+(Catboat-PMI Interface, section 3.1) to release 1.5's layout as a change in
+metal alone. Every cell keeps its master and place, so every base layer
+stays as taped out, and the change uses 30 spare cells of one island
+(section 8.4). The RTL of release 1.5 stays as it is, and the change is kept
+as patches of the packer and of the testbench in ``eco/report_sequence/``,
+which make applies to a copy.
+
+10.1 Function
+-------------
+
+The packer holds a 4-bit count in the ``clk`` domain. The core reset and
+the report flush clear it, and each kept header beat (``keep``,
+``item_word`` and ``item_first``) advances it by one, modulo 16. On its way
+into the report buffer a word beat with ``item_first`` takes the count in
+bits [47:44] in place of the quantizer's data, which is 0 there. The flush
+is the report reset in the ``clk`` domain, so the first header kept after a
+report reset carries 0, and a report cut by a reset leaves no number behind
+it.
+
+10.2 Netlist of release 1.5
+---------------------------
+
+Synthesis shares one gate for each header bit among the four buffer
+entries, which selects the quantizer's word data or its byte data. The
+change replaces the word data at those gates. Bit 46 of every word beat is
+0 in release 1.5, so synthesis removed its data register, and the count bit
+is merged into the shared value of that bit. The nets that the change reads
+or moves are given in the following table. The script takes each from its
+driver and checks the driver's master, so that it stops on any netlist but
+release 1.5's.
+
+================================  ==================================  =============================
+Net (driver)                      Function                            Use in the change
+================================  ==================================  =============================
+``u_packer.keep``                 item kept                           count advance
+``_115447_/Y`` (NOR2)             ``item_word & item_first``          advance, header select
+``item_first`` QN                 ``~item_first``                     header select
+``_100155_/Y`` (NOR2)             ``rst_core_n & ~flush``             count clear
+``item_data[44]``, ``[45]``,      inverted word data of bits 44, 45   replaced at the shared gates
+``[47]`` QN                       and 47                              ``_096924_``, ``_096921_``,
+                                                                      ``_110656_``
+``_096919_/Y`` (OR2)              inverted value of bit 46            four entry gates move to the
+                                                                      merged value
+``u_packer.discard`` QN           scan chain 13, position 695         first count register's SI
+================================  ==================================  =============================
+
+10.3 Spares
+-----------
+
+Island 21 stands in the east end under the logic band (x 431.5 to 436.6 um,
+y 15.1 to 16.7 um), 17 to 24 um south of the quantizer's item registers and
+the packer's shared gates (x 435 to 443 um, y 33 to 36 um). It is the island
+nearest the header path, and its four flip-flops hang on ``clk_leaf_290``,
+the leaf of the packer's discard flag and the quantizer's ``item_valid``,
+so the new register paths see no skew. Island 22 (x 445 to 450 um, y 62 um)
+is 27 um further north, and two of its flip-flops are on ``rpt_clk``. The cells used are given in the following table.
+The count registers store the count, so each QN gives its inverse, and a
+NAND2 or NOR2 with both inputs joined serves as an inverter where the
+island's three are taken.
+
+=====================  ======  ==============================================
+Function               Cells   Spares of island 21
+=====================  ======  ==============================================
+Buffers of the first   2       ``bufx4_0`` (first word), ``bufx2_0``
+word and first flags           (``~item_first``)
+Advance and clear      2       ``nand2x1_0``, ``nand2x1_1`` as an inverter
+Carries                5       ``nor2x1_0`` to ``nor2x1_2``, ``nand2x1_2``
+                               and ``nand2x1_3`` as inverters
+Toggles                4       ``xnor2x2_0`` to ``xnor2x2_2``, ``xor2x2_0``
+Cleared next state     4       ``aoi21x1_0`` to ``aoi21x1_3``, A1 and A2 on
+                               the clear
+Count registers        4       ``sdfhx1_0`` to ``sdfhx1_3``
+Header select, bits    6       ``aoi22x1_0`` to ``aoi22x1_2``, ``invx1_0``,
+44, 45, 47                     ``invx1_1``, ``invx4_0``
+Header select, bit 46  3       ``nor2x1_3`` as an inverter, ``oai21x1_0``,
+                               ``nand2x1_4`` as an inverter
+=====================  ======  ==============================================
+
+For bit ``b`` of the count ``s``, with ``t`` the carry into it (the advance
+for bit 0), the next state is ``(s ^ t) & ~clear``, which each AOI21 forms
+from the inverted toggle. The header select of bits 44, 45 and 47 is
+``first_word ? ~s : ~data`` in the inverted sense that the shared gate
+reads; the select is the first word flag, which equals ``item_first`` on a
+word beat, the only beat for which the shared gate reads the word data. Bit
+46's merged value is ``value & ~(first_word & s[2])`` in the inverted
+sense. Eight spares of the island stay unused (``ao22x1_0``, ``oai21x1_1``
+to ``oai21x1_3``, ``oai22x1_0`` to ``oai22x1_2`` and ``xor2x2_1``).
+
+10.4 Wires and timing
+---------------------
+
+The new nets run between the island and the header path, 17 to 24 um each
+way, and within the island. The paths that the change joins had at least
+447 ps of setup slack and 98 ps of hold slack at SS and 88 ps of hold at
+FF in release 1.5 (run pass18's extraction, function mode), except the scan
+link from the discard flag to ``item_valid``, which had 16.6 ps of hold at
+FF on a 2 um wire. Each new path adds at most three x1 or x2 gates and 45
+um of M2 to M4 wire to its old one, about 120 ps at SS, and the count
+registers' next state is eight gates from ``keep`` (about 250 ps). All new
+paths are therefore expected to keep 200 ps of setup slack at SS. Hold on
+the count registers' own paths (three gates at least) and on the chain links
+inside the island (the same leaf, about 2 um) is expected at 15 ps or more
+at FF, as the discard link had. A miss would be mended with a spare buffer
+of island 22 or 19 and is not expected.
+
+10.5 Resets and scan
+--------------------
+
+The clear is synchronous, as every reset of the block, and forces each next
+state to 0 through its AOI21, so the count leaves a block reset or a report
+flush at 0 and needs no reset pin. Every input of the used spares leaves its
+tie. The four registers join scan chain 13 by metal after
+``u_packer.discard`` (position 695), with their SE on the discard flag's
+scan enable net, and the last one's QN takes the discard flag's place at
+``u_quantizer.item_valid``'s SI. Chain 13 becomes four flip-flops longer,
+the chain file of the hand-off follows (``eco/report_sequence/chains.py``),
+and the scan shift simulation runs through every chain of the changed
+netlist. The other spares stay off the chains and unused.
