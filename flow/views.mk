@@ -55,9 +55,9 @@ refresh-views: $(VIEW_LEF) $(VIEW_LIBS)
 RUN         ?=
 RUN_COMMIT  ?= $(shell git rev-parse --short HEAD)
 
-ifneq ($(filter signoff port-table handoff-tables,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff signoff-seq port-table handoff-tables seq-tables,$(MAKECMDGOALS)),)
 ifeq ($(strip $(RUN)),)
-$(error make $(filter signoff port-table handoff-tables,$(MAKECMDGOALS)) needs the run's name: RUN=NAME)
+$(error make $(filter signoff signoff-seq port-table handoff-tables seq-tables,$(MAKECMDGOALS)) needs the run's name: RUN=NAME)
 endif
 endif
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
