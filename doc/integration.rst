@@ -224,12 +224,15 @@ has four ``SDFHx1`` on the clock tree (two of them on ``rpt_clk`` in the
 island nearest the report clock gate) and 34 gates, with every input on a
 tie cell of its island and every output open. A metal-only change keeps
 every cell, with its place and master, and so every layer up to the cells'
-own M1. It is made on the final database in the following order.
+own M1. It is made on the final database in the following order, which release
+1.6 carried out (``eco/report_sequence/eco.tcl``, Catboat-PMI Specification,
+section 10).
 
-1. Read the final database with the libraries of both corners and the
-   constraints of both modes, and start an incremental global route
-   (``global_route -start_incremental``). No command that adds, moves,
-   resizes or removes a cell may run, repair commands included.
+1. Read the final database with the libraries of the slow corner and start
+   an incremental global route (``global_route -start_incremental``). The
+   session changes connections only, so it needs no constraints. No command
+   that adds, moves, resizes or removes a cell may run, repair commands
+   included.
 2. Choose spares by name (``spare_i*``) near the logic to be changed. Clear
    the dont_touch mark of each chosen cell and of its tie net first, since
    the database refuses to disconnect a pin from a dont_touch net.
@@ -238,13 +241,24 @@ own M1. It is made on the final database in the following order.
    and its SI and SE stay tied unless it also joins a chain. Mark the tie
    net dont_touch again, since it still holds the island's unused inputs.
 4. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``),
-   then end the incremental global route (``global_route -end_incremental``)
-   and run ``detailed_route``, which routes only the nets without wires.
-5. Extract the whole block, since the router can move neighbouring wires,
-   and time setup and hold at both corners in both modes. A miss is mended
+   the new nets, the functional nets that gained or lost a pin and the tie
+   nets, then end the incremental global route (``global_route
+   -end_incremental``) and run ``detailed_route``. The global router prints
+   nothing in either step, but it routes exactly the nets whose pins
+   changed, new nets included, and writes their guides; a net whose guides
+   are only cleared is not among them, which is what run pass17 met. The
+   detailed router routes the nets without wires and keeps every other
+   wire. In release 1.6 all 45 changed nets had guides and wires within 12%
+   of their pins' half perimeter (the scan enable net aside, which spans its
+   44 loads), no other net's wires changed (``touched_nets.py`` on the two
+   DEFs), and the route took 20 min at 8 threads, most of it in pin access
+   and two passes over the whole block (66 markers, then none).
+5. Write the database, extract the whole block, and time setup and hold at
+   both corners in both modes, one corner in each session. A miss is mended
    with another spare buffer or inverter, from step 2.
 6. Write the GDS and sign off with a ``[frozen]`` table that keeps the
-   placement and the base layers and lists the used spares as exceptions.
+   ports, pins, pin order, outline, placement, base layers and clock tree,
+   and lists the used spares as exceptions.
    ``scripts/spare_cells.py --used`` with the same names checks that every
    other spare is still unused. The kit's LEF carries no antenna data, so
    check_antennas finds nothing to judge and long new wires are best kept
