@@ -562,3 +562,232 @@ every run-based entry.
      - None: they have no timing path, and ``spare_cells.py`` compares
        every spare's master at every stage.
      - ``spare_cells.py`` of the release run.
+
+7. Report Sequence Review
+=========================
+
+The report sequence change of release 1.6 (Catboat-PMI Specification,
+sections 8.4 and 10, and Catboat-PMI Interface, sections 3.1, 4.2 to 4.4 and
+5) was read against the interface rule, the packer patch, the quantizer's
+item registers, the reset pipe and the connection table of
+``eco/report_sequence/eco.tcl`` on release 1.5's netlist. The cases worked
+were a report reset at the header beat, a block reset during a report, the
+wrap of the count, a last beat taken on F1, a report abandoned at the
+ingest, a report waiting in the quantizer at a report reset, the gate-level
+function over every register state, setup and hold of the new paths at SS
+and FF in both modes, the wires of island 21 and scan chain 13. The gate
+function was checked by an exhaustive evaluation of the changed cone. The
+timing was measured on the routed trial database of the change, extracted
+with the rules of ``flow/eco_extract.tcl``, against the same extraction of
+run pass18's final database, which reproduces pass18's own figures. The
+trial stopped after writing its database, so it has no netlist or chain
+file, and the scan shift simulation, the reset simulation and the change's
+sign-off were not run. The reports of the change's own run that were written
+by then (``seq_SS_func_new_paths.txt``, ``seq_FF_func_new_paths.txt`` and
+``seq_SS_shift_new_paths.txt``) give the same slack at every spare output.
+
+The block's worst slack does not move. Setup at SS stays at 4.9 ps and hold
+at FF goes from 5.0 to 5.1 ps in function mode. The figures of the new paths
+are given in the following table, in ps, with release 1.5's figure for the
+path that each one replaces or loads.
+
+==================================  =========  ===========  ===========
+Path                                Release    SS setup     FF hold
+                                    1.5        (change)     (change)
+==================================  =========  ===========  ===========
+Count bit 3 next state              none       158.4        57.4
+Count bit 0 next state              none       341.0        52.2
+Header select, bits 44, 45, 47      748.6 SS   263.1        75.7
+Bit 46 entry gates                  358.3 SS   301.4        28.0
+Scan links inside island 21         none       869.8        23.1
+Count bit 3 to ``item_valid`` SI    16.6 FF    855.8        30.5
+``keep`` to the packer clock gates  466.6 SS   430.8        96.5
+==================================  =========  ===========  ===========
+
+Eighteen findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - ``eco/report_sequence/tb.patch`` is empty, and ``patch`` applies an
+       empty file without error, so the change's copy gets the locked
+       bench. That bench compares every beat whole with vectors that hold 0
+       in bits [47:44], so the second report of every chain fails, and no run
+       checks the sequence rule.
+     - high
+     - A bench patch that gives each expected header the reference count of
+       the interface rule, checks 0 in the first report after every reset,
+       sends a chain of at least 20 reports, and places a report reset at
+       each beat of a report, the header included.
+     - The change's function check with that patch, and the patched bench
+       seen failing on the count not cleared by the flush, the count
+       advanced on every beat and two count bits swapped.
+   * - R2
+     - Section 10.4 expects 200 ps of setup slack at SS on every new path.
+       Count bit 3 has 158.4 ps. The late input is the first word flag, not
+       ``keep``. It leaves ``item_word`` through ``place10732`` and the
+       NOR2x1 ``_115447_``, which now drives 38.7 um (127 ps slew), and then
+       passes ten gates. From ``keep`` the same eight gates leave about 256
+       ps, as the plan says.
+     - medium
+     - None to the connections, because the slack is positive with the
+       clock uncertainty included and the block's worst is unchanged.
+       Section 10.4 gives 158 ps and names the first word flag as the late
+       input.
+     - ``seq_SS_func_new_paths.txt`` of the change's run (158.4 ps through
+       ``spare_i21_xor2x2_0``), the same on the trial.
+   * - R3
+     - The header select was estimated from the data path (748.6 ps at SS),
+       but its select is the first word flag, whose path had 534.0 ps. The
+       new path has 263.1 ps, and the flag's four old loads lose 33 ps to
+       the longer net.
+     - low
+     - None to the connections. Section 10.4 states the select path and its
+       figure.
+     - ``seq_SS_func_new_paths.txt`` (``spare_i21_invx1_0``, 263.1 ps).
+   * - R4
+     - Section 10.4 says the joined paths had at least 88 ps of hold at FF
+       in release 1.5 and that the count loop has three gates at least. At
+       FF release 1.5 had 39.7 ps through the first word flag, 40.6 ps
+       through ``_096924_/A2`` and 52.5 ps through the clear. The count loop
+       is two gates (QN, toggle, AOI21).
+     - low
+     - None to the connections. The change has 49.6 ps or more on the count
+       registers' D, 23.1 ps or more on the scan links and 30.5 ps at
+       ``item_valid``'s SI (16.6 ps before), so no spare buffer is needed.
+       Section 10.4 takes these figures.
+     - ``seq_FF_func_new_paths.txt`` and ``seq_FF_shift_new_paths.txt``.
+   * - R5
+     - Sections 10.3 and 10.4 give 17 to 24 um each way on M2 to M4 and 45 um
+       a path. The routed nets that cross are 22.5 to 38.7 um, with their
+       long runs on M5 and M6. The merged bit 46 runs 35.4 um to entry gates
+       at x 448 to 449.4 um, outside the header box that the plan quotes.
+     - low
+     - None. Section 10.3 quotes the routed lengths. Every changed net is
+       routed and no other net's wire changed (45 changed nets, 30 of them
+       new, 0 other nets with a different wire).
+     - ``touched_nets.py`` of the change's run, and the same comparison
+       made on the trial's database.
+   * - R6
+     - The spare logic might differ from the patched RTL in a state that
+       cannot be reached, which equivalence would still fail.
+     - low
+     - None needed. Every one of the 2^17 states of ``item_word``,
+       ``item_first``, ``keep``, the flush, the core reset, SE, SI, item data
+       44, 45 and 47, the byte inputs of a header gate, bit 46's byte value
+       and the four count bits gives the same next state and header bits as
+       the patch. The header gates read A2 only while ``item_word`` is high,
+       and ``_096919_`` is high then, so a byte beat with ``item_first`` set
+       is masked.
+     - The exhaustive evaluation with the kit's cell functions, and the
+       change's equivalence check, which pairs ``spare_i21_sdfhx1_0`` to
+       ``_3`` with ``sequence_count[0]`` to ``[3]`` (not run).
+   * - R7
+     - A report reset with F0 at a header beat, either kept by the packer
+       and not taken, or taken with the report unfinished at F1, might leave
+       the next report with a number other than 0.
+     - low
+     - None needed. The flush clears the count on the same edges at which
+       ``keep`` is low, the rest of the cut report is discarded, and the next
+       kept header takes 0. Interface sections 3.1 and 4.4 say the same.
+     - ``test=reset_report`` with F0 at beat 0, with the bench patch.
+   * - R8
+     - A block reset during a report might leave the count running.
+     - low
+     - None needed. The clear reads ``rst_core_n[17]``, the packer's copy,
+       and acts on E3, as section 4.3 says, so the first report after R+5
+       carries 0.
+     - ``test=reset_core`` with the bench patch.
+   * - R9
+     - The 16th and 17th reports after a reset might not wrap.
+     - low
+     - None needed. Reports 16, 17 and 18 carry 15, 0 and 1, by the carry
+       chain and in the exhaustive evaluation.
+     - A chain of at least 20 reports in ``test=workload`` or
+       ``test=sizes`` with the bench patch.
+   * - R10
+     - A report whose last beat is taken on F1 might lose its number, or
+       the next report's header might be kept before the flush.
+     - low
+     - None needed. Its header was numbered when kept. The next header
+       reaches the packer at least three ``clk`` cycles after the last beat
+       is taken, because the quantizer waits for ``pack_idle``, so it
+       arrives after the flush has started and takes 0.
+     - ``test=reset_report`` with F0 one ``rpt_clk`` cycle before a last
+       beat transfer, with the bench patch.
+   * - R11
+     - A report abandoned at the ingest might take a number.
+     - low
+     - None needed. An abandoned collection keeps its set and is never
+       queued, so the quantizer sends no header for it.
+     - ``test=malformed`` and ``test=backpressure`` with the bench patch.
+   * - R12
+     - A report waiting in the quantizer when a report reset of three or
+       more ``rpt_clk`` cycles starts is offered inside the flush and is
+       dropped whole.
+     - low
+     - None for the change. The report counts as cut by section 4.4, since
+       its first beat entered before G+1, and the next report carries 0. No
+       run holds the reset that long in that window.
+     - The step of Catboat-PMI Verification, section 6, for the
+       ``in_report_next`` mutant, held once for three cycles.
+   * - R13
+     - Scan chain 13 grows from 1,057 to 1,061 flip-flops, and its
+       inversion might not be what the shift simulation expects.
+     - low
+     - None needed. Each new link is QN to SI with no gate, so position k
+       is inverted where k is even, and 1,060 is even as 1,056 was, so
+       ``scan_out[13]`` keeps its polarity. SE is the discard flag's net.
+       The longest chain becomes 1,061, three shift cycles more.
+     - ``seq-scan-shift`` on the changed netlist and chain file (not run).
+   * - R14
+     - In shift mode with ``constraints/shift.sdc`` the worst hold is
+       -113.6 ps at FF and -138.0 ps at SS, on ``rpt_clk`` to ``clk``
+       paths, which ``timing.tcl`` writes into the change's slack reports.
+     - low
+     - None for the change. Release 1.5 gives the same figures with the
+       same constraints, and no new path is among them.
+     - ``margins.py``, which compares the change with release 1.5.
+   * - R15
+     - Section 10.3 says the new register paths see no skew because the
+       count registers hang on ``clk_leaf_290``. The select and count paths
+       start at ``item_word``, ``item_first`` and ``item_data`` on the
+       quantizer's clock gate copies and end partly at the packer's.
+     - low
+     - None to the connections. Section 10.3 says that the count registers
+       share the leaf of ``u_packer.discard`` and ``item_valid``, and the
+       figures of R2 to R4 include the skew.
+     - ``seq_*_new_max.txt`` and ``seq_*_new_min.txt``.
+   * - R16
+     - ``spare_i21_tie0`` is left driving a net without loads, since all its
+       inputs went to the change.
+     - low
+     - None. It is like the open outputs of the other spares, and
+       ``spare_cells.py`` accepts a tie whose net holds only spares.
+     - ``spare_cells.py --used`` on the change's database.
+   * - R17
+     - Island 21 keeps no inverter, buffer, NAND2 or NOR2 after the change.
+       Its eight free spares are ``ao22x1_0``, ``oai21x1_1`` to ``_3``,
+       ``oai22x1_0`` to ``_2`` and ``xor2x2_1``, so a later mend there needs
+       an OAI22 with its inputs joined as an inverter.
+     - low
+     - None. No new path needs a mend (R2 to R4), and islands 22 and 19 stay
+       whole, as section 10.4 says.
+     - ``spare_cells.py`` of the change's run.
+   * - R18
+     - ``timing.tcl`` lists the worst paths through each used spare's
+       output, so the scan link from ``u_packer.discard`` to
+       ``spare_i21_sdfhx1_0/SI``, which passes no spare output, is in none
+       of its tables. It is the link that had the least hold in release 1.5.
+     - low
+     - The script also reports the worst paths to the D and SI pins of the
+       four count registers. The link has 24.0 ps of hold at FF and 58.0 ps
+       at SS on the trial.
+     - ``seq_FF_shift_new_paths.txt`` with the added rows.

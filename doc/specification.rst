@@ -1531,7 +1531,10 @@ y 15.1 to 16.7 um), 17 to 24 um south of the quantizer's item registers and
 the packer's shared gates (x 435 to 443 um, y 33 to 36 um). It is the island
 nearest the header path, and its four flip-flops hang on ``clk_leaf_290``,
 the leaf of the packer's discard flag and the quantizer's ``item_valid``,
-so the new register paths see no skew. Island 22 (x 445 to 450 um, y 62 um)
+so the count registers share the leaf of the registers next to them in
+chain 13. The paths into the island start at the quantizer's registers,
+behind copies of its clock gate, and end partly at the packer's, so their
+figures include that skew (section 10.4). Island 22 (x 445 to 450 um, y 62 um)
 is 27 um further north, and two of its flip-flops are on ``rpt_clk``. The cells used are given in the following table.
 The count registers store the count, so each QN gives its inverse, and a
 NAND2 or NOR2 with both inputs joined serves as an inverter where the
@@ -1568,19 +1571,38 @@ to ``oai21x1_3``, ``oai22x1_0`` to ``oai22x1_2`` and ``xor2x2_1``).
 10.4 Wires and timing
 ---------------------
 
-The new nets run between the island and the header path, 17 to 24 um each
-way, and within the island. The paths that the change joins had at least
-447 ps of setup slack and 98 ps of hold slack at SS and 88 ps of hold at
-FF in release 1.5 (run pass18's extraction, function mode), except the scan
-link from the discard flag to ``item_valid``, which had 16.6 ps of hold at
-FF on a 2 um wire. Each new path adds at most three x1 or x2 gates and 45
-um of M2 to M4 wire to its old one, about 120 ps at SS, and the count
-registers' next state is eight gates from ``keep`` (about 250 ps). All new
-paths are therefore expected to keep 200 ps of setup slack at SS. Hold on
-the count registers' own paths (three gates at least) and on the chain links
-inside the island (the same leaf, about 2 um) is expected at 15 ps or more
-at FF, as the discard link had. A miss would be mended with a spare buffer
-of island 22 or 19 and is not expected.
+The new nets run between the island and the header path, 22 to 39 um each
+way with their long runs on M5 and M6, and within the island. The scan
+enable net, which gains the four SE pins, spans its 48 pins. The plan's
+figures, before and after the route, are given in the following table, in
+ps, at SS for setup and at FF for hold in function mode. Release 1.5's
+figure is that of the path that each new one replaces or loads (run
+pass18's extraction), and the change's is that of run seq1
+(``seq_*_new_paths.txt``).
+
+=================================  ===========  ============  ==============
+Path                               Release 1.5  Planned       Change, run
+                                                              seq1
+=================================  ===========  ============  ==============
+Count next state, setup            none         200 or more   158.4 (bit 3)
+Header select, setup               534.0        200 or more   263.1
+Bit 46 entry gates, setup          447.3        200 or more   301.4
+Count registers' D, hold           none         15 or more    49.6
+Scan links in the island, hold     none         15 or more    23.1
+Scan link to ``item_valid``, hold  16.6         15 or more    30.5
+=================================  ===========  ============  ==============
+
+The plan took ``keep`` as the late input of the count's next state, about
+250 ps from its end. The late input is the first word flag instead: the
+NOR2 ``_115447_`` that forms it now drives 38.7 um to the island, and ten
+gates follow, so the worst new path keeps 158.4 ps rather than 200 ps. The
+header select also starts at that flag (534.0 ps in release 1.5), not at the
+data registers (748.6 ps), and the flag's four old loads lose 33 ps to the
+longer net. At FF the joined paths had as little as 39.7 ps of hold in
+release 1.5, not 88 ps, and the count's own loop is two gates (the toggle
+and the AOI21). Every figure keeps its margin, the block's worst slack does
+not move (4.9 ps of setup at SS and 5.1 ps of hold at FF, against 5.0 ps),
+and no spare buffer was needed to mend a path.
 
 10.5 Resets and scan
 --------------------
