@@ -1691,3 +1691,146 @@ The following are not checked, each for the reason given.
   case at 3 lanes. A change of the RTL that makes that case slower by more
   than that fails ``test=sizes``, and the bound must then be derived again
   (section 3.1).
+
+9. Report Sequence Change
+=========================
+
+The change of release 1.6 (Catboat-PMI Specification, section 10) is tested
+by a patch of this testbench, ``eco/report_sequence/tb.patch``, which make
+applies with the RTL patch to a copy in the build folder. The locked bench
+and vectors stay as they are. The vectors keep 0 in bits [47:44], and the
+patched bench compares every beat of every run with the vector beat whose
+header field is replaced by the bench's own count. The count follows the
+interface rule (Catboat-PMI Interface, section 3.1). It is set to 0 on the
+edge that clears the report domain in a block reset and at F1 of a report
+reset, and each header taken adds one, modulo 16. A header that differs in
+that field alone fails as ``report N: sequence X, expected Y``, or as
+``expected 0 as the first report after a reset``. Every run prints the
+headers checked and the first headers after a reset, and fails when a run
+with a reset checked no first header. The model gives the field as well:
+its patch numbers the reports of a stream when asked, and the vectors that
+it writes stay the locked ones.
+
+9.1 Runs
+--------
+
+The patch keeps the twelve runs. The runs that it changes beyond the field
+are given in the following table.
+
+=====================  ======================================================
+Run                    Change
+=====================  ======================================================
+``test=backpressure``  Four more rounds follow the chain, 20 reports without
+                       a reset, through the wrap from 15 to 0. The run fails
+                       below 20 in a row.
+``test=reset_report``  Ten report resets instead of seven, F0 on beats 0, 1
+                       and 2, on a coefficient beat and on the last beat, one
+                       between reports and one while the next report waits
+                       in the quantizer, each alone in mid-traffic.
+``test=reset_core``    The seven block resets in mid-report are each
+                       followed by a checked first header.
+``test=reset_issue``   Counts the block resets whose E3 falls in the window
+                       in which the combined coefficients are issued (9,972
+                       to 10,022 cycles after the last estimate beat, with
+                       the report offered 10,105 cycles after it) and fails
+                       below 5 at 3 lanes.
+=====================  ======================================================
+
+The step of ``test=reset_report`` that resets the report domain while a
+finished report waits in the quantizer is the one that section 6 lists for
+the ``packer`` ``in_report_next`` mutant. With that mutant made by hand in
+the patched RTL the run fails at report 10, which is lost whole, so the gap
+listed there is closed for the patched bench.
+
+The headers checked and the time of each run on the patched RTL are given
+in the following table, for one sign-off bench run in a patched clone at a
+load of about 13 (locked bench 29.6 s, patched 33.0 s in all, of the 40 s).
+
+==================  ===========  =======  ==================
+Run                 Cycles       Headers  First / resets
+==================  ===========  =======  ==================
+workload            178,990      4        1 / 1
+sizes               58,378       2        2 / 2
+malformed           27,680       2        1 / 3
+saturation          45,958       1        1 / 1
+directed            82,364       6        5 / 5
+strong_weak         102,446      3        2 / 2
+backpressure        205,512      20       1 / 1
+reset_core          141,075      14       8 / 8
+reset_report        130,734      13       11 / 11
+reset_both          60,777       5        4 / 5
+reset_issue         71,352       2        1 / 6
+power_up            169,348      13       10 / 10
+==================  ===========  =======  ==================
+
+The eight resets without a first header are two resets of
+``test=malformed`` and the five of the issue window, each followed by
+another reset before any report, and one back-to-back pair of
+``test=reset_both``. The report interval stays at 44,315 cycles.
+
+9.2 Faults
+----------
+
+Each fault was applied to a copy of the patched RTL and all twelve runs were
+run, with the results given in the following table. Faults (a) to (c) are
+``[[fault]]`` entries of the change's sign-off configuration, which plants
+each one and needs the bench to fail.
+
+======================================  ==================  ==============================================
+RTL                                     Failing runs        First message
+======================================  ==================  ==============================================
+patched                                 none                ..
+unpatched (field at 0)                  10 of 12            ``backpressure: report 1: sequence 0,
+                                                            expected 1``
+(a) count not cleared by the flush      ``reset_report``    ``report 1: sequence 1, expected 0 as the
+                                                            first report after a reset``
+(b) count advanced on every kept item   10 of 12            ``workload: report 1: sequence 3, expected 1``
+(c) count bits 0 and 1 swapped          10 of 12            ``workload: report 1: sequence 2, expected 1``
+(d) count not cleared by the core       none                ..
+reset
+(e) count bit 3 at 0 in the header      ``backpressure``    ``report 8: sequence 0, expected 8``
+(f) count in every word beat            12 of 12            beat 1 differs in bits [47:44]
+======================================  ==================  ==============================================
+
+Fault (d) cannot be caught, because the core reset term of the clear is
+redundant: ``reset_pipe`` registers ``rst_core_n`` and ``rst_rpt_n`` from
+the same stage on the same edge, and ``rst_rpt_n`` is also low in a report
+reset, so the flush is high in every cycle in which ``rst_core_n`` is low.
+Fault (e) is caught only by the chain of 20 and fault (a) only by
+``test=reset_report``.
+
+9.3 Coverage and mutants
+------------------------
+
+The coverage and mutant checks of the change's configuration run on the
+patched RTL with the patched bench. In a patched clone at the default seed
+they gave 2,303 of 2,303 lines and 875 of 877 branches (the two branches of
+section 5), and mutants of 29 of 30 over the block and 16 of 20 in control
+logic, the five survivors being those of section 6. The draw held no
+mutant of the count, so faults (a) to (f) stand in for one.
+
+9.4 Own checks of the change
+----------------------------
+
+The change's own scripts were each seen to fail on a bad input, as given in
+the following table.
+
+=====================  ==============================================  ==============================
+Script                 Bad input                                       Result
+=====================  ==============================================  ==============================
+``touched_nets.py``    release 1.5's DEF given as the changed layout   FAIL, the 30 new nets missing
+``chains.py``          a chain file without ``u_packer.discard``       FAIL, on 0 chains
+``margins.py``         a change folder without a sign-off report       FAIL, a figure not read
+=====================  ==============================================  ==============================
+
+9.5 Not checked
+---------------
+
+- ``make bench-lanes`` (4 and 5 lanes) was not run with the patched bench.
+  There ``test=reset_issue`` expects no reset in its window, which was
+  measured at 3 lanes only.
+- The issue window of ``test=reset_issue`` comes from one probe run at 3
+  lanes. A change that moves the issue against the first report beat by more
+  than 6 cycles would not be seen from the ports.
+- ``test=reset_both`` does not tell fault (a) from the design at its seed,
+  since its report reset alone falls before the first header.

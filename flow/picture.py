@@ -10,6 +10,7 @@ import klayout.lay as lay
 
 def_file, picture = sys.argv[1], sys.argv[2]
 legend = sys.argv[3] if len(sys.argv) > 3 else None
+used_islands = set(os.environ.get("PICTURE_USED_ISLANDS", "").split())
 
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lefs = [os.path.join(kit, "lef", name) for name in (
@@ -77,14 +78,16 @@ for inst in top.each_inst():
         unit = "logic"
     canvas.shapes(layer_for(unit)).insert(inst.bbox())
 
-# Spare islands go on top, a micron wider than their cells.
-for box in islands.values():
-    canvas.shapes(layer_for("spare")).insert(box.enlarged(round(1.0 / placed.dbu)))
+# Spare islands go on top, a micron wider than their cells, and those that a
+# metal-only change used in red.
+for island, box in islands.items():
+    kind = "used spare" if island in used_islands else "spare"
+    canvas.shapes(layer_for(kind)).insert(box.enlarged(round(1.0 / placed.dbu)))
 
 # ----------------------------------------------------------------------------
 # Rendering
 # ----------------------------------------------------------------------------
-units = sorted(name for name in layers if name not in ("outline", "SRAM", "logic", "spare"))
+units = sorted(name for name in layers if name not in ("outline", "SRAM", "logic", "spare", "used spare"))
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -105,6 +108,10 @@ for index, (name, layer) in enumerate(layers.items()):
     elif name == "spare":
         node.frame_color = 0x000000
         node.fill_color = 0x000000
+        node.dither_pattern = 0
+    elif name == "used spare":
+        node.frame_color = 0xe00000
+        node.fill_color = 0xe00000
         node.dither_pattern = 0
     elif name == "SRAM":
         node.frame_color = 0x404040
@@ -127,4 +134,6 @@ if legend:
     with open(legend, "w") as handle:
         handle.write(f"# Unit colours of {os.path.basename(picture)}, written by flow/picture.py\n")
         handle.write("SRAM                 #a0a0a0\nlogic                #d0d0d0\nspare islands        #000000\n")
+        if used_islands:
+            handle.write("used spare islands   #e00000\n")
         handle.write("\n".join(lines) + "\n")

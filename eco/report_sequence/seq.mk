@@ -31,7 +31,7 @@ SEQ_SPARES    = spare_i21_bufx4_0 spare_i21_bufx2_0 spare_i21_nand2x1_* spare_i2
   spare_i21_xnor2x2_* spare_i21_xor2x2_0 spare_i21_aoi21x1_* spare_i21_sdfhx1_* spare_i21_aoi22x1_* \
   spare_i21_invx1_* spare_i21_invx4_0 spare_i21_oai21x1_0
 
-.PHONY: seq-sources seq-synth seq-eco seq-views seq-refresh-views seq-checks seq-tables signoff-seq
+.PHONY: seq-sources seq-synth seq-eco seq-views seq-refresh-views seq-checks seq-tables seq-picture signoff-seq
 
 seq-sources: $(SEQ_DESIGN)
 seq-synth:   $(SEQ_SYNTH)
@@ -168,3 +168,12 @@ seq-tables: $(SEQ_VIEWS)
 	  --clock-report $(SEQ_REPORTS)/clock_report.txt --hold-buffers $(SEQ_REPORTS)/hold_buffers.txt \
 	  --signoff $(SEQ_DIR)/signoff --config $(SEQ_CONFIG) --limits signoff/$(DESIGN).limits.toml \
 	  --run $(RUN) --commit $(RUN_COMMIT) --out-dir $(TABLE_DIR)
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The changed layout, with the used island in red
+seq-picture: $(SEQ_DIR)/final.png
+
+$(SEQ_DIR)/final.png: flow/picture.py $(SEQ_DEF)
+	PICTURE_USED_ISLANDS=i21 $(PYTHON_EXE) flow/picture.py $(SEQ_DEF) $@ $(SEQ_DIR)/final_legend.txt
