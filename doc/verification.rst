@@ -1806,8 +1806,12 @@ The coverage and mutant checks of the change's configuration run on the
 patched RTL with the patched bench. In a patched clone at the default seed
 they gave 2,303 of 2,303 lines and 875 of 877 branches (the two branches of
 section 5), and mutants of 29 of 30 over the block and 16 of 20 in control
-logic, the five survivors being those of section 6. The draw held no
-mutant of the count, so faults (a) to (f) stand in for one.
+logic, the five survivors being those of section 6. At seed 2 they gave 28
+of 30 and 15 of 20, one more than the locked bench, since the ``packer``
+``in_report_next`` mutant is now caught. Neither draw held a mutant of the
+count, so faults (a) to (f) stand in for one, and the change's faults check
+plants (a) to (c) at every sign-off (it passed, 3 of 3, in a run of the
+change's configuration with the design, bench and faults checks alone).
 
 9.4 Own checks of the change
 ----------------------------
