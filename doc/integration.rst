@@ -18,7 +18,10 @@ carries no pin.
 
 The block is handed over as GDS, a LEF abstract, Liberty timing models at
 SS, TT and FF, the netlist with its scan chains, SPEF and the constraints of
-each mode (section 8). Every view is written by ``make views`` from the
+each mode (section 8). Release 1.6 is release 1.5's layout with the report
+sequence number of interface revision 2 added in metal alone, so its
+outline, pins, placement, clock tree and base layers are release 1.5's
+(Catboat-PMI Specification, section 10). Every view is written by ``make views`` from the
 signed-off database, and every figure of this document that depends on the
 layout comes from a table generated from the same run. The tables name the
 run and commit that they describe.
@@ -185,6 +188,12 @@ had not finished when it sees ``rpt_first``, since a reset in mid-report
 cuts that report. The cycle-by-cycle sequences are in Catboat-PMI Interface,
 sections 4.3 and 4.4.
 
+From release 1.6 the header carries the report's sequence number in bits
+[47:44]. The first report sent whole after either reset carries 0 and each
+report after it one more, modulo 16, so the encoder can tell a lost or
+repeated report (Catboat-PMI Interface, section 3.1). Releases up to 1.5
+send 0 there.
+
 7. Scan
 =======
 
@@ -195,8 +204,10 @@ chain holds the ``rpt_clk`` flip-flops alone and is the shortest. The scan
 ports stand over their chains, so their places follow the chains: in
 release 1.1 all 32 scan ports moved along the north edge against release
 1.0, and every other pin of the abstract stayed where it was. In release
-1.2 every pin moved with the outline (section 2.2). The chains
-are given in the following table.
+1.2 every pin moved with the outline (section 2.2). In release 1.6 the four
+registers of the report sequence count joined chain 13 by metal after
+``u_packer.discard``, so that chain is four flip-flops longer and no port
+moved. The chains are given in the following table.
 
 .. include:: generated/scan.rst
 
@@ -272,7 +283,10 @@ The filler cells are not removed, since no cell moves.
 ``make views`` writes every view into the build folder's ``views`` folder,
 and ``make refresh-views`` copies the LEF and the three Liberty models into
 the repository's ``views`` folder, where sign-off compares them with the
-views just built. ``make port-table`` and ``make handoff-tables`` regenerate
+views just built. The views of release 1.6 come from the changed database
+in the same way (``make seq-views`` into the change's build folder,
+``make seq-refresh-views`` into ``views/seq``), and release 1.5's stay
+buildable beside them. ``make port-table`` and ``make handoff-tables`` regenerate
 the tables of this document from the same build and the sign-off report. The
 views are given in the following table.
 
