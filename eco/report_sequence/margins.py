@@ -22,18 +22,20 @@ def read_report(folder):
 
 
 def new_paths(path, kind):
-    """The worst slack of the paths through the used spares, from timing.tcl's table."""
+    """The worst slack of the paths through the used spares, from timing.tcl's table.
+
+    In shift mode the scan enable turns the data inputs off, so the paths
+    through the count's logic are unconstrained there and only the chain's
+    remain."""
     column = 1 if kind == "setup" else 2
     values = []
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) == 3 and fields[0].startswith("spare_"):
-                if fields[column] == "unconstrained":
-                    raise ValueError(f"{path}: {fields[0]} has no {kind} path")
+            if len(fields) == 3 and fields[0].startswith("spare_") and fields[column] != "unconstrained":
                 values.append(float(fields[column]))
     if not values:
-        raise ValueError(f"{path} lists no path through a used spare")
+        raise ValueError(f"{path} lists no timed path through a used spare")
     return min(values)
 
 
