@@ -81,6 +81,22 @@ Release 1.4 to Release 1.0).
 | Power at TT, workload | none set | 119.3 mW (estimate) | pass18 |
 | CI | about 20 min | 10 min 6 s beside the release run (ci24, commit d6cc335) | ci24 |
 
+## Release 1.6, in progress
+
+Release 1.6 adds the report sequence number of interface revision 2
+(header bits [47:44], Catboat-PMI Interface, section 3.1) to release 1.5's
+layout in metal alone, through 30 spare cells of island 21 (Catboat-PMI
+Specification, section 10). It is not signed off yet: its release run,
+pass20 at commit 68346e6, is running. On a copy of run pass18's build
+folder (run seq1, commit 905f24c and the frozen table of commit 68346e6)
+the change routed its 45 changed nets and touched no other net, kept every
+cell and place, passed equivalence against the resynthesized patched RTL,
+the patched bench on the RTL and both netlists, and every own script, and
+kept release 1.5's slack, slew, drop, skew and insertion; its worst new
+path keeps 158.4 ps at SS and 23.1 ps of hold at FF. Run seq1's sign-off
+failed the frozen check on exceptions that matched no change, which commit
+68346e6 corrects (9 of 9 items on seq1's database).
+
 ## Release 1.5
 
 Release 1.5 is the layout of run pass18, at commit d6cc335. The RTL, the
