@@ -88,14 +88,15 @@ Release 1.6 adds the report sequence number of interface revision 2
 layout in metal alone, through 30 spare cells of island 21 (Catboat-PMI
 Specification, section 10). It is not signed off yet: its release run,
 pass20 at commit 68346e6, is running. On a copy of run pass18's build
-folder (run seq1, commit 905f24c and the frozen table of commit 68346e6)
-the change routed its 45 changed nets and touched no other net, kept every
+folder (run seq1, with the files of commit c28252c) the change routed its 45 changed nets and touched no other net, kept every
 cell and place, passed equivalence against the resynthesized patched RTL,
 the patched bench on the RTL and both netlists, and every own script, and
 kept release 1.5's slack, slew, drop, skew and insertion; its worst new
 path keeps 158.4 ps at SS and 23.1 ps of hold at FF. Run seq1's sign-off
-failed the frozen check on exceptions that matched no change, which commit
-68346e6 corrects (9 of 9 items on seq1's database).
+failed the frozen check on exceptions that matched no change, and its
+margin script failed on the paths that shift mode leaves untimed; commit
+68346e6 corrects both (frozen 9 of 9 items and the margins passing on
+seq1's database).
 
 ## Release 1.5
 
