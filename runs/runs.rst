@@ -41,6 +41,9 @@ sp1        aea113b   global rt.  -49.2      -182        .      0         .      
 pass17     a9c49b6   sign-off    5.6        0           5.0    0         0      70,377 cells, 10,505
 gr1        255897a+  global rt.  -399.2     -15,219     .      0         .      70,377 cells, 10,505
 pass18     d6cc335   sign-off    4.9        0           5.0    0         0      70,377 cells, 10,505
+seq1       c28252c+  sign-off    4.9        0           5.05   0         0      70,377 cells, 10,505
+pass19     8d9ec7a   routed      .          .           .      0         .      70,377 cells, 10,505
+pass20     68346e6   sign-off    4.9        0           5.05   0         0      70,377 cells, 10,505
 =========  ========  ==========  =========  ==========  =====  ========  =====  ==========
 
 Runs out1, out2, pass14 and pass15 lay out release 1.2 in the outline of
@@ -91,6 +94,23 @@ commit, using the probes in ``runs/pass18/probes``. Run pass18 is the release ru
 signoff`` from a clean checkout of commit d6cc335 with an empty build
 folder at 12 threads. CI run ci24 on commit d6cc335 passed in 10 min 6 s
 beside it.
+
+Runs seq1, pass19 and pass20 lay out release 1.6, the report sequence
+change in metal on release 1.5's layout. A trial made the change on run
+pass18's final database at 8 threads and stopped after writing its
+database, for want of an output path in its own launch script. Run seq1
+made the change again with ``make signoff-seq`` at 12 threads on a copy of
+run pass18's build folder, with the files of commit c28252c in the working
+tree, to the same DEF as the trial, and signed it off without
+``--record``: 30 checks passed, and the frozen check failed on exceptions
+that matched no change (Run pass20, section 7). Run pass19, a release run
+of commit 8d9ec7a with that frozen table, was stopped in its route stage.
+Run pass20 is the release run of release 1.6, one ``make signoff`` from a
+clean checkout of commit 68346e6 with an empty build folder at 12 threads;
+its release 1.5 part gives run pass18's ``synth.v`` and GDS, and its change
+run seq1's DEF. The figures of seq1 and pass20 are the change's sign-off's,
+and the area is release 1.5's synthesis, which the change keeps. CI run
+ci27 on commit 68346e6 passed in 9 min 20 s beside run pass20.
 
 A dot marks a figure that the stage does not give. Run place1 was
 synthesized from the working tree before the RTL was first committed. From

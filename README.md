@@ -9,12 +9,14 @@ the UCI encoder. It is one flat ASAP7 block at 983.04 MHz with 18 SRAM macros
 and 70,377 standard cells at synthesis, at three MAC lanes, in a die of
 462.35 x 94.23 um.
 
-![Final layout of run pass18, flip-flops coloured by unit, spare islands in black](runs/pass18/layout.png)
+![Final layout of run pass20, flip-flops coloured by unit, spare islands in black, the island that release 1.6 uses in red](runs/pass20/layout.png)
 
-The picture shows the final layout of run pass18, the release run of
-release 1.5, with the flip-flops of each unit in its colour, the rest of
+The picture shows the final layout of run pass20, the release run of
+release 1.6, with the flip-flops of each unit in its colour, the rest of
 the logic in light grey, the SRAMs in dark grey and the 23 spare islands as
-black boxes a micron wider than their cells (`runs/pass18/layout_legend.txt`).
+black boxes a micron wider than their cells. Island 21, in the east end,
+whose spares carry the report sequence number, is drawn in red
+(`runs/pass20/layout_legend.txt`).
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -26,77 +28,111 @@ black boxes a micron wider than their cells (`runs/pass18/layout_legend.txt`).
 | `#d37295` | `report_clock` | `#8cd17d` | `report_if` |
 | `#b6992d` | `reset_pipe` | `#499894` | `rotation_search` |
 | `#1f3a93` | `sequencer` | `#000000` | spare islands |
+| `#e00000` | used spare island | | |
 
-**Release 1.5 is run pass18, and it is signed off.** Run pass18 is one
-clean `make signoff RUN=pass18 THREADS=12 BACKEND_THREADS=12` of commit
-d6cc335 with an empty build folder, in a clone beside the locked limits, in
-2 h 42 min. Its recorded sign-off gives **SIGNOFF PASS**: 29 checks pass,
-and frozen, antenna, levels, faults and record have nothing to judge. Every
-one of the project's own scripts passes, the clock report among them, and
-the make target exits without error. Its sign-off with the release bars
-(`--release`), run by hand on the same build folder and clone after the
-recorded run, gives **SIGNOFF PASS** with 30 checks passing, the lock and
-the record of figures (17 of 17) among them (26 min).
+**Release 1.6 is run pass20, and it is signed off.** Release 1.6 is
+release 1.5's layout with the report sequence number of interface revision
+2 (header bits [47:44]) added in metal alone, through 30 spare cells of one
+island. Run pass20 is one clean `make signoff RUN=pass20 THREADS=12
+BACKEND_THREADS=12` of commit 68346e6 with an empty build folder, in a
+clone beside the locked limits, in 3 h 43 min. It rebuilds release 1.5 as
+run pass18 did (the same `synth.v` MD5, a GDS equal to run pass18's) and
+signs it off, **SIGNOFF PASS** (29 checks), then makes the change on
+that final database and signs it off with its own configuration
+(`signoff/catboat_pmi_seq.toml`), **SIGNOFF PASS** (31 checks),
+frozen table, equivalence to the resynthesized patched RTL and the patched
+bench among them. Every one of the project's own scripts passes on both
+databases, and the make target exits without error. The change's sign-off
+with the release bars (`--release`) is running by hand on the same build
+folder; until it ends, release 1.6 is signed off on its recorded run.
 
 By the project's definition a release is signed off when its release run
 gives SIGNOFF PASS and every one of the project's own scripts passes.
-Releases 1.5, 1.3, 1.2, 1.1 and 1.0 are signed off, each against the limits
-of its time. **Release 1.4 is not**: its recorded SIGNOFF PASS and release
-bars stand, but its clock report failed on the `clk` skew (84.7 ps at SS
-against 80 ps), which release 1.5 fixes at its cause.
+Releases 1.6, 1.5, 1.3, 1.2, 1.1 and 1.0 are signed off, each against the
+limits of its time. **Release 1.4 is not**: its recorded SIGNOFF PASS and
+release bars stand, but its clock report failed on the `clk` skew (84.7 ps
+at SS against 80 ps), which release 1.5 fixes at its cause.
 
-The figures below come from run pass18 at commit d6cc335 unless a row names
-another run. Releases 1.4 (run pass17, commit a9c49b6), 1.3 (run pass16,
-commit 791ff98), 1.2 (run pass15, commit 7209023), 1.1 (run pass13, commit
-c7c6750) and 1.0 (run pass12, commit acaf014) stay as they were (sections
-Release 1.4 to Release 1.0).
+The figures below are those of release 1.6, from run pass20 at commit
+68346e6 (the change's sign-off and own scripts), unless a row names another
+run. Release 1.5 is the same layout without the change, and its figures
+are run pass18's (section Release 1.5). Releases 1.4 (run pass17, commit
+a9c49b6), 1.3 (run pass16, commit 791ff98), 1.2 (run pass15, commit
+7209023), 1.1 (run pass13, commit c7c6750) and 1.0 (run pass12, commit
+acaf014) stay as they were (sections Release 1.4 to Release 1.0).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Report interval at 3 lanes | at most 50,666 cycles | 44,315 cycles (4 and 5 lanes pass) | pass18 bench `test=workload`; `make bench-lanes` (run ci24) |
-| Bench against the model | every beat | 12 of 12 runs pass on RTL and both netlists, from random starts and all ones | pass18 bench and gatesim |
+| Report interval at 3 lanes | at most 50,666 cycles | 44,315 cycles (4 and 5 lanes pass with release 1.5's bench) | pass20 bench `test=workload`; `make bench-lanes` (run ci24) |
+| Bench against the model | every beat | 12 of 12 runs of the patched bench pass on the patched RTL and on both netlists, from random starts and all ones; every report's sequence number checked | pass20 bench and gatesim |
+| Report sequence number | interface revision 2, section 3.1 | 85 headers checked over the runs, 47 of them the first after a reset, a chain of 20 through the wrap, a report reset at each beat; three hand-made faults caught | patched bench runs of Catboat-PMI Verification, section 9; pass20 bench and faults |
 | Random power-up start | every run passes | `test=power_up` passes from 8 random starts and all ones | `make bench-power-up` (run ci24) |
-| Coverage | 90% lines and branches | 100% of lines, 99.8% of branches | pass18 |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 80% at the default seed; of 35 survivors of five draws, 10 caught, 20 proved equivalent (`make proofs`) and 5 listed | pass18; draws of Catboat-PMI Verification, section 6 |
-| Equivalence to synthesis and to RTL | proved | synthesis proved, spares in; RTL proved but 2 points on random cycles (`u_quantizer.x_square[62]`, `y_square[62]`) | pass18 |
-| Setup, every mode and corner | WNS >= 0 | +4.9 ps (func at SS); shift +5.46 ns | pass18 |
-| Hold, every mode and corner | >= 0 | +5.0 ps (FF) | pass18 |
-| Slew, capacitance, fanout | within Liberty | no pin over at SS, TT and FF | pass18 |
-| Slew margin | at most 90% of the limit at SS (288 ps) | worst 287.2 ps at SS, no pin over 288 ps (271.0 at TT, 276.3 at FF); clock pins at most 48.4 ps | pass18 |
-| Skew per domain, SRAM pins in, every corner | at most 80 ps | `clk` 48.0 ps at SS (39.1 TT, 35.4 FF), `rpt_clk` 15.0 ps; release 1.4 missed it (84.7 ps at SS, run pass17) | pass18, `scripts/clock_report.py` |
-| Insertion `clk` / `rpt_clk`, every corner | 350 / 420 ps | 292.9 / 286.2 ps (SS) | pass18, `scripts/clock_report.py` |
-| SLVT share | at most 25% of cells | 1.64% of 82,875 cells | pass18 |
-| Hold buffers | under 10% of cell area | 2.45% (3,177 buffers, 324.2 um2) | pass18 |
-| Clock tree route lengths | every tree net within 1.25 x (span + 0.57 um a pin), Catboat-PMI Specification, section 6 | all 399 tree nets at global route, after the detailed route and on the final database; three nets routed again on their own at global route | pass18, `flow/tree_length.tcl` |
-| Static IR drop per rail | block's share 2.25% of the 3% | VDD 1.92%, VSS 1.90% (estimate) | pass18 |
-| Spare cells | islands within about 40 um of every logic cell, about 1% of cell area, kept and unused | 23 islands, 874 spares and 115 ties, 0.97% of the final cell area, every logic cell within 32.7 um, all unchanged and unused at every stage | pass18, `scripts/check_floorplan.py` and `scripts/spare_cells.py` |
-| DRC, LVS, routing | clean | no judged marker in the sign-off draw of 94 of 470 windows and fifteen further draws, 381 windows in all, every channel window among them (Run pass18, section 6); LVS and routing clean | pass18 |
-| Scan shift through 16 chains | every bit | every bit of 16 chains of the final netlist; the 92 spare flip-flops are off the chains | pass18 |
-| Four-state reset simulation | no unknown output | passed | pass18 |
-| Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass18, `scripts/port_table.py` |
-| Outline | frozen, 52.5 to 53.5% with macros, 5:1, die at most 43,600 um2 | 462.35 x 94.23 um, 43,567 um2, 52.97% | pass18, `scripts/check_floorplan.py` in CI |
-| Cells at synthesis, cell area final | none set (release 1.1's goals) | 70,377 cells; 13,246 um2 | pass18 |
-| Power at TT, workload | none set | 119.3 mW (estimate) | pass18 |
-| CI | about 20 min | 10 min 6 s beside the release run (ci24, commit d6cc335) | ci24 |
+| Coverage | 90% lines and branches | 100% of lines, 99.8% of branches (patched RTL) | pass20 |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 80% at the default seed (patched RTL); of 35 survivors of five draws of release 1.5, 10 caught, 20 proved equivalent (`make proofs`) and 5 listed, one of which the patched bench catches | pass20; Catboat-PMI Verification, sections 6 and 9 |
+| Equivalence to synthesis and to RTL | proved | layout proved against the resynthesized patched RTL, spares in; RTL proved but 1 point on random cycles (`u_quantizer.y_square[62]`) | pass20 |
+| Metal-only change | every cell, place, base layer, pin and clock tree sink kept | 0 cells added, removed, moved or resized; 30 spares of island 21 and 8 cells that read the new nets changed their connections; 45 nets routed again, no other net's wires changed | pass20 frozen; `eco/report_sequence/touched_nets.py` |
+| Setup, every mode and corner | WNS >= 0 | +4.9 ps (func at SS); shift +5.46 ns; worst new path +158.4 ps | pass20 |
+| Hold, every mode and corner | >= 0 | +5.05 ps (FF); worst new path +23.1 ps (FF) | pass20 |
+| Slew, capacitance, fanout | within Liberty | no pin over at SS, TT and FF | pass20 |
+| Slew margin | at most 90% of the limit at SS (288 ps) | worst 287.2 ps at SS (release 1.5's pin), no pin over 288 ps in either mode; clock pins at most 48.4 ps | pass20 |
+| Skew per domain, SRAM pins in, every corner | at most 80 ps | `clk` 48.0 ps at SS (39.1 TT, 35.4 FF), `rpt_clk` 15.0 ps; release 1.4 missed it (84.7 ps at SS, run pass17) | pass20, `scripts/clock_report.py` |
+| Insertion `clk` / `rpt_clk`, every corner | 350 / 420 ps | 292.9 / 286.2 ps (SS) | pass20, `scripts/clock_report.py` |
+| SLVT share | at most 25% of cells | 1.64% of 82,875 cells | pass20 |
+| Hold buffers | under 10% of cell area | 2.45% (3,177 buffers, 324.2 um2) | pass20 |
+| Clock tree route lengths | every tree net within 1.25 x (span + 0.57 um a pin), Catboat-PMI Specification, section 6 | all 399 tree nets, routed, on the changed database (their routes are release 1.5's) | pass20, `flow/tree_length.tcl` |
+| Static IR drop per rail | block's share 2.25% of the 3% | VDD 1.92%, VSS 1.90% (estimate) | pass20 |
+| Spare cells | islands within about 40 um of every logic cell, about 1% of cell area, kept; unused but for the change's | 30 spares of island 21 used; every other spare of the 23 islands unchanged and unused | pass20, `scripts/spare_cells.py --used` |
+| DRC, LVS, routing | clean | no judged marker in the sign-off draw and four further draws of the changed layout (272 windows, among them the 14 that hold the used island and the changed nets); the other windows are release 1.5's, drawn clean in run pass18; LVS and routing clean | pass20; Run pass20, section 6 |
+| Scan shift through 16 chains | every bit | every bit of 16 chains of the changed netlist, chain 13 with the four count registers (1,061 flip-flops); the other 88 spare flip-flops are off the chains | pass20 |
+| Four-state reset simulation | no unknown output | passed on the patched RTL | pass20 |
+| Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass20, `scripts/port_table.py` |
+| Outline | frozen, 52.5 to 53.5% with macros, 5:1, die at most 43,600 um2 | 462.35 x 94.23 um, 43,567 um2, 52.97% | pass20, `scripts/check_floorplan.py` in CI |
+| Cells at synthesis, cell area final | none set (release 1.1's goals) | 70,369 cells (patched RTL); 13,246 um2 | pass20 |
+| Power at TT, workload | none set | 119.3 mW (estimate) | pass20 |
+| CI | about 20 min | 9 min 20 s beside the release run (ci27, commit 68346e6) | ci27 |
 
-## Release 1.6, in progress
+## Release 1.6
 
-Release 1.6 adds the report sequence number of interface revision 2
-(header bits [47:44], Catboat-PMI Interface, section 3.1) to release 1.5's
-layout in metal alone, through 30 spare cells of island 21 (Catboat-PMI
-Specification, section 10). It is not signed off yet: its release run,
-pass20 at commit 68346e6, is running. On a copy of run pass18's build
-folder (run seq1, with the files of commit c28252c) the change routed its 45 changed nets and touched no other net, kept every
-cell and place, passed equivalence against the resynthesized patched RTL,
-the patched bench on the RTL and both netlists, and every own script, and
-kept release 1.5's slack, slew, drop, skew and insertion; its worst new
-path keeps 158.4 ps at SS and 23.1 ps of hold at FF. Run seq1's sign-off
-failed the frozen check on exceptions that matched no change, and its
-margin script failed on the paths that shift mode leaves untimed; commit
-68346e6 corrects both (frozen 9 of 9 items and the margins passing on
-seq1's database).
+Release 1.6 is release 1.5's layout with the report sequence number of
+interface revision 2 in header bits [47:44], made in metal alone as a
+change after tape-out would be (Catboat-PMI Specification, section 10).
+Every cell keeps its master and place, so every base layer, pin and clock
+tree sink is release 1.5's, and the change's sign-off holds it to that with
+a `[frozen]` table on release 1.5's final database.
+
+- Function: the packer holds a 4-bit count, cleared by the core reset and
+  the report flush and advanced by each kept header beat, and a header beat
+  takes the count into bits [47:44]. The first report sent whole after
+  either reset carries 0, and 15 is followed by 0 (Catboat-PMI Interface,
+  section 3.1). The locked RTL and bench stay as they are: the change is
+  kept as patches in `eco/report_sequence/` that make applies to a copy.
+- Spares: the four flip-flops and 26 gates of island 21, in the east end 17
+  to 24 um south of the header path, with the count registers on the same
+  leaf of the tree as the flip-flops next to them in scan chain 13, which
+  they join by metal. Eight cells of release 1.5 take a new input net.
+- Route: the incremental global route and the detailed router routed the
+  45 nets whose pins changed and no other (`touched_nets.py` on the two
+  DEFs), in 22 min at 12 threads, to the same DEF at 8 and 12 threads. The
+  order of the integration notes (Catboat-PMI Integration Notes, section
+  7.1) worked as written, and the notes now say what the global route does.
+- Timing: the worst new path keeps 158.4 ps of setup at SS and 23.1 ps of
+  hold at FF, and the block's worst slacks, slew, drop, skew, insertion,
+  SLVT and hold-buffer shares are release 1.5's (Run pass20, sections 3 and
+  4). The plan had expected 200 ps on the new paths; its review (Catboat-PMI
+  Plan Review, section 7) found the late input and the figures were
+  corrected.
+- Tests: the patched bench checks the field in every report of every run,
+  a chain of 20 reports through the wrap, a report reset at each beat of a
+  report and while a report waits in the quantizer, and the first report
+  after each reset; it fails on three hand-made faults, which the change's
+  sign-off plants as `[[fault]]` entries (Catboat-PMI Verification, section
+  9).
+
+One `make signoff RUN=pass20 THREADS=12 BACKEND_THREADS=12` from a clean
+clone of commit 68346e6 with an empty build folder, beside a copy of the
+locked limits, rebuilds release 1.5 and then release 1.6 (Run pass20).
 
 ## Release 1.5
 
@@ -144,9 +180,17 @@ the detoured net, and the difference to release 1.3 lies in data paths
 that the repairs after the tree left differently on release 1.4's
 placement (Run pass18, section 4).
 
-One `make signoff RUN=pass18 THREADS=12 BACKEND_THREADS=12` from a clean
-clone of commit d6cc335 with an empty build folder, in a folder beside a
-copy of the locked limits, rebuilds release 1.5.
+Run pass18 is one clean `make signoff RUN=pass18 THREADS=12
+BACKEND_THREADS=12` of commit d6cc335 with an empty build folder, in a
+clone beside the locked limits, in 2 h 42 min. Its recorded sign-off gives
+**SIGNOFF PASS**: 29 checks pass, and frozen, antenna, levels, faults and
+record have nothing to judge. Every one of the project's own scripts
+passes, the clock report among them. Its sign-off with the release bars
+(`--release`), run by hand on the same build folder and clone, gives
+**SIGNOFF PASS** with 30 checks passing, the lock and the record of
+figures (17 of 17) among them (26 min). From commit 68346e6 on, `make
+signoff` rebuilds release 1.5 first and then makes release 1.6 on it, and
+run pass20 rebuilt release 1.5 to the same GDS.
 
 ## Release 1.4
 
@@ -343,10 +387,21 @@ spare islands with their check at every stage, the slew margin of 90% at
 SS, the static drop within the block's share of 2.25%, the `clk` skew with
 the SRAM pins within 80 ps at every corner again, with the clock tree's
 route lengths checked at global route, after the detailed route and on the
-final database, and CI within its aim.
+final database, and CI within its aim. For release 1.6: interface
+revision 2 with the sequence number and its reset rule, the plan of the
+metal-only change and its review, the patched bench with its faults, the
+change made through one island's spares on release 1.5's database with
+every changed net routed and no other net touched, its frozen sign-off,
+equivalence and timing, the views and tables of the changed layout, and
+the metal-only order of the integration notes carried out.
 
 Open:
 
+- The DRC deck has run on 272 windows of release 1.6's layout in five
+  draws, among them the 14 windows that hold island 21 and the changed
+  nets, without a judged marker. The other windows hold no changed wire or
+  cell by the DEF comparison, so release 1.5's draws stand for them; that
+  was not checked by a GDS comparison of the windows.
 - The DRC deck has run on 381 of the die's 470 windows in sixteen draws of
   run pass18's layout without a judged marker. The 89 windows not run are
   86 over a macro and three logic windows in the die's north-west corner
@@ -374,9 +429,8 @@ Open:
   estimate buffer stuck at 1, the `combiner` `bank_read` reset bit, and the
   `pursuit` `sel_count` load and bank 6 write. The `packer`
   `in_report_next` mutant changes a report only under a report reset while
-  a finished report waits in the quantizer, which no run gives. A step
-  added to `test=reset_report` caught it in a copy of the bench, and the
-  bench is locked as released in 1.3.
+  a finished report waits in the quantizer, which no run of the locked bench
+  gives; the patched bench of release 1.6 has that step and catches it.
 - Several proofs rest on a step that is argued and not proved, each named
   in its row: for instance that no sum of a MAC lane takes more than 128
   ops, and that the first walk after a reset opens every lane's sum.
@@ -384,11 +438,18 @@ Open:
   about 37 s on a loaded machine (Catboat-PMI Verification, section 5.2).
 - The pursuit's update pass does 67 cycles of dead work a report in its last
   pass; the RTL is not changed in this release.
-- Two points of the RTL comparison (`u_quantizer.x_square[62]`,
-  `y_square[62]`) rest on random cycles.
+- One point of the RTL comparison of release 1.6
+  (`u_quantizer.y_square[62]`, two with `x_square[62]` in release 1.5)
+  rests on random cycles.
+- The worst new path of release 1.6 keeps 158.4 ps at SS, short of the
+  plan's 200 ps; the patched bench was not run at four and five lanes, and
+  the window of `test=reset_issue` was measured at three lanes only.
+- The count's clear by the core reset is redundant with the report flush,
+  so the hand-made fault that drops it cannot be caught (Catboat-PMI
+  Verification, section 9.2).
 - The `rpt_clk` domain has its own scan chain of 71 flip-flops.
-- The metal-only change of the integration notes has not been tried on the
-  final database, and the spares' faults cannot be tested.
+- The faults of the 88 spare flip-flops and the gates that no change uses
+  cannot be tested; the four used flip-flops are on chain 13.
 - Release 1.1's two area goals stay missed as they were (section Release
   1.1); they are not in the current limits.
 
@@ -406,7 +467,10 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | `make views` | GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, netlist with its scan chains, SDC of each mode |
 | `make tree-length TREE_DB=DB [TREE_SOURCE=routed]` | the clock tree length check on a saved database |
 | `make port-table handoff-tables RUN=NAME` | the integration tables in `doc/generated` |
-| `make signoff RUN=NAME` | every stage from a clean checkout, the project's own checks and the whole sign-off run, with the tables labelled by the run's name |
+| `make seq-sources`, `make seq-synth` | the patched copy of the RTL, bench and model, and its synthesis |
+| `make seq-eco`, `make seq-views`, `make seq-picture` | the report sequence change on the final database, its views and its picture |
+| `make signoff-seq RUN=NAME` | the change's sign-off and own checks, and the integration tables from it |
+| `make signoff RUN=NAME` | every stage from a clean checkout, the project's own checks and the whole sign-off run, then the change and its sign-off, with the tables labelled by the run's name |
 | `make bench-lanes` | the bench at four and five lanes |
 | `make bench-power-up` | `test=power_up` from eight random starts and from all ones |
 | `make proofs` | the 20 proofs that answer mutant survivors |
@@ -419,13 +483,15 @@ Every stage rebuilds when the content of its inputs changes (scripts, RTL,
 constraints, settings, thread count and tool versions), and a restored
 build folder is reused. The test command is `make ci`. It checks that the
 vectors match the model, runs `signoff run signoff/catboat_pmi.toml --only
-lock,design,bench,coverage` on an unloaded machine, and then runs the
+lock,design,bench,coverage` on an unloaded machine, applies the change's
+patches to a copy and runs its configuration's lock, design and bench
+checks, and then runs the
 mutant check (`--only mutants`), the bench at four and five lanes and the
 power-up starts beside the flow through global placement and the spare
 islands, with its checks, the early sign-off run and the floorplan rule
 script, which counts the islands. CI places without the timing-driven mode,
-which none of its checks needs. `make signoff RUN=pass18 THREADS=12
-BACKEND_THREADS=12` rebuilds run pass18, and `make signoff` stops before it
+which none of its checks needs. `make signoff RUN=pass20 THREADS=12
+BACKEND_THREADS=12` rebuilds run pass20, and `make signoff` stops before it
 builds anything when `RUN` is not given. `build/` may be a link to a
 scratch folder.
 
@@ -433,9 +499,9 @@ scratch folder.
 
 | Document | Content |
 |---|---|
-| `doc/specification.rst` | algorithm, fixed point, units, memories, clocks, budgets, floorplan, lane schedule |
-| `doc/interface.rst` | ports, packet and report formats, resets, ready and latency bounds |
+| `doc/specification.rst` | algorithm, fixed point, units, memories, clocks, budgets, floorplan, lane schedule, the report sequence change |
+| `doc/interface.rst` | ports, packet and report formats, resets, ready and latency bounds, revisions |
 | `doc/integration.rst` | notes for the modem top, with tables generated from the final layout |
-| `doc/verification.rst` | the bench's runs, what they check, mutants and proofs, and the own checks |
-| `doc/design_review.rst` | findings against the plan and the lane schedule, and their cover |
+| `doc/verification.rst` | the bench's runs, what they check, mutants and proofs, the own checks, and the patched bench of the change |
+| `doc/design_review.rst` | findings against the plan, the lane schedule and the change's plan, and their cover |
 | `runs/runs.rst` | the table of runs and their records |
