@@ -1578,7 +1578,8 @@ figures, before and after the route, are given in the following table, in
 ps, at SS for setup and at FF for hold in function mode. Release 1.5's
 figure is that of the path that each new one replaces or loads (run
 pass18's extraction), and the change's is that of run seq1
-(``seq_*_new_paths.txt``).
+(``seq_*_new_paths.txt``), which the release run pass20 repeats to the
+same DEF and figures.
 
 =================================  ===========  ============  ==============
 Path                               Release 1.5  Planned       Change, run

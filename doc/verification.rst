@@ -1711,6 +1711,12 @@ with a reset checked no first header. The model gives the field as well:
 its patch numbers the reports of a stream when asked, and the vectors that
 it writes stay the locked ones.
 
+In the change's release run, pass20, the patched bench passed on the
+patched RTL (bench, 15 of 15 items), on the resynthesized patched netlist
+and on the changed layout's netlist from three random starts and all ones
+(gatesim, 24 of 24), and the three planted faults each failed it (faults,
+3 of 3).
+
 9.1 Runs
 --------
 
