@@ -110,7 +110,9 @@ clean checkout of commit 68346e6 with an empty build folder at 12 threads;
 its release 1.5 part gives run pass18's ``synth.v`` and GDS, and its change
 run seq1's DEF. The figures of seq1 and pass20 are the change's sign-off's,
 and the area is release 1.5's synthesis, which the change keeps. CI run
-ci27 on commit 68346e6 passed in 9 min 20 s beside run pass20.
+ci27 on commit 68346e6 passed in 9 min 20 s beside run pass20, and ci28 on
+commit 0771f42, with the run's tables and records, in 12 min 40 s beside
+the release bars run.
 
 A dot marks a figure that the stage does not give. Run place1 was
 synthesized from the working tree before the RTL was first committed. From

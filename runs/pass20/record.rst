@@ -173,8 +173,11 @@ mutants       2 of 2    96.7% and 80%, the five known survivors
 goals         6 of 6    0 cells added, removed, moved or resized
 ============  ========  ==================================================
 
-The change's sign-off with the release bars (``--release``) was started by
-hand at 19:11 on the same build folder and clone, after the recorded run.
+The change's sign-off with the release bars (``--release``), run by hand
+at 19:11 on the same build folder and clone after the recorded run, gives
+**SIGNOFF PASS**: 32 checks pass, the lock (2 of 2) and the record of
+figures (17 of 17, against the rows that the recorded run wrote) among
+them, and antenna and levels have nothing to judge (36 min).
 
 6. DRC Draws
 ============

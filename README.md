@@ -43,8 +43,10 @@ that final database and signs it off with its own configuration
 frozen table, equivalence to the resynthesized patched RTL and the patched
 bench among them. Every one of the project's own scripts passes on both
 databases, and the make target exits without error. The change's sign-off
-with the release bars (`--release`) is running by hand on the same build
-folder; until it ends, release 1.6 is signed off on its recorded run.
+with the release bars (`--release`), run by hand on the same build folder
+and clone after the recorded run, gives **SIGNOFF PASS** with 32 checks
+passing, the lock and the record of figures (17 of 17) among them (36
+min).
 
 By the project's definition a release is signed off when its release run
 gives SIGNOFF PASS and every one of the project's own scripts passes.
