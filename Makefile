@@ -209,9 +209,4 @@ include flow/backend.mk
 -include flow/views.mk
 -include tests/proofs/proofs.mk
 
-# ----------------------------------------------------------------------------
-# Report sequence number, the metal-only change of release 1.6
-# ----------------------------------------------------------------------------
-include eco/report_sequence/seq.mk
-
 views: $(VIEW_FILES)

@@ -145,9 +145,7 @@ tree-length:
 # from this run's reports. The run refreshes the committed abstract and
 # timing models in views/ and records its figures in runs/signoff.csv, so
 # that git shows what changed and a later run at the commit that holds them
-# is held to them (rebuilt, record). The report sequence change of release
-# 1.6 is then made on the final database and signed off in its own right
-# (eco/report_sequence/seq.mk).
+# is held to them (rebuilt, record).
 SIGNOFF_ARGS ?= --record
 
 signoff: $(FINAL_GDS) views
@@ -168,5 +166,4 @@ signoff: $(FINAL_GDS) views
 	wait $$signoff_pid || status=1; \
 	tail -n 40 $(LOG_DIR)/signoff.log; \
 	$(STAMP) time handoff-tables $(MAKE) handoff-tables SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
-	$(MAKE) --no-print-directory signoff-seq || status=1; \
 	exit $$status

@@ -35,19 +35,12 @@ signoff_bench() {
   signoff run signoff/catboat_pmi.toml --only lock,design,bench,coverage --out build/signoff/front
 }
 
-# The report sequence change: its patched sources and bench
-signoff_seq_front() {
-  make seq-sources && \
-    signoff run signoff/catboat_pmi_seq.toml --only lock,design,bench --out build/signoff/seq_front
-}
-
 signoff_mutants() {
   signoff run signoff/catboat_pmi.toml --only mutants --out build/signoff/mutants
 }
 
 step vectors          vectors_current
 step signoff_bench    signoff_bench
-step signoff_seq      signoff_seq_front
 
 # The flow to placement takes most of the time and eight cores, so it runs
 # beside the mutants and the lane and power-up benches. It places without the

@@ -117,3 +117,9 @@ max    = 0
 [[goal]]
 figure = "die_area_um2"
 max    = 43600
+
+# Power recovery: at most 90% of release 1.5's 119.3 mW at TT on the
+# workload run (run pass18), with the SRAM figures as estimates
+[[goal]]
+figure = "power_mw"
+max    = 107.3
