@@ -20,9 +20,10 @@ set abc_delay 700
 # macros stay as instantiated.
 read_liberty -overwrite -setattr liberty_cell -lib {*}$slow_libs {*}$macro_libs
 
-# SYNTH_LANES sets the lane count of a sizing build. SYNTH_UNITS keeps the
-# units apart, so that the cell count of each can be read.
-set defines {}
+# Simulation-only code sits under SYNTHESIS. SYNTH_LANES sets the lane
+# count of a sizing build. SYNTH_UNITS keeps the units apart, so that the
+# cell count of each can be read.
+set defines {-D SYNTHESIS}
 if {[info exists ::env(SYNTH_LANES)] && $::env(SYNTH_LANES) ne ""} {
   lappend defines -D CATBOAT_PMI_LANES=$::env(SYNTH_LANES)
 }

@@ -63,10 +63,12 @@ module reset_pipe #(
   end
 
   // First block reset at every unit
-  // The assertion fails, silently, only in a cycle in which every core copy
-  // is low, and its action arms the checks of the units.
+  // Simulation only. The flag arms the assertions of the units once every
+  // core copy has been low in the same cycle.
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     assert (|rst_core_n) else catboat_pmi_pkg::reset_seen <= 1'b1;
   end
+`endif
 
 endmodule
