@@ -140,27 +140,59 @@ proc arrivals {iterms} {
 set clock_port [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]
 set clock_net  [[$block findBTerm $clock_port] getNet]
 
-set sram_pins {}
-set gate_pins {}
-set free_pins {}
+# Each SRAM is clocked through a gate of its own, which is kept whole and
+# stands with its SRAM's pin in the channel.
+proc sram_behind {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set sram_pins  {}
+set sram_gates [dict create]
+set gate_pins  {}
+set free_pins  {}
 foreach iterm [$clock_net getITerms] {
   set master [[$iterm getInst] getMaster]
   if {[$master isBlock]} {
     lappend sram_pins $iterm
   } elseif {[string match ICG* [$master getName]]} {
-    lappend gate_pins $iterm
+    set sram [sram_behind [$iterm getInst]]
+    if {$sram eq ""} {
+      lappend gate_pins $iterm
+    } else {
+      lappend sram_pins $sram
+      dict set sram_gates [$sram getName] $iterm
+    }
   } else {
     lappend free_pins $iterm
   }
 }
-puts [format "Sinks of %s: %d registers, %d clock gates, %d SRAMs" \
-  $clock_port [llength $free_pins] [llength $gate_pins] [llength $sram_pins]]
+puts [format "Sinks of %s: %d registers, %d clock gates, %d SRAMs, %d of them gated" \
+  $clock_port [llength $free_pins] [llength $gate_pins] [llength $sram_pins] [dict size $sram_gates]]
+
+# The input that an SRAM's chain drives, its gate's or its own clock pin
+proc sram_input {iterm} {
+  if {[dict exists $::sram_gates [$iterm getName]]} {
+    return [dict get $::sram_gates [$iterm getName]]
+  }
+  return $iterm
+}
 
 # The SRAMs are hung on the register tree once it is built. Left on the net,
 # they would be balanced as ordinary sinks, which puts them behind their
 # channel registers and costs hold buffers on every SRAM input.
+set gate_master [[ord::get_db] findMaster $gate_cell]
 foreach iterm $sram_pins {
-  $iterm disconnect
+  set input [sram_input $iterm]
+  $input disconnect
+  if {$input ne $iterm} {
+    [$input getInst] swapMaster $gate_master
+    [[[$input getInst] findITerm GCLK] getNet] setSigType CLOCK
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -291,7 +323,6 @@ foreach clock [all_clocks] {
   }
 }
 
-set gate_master [[ord::get_db] findMaster $gate_cell]
 set whole_gates {}
 set gate_copies 0
 foreach gate_pin $gate_pins {
@@ -445,11 +476,30 @@ foreach channel $channels {
   }
   set index [dict size $chains]
   set feed  [tap_at $x]
-  set head  [clock_buffer clk_sram_${index}_head {*}[driver_point [output_net $feed]] [output_net $feed]]
-  set mouth [clock_buffer clk_sram_${index}_mouth $x [lindex [pin_point [lindex $channel 0]] 1] \
-    [output_net $head]]
+  set mouth_y [lindex [pin_point [lindex $channel 0]] 1]
+  set head    [clock_buffer clk_sram_${index}_head {*}[driver_point [output_net $feed]] [output_net $feed]]
+
+  # Gates take the mouth's place, since a mouth buffer and a gate in a row
+  # put the SRAMs behind their channel registers.
+  set gated 0
   foreach iterm $channel {
-    $iterm connect [output_net $mouth]
+    if {[sram_input $iterm] ne $iterm} {
+      incr gated
+    }
+  }
+  if {$gated == [llength $channel]} {
+    set mouth $head
+  } else {
+    set mouth [clock_buffer clk_sram_${index}_mouth $x $mouth_y [output_net $head]]
+  }
+  foreach iterm $channel {
+    set input [sram_input $iterm]
+    $input connect [output_net $mouth]
+    if {$input ne $iterm} {
+      set gate [$input getInst]
+      $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $mouth_y]
+      $gate setPlacementStatus PLACED
+    }
   }
   dict set chains $index [list $mouth $channel $registers $x]
 }

@@ -1238,6 +1238,21 @@ module pursuit
 
   assign multiply      = late.multiply;
   assign multiply_step = late.multiply_step;
+
+  // Copy of multiply_step[1] for the scale input
+  // The select fans out to 38 scale bits and 20 factor bits on its way into
+  // wide_q, which one register and its buffers could not drive in time. The
+  // copy is kept, since synthesis would merge it.
+  logic scale_select;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      scale_select <= 1'b0;
+    end else begin
+      scale_select <= late_next.multiply_step[1];
+    end
+  end
   assign drop_write    = drop_delay[DROP_DELAY-2];
   assign drop_push     = drop_delay[DROP_DELAY-1];
 
@@ -1272,7 +1287,7 @@ module pursuit
   // rho' = (rho 2^16) >> (n - 1), clamped to 20 bits. The clamp is judged
   // here at every step from the head member, beside the shift, because
   // clamp_mask holds from MARK to the end of the update pass.
-  assign scale_in       = multiply_step[1] ? held_im[0] : held_re[0];
+  assign scale_in       = scale_select ? held_im[0] : held_re[0];
   assign scaled         = 20'($signed({scale_in, 16'b0}) >>> shift_amount);
   assign scale_overflow = |((scale_in[36:0] ^ {37{scale_in[37]}}) & clamp_mask);
   assign rho_scaled     = scale_overflow ? {scale_in[37], {19{~scale_in[37]}}} : scaled;

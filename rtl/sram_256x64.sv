@@ -17,8 +17,21 @@ module sram_256x64 (
 
   assign ce = enable & ~scan_en;
 
+  // Clock on accesses only
+  // The macro draws its clock pin's energy on every edge, whatever its chip
+  // enable, so its clock is gated by the same registered enable. Shift opens
+  // the gate and leaves the array idle.
+  logic gated_clk;
+
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (write),
     .addr_in (addr),
