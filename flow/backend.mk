@@ -117,6 +117,7 @@ backend-checks: $(FINAL_DB) $(FINAL_NETLIST) $(VIEW_LIBS)
 # Checks that the flow records on its way: the margin table of every stage,
 # the ECO's kept margin and the clock tree's routing layers
 STAGE_MARGINS = $(PYTHON) scripts/stage_margins.py $(BUILD_DIR)
+POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py $(BUILD_DIR)/signoff > $(REPORT_DIR)/power_breakdown.txt
 FLOW_RECORDS  = ! grep -H "^FAIL" $(REPORT_DIR)/eco_margin.txt $(REPORT_DIR)/eco2_margin.txt \
   $(REPORT_DIR)/groute_clock_layers.txt $(REPORT_DIR)/groute_tree_length.txt \
   $(REPORT_DIR)/final_tree_length.txt && grep -q "^PASS" $(REPORT_DIR)/eco_margin.txt \
@@ -165,5 +166,6 @@ signoff: $(FINAL_GDS) views
 	$(STAMP) time port-table $(MAKE) port-table || status=1; \
 	wait $$signoff_pid || status=1; \
 	tail -n 40 $(LOG_DIR)/signoff.log; \
+	$(STAMP) time power-breakdown sh -c '$(POWER_BREAKDOWN)' || status=1; \
 	$(STAMP) time handoff-tables $(MAKE) handoff-tables SIGNOFF_OUT=$(BUILD_DIR)/signoff || status=1; \
 	exit $$status
