@@ -414,7 +414,8 @@ puts "Mid buffers $mid_count"
 # clock pins, since each pin is 25 fF and would slow a long wire badly. Its
 # two ends go in before the balance, which then sees the trunk's final load;
 # the chains grow after it, at the mouth. A chain stops within half a buffer
-# of its target, so a target 10 ps ahead leaves the pair 10 to 22 ps ahead.
+# of its target, so a target 10 ps ahead leaves the pair up to 22 ps ahead,
+# and a chain whose first stages already pass it can leave the pair behind.
 set sram_lead 10.0
 
 set channels {}

@@ -1221,6 +1221,7 @@ module pursuit
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       late <= '0;
@@ -1241,8 +1242,9 @@ module pursuit
 
   // Copy of multiply_step[1] for the scale input
   // The select fans out to 38 scale bits and 20 factor bits on its way into
-  // wide_q, which one register and its buffers could not drive in time. The
-  // copy is kept, since synthesis would merge it.
+  // wide_q, which one register and its buffers could not drive in time.
+  // Both this copy and late are kept, since synthesis merges a pair of
+  // equal registers unless each one is kept.
   logic scale_select;
 
   (* keep *)
