@@ -791,3 +791,247 @@ Eighteen findings are listed in the following table.
        four count registers. The link has 24.0 ps of hold at FF and 58.0 ps
        at SS on the trial.
      - ``seq_FF_shift_new_paths.txt`` with the added rows.
+
+8. Power Plan Review
+====================
+
+The power plan of release 1.7 (Catboat-PMI Specification, sections 6, 7 and
+11, and Catboat-PMI Interface, section 4) was read against the SRAM wrappers,
+``clock_gate``, the enable registers of ``coef_bank``, ``estimate_buffer``
+and ``energy_buffer``, the ``scale_select`` copy in ``pursuit`` and the edit
+of ``flow/cts.tcl``, which changed during the review. The first edit hung
+each gate behind its channel's mouth buffer. The second, committed as
+a734ab0, puts the two gates of a channel in the mouth buffer's place.
+Both were run on the placed database of the development build, and the
+second one was also run again in a separate folder, which gave identical
+reports. The cases worked were the enable's setup and hold at
+the gate, the shift mode, power-up and both resets, the first access after a
+gate opens, back-to-back and idle cycles, hold on the SRAM inputs, the SRAM
+lead on the channel registers, skew, insertion and clock pin slew at SS, TT
+and FF, the power arithmetic of section 11 and the sign-off checks that the
+gates reach.
+
+Timing was measured on the development build's CTS database with
+``constraints/func.sdc``, propagated clocks and the placement estimate of
+parasitics, one corner per session, and release 1.5's CTS database was
+measured the same way. A coefficient bank with its wrapper was simulated in
+four states with the bench's gate model and with the kit's ICGx4 model. The
+project's reset simulation was run on the working tree, together with a copy
+of its bench that probes all 18 gate latches. The power figures were
+computed from release 1.6's sign-off power run and its workload activity.
+The development build's global route reports, written near the end of
+the review, were read for the chain nets' lengths and the slack. Routed
+parasitics, the gate-level benches, the mutants and the sign-off itself
+were not run, because no routed or final database of release 1.7 existed
+yet.
+
+The measured figures are given in the following table, in ps, from late
+arrivals, as the worst of the 18 gates or SRAMs unless a range is given.
+
+=====================================  ===============  ===============  ===============
+Figure                                 SS               TT               FF
+=====================================  ===============  ===============  ===============
+Gate delay, CLK to SRAM pin            51.4 to 54.4     .                28.9 to 30.9
+Gate CLK ahead of enable register      56.9 to 72.9     .                35.3 to 46.0
+Enable setup at the gate               712.3            .                836.7
+Enable hold at the gate                131.0            .                71.6
+SRAM input hold after CTS repair       66.5             .                10.0
+SRAM lead on channel registers         3.3 to 20.7      .                .
+Skew of ``clk``, SRAM pins included    44.9             39.3             36.4
+Latest ``clk`` sink                    333.6            261.4            223.3
+SRAM clock pin slew                    59.6             42.5             33.3
+=====================================  ===============  ===============  ===============
+
+Fourteen findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The ``scale_select`` copy does not split the load. Synthesis merged
+       the original register into the kept copy, not the copy into the
+       original. The development build's ``synth.v`` has no
+       ``u_pursuit.late[8]``, and ``u_pursuit.scale_select`` drives every
+       load of both selects (102 pins, where ``late[8]`` drove 101 in
+       release 1.5). After the CTS repair its worst path into ``wide_q``
+       has 12.9 ps at SS, where release 1.5's ``late[8]`` had 25.9 ps at
+       the same stage. Release 1.6 signed off at 4.9 ps on this path.
+     - medium
+     - Fixed. Yosys 0.69 keeps two identical registers only when both
+       processes are kept, and a keep on the signals alone does not stop
+       the merge, so ``late`` is kept as well. In ``synth.v`` of the fixed
+       RTL ``u_pursuit.late[8]`` drives 21 pins and ``scale_select`` 64.
+     - ``synth.v`` (both registers and their fanout), ``cts_setup.txt`` and
+       the route and ECO setup reports, sign-off ``slack/setup/func/SS``.
+       The equivalence checks cannot see this, because the copies are
+       equivalent.
+   * - P2
+     - The SRAM pins are not always 10 to 22 ps ahead of their channel
+       registers, as sections 8.2 and 11.4 and the chain comment in
+       ``flow/cts.tcl`` state. The stop rule (a buffer while the target is
+       12 ps or more away, target 10 ps ahead) ends a chain 2 ps behind to
+       22 ps ahead, and it cannot correct a chain that starts late. With the
+       first edit, four of nine channels were 1.9 to 7.0 ps behind their
+       registers. With commit a734ab0 they are 3.3 to 20.7 ps ahead
+       (the channels at 309.4 and 356.9 um at 5.5 and 3.3 ps). Release 1.5
+       was at 2.0 to 21.1 ps.
+     - low
+     - Section 11.4 and the chain comment give the lead as the rule gives
+       it, 10 ps within half a pad buffer (2 ps behind to 22 ps ahead). A lead that must stay 10 ps or more needs a target of 22 ps.
+       Hold on the SRAM inputs is repaired either way, with 3,030 hold
+       buffers against release 1.5's 3,013.
+     - ``reports/cts_branches.txt`` (SRAM channel rows),
+       ``reports/cts_hold_fast.txt``.
+   * - P3
+     - Sections 6 and 11.4 describe the first edit. Commit a734ab0 drops
+       the mouth buffer of every channel whose two SRAMs are both gated,
+       places the gates at the mouth's position and lets the head drive
+       them. The CTS database has 9 heads, 5 delay buffers and 18 gates,
+       where release 1.5 has 9 heads, 9 mouths and 13 delay buffers. The
+       chain comment still gives the 25 fF pins as the reason for the mouth.
+     - low
+     - Sections 6, 11.3 and 11.4 were rewritten for the gates in the
+       mouth's place, with the 0.36 mW of the removed buffers.
+     - ``logs/cts.log`` ("18 of them gated"), the chain cells of
+       ``cts.odb``, ``reports/groute_tree_length.txt`` (each head net with
+       its two gates at 0.98 to 1.03 of its span, against 1.25).
+   * - P4
+     - Enable setup at the gate at SS. The gate's clock is 56.9 to 72.9 ps
+       ahead of the enable register's clock, not 20 to 60 ps as section
+       11.4 states, because the gate delay is 51.4 to 54.4 ps at SS. The
+       worst setup slack is 712.3 ps, so the enable path has most of a cycle
+       as planned.
+     - low
+     - None needed. Section 11.4 gives the measured figures.
+     - Sign-off ``slack/setup/func/SS``, where the gate's ENA is an
+       ordinary setup endpoint.
+   * - P5
+     - Hold on the enable at FF and on the SRAM inputs with the new chain
+       timing. The enable has 71.6 ps at the gate at FF, because the
+       launch is 35.3 to 46.0 ps later than the gate's clock. Before repair
+       the SRAM inputs read -24.4 ps at FF (release 1.5: -25.2 ps), and
+       after it at least 10.0 ps.
+     - low
+     - None needed.
+     - ``reports/cts_hold_fast.txt`` and the later stages' fast hold
+       reports, sign-off ``slack/hold/func/FF``.
+   * - P6
+     - Skew, insertion and slew with the SRAM pins behind the gates. The
+       skew of ``clk`` is 44.9 ps at SS (release 1.5 at CTS: 40.9 ps), and an
+       SRAM pin is the earliest sink at every corner. The latest sink is a
+       register at 333.6 ps, which leaves 16.4 ps against 350 ps at this
+       stage. The gate driving the 25 fF pin gives 42.5 ps of slew at TT
+       against the limit of 60 ps.
+     - low
+     - None needed. Routed figures were not yet available.
+     - ``scripts/clock_report.py`` on the final database, every mode and
+       corner (skew, insertion, pin slew at TT, SRAM pins included).
+   * - P7
+     - Shift mode. In the wrapper simulation, 40 shift cycles with random
+       commands gave 40 macro edges with ``ce_in`` low and left all 256
+       words unchanged, and ``synth.v`` drives ``ce_in`` from
+       NOR2(enable QN, ``scan_en``). No check of the netlist covers this,
+       because the sign-off compares the netlist only with ``scan_en`` at 0
+       and the scan shift simulation checks only the chains. The gap was
+       there before the gates.
+     - low
+     - Not made. ``tb/scan_shift_tb.sv`` belongs to the locked testbench,
+       so the count cannot be added in this release, and the point is
+       listed as open.
+     - None.
+   * - P8
+     - A gate at the end of each reset. From an all-X start every gate latch
+       is unknown until E3 clears the enables. All 18 latches hold 0 from
+       E4, and the macros see no clock edge in the 400 idle cycles that
+       follow. Before E3 the macro sees unknown edges with ``ce_in``
+       unknown and writes nothing. The report reset does not reach the
+       enables, so accesses go on through it as before.
+     - low
+     - None needed.
+     - ``scripts/reset_sim.py`` (outputs only), with the latch probes of
+       this review's copy of its bench, and the ``test=reset_*`` and
+       ``test=power_up`` runs.
+   * - P9
+     - First access, back-to-back accesses and idle cycles. A write right
+       after the reset, eight writes and eight reads back to back, and 20
+       idle cycles gave one macro edge per access, no edge without
+       ``ce_in`` and the right read data. Between accesses the macro now
+       holds its read data where the kit's model made it undefined, so a
+       consumer that read out of turn would no longer see X. None does.
+       ``seq_op`` takes ``eb_operand`` only with ``issue_valid``, and the
+       banks capture only on ``read_done``.
+     - low
+     - None needed. The comment on the estimate buffer's capture and
+       section 11.3 should name these qualifiers as the reason.
+     - Every ``test=`` run of the bench, which compares the reports with
+       the model.
+   * - P10
+     - The power arithmetic of section 11. The 18 clock pins draw 47.56 mW,
+       43.61 mW of it on cycles without ``ce_in`` (duties 6.29% to 10.05%),
+       so 119.27 mW falls to 75.66 mW. The 17 chain buffers that are removed
+       save about 0.36 mW, and the 18 gates cost about 0.04 mW, which gives
+       about 75.3 mW. A gate draws 0.6 fJ a cycle closed and 2.2 fJ open,
+       going by the existing ICGx4 SLVT copies.
+     - low
+     - Section 11.3 gives about 75.3 mW, with the buffers.
+     - Sign-off ``power/total`` on ``test=workload``. Gated clock pins are
+       annotated from the workload simulation, as the existing gates'
+       outputs were in release 1.6 (100% of pins).
+   * - P11
+     - The saving is the macro model's. The kit's Liberty charges 1.345 pJ
+       on every clock transition whatever ``ce_in`` is. A compiled SRAM
+       whose clock energy follows its enable would save little of the
+       43.6 mW, and the block would then stay near 119 mW against the
+       107.3 mW goal.
+     - medium
+     - The caveat stays in section 11.3, which states that the goal is met
+       on the kit's model. A real macro would need the measures of section
+       11.2, and section 11.2 finds that together they fall short.
+     - None in the flow. Sign-off ``power`` notes that the macro power is
+       an estimate.
+   * - P12
+     - Mutants at the new gates. A gate whose ENA or SE is stuck at 1
+       clocks its macro on every cycle and changes no output, so no bench
+       can catch it. The sign-off follows such a difference with clock
+       gates taken as enables and a kit RAM taken as idle without
+       ``ce_in``. It should therefore set such a mutant aside and draw
+       again. If it is counted, it is a survivor like release 1.6's
+       survivor 9 (SE stuck at 1 at a lane gate), and 85% of 30 leaves
+       room for four.
+     - low
+     - None needed. A survivor of this class is given its reason in the
+       run record.
+     - Sign-off ``mutants``.
+   * - P13
+     - Gate-level simulation with the kit's models. The sign-off models
+       each ICGx4 from its Liberty function, as it did for the 485 gates of
+       release 1.6. The macro model's X after an edge without
+       ``ce_in`` now occurs only before E3 and in shift. The wrapper
+       simulation gave the same results with the kit's ICGx4 model as with
+       ``tb/models/ICGx1_ASAP7_75t_R.sv``, and the RTL bench passes at 4 and
+       5 lanes and on nine power-up seeds.
+     - low
+     - None needed. The gate-level runs were not made.
+     - Sign-off ``gatesim``, synthesised and final netlists.
+   * - P14
+     - Shift-mode timing of the SRAM pins. With ``constraints/shift.sdc`` and
+       the kit's sequential Liberty as read, no rising edge passes a gate
+       whose SE is held at 1. All 18 SRAM clock pins then have no arrival,
+       and their input checks drop out, while the gates' own CLK pins stay
+       clocked. ``scripts/clock_report.py`` and the sign-off read Liberty
+       copies without the falling arc's condition. With those copies the
+       SRAM pins keep their func arrivals in shift, and SRAM input hold is
+       66.5 ps at SS and 10.0 ps at FF. Any other session that times the
+       shift mode would lose them.
+     - low
+     - A project session that times the shift mode reads the same patched
+       copies as ``scripts/clock_report.py``, and its report counts the
+       SRAM pins that it clocks (18).
+     - ``scripts/clock_report.py`` (``shift`` rows, 18 SRAM sinks),
+       sign-off ``constrained/clock/shift``.

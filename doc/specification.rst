@@ -324,8 +324,10 @@ document (Catboat-PMI Interface, section 4).
 
 Clock gates are instantiated through ``clock_gate``, one for each MAC lane
 and one each for the rotation search, the pursuit table, the quantizer, the
-packer and the ingest data registers, besides the report clock gate. Their
-test enable is ``scan_en``. The modes are given in the following table.
+packer and the ingest data registers, besides the report clock gate. From
+release 1.7 each SRAM is clocked through a gate of its own in its wrapper,
+enabled by its access (section 11.3). Every gate's test enable is
+``scan_en``. The modes are given in the following table.
 
 =======  ===========  ===================  ======================================
 Mode     ``scan_en``  Clocks               Notes
@@ -348,7 +350,8 @@ copies of a clock gate, each at the centre of at most 44 registers (30 behind
 a gate). Early branches are padded with buffers up to the latest. The two
 SRAMs of a channel hang on a buffer chain from their tap that clocks them
 about 10 ps ahead of the channel's registers, so that their inputs need
-fewer hold buffers. The targets are a skew of at most 80 ps in each domain
+fewer hold buffers. A channel's two gates stand at the chain's end in the place of its mouth
+buffer, each driving only its SRAM's clock pin. The targets are a skew of at most 80 ps in each domain
 with the SRAM clock pins included, and an insertion of at most 350 ps on
 ``clk`` and 420 ps on ``rpt_clk``, at every corner.
 
@@ -1480,9 +1483,13 @@ Release 1.6 adds the report sequence number of revision 2 of the interface
 (Catboat-PMI Interface, section 3.1) to release 1.5's layout as a change in
 metal alone. Every cell keeps its master and place, so every base layer
 stays as taped out, and the change uses 30 spare cells of one island
-(section 8.4). The RTL of release 1.5 stays as it is, and the change is kept
-as patches of the packer and of the testbench in ``eco/report_sequence/``,
-which make applies to a copy.
+(section 8.4). The RTL of release 1.5 stayed as it was, and the change was
+kept as patches of the packer and of the testbench, which make applied to a
+copy. Release 1.7 takes the change into the RTL (``rtl/packer.sv``) and
+lays the block out again, so the patches, the change's script and its
+configuration have left the repository, and release 1.6 rebuilds from its
+own commit (README). This section describes the change as release 1.6 made
+it.
 
 10.1 Function
 -------------
@@ -1618,3 +1625,152 @@ scan enable net, and the last one's QN takes the discard flag's place at
 the chain file of the hand-off follows (``eco/report_sequence/chains.py``),
 and the scan shift simulation runs through every chain of the changed
 netlist. The other spares stay off the chains and unused.
+
+11. Power
+=========
+
+The block's power is signed off at TT on the workload run of the testbench,
+with the activity of every pin simulated on the final netlist and the
+parasitics extracted (Catboat-PMI Requirements, power goal). The SRAM
+figures are estimates: each macro takes its Liberty power plus a fixed
+2.0 mW (256 x 64) or 1.0 mW (256 x 32), 34.0 mW in all, which no measure
+changes. Release 1.7 must draw at most 107.3 mW, 90% of release 1.5's
+119.3 mW, with the same function, reports and workload and a report
+interval at three lanes of at most 44,315 cycles, so that the saving is in
+energy per report.
+
+11.1 Breakdown of release 1.6
+-----------------------------
+
+Release 1.6 (run pass20) draws 119.27 mW, as release 1.5 does to 0.001 mW.
+The figures below are from the sign-off's power run on the final database
+(``report_power`` of each instance at TT), grouped by
+``scripts/power_breakdown.py``. The clock network is the tree's buffers and
+every clock gate, the registers are the scan flip-flops, and every other
+standard cell is combinational. The power by group is given in the
+following table (mW).
+
+=========================  ========  =========  =======  ========  ======  =====
+Group                      Internal  Switching  Leakage  Estimate  Total   Share
+=========================  ========  =========  =======  ========  ======  =====
+Clock network (1,210)      6.26      5.68       0.05     .         11.99   10.1%
+Registers (16,025)         14.36     1.09       0.04     .         15.49   13.0%
+Combinational logic        3.16      4.68       0.01     .         7.85    6.6%
+SRAM macros, Liberty (18)  47.58     0.05       2.32     .         49.94   41.9%
+SRAM macros, estimate      .         .          .        34.00     34.00   28.5%
+Sum                        71.36     11.49      2.42     34.00     119.27  100%
+=========================  ========  =========  =======  ========  ======  =====
+
+A cell named with its unit's hierarchy counts with that unit. A cell with a
+flat name (a synthesis or repair cell) counts with the unit of the cells it
+drives, by the majority of their input pins, and the tree's own buffers
+form a row of their own. The power by unit is given in the following table
+(mW, the SRAM estimates included).
+
+=================  ======  ========  =========  =======  ======  =====
+Unit               Cells   Internal  Switching  Leakage  Total   Share
+=================  ======  ========  =========  =======  ======  =====
+coef_bank          6,461   22.57     0.37       1.04     39.98   33.5%
+estimate_buffer    2,695   22.11     0.18       1.03     39.32   33.0%
+mac_lane           21,990  7.14      4.96       0.02     12.13   10.2%
+clock tree         725     5.63      4.63       0.03     10.29   8.6%
+energy_buffer      656     5.47      0.01       0.26     7.74    6.5%
+pursuit            20,923  3.68      0.52       0.03     4.22    3.5%
+combiner           11,650  2.86      0.11       0.01     2.98    2.5%
+sequencer          3,896   1.18      0.48       0.00     1.66    1.4%
+other units (8)    13,897  0.71      0.23       0.01     0.96    0.8%
+=================  ======  ========  =========  =======  ======  =====
+
+Each SRAM's Liberty charges 1.345 pJ to its clock pin on every edge of
+``clk``, whatever ``ce_in`` is, so each macro draws 2.64 mW on its clock pin,
+47.56 mW for the 18, which is 40% of the block. The chip enables are high on
+6.3% to 10.1% of cycles over the workload (the energy buffer's 6.3% and
+6.9%, the coefficient banks' 7.1% to 10.1%, 9.2% on every estimate buffer
+macro), so 43.61 mW is drawn on cycles on which the macro does nothing.
+
+11.2 Other sources
+------------------
+
+The other sources of waste are much smaller. Their estimates from the same
+run are given in the following table.
+
+==========================================  ============  ==========================
+Source                                      Saving (mW)   Cost
+==========================================  ============  ==========================
+Hold-mux registers in groups of 8 or more   0.3 to 4.4    293 gates, 4,563 registers
+on one enable, gated at the group                         with enable paths at SS
+Combiner clocked while idle (2,329          up to 2.7     a busy enable, about 78
+registers, 0.3% of them change a cycle)                   gate copies at the leaves
+Leaf buffers behind such gates              about 1.7     comes with the gates
+Operands into the MAC lanes' first stage    at most 0.47  192 AND2 cells, one gate
+when no MAC issues (lanes issue 69% to 93%)               delay on the stage
+Pad buffers of the tree (2.58 mW)           part of it    skew margin
+==========================================  ============  ==========================
+
+The hold-mux registers' range is wide because their enables' polarity was
+not resolved from the netlist. The pursuit's 67 dead cycles a report are
+0.15% of the 44,315-cycle interval and would save at most 0.15% of the
+pursuit's 4.22 mW. These sources overlap, and together they cannot reach the
+goal's 12.0 mW.
+
+11.3 Measures
+-------------
+
+One measure is chosen: each SRAM's clock goes through a clock gate of its
+own, enabled by the same registered enable that drives ``ce_in``. The gate
+sits in the SRAM wrapper (``clock_gate``, test enable ``scan_en``), so the
+macro sees a clock edge only on a cycle with an access, or in shift. Since
+the enable is a channel register's output and reaches ``ce_in`` in the same
+cycle, the macro's function is unchanged. A macro that is not clocked holds
+its read data, where the kit's model would make it undefined, and no output
+of the block reads it on those cycles.
+
+The expected saving is the clock-pin energy on the idle cycles, 43.61 mW,
+less the gates' own power (18 ICGx4 SLVT at about 2 fJ a cycle, under 0.1
+mW), and the chains' nets now drive 2.35 fF gate pins instead of the 25 fF
+macro pins on every cycle. The nine mouth buffers that the gates replace
+save about 0.36 mW more, so release 1.7 is expected at about 75.3 mW, 32 mW
+below the goal. The measure costs 18 gates (5.5 um2) and no register, and
+the report interval is unchanged.
+
+The saving is the macro model's. A compiled SRAM whose clock energy follows
+its enable would save little of it from the gate, and the block would then
+need the measures of section 11.2, which together fall short of the goal.
+
+11.4 Clock tree and timing
+--------------------------
+
+The two gates of a channel stand at the channel's mouth in the place of
+the mouth buffer, each driving only its SRAM's clock pin, and the chain
+from the tap ends at them (section 6). A mouth buffer and a gate in a row
+put four of the nine pairs 2 to 7 ps behind their channel registers in the
+development build (run dev35), so the buffer was dropped where both SRAMs
+of a channel are gated. The chain is sized against the measured arrival at
+the SRAM pins, through the gates, and its stop rule leaves a pair between 2
+ps behind and 22 ps ahead of its channel registers. In run dev35 the pairs
+were 3.3 to 20.7 ps ahead after the tree. The skew and insertion targets
+include the SRAM pins as before.
+
+The gate's enable is a channel register beside it. In run dev35 the gate's
+clock arrived 57 to 73 ps at SS (35 to 46 ps at FF) ahead of the launching
+register, so the enable path had 712 ps of setup at SS after the tree, and
+the later launch gave the gate's hold check 72 ps at FF. In shift the test
+enable opens every gate, ``ce_in`` is held low, and the macros take no
+access while the chains shift. Each enable register is cleared by the core
+reset, so every gate is closed when a reset ends and opens first on the
+cycle of the first access, whose edge it passes.
+
+11.5 Route timing
+-----------------
+
+Release 1.5 read -58.9 ps of setup at route before its ECO rounds (release
+1.3: -20.6 ps) on two groups of paths. The first is the pursuit's
+``late[8]`` (``multiply_step[1]``) into ``wide_q``, whose register drove 66
+loads through one RVT buffer tree: the select of the 38-bit scale input and
+of the 20-bit factor. Release 1.7 gives the scale select a register of its
+own (``scale_select``, kept through synthesis), loaded from the same next
+state, so each register drives about half the loads. The second is a
+coefficient bank's read register to the sequencer's operand registers
+(``seq_op``), through the eight-bank OR of the DFT word. Bank 7's read
+register sits in its channel at x = 359 um and the operand registers near
+x = 210 um, so the path carries about 200 um of wire in every release.

@@ -1692,36 +1692,37 @@ The following are not checked, each for the reason given.
   than that fails ``test=sizes``, and the bound must then be derived again
   (section 3.1).
 
-9. Report Sequence Change
+9. Report Sequence Number
 =========================
 
-The change of release 1.6 (Catboat-PMI Specification, section 10) is tested
-by a patch of this testbench, ``eco/report_sequence/tb.patch``, which make
-applies with the RTL patch to a copy in the build folder. The locked bench
-and vectors stay as they are. The vectors keep 0 in bits [47:44], and the
-patched bench compares every beat of every run with the vector beat whose
-header field is replaced by the bench's own count. The count follows the
-interface rule (Catboat-PMI Interface, section 3.1). It is set to 0 on the
-edge that clears the report domain in a block reset and at F1 of a report
-reset, and each header taken adds one, modulo 16. A header that differs in
-that field alone fails as ``report N: sequence X, expected Y``, or as
-``expected 0 as the first report after a reset``. Every run prints the
-headers checked and the first headers after a reset, and fails when a run
-with a reset checked no first header. The model gives the field as well:
-its patch numbers the reports of a stream when asked, and the vectors that
-it writes stay the locked ones.
+The report sequence number of interface revision 2 (Catboat-PMI Interface,
+section 3.1) was added in release 1.6 as a change in metal alone and tested
+by a patch of this testbench (Catboat-PMI Specification, section 10). From
+release 1.7 the number is in the RTL (``rtl/packer.sv``) and the patched
+testbench is the locked one. The vectors keep 0 in bits [47:44], and the
+testbench compares every beat of every run with the vector beat whose
+header field is replaced by its own count. The count follows the interface
+rule. It is set to 0 on the edge that clears the report domain in a block
+reset and at F1 of a report reset, and each header taken adds one, modulo
+16. A header that differs in that field alone fails as ``report N: sequence
+X, expected Y``, or as ``expected 0 as the first report after a reset``.
+Every run prints the headers checked and the first headers after a reset,
+and fails when a run with a reset checked no first header. The model gives
+the field as well: it numbers the reports of a stream when asked, and the
+vectors that it writes stay the locked ones.
 
-In the change's release run, pass20, the patched bench passed on the
-patched RTL (bench, 15 of 15 items), on the resynthesized patched netlist
-and on the changed layout's netlist from three random starts and all ones
-(gatesim, 24 of 24), and the three planted faults each failed it (faults,
-3 of 3).
+In release 1.6's run pass20 the patched testbench passed on the patched RTL
+(bench, 15 of 15 items), on both netlists from three random starts and all
+ones (gatesim, 24 of 24), and the three planted faults each failed it
+(faults, 3 of 3). On the RTL of release 1.7 it passes at three lanes (the
+sign-off's bench) and at four and five lanes (``make bench-lanes``, 12 of
+12 runs at each, development build dev35).
 
 9.1 Runs
 --------
 
-The patch keeps the twelve runs. The runs that it changes beyond the field
-are given in the following table.
+The testbench keeps the twelve runs. The runs that the number changes
+beyond the field are given in the following table.
 
 =====================  ======================================================
 Run                    Change
@@ -1746,7 +1747,7 @@ The step of ``test=reset_report`` that resets the report domain while a
 finished report waits in the quantizer is the one that section 6 lists for
 the ``packer`` ``in_report_next`` mutant. With that mutant made by hand in
 the patched RTL the run fails at report 10, which is lost whole, so the gap
-listed there is closed for the patched bench.
+listed there is closed by the testbench of release 1.7.
 
 The headers checked and the time of each run on the patched RTL are given
 in the following table, for one sign-off bench run in a patched clone at a
@@ -1777,10 +1778,11 @@ another reset before any report, and one back-to-back pair of
 9.2 Faults
 ----------
 
-Each fault was applied to a copy of the patched RTL and all twelve runs were
-run, with the results given in the following table. Faults (a) to (c) are
-``[[fault]]`` entries of the change's sign-off configuration, which plants
-each one and needs the bench to fail.
+Each fault was applied to a copy of the patched RTL of release 1.6 and all
+twelve runs were run, with the results given in the following table. Faults
+(a) to (c) are ``[[fault]]`` entries of the block's sign-off configuration
+(``faults/``), which plants each one in the RTL and needs the bench to
+fail.
 
 ======================================  ==================  ==============================================
 RTL                                     Failing runs        First message
