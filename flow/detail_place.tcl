@@ -50,12 +50,23 @@ global_connect
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 
+# The path reports open with their constraints, which are no sign-off mode.
+set scope [join [list \
+  "Constraints: $::env(FLOW_SDC) at SS with ideal clocks, the func mode with scan_en left free, so the scan paths are timed at the functional period too" \
+  "Left out: the shift mode (constraints/shift.sdc: 10 ns clocks, scan_en high, rpt_clk on every clk edge) and the TT and FF corners, which the sign-off times"] \n]
+foreach name {placed_setup_paths placed_hold_paths} {
+  set handle [open $reports/$name.txt w]
+  puts $handle $scope
+  close $handle
+}
+puts $scope
+
 report_design_area
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/placed_setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/placed_hold_paths.txt
+  -fields {slew cap fanout} -digits 1 >> $reports/placed_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/placed_hold_paths.txt
 
 # Worst setup slack by the unit at each end of a path. A unit is the first
 # level of the hierarchy named u_*, and "top" holds the top's own registers

@@ -68,6 +68,16 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Slack reports open with their constraints, which are no sign-off mode.
+set report_scope [join [list \
+  "Constraints: $::env(FLOW_SDC) at SS, the func mode with scan_en left free, so the scan paths are timed at the functional period too" \
+  "Left out: the shift mode (constraints/shift.sdc: 10 ns clocks, scan_en high, rpt_clk on every clk edge) and the TT and FF corners, which the sign-off times"] \n]
+proc report_scope {file} {
+  set handle [open $file w]
+  puts $handle $::report_scope
+  close $handle
+}
+
 # The kit has one set of extraction rules for every corner.
 #
 # A placement estimate comes first, and the extraction then replaces it on
@@ -80,7 +90,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_spef $spef
 
-report_worst_slack -max -digits 1     > $reports/${tag}_slack_before.txt
+report_scope $reports/${tag}_slack_before.txt
+report_worst_slack -max -digits 1    >> $reports/${tag}_slack_before.txt
 report_worst_slack -min -digits 1    >> $reports/${tag}_slack_before.txt
 report_tns -digits 1                 >> $reports/${tag}_slack_before.txt
 
@@ -229,11 +240,13 @@ lassign [eco_rerouted_nets $block $::env(ECO_NETS_FILE)] changed moved rerouted
 set dropped [eco_restore_extraction $spef $rerouted $::env(BUILD_DIR)/${tag}_kept.spef]
 puts "ECO round $round: extraction restored, $dropped nets on the estimate"
 
-report_worst_slack -max -digits 1     > $reports/${tag}_slack.txt
+report_scope $reports/${tag}_slack.txt
+report_scope $reports/${tag}_setup.txt
+report_worst_slack -max -digits 1    >> $reports/${tag}_slack.txt
 report_worst_slack -min -digits 1    >> $reports/${tag}_slack.txt
 report_tns -digits 1                 >> $reports/${tag}_slack.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/${tag}_setup.txt
+  -fields {slew cap fanout} -digits 1 >> $reports/${tag}_setup.txt
 
 # ----------------------------------------------------------------------------
 # Nets to route again

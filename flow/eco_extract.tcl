@@ -55,17 +55,32 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Slack reports open with their constraints, which are no sign-off mode.
+set other_corners [expr {$step eq "SS" ? "TT and FF corners" : "SS and TT corners"}]
+set report_scope [join [list \
+  "Constraints: $::env(FLOW_SDC) at $step, the func mode with scan_en left free, so the scan paths are timed at the functional period too" \
+  "Left out: the shift mode (constraints/shift.sdc: 10 ns clocks, scan_en high, rpt_clk on every clk edge) and the $other_corners, which the sign-off times"] \n]
+proc report_scope {file} {
+  set handle [open $file w]
+  puts $handle $::report_scope
+  close $handle
+}
+
 if {$step eq "SS"} {
-  report_worst_slack -max -digits 1     > $reports/${tag}_routed_slack.txt
+  report_scope $reports/${tag}_routed_slack.txt
+  report_scope $reports/${tag}_routed_setup.txt
+  report_worst_slack -max -digits 1    >> $reports/${tag}_routed_slack.txt
   report_worst_slack -min -digits 1    >> $reports/${tag}_routed_slack.txt
   report_tns -digits 1                 >> $reports/${tag}_routed_slack.txt
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $reports/${tag}_routed_setup.txt
+    -fields {slew cap fanout} -digits 1 >> $reports/${tag}_routed_setup.txt
   report_check_types -max_slew -violators -digits 1 > $reports/${tag}_routed_slew_SS.txt
 } else {
-  report_worst_slack -min -digits 1     > $reports/${tag}_routed_hold_fast.txt
+  report_scope $reports/${tag}_routed_hold_fast.txt
+  report_scope $reports/${tag}_routed_hold_fast_paths.txt
+  report_worst_slack -min -digits 1    >> $reports/${tag}_routed_hold_fast.txt
   report_tns -min -digits 1            >> $reports/${tag}_routed_hold_fast.txt
   report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-    -digits 1 > $reports/${tag}_routed_hold_fast_paths.txt
+    -digits 1 >> $reports/${tag}_routed_hold_fast_paths.txt
   report_check_types -max_slew -violators -digits 1 > $reports/${tag}_routed_slew_FF.txt
 }

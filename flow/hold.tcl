@@ -24,6 +24,17 @@ read_db $::env(HOLD_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Hold reports open with their constraints, which are no sign-off mode.
+set report_scope [join [list \
+  "Constraints: $::env(FLOW_SDC) at FF, the func mode with scan_en left free, so the scan paths are timed at the functional period too" \
+  "Left out: setup, the shift mode (constraints/shift.sdc: 10 ns clocks, scan_en high, rpt_clk on every clk edge) and the SS and TT corners, which the sign-off times"] \n]
+proc report_scope {file} {
+  set handle [open $file w]
+  puts $handle $::report_scope
+  close $handle
+}
+
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYERS)
@@ -56,10 +67,12 @@ switch $stage {
     }
     read_global_route_segments $::env(GROUTE_SEGMENTS)
     estimate_parasitics -global_routing
-    report_worst_slack -min -digits 1  > $reports/groute_hold_fast.txt
+    report_scope $reports/groute_hold_fast.txt
+    report_scope $reports/groute_hold_fast_paths.txt
+    report_worst_slack -min -digits 1 >> $reports/groute_hold_fast.txt
     report_tns -min -digits 1         >> $reports/groute_hold_fast.txt
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-      -digits 1 > $reports/groute_hold_fast_paths.txt
+      -digits 1 >> $reports/groute_hold_fast_paths.txt
     exit
   }
   eco - eco2 {
@@ -71,7 +84,8 @@ switch $stage {
   }
 }
 
-report_worst_slack -min -digits 1  > $reports/${stage}_hold_fast_before.txt
+report_scope $reports/${stage}_hold_fast_before.txt
+report_worst_slack -min -digits 1 >> $reports/${stage}_hold_fast_before.txt
 report_tns -min -digits 1         >> $reports/${stage}_hold_fast_before.txt
 set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
@@ -125,10 +139,12 @@ switch $stage {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-report_worst_slack -min -digits 1  > $reports/${stage}_hold_fast.txt
+report_scope $reports/${stage}_hold_fast.txt
+report_scope $reports/${stage}_hold_fast_paths.txt
+report_worst_slack -min -digits 1 >> $reports/${stage}_hold_fast.txt
 report_tns -min -digits 1         >> $reports/${stage}_hold_fast.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  -digits 1 > $reports/${stage}_hold_fast_paths.txt
+  -digits 1 >> $reports/${stage}_hold_fast_paths.txt
 
 # The repair may leave a miss it cannot mend, but never a worse one.
 set after [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -36,6 +36,16 @@ set_dont_use $dont_use
 set reports $::env(REPORT_DIR)
 source flow/tree_length.tcl
 
+# Slack reports open with their constraints, which are no sign-off mode.
+set report_scope [join [list \
+  "Constraints: $::env(FLOW_SDC) at SS, the func mode with scan_en left free, so the scan paths are timed at the functional period too" \
+  "Left out: the shift mode (constraints/shift.sdc: 10 ns clocks, scan_en high, rpt_clk on every clk edge) and the TT and FF corners, which the sign-off times"] \n]
+proc report_scope {file} {
+  set handle [open $file w]
+  puts $handle $::report_scope
+  close $handle
+}
+
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
@@ -59,7 +69,8 @@ if {$step eq "global"} {
     -verbose
 
   estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1     > $reports/groute_slack_before.txt
+  report_scope $reports/groute_slack_before.txt
+  report_worst_slack -max -digits 1    >> $reports/groute_slack_before.txt
   report_worst_slack -min -digits 1    >> $reports/groute_slack_before.txt
   report_tns -digits 1                 >> $reports/groute_slack_before.txt
 
@@ -81,6 +92,30 @@ if {$step eq "global"} {
       -congestion_report_file    $reports/groute_congestion_repair.rpt
   }
 
+  # Second repair round
+  # The round's buffers move in legalization and take new routes, which in
+  # runs pass17 and pass18 took the estimate from +5.2 to -93.1 ps and left
+  # the detailed route at -58.9 ps. A second round on the new routes mends
+  # what the first one left, and is judged the same way.
+  estimate_parasitics -global_routing
+  report_scope $reports/groute_slack_round1.txt
+  report_worst_slack -max -digits 1    >> $reports/groute_slack_round1.txt
+  report_tns -digits 1                 >> $reports/groute_slack_round1.txt
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 30 -skip_buffer_removal
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+    set_dont_use $hold_cells
+    detailed_placement
+    if {[catch {global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair2.rpt} message]} {
+      puts "Incremental global route failed ($message), so every net is routed again"
+      global_route \
+        -congestion_iterations     100 \
+        -congestion_report_file    $reports/groute_congestion_repair2.rpt
+    }
+  }
+
   # --------------------------------------------------------------------------
   # Clock tree nets routed again on their own
   # --------------------------------------------------------------------------
@@ -90,56 +125,95 @@ if {$step eq "global"} {
   # the net clk_mid_53_out lost its way there: 131.1 um of guides up to the
   # north edge and back for pins 37.6 um apart, which took the skew to
   # 84.7 ps at SS (43.9 ps in release 1.3). Two more nets (clk_mid_58_out,
-  # clk_pad_155_out) went the long way too. A tree net over its length limit
-  # (tree_length.tcl) is routed again in a session of its own, in which every
-  # other net is set aside, so that it finds the clock layers as the grid
-  # leaves them, and its guides replace the shared route's. The detailed
-  # router then fits it beside the signals in the capacity that the layer
-  # adjustments keep back (15% of M6). The router's own copy of the routes,
-  # which the parasitic estimate below reads, keeps the shared route.
+  # clk_pad_155_out) went the long way too. A tree net whose guides pass 0.9
+  # of its length limit (tree_length.tcl) is routed again in a session of its
+  # own, in which every other net is set aside, so that it finds the clock
+  # layers as the grid leaves them. The detailed router then fits it beside
+  # the signals in the capacity that the layer adjustments keep back (15% of
+  # M6). The router's own copy of the routes, which the parasitic estimate
+  # below reads, keeps the shared route.
+  #
+  # The band is there because the detailed route can add length that no
+  # later stage takes back: in run pass20 clk_mid_13_out went from 48.5 um
+  # of guides to 48.8 um routed, against a limit of 49.0 um. The second
+  # route's guides replace the shared route's only where they are shorter.
+  # Otherwise, and where the session fails, the shared route's guides stay,
+  # and only a net over its limit fails the check below.
   check_tree_length $reports/groute_tree_length_shared.txt guides
-  set again {}
-  set handle [open $reports/groute_tree_length_shared.txt]
-  foreach line [split [read $handle] \n] {
-    # Words, not a Tcl list: net names hold backslashes
-    if {[string match "* OVER" $line]} {
-      lappend again [lindex [regexp -all -inline {\S+} $line] 0]
+  set tree_band 0.9
+  set again  {}
+  set shared [dict create]
+  foreach row [tree_length_table guides] {
+    lassign $row name pins span length limit
+    if {$length > $tree_band * $limit} {
+      lappend again $name
+      dict set shared $name [list $length $limit]
     }
   }
-  close $handle
+
+  set seconds [dict create]
   if {[llength $again]} {
     set copy    $::env(BUILD_DIR)/groute_tree_copy.odb
     set listing $::env(BUILD_DIR)/groute_tree_guides.txt
+    file delete $listing
     write_db $copy
-    exec env TREE_ROUTE_DB=$copy TREE_ROUTE_GUIDES=$listing TREE_ROUTE_NETS=[join $again " "] \
-      openroad -no_init -exit -threads [ord::thread_count] \
-      -log $::env(BUILD_DIR)/logs/groute_tree.log flow/tree_route.tcl >@ stdout 2>@ stderr
-    set tech    [ord::get_db_tech]
-    set cleared {}
-    set handle  [open $listing]
-    foreach line [split [string trim [read $handle]] \n] {
-      set words [regexp -all -inline {\S+} $line]
-      if {[llength $words] != 9} {
-        close $handle
-        error "tree route: unparsed line in $listing: $line"
-      }
-      lassign $words name layer via x0 y0 x1 y1 congested to_term
-      set net [[ord::get_db_block] findNet $name]
-      if {[lsearch -exact $cleared $name] < 0} {
-        $net clearGuides
-        lappend cleared $name
-      }
-      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
-        [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-      $guide setIsConnectedToTerm $to_term
+    if {[catch {exec env TREE_ROUTE_DB=$copy TREE_ROUTE_GUIDES=$listing TREE_ROUTE_NETS=[join $again " "] \
+        openroad -no_init -exit -threads [ord::thread_count] \
+        -log $::env(BUILD_DIR)/logs/groute_tree.log flow/tree_route.tcl >@ stdout 2>@ stderr} message]} {
+      puts "Tree route session failed ($message), so the shared route is kept"
     }
-    close $handle
     file delete $copy
-    if {[lsort $cleared] ne [lsort $again]} {
-      error "tree route: guides for [lsort $cleared], wanted [lsort $again]"
+
+    # Second route guides, one a line. A listing that does not parse is
+    # dropped whole.
+    if {[file exists $listing]} {
+      set handle [open $listing]
+      foreach line [split [string trim [read $handle]] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] != 9} {
+          puts "Tree route: unparsed line in $listing ($line), so the shared route is kept"
+          set seconds [dict create]
+          break
+        }
+        dict lappend seconds [lindex $words 0] [lrange $words 1 end]
+      }
+      close $handle
     }
-    puts "Clock tree nets routed again on their own: [join $again { }]"
   }
+
+  # Shorter guides kept
+  set tech   [ord::get_db_tech]
+  set handle [open $reports/groute_tree_route.txt w]
+  puts $handle [format "Clock tree nets past %.2f of their limit, routed again on their own" $tree_band]
+  puts $handle [format "%-32s %9s %9s %9s %s" net limit_um shared_um second_um kept]
+  foreach name $again {
+    lassign [dict get $shared $name] length limit
+    set net [[ord::get_db_block] findNet $name]
+    set kept   shared
+    set second -
+    if {[dict exists $seconds $name]} {
+      set run 0
+      foreach guide [dict get $seconds $name] {
+        lassign $guide layer via x0 y0 x1 y1 congested to_term
+        set run [expr {$run + max($x1 - $x0, $y1 - $y0) - min($x1 - $x0, $y1 - $y0)}]
+      }
+      set second [format %.3f [ord::dbu_to_microns $run]]
+      if {$run < [tree_length_guides $net]} {
+        $net clearGuides
+        foreach guide [dict get $seconds $name] {
+          lassign $guide layer via x0 y0 x1 y1 congested to_term
+          set created [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+            [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+          $created setIsConnectedToTerm $to_term
+        }
+        set kept second
+      }
+    }
+    puts $handle [format "%-32s %9.3f %9.3f %9s %s" $name $limit $length $second $kept]
+    puts [format "Clock tree net %s routed again: %.3f um shared, %s um second, %s guides kept" \
+      $name $length $second $kept]
+  }
+  close $handle
 
   # --------------------------------------------------------------------------
   # Clock tree layers
@@ -243,13 +317,16 @@ if {$step eq "global"} {
   set tree_over [check_tree_length $reports/groute_tree_length.txt guides]
 
   estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1     > $reports/groute_slack.txt
+  report_scope $reports/groute_slack.txt
+  report_scope $reports/groute_setup.txt
+  report_scope $reports/groute_hold.txt
+  report_worst_slack -max -digits 1    >> $reports/groute_slack.txt
   report_worst_slack -min -digits 1    >> $reports/groute_slack.txt
   report_tns -digits 1                 >> $reports/groute_slack.txt
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $reports/groute_setup.txt
+    -fields {slew cap fanout} -digits 1 >> $reports/groute_setup.txt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -digits 1 > $reports/groute_hold.txt
+    -digits 1 >> $reports/groute_hold.txt
 
   if {$tree_over} {
     error "clock tree: [exec tail -1 $reports/groute_tree_length.txt]"
@@ -294,8 +371,9 @@ check_antennas -report_file $reports/antenna.txt
 
 write_db $::env(ROUTE_DB)
 
-# The tree's routed lengths, recorded (tree_length.tcl)
-check_tree_length $reports/route_tree_length.txt routed
+# The tree's routed lengths, recorded (tree_length.tcl), with every net
+# within 5% of its limit listed with its cause
+check_tree_length $reports/route_tree_length.txt routed $reports/groute_tree_route.txt
 
 # ----------------------------------------------------------------------------
 # Parasitics for the ECO
@@ -325,8 +403,10 @@ write_spef $::env(ROUTE_SPEF)
 # Routed timing at the slow corner
 # ----------------------------------------------------------------------------
 read_spef $::env(ROUTE_SPEF)
-report_worst_slack -max -digits 1     > $reports/route_slack.txt
+report_scope $reports/route_slack.txt
+report_scope $reports/route_setup.txt
+report_worst_slack -max -digits 1    >> $reports/route_slack.txt
 report_worst_slack -min -digits 1    >> $reports/route_slack.txt
 report_tns -digits 1                 >> $reports/route_slack.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/route_setup.txt
+  -fields {slew cap fanout} -digits 1 >> $reports/route_setup.txt

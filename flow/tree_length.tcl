@@ -92,9 +92,10 @@ proc tree_length_guides {net} {
   return $total
 }
 
-# Writes the report and returns the number of nets over their limit.
-# source is "guides" (global route) or "routed" (detailed route).
-proc check_tree_length {file source} {
+# Rows of {net pins span length limit} in um for every tree net.
+# source is "guides" (global route) or "routed" (detailed route), which
+# writes the router's wire length listing to the file listing.
+proc tree_length_table {source {listing ""}} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[tree_length_is_tree $net]} {
@@ -113,7 +114,6 @@ proc check_tree_length {file source} {
       dict set lengths [$net getName] [ord::dbu_to_microns [tree_length_guides $net]]
     }
   } elseif {$source eq "routed"} {
-    set listing $file.wires
     report_wire_length -net [lmap net $nets {$net getName}] -detailed_route -file $listing
     set handle [open $listing]
     foreach line [split [read $handle] \n] {
@@ -133,7 +133,6 @@ proc check_tree_length {file source} {
   }
 
   set rows {}
-  set over {}
   foreach net $nets {
     set name [$net getName]
     if {![dict exists $lengths $name]} {
@@ -141,27 +140,106 @@ proc check_tree_length {file source} {
     }
     set points [tree_length_points $net]
     set span   [ord::dbu_to_microns [tree_length_span $points]]
-    set length [dict get $lengths $name]
     set limit  [expr {$::tree_length_factor * ($span + $::tree_length_pin_allowance * [llength $points])}]
-    set ratio  [expr {$length / max($span, 0.001)}]
-    lappend rows [list $name [llength $points] $span $length $limit $ratio]
+    lappend rows [list $name [llength $points] $span [dict get $lengths $name] $limit]
+  }
+  return $rows
+}
+
+# Second routes of the global route stage (route.tcl): net -> shared second kept
+proc tree_length_second_routes {record} {
+  set routes [dict create]
+  set handle [open $record]
+  foreach line [split [read $handle] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 5 && [string is double -strict [lindex $words 1]]} {
+      dict set routes [lindex $words 0] [lrange $words 2 4]
+    }
+  }
+  close $handle
+  return $routes
+}
+
+# Near the limit after the detailed route
+# A routed net within 5% of its limit is listed below the table with its
+# cause, from its guides and the global route stage's second routes.
+set tree_length_near 0.05
+
+proc tree_length_cause {name length routes} {
+  set net [[ord::get_db_block] findNet $name]
+  if {![llength [$net getGuides]]} {
+    return "no guides on this database"
+  }
+  set guides [ord::dbu_to_microns [tree_length_guides $net]]
+  set added  [format "detailed route %+.1f um on its guides" [expr {$length - $guides}]]
+  if {$routes eq "unknown"} {
+    return [format "guides %.1f um, %s" $guides $added]
+  }
+  if {![dict exists $routes $name]} {
+    return [format "guides %.1f um, outside the guard band at global route, %s" $guides $added]
+  }
+  lassign [dict get $routes $name] shared second kept
+  if {$kept eq "second"} {
+    return [format "routed again at global route to %.1f um of guides from %.1f um, %s" \
+      $second $shared $added]
+  } elseif {$second eq "-"} {
+    return [format "no second route at global route, shared guides of %.1f um kept, %s" $shared $added]
+  }
+  return [format "second route at global route %.1f um, not shorter than the shared %.1f um, which were kept, %s" \
+    $second $shared $added]
+}
+
+# Writes the report and returns the number of nets over their limit.
+# record is the global route stage's list of second routes, for the causes.
+proc check_tree_length {file source {record ""}} {
+  set rows {}
+  set over {}
+  foreach row [tree_length_table $source $file.wires] {
+    lassign $row name pins span length limit
+    lappend rows [list $name $pins $span $length $limit [expr {$length / max($span, 0.001)}]]
     if {$length > $limit} {
       lappend over $name
     }
   }
   set handle [open $file w]
   puts $handle [format "Clock tree nets: %s length against span (rectilinear spanning tree of the pins)" $source]
-  puts $handle [format "limit = %.2f * (span + %.2f um * pins)" $::tree_length_factor $::tree_length_pin_allowance]
-  puts $handle [format "%-32s %5s %9s %9s %9s %7s" net pins span_um length_um limit_um ratio]
+  puts $handle [format "limit = %.2f * (span + %.2f um * pins), margin = limit - length" \
+    $::tree_length_factor $::tree_length_pin_allowance]
+  puts $handle [format "%-32s %5s %9s %9s %9s %7s %9s %8s" net pins span_um length_um limit_um ratio \
+    margin_um margin_%]
+  set near {}
   foreach row [lsort -real -decreasing -index 5 $rows] {
     lassign $row name pins span length limit ratio
-    puts $handle [format "%-32s %5d %9.1f %9.1f %9.1f %7.2f%s" $name $pins $span $length $limit $ratio \
-      [expr {$length > $limit ? "  OVER" : ""}]]
+    set margin [expr {$limit - $length}]
+    puts $handle [format "%-32s %5d %9.1f %9.1f %9.1f %7.2f %9.1f %8.1f%s" $name $pins $span $length $limit \
+      $ratio $margin [expr {100.0 * $margin / $limit}] [expr {$length > $limit ? "  OVER" : ""}]]
+    if {$margin < $::tree_length_near * $limit} {
+      lappend near [list $name $length $limit $margin]
+    }
+  }
+  if {$source eq "routed"} {
+    set routes unknown
+    if {$record ne "" && [file exists $record]} {
+      catch {set routes [tree_length_second_routes $record]}
+    }
+    puts $handle ""
+    puts $handle [format "Routed within %.0f%% of the limit: %d of %d tree nets" [expr {100 * $::tree_length_near}] \
+      [llength $near] [llength $rows]]
+    foreach item [lsort -real -index 3 $near] {
+      lassign $item name length limit margin
+      # The listing is a record only and never stops the stage.
+      if {[catch {tree_length_cause $name $length $routes} cause]} {
+        set cause "cause not found ($cause)"
+      }
+      puts $handle [format "  %-30s %5.1f of %5.1f um, margin %4.1f um (%.1f%%), %s" $name $length $limit \
+        $margin [expr {100.0 * $margin / $limit}] $cause]
+    }
+    puts $handle ""
   }
   if {[llength $over]} {
-    puts $handle [format "FAIL %d of %d tree nets over their limit: %s" [llength $over] [llength $nets] [join $over " "]]
+    puts $handle [format "FAIL %d of %d tree nets over their limit: %s" [llength $over] [llength $rows] [join $over " "]]
   } else {
-    puts $handle [format "PASS %d tree nets within their limit" [llength $nets]]
+    puts $handle [format "PASS %d tree nets within their limit" [llength $rows]]
   }
   close $handle
   return [llength $over]

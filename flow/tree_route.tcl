@@ -40,10 +40,11 @@ global_route -congestion_iterations 100
 
 set handle [open $::env(TREE_ROUTE_GUIDES) w]
 foreach name [regexp -all -inline {\S+} $::env(TREE_ROUTE_NETS)] {
+  # A net left without guides keeps the shared route (route.tcl).
   set net [$block findNet $name]
   if {$net eq "NULL" || ![llength [$net getGuides]]} {
-    close $handle
-    error "tree route: net $name has no guides"
+    puts "Tree route: net $name has no guides"
+    continue
   }
   foreach guide [$net getGuides] {
     set box [$guide getBox]

@@ -182,5 +182,11 @@ close $body
 close $lib
 file delete $model.body
 
-report_worst_slack -max -digits 1  > $views/${design}_${corner}_slack.txt
+# The views' constraints differ from the func mode's, so the slack file
+# opens with what it leaves out.
+set handle [open $views/${design}_${corner}_slack.txt w]
+puts $handle "Constraints: $::env(VIEWS_SDC) at $corner, the func mode as the timing model sees it. rpt_clk is not created, so the report flip-flops are timed on every clk edge and the report ports over two cycles"
+puts $handle "Left out: the rpt_clk paths as constraints/func.sdc times them and the shift mode (constraints/shift.sdc: 10 ns clocks, scan_en high, rpt_clk on every clk edge), which the sign-off times"
+close $handle
+report_worst_slack -max -digits 1 >> $views/${design}_${corner}_slack.txt
 report_worst_slack -min -digits 1 >> $views/${design}_${corner}_slack.txt

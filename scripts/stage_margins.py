@@ -129,6 +129,10 @@ def main():
     # Table
     # ------------------------------------------------------------------------
     print(f"Worst slack in ps by stage, {args.build}")
+    print("Constraints: constraints/flow.sdc up to eco2 routed (the func mode with scan_en left free), "
+          "constraints/views.sdc on the final row")
+    print("Left out: the shift mode (constraints/shift.sdc: 10 ns clocks, scan_en high, rpt_clk on every clk edge) "
+          "and the TT corner, which the sign-off times")
     print(f"{'Stage':<12}  " + "  ".join(f"{HEADINGS[column]:>9}" for column in COLUMNS))
     for row in rows:
         print(f"{row['stage']:<12}  " + "  ".join(f"{row[column]:>9}" for column in COLUMNS))
