@@ -18,10 +18,12 @@ carries no pin.
 
 The block is handed over as GDS, a LEF abstract, Liberty timing models at
 SS, TT and FF, the netlist with its scan chains, SPEF and the constraints of
-each mode (section 8). Release 1.6 is release 1.5's layout with the report
-sequence number of interface revision 2 added in metal alone, so its
-outline, pins, placement, clock tree and base layers are release 1.5's
-(Catboat-PMI Specification, section 10). Every view is written by ``make views`` from the
+each mode (section 8). Release 1.7 is a new layout in release 1.5's
+outline, with the report sequence number of interface revision 2 in the RTL
+(release 1.6 had added it to release 1.5's layout in metal alone) and a
+clock gate in front of every SRAM (Catboat-PMI Specification, sections 10
+and 11). Its pins keep their edges and order, and the scan ports follow
+their chains (section 7). Every view is written by ``make views`` from the
 signed-off database, and every figure of this document that depends on the
 layout comes from a table generated from the same run. The tables name the
 run and commit that they describe.
@@ -117,6 +119,13 @@ a skew of 48.0, 39.1 and 35.4 ps over the register and SRAM clock pins. The
 timing models carry a span of insertion of their own
 (section 5), which the port table uses.
 
+From release 1.7 each SRAM's clock pin is driven by a clock gate of its own
+at the end of its channel's chain, enabled on the cycles with an access and
+held open by ``scan_en``. The gates are inside the tree, so the table above
+includes them, and the modem sees no change at the ``clk`` pin. The block's
+power at TT on the workload of the specification is given in the README
+and in the run record of the release run.
+
 Hold was repaired inside the block at every corner with the buffers given
 in the following table.
 
@@ -192,7 +201,7 @@ From release 1.6 the header carries the report's sequence number in bits
 [47:44]. The first report sent whole after either reset carries 0 and each
 report after it one more, modulo 16, so the encoder can tell a lost or
 repeated report (Catboat-PMI Interface, section 3.1). Releases up to 1.5
-send 0 there.
+send 0 there. Release 1.7 has the number in the RTL, with the same rule.
 
 7. Scan
 =======
@@ -207,7 +216,9 @@ release 1.1 all 32 scan ports moved along the north edge against release
 1.2 every pin moved with the outline (section 2.2). In release 1.6 the four
 registers of the report sequence count joined chain 13 by metal after
 ``u_packer.discard``, so that chain is four flip-flops longer and no port
-moved. The chains are given in the following table.
+moved. Release 1.7 is placed and stitched again, with the count registers
+among the packer's flip-flops, so its scan ports stand over its own chains.
+The chains are given in the following table.
 
 .. include:: generated/scan.rst
 
@@ -236,8 +247,8 @@ island nearest the report clock gate) and 34 gates, with every input on a
 tie cell of its island and every output open. A metal-only change keeps
 every cell, with its place and master, and so every layer up to the cells'
 own M1. It is made on the final database in the following order, which release
-1.6 carried out (``eco/report_sequence/eco.tcl``, Catboat-PMI Specification,
-section 10).
+1.6 carried out (its change script is in the repository at that release's
+commit, Catboat-PMI Specification, section 10).
 
 1. Read the final database with the libraries of the slow corner and start
    an incremental global route (``global_route -start_incremental``). The
@@ -283,10 +294,7 @@ The filler cells are not removed, since no cell moves.
 ``make views`` writes every view into the build folder's ``views`` folder,
 and ``make refresh-views`` copies the LEF and the three Liberty models into
 the repository's ``views`` folder, where sign-off compares them with the
-views just built. The views of release 1.6 come from the changed database
-in the same way (``make seq-views`` into the change's build folder,
-``make seq-refresh-views`` into ``views/seq``), and release 1.5's stay
-buildable beside them. ``make port-table`` and ``make handoff-tables`` regenerate
+views just built. ``make port-table`` and ``make handoff-tables`` regenerate
 the tables of this document from the same build and the sign-off report. The
 views are given in the following table.
 

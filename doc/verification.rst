@@ -1669,6 +1669,16 @@ is missing, has no hold rows or holds a row that does not parse. It was seen
 to stop on a copy of run pass13's FF table cut to its first 2,000 lines (no
 hold rows) and on one with a slack that is not a number.
 
+``power_breakdown.py`` splits the sign-off's power by group, unit and SRAM
+(Catboat-PMI Specification, section 11.1). It judges nothing, and it stops
+with exit 1 on a missing file, a line it cannot parse, a power table whose
+rows are fewer than the layout's components, or a sum more than 0.1% away
+from the sign-off's ``power_mw``. It was seen to stop on copies of run
+pass20's sign-off folder whose power table was cut inside a line (line
+281,718 not parsed), cut at a line boundary (299,999 rows against 647,889
+components), given 1 mW more on one macro (120.267 against 119.267 mW), and
+removed (missing file).
+
 8. Limits
 =========
 
@@ -1810,39 +1820,32 @@ Fault (e) is caught only by the chain of 20 and fault (a) only by
 9.3 Coverage and mutants
 ------------------------
 
-The coverage and mutant checks of the change's configuration run on the
-patched RTL with the patched bench. In a patched clone at the default seed
-they gave 2,303 of 2,303 lines and 875 of 877 branches (the two branches of
+In release 1.6 the coverage and mutant checks of the change's configuration
+ran on the patched RTL with the patched testbench. At the default seed they
+gave 2,303 of 2,303 lines and 875 of 877 branches (the two branches of
 section 5), and mutants of 29 of 30 over the block and 16 of 20 in control
 logic, the five survivors being those of section 6. At seed 2 they gave 28
-of 30 and 15 of 20, one more than the locked bench, since the ``packer``
-``in_report_next`` mutant is now caught. Neither draw held a mutant of the
-count, so faults (a) to (f) stand in for one, and the change's faults check
-plants (a) to (c) at every sign-off (it passed, 3 of 3, in a run of the
-change's configuration with the design, bench and faults checks alone).
+of 30 and 15 of 20, one more than release 1.5's testbench, since the
+``packer`` ``in_report_next`` mutant is caught. Neither draw held a mutant
+of the count, so faults (a) to (f) stand in for one, and the faults check
+plants (a) to (c) at every sign-off.
 
-9.4 Own checks of the change
-----------------------------
+On the RTL of release 1.7, with its SRAM gates, the same checks pass at the
+default seed with the same five survivors (development build dev35; the
+lane gate's SE stuck at 1 is drawn in the wrapper of an SRAM, as before),
+and the faults check passes, 3 of 3. A gate held open by a stuck enable
+clocks its SRAM on every cycle with ``ce_in`` low, which changes no output
+(Catboat-PMI Plan Review, row P12).
 
-The change's own scripts were each seen to fail on a bad input, as given in
-the following table.
-
-=====================  ==============================================  ==============================
-Script                 Bad input                                       Result
-=====================  ==============================================  ==============================
-``touched_nets.py``    release 1.5's DEF given as the changed layout   FAIL, the 30 new nets missing
-``chains.py``          a chain file without ``u_packer.discard``       FAIL, on 0 chains
-``margins.py``         a change folder without a sign-off report       FAIL, a figure not read
-=====================  ==============================================  ==============================
-
-9.5 Not checked
+9.4 Not checked
 ---------------
 
-- ``make bench-lanes`` (4 and 5 lanes) was not run with the patched bench.
-  There ``test=reset_issue`` expects no reset in its window, which was
-  measured at 3 lanes only.
 - The issue window of ``test=reset_issue`` comes from one probe run at 3
   lanes. A change that moves the issue against the first report beat by more
-  than 6 cycles would not be seen from the ports.
+  than 6 cycles would not be seen from the ports. At 4 and 5 lanes the run
+  expects no reset in the window, and it passes there.
 - ``test=reset_both`` does not tell fault (a) from the design at its seed,
   since its report reset alone falls before the first header.
+- No check counts SRAM accesses in shift. The scan shift simulation checks
+  the chains only, and its testbench is locked (Catboat-PMI Plan Review,
+  row P7).
