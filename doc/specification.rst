@@ -377,13 +377,18 @@ estimate), which by the Elmore delay adds about 4 ps at its farthest leaf:
 Against a target of 80 ps and a tree that measured 43.9 ps at SS in release
 1.3 that is a small share, while the 92 um detour of run pass17 costs about
 26 ps by the same estimate, before the slower slew at the leaf buffer, and
-the clock report measured 40.8 ps more skew. A tree net over its limit is
-routed again in a session of its own, in which every other net is set
-aside, and its guides replace the shared route's; the detailed router fits
-it in the M6 capacity that the layer adjustment keeps back (15%). The stage
-fails, before the detailed route, if any tree net is still over its limit.
-The same check on the routed database is recorded after the detailed route
-and on the final database, where make signoff needs it to pass.
+the clock report measured 40.8 ps more skew. A tree net whose guides pass
+0.9 of its limit is routed again in a session of its own, in which every
+other net is set aside, and its new guides replace the shared route's where
+they are shorter. The detailed router fits it in the M6 capacity that the
+layer adjustment keeps back (15%). The band is there because the detailed
+route can add length that no later stage takes back: in release 1.5
+``clk_mid_13_out`` had 48.5 um of guides and 48.8 um of wire against its
+49.0 um limit. The stage fails, before the detailed route, if any tree net
+is still over its limit. The same check on the routed database is recorded
+after the detailed route and on the final database, where make signoff
+needs it to pass, and each report gives every net's margin and lists each
+routed net within 5% of its limit with its cause.
 
 7. Timing Budget
 ================
@@ -1774,3 +1779,10 @@ coefficient bank's read register to the sequencer's operand registers
 (``seq_op``), through the eight-bank OR of the DFT word. Bank 7's read
 register sits in its channel at x = 359 um and the operand registers near
 x = 210 um, so the path carries about 200 um of wire in every release.
+
+Both groups were left by the global route stage's repair, which ended at
++5.2 ps on its own estimate and read -93.1 ps once its buffers were
+legalized and routed again, and the detailed route inherited the deficit.
+Release 1.7 repairs a second time on those routes, which took the
+development build from -92.1 to +5.2 ps at global route and to -38.5 ps at
+the detailed route (run dev35). The release run's figure is in the README.
