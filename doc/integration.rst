@@ -113,9 +113,9 @@ The port budgets of the interface (Catboat-PMI Interface, section 1) count
 from the mean arrival of ``clk`` at the block's registers. The modem's tree
 must therefore deliver ``clk`` to the block's pin earlier than to the
 neighbouring registers by the mean insertion of ``clk`` in the table above,
-at each corner. In run pass18 (commit d6cc335), the release run of release
-1.5, that latency is 273.4 ps at SS, 211.9 ps at TT and 179.3 ps at FF, with
-a skew of 48.0, 39.1 and 35.4 ps over the register and SRAM clock pins. The
+at each corner. In run pass21 (commit d19dd59), the release run of release
+1.7, that latency is 275.4 ps at SS, 212.9 ps at TT and 179.6 ps at FF, with
+a skew of 44.9, 38.6 and 36.6 ps over the register and SRAM clock pins. The
 timing models carry a span of insertion of their own
 (section 5), which the port table uses.
 

@@ -1736,7 +1736,9 @@ mW), and the chains' nets now drive 2.35 fF gate pins instead of the 25 fF
 macro pins on every cycle. The nine mouth buffers that the gates replace
 save about 0.36 mW more, so release 1.7 is expected at about 75.3 mW, 32 mW
 below the goal. The measure costs 18 gates (5.5 um2) and no register, and
-the report interval is unchanged.
+the report interval is unchanged. Release 1.7 measured 75.03 mW in its
+release run (run pass21), the macros' Liberty power 43.62 mW below release
+1.6's.
 
 The saving is the macro model's. A compiled SRAM whose clock energy follows
 its enable would save little of it from the gate, and the block would then
@@ -1785,4 +1787,7 @@ Both groups were left by the global route stage's repair, which ended at
 legalized and routed again, and the detailed route inherited the deficit.
 Release 1.7 repairs a second time on those routes, which took the
 development build from -92.1 to +5.2 ps at global route and to -38.5 ps at
-the detailed route (run dev35). The release run's figure is in the README.
+the detailed route (run dev35). In the release run (run pass21), with both
+select registers kept, the global route ended at +5.2 ps and the detailed
+route at -30.8 ps, whose worst endpoints are ``wide_q`` bits from the
+scale select's 64 loads, and the first ECO round at +5.9 ps.

@@ -44,6 +44,8 @@ pass18     d6cc335   sign-off    4.9        0           5.0    0         0      
 seq1       c28252c+  sign-off    4.9        0           5.05   0         0      70,377 cells, 10,505
 pass19     8d9ec7a   routed      .          .           .      0         .      70,377 cells, 10,505
 pass20     68346e6   sign-off    4.9        0           5.05   0         0      70,377 cells, 10,505
+dev35      932653b+  routed      -38.5      -913        16.5   0         .      70,459 cells, .
+pass21     d19dd59   sign-off    5.9        0           5.18   0         0      70,542 cells, 10,513
 =========  ========  ==========  =========  ==========  =====  ========  =====  ==========
 
 Runs out1, out2, pass14 and pass15 lay out release 1.2 in the outline of
@@ -113,6 +115,17 @@ and the area is release 1.5's synthesis, which the change keeps. CI run
 ci27 on commit 68346e6 passed in 9 min 20 s beside run pass20, and ci28 on
 commit 0771f42, with the run's tables and records, in 12 min 40 s beside
 the release bars run.
+
+Runs dev35 and pass21 lay out release 1.7, with the report sequence number
+in the RTL and the SRAM clock gates. Run dev35 is a development build to
+the detailed route at 8 threads, from a clone of commit 932653b with the
+gates and the tree script's first and second handling of them on top; its
+cell count is the synthesis tool's own, with the pursuit's register copy
+merged away (Run dev35). It decided the gates' place at the chains' ends
+and the second repair round at global route. Run pass21 is the release run
+of release 1.7, one ``make signoff`` from a clean clone of commit d19dd59
+with an empty build folder at 12 threads, in 2 h 14 min (Run pass21). CI
+run ci35 on commit 5f14b9e passed in 8 min 47 s beside it.
 
 A dot marks a figure that the stage does not give. Run place1 was
 synthesized from the working tree before the RTL was first committed. From
