@@ -29,7 +29,10 @@ MACRO_SIZES = {"fakeram_256x64": (16.72, 42.0), "fakeram7_256x32": (8.36, 42.0)}
 
 # The clip keeps every shape that touches the window whole, so a window's
 # columns are bounded by its vertical routing layers and its rows by the
-# horizontal ones (GDS layers M2 20, M3 30, M4 40, M5 50, M6 60, M7 70).
+# horizontal ones (GDS layers M2 20, M3 30, M4 40, M5 50, M6 60, M7 70). Of
+# those, the layer that spans most of the window is taken: over a macro one
+# layer may hold only a sliver at the window's edge, which in run pass21
+# put a macro window in its neighbour's column.
 VERTICAL = (30, 50, 70)
 HORIZONTAL = (20, 40, 60)
 
@@ -44,8 +47,10 @@ def window_of(path, pitch_x, pitch_y):
         region = kdb.Region(top.begin_shapes_rec(index))
         if info.datatype == 0 and not region.is_empty():
             boxes[info.layer] = region.bbox().to_dtype(layout.dbu)
-    across = next((boxes[layer] for layer in VERTICAL if layer in boxes), None)
-    along = next((boxes[layer] for layer in HORIZONTAL if layer in boxes), None)
+    across = max((boxes[layer] for layer in VERTICAL if layer in boxes), key=lambda box: box.width(),
+                 default=None)
+    along = max((boxes[layer] for layer in HORIZONTAL if layer in boxes), key=lambda box: box.height(),
+                default=None)
     if across is None or along is None:
         sys.exit(f"drc_windows: no routing layer in {path}")
     return int(across.center().x // pitch_x), int(along.center().y // pitch_y)
