@@ -1636,7 +1636,7 @@ netlist. The other spares stay off the chains and unused.
 
 The block's power is signed off at TT on the workload run of the testbench,
 with the activity of every pin simulated on the final netlist and the
-parasitics extracted (Catboat-PMI Requirements, power goal). The SRAM
+parasitics extracted. The SRAM
 figures are estimates: each macro takes its Liberty power plus a fixed
 2.0 mW (256 x 64) or 1.0 mW (256 x 32), 34.0 mW in all, which no measure
 changes. Release 1.7 must draw at most 107.3 mW, 90% of release 1.5's

@@ -6,17 +6,15 @@ ports in two polarizations, 16 subbands and four receive antennas, picks each
 point's beams and the common frequency-domain bases by greedy
 residual-energy pursuit, quantizes the coefficients and sends the report to
 the UCI encoder. It is one flat ASAP7 block at 983.04 MHz with 18 SRAM macros
-and 70,377 standard cells at synthesis, at three MAC lanes, in a die of
+and 70,560 standard cells at synthesis, at three MAC lanes, in a die of
 462.35 x 94.23 um.
 
-![Final layout of run pass20, flip-flops coloured by unit, spare islands in black, the island that release 1.6 uses in red](runs/pass20/layout.png)
+![Final layout of run pass21, flip-flops coloured by unit, spare islands in black](runs/pass21/layout.png)
 
-The picture shows the final layout of run pass20, the release run of
-release 1.6, with the flip-flops of each unit in its colour, the rest of
+The picture shows the final layout of run pass21, the release run of
+release 1.7, with the flip-flops of each unit in its colour, the rest of
 the logic in light grey, the SRAMs in dark grey and the 23 spare islands as
-black boxes a micron wider than their cells. Island 21, in the east end,
-whose spares carry the report sequence number, is drawn in red
-(`runs/pass20/layout_legend.txt`).
+black boxes a micron wider than their cells (`runs/pass21/layout_legend.txt`).
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -28,113 +26,215 @@ whose spares carry the report sequence number, is drawn in red
 | `#d37295` | `report_clock` | `#8cd17d` | `report_if` |
 | `#b6992d` | `reset_pipe` | `#499894` | `rotation_search` |
 | `#1f3a93` | `sequencer` | `#000000` | spare islands |
-| `#e00000` | used spare island | | |
 
-**Release 1.6 is run pass20, and it is signed off.** Release 1.6 is
-release 1.5's layout with the report sequence number of interface revision
-2 (header bits [47:44]) added in metal alone, through 30 spare cells of one
-island. Run pass20 is one clean `make signoff RUN=pass20 THREADS=12
-BACKEND_THREADS=12` of commit 68346e6 with an empty build folder, in a
-clone beside the locked limits, in 3 h 43 min. It rebuilds release 1.5 as
-run pass18 did (the same `synth.v` MD5, a GDS equal to run pass18's) and
-signs it off, **SIGNOFF PASS** (29 checks), then makes the change on
-that final database and signs it off with its own configuration
-(`signoff/catboat_pmi_seq.toml`), **SIGNOFF PASS** (31 checks),
-frozen table, equivalence to the resynthesized patched RTL and the patched
-bench among them. Every one of the project's own scripts passes on both
-databases, and the make target exits without error. The change's sign-off
-with the release bars (`--release`), run by hand on the same build folder
-and clone after the recorded run, gives **SIGNOFF PASS** with 32 checks
-passing, the lock and the record of figures (17 of 17) among them (36
-min).
+**Release 1.7 is run pass21, and it is signed off.** Release 1.7 is a new
+layout of the block in release 1.5's outline, with the report sequence
+number of interface revision 2 in the RTL and a clock gate in front of
+every SRAM, which cuts the power at TT on the workload from 119.3 to 75.0
+mW against the goal of 107.3 mW. Run pass21 is one clean `make signoff
+RUN=pass21 THREADS=12 BACKEND_THREADS=12` of commit d19dd59 with an empty
+build folder, in a clone beside the locked limits, in 2 h 14 min. Its
+recorded sign-off gives **SIGNOFF PASS** (30 checks pass, and frozen,
+antenna, levels and record have nothing to judge), the power goal among
+its goals, every one of the project's own scripts passes, and the make
+target exits without error. Its sign-off with the release bars
+(`--release`), run by hand on the same build folder and clone after the
+recorded run, gives **SIGNOFF PASS** with 31 checks passing, the lock (3
+of 3) and the record of figures (17 of 17) among them (35 min).
 
 By the project's definition a release is signed off when its release run
 gives SIGNOFF PASS and every one of the project's own scripts passes.
-Releases 1.6, 1.5, 1.3, 1.2, 1.1 and 1.0 are signed off, each against the
-limits of its time. **Release 1.4 is not**: its recorded SIGNOFF PASS and
-release bars stand, but its clock report failed on the `clk` skew (84.7 ps
-at SS against 80 ps), which release 1.5 fixes at its cause.
+Releases 1.7, 1.6, 1.5, 1.3, 1.2, 1.1 and 1.0 are signed off, each against
+the limits of its time. **Release 1.4 is not**: its recorded SIGNOFF PASS
+and release bars stand, but its clock report failed on the `clk` skew
+(84.7 ps at SS against 80 ps), which release 1.5 fixed at its cause.
 
-The figures below are those of release 1.6, from run pass20 at commit
-68346e6 (the change's sign-off and own scripts), unless a row names another
-run. Release 1.5 is the same layout without the change, and its figures
-are run pass18's (section Release 1.5). Releases 1.4 (run pass17, commit
-a9c49b6), 1.3 (run pass16, commit 791ff98), 1.2 (run pass15, commit
-7209023), 1.1 (run pass13, commit c7c6750) and 1.0 (run pass12, commit
-acaf014) stay as they were (sections Release 1.4 to Release 1.0).
+The figures below are those of release 1.7, from run pass21 at commit
+d19dd59, unless a row names another run. The README, the run record and
+the tables that report them come from the later commits. Releases 1.6
+(run pass20, commit 68346e6) and earlier stay as they were and rebuild
+from their own commits (section Release 1.6).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Report interval at 3 lanes | at most 50,666 cycles | 44,315 cycles (4 and 5 lanes pass with release 1.5's bench) | pass20 bench `test=workload`; `make bench-lanes` (run ci24) |
-| Bench against the model | every beat | 12 of 12 runs of the patched bench pass on the patched RTL and on both netlists, from random starts and all ones; every report's sequence number checked | pass20 bench and gatesim |
-| Report sequence number | interface revision 2, section 3.1 | 85 headers checked over the runs, 47 of them the first after a reset, a chain of 20 through the wrap, a report reset at each beat; three hand-made faults caught | patched bench runs of Catboat-PMI Verification, section 9; pass20 bench and faults |
-| Random power-up start | every run passes | `test=power_up` passes from 8 random starts and all ones | `make bench-power-up` (run ci24) |
-| Coverage | 90% lines and branches | 100% of lines, 99.8% of branches (patched RTL) | pass20 |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 80% at the default seed (patched RTL); of 35 survivors of five draws of release 1.5, 10 caught, 20 proved equivalent (`make proofs`) and 5 listed, one of which the patched bench catches | pass20; Catboat-PMI Verification, sections 6 and 9 |
-| Equivalence to synthesis and to RTL | proved | layout proved against the resynthesized patched RTL, spares in; RTL proved but 1 point on random cycles (`u_quantizer.y_square[62]`) | pass20 |
-| Metal-only change | every cell, place, base layer, pin and clock tree sink kept | 0 cells added, removed, moved or resized; 30 spares of island 21 and 8 cells that read the new nets changed their connections; 45 nets routed again, no other net's wires changed | pass20 frozen; `eco/report_sequence/touched_nets.py` |
-| Setup, every mode and corner | WNS >= 0 | +4.9 ps (func at SS); shift +5.46 ns; worst new path +158.4 ps | pass20 |
-| Hold, every mode and corner | >= 0 | +5.05 ps (FF); worst new path +23.1 ps (FF) | pass20 |
-| Slew, capacitance, fanout | within Liberty | no pin over at SS, TT and FF | pass20 |
-| Slew margin | at most 90% of the limit at SS (288 ps) | worst 287.2 ps at SS (release 1.5's pin), no pin over 288 ps in either mode; clock pins at most 48.4 ps | pass20 |
-| Skew per domain, SRAM pins in, every corner | at most 80 ps | `clk` 48.0 ps at SS (39.1 TT, 35.4 FF), `rpt_clk` 15.0 ps; release 1.4 missed it (84.7 ps at SS, run pass17) | pass20, `scripts/clock_report.py` |
-| Insertion `clk` / `rpt_clk`, every corner | 350 / 420 ps | 292.9 / 286.2 ps (SS) | pass20, `scripts/clock_report.py` |
-| SLVT share | at most 25% of cells | 1.64% of 82,875 cells | pass20 |
-| Hold buffers | under 10% of cell area | 2.45% (3,177 buffers, 324.2 um2) | pass20 |
-| Clock tree route lengths | every tree net within 1.25 x (span + 0.57 um a pin), Catboat-PMI Specification, section 6 | all 399 tree nets, routed, on the changed database (their routes are release 1.5's) | pass20, `flow/tree_length.tcl` |
-| Static IR drop per rail | block's share 2.25% of the 3% | VDD 1.92%, VSS 1.90% (estimate) | pass20 |
-| Spare cells | islands within about 40 um of every logic cell, about 1% of cell area, kept; unused but for the change's | 30 spares of island 21 used; every other spare of the 23 islands unchanged and unused | pass20, `scripts/spare_cells.py --used` |
-| DRC, LVS, routing | clean | no judged marker in the sign-off draw and four further draws of the changed layout (272 windows, among them the 14 that hold the used island and the changed nets); the other windows are release 1.5's, drawn clean in run pass18; LVS and routing clean | pass20; Run pass20, section 6 |
-| Scan shift through 16 chains | every bit | every bit of 16 chains of the changed netlist, chain 13 with the four count registers (1,061 flip-flops); the other 88 spare flip-flops are off the chains | pass20 |
-| Four-state reset simulation | no unknown output | passed on the patched RTL | pass20 |
-| Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass20, `scripts/port_table.py` |
-| Outline | frozen, 52.5 to 53.5% with macros, 5:1, die at most 43,600 um2 | 462.35 x 94.23 um, 43,567 um2, 52.97% | pass20, `scripts/check_floorplan.py` in CI |
-| Cells at synthesis, cell area final | none set (release 1.1's goals) | 70,369 cells (patched RTL); 13,246 um2 | pass20 |
-| Power at TT, workload | none set | 119.3 mW (estimate) | pass20 |
-| CI | about 20 min | 9 min 20 s beside the release run (ci27, commit 68346e6) | ci27 |
+| Report interval at 3 lanes | at most 50,666 cycles, and not over release 1.5's 44,315 | 44,315 cycles; 31,067 at 4 lanes and 30,063 at 5 | pass21 bench `test=workload`; `make bench-lanes` (runs dev35, ci35) |
+| Power at TT, workload | at most 107.3 mW | **75.0 mW** (release 1.6: 119.3 mW), SRAM figures estimates | pass21 |
+| Bench against the model | every beat | 12 of 12 runs pass on the RTL and on both netlists, from random starts and all ones; every report's sequence number checked | pass21 bench and gatesim |
+| Report sequence number | interface revision 2, section 3.1 | in the RTL; three hand-made faults each fail the bench | pass21 faults (3 of 3) |
+| Random power-up start | every run passes | `test=power_up` passes from 8 random starts and all ones | `make bench-power-up` (runs dev35, ci35) |
+| Coverage | 90% lines and branches | 100% of lines, 99.8% of branches | pass21 |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 80% at the default seed, the five survivors of release 1.6 | pass21; Catboat-PMI Verification, sections 6 and 9 |
+| Equivalence to synthesis and to RTL | proved | layout proved against synthesis; RTL proved but 2 points on random cycles (`u_quantizer.x_square[62]`, `y_square[62]`) | pass21 |
+| Setup, every mode and corner | WNS >= 0 | +5.9 ps (func at SS); shift +5.46 ns | pass21 |
+| Setup at route, before the ECO rounds | release 1.3's -20.6 ps aimed at | -30.8 ps (release 1.5: -58.9 ps); the first ECO round ends at +5.9 ps | pass21 `route_slack.txt` |
+| Hold, every mode and corner | >= 0 | +5.2 ps (FF), +22.4 ps (SS) | pass21 |
+| Slew, capacitance, fanout | within Liberty | no pin over at SS, TT and FF | pass21 |
+| Slew margin | at most 90% of the limit at SS (288 ps) | worst 287.2 ps at SS, no pin over 288 ps in either mode; clock pins at most 54.6 ps at TT | pass21 |
+| Skew per domain, SRAM pins in, every corner | at most 80 ps | `clk` 44.9 ps at SS (38.6 TT, 36.6 FF), `rpt_clk` 6.8 ps | pass21, `scripts/clock_report.py` |
+| Insertion `clk` / `rpt_clk`, every corner | 350 / 420 ps | 297.3 / 262.4 ps (SS) | pass21, `scripts/clock_report.py` |
+| SLVT share | at most 25% of cells | 1.57% of 82,811 cells | pass21 |
+| Hold buffers | under 10% of cell area | 2.39% (3,099 buffers, 316.3 um2) | pass21 |
+| Clock tree route lengths | every tree net within 1.25 x (span + 0.57 um a pin), Catboat-PMI Specification, section 6 | all 369 tree nets at global route, routed and final; least margin 18.5% (`clk_trunk_root_out`, 53.5 um), none within 5% (release 1.5: 0.4%) | pass21, `flow/tree_length.tcl` |
+| Static IR drop per rail | block's share 2.25% of the 3% | VDD 1.09%, VSS 1.13% (estimate) | pass21 |
+| Spare cells | islands within about 40 um of every logic cell, about 1% of cell area, kept, unused | 23 islands, unchanged and unused at all 8 stages | pass21, `scripts/spare_cells.py` |
+| DRC, LVS, routing | clean | @@DRC@@; LVS and routing clean | pass21; Run pass21, section 6 |
+| Scan shift through 16 chains | every bit | every bit of 16 chains (1,057 or 1,058 flip-flops, and 71 on `rpt_clk`) | pass21 |
+| Four-state reset simulation | no unknown output | passed | pass21 |
+| Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass21, `scripts/port_table.py` |
+| Outline | frozen, 52.5 to 53.5% with macros, 5:1, die at most 43,600 um2 | 462.35 x 94.23 um, 43,567 um2, 53.0% | `scripts/check_floorplan.py` in CI (run ci35) |
+| Cells at synthesis, cell area final | none set (release 1.1's goals) | 70,542 cells (sign-off's count); 13,207 um2 | pass21 |
+| CI | about 20 min | 8 min 47 s beside the release run (ci35, commit 5f14b9e) | ci35 |
+
+## Power
+
+The power of release 1.6 (run pass20) and release 1.7 (run pass21) at TT
+on the workload is given by group in the following table, in mW, from the
+sign-off's power run split by `scripts/power_breakdown.py`
+(`runs/pass20/power_breakdown.txt`, `runs/pass21/power_breakdown.txt`).
+
+| Group | Release 1.6 | Release 1.7 | Change |
+|---|---|---|---|
+| Clock network (tree buffers and gates) | 11.99 | 11.44 | -0.55 |
+| Registers | 15.49 | 15.46 | -0.02 |
+| Combinational logic | 7.85 | 7.80 | -0.05 |
+| SRAM macros, Liberty | 49.94 | 6.32 | -43.62 |
+| SRAM macros, fixed estimate | 34.00 | 34.00 | 0 |
+| Total | 119.27 | 75.03 | -44.24 (-37.1%) |
+| of it internal / switching / leakage | 71.36 / 11.49 / 2.42 | 27.41 / 11.19 / 2.42 | |
+
+The power by unit is given in the following table, in mW with the SRAM
+estimates. A cell with a flat name counts with the unit that it drives,
+and the tree's own buffers form a row of their own.
+
+| Unit | Release 1.6 | Release 1.7 |
+|---|---|---|
+| `coef_bank` | 39.98 | 20.53 |
+| `estimate_buffer` | 39.32 | 20.09 |
+| `mac_lane` | 12.13 | 12.06 |
+| clock tree | 10.29 | 9.72 |
+| `energy_buffer` | 7.74 | 2.81 |
+| `pursuit` | 4.22 | 4.21 |
+| `combiner` | 2.98 | 2.99 |
+| `sequencer` | 1.66 | 1.66 |
+| other units and spares | 0.96 | 0.97 |
+
+The SRAMs' clock pins drew 47.56 mW in release 1.6, since the macros'
+Liberty charges the clock pin on every edge whatever the chip enable, and
+the enables are high on 6% to 10% of cycles. With a gate on each SRAM's
+clock the macros' Liberty power falls by 43.62 mW (43.61 mW planned), and
+the clock network draws 0.55 mW less in the new layout, the nine mouth
+buffers that the gates replace among its changes.
+The saving is the macro model's: a compiled SRAM whose clock energy follows
+its enable would save little of it (Catboat-PMI Specification, section
+11.3, and Plan Review, row P11).
+
+## Release 1.7
+
+Release 1.7 is a new layout of the block in release 1.5's outline, with the
+report sequence number of interface revision 2 in the RTL and the power cut
+by a clock gate in front of every SRAM (Catboat-PMI Specification, sections
+10 and 11).
+
+- Sequence number: the packer's count and header field of release 1.6 are
+  in `rtl/packer.sv`, and the model numbers the reports. The locked bench
+  is release 1.6's patched bench, and it passes at three lanes (sign-off),
+  at four and five (`make bench-lanes`) and from the random power-up
+  starts. The three hand-made faults of release 1.6 are `[[fault]]`
+  entries of `signoff/catboat_pmi.toml` (`faults/`), and each fails the
+  bench. The metal-only change's patches, scripts and configuration have
+  left the build.
+- Power breakdown: release 1.6 drew 119.27 mW at TT on the workload, 83.94
+  mW of it in the SRAMs, of which 34.00 mW are the specification's fixed
+  estimates and 47.56 mW the macros' clock pins. Each macro's Liberty
+  charges its clock pin on every edge whatever its chip enable, and the
+  enables are high on 6% to 10% of cycles, so 43.61 mW went on cycles on
+  which a macro did nothing (`scripts/power_breakdown.py`, Catboat-PMI
+  Specification, section 11.1). The other sources (hold-mux registers,
+  the idle combiner, the MAC operands, the pursuit's dead cycles) add up to
+  less than the 12 mW that the goal needs.
+- Measure: each SRAM wrapper clocks its macro through `clock_gate` on the
+  registered access enable that drives `ce_in`, with `scan_en` as test
+  enable, so the function is unchanged. The tree script hangs a channel's
+  two gates at the end of its chain in the mouth buffer's place. The plan
+  was reviewed against the specification with 14 findings (Catboat-PMI
+  Plan Review, section 8), one of which (P1) changed the RTL.
+- Route: the global route stage repairs a second time on the routes that
+  its first repair's buffers take, which had left releases 1.4 and 1.5 at
+  -93.1 ps on its own estimate and -58.9 ps at the detailed route. The
+  pursuit's `late[8]` select got a register copy for its scale half, and
+  both registers are kept.
+- Clock tree lengths: a tree net past 0.9 of its length limit at global
+  route is routed again on its own and keeps the shorter guides, and every
+  length report gives each net's margin and lists each routed net within
+  5% of its limit with its cause.
+- Reports: the flow's own timing sessions read `constraints/flow.sdc` (the
+  functional mode with `scan_en` free) or the views' constraints, never a
+  sign-off mode; each slack report now opens with its constraints and the
+  paths it leaves out (the shift mode and the other corners).
+- `reset_pipe`'s simulation-only reset flag sits under `SYNTHESIS`, which
+  synthesis defines; the unit's netlist is the same with and without the
+  define. The flag is still set from an assertion's action, since the
+  sign-off's design check refuses a tool switch around anything but
+  assertions (a plain block under the switch failed `rtl/tool_switches`).
+
+The figures of the layout against release 1.5's (run pass18) are given in
+the following table, from run pass21's sign-off and own scripts (Run
+pass21).
+
+| Figure | Release 1.5 (pass18) | Release 1.7 (pass21) |
+|---|---|---|
+| Global route before / after its repair (ps) | -399.2 / -93.1 | -306.9 / -114.0, then +5.2 after the second round |
+| Setup at route, before the ECO rounds (ps) | -58.9 (TNS -628.7) | -30.8 (TNS -578.7) |
+| Setup after the first / second ECO round, routed (ps) | -3.2 / +4.9 | +5.9 / +5.9 |
+| Hold at SS / FF (ps) | +18.8 / +5.0 | +22.4 / +5.2 |
+| Tree nets routed again at global route | 3 (over the limit) | 4 (2 over the limit, 2 past 0.9 of it) |
+| Least routed tree margin | 0.2 um, 0.4% (`clk_mid_13_out`) | 53.5 um, 18.5% (`clk_trunk_root_out`) |
+| `clk` skew SS / TT / FF (ps) | 48.0 / 39.1 / 35.4 | 44.9 / 38.6 / 36.6 |
+| `clk` insertion at SS (ps) | 292.9 | 297.3 |
+| Worst signal slew at SS (ps) | 287.2 | 287.2 |
+| Static drop VDD / VSS | 1.92% / 1.90% | 1.09% / 1.13% |
+| Cells placed, cell area (um2) | 82,875, 13,246 | 82,811, 13,207 |
+| Hold buffers | 3,177 (2.45%) | 3,099 (2.39%) |
+| Power at TT (mW) | 119.3 | 75.0 |
+| Wire length (um) | 857,419 | 840,412 |
+
+The route's setup before the ECO rounds is half release 1.5's deficit but
+short of release 1.3's -20.6 ps: its five worst endpoints are `wide_q`
+bits from `scale_select`, whose 64 loads go through an RVT BUFx2 of the
+placement's repair. The first ECO round mended them with 2 buffers, 18
+threshold swaps and 14 hold buffers, and the second round found nothing
+to do.
 
 ## Release 1.6
 
 Release 1.6 is release 1.5's layout with the report sequence number of
 interface revision 2 in header bits [47:44], made in metal alone as a
-change after tape-out would be (Catboat-PMI Specification, section 10).
-Every cell keeps its master and place, so every base layer, pin and clock
-tree sink is release 1.5's, and the change's sign-off holds it to that with
-a `[frozen]` table on release 1.5's final database.
+change after tape-out would be, through 30 spares of island 21, with every
+cell, place, base layer, pin and clock tree sink of release 1.5 kept
+(Catboat-PMI Specification, section 10, and Run pass20). Its release run
+pass20 is one clean `make signoff RUN=pass20 THREADS=12 BACKEND_THREADS=12`
+of commit 68346e6 with an empty build folder, beside a copy of the locked
+limits of its time, in 3 h 43 min: release 1.5 gave **SIGNOFF PASS** (29
+checks, the same `synth.v` and GDS as run pass18), the change **SIGNOFF
+PASS** (31 checks, frozen table, equivalence, patched bench and three
+faults among them), and the change's release bars **SIGNOFF PASS** (32
+checks). Its figures are in Run pass20 and in the README at commit
+9373fce.
 
-- Function: the packer holds a 4-bit count, cleared by the core reset and
-  the report flush and advanced by each kept header beat, and a header beat
-  takes the count into bits [47:44]. The first report sent whole after
-  either reset carries 0, and 15 is followed by 0 (Catboat-PMI Interface,
-  section 3.1). The locked RTL and bench stay as they are: the change is
-  kept as patches in `eco/report_sequence/` that make applies to a copy.
-- Spares: the four flip-flops and 26 gates of island 21, in the east end 17
-  to 24 um south of the header path, with the count registers on the same
-  leaf of the tree as the flip-flops next to them in scan chain 13, which
-  they join by metal. Eight cells of release 1.5 take a new input net.
-- Route: the incremental global route and the detailed router routed the
-  45 nets whose pins changed and no other (`touched_nets.py` on the two
-  DEFs), in 22 min at 12 threads, to the same DEF at 8 and 12 threads. The
-  order of the integration notes (Catboat-PMI Integration Notes, section
-  7.1) worked as written, and the notes now say what the global route does.
-- Timing: the worst new path keeps 158.4 ps of setup at SS and 23.1 ps of
-  hold at FF, and the block's worst slacks, slew, drop, skew, insertion,
-  SLVT and hold-buffer shares are release 1.5's (Run pass20, sections 3 and
-  4). The plan had expected 200 ps on the new paths; its review (Catboat-PMI
-  Plan Review, section 7) found the late input and the figures were
-  corrected.
-- Tests: the patched bench checks the field in every report of every run,
-  a chain of 20 reports through the wrap, a report reset at each beat of a
-  report and while a report waits in the quantizer, and the first report
-  after each reset; it fails on three hand-made faults, which the change's
-  sign-off plants as `[[fault]]` entries (Catboat-PMI Verification, section
-  9).
+Release 1.6 and the releases before it rebuild from their own commits,
+each beside the locked limits of its time, with the command of its run:
 
-One `make signoff RUN=pass20 THREADS=12 BACKEND_THREADS=12` from a clean
-clone of commit 68346e6 with an empty build folder, beside a copy of the
-locked limits, rebuilds release 1.5 and then release 1.6 (Run pass20).
+| Release | Commit | Command |
+|---|---|---|
+| 1.6 (and 1.5) | 68346e6 | `git checkout 68346e6 && make signoff RUN=pass20 THREADS=12 BACKEND_THREADS=12` |
+| 1.5 | d6cc335 | `git checkout d6cc335 && make signoff RUN=pass18 THREADS=12 BACKEND_THREADS=12` |
+| 1.4 | a9c49b6 | `git checkout a9c49b6 && make signoff RUN=pass17 THREADS=12 BACKEND_THREADS=12` |
+| 1.3 | 791ff98 | `git checkout 791ff98 && make signoff RUN=pass16 THREADS=12 BACKEND_THREADS=12` |
+| 1.2 | 7209023 | `git checkout 7209023 && make signoff RUN=pass15 THREADS=12 BACKEND_THREADS=12` |
+| 1.1 | c7c6750 | `git checkout c7c6750 && make signoff RUN=pass13 THREADS=12 BACKEND_THREADS=12` |
+| 1.0 | acaf014 | `git checkout acaf014 && make signoff THREADS=12 BACKEND_THREADS=12` (no run name yet) |
 
 ## Release 1.5
 
@@ -190,9 +290,9 @@ record have nothing to judge. Every one of the project's own scripts
 passes, the clock report among them. Its sign-off with the release bars
 (`--release`), run by hand on the same build folder and clone, gives
 **SIGNOFF PASS** with 30 checks passing, the lock and the record of
-figures (17 of 17) among them (26 min). From commit 68346e6 on, `make
-signoff` rebuilds release 1.5 first and then makes release 1.6 on it, and
-run pass20 rebuilt release 1.5 to the same GDS.
+figures (17 of 17) among them (26 min). At commit 68346e6 `make signoff`
+rebuilds release 1.5 first and then makes release 1.6 on it, and run
+pass20 rebuilt release 1.5 to the same GDS.
 
 ## Release 1.4
 
@@ -373,85 +473,69 @@ the history of commit cbfc317.
 
 ## What is closed and what is open
 
-Closed: the specification with its lane schedule and the outline derived
-again for release 1.2, the reviews of the plan, the lane schedule, the area
-recovery and the outline, the interface, the reference model and its
-vectors, the RTL at three, four and five lanes with the bench passing at
-each, the bench from random power-up values, coverage and mutants in CI, an
-answer for each of the 35 mutant survivors of five draws with 20 proofs
-(`make proofs`), synthesis, floorplan, pins,
-power grid, scan, placement, the clock tree with its trunk on M5 to M7,
-routing without overflow, two ECO rounds whose own figures lie near their
-routed ones, fill, GDS, setup and hold at every corner, the clock tree's
-insertion, the port budgets, the hand-off views and their committed copies,
-the integration notes with every port's place against release 1.1, the
-spare islands with their check at every stage, the slew margin of 90% at
-SS, the static drop within the block's share of 2.25%, the `clk` skew with
-the SRAM pins within 80 ps at every corner again, with the clock tree's
-route lengths checked at global route, after the detailed route and on the
-final database, and CI within its aim. For release 1.6: interface
-revision 2 with the sequence number and its reset rule, the plan of the
-metal-only change and its review, the patched bench with its faults, the
-change made through one island's spares on release 1.5's database with
-every changed net routed and no other net touched, its frozen sign-off,
-equivalence and timing, the views and tables of the changed layout, and
-the metal-only order of the integration notes carried out.
+Closed: the specification with its lane schedule, the outline derived for
+release 1.2, the power breakdown and plan, the reviews of the plan, the
+lane schedule, the area recovery, the outline, the metal-only change and
+the power plan, the interface with revision 2, the reference model and its
+vectors, the RTL with the report sequence number at three, four and five
+lanes with the bench passing at each and from random power-up values, the
+sequence faults as `[[fault]]` entries, coverage and mutants in CI, an
+answer for each of the 35 mutant survivors of five draws of release 1.5
+with 20 proofs (`make proofs`), synthesis, floorplan, pins, power grid,
+scan, placement, the clock tree with its trunk on M5 to M7 and the SRAM
+gates at the chains' ends, routing without overflow with a second repair
+round at global route, the tree length guard band with every tree net's
+margin, two ECO rounds, fill, GDS, setup and hold at every corner, the
+clock tree's skew and insertion with the SRAM pins, the port budgets, the
+slew margin of 90% at SS, the static drop within the block's share of
+2.25%, the power goal, the spare islands with their check at every stage,
+the hand-off views and their committed copies, the integration notes, and
+CI within its aim.
 
 Open:
 
-- The DRC deck has run on 272 windows of release 1.6's layout in five
-  draws, among them the 14 windows that hold island 21 and the changed
-  nets, without a judged marker. The other windows hold no changed wire or
-  cell by the DEF comparison, so release 1.5's draws stand for them; that
-  was not checked by a GDS comparison of the windows.
-- The DRC deck has run on 381 of the die's 470 windows in sixteen draws of
-  run pass18's layout without a judged marker. The 89 windows not run are
-  86 over a macro and three logic windows in the die's north-west corner
-  that hold 3 logic cells among fillers (1.8), fillers only (1.9) and 26
-  logic and 16 tap cells among fillers (2.9), which no draw clips
-  (`runs/pass18/drc_windows.txt`).
-- The tree net `clk_mid_13_out` is a bend of 12 um round full gcells: 48.5
-  um of guides and 48.8 um routed against its limit of 49.0 um, in runs
-  pass17 and pass18 alike. The routed check has no second route of its
-  own, so a detailed route 0.2 um longer would fail `make signoff` on the
-  final record.
-- The global router's own copy of the routes keeps the shared route of a
-  tree net routed again, so the stage's parasitic estimate and its timing
-  report read the detour; the detailed route and every later stage use the
-  new guides.
-- The route's setup before the first ECO round is -58.9 ps (release 1.3:
-  -20.6 ps), from the pursuit's `late[8]` to `wide_q` and a coefficient
-  bank to the sequencer (Run pass18, section 4); the ECO rounds close it.
-- No placement region binds the channel registers to their channels; 784
-  of the coefficient banks' 1,112 flip-flops stood in them in release 1.2
-  (review row B2).
-- Five mutant survivors of the five draws are listed, not answered
-  (Catboat-PMI Verification, section 6). Four are equivalent by an argument
-  over several units that no proof covers: the `reset_pipe` copy of the
-  estimate buffer stuck at 1, the `combiner` `bank_read` reset bit, and the
-  `pursuit` `sel_count` load and bank 6 write. The `packer`
-  `in_report_next` mutant changes a report only under a report reset while
-  a finished report waits in the quantizer, which no run of the locked bench
-  gives; the patched bench of release 1.6 has that step and catches it.
+@@DRC_OPEN@@
+- The route's setup before the ECO rounds is -30.8 ps, against release
+  1.3's -20.6 ps that was aimed at (release 1.5: -58.9 ps). The pursuit's
+  select copy halved the load of one register, but the scale half still
+  has 64 loads behind one RVT buffer of the placement's repair; a further
+  copy or a placement bound was not tried.
+- The power goal is met on the kit's SRAM model, which charges the clock
+  pin on every edge whatever the chip enable. A compiled SRAM whose clock
+  energy follows its enable would save little of the 43.6 mW, and the other
+  measures of the specification (section 11.2) fall short of the goal
+  (Catboat-PMI Plan Review, row P11). Glitch power is not counted.
+- `reset_pipe`'s simulation-only flag is under `SYNTHESIS` but still set
+  from an assertion's fail action: the sign-off's design check allows a
+  tool switch around assertions only, and a plain block under it failed
+  (`rtl/tool_switches`).
+- No check counts SRAM accesses in shift; the scan shift testbench that
+  could count them is locked (Catboat-PMI Plan Review, row P7).
+- The flow's own timing sessions read the flow's constraints, not the
+  sign-off modes; each of their reports names its constraints and the
+  paths it leaves out (the shift mode and the other corners).
+- No placement region binds the channel registers to their channels. The
+  coefficient bank to sequencer paths of release 1.5 are not among the
+  route's worst in release 1.7, and the bank-7 path still carries about
+  200 um of wire.
+- Five mutant survivors are listed, not answered (Catboat-PMI
+  Verification, section 6): the clock gate's SE stuck at 1 (drawn in an
+  SRAM's wrapper), and four control mutants equivalent by an argument over
+  several units that no proof covers.
 - Several proofs rest on a step that is argued and not proved, each named
-  in its row: for instance that no sum of a MAC lane takes more than 128
-  ops, and that the first walk after a reset opens every lane's sum.
-- The bench takes 28.8 s of the sign-off's 40 s in run pass16, and up to
-  about 37 s on a loaded machine (Catboat-PMI Verification, section 5.2).
-- The pursuit's update pass does 67 cycles of dead work a report in its last
-  pass; the RTL is not changed in this release.
-- One point of the RTL comparison of release 1.6
-  (`u_quantizer.y_square[62]`, two with `x_square[62]` in release 1.5)
-  rests on random cycles.
-- The worst new path of release 1.6 keeps 158.4 ps at SS, short of the
-  plan's 200 ps; the patched bench was not run at four and five lanes, and
-  the window of `test=reset_issue` was measured at three lanes only.
+  in its row.
+- Two points of the RTL comparison (`u_quantizer.x_square[62]`,
+  `y_square[62]`) rest on random cycles.
+- The bench takes 30.3 s of the sign-off's 40 s in run pass21.
+- The pursuit's update pass does 67 cycles of dead work a report in its
+  last pass (0.15% of the interval, not worth a change for power).
+- The issue window of `test=reset_issue` was measured at three lanes only;
+  at four and five lanes the run expects no reset in it.
 - The count's clear by the core reset is redundant with the report flush,
-  so the hand-made fault that drops it cannot be caught (Catboat-PMI
-  Verification, section 9.2).
+  so the hand-made fault that drops it cannot be caught.
 - The `rpt_clk` domain has its own scan chain of 71 flip-flops.
-- The faults of the 88 spare flip-flops and the gates that no change uses
-  cannot be tested; the four used flip-flops are on chain 13.
+- The faults of the 92 spare flip-flops and the spare gates cannot be
+  tested.
 - Release 1.1's two area goals stay missed as they were (section Release
   1.1); they are not in the current limits.
 
@@ -469,10 +553,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | `make views` | GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, netlist with its scan chains, SDC of each mode |
 | `make tree-length TREE_DB=DB [TREE_SOURCE=routed]` | the clock tree length check on a saved database |
 | `make port-table handoff-tables RUN=NAME` | the integration tables in `doc/generated` |
-| `make seq-sources`, `make seq-synth` | the patched copy of the RTL, bench and model, and its synthesis |
-| `make seq-eco`, `make seq-views`, `make seq-picture` | the report sequence change on the final database, its views and its picture |
-| `make signoff-seq RUN=NAME` | the change's sign-off and own checks, and the integration tables from it |
-| `make signoff RUN=NAME` | every stage from a clean checkout, the project's own checks and the whole sign-off run, then the change and its sign-off, with the tables labelled by the run's name |
+| `make signoff RUN=NAME` | every stage from a clean checkout, the project's own checks and the whole sign-off run, the power breakdown, and the tables labelled by the run's name |
+| `scripts/power_breakdown.py SIGNOFF_FOLDER` | the sign-off's power by group, unit and SRAM |
 | `make bench-lanes` | the bench at four and five lanes |
 | `make bench-power-up` | `test=power_up` from eight random starts and from all ones |
 | `make proofs` | the 20 proofs that answer mutant survivors |
@@ -485,15 +567,13 @@ Every stage rebuilds when the content of its inputs changes (scripts, RTL,
 constraints, settings, thread count and tool versions), and a restored
 build folder is reused. The test command is `make ci`. It checks that the
 vectors match the model, runs `signoff run signoff/catboat_pmi.toml --only
-lock,design,bench,coverage` on an unloaded machine, applies the change's
-patches to a copy and runs its configuration's lock, design and bench
-checks, and then runs the
+lock,design,bench,coverage` on an unloaded machine, and then runs the
 mutant check (`--only mutants`), the bench at four and five lanes and the
 power-up starts beside the flow through global placement and the spare
 islands, with its checks, the early sign-off run and the floorplan rule
 script, which counts the islands. CI places without the timing-driven mode,
-which none of its checks needs. `make signoff RUN=pass20 THREADS=12
-BACKEND_THREADS=12` rebuilds run pass20, and `make signoff` stops before it
+which none of its checks needs. `make signoff RUN=pass21 THREADS=12
+BACKEND_THREADS=12` rebuilds run pass21, and `make signoff` stops before it
 builds anything when `RUN` is not given. `build/` may be a link to a
 scratch folder.
 
@@ -501,9 +581,9 @@ scratch folder.
 
 | Document | Content |
 |---|---|
-| `doc/specification.rst` | algorithm, fixed point, units, memories, clocks, budgets, floorplan, lane schedule, the report sequence change |
+| `doc/specification.rst` | algorithm, fixed point, units, memories, clocks, budgets, floorplan, lane schedule, the report sequence change, power |
 | `doc/interface.rst` | ports, packet and report formats, resets, ready and latency bounds, revisions |
 | `doc/integration.rst` | notes for the modem top, with tables generated from the final layout |
-| `doc/verification.rst` | the bench's runs, what they check, mutants and proofs, the own checks, and the patched bench of the change |
-| `doc/design_review.rst` | findings against the plan, the lane schedule and the change's plan, and their cover |
+| `doc/verification.rst` | the bench's runs, what they check, mutants and proofs, the own checks, and the report sequence number |
+| `doc/design_review.rst` | findings against the plan, the lane schedule, the change's plan and the power plan, and their cover |
 | `runs/runs.rst` | the table of runs and their records |
