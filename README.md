@@ -79,7 +79,7 @@ from their own commits (section Release 1.6).
 | Clock tree route lengths | every tree net within 1.25 x (span + 0.57 um a pin), Catboat-PMI Specification, section 6 | all 369 tree nets at global route, routed and final; least margin 18.5% (`clk_trunk_root_out`, 53.5 um), none within 5% (release 1.5: 0.4%) | pass21, `flow/tree_length.tcl` |
 | Static IR drop per rail | block's share 2.25% of the 3% | VDD 1.09%, VSS 1.13% (estimate) | pass21 |
 | Spare cells | islands within about 40 um of every logic cell, about 1% of cell area, kept, unused | 23 islands, unchanged and unused at all 8 stages | pass21, `scripts/spare_cells.py` |
-| DRC, LVS, routing | clean | @@DRC@@; LVS and routing clean | pass21; Run pass21, section 6 |
+| DRC, LVS, routing | clean | no judged marker in the sign-off draw and fifteen seeded draws (380 of 470 windows, every channel window among them); LVS and routing clean | pass21; Run pass21, section 6 |
 | Scan shift through 16 chains | every bit | every bit of 16 chains (1,057 or 1,058 flip-flops, and 71 on `rpt_clk`) | pass21 |
 | Four-state reset simulation | no unknown output | passed | pass21 |
 | Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass21, `scripts/port_table.py` |
@@ -494,7 +494,11 @@ CI within its aim.
 
 Open:
 
-@@DRC_OPEN@@
+- The DRC deck has run on 380 of the die's 470 windows in sixteen draws of
+  run pass21's layout without a judged marker. The 90 windows not run are
+  86 over a macro and four logic windows, three in the die's north-west
+  corner (1.8, 1.9, 2.9) and one on its north edge (35.9)
+  (`runs/pass21/drc_windows.txt`).
 - The route's setup before the ECO rounds is -30.8 ps, against release
   1.3's -20.6 ps that was aimed at (release 1.5: -58.9 ps). The pursuit's
   select copy halved the load of one register, but the scale half still
