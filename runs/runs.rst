@@ -125,7 +125,9 @@ merged away (Run dev35). It decided the gates' place at the chains' ends
 and the second repair round at global route. Run pass21 is the release run
 of release 1.7, one ``make signoff`` from a clean clone of commit d19dd59
 with an empty build folder at 12 threads, in 2 h 14 min (Run pass21). CI
-run ci35 on commit 5f14b9e passed in 8 min 47 s beside it.
+run ci35 on commit 5f14b9e passed in 8 min 47 s beside it, and ci36 on
+commit dd79914, the README of release 1.7, in 9 min 38 s beside six DRC
+draws.
 
 A dot marks a figure that the stage does not give. Run place1 was
 synthesized from the working tree before the RTL was first committed. From
