@@ -177,9 +177,9 @@ group.
 
 Both resets are synchronous and active low. ``rst_n`` is sampled on ``clk``
 and clears the whole block, both clock domains, the error count and both
-configuration sets. ``rpt_rst_n`` is sampled on ``rpt_clk`` and clears only
-the report domain and the report in flight, while the ``clk`` domain goes
-on working and ``rpt_clk`` keeps its phase. The minimum length of each reset
+configuration sets. ``rpt_rst_n`` is sampled on ``rpt_clk`` and clears the
+report domain and the reports that Catboat-PMI Interface, section 4.4, cuts,
+while the ``clk`` domain goes on working and ``rpt_clk`` keeps its phase. The minimum length of each reset
 is given in the following table.
 
 =============  ==========================================================
@@ -191,7 +191,8 @@ Reset          Minimum length
 =============  ==========================================================
 
 Neither stream accepts a transfer while the logic behind it is in reset, and
-every output resets to 0. After either reset the next report sent is whole
+every output except ``scan_out`` resets to 0; ``scan_out`` follows its
+chain. After either reset the next report sent is whole
 and starts with ``rpt_first``. The encoder must discard any report that it
 had not finished when it sees ``rpt_first``, since a reset in mid-report
 cuts that report. The cycle-by-cycle sequences are in Catboat-PMI Interface,

@@ -38,7 +38,9 @@ Both streams use valid/ready. A beat is transferred on a rising edge of its
 clock at which valid and ready are both high. Valid, type and data must be
 held until the beat is transferred. The block never makes ``est_ready``
 depend on ``est_valid`` in the same cycle, and ``rpt_valid`` with its data is
-held until the encoder takes the beat.
+held until the encoder takes the beat. ``rpt_first``, ``rpt_last`` and
+``rpt_data`` are free while ``rpt_valid`` is low, and ``scan_out`` is free
+while ``scan_en`` is low.
 
 The report stream is timed on ``rpt_clk``, which is ``clk`` divided by two
 inside the block. ``rpt_phase`` is high in every ``clk`` cycle that ends on a
@@ -131,7 +133,9 @@ with the first report completed after it.
 
 ``est_ready`` is low while either reset is active, from the cycles given in section 4. It is also low while the
 estimate buffers still hold the previous complete report (until that
-report's projection ends) or no configuration set is free.
+report's projection ends) or no configuration set is free. In every other
+cycle ``est_ready`` is high, except for up to two cycles after a beat taken
+while the last one or two estimate beats of a collection are outstanding.
 
 The first beat of a report leaves only after the projection of that report
 has ended and every report before it has been quantized. From the cycle in
@@ -226,23 +230,92 @@ nonzero         [7]         bitmap bit, 1 when amplitude is not 0
 ---------------
 
 The block bounds the time at which report beats are offered, counted in
-``clk`` cycles at 3 lanes. The bounds are given in the following table. A
-beat is offered in the first ``rpt_clk`` cycle in which ``rpt_valid`` shows
-it, and taken on the edge at which ``rpt_ready`` is also high.
+``clk`` cycles. A beat is offered in the first ``rpt_clk`` cycle in which
+``rpt_valid`` shows it, and taken on the edge at which ``rpt_ready`` is also
+high. Each count runs from the ``clk`` edge named (R+5 for a block reset) to
+the ``clk`` edge that begins the ``rpt_clk`` cycle in which the beat is
+offered. The bounds are given in the following table.
 
 ===================  ========================================  ===============
 Beat                 Counted from                              Offered within
 ===================  ========================================  ===============
-first of a report    the later of the last estimate beat of    11,683 cycles
-                     the report taken, the last beat of the    for each
-                     report before it taken, or the end of a   configured
-                     block reset                               point
-any other            the beat before it taken                  40 cycles
+first of a report    the later of the last estimate beat of    ``T1`` below
+                     the report taken, the last beat of the
+                     report before it taken, or the end of a
+                     block reset
+any other            the beat before it taken                  ``8 n + 6``
 ===================  ========================================  ===============
 
+``n`` is the number of selection and polarization pairs whose coefficient
+fields the beat holds (section 3.2), and 0 for beats 1 and 2. The
+quantizer steps all 8 taps of every pair and reads only the FD bases, so a
+pair takes 8 cycles whatever ``M`` is. The 6 cycles cover the pipeline from
+the read to the report buffer and the output stage, and the pause of up to
+3 cycles after the three header beats enter the buffer together. Beats 1 and
+2 follow the header at once. The largest value of the bound over the beats
+of a report is given in the following table.
+
+=====  ============================  ========================  ==============
+M      Largest ``n``                 Bound (cycles)            First
+                                                               coefficient
+                                                               beat
+=====  ============================  ========================  ==============
+1      8                             70                        70
+2      4                             38                        38
+3      4 (3 in the first beat)       38                        30
+4      2                             22                        22
+5      3 (2 in the first beat)       30                        22
+6, 7   2                             22                        22
+8      1                             14                        14
+=====  ============================  ========================  ==============
+
+With ``P`` configured points, ``S`` selections, ``M`` FD bases and ``L``
+lanes (Catboat-PMI Specification, section 9),
+
+``T1 = P A + 32 G + (S - 1)(185 + 72 G) + S (82 + 16 ceil(10 / L))
++ 5 ceil(16 S / L) + 8 M + D``,
+
+where ``G = ceil(16 P / min(L, 2 P))`` is the number of groups of the energy
+pass, ``A = 384 ceil(16 / L) + 2048 ceil(8 / L)`` the lane cycles of a point
+in the rotation search, projection and subband DFT, and ``D`` is 437 at 3
+lanes, 406 at 4 and 407 at 5. The terms follow the schedule of sections 9.1
+to 9.3 of the specification: ``P A`` and 96 cycles of ``D`` are the three
+array phases; ``32 G`` and 46 + ``L`` cycles of ``D`` are the energy pass;
+each selection takes its scan and mark (66 cycles), and each but the last a
+load frame and an update pass of at most ``G + 1`` groups of 72 cycles plus
+81 cycles; the combining takes ``16 ceil(10 / L) S`` cycles of covariance,
+``5 ceil(16 S / L)`` of combined coefficients, ``8 M + 1`` for the FD bases
+and ``8 (4 ceil(4 / L) + 18)`` for the power iteration (208 or 176 cycles
+in ``D``), with 6 cycles of ``D`` for the fix-up of the diagonal and the
+last cycle of the FD bases; and the quantizer's first pass takes ``16 S``
+cycles. The rest of ``D`` is the fill and handover cycles that the schedule
+does not count, 78 in all: at most 8 at the ports, 8 in the pursuit, 52 in
+the combining and 10 in the quantizer, the largest values measured in run
+lat1 (Catboat-PMI Verification, section 3.1).
+
+An update pass has at most ``G + 1`` groups. With ``Q`` the points that
+still take part and ``C`` their chosen pairs, ``16 Q - 2 C`` slots take
+part. Each group but the last either has ``min(L, 2 Q)`` members or closes
+on a repeated bank, and then holds every taking slot of eight consecutive
+slots, that is a slot of every bank of those points less the slots of
+chosen pairs among them. Summed over the groups, which do not overlap, the
+members are at least ``(groups - 1) min(L, 2 Q) - 2 C``, so a pass has at
+most ``1 + 16 Q / min(L, 2 Q)`` groups, and that figure does not fall as
+``Q`` grows to ``P``.
+
+Some values of ``T1`` for ``M = 8`` are given in the following table, with
+``S`` of 4 for one point and 8 otherwise.
+
+=====  ========  ========  ========  ========
+L      1 point   2 points  3 points  4 points
+=====  ========  ========  ========  ========
+3      12,182    25,971    37,099    48,763
+4      9,241     18,517    26,293    34,069
+5      9,163     18,360    25,064    32,304
+=====  ========  ========  ========  ========
+
 Neither bound applies to a report that follows a report reset, since the
-block discards the rest of the cut report out of sight. More lanes shorten
-the processing, so the bounds also hold at 4 and 5 lanes.
+block discards the rest of the cut report out of sight.
 
 4. Clocks and Resets
 ====================
@@ -280,7 +353,8 @@ Reset          Clears                                Minimum length
 =============  ====================================  =====================
 
 A reset is held for its minimum length when it is low at that many
-consecutive rising edges of its clock. Every output resets to 0.
+consecutive rising edges of its clock. Every output except ``scan_out``
+resets to 0, and ``scan_out`` follows its chain.
 
 4.3 Block reset
 ---------------
@@ -298,8 +372,8 @@ E3        the control registers of the ``clk`` domain are cleared,
 E3 or E4  the report domain is cleared on the first ``rpt_clk`` edge after
           E2, which is a divided edge
 E4        ``rpt_clk`` rises on every ``clk`` edge from here to R+3
-R+3       last ``rpt_clk`` edge at the ``clk`` rate, ``est_ready`` may rise
-          after it
+R+3       last ``rpt_clk`` edge at the ``clk`` rate, ``est_ready`` rises
+          on this edge unless a report reset holds it low
 R+4       the ``clk`` domain leaves reset
 R+5       first divided ``rpt_clk`` edge, the report domain leaves reset,
           ``rpt_phase`` is high in the cycle that ends here
@@ -310,8 +384,9 @@ first ``rpt_clk`` edge at the ``clk`` rate. A reset held for the five edges
 E0 to E4 clears the report domain on that edge even at power-up, when the
 divide is unknown, and every output has its reset value from E4 on.
 
-The report outputs change only on the edge that clears them, and they hold
-0 until the report domain leaves reset. A beat may still be taken on that
+Up to the edge that clears them the report outputs change only on divided
+``rpt_clk`` edges, as in operation, and from it they hold 0 until the report
+domain leaves reset. A beat may still be taken on that
 edge. Everything the block holds is lost, including estimate beats taken up
 to E2.
 The report sequence number is cleared on E3 with the ``clk`` domain, so the
@@ -324,7 +399,8 @@ The report reset passes through one ``rpt_clk`` register and one ``clk``
 register. F0 is the first rising edge of ``rpt_clk`` that samples
 ``rpt_rst_n`` low and G the first that samples it high again. The report
 domain is cleared on the next ``rpt_clk`` edge, F1, and leaves reset on
-G+1, the ``rpt_clk`` edge after G. ``est_ready`` is low over the same span.
+G+1, the ``rpt_clk`` edge after G. ``est_ready`` is cleared on F1 and rises
+on G+1 unless section 2.4 holds it low.
 The ``clk`` domain goes on working, and ``rpt_clk`` keeps its phase.
 
 The report path holds one report at a time, since the first beat of a
@@ -332,9 +408,15 @@ report enters it only after the encoder has taken the last beat of the one
 before. A report is cut when its first beat has entered the path before G+1
 and its last beat has not been taken by F1. Its beats that were not taken by
 F1 are discarded, up to and including its last beat, even where the block
-produces that beat after G+1. The next report is sent whole and starts with
+produces that beat after G+1. At the ports, only a report whose last
+estimate beat was taken before G+1 can be cut, and which of those are cut is
+free; every other report is sent whole and in order. The next report is sent whole and starts with
 ``rpt_first``. An encoder that sees ``rpt_first`` discards any report that
 it had not finished.
+
+A report reset that overlaps a block reset ends with it when ``rpt_rst_n``
+is high by E3; otherwise it goes on after R+5 and ends as above, with G on
+a divided edge.
 
 The report sequence number restarts at 0 with the report reset alone,
 while the ``clk`` domain goes on working. The first report sent whole after

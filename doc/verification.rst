@@ -221,12 +221,10 @@ Idle                    ``est_ready`` is high 200 cycles after every report
                         interface (section 2.4) after the first beat of a
                         report is offered, unless the last estimate beat of
                         the next report has been taken by then.
-Report latency          The first beat of a report is offered within the
-                        bound of the interface (section 3.3) for each of its
-                        configured points.
-Beat spacing            Every other beat of a report is offered within the
-                        bound of the interface (section 3.3) after the beat
-                        before it was taken.
+Report latency          The first beat of a report is offered within
+                        11,683 cycles for each of its configured points.
+Beat spacing            Every other beat of a report is offered within 40
+                        cycles after the beat before it was taken.
 ======================  ====================================================
 
 The last three checks are not made from E0 until the block reset ends, nor
@@ -240,25 +238,64 @@ outputs at 0 from E4 are checked against an unknown start.
 3.1 Timing Bounds
 -----------------
 
-The bounds of the interface were set from the largest values over the ten
-runs at 3 lanes, which are given in the following table. In every run
-``est_ready`` was already high when the first beat was offered. Its bound
-leaves room for the four registers between the release of a configuration
-set and the port. The latency of the first beat is largest for the
-largest case, which has L of 4 at every point and M of 8, at 46,730 cycles
-for 4 points. Its bound is set 2 cycles above that, because the
-``combiner`` sweep mutant of section 6 delays that report by 3 cycles and
-nothing else at the ports. The beat spacing is set one ``rpt_clk`` cycle
-above its largest value.
+The bench holds its own cases to 40 cycles of beat spacing and 11,683
+cycles a configured point of report latency. These are the bounds of its
+cases, not of the interface: the interface's bounds are those of
+Catboat-PMI Interface, section 3.3, which hold for every configuration and
+are looser than the bench's for the configurations that the bench's cases
+do not hold. No case of the bench has an ``M = 1`` report with four or more
+selections, whose coefficient beats come up to 68 cycles apart, nor two or
+three points at 3 lanes with eight selections, whose first beat comes more
+than 11,683 cycles a point after its inputs. The bench counts both from the
+sample of the cycle that ends on the taking edge to that of the cycle that
+ends the first ``rpt_clk`` cycle of the beat, 2 cycles more than the count
+of the interface.
+
+The largest values over the ten runs at 3 lanes are given in the following
+table. In every run ``est_ready`` was already high when the first beat was
+offered. Its bound leaves room for the four registers between the release
+of a configuration set and the port. Among the bench's cases the latency
+of the first beat is largest for the largest case, which has L of 4 at
+every point and M of 8, at 46,730 cycles for 4 points. The bench's bound is
+set 2 cycles above that, because the ``combiner`` sweep mutant of section 6
+delays that report by 3 cycles and nothing else at the ports. The bench's
+beat spacing is set one ``rpt_clk`` cycle above its largest value.
 
 =====================  =====================  ==================  ===============
-Check                  Largest value seen     Bound               Margin
+Check                  Largest value seen     Bench bound         Margin
 =====================  =====================  ==================  ===============
 ``est_ready`` release  0 cycles               8 cycles            8 cycles
 Report latency         11,682.5 cycles a      11,683 cycles a     2 cycles at 4
                        point (``sizes``)      point               points
 Beat spacing           38 cycles              40 cycles           2 cycles
 =====================  =====================  ==================  ===============
+
+The bounds of the interface were checked outside the repository, in two
+runs, with no change to the RTL. Run lat1 sent 36 single-report
+configurations, each with two random channels of the test vectors'
+generator (1 to 4 points, L of 1 to 4 a point, M of 1 to 8, 1 to 8
+selections), through a copy of this bench at 3, 4 and 5 lanes, with the
+encoder always ready and again with ``rpt_ready`` high on 70% of its
+cycles, and printed each report's latency, each beat's spacing and the
+cycles of each phase. Every report matched its vectors, and every first
+beat came within ``T1`` of the interface, with 0.1% to 6.8% to spare (the
+least, 8 to 14 cycles, for one point with one selection, whose pursuit has
+no update pass). The largest latencies were 11,583, 24,357, 35,537 and
+46,727 cycles for 1 to 4 points at 3 lanes (``T1``: 12,174, 25,955, 37,067
+and 48,763), 8,647, 17,473, 25,023 and 32,687 at 4 lanes and 8,573, 17,321,
+24,191 and 31,143 at 5 lanes. The fill and handover cycles in ``D`` are the
+largest that this run measured.
+
+Run gap1 simulated the quantizer, the packer and the report output stage
+alone, for every FD mask (1 to 255), every ``S`` from 1 to 8 and both
+phases of the report clock, with the encoder always ready and with
+``rpt_ready`` high on 80%, 50% and 20% of its cycles. The largest spacing of
+a first coefficient beat was 68, 38, 28, 22, 20, 18, 16 and 14 cycles for
+``M`` of 1 to 8, and of any later beat 62, 30, 22, 14, 12, 10, 16 and 12
+cycles. No beat came later than ``8 n + 6`` cycles, and the bound is met
+exactly by the first coefficient beat for ``M`` of 2, 4 and 8 (FD bases at
+taps 1 and 7 with the divide in the later phase, where the three header
+beats hold back the second read by 3 cycles).
 
 Each check, and each run added for the resets, was seen to fail once on a
 bad input, as given in the following table. The plusargs

@@ -513,6 +513,13 @@ Open:
   from an assertion's fail action: the sign-off's design check allows a
   tool switch around assertions only, and a plain block under it failed
   (`rtl/tool_switches`).
+- The report timing bounds of the interface (section 3.3) are derived from
+  the lane schedule and were checked outside the repository in runs lat1
+  and gap1 (Catboat-PMI Verification, section 3.1). The bench holds its own
+  cases to tighter constants (40 and 11,683 cycles a point) and has no case
+  that reaches the interface's bounds; no committed test checks them. The
+  first-beat bound's fill and handover cycles (78 of `D`) are the largest
+  that run lat1 measured, not derived.
 - No check counts SRAM accesses in shift; the scan shift testbench that
   could count them is locked (Catboat-PMI Plan Review, row P7).
 - The flow's own timing sessions read the flow's constraints, not the
