@@ -348,8 +348,8 @@ Reset          Clears                                Minimum length
 ``rst_n``      the whole block, both domains, the    5 ``clk`` cycles
                error count and both configuration
                sets
-``rpt_rst_n``  the report domain and the report in   1 ``rpt_clk`` cycle
-               flight
+``rpt_rst_n``  the report domain and the reports     1 ``rpt_clk`` cycle
+               that section 4.4 cuts
 =============  ====================================  =====================
 
 A reset is held for its minimum length when it is low at that many
@@ -414,9 +414,9 @@ free; every other report is sent whole and in order. The next report is sent who
 ``rpt_first``. An encoder that sees ``rpt_first`` discards any report that
 it had not finished.
 
-A report reset that overlaps a block reset ends with it when ``rpt_rst_n``
-is high by E3; otherwise it goes on after R+5 and ends as above, with G on
-a divided edge.
+A report reset that overlaps a block reset ends with it when R+3 samples
+``rpt_rst_n`` high; otherwise it goes on after R+5 and ends as above, with G
+on a divided edge.
 
 The report sequence number restarts at 0 with the report reset alone,
 while the ``clk`` domain goes on working. The first report sent whole after
