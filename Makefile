@@ -4,7 +4,9 @@
 
 DESIGN    = catboat_pmi
 BUILD_DIR ?= build/$(DESIGN)
-THREADS   ?= 8
+# A run repeats exactly only at the same thread count. The default is that of
+# the release runs, so that a plain make signoff rebuilds the release.
+THREADS   ?= 12
 PYTHON    ?= python3
 OPENROAD  = openroad -no_init -exit -threads $(THREADS)
 

@@ -5,7 +5,8 @@
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-BACKEND_THREADS ?= 8
+# The release runs' count, as THREADS
+BACKEND_THREADS ?= 12
 BACKEND_ROAD     = openroad -no_init -exit -threads $(BACKEND_THREADS)
 
 # The clock tree above its leaf nets routes on M5 to M7, so that its long

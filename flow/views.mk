@@ -48,16 +48,18 @@ refresh-views: $(VIEW_LEF) $(VIEW_LIBS)
 # ----------------------------------------------------------------------------
 # Integration tables
 # ----------------------------------------------------------------------------
-# The tables name the run and the commit that built it. The run's name has no
-# default, so that a run started without one stops before it builds anything
-# and no table is labelled with a folder's name. The commit defaults to the
-# checkout's.
+# The tables name the run and the commit that built it. The commit is the
+# checkout's. A run given a name (RUN=NAME) is labelled by both, and one
+# without by the commit alone, so that a plain make signoff builds and labels
+# its tables as the run at that commit. Without a commit the tables can't be
+# labelled, and these targets stop before they build anything.
 RUN         ?=
-RUN_COMMIT  ?= $(shell git rev-parse --short HEAD)
+RUN_COMMIT  ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+RUN_LABEL    = $(if $(strip $(RUN)),--run $(RUN)) --commit $(RUN_COMMIT)
 
-ifneq ($(filter signoff signoff-seq port-table handoff-tables seq-tables,$(MAKECMDGOALS)),)
-ifeq ($(strip $(RUN)),)
-$(error make $(filter signoff signoff-seq port-table handoff-tables seq-tables,$(MAKECMDGOALS)) needs the run's name: RUN=NAME)
+ifneq ($(filter signoff port-table handoff-tables,$(MAKECMDGOALS)),)
+ifeq ($(strip $(RUN_COMMIT)),)
+$(error make $(filter signoff port-table handoff-tables,$(MAKECMDGOALS)) labels its tables by the checkout's commit: run it in a git checkout, or give RUN_COMMIT=ID)
 endif
 endif
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
@@ -66,7 +68,7 @@ TABLE_DIR    = doc/generated
 port-table: $(VIEW_LIBS) $(VIEW_DIR)/$(DESIGN)_func.sdc
 	@mkdir -p $(TABLE_DIR)
 	$(PYTHON) scripts/port_table.py --libs $(VIEW_LIBS) --sdc $(VIEW_DIR)/$(DESIGN)_func.sdc \
-	  --limits signoff/$(DESIGN).limits.toml --run $(RUN) --commit $(RUN_COMMIT) \
+	  --limits signoff/$(DESIGN).limits.toml $(RUN_LABEL) \
 	  --out $(TABLE_DIR)/port_table.rst
 
 # The clock and hold buffer reports come from backend-checks, the drop from
@@ -76,4 +78,4 @@ handoff-tables: $(VIEW_LEF) $(SCAN_CHAINS)
 	$(PYTHON) scripts/handoff_tables.py --lef $(VIEW_LEF) --chains $(SCAN_CHAINS) \
 	  --clock-report $(REPORT_DIR)/clock_report.txt --hold-buffers $(REPORT_DIR)/hold_buffers.txt \
 	  --signoff $(SIGNOFF_OUT) --config signoff/$(DESIGN).toml --limits signoff/$(DESIGN).limits.toml \
-	  --run $(RUN) --commit $(RUN_COMMIT) --out-dir $(TABLE_DIR)
+	  $(RUN_LABEL) --out-dir $(TABLE_DIR)

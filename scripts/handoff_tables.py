@@ -19,12 +19,16 @@ parser.add_argument("--hold-buffers", required=True)
 parser.add_argument("--signoff", required=True)
 parser.add_argument("--config", required=True)
 parser.add_argument("--limits", required=True)
-parser.add_argument("--run", required=True)
+# A run without a name is labelled by its commit alone.
+parser.add_argument("--run", default="")
 parser.add_argument("--commit", required=True)
 parser.add_argument("--out-dir", required=True)
 args = parser.parse_args()
 
-run = f"run {args.run} (commit {args.commit})"
+if args.run:
+    run = f"run {args.run} (commit {args.commit})"
+else:
+    run = f"the run at commit {args.commit}"
 
 
 def fail(message):

@@ -429,8 +429,7 @@ every port's place against release 1.1.
 | Netlist and its scan chains | `catboat_pmi.v`, `catboat_pmi_scan_chains.txt` | `make views` | no |
 | SPEF at SS, TT, FF | `catboat_pmi_SS.spef` and the others | `make views` | no |
 | SDC of each mode | `catboat_pmi_func.sdc`, `catboat_pmi_shift.sdc` | `make views` | no |
-| Port and integration tables | `doc/generated/*.rst` | `make tree-length TREE_DB=DB [TREE_SOURCE=routed]` | the clock tree length check on a saved database |
-| `make port-table handoff-tables RUN=NAME` | yes |
+| Port and integration tables | `doc/generated/*.rst` | `make port-table handoff-tables [RUN=NAME]` | yes |
 
 What rests on estimates: the SRAMs have typical-only timing views, derated
 at SS and FF, and the static drop and the power use the specification's
@@ -563,8 +562,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | `make cts`, `make groute`, `make route`, `make eco`, `make eco2`, `make finish` | tree, routing, the two ECO rounds, fill and GDS |
 | `make views` | GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, netlist with its scan chains, SDC of each mode |
 | `make tree-length TREE_DB=DB [TREE_SOURCE=routed]` | the clock tree length check on a saved database |
-| `make port-table handoff-tables RUN=NAME` | the integration tables in `doc/generated` |
-| `make signoff RUN=NAME` | every stage from a clean checkout, the project's own checks and the whole sign-off run, the power breakdown, and the tables labelled by the run's name |
+| `make port-table handoff-tables [RUN=NAME]` | the integration tables in `doc/generated` |
+| `make signoff [RUN=NAME]` | every stage from a clean checkout at 12 threads, the project's own checks and the whole sign-off run of `catboat_pmi`, its figures recorded into `runs/signoff.csv` (`--record`), the power breakdown, and the tables labelled by the run's name and commit, or by the commit alone |
 | `scripts/power_breakdown.py SIGNOFF_FOLDER` | the sign-off's power by group, unit and SRAM |
 | `make bench-lanes` | the bench at four and five lanes |
 | `make bench-power-up` | `test=power_up` from eight random starts and from all ones |
@@ -583,10 +582,13 @@ mutant check (`--only mutants`), the bench at four and five lanes and the
 power-up starts beside the flow through global placement and the spare
 islands, with its checks, the early sign-off run and the floorplan rule
 script, which counts the islands. CI places without the timing-driven mode,
-which none of its checks needs. `make signoff RUN=pass21 THREADS=12
-BACKEND_THREADS=12` rebuilds run pass21, and `make signoff` stops before it
-builds anything when `RUN` is not given. `build/` may be a link to a
-scratch folder.
+which none of its checks needs. `make signoff` builds at `THREADS=12
+BACKEND_THREADS=12` unless given other counts, the counts of run pass21,
+and a run repeats exactly only at the same counts. `make signoff RUN=pass21`
+rebuilds run pass21 and labels the tables with its name; without `RUN` it
+labels them by the checkout's commit alone, and outside a git checkout it
+stops before it builds anything unless `RUN_COMMIT` is given. `build/` may
+be a link to a scratch folder.
 
 ## Documents
 
