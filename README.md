@@ -587,8 +587,13 @@ BACKEND_THREADS=12` unless given other counts, the counts of run pass21,
 and a run repeats exactly only at the same counts. `make signoff RUN=pass21`
 rebuilds run pass21 and labels the tables with its name; without `RUN` it
 labels them by the checkout's commit alone, and outside a git checkout it
-stops before it builds anything unless `RUN_COMMIT` is given. `build/` may
-be a link to a scratch folder.
+stops before it builds anything unless `RUN_COMMIT` is given.
+`runs/signoff.csv` holds the recorded figures of `catboat_pmi`, the one
+configuration that this commit signs off. Those of `catboat_pmi_seq`, the
+configuration of release 1.6's metal change, recorded by run pass20, are
+in the file at commit ce9950a; that configuration left the build when the
+change moved into the RTL, and release 1.6 rebuilds from commit 68346e6.
+`build/` may be a link to a scratch folder.
 
 ## Documents
 
