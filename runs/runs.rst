@@ -46,6 +46,7 @@ pass19     8d9ec7a   routed      .          .           .      0         .      
 pass20     68346e6   sign-off    4.9        0           5.05   0         0      70,377 cells, 10,505
 dev35      932653b+  routed      -38.5      -913        16.5   0         .      70,459 cells, .
 pass21     d19dd59   sign-off    5.9        0           5.18   0         0      70,542 cells, 10,513
+pass22     721129e   sign-off    5.9        0           5.18   0         0      70,542 cells, 10,513
 =========  ========  ==========  =========  ==========  =====  ========  =====  ==========
 
 Runs out1, out2, pass14 and pass15 lay out release 1.2 in the outline of
@@ -128,6 +129,19 @@ with an empty build folder at 12 threads, in 2 h 14 min (Run pass21). CI
 run ci35 on commit 5f14b9e passed in 8 min 47 s beside it, and ci36 on
 commit dd79914, the README of release 1.7, in 9 min 38 s beside six DRC
 draws.
+
+Run pass22 is one ``make signoff`` with no arguments, so at the default
+12 threads and with no run name, from a clean clone of commit 721129e with
+an empty build folder, on a slower machine than run pass21's, in 3 h 44
+min (``runs/pass22/stage_times.txt``). Commit 721129e differs from d19dd59
+in documents, run records and the make files' defaults, not in what the
+stages read. Its sign-off gives SIGNOFF PASS with 30 checks passing
+(``runs/pass22/signoff_tail.txt``), and every own script passes. Its
+recorded figures, LEF abstract, timing models and clock report equal run
+pass21's, and its integration tables differ from them only in being
+labelled the run at commit 721129e, so they are not committed. CI run
+ci47 on commit 721129e passed 6 of 6 in about 12 min beside its first
+stages.
 
 A dot marks a figure that the stage does not give. Run place1 was
 synthesized from the working tree before the RTL was first committed. From

@@ -40,7 +40,11 @@ its goals, every one of the project's own scripts passes, and the make
 target exits without error. Its sign-off with the release bars
 (`--release`), run by hand on the same build folder and clone after the
 recorded run, gives **SIGNOFF PASS** with 31 checks passing, the lock (3
-of 3) and the record of figures (17 of 17) among them (35 min).
+of 3) and the record of figures (17 of 17) among them (35 min). Run pass22, a
+`make signoff` with no arguments from a clean clone of commit 721129e,
+rebuilt run pass21 with **SIGNOFF PASS**, its recorded figures, abstract
+and timing models unchanged, in 3 h 44 min on a slower machine (Run
+Table).
 
 By the project's definition a release is signed off when its release run
 gives SIGNOFF PASS and every one of the project's own scripts passes.
@@ -85,7 +89,7 @@ from their own commits (section Release 1.6).
 | Port budgets in the timing models | 400 ps and 1,000 ps | no miss, every budget met | pass21, `scripts/port_table.py` |
 | Outline | frozen, 52.5 to 53.5% with macros, 5:1, die at most 43,600 um2 | 462.35 x 94.23 um, 43,567 um2, 53.0% | `scripts/check_floorplan.py` in CI (run ci35) |
 | Cells at synthesis, cell area final | none set (release 1.1's goals) | 70,542 cells (sign-off's count); 13,207 um2 | pass21 |
-| CI | about 20 min | 8 min 47 s beside the release run (ci35, commit 5f14b9e); 9 min 38 s beside DRC draws (ci36, commit dd79914); about 7 min 30 s alone, its longest test the flow at 437 s (ci41, commit 4709b62); 10 min 32 s alone (ci44, commit 26e94e5) | ci35, ci36, ci41, ci44 |
+| CI | about 20 min | 8 min 47 s beside the release run (ci35, commit 5f14b9e); 9 min 38 s beside DRC draws (ci36, commit dd79914); about 7 min 30 s alone, its longest test the flow at 437 s (ci41, commit 4709b62); 10 min 32 s alone (ci44, commit 26e94e5); about 12 min beside run pass22 (ci47, commit 721129e) | ci35, ci36, ci41, ci44, ci47 |
 
 ## Power
 
